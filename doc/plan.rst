@@ -1,0 +1,417 @@
+Meaford-LSR design specification
+================================
+
+Meaford-LSR is the late-stage reprojection warp engine of a cloud-XR headset
+chip. It takes decoded 8-bit 4:2:0 video rows from memory, warps them by a
+per-tile homography taken from the newest head pose, and sends 10-bit YCbCr
+pixels to the display controller over eight forwarded-clock links. Each eye is
+3,840 output pixels wide and is served by four lanes of 960 pixels. The design
+runs at a core clock of 1.40 GHz on ASAP7 and is built as one top level
+(``meaford_lsr``) and one hardened lane partition (``lsr_lane``) placed eight
+times.
+
+The ports, registers and the outcome of every collision are given in the
+interface document (Meaford-LSR interface). This document gives the function,
+the arithmetic, the clocking and the floorplan.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Top
+     - ``meaford_lsr``
+     - one
+     - ``row_fetch``, two ``row_cache`` (one per eye), ``pose_unit``,
+       ``lsr_regs``, the lane port registers
+   * - Lane
+     - ``lsr_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - span stepper with tile table, perspective divide, interpolator,
+       texel request, bilinear filter, output FIFO, link transmitter
+
+Lanes 0 to 3 serve eye 0 from west to east and lanes 4 to 7 serve eye 1.
+Lane ``k`` of an eye covers the eye columns ``960*(k mod 4)`` to
+``960*(k mod 4) + 959``. Every library cell is behind a wrapper:
+``lsr_bank`` (one ``fakeram_256x128``), ``lsr_clock_gate`` (an ICG cell),
+``lsr_sync`` (a two-flop synchronizer) and ``lsr_reset_sync`` (a domain
+reset).
+
+The number of output pixels that a lane produces per cycle on cache hits is
+the parameter ``PIXELS`` (P) of ``lsr_lane`` and ``meaford_lsr``. It is 2 in
+the delivered design and may be 1. Every width below that depends on it is
+written with P.
+
+Data flow
+---------
+
+1. The row fetcher receives decode completion tokens, reads rows over AXI4
+   and writes them into the row-strip cache of the right eye.
+2. Each lane asks the pose unit for the setup of each 32x32 output tile when
+   the tile's first row starts. The pose unit uses the newest pose sample that
+   has reached the core clock at that moment.
+3. The lane produces its 960 pixels of each output row in raster order, P
+   pixels per cycle, across the 30 tiles of the row. It performs the
+   perspective divide at the ends of every 16-pixel span and interpolates the
+   texel coordinates inside the span.
+4. For every P pixels the lane sends one texel request. The crossbar returns
+   one luma 2x2 quad and one CbCr 2x2 quad for each pixel.
+5. The lane filters each quad bilinearly, writes each 30-bit pixel into its
+   output FIFO and sends it over its link.
+
+Frames and slices
+-----------------
+
+A frame has ``OUT_ROWS`` output rows (a multiple of 32, from the committed
+configuration) and is processed in slices of 32 rows. Software sets
+``CTRL.ENABLE``. The core-side control then starts a frame (``ctl_frame_go``
+to every lane and to the fetcher), waits until every lane has written the
+frame's last pixel into its output FIFO, waits ``VBLANK`` core cycles, takes a
+pending configuration commit, and starts the next frame. While no frame runs,
+no tile is in flight and the lane datapath clocks are stopped.
+
+Arithmetic
+----------
+
+All values are two's-complement integers. A shift right of a signed value is
+arithmetic (floor). Additions wrap at the stated width.
+
+Pose sample
+~~~~~~~~~~~
+
+A pose sample is 128 bits, eight signed 16-bit coefficients, ``h0`` in bits
+15:0 up to ``h7`` in bits 127:112. They define the homography from output eye
+coordinates ``(x, y)`` to source luma coordinates ``(u, v)``::
+
+   u = (a*x + b*y + c) / (g*x + h*y + 1)
+   v = (d*x + e*y + f) / (g*x + h*y + 1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Coefficient
+     - Scale of one unit
+   * - ``h0``, ``h1``
+     - a, b
+     - 2^-14
+   * - ``h2``
+     - c
+     - 2^-4 source pixel
+   * - ``h3``, ``h4``
+     - d, e
+     - 2^-14
+   * - ``h5``
+     - f
+     - 2^-4 source pixel
+   * - ``h6``, ``h7``
+     - g, h
+     - 2^-28 per output pixel
+
+Each eye adds its own horizontal offset ``EYE_OFFSET[e]`` (signed, 2^-4 pixel)
+to ``h2``.
+
+Tile setup
+~~~~~~~~~~
+
+For the tile whose top-left output pixel is ``(x0, y0)`` in eye coordinates,
+the pose unit returns three signed 32-bit values and the six coefficients
+``h0, h1, h3, h4, h6, h7`` of the sample it used::
+
+   X0 = ((h0*x0 + h1*y0) << 2) + ((h2 + EYE_OFFSET[e]) << 12)
+   Y0 = ((h3*x0 + h4*y0) << 2) + (h5 << 12)
+   W0 = (1 << 30) + ((h6*x0 + h7*y0) << 2)
+
+X and Y have 16 fractional bits, W has 30. Products are exact, the sums wrap
+at 32 bits. Because these are linear, the value at any pixel
+``(x0 + i, y0 + r)`` of the tile is::
+
+   X(i, r) = X0 + ((h0*i + h1*r) << 2)
+   Y(i, r) = Y0 + ((h3*i + h4*r) << 2)
+   W(i, r) = W0 + ((h6*i + h7*r) << 2)
+
+The lane steps these exactly (32-bit wrapping), so stepping and direct
+evaluation agree bit for bit.
+
+Perspective divide
+~~~~~~~~~~~~~~~~~~
+
+The divide runs at the span endpoints ``i = 0, 16, 32`` of each tile row. The
+endpoint at ``i = 32`` uses the tile's own pose, not the next tile's::
+
+   Wc = min(max(W, 2^29), 2^31 - 1)
+   R  = floor(2^46 / Wc)                  (18 bits, 2^15 < R <= 2^17)
+   u  = (X * R) >> 24                     (signed 26 bits, 8 fractional)
+   v  = (Y * R) >> 24
+
+``X * R`` is the exact signed 50-bit product, and u is its bits 49:24.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Between the endpoints A (at ``i = s``) and B (at ``i = s + 16``) of a span, the
+pixel ``s + j`` (``j`` from 0 to 15) gets::
+
+   u(j) = uA + (((uB - uA) * j) >> 4)
+   v(j) = vA + (((vB - vA) * j) >> 4)
+
+Texel coordinates
+~~~~~~~~~~~~~~~~~
+
+``SRC_WIDTH`` and ``SRC_HEIGHT`` are the committed source size in luma pixels
+(even, at most 2,048 by 4,094). For luma::
+
+   uc = min(max(u, 0), (SRC_WIDTH  - 1)*256 - 1)
+   vc = min(max(v, 0), (SRC_HEIGHT - 1)*256 - 1)
+   luma_x = uc >> 8      luma_fx = (uc >> 4) & 15
+   luma_y = vc >> 8      luma_fy = (vc >> 4) & 15
+
+For CbCr, which has half the resolution in both directions and is sited with
+its luma pixel at even coordinates::
+
+   uh = min(max(u >> 1, 0), (SRC_WIDTH/2  - 1)*256 - 1)
+   vh = min(max(v >> 1, 0), (SRC_HEIGHT/2 - 1)*256 - 1)
+   chroma_x = uh >> 8    chroma_fx = (uh >> 4) & 15
+   chroma_y = vh >> 8    chroma_fy = (vh >> 4) & 15
+
+Bilinear filter
+~~~~~~~~~~~~~~~
+
+For one channel with texels ``p00`` at ``(x, y)``, ``p01`` at ``(x+1, y)``,
+``p10`` at ``(x, y+1)`` and ``p11`` at ``(x+1, y+1)``, and fractions ``fx``
+and ``fy``::
+
+   top = p00*(16 - fx) + p01*fx
+   bot = p10*(16 - fx) + p11*fx
+   out = (top*(16 - fy) + bot*fy + 32) >> 6           (10 bits)
+
+Y uses the luma quad and fractions, Cb and Cr the CbCr quad and fractions. The
+output pixel is ``{Y, Cb, Cr}``, Y in bits 29:20.
+
+Pixel order and framing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane sends its pixels row by row, and each row from its west column to its
+east column. The first pixel of a frame is marked on the link (see the
+interface document). Rows are 960 pixels, so the display finds row starts by
+counting.
+
+Source rows and the row-strip cache
+-----------------------------------
+
+Memory layout
+~~~~~~~~~~~~~
+
+Each eye has a luma plane and an interleaved CbCr plane in memory, at the
+committed bases ``LUMA_BASE[e]`` and ``CHROMA_BASE[e]``, with ``ROW_STRIDE``
+bytes between rows (a multiple of 16, at least ``SRC_WIDTH + 16``). A row
+starts with a 16-byte header, which the decoder writes after the row's pixels.
+Header bits 7:0 hold the row's frame tag and bits 19:8 its row number, and the
+other bits are zero. The pixels follow: ``SRC_WIDTH`` luma bytes, or
+``SRC_WIDTH/2`` pairs of Cb then Cr. A 16-byte word of pixels holds 16 luma
+pixels or 8 CbCr pairs, byte 0 in bits 7:0.
+
+Ring
+~~~~
+
+Each eye's cache holds a ring of 32 luma rows and 16 CbCr rows. Source luma row
+``r`` can only be held in luma slot ``r mod 32``, and CbCr row ``r`` in CbCr
+slot ``r mod 16``. The fetcher keeps, for each slot, the row it holds and
+whether that row is complete.
+
+Banks
+~~~~~
+
+An eye has 24 banks of 256 words of 128 bits, 16 for luma and 8 for CbCr. A
+row's word ``w`` (0 to 127) lies in region ``w >> 5`` (512 luma pixels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plane
+     - Bank index
+     - Address in the bank
+   * - Luma, row r, word w
+     - ``(w >> 5)*4 + (r & 1)*2 + (w & 1)``
+     - ``((r mod 32) >> 1)*16 + ((w & 31) >> 1)``
+   * - CbCr, row r, word w
+     - ``16 + (w >> 5)*2 + (r & 1)``
+     - ``((r mod 16) >> 1)*32 + (w & 31)``
+
+The four words of a luma quad therefore always lie in four different banks.
+
+Texel requests and the crossbar
+-------------------------------
+
+Each lane sends one request for P pixels per cycle at most. For each pixel it
+gives the luma and CbCr quad positions (the texel coordinates above). The
+crossbar of the lane's eye reads the words that the request needs, keeps for
+each lane the last word it read from each bank, and reads only words that it
+does not already hold. A request that still needs two different words of one
+bank is served in parts of at most one word per bank, in consecutive cycles.
+
+Every bank takes one of its eye's four lanes per cycle, or the fill writer.
+All banks of an eye use one priority order over the four lanes, which rotates
+by one every cycle, except that the lane at the head of the order keeps its
+place until its whole request is served. A part is granted only when every
+word of it is granted in the same cycle. The fill writer writes a bank only
+when no lane that is granted in that cycle needs it and the head lane does not
+need it.
+
+The top holds a queue of ``TEX_QUEUE`` requests for each lane and returns a
+credit (``tex_credit``) for each request that leaves the queue. The lane
+counts these credits, so a lane can never overflow its queue. Quads return to
+each lane in request order with ``tex_quad_valid``. Without a conflict and
+with an empty queue, ``tex_quad_valid`` reaches the lane's input port five
+cycles after ``tex_req_valid`` left its output port, and the lane registers
+at both ends make the texel latency eight cycles.
+
+A row that is not complete in its slot when a request part is arbitrated is
+served from its nearest complete neighbor, tried in the order ``r - 1``,
+``r + 1``, ``r - 2``, ``r + 2`` within the source image. If none of these is
+complete, the texels read zero. Each substituted row of a request counts once
+in the eye's repeat counter.
+
+Lane
+----
+
+Span stepper and tile table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile table holds, for each of the lane's 30 tiles, the row-start values
+``X, Y, W`` of the tile's current row and the six coefficients. During the
+first row of a slice the stepper requests each tile's setup before it enters
+the tile, and overwrites the tile's entry with the answer. At the end of each
+tile row it adds the row steps to the tile's row-start values. For each tile
+row it sends the three endpoints ``i = 0, 16, 32`` to the divide.
+
+Perspective divide
+~~~~~~~~~~~~~~~~~~
+
+The divide accepts one endpoint every five cycles at most, and needs three
+every 32/P cycles.
+
+Texel request and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane issues a request only when it holds an output credit for P pixels
+and a queue credit. Output credits count the free entries of the output FIFO
+less the pixels of every request in flight or queued. The fractions of each
+request wait in a FIFO that pops on ``tex_quad_valid``.
+
+Output FIFO and clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output FIFO holds 64 pixels. The lane's datapath is behind one clock gate
+after its clock pin. The gate opens when the FIFO holds 32 pixels or fewer
+(its low watermark) while a frame runs, and closes when the output credits
+are used up and no request, quad or pixel is in flight in the datapath. It is
+held open while the lane's reset is asserted. The transmitter, the FIFO's
+read side and the synchronizers are on the free clock.
+
+Busy cycles
+~~~~~~~~~~~
+
+A lane counts a cycle as busy when a frame runs, the datapath clock is open
+and the texel request stage holds output credit for its next request. At
+P = 2 and without conflicts a slice takes 15,360 busy cycles. The count of the
+last complete slice is reported as ``sts_slice_busy`` and read through the
+``LANE_BUSY`` registers. The throughput goal is 18,432 busy cycles for the
+slowest lane, which is 15,360 plus a 20% budget for bank conflicts.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Use
+   * - ``core_clk``
+     - 714 ps
+     - port
+     - lanes, cache, pose setup, fetcher state
+   * - ``fwd_clk0`` to ``fwd_clk7`` (top), ``fwd_clk`` (lane)
+     - 2,857 ps
+     - generated on ``tx*_clk``
+     - core_clk divided by four in the lane
+   * - ``noc_clk``
+     - 1,000 ps
+     - port
+     - AXI4 and tokens, asynchronous
+   * - ``hclk``
+     - 2,500 ps
+     - port
+     - AHB-Lite and pose, asynchronous
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock port runs at
+5 ns, ``scan_en`` and ``test_mode`` are 1 and the forwarded clocks are not
+defined.
+
+Every register of a lane is clocked by core_clk. The link is made of core_clk
+flip-flops. ``tx_clk`` toggles every second cycle and the data flip-flops
+update on the cycles between its edges, so the data changes one core period
+(714 ps) after each forwarded-clock edge.
+
+Resets
+~~~~~~
+
+``core_rst_n``, ``noc_rst_n`` and ``hrst_n`` assert asynchronously and release
+through ``lsr_reset_sync``. Each lane has its own synchronizer. Functional
+flip-flops use synchronous reset. Every port that signals a transfer (valid
+or ready) is driven by a flip-flop in its own clock domain and closes at the
+first edge of that clock after the synchronized reset asserts, before the
+logic behind it is cleared. The link first drops ``tx_valid`` in its normal
+update cycle and then stops ``tx_clk`` low. The full rules, each reset's
+effect on the other domains and each reset's minimum length are in the
+interface document.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+   * - Tokens
+     - noc_clk
+     - core_clk
+     - asynchronous FIFO with Gray pointers
+   * - Read requests
+     - core_clk
+     - noc_clk
+     - asynchronous FIFO with Gray pointers
+   * - Read data
+     - noc_clk
+     - core_clk
+     - asynchronous FIFO with Gray pointers
+   * - Pose sample
+     - hclk
+     - core_clk
+     - request and acknowledge handshake
+   * - Configuration
+     - hclk
+     - core_clk
+     - request and acknowledge handshake
+   * - Status
+     - core_clk
+     - hclk
+     - request and acknowledge handshake
+   * - ``tx*_afull``
+     - display
+     - core_clk
+     - ``lsr_sync`` in the lane
+   * - Resets
+     - any
+     - partner domains
+     - ``lsr_sync`` of the asserted reset
