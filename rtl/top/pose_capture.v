@@ -1,0 +1,83 @@
+// Pose sample capture
+
+module pose_capture (
+    input  wire         clk,
+    input  wire         hclk_rst_hclk_n,
+    input  wire         core_rst_hclk_n,
+    input  wire         pose_valid,
+    input  wire [127:0] pose_data,
+    output reg  [127:0] xfer_data,
+    output reg          xfer_req,
+    input  wire         xfer_ack
+);
+
+    wire         cross_rst_n;
+    wire         ack_sync;
+    wire         busy;
+    wire         start;
+    reg  [127:0] newest;
+    reg          newest_full;
+    reg          have_sample;
+
+    assign cross_rst_n = hclk_rst_hclk_n & core_rst_hclk_n;
+
+    // Synchronize acknowledge
+    lsr_sync #(
+        .WIDTH  (1),
+        .STAGES (2)
+    ) u_ack_sync (
+        .clk   (clk),
+        .rst_n (cross_rst_n),
+        .d     (xfer_ack),
+        .q     (ack_sync)
+    );
+
+    assign busy = xfer_req ^ ack_sync;
+    assign start = newest_full & ~busy & cross_rst_n;
+
+    // Keep newest sample
+    always @(posedge clk) begin
+        if (pose_valid & hclk_rst_hclk_n) begin
+            newest <= pose_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!hclk_rst_hclk_n) begin
+            have_sample <= 1'b0;
+        end else if (pose_valid) begin
+            have_sample <= 1'b1;
+        end
+    end
+
+    // Track waiting sample
+    // A core reset alone marks the newest sample as waiting again, so the
+    // core gets it back without a new sample.
+    always @(posedge clk) begin
+        if (!hclk_rst_hclk_n) begin
+            newest_full <= 1'b0;
+        end else if (!cross_rst_n) begin
+            newest_full <= have_sample | pose_valid;
+        end else if (pose_valid) begin
+            newest_full <= 1'b1;
+        end else if (start) begin
+            newest_full <= 1'b0;
+        end
+    end
+
+    // Start transfer
+    always @(posedge clk) begin
+        if (start) begin
+            xfer_data <= newest;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!cross_rst_n) begin
+            xfer_req <= 1'b0;
+        end else if (start) begin
+            xfer_req <= ~xfer_req;
+        end
+    end
+
+endmodule
