@@ -1,0 +1,315 @@
+// Row-strip cache and crossbar of one eye
+module row_cache #(
+  parameter PIXELS    = 2,
+  parameter TEX_QUEUE = 6
+) (
+  input  wire                   clk,
+  input  wire                   rst_n,
+
+  input  wire [3:0]             req_valid,
+  input  wire [4*PIXELS*11-1:0] req_luma_x,
+  input  wire [4*PIXELS*12-1:0] req_luma_y,
+  input  wire [4*PIXELS*10-1:0] req_chroma_x,
+  input  wire [4*PIXELS*11-1:0] req_chroma_y,
+  output wire [3:0]             req_credit,
+
+  output wire [3:0]             quad_valid,
+  output wire [4*PIXELS*32-1:0] quad_luma,
+  output wire [4*PIXELS*32-1:0] quad_cb,
+  output wire [4*PIXELS*32-1:0] quad_cr,
+
+  input  wire                   fill_valid,
+  output wire                   fill_ready,
+  input  wire                   fill_plane,
+  input  wire [4:0]             fill_slot,
+  input  wire [6:0]             fill_word,
+  input  wire [127:0]           fill_data,
+
+  input  wire [32*12-1:0]       ring_luma_row,
+  input  wire [31:0]            ring_luma_ok,
+  input  wire [16*12-1:0]       ring_chroma_row,
+  input  wire [15:0]            ring_chroma_ok,
+  input  wire [11:0]            src_width,
+  input  wire [11:0]            src_height,
+
+  output wire                   repeat_count_inc
+);
+
+  localparam NEEDS = PIXELS * 8;
+
+  integer slot;
+
+  wire gclk;
+
+  // Copy the ring state next to the planners
+  reg  [31:0]     luma_ok;
+  reg  [15:0]     chroma_ok;
+  reg  [32*7-1:0] luma_high;
+  reg  [16*7-1:0] chroma_high;
+
+  always @(posedge gclk) begin
+    if (!rst_n) begin
+      luma_ok   <= 32'd0;
+      chroma_ok <= 16'd0;
+    end else begin
+      luma_ok   <= ring_luma_ok;
+      chroma_ok <= ring_chroma_ok;
+    end
+  end
+
+  always @(posedge gclk) begin
+    for (slot = 0; slot < 32; slot = slot + 1) begin
+      luma_high[slot*7 +: 7] <= ring_luma_row[slot*12 + 5 +: 7];
+    end
+    for (slot = 0; slot < 16; slot = slot + 1) begin
+      chroma_high[slot*7 +: 7] <= ring_chroma_row[slot*12 + 4 +: 7];
+    end
+  end
+
+  // Buffer the fill words
+  wire         fill_head_valid;
+  wire [4:0]   fill_head_bank;
+  wire [7:0]   fill_head_addr;
+  wire [127:0] fill_head_data;
+  wire         fill_urgent;
+  wire         fill_grant;
+  wire [31:0]  luma_pending;
+  wire [15:0]  chroma_pending;
+
+  row_cache_fill u_fill (
+    .clk            (gclk),
+    .rst_n          (rst_n),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_plane     (fill_plane),
+    .fill_slot      (fill_slot),
+    .fill_word      (fill_word),
+    .fill_data      (fill_data),
+    .head_valid     (fill_head_valid),
+    .head_bank      (fill_head_bank),
+    .head_addr      (fill_head_addr),
+    .head_data      (fill_head_data),
+    .urgent         (fill_urgent),
+    .grant          (fill_grant),
+    .luma_pending   (luma_pending),
+    .chroma_pending (chroma_pending)
+  );
+
+  // Treat a slot with a word still to write as incomplete
+  wire [31:0] luma_complete   = luma_ok & ~luma_pending;
+  wire [15:0] chroma_complete = chroma_ok & ~chroma_pending;
+
+  // Lane request sides
+  wire [3:0]             eligible;
+  wire [3:0]             busy;
+  wire [3:0]             last;
+  wire [4*24-1:0]        want;
+  wire [4*48-1:0]        role_addr;
+  wire [4*NEEDS-1:0]     capture;
+  wire [4*NEEDS-1:0]     from_prev;
+  wire [4*12-1:0]        role_region;
+  wire [4*PIXELS*18-1:0] pixel_info;
+  wire [3:0]             grant;
+  wire [3:0]             subst_request;
+  wire [4*PIXELS*12-1:0] head_luma_y;
+  wire [4*PIXELS*11-1:0] head_chroma_y;
+  wire [3:0]             subst_write;
+  wire                   subst_pixel;
+  wire [11:0]            subst_luma_top;
+  wire [11:0]            subst_luma_bottom;
+  wire [10:0]            subst_chroma_top;
+  wire [10:0]            subst_chroma_bottom;
+  wire [3:0]             subst_zero;
+  wire [3:0]             subst_done;
+  wire                   subst_busy;
+  wire [3:0]             return_busy;
+
+  genvar lane;
+
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+      row_cache_lane #(
+        .PIXELS    (PIXELS),
+        .TEX_QUEUE (TEX_QUEUE)
+      ) u_lane (
+        .clk                 (gclk),
+        .rst_n               (rst_n),
+        .req_valid           (req_valid[lane]),
+        .req_luma_x          (req_luma_x[lane*PIXELS*11 +: PIXELS*11]),
+        .req_luma_y          (req_luma_y[lane*PIXELS*12 +: PIXELS*12]),
+        .req_chroma_x        (req_chroma_x[lane*PIXELS*10 +: PIXELS*10]),
+        .req_chroma_y        (req_chroma_y[lane*PIXELS*11 +: PIXELS*11]),
+        .req_credit          (req_credit[lane]),
+        .luma_complete       (luma_complete),
+        .chroma_complete     (chroma_complete),
+        .luma_high           (luma_high),
+        .chroma_high         (chroma_high),
+        .grant               (grant[lane]),
+        .fill_grant          (fill_grant),
+        .fill_bank           (fill_head_bank),
+        .eligible            (eligible[lane]),
+        .busy                (busy[lane]),
+        .last                (last[lane]),
+        .want                (want[lane*24 +: 24]),
+        .role_addr           (role_addr[lane*48 +: 48]),
+        .capture             (capture[lane*NEEDS +: NEEDS]),
+        .from_prev           (from_prev[lane*NEEDS +: NEEDS]),
+        .role_region         (role_region[lane*12 +: 12]),
+        .pixel_info          (pixel_info[lane*PIXELS*18 +: PIXELS*18]),
+        .subst_request       (subst_request[lane]),
+        .head_luma_y         (head_luma_y[lane*PIXELS*12 +: PIXELS*12]),
+        .head_chroma_y       (head_chroma_y[lane*PIXELS*11 +: PIXELS*11]),
+        .subst_write         (subst_write[lane]),
+        .subst_pixel         (subst_pixel),
+        .subst_luma_top      (subst_luma_top),
+        .subst_luma_bottom   (subst_luma_bottom),
+        .subst_chroma_top    (subst_chroma_top),
+        .subst_chroma_bottom (subst_chroma_bottom),
+        .subst_zero          (subst_zero),
+        .subst_done          (subst_done[lane])
+      );
+    end
+  endgenerate
+
+  // Substitute missing rows for one lane at a time
+  row_cache_subst #(
+    .PIXELS (PIXELS)
+  ) u_subst (
+    .clk             (gclk),
+    .rst_n           (rst_n),
+    .request         (subst_request),
+    .lane_luma_y     (head_luma_y),
+    .lane_chroma_y   (head_chroma_y),
+    .luma_complete   (luma_complete),
+    .chroma_complete (chroma_complete),
+    .luma_high       (luma_high),
+    .chroma_high     (chroma_high),
+    .src_height      (src_height),
+    .write           (subst_write),
+    .write_pixel     (subst_pixel),
+    .luma_top        (subst_luma_top),
+    .luma_bottom     (subst_luma_bottom),
+    .chroma_top      (subst_chroma_top),
+    .chroma_bottom   (subst_chroma_bottom),
+    .zero            (subst_zero),
+    .done            (subst_done),
+    .repeat_pulse    (repeat_count_inc),
+    .busy            (subst_busy)
+  );
+
+  // Arbitrate the banks
+  wire [1:0] head;
+
+  xbar_grant u_grant (
+    .clk         (gclk),
+    .rst_n       (rst_n),
+    .eligible    (eligible),
+    .want        (want),
+    .busy        (busy),
+    .last        (last),
+    .fill_valid  (fill_head_valid),
+    .fill_bank   (fill_head_bank),
+    .fill_urgent (fill_urgent),
+    .grant       (grant),
+    .fill_grant  (fill_grant),
+    .head        (head)
+  );
+
+  // Register the fill data next to each region's six banks
+  wire [1:0] fill_region = fill_head_bank[4] ? fill_head_bank[2:1] : fill_head_bank[3:2];
+
+  reg [127:0] write_data [0:3];
+
+  integer region;
+
+  always @(posedge gclk) begin
+    for (region = 0; region < 4; region = region + 1) begin
+      if (fill_grant && fill_region == region[1:0]) begin
+        write_data[region] <= fill_head_data;
+      end
+    end
+  end
+
+  // Bank ports
+  wire [24*128-1:0] read_data;
+  wire [23:0]       read_valid;
+  wire [24*2-1:0]   read_lane;
+  wire [23:0]       bank_busy;
+
+  genvar bank;
+
+  generate
+    for (bank = 0; bank < 24; bank = bank + 1) begin : g_bank
+      localparam ROLE   = (bank < 16) ? bank % 4 : 4 + bank % 2;
+      localparam REGION = (bank < 16) ? bank / 4 : (bank - 16) / 2;
+
+      wire [3:0]   lane_grant;
+      wire [4*8-1:0] lane_addr;
+
+      assign lane_grant[0] = grant[0] & want[0*24 + bank];
+      assign lane_grant[1] = grant[1] & want[1*24 + bank];
+      assign lane_grant[2] = grant[2] & want[2*24 + bank];
+      assign lane_grant[3] = grant[3] & want[3*24 + bank];
+      assign lane_addr[0*8 +: 8] = role_addr[0*48 + ROLE*8 +: 8];
+      assign lane_addr[1*8 +: 8] = role_addr[1*48 + ROLE*8 +: 8];
+      assign lane_addr[2*8 +: 8] = role_addr[2*48 + ROLE*8 +: 8];
+      assign lane_addr[3*8 +: 8] = role_addr[3*48 + ROLE*8 +: 8];
+
+      row_cache_bank u_bank (
+        .clk        (gclk),
+        .rst_n      (rst_n),
+        .lane_grant (lane_grant),
+        .lane_addr  (lane_addr),
+        .fill_grant (fill_grant & (fill_head_bank == bank)),
+        .fill_addr  (fill_head_addr),
+        .write_data (write_data[REGION]),
+        .read_data  (read_data[bank*128 +: 128]),
+        .read_valid (read_valid[bank]),
+        .read_lane  (read_lane[bank*2 +: 2]),
+        .active     (bank_busy[bank])
+      );
+    end
+  endgenerate
+
+  // Return the quads
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_return
+      xbar_return #(
+        .PIXELS (PIXELS),
+        .LANE   (lane)
+      ) u_return (
+        .clk         (gclk),
+        .rst_n       (rst_n),
+        .grant       (grant[lane]),
+        .last        (last[lane]),
+        .capture     (capture[lane*NEEDS +: NEEDS]),
+        .from_prev   (from_prev[lane*NEEDS +: NEEDS]),
+        .role_region (role_region[lane*12 +: 12]),
+        .pixel_info  (pixel_info[lane*PIXELS*18 +: PIXELS*18]),
+        .read_data   (read_data),
+        .read_valid  (read_valid),
+        .read_lane   (read_lane),
+        .quad_valid  (quad_valid[lane]),
+        .quad_luma   (quad_luma[lane*PIXELS*32 +: PIXELS*32]),
+        .quad_cb     (quad_cb[lane*PIXELS*32 +: PIXELS*32]),
+        .quad_cr     (quad_cr[lane*PIXELS*32 +: PIXELS*32]),
+        .busy        (return_busy[lane])
+      );
+    end
+  endgenerate
+
+  // Open the datapath clock only while there is work
+  // A change of a slot's ok bit opens the gate so that the ring copy follows
+  // the fetcher even while no lane is active.
+  wire ring_change = (ring_luma_ok != luma_ok) | (ring_chroma_ok != chroma_ok);
+  wire active      = (|req_valid) | (|busy) | (|return_busy) | (|bank_busy) | (|req_credit)
+                   | fill_valid | fill_head_valid | subst_busy | ring_change;
+
+  lsr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (active | ~rst_n),
+    .test_enable (1'b0),
+    .gclk        (gclk)
+  );
+
+endmodule
