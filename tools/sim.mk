@@ -8,3 +8,7 @@ SIM_FOURSTATE = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --seed $(
 
 # The same run of a netlist with the kit's cell models, without their delays
 SIM_FOURSTATE_NETLIST = $(SIM_FOURSTATE) -nospecify
+
+# Two-state build of a bench into a binary, with the options of the open
+# compiled simulator, for the unit benches and the sign-off bench
+SIM_VERILATE = poppy verilate
