@@ -31,7 +31,7 @@ test: $(BUILD)/Vtb_coord_gen
 
 $(BUILD)/Vtb_coord_gen: $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD) $(SOURCES)
+	$(SIM_VERILATE) $(VERILATOR_FLAGS) -Mdir $(BUILD) $(SOURCES)
 
 clean:
 	rm -rf $(BUILD)

@@ -27,7 +27,7 @@ done
 
 echo "[lane] building P=$pixels in $build"
 mkdir -p "$build"
-verilator --binary --timing -j 4 -O2 \
+${SIM_VERILATE:?the simulator command, from the Makefile} --binary --timing -j 4 -O2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --x-assign unique --x-initial unique \
   -GPIXELS="$pixels" -GSEED="$seed" \

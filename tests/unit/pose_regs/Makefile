@@ -45,11 +45,11 @@ regs: $(BUILD)/regs/Vtb_regs
 
 $(BUILD)/pose/Vtb_pose: $(POSE_SOURCES)
 	mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) --top-module tb_pose -Mdir $(@D) $(POSE_SOURCES) > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+	$(SIM_VERILATE) $(VERILATOR_FLAGS) --top-module tb_pose -Mdir $(@D) $(POSE_SOURCES) > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 $(BUILD)/regs/Vtb_regs: $(REGS_SOURCES)
 	mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) --top-module tb_regs -Mdir $(@D) $(REGS_SOURCES) > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+	$(SIM_VERILATE) $(VERILATOR_FLAGS) --top-module tb_regs -Mdir $(@D) $(REGS_SOURCES) > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
