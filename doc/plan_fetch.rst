@@ -1,0 +1,494 @@
+Row fetcher
+===========
+
+The row fetcher (``row_fetch``, instance ``u_fetch``) reads the decoded source
+rows from memory over AXI4 and writes them into the ring of each eye's
+row-strip cache. It works on four streams: luma and CbCr of eye 0 and of
+eye 1. Each stream has its own slot table, its own pointers and its own frame
+tag, and the four streams share one table pipeline, one read master and one
+fill port.
+
+The protocol state is kept in core_clk. The noc_clk side holds the token
+port, the AXI4 address register, the count of outstanding bursts and the
+descriptors of those bursts. Three asynchronous FIFOs with Gray pointers
+(``lsr_async_fifo``) connect the two sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - Direction
+     - Entries
+     - Contents
+   * - tokens
+     - noc_clk to core_clk
+     - 4
+     - eye, plane, frame tag and row of a token (22 bits)
+   * - read requests
+     - core_clk to noc_clk
+     - 8
+     - word address, beats less one, and the burst's descriptor (56 bits)
+   * - read data
+     - noc_clk to core_clk
+     - 8
+     - a beat with its descriptor, word number and error flag (146 bits)
+
+Normal operation
+----------------
+
+Tokens and frames
+~~~~~~~~~~~~~~~~~
+
+A token says that its row and every earlier row of its frame, eye and plane
+are complete in memory. The core side keeps, for each eye, the newest frame
+tag seen in a token and, for each plane, the highest row count of that tag.
+A tag counts as newer when it is ahead of the kept tag by 1 to 127 (modulo
+256). A newer tag restarts the counts of both planes of its eye.
+
+At ``frame_go`` each eye takes the newest tag and its counts as the frame to
+fetch, and every slot becomes free. Tokens with that tag raise the stream's
+token count during the frame. Tokens of a later tag only update the kept
+values, which the next ``frame_go`` takes. An eye that has seen no token
+fetches nothing in that frame.
+
+The frame that a running frame reads must stay unchanged in memory until the
+frame ends, for example by committing alternate bases for alternate frames.
+The header check cannot see a row that the decoder starts to overwrite after
+its header was read.
+
+Memory reads
+~~~~~~~~~~~~
+
+Row ``r`` of a stream starts at ``BASE + r*ROW_STRIDE`` with its 16-byte
+header (tag in bits 7:0, row in bits 19:8). The pixels follow at 16 bytes,
+``ceil(SRC_WIDTH/16)`` words in all. CbCr streams have ``SRC_HEIGHT/2`` rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - ``axi_arlen``
+     - Address
+   * - header
+     - 0
+     - the row start
+   * - pixel burst
+     - 15, less at the row end or at a 4 KB boundary
+     - the next pixel word of the row
+
+Every burst uses ARID 0, ``axi_arsize`` 4 and INCR. A row of 2,048 pixels is
+one header read and eight bursts of 16 beats when the pixel words start on a
+256-byte boundary. Otherwise a burst is cut at each 4 KB boundary, because
+AXI4 forbids an INCR burst that crosses one, and the row takes one more
+burst per boundary. Up to 16 bursts are outstanding, counted on the noc side
+from the address handshake to the last beat.
+
+Slot states
+~~~~~~~~~~~
+
+Luma row ``r`` can only use slot ``r mod 32`` and CbCr row ``r`` slot
+``r mod 16``. Each slot holds a row number and one of these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - ``ring_*_ok``
+   * - ``FREE``
+     - no row
+     - 0
+   * - ``HEAD``
+     - speculative header read in flight, row beyond the token count
+     - 0
+   * - ``WAIT``
+     - the header was stale, the row waits for its token
+     - 0
+   * - ``FULL``
+     - token seen, header and pixels requested, header not yet back
+     - 0
+   * - ``PIXL``
+     - header matched, pixel words being written
+     - 0
+   * - ``SKIP``
+     - token seen but the header did not match, pixels discarded
+     - 0
+   * - ``DONE``
+     - every word written and the header matched
+     - 1
+   * - ``FAIL``
+     - header mismatch or an error response, not retried in this frame
+     - 0
+
+A header matches when its response is OKAY, its tag equals the eye's frame
+tag and its row field equals the slot's row. A pixel beat with an error
+response fails its row.
+
+Allocation and the retire bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane reports with ``row_low`` the lowest luma row that its last complete
+output row read. For each eye the fetcher takes the minimum over its four
+lanes, less ``cfg_reserve`` rows, as the luma retire bound, and half of it
+as the CbCr bound. The bound never moves back within a frame and returns to
+0 at ``frame_go``. Rows below the bound are retired.
+
+Each stream allocates its rows in ascending order from
+``max(fill pointer, bound)``. A row is allocated when all of these hold:
+
+* the row is inside the image,
+* the row lies within the ring above the bound (``bound + 31`` luma,
+  ``bound + 15`` CbCr),
+* the row is below the token count plus ``cfg_spec_ahead``,
+* two job credits are free.
+
+A row below the token count becomes ``FULL`` and its header and pixels are
+requested together. A row at or above the token count becomes ``HEAD`` and
+only its header is requested. A separate confirm pointer follows the token
+count and moves ``WAIT`` rows to ``FULL``.
+
+Table pipeline
+~~~~~~~~~~~~~~
+
+Stage 0 picks one operation per cycle: a row end first, then a returned
+header, then an allocation or a confirmation of one stream, taken in a
+rotating order, with a confirmation before an allocation of the same stream.
+Stage 1 reads the slot, and takes the stage 2 result when stage 2 writes the
+same slot in that cycle. Stage 2 computes the new state, writes the table and
+the pointers, and queues the read job. A stream is not picked while an
+allocation or confirmation of it is in stage 1 or 2. The window top and the
+token limit are registered, one cycle late, which can only delay an
+allocation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Slot state in stage 2
+     - Result
+   * - allocation
+     - ``DONE`` with the same row
+     - kept, the pointer moves on
+   * - allocation
+     - ``HEAD``, ``FULL``, ``PIXL``, ``SKIP``
+     - waits, tried again later
+   * - allocation
+     - any other
+     - ``FULL`` and a header and pixel job, or ``HEAD`` and a header job
+   * - confirmation
+     - ``WAIT`` with the same row
+     - ``FULL`` and a header and pixel job
+   * - header
+     - ``HEAD``
+     - match: ``PIXL`` and a pixel job; stale with the token seen: ``FULL``
+       and a header and pixel job; stale: ``WAIT``
+   * - header
+     - ``FULL``
+     - match: ``PIXL``; stale: ``SKIP``
+   * - row end
+     - ``PIXL`` or ``SKIP``
+     - ``DONE`` when ``PIXL`` and no beat had an error, else ``FAIL``
+
+The job queue holds eight jobs and is guarded by eight credits. An
+allocation takes two credits and a confirmation one. A ``FULL`` allocation
+gives one back, and a ``HEAD`` slot keeps its second credit for the job that
+its header decides, so a returning header always finds room.
+
+Fill port
+~~~~~~~~~
+
+Pixel beats go to the fill port of the eye's cache through an output
+register and a skid register, so ``fill_ready`` reaches only flip-flops.
+``fill_valid`` has one bit per eye, and ``fill_plane``, ``fill_slot``,
+``fill_word`` and ``fill_data`` are shared. A slot's ok bit falls at the
+stage 2 write of its allocation, at least one header round trip through two
+crossings before its first fill word. It rises at the third core_clk edge
+after the handshake of the row's last word.
+
+Supported warp range
+--------------------
+
+The ring holds every row that the lanes read while the rows that each output
+row reads fit between the bound and the ring's top. Take ``D`` as the number
+of luma rows between the lowest and the highest source row that one output
+row of an eye reads, ``s`` as the source rows per output row, and ``R`` as
+``cfg_reserve``. The lanes of an eye are within one output row of each
+other. No row is repeated when:
+
+* luma: ``D + s + 2 + R <= 32``,
+* CbCr: ``D + s + 2 + R <= 26``, which is the tighter one.
+
+``R`` must cover the largest upward move, in luma rows, of an output row's
+lowest source row between two row reports, which includes a pose change
+between a slice's deadline and its tiles' pose latch. For a roll ``a`` over a
+source width ``W``, ``D`` is about ``W*tan(a) + 1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source width
+     - ``R``
+     - Largest roll at ``s = 1``
+   * - 2,048
+     - 4
+     - 0.50 degrees
+   * - 2,048
+     - 0
+     - 0.61 degrees
+   * - 1,024
+     - 4
+     - 1.01 degrees
+
+Rows outside this range are served by the cache's neighbour substitution,
+and the ``REPEATS`` counter counts them.
+
+The fetcher starts reading a frame at ``frame_go``, one cycle before the
+lanes start. A 2,048-pixel row takes 129 beats, so the first rows of a frame
+arrive a few microseconds after the lanes ask for them, and the first output
+rows of a frame can be substituted unless frame control starts the fetcher
+earlier.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - token for a row whose speculative header is in flight
+     - the header decides: a match makes the row ``PIXL`` with no second
+       header read; a stale header makes it ``FULL``, so it is read again
+       with a new header
+   * - token for a row in ``WAIT``
+     - the confirmation makes it ``FULL``
+   * - token for a resident row (``DONE``) or one being written
+     - no change, the confirm pointer moves past it
+   * - token of a later frame
+     - updates only the kept tag and counts, used at the next ``frame_go``
+   * - fill word against a lane read of the same slot
+     - cannot meet: the slot's ok bit is 0 from the allocation until 3
+       cycles after the last word, and the cache substitutes or holds back
+       a request whose slot is not complete
+   * - allocation of a slot whose previous row is still being read
+     - waits until that row is ``DONE`` or ``FAIL``
+   * - row end and returned header in one cycle
+     - the row end goes first, the header one cycle later
+   * - ``frame_go`` with reads in flight
+     - every slot becomes free, and beats are discarded until all reads
+       issued before it have returned; nothing is allocated meanwhile
+   * - a lane report that would lower the bound
+     - the bound keeps its value
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Driven by
+     - Closes
+   * - ``tok_ready``
+     - noc_clk flip-flop
+     - at the first noc_clk edge after either synchronized reset asserts
+   * - ``axi_arvalid``
+     - noc_clk address register
+     - at the first noc_clk edge after ``noc_rst_noc_n`` asserts; a core
+       reset leaves it
+   * - ``axi_rready``
+     - noc_clk flip-flop
+     - at the first noc_clk edge after ``noc_rst_noc_n`` asserts; it is 1
+       during a core reset
+   * - ``fill_valid``
+     - core_clk register
+     - cleared with the core reset
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The core side returns to its reset state: no frame, every slot free, no
+token seen. Both sides of the three FIFOs are cleared, and ``tok_ready``
+closes. The address register keeps a waiting request until its handshake,
+as AXI4 requires. The noc side sets its discard count to the outstanding
+bursts plus the waiting one, keeps ``axi_rready`` at 1 and drops every beat
+until that count reaches 0. Because ARID is single, these beats come before
+any beat of a burst issued after the reset. The fetcher reads nothing until
+the next ``frame_go``, and the first token after the reset restores the
+counts, because tokens are cumulative.
+
+Noc reset alone
+~~~~~~~~~~~~~~~
+
+The interconnect is reset with ``noc_rst_n``, so every outstanding read is
+lost. The noc side clears its address register, counts and descriptors, and
+``tok_ready``, ``axi_arvalid`` and ``axi_rready`` close. While
+``noc_rst_core_n`` is low the core side abandons its reads: every slot in
+``HEAD``, ``WAIT``, ``FULL``, ``PIXL`` or ``SKIP`` becomes free, the pointers
+return to the bound, the job queue, the issue engine and the credits are
+cleared, and a row end still in the fill port raises nothing. ``DONE`` and
+``FAIL`` slots, the frame tags and the token counts are kept, so allocation
+then reissues exactly the abandoned rows. Tokens in the FIFO are lost. The
+decoder, which is reset with the interconnect, sends the next token again.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``core_rst_n`` and ``noc_rst_n`` must each stay low for at least 3 ns for the
+fetcher. Each must span a rising edge of both core_clk and noc_clk, so that
+both sides of every crossing clear and the noc side takes its discard count
+during the reset. Three noc_clk periods give that with margin. The top's
+minimum is the largest over all units.
+
+Protocol models
+---------------
+
+Two Murphi models in ``models/`` check the protocol, and ``make -C models
+model`` builds and runs them with Rumur (4 threads, 300 s limit each). The
+run fails on any error, deadlock or time-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Run time
+   * - ``fetch_messages.m``
+     - 4 slots, 5 rows, 2 frames, 1 speculative row, reserve 1, 2 words a
+       row, 2 jobs, 2 bursts outstanding, FIFOs of 1
+     - 11,559,280
+     - 96 s to 106 s
+   * - ``fetch_pipeline.m``
+     - 2 slots, 3 rows, 1 speculative row, 2 words a row, 2 jobs, 2 reads
+     - 1,102,928
+     - 44 s
+
+The message model has the decoder, the token port, the three crossings, the
+address register, the discard count, an in-order interconnect, the slot
+table and a lane, with core and noc resets at any step. A message that a
+state does not expect is an error. It checks that every beat delivered
+matches its request, that no beat from before a reset is delivered, that a
+live read always owns its slot, that a lane reads its row or a substitute
+and never a wrong row, the discard count, the credit count, and that the
+read path never stops. A drain phase then stops new input, and a state from
+which the fetcher cannot settle is a deadlock. It leaves out the second eye
+and plane, the four lanes (one minimum stands for them), the pose, bursts
+(a row is one pixel read of two words), the address and the row field of the
+header, and it gives each frame its own buffer.
+
+The pipeline model runs the table pipeline cycle by cycle with stages 0 to
+2, the bypass, the pointer lock, the registered limits, the credits, the job
+queue, the issue engine, a read queue and the fill port, against a memory,
+decoder and lane that may act in any cycle. It checks the entry that stage 2
+works on, the pointers under an operation, that a row becomes ``DONE`` only
+with every word written, a matching header and the ok delay, and progress
+while draining. It leaves out the other three streams, which only share the
+stage 0 pick, the skid register of the fill port, the address arithmetic and
+the crossings, which it replaces by a reset rule that abandons the reads.
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each finding was seen as a counterexample, on an earlier version or on a
+copy with the fix taken out, and each has a case in the unit testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Decision
+     - Testbench case
+   * - A matching speculative header at the head of the read data could not
+       queue its pixel job because new header jobs filled the queue, and
+       those waited behind the read data (deadlock, 2,222,538 states)
+     - a speculative allocation takes two credits and keeps one for the job
+       that its header decides
+     - ``header_job_credit``
+   * - A discard count without the waiting address request let that
+       burst's beats through as answers to new reads (invariant fails in
+       467 states)
+     - the address register is cleared only by the noc reset, and the count
+       includes its request
+     - ``core_reset_ar_held``
+   * - A token that arrived while a stale speculative header was in flight
+       left the row in ``WAIT`` behind the confirm pointer, and it was never
+       read (no progress, 461,699 states)
+     - a stale header of a row whose token has come makes it ``FULL``
+     - ``token_race``
+   * - Without the stage 2 to stage 1 bypass, stage 2 worked on an old entry
+       (8,484 states)
+     - stage 1 takes stage 2's result for the same slot
+     - ``token_race``, ``rows_land``
+   * - Without the pointer lock, a second allocation of a stream read a
+       pointer that the first then changed
+     - a stream is not picked while its allocation or confirmation is in
+       stage 1 or 2
+     - ``rows_land``
+
+Besides these, the following were decided here: the frame tag is taken per
+eye at ``frame_go``; a newer tag is one ahead by 1 to 127; reads in flight at
+``frame_go`` are flushed rather than tagged; a row whose header fails after
+its token is not retried in the frame; bursts are cut at 4 KB boundaries and
+at the row end; the fetcher reads nothing after a core reset until the next
+``frame_go``.
+
+Unit testbench
+--------------
+
+``tests/unit/row_fetch/run.sh`` builds the testbench in the simulator and
+runs 13 cases (``SEED`` selects the random stalls). An AXI4 slave with random
+address and data stalls checks the address channel rules, the 4 KB rule and
+the 16-burst limit, and a cache model with random ``fill_ready`` checks every
+row's words, its slot and the ok bit timing when the ok bit rises.
+
+Top testbench cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Scenario
+     - Expected outcome
+   * - ``fetch_decoder_early``
+     - every token arrives before ``frame_go``, zero warp
+     - ``REPEATS`` stays 0, pixels match the reference model
+   * - ``fetch_spec_hit``
+     - rows written ahead of their tokens, ``cfg_spec_ahead`` 4
+     - rows land before their tokens, ``REPEATS`` 0
+   * - ``fetch_stale_header``
+     - rows beyond the newest token still hold the previous frame
+     - no pixel burst of those rows before their tokens, then they land
+   * - ``fetch_late_token``
+     - tokens arrive after the lanes need the rows
+     - those rows are substituted and counted, later rows land
+   * - ``fetch_missing_row``
+     - one row's token never arrives before the lanes pass it
+     - the row is repeated from a neighbour, nothing hangs
+   * - ``fetch_bad_header``
+     - a token for a row whose header has the wrong tag
+     - the row fails and is substituted, other rows land
+   * - ``fetch_largest_roll``
+     - the largest roll of the warp range table at 2,048 pixels
+     - ``REPEATS`` stays 0
+   * - ``fetch_pose_jump``
+     - a pose change of ``cfg_reserve`` rows upward between slices
+     - ``REPEATS`` stays 0
+   * - ``fetch_core_reset_ar_held``
+     - core reset alone at 3 ns while ``axi_arvalid`` is 1 and
+       ``axi_arready`` is 0
+     - ``axi_arvalid`` and ``axi_araddr`` hold, the burst's beats are
+       dropped, the next frame is correct
+   * - ``fetch_noc_reset``
+     - noc reset alone at 3 ns with bursts outstanding
+     - the rows in flight are read again and land, resident rows stay
+   * - ``fetch_first_access``
+     - a token held on ``tok_valid`` through each reset
+     - taken once after the reset ends
+   * - ``fetch_frame_flush``
+     - ``frame_go`` with reads in flight
+     - no beat of the old frame reaches the cache
+   * - ``fetch_4k_boundary``
+     - ``ROW_STRIDE`` and bases that put bursts across 4 KB boundaries
+     - no burst crosses one, rows land
