@@ -415,3 +415,117 @@ Crossings
      - any
      - partner domains
      - ``lsr_sync`` of the asserted reset
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The lanes sit in a row along the south
+edge, each under the part of its eye's row-strip cache that it reads most,
+and every port but the links enters at the north edge, where the row
+fetcher, the pose unit and the registers sit between the two arrays. The
+flow's floorplan scripts find every lane, bank and port by query and compute
+each position from the sizes below, so you change a size in the level's
+settings and not in the placement code.
+
+Lane
+~~~~
+
+A lane is 99.792 um wide, the 100 um of the plan rounded to 231 steps of
+0.432 um, so that its sites and its M5 pin tracks line up with the top's.
+Its height follows from the cells that enter placement, each flip-flop
+counted as the scan flip-flop that replaces it: the core is sized so that
+these cells fill 68% of it, with a margin of 1.08 um all round, and the
+height is rounded up to two rows (0.54 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Signal routing
+     - M2 to M6
+   * - Supply grid
+     - M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch), M6 straps
+       (0.288 um, 5.4 um pitch), which are the lane's supply pins
+   * - Pins
+     - ``tx_*`` on the south edge, every other port on the north edge, on M5
+   * - Well taps
+     - every 25 um in each row, staggered, and at each row end
+
+Top
+~~~
+
+The die is 850.176 um wide: eight lanes, seven 6 um gaps and a margin of
+about 4.8 um at each side. Its height is the width over 3.4, unless the lanes
+and arrays need more, and it is rounded up to 2.16 um. The lanes stand
+4.32 um above the south edge, so that the links reach their ports in that
+band, and the placement rows start at the lanes' south edge.
+
+Each eye's 24 banks stand in two rows of six pairs. In a pair the west bank
+is placed MY and the east bank R0, so that the pins of both face a 12 um
+channel between them. Pairs stand back to back 1.936 um apart, and the two
+rows 8.64 um apart, which makes an array 282.32 um by 176.64 um. The array
+is centered over its eye's four lanes, 12 um above them. The banks of one
+512-pixel source region stand together, west to east in the order of the
+lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Luma banks (south row, north row)
+     - CbCr banks
+     - Pair columns
+   * - 0
+     - 0, 1; 2, 3
+     - 16, 17 (south row)
+     - 0 and half of 1
+   * - 1
+     - 4, 5; 6, 7
+     - 18, 19 (north row)
+     - 2 and half of 1
+   * - 2
+     - 8, 9; 10, 11
+     - 20, 21 (south row)
+     - 3 and half of 4
+   * - 3
+     - 12, 13; 14, 15
+     - 22, 23 (north row)
+     - 5 and half of 4
+
+Rows are cut 1.08 um around every macro, and row pieces shorter than 8 um,
+which can't hold a tap, are dropped. So no cell stands in the lane gaps or
+between banks back to back. A hard keep-out also covers each lane gap. In
+each bank pin channel the placement density is held to 40%, so that the
+267 pins that each bank brings out on M4 can be wired, and the crossbar's
+bank address registers still find room there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Signal routing
+     - M2 to M7
+   * - Supply grid
+     - M1 and M2 rails, M5 and M6 straps (10.8 um pitch), M7 straps
+       (0.544 um, 21.6 um pitch) that take up the lanes' M6 straps, and an
+       M8 and M9 mesh (1.6 um straps, 25 um pitch, so that each rail has a
+       strap every 50 um) that carries nothing but the supply; the grid is
+       fed from bumps on M9
+   * - Pins
+     - ``tx0_*`` to ``tx7_*`` on the south edge under their lanes, every
+       other port on the north edge, on M5
+   * - Bank supply
+     - the banks' M4 rails are joined to the M5 straps above them
+
+Scan flip-flops are swapped in right after the floorplan at both levels.
+ASAP7's scan flip-flop (SDFH) has only an inverted output, as does the
+DFFHQN that it replaces, so a chain inverts at every stage. The chains are to
+be stitched by location after global placement; the trial placements have
+none yet.
+
+The trial netlist gives lanes of 99.792 x 86.4 um, twice the height that
+the plan assumed, because 45% of a lane's cells are registers. The lanes and
+arrays then need a die of 850.176 x 291.6 um (2.92:1), so the trial floorplan
+misses the 3.4:1 outline until the lane's area comes down.

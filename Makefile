@@ -1,0 +1,243 @@
+# Meaford-LSR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+# Threads of every run, pinned so that layouts repeat exactly
+THREADS ?= 6
+PIXELS ?= 2
+
+BUILD := build
+RTL_DIR ?= rtl
+SDC_DIR ?= constraints
+LANE := lsr_lane
+TOP := meaford_lsr
+LANE_DIR := $(BUILD)/$(LANE)
+TOP_DIR := $(BUILD)/$(TOP)
+
+include tools/tools.mk
+
+# ASAP7 views, used where the kit installs them
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(ASAP7)/lib/NLDM
+VTS := RVT LVT SLVT
+VT_TAGS := R L SL
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+BANK_LIB := $(LIB_DIR)/fakeram_256x128.lib
+BANK_LEF := $(ASAP7)/lef/fakeram_256x128.lef
+
+export FLOW_PLATFORM := $(ASAP7)
+export FLOW_TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+export FLOW_CELL_LEFS := $(foreach tag,$(VT_TAGS),$(ASAP7)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export FLOW_LIBS_SS := $(call corner_libs,SS)
+export FLOW_LIBS_FF := $(call corner_libs,FF)
+export FLOW_LIBS_TT := $(call corner_libs,TT)
+export FLOW_THREADS := $(THREADS)
+export FLOW_DONT_USE = $(DONT_USE)
+
+# Cells that synthesis leaves out: tiny cells that crowd pins, scan and
+# latch cells, and DFFHQx4, which has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
+
+# RTL by level; the top reads the lane as a black box
+RTL_COMMON = $(sort $(wildcard $(RTL_DIR)/common/*.v))
+RTL_LANE = $(RTL_COMMON) $(sort $(wildcard $(RTL_DIR)/lane/*.v))
+RTL_TOP = $(RTL_COMMON) $(sort $(wildcard $(RTL_DIR)/top/*.v)) $(RTL_DIR)/lane/$(LANE).v
+LANE_SDC = $(SDC_DIR)/$(LANE).func.sdc
+TOP_SDC = $(SDC_DIR)/$(TOP).func.sdc
+
+stage_flow = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_HOOKS)
+LANE_VIEWS = $(LANE_DIR)/$(LANE).lef $(foreach c,ss ff tt,$(LANE_DIR)/$(LANE)_$(c).lib)
+
+.PHONY: FORCE synth floorplan place views lane-synth lane-floorplan lane-place \
+  lane-views top-synth top-floorplan top-place check-floorplan check-slack \
+  pictures counts ci-flow ci signoff-early clean env
+FORCE:
+
+# Write the hashes of a stage's inputs, and touch the file only when they
+# change, so that a stage is redone for new content and never for new dates
+define stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.inputs=) changed"; fi
+endef
+
+# Run one layout stage of a level: $(call layout,LEVEL,STAGE[,RUN,SETTINGS]),
+# where RUN names the log of one of several runs of a stage
+define layout
+	@echo "$(or $(3),$(2)) $(1): started $$(date +%T)"
+	@start=$$(date +%s); \
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) $(FLOW_ENV_$(1)) $(4) \
+	  $(PNR) -log $(BUILD)/$(1)/logs/$(or $(3),$(2)).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/logs/$(or $(3),$(2)).log; exit 1; }; \
+	grep '^flow:' $(BUILD)/$(1)/logs/$(or $(3),$(2)).log | sed 's/^flow:/  /'; \
+	echo "$(or $(3),$(2)) $(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+synth: lane-synth top-synth
+floorplan: lane-floorplan top-floorplan
+place: lane-place top-place
+views: lane-views
+
+lane-synth: $(LANE_DIR)/1_synth.v
+lane-floorplan: $(LANE_DIR)/2_floorplan.odb
+lane-place: $(LANE_DIR)/3_place.odb
+lane-views: $(LANE_VIEWS)
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-place: $(TOP_DIR)/3_place.odb
+
+# Synthesis
+SYNTH_SETTINGS = PIXELS=$(PIXELS) DONT_USE=$(DONT_USE) SYNTH=$(SYNTH_VERSION)
+
+$(LANE_DIR)/1_synth.inputs: FORCE
+	$(call stamp,tools/synth.tcl $(RTL_LANE) $(LANE_SDC) $(BANK_LIB),$(SYNTH_SETTINGS))
+
+# The top reads the lane's slow timing model, or none at all for counts
+TOP_LANE_LIB ?= $(LANE_DIR)/$(LANE)_ss.lib
+
+$(TOP_DIR)/1_synth.inputs: $(TOP_LANE_LIB) FORCE
+	$(call stamp,tools/synth.tcl $(RTL_TOP) $(TOP_SDC) $(BANK_LIB) $(TOP_LANE_LIB),$(SYNTH_SETTINGS))
+
+$(LANE_DIR)/1_synth.v: export SYNTH_TOP := $(LANE)
+$(LANE_DIR)/1_synth.v: export SYNTH_RTL = $(RTL_LANE)
+$(LANE_DIR)/1_synth.v: export SYNTH_SDC = $(LANE_SDC)
+$(LANE_DIR)/1_synth.v: export SYNTH_LIBS = $(FLOW_LIBS_SS) $(BANK_LIB)
+$(TOP_DIR)/1_synth.v: export SYNTH_TOP := $(TOP)
+$(TOP_DIR)/1_synth.v: export SYNTH_RTL = $(RTL_TOP)
+$(TOP_DIR)/1_synth.v: export SYNTH_SDC = $(TOP_SDC)
+$(TOP_DIR)/1_synth.v: export SYNTH_LIBS = $(FLOW_LIBS_SS) $(BANK_LIB) $(TOP_LANE_LIB)
+$(TOP_DIR)/1_synth.v: export SYNTH_BLACKBOXES := $(LANE)
+%/1_synth.v: export SYNTH_PIXELS = $(PIXELS)
+%/1_synth.v: export SYNTH_DONT_USE = $(DONT_USE)
+%/1_synth.v: export SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
+%/1_synth.v: export SYNTH_OUT = $@
+%/1_synth.v: export SYNTH_REPORTS = $(@D)/reports
+%/1_synth.v: export THREADS := $(THREADS)
+
+%/1_synth.v: %/1_synth.inputs
+	@echo "synth $(SYNTH_TOP): $(words $(SYNTH_RTL)) files, PIXELS=$(PIXELS), started $$(date +%T)"
+	@start=$$(date +%s); \
+	$(SYNTH) > $(@D)/logs/1_synth.log 2>&1 || { tail -40 $(@D)/logs/1_synth.log; exit 1; }; \
+	tclsh scripts/count_cells.tcl $@ | tee $(@D)/reports/synth_counts.txt | sed 's/^/  /'; \
+	echo "synth $(SYNTH_TOP): done in $$(( $$(date +%s) - start )) s"
+
+# Floorplan, placement and the lane's views
+FLOW_ENV_$(LANE) = FLOW_SDC=$(LANE_SDC)
+FLOW_ENV_$(TOP) = FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LEFS="$(BANK_LEF) $(LANE_DIR)/$(LANE).lef" \
+  FLOW_MACRO_LIBS_SS="$(BANK_LIB) $(LANE_DIR)/$(LANE)_ss.lib"
+LAYOUT_SETTINGS = THREADS=$(THREADS) PNR=$(PNR_VERSION) DONT_USE=$(DONT_USE)
+
+$(LANE_DIR)/2_floorplan.inputs: $(LANE_DIR)/1_synth.v FORCE
+	$(call stamp,$< $(LANE_SDC) $(call stage_flow,$(LANE),floorplan),$(LAYOUT_SETTINGS))
+$(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_floorplan.inputs
+	$(call layout,$(LANE),floorplan)
+
+$(LANE_DIR)/3_place.inputs: $(LANE_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< $(LANE_SDC) $(call stage_flow,$(LANE),place),$(LAYOUT_SETTINGS))
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_place.inputs
+	$(call layout,$(LANE),place)
+
+$(LANE_DIR)/views.inputs: $(LANE_DIR)/3_place.odb FORCE
+	$(call stamp,$< $(LANE_SDC) $(call stage_flow,$(LANE),views),$(LAYOUT_SETTINGS))
+$(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/views.inputs
+	$(call layout,$(LANE),views,views_$*,FLOW_CORNER=$*)
+$(LANE_DIR)/$(LANE).lef: $(LANE_DIR)/$(LANE)_ss.lib
+	@test -f $@
+
+$(TOP_DIR)/2_floorplan.inputs: $(TOP_DIR)/1_synth.v $(LANE_VIEWS) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_SDC) $(BANK_LEF) $(call stage_flow,$(TOP),floorplan),$(LAYOUT_SETTINGS))
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.inputs
+	$(call layout,$(TOP),floorplan)
+
+$(TOP_DIR)/3_place.inputs: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(LANE_VIEWS) $(call stage_flow,$(TOP),place),$(LAYOUT_SETTINGS))
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.inputs
+	$(call layout,$(TOP),place)
+
+# Checks of the placed levels
+OPENROAD ?= openroad
+CHECK_LEFS_$(LANE) :=
+CHECK_LEFS_$(TOP) = $(BANK_LEF) $(LANE_DIR)/$(LANE).lef
+
+define check_floorplan
+	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/3_place.def CHECK_LEFS="$(CHECK_LEFS_$(1))" \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1 \
+	  || status=1; \
+	grep '^check' $(BUILD)/$(1)/logs/check_floorplan.log;
+endef
+
+check-floorplan: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+	@status=0; \
+	$(call check_floorplan,$(LANE)) \
+	$(call check_floorplan,$(TOP)) \
+	exit $$status
+
+check-slack: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+	@tclsh scripts/check_slack.tcl $(BUILD) $(LANE) $(TOP)
+
+signoff-early: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+	@for level in $(LANE) $(TOP); do \
+	  echo "signoff early $$level: started $$(date +%T)"; \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/3_place.def \
+	    > $(BUILD)/$$level/logs/signoff_early.log 2>&1 || status=1; \
+	  tail -3 $(BUILD)/$$level/logs/signoff_early.log; \
+	done; exit $${status:-0}
+
+# Pictures of the placed levels, written where the documents take them
+PICTURES := $(BUILD)/pictures
+pictures: $(PICTURES)/$(LANE)_placed.png $(PICTURES)/$(TOP)_placed.png
+$(PICTURES)/%_placed.png: $(BUILD)/%/3_place.odb
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$(BUILD)/$*/3_place.def PICTURE_LEFS="$(CHECK_LEFS_$*)" PICTURE_WIDTH=800 \
+	  PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	@echo "picture $*: $@"
+
+# Continuous integration: the benches and checks of every level, the flow at
+# full size as far as it goes, and the checks of the placed levels
+ci-flow: place check-slack
+
+ci:
+	@passed=0; failed=0; \
+	step() { echo "ci: $$1"; if "$${@:2}"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; fi; }; \
+	for level in $(LANE) $(TOP); do \
+	  step "$$level lock, design and bench" signoff run signoff/$$level.toml --only lock,design,bench; \
+	done; \
+	step "flow through placement" $(MAKE) --no-print-directory ci-flow; \
+	if [ -f $(TOP_DIR)/3_place.odb ]; then \
+	  step "early sign-off of the placed levels" $(MAKE) --no-print-directory signoff-early; \
+	  step "floorplan and scan check" $(MAKE) --no-print-directory check-floorplan; \
+	fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Cell counts at both values of PIXELS, the second from a copy of the RTL
+# whose every PIXELS default is 1
+COUNTS := $(BUILD)/counts
+counts:
+	@rm -rf $(COUNTS)/p1/rtl && mkdir -p $(COUNTS)/p1
+	@cp -r $(RTL_DIR) $(COUNTS)/p1/rtl
+	@sed -i -E 's/(parameter\s+PIXELS\s*=\s*)2\b/\11/' $$(find $(COUNTS)/p1/rtl -name '*.v')
+	@echo "counts: $$(grep -rlE 'parameter\s+PIXELS\s*=\s*1' $(COUNTS)/p1/rtl | wc -l) files set to PIXELS = 1"
+	$(MAKE) --no-print-directory lane-synth top-synth BUILD=$(COUNTS)/p2 TOP_LANE_LIB=
+	$(MAKE) --no-print-directory lane-synth top-synth BUILD=$(COUNTS)/p1 TOP_LANE_LIB= \
+	  RTL_DIR=$(COUNTS)/p1/rtl PIXELS=1
+	@for p in p2 p1; do for level in $(LANE) $(TOP); do \
+	  echo "$$p $$level $$(tr '\n' ' ' < $(COUNTS)/$$p/$$level/reports/synth_counts.txt)"; done; done \
+	  | tee $(COUNTS)/counts.txt
+
+clean:
+	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP) $(BUILD)/counts $(BUILD)/pictures
+
+# Print the flow's environment, for a session by hand: eval $(make -s env)
+env:
+	@$(foreach v,FLOW_PLATFORM FLOW_TECH_LEF FLOW_CELL_LEFS FLOW_LIBS_SS FLOW_LIBS_FF FLOW_LIBS_TT FLOW_THREADS FLOW_HOOKS FLOW_DONT_USE,echo 'export $(v)="$($(v))";';)

@@ -1,0 +1,20 @@
+# Lane placement
+
+source [file dirname [info script]]/setup.tcl
+load_stage 2_floorplan
+apply_routing_layers
+run_hook settings
+
+# Place for timing at the slow corner, with ideal clocks
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+cap_slvt_share $slvt_limit
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place

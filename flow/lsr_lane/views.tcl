@@ -1,0 +1,30 @@
+# Lane views for the top
+
+source [file dirname [info script]]/setup.tcl
+set corner [flow_env FLOW_CORNER ss]
+
+# Time the lane without the drivers of its ports, which the top's own cells
+# stand in for; a driver would be counted into every arc of the model
+read_db $results/3_place.odb
+read_views $corner
+set source [open [flow_env FLOW_SDC]]
+set constraints [open $results/views.sdc w]
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*set_driving_cell} $line]} {
+    puts $constraints $line
+  }
+}
+close $source
+close $constraints
+read_sdc $results/views.sdc
+source [flow_env FLOW_PLATFORM]/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name lsr_lane_$corner -cell_name lsr_lane $results/lsr_lane_$corner.lib
+flow_note "timing model at $corner written"
+
+# Write the outline once, from the slow session
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $results/lsr_lane.lef
+  flow_note "abstract written"
+}

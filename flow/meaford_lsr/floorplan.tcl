@@ -1,0 +1,201 @@
+# Top floorplan
+
+source [file dirname [info script]]/setup.tcl
+load_netlist meaford_lsr
+set block [ord::get_db_block]
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc last_index {name} {
+  return [lindex [regexp -all -inline {[0-9]+} $name] end]
+}
+
+proc master_size {master} {
+  set master [[ord::get_db] findMaster $master]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# Find the lanes, west to east by their index
+set lanes [lsort -command {apply {{a b} {
+  expr {[last_index [$a getName]] - [last_index [$b getName]]}
+}}} [instances_of $lane_master]]
+if {[llength $lanes] != 8} {
+  error "expected 8 lanes of $lane_master, found [llength $lanes]"
+}
+lassign [master_size $lane_master] lane_width lane_height
+
+# Find each eye's banks by their index in the eye
+set banks {}
+foreach inst [instances_of $bank_master] {
+  if {![regexp $eye_pattern [$inst getName] -> eye]} {
+    error "bank [$inst getName] belongs to no eye"
+  }
+  dict lappend banks $eye [list [last_index [$inst getName]] $inst]
+}
+foreach eye {0 1} {
+  set indexes [lsort -integer [lmap entry [dict get $banks $eye] {lindex $entry 0}]]
+  if {$indexes ne [lsort -integer [dict keys $bank_slots]]} {
+    error "eye $eye has banks $indexes, not 0 to 23"
+  }
+}
+lassign [master_size $bank_master] bank_width bank_height
+
+# Size the die
+set pair_width [expr {2 * $bank_width + $pin_channel}]
+set array_width [expr {6 * $pair_width + 5 * $back_gap}]
+set array_height [expr {2 * $bank_height + $row_gap}]
+set die_width [snap $die_width $outline_step]
+set lane_pitch [expr {$lane_width + $lane_gap}]
+set lane_left [snap [expr {($die_width - 8 * $lane_width - 7 * $lane_gap) / 2}] $outline_step]
+set array_bottom [expr {$lane_bottom + $lane_height + $array_gap}]
+set needed [expr {$array_bottom + $array_height + $array_gap}]
+set die_height [snap [expr {max($die_width / $aspect_ratio, $needed)}] $height_step ceil]
+flow_note [format "die %.3f x %.3f um (%.2f:1), lanes %.3f x %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height]
+if {$needed > $die_width / $aspect_ratio} {
+  flow_note [format "lanes and arrays need %.1f um of height, over the %.1f um of the aspect ratio" \
+    $needed [expr {$die_width / $aspect_ratio}]]
+}
+
+# Start the rows at the lanes' south edge: the band below them carries only
+# the links to their pins
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $lane_bottom $die_width $die_height]
+source $env(FLOW_PLATFORM)/openRoad/make_tracks.tcl
+
+# Place the lanes in a row along the south edge
+set index 0
+foreach lane $lanes {
+  set x [expr {$lane_left + $index * $lane_pitch}]
+  place_macro -macro_name [$lane getName] -location [list $x $lane_bottom] -orientation R0 -exact
+  $lane setPlacementStatus FIRM
+  incr index
+}
+
+# Place each eye's arrays over its lanes: the west bank of a pair is
+# mirrored so that both banks face their pins into the channel between them
+set array_left {}
+foreach eye {0 1} {
+  set west [expr {$lane_left + 4 * $eye * $lane_pitch}]
+  set east [expr {$west + 4 * $lane_width + 3 * $lane_gap}]
+  set left [snap [expr {($west + $east - $array_width) / 2}] 0.048]
+  dict set array_left $eye $left
+  foreach entry [dict get $banks $eye] {
+    lassign $entry index inst
+    lassign [dict get $bank_slots $index] row column
+    set pair [expr {$column / 2}]
+    set x [expr {$left + $pair * ($pair_width + $back_gap)}]
+    if {$column % 2} {
+      set x [expr {$x + $bank_width + $pin_channel}]
+      set orientation R0
+    } else {
+      set orientation MY
+    }
+    set y [expr {$array_bottom + $row * ($bank_height + $row_gap)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+  }
+}
+flow_note [format "arrays %.2f x %.2f um at x %.2f and %.2f, %.2f um above the lanes" \
+  $array_width $array_height [dict get $array_left 0] [dict get $array_left 1] $array_gap]
+
+# Keep cells out of the gaps beside the lanes
+set lane_top [expr {$lane_bottom + $lane_height}]
+create_blockage -region [list 0 $lane_bottom $lane_left $lane_top]
+create_blockage -region [list [expr {$lane_left + 8 * $lane_width + 7 * $lane_gap}] $lane_bottom $die_width $lane_top]
+for {set index 0} {$index < 7} {incr index} {
+  set x [expr {$lane_left + $index * $lane_pitch + $lane_width}]
+  create_blockage -region [list $x $lane_bottom [expr {$x + $lane_gap}] $lane_top]
+}
+
+# Thin out cells in the bank pin channels, where every bank's 267 pins
+# come out on M4, so that the wires can get through. Each keep-out stops
+# short of the row ends, whose taps must not lie under it.
+set inset [expr {$macro_halo + 0.27}]
+foreach eye {0 1} {
+  for {set pair 0} {$pair < 6} {incr pair} {
+    set x [expr {[dict get $array_left $eye] + $pair * ($pair_width + $back_gap) + $bank_width}]
+    for {set row 0} {$row < 2} {incr row} {
+      set y [expr {$array_bottom + $row * ($bank_height + $row_gap)}]
+      create_blockage -region [list [expr {$x + $inset}] $y [expr {$x + $pin_channel - $inset}] [expr {$y + $bank_height}]] \
+        -max_density $pin_channel_density
+    }
+  }
+}
+
+# Place the links' pins on the south edge under their lanes, all others on
+# the north edge
+set index 0
+set link_pins {}
+foreach lane $lanes {
+  set x [expr {$lane_left + $index * $lane_pitch}]
+  set pins [lmap port [get_ports tx${index}_*] {get_full_name $port}]
+  set_io_pin_constraint -pin_names $pins -region bottom:[format %.3f-%.3f $x [expr {$x + $lane_width}]]
+  lappend link_pins {*}$pins
+  incr index
+}
+set north {}
+foreach port [get_ports *] {
+  if {[lsearch -exact $link_pins [get_full_name $port]] < 0} {
+    lappend north [get_full_name $port]
+  }
+}
+set_io_pin_constraint -pin_names $north -region top:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+
+# Insert well taps; the row pieces in the lane gaps and between banks back
+# to back are dropped, those in the pin channels kept
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Stop here if a tap lies under a keep-out, which legal placement forbids
+foreach blockage [$block getBlockages] {
+  set area [[$blockage getBBox] getBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [[[$inst getBBox] getBox] overlaps $area]} {
+      error "tap [$inst getName] lies under a keep-out"
+    }
+  }
+}
+
+# Build the supply grid: rails and M5 and M6 straps for the cells, M7
+# straps that also take up the lanes' M6 grid, and an M8 and M9 mesh fed
+# from bumps on M9
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the banks' M4 rails and the lanes' M6 straps to the grid above them
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid banks -layers {M4 M5}
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+swap_scan_flops $scan_enable
+
+save_stage 2_floorplan

@@ -1,0 +1,15 @@
+run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,slvt_pct,minutes,record
+01,lsr_lane,synth P=2,snapshot 07:36,23824,4780,,,,,,,5.4,0.1,01_first_synthesis.rst
+01,lsr_lane,synth P=1,snapshot 07:36,20451,4214,,,,,,,7.0,0.1,01_first_synthesis.rst
+01,meaford_lsr,synth P=2,snapshot 07:36 with fetcher stand-in,206552,31944,,,,,,,7.9,1.0,01_first_synthesis.rst
+01,meaford_lsr,synth P=1,snapshot 07:36 with fetcher stand-in,146307,24297,,,,,,,8.6,0.5,01_first_synthesis.rst
+01,lsr_lane,synth P=2,snapshot 10:16,23824,4780,,,,,,,5.4,0.1,01_first_synthesis.rst
+01,lsr_lane,synth P=1,snapshot 10:16,20451,4214,,,,,,,7.0,0.1,01_first_synthesis.rst
+01,meaford_lsr,synth P=2,snapshot 10:16,121122,17224,,,,,,,9.3,0.7,01_first_synthesis.rst
+01,meaford_lsr,synth P=1,snapshot 10:16,96020,13822,,,,,,,13.5,0.6,01_first_synthesis.rst
+02,lsr_lane,place,snapshot 07:36,26120,5745,69.9,0.0,0.0,-5.5,none (placer estimate 0.76),,6.7,0.3,02_lane_placement.rst
+03a,meaford_lsr,place (failed legality check),snapshot 07:36,,,,-1283.9,-2359246,,placer estimate 1.7,,,11.6,03_top_placement.rst
+03b,meaford_lsr,place,snapshot 07:36,323544,185146,75.8,-981.8,-1613715,-180.0,placer estimate 1.5,,52.7,6.6,03_top_placement.rst
+03c,meaford_lsr,place,snapshot 07:36,327740,185474,75.9,-961.8,-2314311,-180.0,placer estimate 1.5,,24.0,6.5,03_top_placement.rst
+04,meaford_lsr,floorplan check on a bad DEF,snapshot 07:36,,,,,,,,,,1.0,04_floorplan_check.rst
+05,meaford_lsr,place,snapshot 10:16,189248,163947,67.1,-1169.4,-3752888,-180.0,placer estimate 1.4,,24.0,9.1,05_top_placement_fetcher.rst

@@ -1,0 +1,294 @@
+# Meaford-LSR top level
+include = "signoff/meaford_lsr.limits.toml"
+design = "design.json"
+
+# The tester drives the three clocks in phase while it shifts; in functional
+# operation the constraints keep them apart
+related_clocks = [["core_clk", "noc_clk", "hclk"]]
+
+[files]
+synth = "build/meaford_lsr/1_synth.v"
+def = "build/meaford_lsr/6_final.def"
+gds = "build/meaford_lsr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/meaford_lsr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/meaford_lsr.shift.sdc"]
+
+# Ports that the specification's port budgets leave out
+[[timing.port]]
+name = ["core_clk", "noc_clk", "hclk", "core_rst_n", "noc_rst_n", "hrst_n", "tx*_afull", "scan_in*", "scan_en", "test_mode"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["tx*_clk"]
+modes = ["func"]
+load_ff = 5.0
+
+# Scan ports are idle in functional operation and keep a nominal budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.10]
+output_ns = [0.0, 0.10]
+load_ff = 5.0
+
+# Macros
+[[macro]]
+name = "lsr_lane"
+lef = "build/lsr_lane/lsr_lane.lef"
+gds = "build/lsr_lane/6_final.gds"
+lib = { slow = "build/lsr_lane/lsr_lane_ss.lib", typical = "build/lsr_lane/lsr_lane_tt.lib", fast = "build/lsr_lane/lsr_lane_ff.lib" }
+
+# The kit's model ORs a write into the old word; the testbench's model replaces it
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Crossings into the lanes, each synchronized inside its lane
+[[crossing]]
+scheme = "other"
+from = ["tx*_afull"]
+reason = "each almost-full flag goes straight to its lane, whose own sign-off checks the two-flop synchronizer behind the pin"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane*.core_rst_n"]
+modes = ["func"]
+reason = "each lane synchronizes the core reset inside, which the lane's own sign-off checks"
+
+# Resets, released through a synchronizer in every domain that they clear
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "noc_rst_n", "hrst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through lsr_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "noc_rst_n", "hrst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds the resets steady while it shifts"
+
+# Token, read request and read data FIFOs between noc_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fetch.u_*_fifo.wr_gray", "u_fetch.u_*_fifo.rd_gray"]
+reason = "Gray-coded write and read pointers of the three asynchronous FIFOs, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fetch.u_*_fifo.storage*"]
+reason = "FIFO words, read only while the synchronized write pointer shows them written"
+
+# Handshake toggles and levels, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pose.u_capture.xfer_req", "u_pose.u_receive.xfer_ack", "u_regs.u_config.cfg_req", "u_regs.u_file.cfg_ack", "u_regs.u_file.commit", "u_regs.u_file.enable", "u_regs.u_status_core.xfer_req", "u_regs.u_status_hclk.xfer_ack"]
+reason = "request and acknowledge of the pose, configuration and status handshakes, and the enable and commit levels"
+
+# Data that a handshake holds still while the other side takes it
+[[crossing]]
+scheme = "qualified"
+from = ["u_pose.u_capture.xfer_data"]
+reason = "the pose sample, taken in core_clk when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.hold_*"]
+reason = "the held configuration, taken in core_clk once the synchronized acknowledge arrives, and unchanged until the request drops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_status_core.xfer_running", "u_regs.u_status_core.xfer_repeat", "u_regs.u_status_core.xfer_repeats", "u_regs.u_status_core.xfer_frame_done", "u_regs.u_status_core.xfer_frames", "u_regs.u_status_core.xfer_busy"]
+reason = "the status words, taken in hclk when the synchronized request toggles"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# Power over the workload's load window, fed from the bump grid on M9: VDD
+# bumps every 50 um from x = 25 um, VSS bumps between them, rows every 50 um
+# from y = 25 um, three points on the strap under each bump
+[power]
+workload = "test=workload"
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"
+sources.VDD = [
+  ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0],
+  ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0],
+  ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0],
+  ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0],
+  ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0],
+  ["M9", 275.0, 19.0], ["M9", 275.0, 25.0], ["M9", 275.0, 31.0],
+  ["M9", 325.0, 19.0], ["M9", 325.0, 25.0], ["M9", 325.0, 31.0],
+  ["M9", 375.0, 19.0], ["M9", 375.0, 25.0], ["M9", 375.0, 31.0],
+  ["M9", 425.0, 19.0], ["M9", 425.0, 25.0], ["M9", 425.0, 31.0],
+  ["M9", 475.0, 19.0], ["M9", 475.0, 25.0], ["M9", 475.0, 31.0],
+  ["M9", 525.0, 19.0], ["M9", 525.0, 25.0], ["M9", 525.0, 31.0],
+  ["M9", 575.0, 19.0], ["M9", 575.0, 25.0], ["M9", 575.0, 31.0],
+  ["M9", 625.0, 19.0], ["M9", 625.0, 25.0], ["M9", 625.0, 31.0],
+  ["M9", 675.0, 19.0], ["M9", 675.0, 25.0], ["M9", 675.0, 31.0],
+  ["M9", 725.0, 19.0], ["M9", 725.0, 25.0], ["M9", 725.0, 31.0],
+  ["M9", 775.0, 19.0], ["M9", 775.0, 25.0], ["M9", 775.0, 31.0],
+  ["M9", 825.0, 19.0], ["M9", 825.0, 25.0], ["M9", 825.0, 31.0],
+  ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],
+  ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
+  ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
+  ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0],
+  ["M9", 225.0, 69.0], ["M9", 225.0, 75.0], ["M9", 225.0, 81.0],
+  ["M9", 275.0, 69.0], ["M9", 275.0, 75.0], ["M9", 275.0, 81.0],
+  ["M9", 325.0, 69.0], ["M9", 325.0, 75.0], ["M9", 325.0, 81.0],
+  ["M9", 375.0, 69.0], ["M9", 375.0, 75.0], ["M9", 375.0, 81.0],
+  ["M9", 425.0, 69.0], ["M9", 425.0, 75.0], ["M9", 425.0, 81.0],
+  ["M9", 475.0, 69.0], ["M9", 475.0, 75.0], ["M9", 475.0, 81.0],
+  ["M9", 525.0, 69.0], ["M9", 525.0, 75.0], ["M9", 525.0, 81.0],
+  ["M9", 575.0, 69.0], ["M9", 575.0, 75.0], ["M9", 575.0, 81.0],
+  ["M9", 625.0, 69.0], ["M9", 625.0, 75.0], ["M9", 625.0, 81.0],
+  ["M9", 675.0, 69.0], ["M9", 675.0, 75.0], ["M9", 675.0, 81.0],
+  ["M9", 725.0, 69.0], ["M9", 725.0, 75.0], ["M9", 725.0, 81.0],
+  ["M9", 775.0, 69.0], ["M9", 775.0, 75.0], ["M9", 775.0, 81.0],
+  ["M9", 825.0, 69.0], ["M9", 825.0, 75.0], ["M9", 825.0, 81.0],
+  ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0],
+  ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0],
+  ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0],
+  ["M9", 175.0, 119.0], ["M9", 175.0, 125.0], ["M9", 175.0, 131.0],
+  ["M9", 225.0, 119.0], ["M9", 225.0, 125.0], ["M9", 225.0, 131.0],
+  ["M9", 275.0, 119.0], ["M9", 275.0, 125.0], ["M9", 275.0, 131.0],
+  ["M9", 325.0, 119.0], ["M9", 325.0, 125.0], ["M9", 325.0, 131.0],
+  ["M9", 375.0, 119.0], ["M9", 375.0, 125.0], ["M9", 375.0, 131.0],
+  ["M9", 425.0, 119.0], ["M9", 425.0, 125.0], ["M9", 425.0, 131.0],
+  ["M9", 475.0, 119.0], ["M9", 475.0, 125.0], ["M9", 475.0, 131.0],
+  ["M9", 525.0, 119.0], ["M9", 525.0, 125.0], ["M9", 525.0, 131.0],
+  ["M9", 575.0, 119.0], ["M9", 575.0, 125.0], ["M9", 575.0, 131.0],
+  ["M9", 625.0, 119.0], ["M9", 625.0, 125.0], ["M9", 625.0, 131.0],
+  ["M9", 675.0, 119.0], ["M9", 675.0, 125.0], ["M9", 675.0, 131.0],
+  ["M9", 725.0, 119.0], ["M9", 725.0, 125.0], ["M9", 725.0, 131.0],
+  ["M9", 775.0, 119.0], ["M9", 775.0, 125.0], ["M9", 775.0, 131.0],
+  ["M9", 825.0, 119.0], ["M9", 825.0, 125.0], ["M9", 825.0, 131.0],
+  ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0],
+  ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0],
+  ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0],
+  ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M9", 175.0, 181.0],
+  ["M9", 225.0, 169.0], ["M9", 225.0, 175.0], ["M9", 225.0, 181.0],
+  ["M9", 275.0, 169.0], ["M9", 275.0, 175.0], ["M9", 275.0, 181.0],
+  ["M9", 325.0, 169.0], ["M9", 325.0, 175.0], ["M9", 325.0, 181.0],
+  ["M9", 375.0, 169.0], ["M9", 375.0, 175.0], ["M9", 375.0, 181.0],
+  ["M9", 425.0, 169.0], ["M9", 425.0, 175.0], ["M9", 425.0, 181.0],
+  ["M9", 475.0, 169.0], ["M9", 475.0, 175.0], ["M9", 475.0, 181.0],
+  ["M9", 525.0, 169.0], ["M9", 525.0, 175.0], ["M9", 525.0, 181.0],
+  ["M9", 575.0, 169.0], ["M9", 575.0, 175.0], ["M9", 575.0, 181.0],
+  ["M9", 625.0, 169.0], ["M9", 625.0, 175.0], ["M9", 625.0, 181.0],
+  ["M9", 675.0, 169.0], ["M9", 675.0, 175.0], ["M9", 675.0, 181.0],
+  ["M9", 725.0, 169.0], ["M9", 725.0, 175.0], ["M9", 725.0, 181.0],
+  ["M9", 775.0, 169.0], ["M9", 775.0, 175.0], ["M9", 775.0, 181.0],
+  ["M9", 825.0, 169.0], ["M9", 825.0, 175.0], ["M9", 825.0, 181.0],
+  ["M9", 25.0, 219.0], ["M9", 25.0, 225.0], ["M9", 25.0, 231.0],
+  ["M9", 75.0, 219.0], ["M9", 75.0, 225.0], ["M9", 75.0, 231.0],
+  ["M9", 125.0, 219.0], ["M9", 125.0, 225.0], ["M9", 125.0, 231.0],
+  ["M9", 175.0, 219.0], ["M9", 175.0, 225.0], ["M9", 175.0, 231.0],
+  ["M9", 225.0, 219.0], ["M9", 225.0, 225.0], ["M9", 225.0, 231.0],
+  ["M9", 275.0, 219.0], ["M9", 275.0, 225.0], ["M9", 275.0, 231.0],
+  ["M9", 325.0, 219.0], ["M9", 325.0, 225.0], ["M9", 325.0, 231.0],
+  ["M9", 375.0, 219.0], ["M9", 375.0, 225.0], ["M9", 375.0, 231.0],
+  ["M9", 425.0, 219.0], ["M9", 425.0, 225.0], ["M9", 425.0, 231.0],
+  ["M9", 475.0, 219.0], ["M9", 475.0, 225.0], ["M9", 475.0, 231.0],
+  ["M9", 525.0, 219.0], ["M9", 525.0, 225.0], ["M9", 525.0, 231.0],
+  ["M9", 575.0, 219.0], ["M9", 575.0, 225.0], ["M9", 575.0, 231.0],
+  ["M9", 625.0, 219.0], ["M9", 625.0, 225.0], ["M9", 625.0, 231.0],
+  ["M9", 675.0, 219.0], ["M9", 675.0, 225.0], ["M9", 675.0, 231.0],
+  ["M9", 725.0, 219.0], ["M9", 725.0, 225.0], ["M9", 725.0, 231.0],
+  ["M9", 775.0, 219.0], ["M9", 775.0, 225.0], ["M9", 775.0, 231.0],
+  ["M9", 825.0, 219.0], ["M9", 825.0, 225.0], ["M9", 825.0, 231.0],
+]
+sources.VSS = [
+  ["M9", 50.0, 19.0], ["M9", 50.0, 25.0], ["M9", 50.0, 31.0],
+  ["M9", 100.0, 19.0], ["M9", 100.0, 25.0], ["M9", 100.0, 31.0],
+  ["M9", 150.0, 19.0], ["M9", 150.0, 25.0], ["M9", 150.0, 31.0],
+  ["M9", 200.0, 19.0], ["M9", 200.0, 25.0], ["M9", 200.0, 31.0],
+  ["M9", 250.0, 19.0], ["M9", 250.0, 25.0], ["M9", 250.0, 31.0],
+  ["M9", 300.0, 19.0], ["M9", 300.0, 25.0], ["M9", 300.0, 31.0],
+  ["M9", 350.0, 19.0], ["M9", 350.0, 25.0], ["M9", 350.0, 31.0],
+  ["M9", 400.0, 19.0], ["M9", 400.0, 25.0], ["M9", 400.0, 31.0],
+  ["M9", 450.0, 19.0], ["M9", 450.0, 25.0], ["M9", 450.0, 31.0],
+  ["M9", 500.0, 19.0], ["M9", 500.0, 25.0], ["M9", 500.0, 31.0],
+  ["M9", 550.0, 19.0], ["M9", 550.0, 25.0], ["M9", 550.0, 31.0],
+  ["M9", 600.0, 19.0], ["M9", 600.0, 25.0], ["M9", 600.0, 31.0],
+  ["M9", 650.0, 19.0], ["M9", 650.0, 25.0], ["M9", 650.0, 31.0],
+  ["M9", 700.0, 19.0], ["M9", 700.0, 25.0], ["M9", 700.0, 31.0],
+  ["M9", 750.0, 19.0], ["M9", 750.0, 25.0], ["M9", 750.0, 31.0],
+  ["M9", 800.0, 19.0], ["M9", 800.0, 25.0], ["M9", 800.0, 31.0],
+  ["M9", 50.0, 69.0], ["M9", 50.0, 75.0], ["M9", 50.0, 81.0],
+  ["M9", 100.0, 69.0], ["M9", 100.0, 75.0], ["M9", 100.0, 81.0],
+  ["M9", 150.0, 69.0], ["M9", 150.0, 75.0], ["M9", 150.0, 81.0],
+  ["M9", 200.0, 69.0], ["M9", 200.0, 75.0], ["M9", 200.0, 81.0],
+  ["M9", 250.0, 69.0], ["M9", 250.0, 75.0], ["M9", 250.0, 81.0],
+  ["M9", 300.0, 69.0], ["M9", 300.0, 75.0], ["M9", 300.0, 81.0],
+  ["M9", 350.0, 69.0], ["M9", 350.0, 75.0], ["M9", 350.0, 81.0],
+  ["M9", 400.0, 69.0], ["M9", 400.0, 75.0], ["M9", 400.0, 81.0],
+  ["M9", 450.0, 69.0], ["M9", 450.0, 75.0], ["M9", 450.0, 81.0],
+  ["M9", 500.0, 69.0], ["M9", 500.0, 75.0], ["M9", 500.0, 81.0],
+  ["M9", 550.0, 69.0], ["M9", 550.0, 75.0], ["M9", 550.0, 81.0],
+  ["M9", 600.0, 69.0], ["M9", 600.0, 75.0], ["M9", 600.0, 81.0],
+  ["M9", 650.0, 69.0], ["M9", 650.0, 75.0], ["M9", 650.0, 81.0],
+  ["M9", 700.0, 69.0], ["M9", 700.0, 75.0], ["M9", 700.0, 81.0],
+  ["M9", 750.0, 69.0], ["M9", 750.0, 75.0], ["M9", 750.0, 81.0],
+  ["M9", 800.0, 69.0], ["M9", 800.0, 75.0], ["M9", 800.0, 81.0],
+  ["M9", 50.0, 119.0], ["M9", 50.0, 125.0], ["M9", 50.0, 131.0],
+  ["M9", 100.0, 119.0], ["M9", 100.0, 125.0], ["M9", 100.0, 131.0],
+  ["M9", 150.0, 119.0], ["M9", 150.0, 125.0], ["M9", 150.0, 131.0],
+  ["M9", 200.0, 119.0], ["M9", 200.0, 125.0], ["M9", 200.0, 131.0],
+  ["M9", 250.0, 119.0], ["M9", 250.0, 125.0], ["M9", 250.0, 131.0],
+  ["M9", 300.0, 119.0], ["M9", 300.0, 125.0], ["M9", 300.0, 131.0],
+  ["M9", 350.0, 119.0], ["M9", 350.0, 125.0], ["M9", 350.0, 131.0],
+  ["M9", 400.0, 119.0], ["M9", 400.0, 125.0], ["M9", 400.0, 131.0],
+  ["M9", 450.0, 119.0], ["M9", 450.0, 125.0], ["M9", 450.0, 131.0],
+  ["M9", 500.0, 119.0], ["M9", 500.0, 125.0], ["M9", 500.0, 131.0],
+  ["M9", 550.0, 119.0], ["M9", 550.0, 125.0], ["M9", 550.0, 131.0],
+  ["M9", 600.0, 119.0], ["M9", 600.0, 125.0], ["M9", 600.0, 131.0],
+  ["M9", 650.0, 119.0], ["M9", 650.0, 125.0], ["M9", 650.0, 131.0],
+  ["M9", 700.0, 119.0], ["M9", 700.0, 125.0], ["M9", 700.0, 131.0],
+  ["M9", 750.0, 119.0], ["M9", 750.0, 125.0], ["M9", 750.0, 131.0],
+  ["M9", 800.0, 119.0], ["M9", 800.0, 125.0], ["M9", 800.0, 131.0],
+  ["M9", 50.0, 169.0], ["M9", 50.0, 175.0], ["M9", 50.0, 181.0],
+  ["M9", 100.0, 169.0], ["M9", 100.0, 175.0], ["M9", 100.0, 181.0],
+  ["M9", 150.0, 169.0], ["M9", 150.0, 175.0], ["M9", 150.0, 181.0],
+  ["M9", 200.0, 169.0], ["M9", 200.0, 175.0], ["M9", 200.0, 181.0],
+  ["M9", 250.0, 169.0], ["M9", 250.0, 175.0], ["M9", 250.0, 181.0],
+  ["M9", 300.0, 169.0], ["M9", 300.0, 175.0], ["M9", 300.0, 181.0],
+  ["M9", 350.0, 169.0], ["M9", 350.0, 175.0], ["M9", 350.0, 181.0],
+  ["M9", 400.0, 169.0], ["M9", 400.0, 175.0], ["M9", 400.0, 181.0],
+  ["M9", 450.0, 169.0], ["M9", 450.0, 175.0], ["M9", 450.0, 181.0],
+  ["M9", 500.0, 169.0], ["M9", 500.0, 175.0], ["M9", 500.0, 181.0],
+  ["M9", 550.0, 169.0], ["M9", 550.0, 175.0], ["M9", 550.0, 181.0],
+  ["M9", 600.0, 169.0], ["M9", 600.0, 175.0], ["M9", 600.0, 181.0],
+  ["M9", 650.0, 169.0], ["M9", 650.0, 175.0], ["M9", 650.0, 181.0],
+  ["M9", 700.0, 169.0], ["M9", 700.0, 175.0], ["M9", 700.0, 181.0],
+  ["M9", 750.0, 169.0], ["M9", 750.0, 175.0], ["M9", 750.0, 181.0],
+  ["M9", 800.0, 169.0], ["M9", 800.0, 175.0], ["M9", 800.0, 181.0],
+  ["M9", 50.0, 219.0], ["M9", 50.0, 225.0], ["M9", 50.0, 231.0],
+  ["M9", 100.0, 219.0], ["M9", 100.0, 225.0], ["M9", 100.0, 231.0],
+  ["M9", 150.0, 219.0], ["M9", 150.0, 225.0], ["M9", 150.0, 231.0],
+  ["M9", 200.0, 219.0], ["M9", 200.0, 225.0], ["M9", 200.0, 231.0],
+  ["M9", 250.0, 219.0], ["M9", 250.0, 225.0], ["M9", 250.0, 231.0],
+  ["M9", 300.0, 219.0], ["M9", 300.0, 225.0], ["M9", 300.0, 231.0],
+  ["M9", 350.0, 219.0], ["M9", 350.0, 225.0], ["M9", 350.0, 231.0],
+  ["M9", 400.0, 219.0], ["M9", 400.0, 225.0], ["M9", 400.0, 231.0],
+  ["M9", 450.0, 219.0], ["M9", 450.0, 225.0], ["M9", 450.0, 231.0],
+  ["M9", 500.0, 219.0], ["M9", 500.0, 225.0], ["M9", 500.0, 231.0],
+  ["M9", 550.0, 219.0], ["M9", 550.0, 225.0], ["M9", 550.0, 231.0],
+  ["M9", 600.0, 219.0], ["M9", 600.0, 225.0], ["M9", 600.0, 231.0],
+  ["M9", 650.0, 219.0], ["M9", 650.0, 225.0], ["M9", 650.0, 231.0],
+  ["M9", 700.0, 219.0], ["M9", 700.0, 225.0], ["M9", 700.0, 231.0],
+  ["M9", 750.0, 219.0], ["M9", 750.0, 225.0], ["M9", 750.0, 231.0],
+  ["M9", 800.0, 219.0], ["M9", 800.0, 225.0], ["M9", 800.0, 231.0],
+]
