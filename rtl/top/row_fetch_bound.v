@@ -1,0 +1,62 @@
+// Row fetch retire bound
+module row_fetch_bound (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        frame_go,
+  input  wire [5:0]  reserve,
+  input  wire [7:0]  row_low_valid,
+  input  wire [95:0] row_low,
+  output wire [23:0] bound
+);
+
+  function [11:0] min12;
+    input [11:0] a;
+    input [11:0] b;
+    begin
+      min12 = (a < b) ? a : b;
+    end
+  endfunction
+
+  genvar e;
+  generate
+    for (e = 0; e < 2; e = e + 1) begin : g_eye
+      reg [11:0] low [0:3];
+      reg [11:0] pair [0:1];
+      reg [11:0] least;
+      reg [11:0] candidate;
+      reg [11:0] limit;
+
+      // Keep each lane's last report
+      genvar k;
+      for (k = 0; k < 4; k = k + 1) begin : g_lane
+        always @(posedge clk) begin
+          if (!rst_n | frame_go) begin
+            low[k] <= 12'd0;
+          end else if (row_low_valid[4*e+k]) begin
+            low[k] <= row_low[12*(4*e+k) +: 12];
+          end
+        end
+      end
+
+      // Take the lowest lane, less the reserve, and never move back
+      always @(posedge clk) begin
+        if (!rst_n | frame_go) begin
+          pair[0]   <= 12'd0;
+          pair[1]   <= 12'd0;
+          least     <= 12'd0;
+          candidate <= 12'd0;
+          limit     <= 12'd0;
+        end else begin
+          pair[0]   <= min12(low[0], low[1]);
+          pair[1]   <= min12(low[2], low[3]);
+          least     <= min12(pair[0], pair[1]);
+          candidate <= (least > {6'd0, reserve}) ? least - {6'd0, reserve} : 12'd0;
+          limit     <= (candidate > limit) ? candidate : limit;
+        end
+      end
+
+      assign bound[12*e +: 12] = limit;
+    end
+  endgenerate
+
+endmodule
