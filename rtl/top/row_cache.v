@@ -69,6 +69,7 @@ module row_cache #(
   // Buffer the fill words
   wire         fill_head_valid;
   wire [4:0]   fill_head_bank;
+  wire [23:0]  fill_head_select;
   wire [7:0]   fill_head_addr;
   wire [127:0] fill_head_data;
   wire         fill_urgent;
@@ -87,6 +88,7 @@ module row_cache #(
     .fill_data      (fill_data),
     .head_valid     (fill_head_valid),
     .head_bank      (fill_head_bank),
+    .head_select    (fill_head_select),
     .head_addr      (fill_head_addr),
     .head_data      (fill_head_data),
     .urgent         (fill_urgent),
@@ -99,26 +101,30 @@ module row_cache #(
   wire [31:0] luma_complete   = luma_ok & ~luma_pending;
   wire [15:0] chroma_complete = chroma_ok & ~chroma_pending;
 
+  // Name the word that a fill write replaces
+  wire [1:0]  fill_rows     = fill_head_bank[4] ? {1'b1, fill_head_bank[0]} : {1'b0, fill_head_bank[1]};
+  wire [10:0] fill_word_key = fill_head_bank[4] ? {1'b0, fill_head_addr[7:5], fill_head_bank[2:1], fill_head_addr[4:0]}
+                                                : {fill_head_addr[7:4], fill_head_bank[3:2], fill_head_addr[3:0], fill_head_bank[0]};
+
   // Lane request sides
   wire [3:0]             eligible;
   wire [3:0]             busy;
   wire [3:0]             last;
   wire [4*24-1:0]        want;
-  wire [4*48-1:0]        role_addr;
+  wire [4*24-1:0]        want_odd;
+  wire [4*80-1:0]        role_addr;
   wire [4*NEEDS-1:0]     capture;
-  wire [4*NEEDS-1:0]     from_prev;
-  wire [4*12-1:0]        role_region;
-  wire [4*PIXELS*18-1:0] pixel_info;
+  wire [4*PIXELS*13-1:0] pixel_info;
   wire [3:0]             grant;
   wire [3:0]             subst_request;
   wire [4*PIXELS*12-1:0] head_luma_y;
   wire [4*PIXELS*11-1:0] head_chroma_y;
   wire [3:0]             subst_write;
   wire                   subst_pixel;
-  wire [11:0]            subst_luma_top;
-  wire [11:0]            subst_luma_bottom;
-  wire [10:0]            subst_chroma_top;
-  wire [10:0]            subst_chroma_bottom;
+  wire [4:0]             subst_luma_top;
+  wire [4:0]             subst_luma_bottom;
+  wire [3:0]             subst_chroma_top;
+  wire [3:0]             subst_chroma_bottom;
   wire [3:0]             subst_zero;
   wire [3:0]             subst_done;
   wire                   subst_busy;
@@ -146,16 +152,16 @@ module row_cache #(
         .chroma_high         (chroma_high),
         .grant               (grant[lane]),
         .fill_grant          (fill_grant),
-        .fill_bank           (fill_head_bank),
+        .fill_rows           (fill_rows),
+        .fill_word_key       (fill_word_key),
         .eligible            (eligible[lane]),
         .busy                (busy[lane]),
         .last                (last[lane]),
         .want                (want[lane*24 +: 24]),
-        .role_addr           (role_addr[lane*48 +: 48]),
+        .want_odd            (want_odd[lane*24 +: 24]),
+        .role_addr           (role_addr[lane*80 +: 80]),
         .capture             (capture[lane*NEEDS +: NEEDS]),
-        .from_prev           (from_prev[lane*NEEDS +: NEEDS]),
-        .role_region         (role_region[lane*12 +: 12]),
-        .pixel_info          (pixel_info[lane*PIXELS*18 +: PIXELS*18]),
+        .pixel_info          (pixel_info[lane*PIXELS*13 +: PIXELS*13]),
         .subst_request       (subst_request[lane]),
         .head_luma_y         (head_luma_y[lane*PIXELS*12 +: PIXELS*12]),
         .head_chroma_y       (head_chroma_y[lane*PIXELS*11 +: PIXELS*11]),
@@ -187,10 +193,10 @@ module row_cache #(
     .src_height      (src_height),
     .write           (subst_write),
     .write_pixel     (subst_pixel),
-    .luma_top        (subst_luma_top),
-    .luma_bottom     (subst_luma_bottom),
-    .chroma_top      (subst_chroma_top),
-    .chroma_bottom   (subst_chroma_bottom),
+    .luma_slot_top      (subst_luma_top),
+    .luma_slot_bottom   (subst_luma_bottom),
+    .chroma_slot_top    (subst_chroma_top),
+    .chroma_slot_bottom (subst_chroma_bottom),
     .zero            (subst_zero),
     .done            (subst_done),
     .repeat_pulse    (repeat_count_inc),
@@ -208,7 +214,7 @@ module row_cache #(
     .busy        (busy),
     .last        (last),
     .fill_valid  (fill_head_valid),
-    .fill_bank   (fill_head_bank),
+    .fill_select (fill_head_select),
     .fill_urgent (fill_urgent),
     .grant       (grant),
     .fill_grant  (fill_grant),
@@ -216,6 +222,9 @@ module row_cache #(
   );
 
   // Register the fill data next to each region's six banks
+  // The register follows the head word of its region, whether or not it is
+  // granted, so that the grant does not steer 512 bits. A granted word is
+  // held here in the cycle that writes the bank.
   wire [1:0] fill_region = fill_head_bank[4] ? fill_head_bank[2:1] : fill_head_bank[3:2];
 
   reg [127:0] write_data [0:3];
@@ -224,48 +233,47 @@ module row_cache #(
 
   always @(posedge gclk) begin
     for (region = 0; region < 4; region = region + 1) begin
-      if (fill_grant && fill_region == region[1:0]) begin
+      if (fill_head_valid && fill_region == region[1:0]) begin
         write_data[region] <= fill_head_data;
       end
     end
   end
 
   // Bank ports
-  wire [24*128-1:0] read_data;
-  wire [23:0]       read_valid;
-  wire [24*2-1:0]   read_lane;
-  wire [23:0]       bank_busy;
+  wire [24*32-1:0] read_data;
+  wire [23:0]      read_valid;
+  wire [24*2-1:0]  read_lane;
+  wire [23:0]      read_odd;
+  wire [23:0]      bank_busy;
 
   genvar bank;
 
   generate
     for (bank = 0; bank < 24; bank = bank + 1) begin : g_bank
-      localparam ROLE   = (bank < 16) ? bank % 4 : 4 + bank % 2;
       localparam REGION = (bank < 16) ? bank / 4 : (bank - 16) / 2;
+      localparam EVEN   = (bank < 16) ? 2 * ((bank / 2) % 2) : 4 + 2 * (bank % 2);
 
-      wire [3:0]   lane_grant;
-      wire [4*8-1:0] lane_addr;
+      wire [3:0]      lane_grant;
+      wire [4*10-1:0] lane_addr;
 
-      assign lane_grant[0] = grant[0] & want[0*24 + bank];
-      assign lane_grant[1] = grant[1] & want[1*24 + bank];
-      assign lane_grant[2] = grant[2] & want[2*24 + bank];
-      assign lane_grant[3] = grant[3] & want[3*24 + bank];
-      assign lane_addr[0*8 +: 8] = role_addr[0*48 + ROLE*8 +: 8];
-      assign lane_addr[1*8 +: 8] = role_addr[1*48 + ROLE*8 +: 8];
-      assign lane_addr[2*8 +: 8] = role_addr[2*48 + ROLE*8 +: 8];
-      assign lane_addr[3*8 +: 8] = role_addr[3*48 + ROLE*8 +: 8];
+      for (lane = 0; lane < 4; lane = lane + 1) begin : g_port
+        assign lane_grant[lane]        = grant[lane] & want[lane*24 + bank];
+        assign lane_addr[lane*10 +: 10] = want_odd[lane*24 + bank] ? role_addr[lane*80 + (EVEN + 1)*10 +: 10]
+                                                                   : role_addr[lane*80 + EVEN*10 +: 10];
+      end
 
       row_cache_bank u_bank (
         .clk        (gclk),
         .rst_n      (rst_n),
         .lane_grant (lane_grant),
         .lane_addr  (lane_addr),
-        .fill_grant (fill_grant & (fill_head_bank == bank)),
+        .fill_grant (fill_grant & fill_head_select[bank]),
         .fill_addr  (fill_head_addr),
         .write_data (write_data[REGION]),
-        .read_data  (read_data[bank*128 +: 128]),
+        .read_data  (read_data[bank*32 +: 32]),
         .read_valid (read_valid[bank]),
         .read_lane  (read_lane[bank*2 +: 2]),
+        .read_odd   (read_odd[bank]),
         .active     (bank_busy[bank])
       );
     end
@@ -283,12 +291,11 @@ module row_cache #(
         .grant       (grant[lane]),
         .last        (last[lane]),
         .capture     (capture[lane*NEEDS +: NEEDS]),
-        .from_prev   (from_prev[lane*NEEDS +: NEEDS]),
-        .role_region (role_region[lane*12 +: 12]),
-        .pixel_info  (pixel_info[lane*PIXELS*18 +: PIXELS*18]),
+        .pixel_info  (pixel_info[lane*PIXELS*13 +: PIXELS*13]),
         .read_data   (read_data),
         .read_valid  (read_valid),
         .read_lane   (read_lane),
+        .read_odd    (read_odd),
         .quad_valid  (quad_valid[lane]),
         .quad_luma   (quad_luma[lane*PIXELS*32 +: PIXELS*32]),
         .quad_cb     (quad_cb[lane*PIXELS*32 +: PIXELS*32]),

@@ -6,7 +6,7 @@ module row_cache_fill #(
   input  wire         rst_n,
 
   input  wire         fill_valid,
-  output wire         fill_ready,
+  output reg          fill_ready,
   input  wire         fill_plane,
   input  wire [4:0]   fill_slot,
   input  wire [6:0]   fill_word,
@@ -14,6 +14,7 @@ module row_cache_fill #(
 
   output wire         head_valid,
   output wire [4:0]   head_bank,
+  output reg  [23:0]  head_select,
   output wire [7:0]   head_addr,
   output wire [127:0] head_data,
   output wire         urgent,
@@ -24,59 +25,71 @@ module row_cache_fill #(
 );
 
   reg [1:0]   count;
-  reg [4:0]   bank  [0:1];
-  reg [7:0]   addr  [0:1];
-  reg [127:0] data  [0:1];
-  reg         plane [0:1];
-  reg [4:0]   slot  [0:1];
+  reg         write_index;
+  reg         read_index;
+  reg [4:0]   bank   [0:1];
+  reg [23:0]  select [0:1];
+  reg [7:0]   addr   [0:1];
+  reg [127:0] data   [0:1];
+  reg         plane  [0:1];
+  reg [4:0]   slot   [0:1];
   reg [3:0]   waited;
 
   wire accept = fill_valid & fill_ready;
 
-  assign fill_ready = (count != 2'd2);
-  assign head_valid = (count != 2'd0);
-  assign head_bank  = bank[0];
-  assign head_addr  = addr[0];
-  assign head_data  = data[0];
-  assign urgent     = (waited >= WAIT);
+  assign head_valid  = (count != 2'd0);
+  assign head_bank   = bank[read_index];
+  assign head_addr   = addr[read_index];
+  assign head_data   = data[read_index];
+  assign urgent      = (waited >= WAIT);
 
   // Place the word in its bank
   wire [4:0] new_bank = fill_plane ? {2'b10, fill_word[6:5], fill_slot[0]} : {1'b0, fill_word[6:5], fill_slot[0], fill_word[0]};
   wire [7:0] new_addr = fill_plane ? {fill_slot[3:1], fill_word[4:0]} : {fill_slot[4:1], fill_word[4:1]};
 
   // Keep two words in order
-  wire load_first  = accept & ((count == 2'd0) | ((count == 2'd1) & grant));
-  wire load_second = accept & ~load_first;
-  wire shift       = grant & (count == 2'd2);
+  // The words stay where they were written and the read position moves on
+  // a grant, so the grant steers no data.
+  wire [1:0] count_next = count + {1'b0, accept} - {1'b0, grant};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      count <= 2'd0;
+      count       <= 2'd0;
+      fill_ready  <= 1'b0;
+      write_index <= 1'b0;
+      read_index  <= 1'b0;
     end else begin
-      count <= count + {1'b0, accept} - {1'b0, grant};
+      count      <= count_next;
+      fill_ready <= (count_next != 2'd2);
+      if (accept) begin
+        write_index <= ~write_index;
+      end
+      if (grant) begin
+        read_index <= ~read_index;
+      end
     end
   end
 
   always @(posedge clk) begin
-    if (load_first) begin
-      bank[0]  <= new_bank;
-      addr[0]  <= new_addr;
-      data[0]  <= fill_data;
-      plane[0] <= fill_plane;
-      slot[0]  <= fill_slot;
-    end else if (shift) begin
-      bank[0]  <= bank[1];
-      addr[0]  <= addr[1];
-      data[0]  <= data[1];
-      plane[0] <= plane[1];
-      slot[0]  <= slot[1];
+    if (accept) begin
+      bank[write_index]   <= new_bank;
+      select[write_index] <= 24'd1 << new_bank;
+      addr[write_index]   <= new_addr;
+      data[write_index]   <= fill_data;
+      plane[write_index]  <= fill_plane;
+      slot[write_index]   <= fill_slot;
     end
-    if (load_second) begin
-      bank[1]  <= new_bank;
-      addr[1]  <= new_addr;
-      data[1]  <= fill_data;
-      plane[1] <= fill_plane;
-      slot[1]  <= fill_slot;
+  end
+
+  // Register the bank select of the next head word
+  // The arbiter takes it straight from a flip-flop.
+  wire head_index_next = grant ? ~read_index : read_index;
+
+  always @(posedge clk) begin
+    if (accept && write_index == head_index_next) begin
+      head_select <= 24'd1 << new_bank;
+    end else begin
+      head_select <= select[head_index_next];
     end
   end
 
@@ -92,21 +105,18 @@ module row_cache_fill #(
   end
 
   // Mark the slots that still have a word to write
+  integer index;
+
   always @* begin
     luma_pending   = 32'd0;
     chroma_pending = 16'd0;
-    if (count != 2'd0) begin
-      if (plane[0]) begin
-        chroma_pending[slot[0][3:0]] = 1'b1;
-      end else begin
-        luma_pending[slot[0]] = 1'b1;
-      end
-    end
-    if (count == 2'd2) begin
-      if (plane[1]) begin
-        chroma_pending[slot[1][3:0]] = 1'b1;
-      end else begin
-        luma_pending[slot[1]] = 1'b1;
+    for (index = 0; index < 2; index = index + 1) begin
+      if (count == 2'd2 || (count == 2'd1 && read_index == index[0])) begin
+        if (plane[index]) begin
+          chroma_pending[slot[index][3:0]] = 1'b1;
+        end else begin
+          luma_pending[slot[index]] = 1'b1;
+        end
       end
     end
   end

@@ -20,364 +20,314 @@ module row_cache_lane #(
 
   input  wire                   grant,
   input  wire                   fill_grant,
-  input  wire [4:0]             fill_bank,
+  input  wire [1:0]             fill_rows,
+  input  wire [10:0]            fill_word_key,
   output wire                   eligible,
   output wire                   busy,
   output wire                   last,
   output wire [23:0]            want,
-  output wire [47:0]            role_addr,
+  output wire [23:0]            want_odd,
+  output reg  [79:0]            role_addr,
 
   output wire [PIXELS*8-1:0]    capture,
-  output wire [PIXELS*8-1:0]    from_prev,
-  output wire [11:0]            role_region,
-  output reg  [PIXELS*18-1:0]   pixel_info,
+  output reg  [PIXELS*13-1:0]   pixel_info,
 
   output wire                   subst_request,
   output wire [PIXELS*12-1:0]   head_luma_y,
   output wire [PIXELS*11-1:0]   head_chroma_y,
   input  wire                   subst_write,
   input  wire                   subst_pixel,
-  input  wire [11:0]            subst_luma_top,
-  input  wire [11:0]            subst_luma_bottom,
-  input  wire [10:0]            subst_chroma_top,
-  input  wire [10:0]            subst_chroma_bottom,
+  input  wire [4:0]             subst_luma_top,
+  input  wire [4:0]             subst_luma_bottom,
+  input  wire [3:0]             subst_chroma_top,
+  input  wire [3:0]             subst_chroma_bottom,
   input  wire [3:0]             subst_zero,
   input  wire                   subst_done
 );
 
   localparam NEEDS      = PIXELS * 8;
-  localparam PLANE      = PIXELS * 4;
-  localparam PAIRS      = PLANE * (PLANE - 1) / 2;
   localparam WIDTH      = PIXELS * 44;
-  localparam COUNT_BITS = $clog2(TEX_QUEUE + 1);
+  localparam WAITING    = TEX_QUEUE - 1;
+  localparam WAIT_BITS  = $clog2(WAITING + 1);
 
   localparam [1:0] READY   = 2'd0;
   localparam [1:0] SUBST   = 2'd1;
   localparam [1:0] REFRESH = 2'd2;
 
   integer pixel;
-  integer n;
-  integer m;
+  integer role;
   integer bank;
-  integer plane;
-  integer first;
-  integer second;
+  integer index;
 
-  // Queue the raw requests
-  wire [WIDTH-1:0]      push_data = {req_chroma_y, req_chroma_x, req_luma_y, req_luma_x};
-  wire [WIDTH-1:0]      head_raw;
-  wire [WIDTH-1:0]      next_raw;
-  wire [COUNT_BITS-1:0] count;
-  wire                  pop;
+  // Head and part state
+  reg                has_head;
+  reg [1:0]          mode;
+  reg                stale;
+  reg [NEEDS-1:0]    served;
+  reg [7:0]          part_read;
+  reg [8*12-1:0]     part_key;
+  reg [NEEDS-1:0]    part_capture;
+  reg                part_last;
+  reg [23:0]         part_want;
+  reg [23:0]         part_want_odd;
+
+  wire part_active = has_head & (mode == READY);
+  wire pop         = grant & part_last;
+  wire advance     = grant & ~part_last;
+  wire head_free   = ~has_head | pop;
+
+  assign eligible = part_active & ~stale;
+  assign busy     = has_head;
+  assign last     = part_last;
+  assign capture  = part_capture;
+
+  // Queue the requests behind the head
+  // The head itself is held in the head registers, so the queue needs one
+  // entry less than the lane has credits.
+  wire [WIDTH-1:0]     push_data = {req_chroma_y, req_chroma_x, req_luma_y, req_luma_x};
+  wire [WIDTH-1:0]     next_raw;
+  wire [WAIT_BITS-1:0] queue_count;
+  wire                 queue_empty;
+
+  wire load_new = head_free & (~queue_empty | req_valid);
 
   row_cache_queue #(
     .WIDTH (WIDTH),
-    .DEPTH (TEX_QUEUE)
+    .DEPTH (WAITING)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (req_valid),
-    .push_data (push_data),
-    .pop       (pop),
-    .count     (count),
-    .head      (head_raw),
-    .next      (next_raw)
+    .write      (req_valid),
+    .write_data (push_data),
+    .take       (load_new),
+    .count      (queue_count),
+    .empty      (queue_empty),
+    .next       (next_raw)
   );
 
-  // Head state
-  reg [1:0]             mode;
-  reg                   stale;
-  reg [PIXELS*12-1:0]   row_luma_top;
-  reg [PIXELS*12-1:0]   row_luma_bottom;
-  reg [PIXELS*11-1:0]   row_chroma_top;
-  reg [PIXELS*11-1:0]   row_chroma_bottom;
-  reg [PIXELS*4-1:0]    row_zero;
-  reg [NEEDS-1:0]       need_exist;
-  reg [NEEDS-1:0]       need_zero;
-  reg [NEEDS*3-1:0]     need_role;
-  reg [NEEDS*2-1:0]     need_region;
-  reg [NEEDS*8-1:0]     need_addr;
-  reg [NEEDS-1:0]       need_hit;
-  reg [NEEDS-1:0]       served;
-  reg [2*PAIRS*3-1:0]   pair_flags;
+  // Take the next request from the queue or straight from the lane
+  wire [PIXELS*11-1:0] next_luma_x   = next_raw[0 +: PIXELS*11];
+  wire [PIXELS*12-1:0] next_luma_y   = next_raw[PIXELS*11 +: PIXELS*12];
+  wire [PIXELS*10-1:0] next_chroma_x = next_raw[PIXELS*23 +: PIXELS*10];
+  wire [PIXELS*11-1:0] next_chroma_y = next_raw[PIXELS*33 +: PIXELS*11];
 
-  // Current part
-  reg [11:0]            part_region;
-  reg [47:0]            part_addr;
-  reg [23:0]            part_want;
-  reg [NEEDS-1:0]       part_fetch;
-  reg [NEEDS-1:0]       part_capture;
-  reg [NEEDS-1:0]       part_prev;
+  reg [PIXELS*5-1:0]  next_slot_luma_top;
+  reg [PIXELS*5-1:0]  next_slot_luma_bottom;
+  reg [PIXELS*4-1:0]  next_slot_chroma_top;
+  reg [PIXELS*4-1:0]  next_slot_chroma_bottom;
+  reg                 next_resident;
+  reg [11:0]          luma_row;
+  reg [10:0]          chroma_row;
+  reg [31:0]          luma_select;
+  reg [15:0]          chroma_select;
+  reg [7:0]           luma_top_state;
+  reg [7:0]           luma_bottom_state;
+  reg [7:0]           chroma_top_state;
+  reg [7:0]           chroma_bottom_state;
+  reg [6:0]           luma_bottom_high;
+  reg [6:0]           chroma_bottom_high;
 
-  // Held word tags, valid in bit 8
-  reg [24*9-1:0]        tag;
-  reg [8*9-1:0]         prev_tag;
-
-  wire has_head    = (count != {COUNT_BITS{1'b0}});
-  wire part_active = has_head & (mode == READY);
-  wire part_last   = &(~need_exist | served | part_capture);
-
-  assign eligible  = part_active & ~stale;
-  assign busy      = has_head;
-  assign last      = part_last;
-  assign want      = part_active ? part_want : 24'd0;
-  assign role_addr = part_addr;
-
-  assign capture     = part_capture;
-  assign from_prev   = part_prev;
-  assign role_region = part_region;
-
-  assign pop = grant & part_last;
-  wire advance = grant & ~part_last;
-
-  // Pick the request that the planner sees
-  // The choice is registered a cycle ahead because it fans out to the whole
-  // planner input.
-  reg source_head;
-  reg source_next;
-
-  wire [WIDTH-1:0] source_raw = source_head ? head_raw : (source_next ? next_raw : push_data);
-
-  wire [PIXELS*11-1:0] source_luma_x   = source_raw[0 +: PIXELS*11];
-  wire [PIXELS*12-1:0] source_luma_y   = source_raw[PIXELS*11 +: PIXELS*12];
-  wire [PIXELS*10-1:0] source_chroma_x = source_raw[PIXELS*23 +: PIXELS*10];
-  wire [PIXELS*11-1:0] source_chroma_y = source_raw[PIXELS*33 +: PIXELS*11];
-
-  reg [PIXELS*12-1:0] nominal_luma_bottom;
-  reg [PIXELS*11-1:0] nominal_chroma_bottom;
-
+  // Check the rows of the next request against the ring
+  // The slot of a row is decoded once; the row below uses the same select
+  // turned by one slot, and its high bits carry when the ring wraps.
   always @* begin
+    next_resident = 1'b1;
     for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
-      nominal_luma_bottom[pixel*12 +: 12]   = source_luma_y[pixel*12 +: 12] + 12'd1;
-      nominal_chroma_bottom[pixel*11 +: 11] = source_chroma_y[pixel*11 +: 11] + 11'd1;
+      luma_row   = next_luma_y[pixel*12 +: 12];
+      chroma_row = next_chroma_y[pixel*11 +: 11];
+
+      next_slot_luma_top[pixel*5 +: 5]      = luma_row[4:0];
+      next_slot_luma_bottom[pixel*5 +: 5]   = luma_row[4:0] + 5'd1;
+      next_slot_chroma_top[pixel*4 +: 4]    = chroma_row[3:0];
+      next_slot_chroma_bottom[pixel*4 +: 4] = chroma_row[3:0] + 4'd1;
+
+      luma_select         = 32'd1 << luma_row[4:0];
+      chroma_select       = 16'd1 << chroma_row[3:0];
+      luma_top_state      = 8'd0;
+      luma_bottom_state   = 8'd0;
+      chroma_top_state    = 8'd0;
+      chroma_bottom_state = 8'd0;
+      for (index = 0; index < 32; index = index + 1) begin
+        luma_top_state    = luma_top_state | ({8{luma_select[index]}} & {luma_complete[index], luma_high[index*7 +: 7]});
+        luma_bottom_state = luma_bottom_state | ({8{luma_select[(index + 31) % 32]}} & {luma_complete[index], luma_high[index*7 +: 7]});
+      end
+      for (index = 0; index < 16; index = index + 1) begin
+        chroma_top_state    = chroma_top_state | ({8{chroma_select[index]}} & {chroma_complete[index], chroma_high[index*7 +: 7]});
+        chroma_bottom_state = chroma_bottom_state | ({8{chroma_select[(index + 15) % 16]}} & {chroma_complete[index], chroma_high[index*7 +: 7]});
+      end
+      luma_bottom_high   = luma_row[11:5] + {6'd0, &luma_row[4:0]};
+      chroma_bottom_high = chroma_row[10:4] + {6'd0, &chroma_row[3:0]};
+
+      next_resident = next_resident
+                    & luma_top_state[7] & (luma_top_state[6:0] == luma_row[11:5])
+                    & luma_bottom_state[7] & (luma_bottom_state[6:0] == luma_bottom_high)
+                    & chroma_top_state[7] & (chroma_top_state[6:0] == chroma_row[10:4])
+                    & chroma_bottom_state[7] & (chroma_bottom_state[6:0] == chroma_bottom_high);
     end
   end
 
-  wire [PIXELS*12-1:0] plan_luma_top      = source_head ? row_luma_top : source_luma_y;
-  wire [PIXELS*12-1:0] plan_luma_bottom   = source_head ? row_luma_bottom : nominal_luma_bottom;
-  wire [PIXELS*11-1:0] plan_chroma_top    = source_head ? row_chroma_top : source_chroma_y;
-  wire [PIXELS*11-1:0] plan_chroma_bottom = source_head ? row_chroma_bottom : nominal_chroma_bottom;
-  wire [PIXELS*4-1:0]  plan_zero          = source_head ? row_zero : {PIXELS*4{1'b0}};
-  wire [NEEDS-1:0]     plan_served        = source_head ? served : {NEEDS{1'b0}};
+  // Head registers
+  reg [PIXELS*11-1:0] head_luma_x;
+  reg [PIXELS*10-1:0] head_chroma_x;
+  reg [PIXELS*12-1:0] head_luma_row;
+  reg [PIXELS*11-1:0] head_chroma_row;
+  reg [PIXELS*5-1:0]  slot_luma_top;
+  reg [PIXELS*5-1:0]  slot_luma_bottom;
+  reg [PIXELS*4-1:0]  slot_chroma_top;
+  reg [PIXELS*4-1:0]  slot_chroma_bottom;
+  reg [PIXELS*4-1:0]  row_zero;
 
-  // Show the planner the tags left by the current part
-  reg [24*9-1:0] tag_after;
-  reg [8*9-1:0]  prev_after;
+  always @(posedge clk) begin
+    if (load_new) begin
+      head_luma_x        <= next_luma_x;
+      head_chroma_x      <= next_chroma_x;
+      head_luma_row      <= next_luma_y;
+      head_chroma_row    <= next_chroma_y;
+      slot_luma_top      <= next_slot_luma_top;
+      slot_luma_bottom   <= next_slot_luma_bottom;
+      slot_chroma_top    <= next_slot_chroma_top;
+      slot_chroma_bottom <= next_slot_chroma_bottom;
+      row_zero           <= {PIXELS*4{1'b0}};
+    end else if (subst_write && mode == SUBST) begin
+      slot_luma_top[subst_pixel*5 +: 5]      <= subst_luma_top;
+      slot_luma_bottom[subst_pixel*5 +: 5]   <= subst_luma_bottom;
+      slot_chroma_top[subst_pixel*4 +: 4]    <= subst_chroma_top;
+      slot_chroma_bottom[subst_pixel*4 +: 4] <= subst_chroma_bottom;
+      row_zero[subst_pixel*4 +: 4]           <= subst_zero;
+    end
+  end
+
+  assign head_luma_y   = head_luma_row;
+  assign head_chroma_y = head_chroma_row;
+
+  // Form the next part from the head or from the next request
+  // Forwarding the reads of the current part lets the next part be formed as
+  // if the current one is granted; it is loaded only when it is. The choice
+  // of source (no head, or the head's last part is up) is registered a cycle
+  // ahead, in copies that each steer 16 bits of the planner input.
+  localparam SOURCE = PIXELS * 43 + NEEDS;
+  localparam COPIES = (SOURCE + 15) / 16;
+
+  reg [COPIES-1:0] source_new;
+
+  wire [SOURCE-1:0] source_head = {served | ({NEEDS{part_active}} & part_capture), row_zero,
+                                   slot_chroma_bottom, slot_chroma_top, slot_luma_bottom, slot_luma_top,
+                                   head_chroma_x, head_luma_x};
+  wire [SOURCE-1:0] source_next = {{NEEDS{1'b0}}, {PIXELS*4{1'b0}},
+                                   next_slot_chroma_bottom, next_slot_chroma_top, next_slot_luma_bottom, next_slot_luma_top,
+                                   next_chroma_x, next_luma_x};
+  reg  [SOURCE-1:0] source;
 
   always @* begin
-    for (bank = 0; bank < 24; bank = bank + 1) begin
-      if (part_active && part_want[bank]) begin
-        tag_after[bank*9 +: 9] = {1'b1, part_addr[((bank < 16) ? bank % 4 : 4 + bank % 2)*8 +: 8]};
-      end else begin
-        tag_after[bank*9 +: 9] = tag[bank*9 +: 9];
-      end
+    for (index = 0; index < SOURCE; index = index + 1) begin
+      source[index] = source_new[index / 16] ? source_next[index] : source_head[index];
     end
-    for (bank = 0; bank < 8; bank = bank + 1) begin
-      if (part_active && part_want[16 + bank]) begin
-        prev_after[bank*9 +: 9] = tag[(16 + bank)*9 +: 9];
+  end
+
+  wire [PIXELS*11-1:0] source_luma_x        = source[0 +: PIXELS*11];
+  wire [PIXELS*10-1:0] source_chroma_x      = source[PIXELS*11 +: PIXELS*10];
+  wire [PIXELS*5-1:0]  source_luma_top      = source[PIXELS*21 +: PIXELS*5];
+  wire [PIXELS*5-1:0]  source_luma_bottom   = source[PIXELS*26 +: PIXELS*5];
+  wire [PIXELS*4-1:0]  source_chroma_top    = source[PIXELS*31 +: PIXELS*4];
+  wire [PIXELS*4-1:0]  source_chroma_bottom = source[PIXELS*35 +: PIXELS*4];
+  wire [PIXELS*4-1:0]  source_zero          = source[PIXELS*39 +: PIXELS*4];
+  wire [NEEDS-1:0]     source_served        = source[PIXELS*43 +: NEEDS];
+
+  reg [7:0]      tag_valid;
+  reg [8*12-1:0] tag_key;
+  reg [7:0]      tag_valid_after;
+  reg [8*12-1:0] tag_key_after;
+
+  always @* begin
+    for (role = 0; role < 8; role = role + 1) begin
+      tag_valid_after[role] = tag_valid[role] | (part_active & part_read[role]);
+      if (part_active && part_read[role]) begin
+        tag_key_after[role*12 +: 12] = part_key[role*12 +: 12];
       end else begin
-        prev_after[bank*9 +: 9] = prev_tag[bank*9 +: 9];
+        tag_key_after[role*12 +: 12] = tag_key[role*12 +: 12];
       end
     end
   end
 
-  // Plan the next request
-  wire [NEEDS-1:0]       plan_exist;
-  wire [NEEDS-1:0]       plan_need_zero;
-  wire [NEEDS*3-1:0]     plan_role;
-  wire [NEEDS*2-1:0]     plan_region;
-  wire [NEEDS*8-1:0]     plan_addr;
-  wire [NEEDS-1:0]       plan_hit;
-  wire [NEEDS*NEEDS-1:0] plan_same_role;
-  wire [NEEDS*NEEDS-1:0] plan_same_bank;
-  wire [NEEDS*NEEDS-1:0] plan_same_word;
-  wire                   plan_resident;
-  wire [11:0]            plan_part_region;
-  wire [47:0]            plan_part_addr;
-  wire [23:0]            plan_want;
-  wire [NEEDS-1:0]       plan_fetch;
-  wire [NEEDS-1:0]       plan_capture;
-  wire [NEEDS-1:0]       plan_prev;
+  wire [NEEDS-1:0]    need_exist;
+  wire [NEEDS-1:0]    need_zero;
+  wire [NEEDS*2-1:0]  need_role;
+  wire [NEEDS*12-1:0] need_key;
 
   row_cache_plan #(
     .PIXELS (PIXELS)
   ) u_plan (
-    .luma_x            (source_luma_x),
-    .chroma_x          (source_chroma_x),
-    .row_luma_top      (plan_luma_top),
-    .row_luma_bottom   (plan_luma_bottom),
-    .row_chroma_top    (plan_chroma_top),
-    .row_chroma_bottom (plan_chroma_bottom),
-    .row_zero          (plan_zero),
-    .served            (plan_served),
-    .tag               (tag_after),
-    .prev_tag          (prev_after),
-    .luma_complete     (luma_complete),
-    .chroma_complete   (chroma_complete),
-    .luma_high         (luma_high),
-    .chroma_high       (chroma_high),
-    .need_exist        (plan_exist),
-    .need_zero         (plan_need_zero),
-    .need_role         (plan_role),
-    .need_region       (plan_region),
-    .need_addr         (plan_addr),
-    .need_hit          (plan_hit),
-    .same_role         (plan_same_role),
-    .same_bank         (plan_same_bank),
-    .same_word         (plan_same_word),
-    .resident          (plan_resident),
-    .part_region       (plan_part_region),
-    .part_addr         (plan_part_addr),
-    .part_want         (plan_want),
-    .part_fetch        (plan_fetch),
-    .part_capture      (plan_capture),
-    .part_prev         (plan_prev)
+    .luma_x        (source_luma_x),
+    .chroma_x      (source_chroma_x),
+    .luma_top      (source_luma_top),
+    .luma_bottom   (source_luma_bottom),
+    .chroma_top    (source_chroma_top),
+    .chroma_bottom (source_chroma_bottom),
+    .row_zero      (source_zero),
+    .need_exist    (need_exist),
+    .need_zero     (need_zero),
+    .need_role     (need_role),
+    .need_key      (need_key)
   );
 
-  // Unfold the stored pair flags
-  wire [NEEDS*NEEDS-1:0] same_role;
-  wire [NEEDS*NEEDS-1:0] same_bank;
-  wire [NEEDS*NEEDS-1:0] same_word;
-
-  genvar row_need;
-  genvar column_need;
-
-  generate
-    for (row_need = 0; row_need < NEEDS; row_need = row_need + 1) begin : g_pair_row
-      for (column_need = 0; column_need < NEEDS; column_need = column_need + 1) begin : g_pair_column
-        localparam ROW_PLANE    = (row_need % 8) / 4;
-        localparam COLUMN_PLANE = (column_need % 8) / 4;
-        localparam ROW_INDEX    = (row_need / 8) * 4 + row_need % 4;
-        localparam COLUMN_INDEX = (column_need / 8) * 4 + column_need % 4;
-        localparam LOW          = (ROW_INDEX < COLUMN_INDEX) ? ROW_INDEX : COLUMN_INDEX;
-        localparam HIGH         = (ROW_INDEX < COLUMN_INDEX) ? COLUMN_INDEX : ROW_INDEX;
-        localparam SLOT         = ROW_PLANE * PAIRS + HIGH * (HIGH - 1) / 2 + LOW;
-
-        if (row_need == column_need) begin : g_self
-          assign same_role[row_need*NEEDS + column_need] = 1'b1;
-          assign same_bank[row_need*NEEDS + column_need] = 1'b1;
-          assign same_word[row_need*NEEDS + column_need] = 1'b1;
-        end else if (ROW_PLANE != COLUMN_PLANE) begin : g_apart
-          assign same_role[row_need*NEEDS + column_need] = 1'b0;
-          assign same_bank[row_need*NEEDS + column_need] = 1'b0;
-          assign same_word[row_need*NEEDS + column_need] = 1'b0;
-        end else begin : g_stored
-          assign same_role[row_need*NEEDS + column_need] = pair_flags[SLOT*3 + 0];
-          assign same_bank[row_need*NEEDS + column_need] = pair_flags[SLOT*3 + 1];
-          assign same_word[row_need*NEEDS + column_need] = pair_flags[SLOT*3 + 2];
-        end
-      end
-    end
-  endgenerate
-
-  // Fold the planner's pair flags for storage
-  reg [2*PAIRS*3-1:0] plan_pair_flags;
-
-  always @* begin
-    plan_pair_flags = {2*PAIRS*3{1'b0}};
-    for (plane = 0; plane < 2; plane = plane + 1) begin
-      for (first = 0; first < PLANE; first = first + 1) begin
-        for (second = first + 1; second < PLANE; second = second + 1) begin
-          n = (first / 4) * 8 + plane * 4 + first % 4;
-          m = (second / 4) * 8 + plane * 4 + second % 4;
-          plan_pair_flags[(plane*PAIRS + second*(second-1)/2 + first)*3 + 0] = plan_same_role[n*NEEDS + m];
-          plan_pair_flags[(plane*PAIRS + second*(second-1)/2 + first)*3 + 1] = plan_same_bank[n*NEEDS + m];
-          plan_pair_flags[(plane*PAIRS + second*(second-1)/2 + first)*3 + 2] = plan_same_word[n*NEEDS + m];
-        end
-      end
-    end
-  end
-
-  // Step a split request
-  wire [NEEDS-1:0] step_served;
-  wire [NEEDS-1:0] step_hit;
-  wire [11:0]      step_region;
-  wire [47:0]      step_addr;
-  wire [23:0]      step_want;
-  wire [NEEDS-1:0] step_fetch;
   wire [NEEDS-1:0] step_capture;
+  wire [7:0]       step_read;
+  wire [8*12-1:0]  step_key;
+  wire             step_last;
+  reg  [23:0]      step_want;
+  reg  [23:0]      step_want_odd;
 
   row_cache_step #(
     .PIXELS (PIXELS)
   ) u_step (
-    .need_exist   (need_exist),
-    .need_zero    (need_zero),
-    .need_role    (need_role),
-    .need_region  (need_region),
-    .need_addr    (need_addr),
-    .need_hit     (need_hit),
-    .same_role    (same_role),
-    .same_bank    (same_bank),
-    .same_word    (same_word),
-    .served       (served),
-    .fetch        (part_fetch),
-    .capture      (part_capture),
-    .next_served  (step_served),
-    .next_hit     (step_hit),
-    .part_region  (step_region),
-    .part_addr    (step_addr),
-    .part_want    (step_want),
-    .part_fetch   (step_fetch),
-    .part_capture (step_capture)
+    .need_exist (need_exist),
+    .need_zero  (need_zero),
+    .need_role  (need_role),
+    .need_key   (need_key),
+    .served     (source_served),
+    .tag_valid  (tag_valid_after),
+    .tag_key    (tag_key_after),
+    .capture    (step_capture),
+    .part_read  (step_read),
+    .part_key   (step_key),
+    .part_last  (step_last)
   );
 
-  // Check the head rows against the ring
+  // Load the next part
+  wire load_part = load_new | advance | (has_head & mode == REFRESH);
+
+  always @(posedge clk) begin
+    if (load_part) begin
+      part_read    <= step_read;
+      part_key     <= step_key;
+      part_capture  <= step_capture;
+      part_last     <= step_last;
+      part_want     <= step_want;
+      part_want_odd <= step_want_odd;
+    end
+  end
+
+  // Recheck the head rows every cycle
   reg stale_now;
 
   always @* begin
     stale_now = 1'b0;
     for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
-      stale_now = stale_now | (~row_zero[pixel*4 + 0] & ~luma_complete[row_luma_top[pixel*12 +: 5]]);
-      stale_now = stale_now | (~row_zero[pixel*4 + 1] & ~luma_complete[row_luma_bottom[pixel*12 +: 5]]);
-      stale_now = stale_now | (~row_zero[pixel*4 + 2] & ~chroma_complete[row_chroma_top[pixel*11 +: 4]]);
-      stale_now = stale_now | (~row_zero[pixel*4 + 3] & ~chroma_complete[row_chroma_bottom[pixel*11 +: 4]]);
+      stale_now = stale_now | (~row_zero[pixel*4 + 0] & ~luma_complete[slot_luma_top[pixel*5 +: 5]]);
+      stale_now = stale_now | (~row_zero[pixel*4 + 1] & ~luma_complete[slot_luma_bottom[pixel*5 +: 5]]);
+      stale_now = stale_now | (~row_zero[pixel*4 + 2] & ~chroma_complete[slot_chroma_top[pixel*4 +: 4]]);
+      stale_now = stale_now | (~row_zero[pixel*4 + 3] & ~chroma_complete[slot_chroma_bottom[pixel*4 +: 4]]);
     end
   end
 
-  wire load_new     = req_valid & ~has_head | pop & (count > 1 | req_valid);
-  wire load_refresh = source_head;
-  wire load_plan    = load_new | load_refresh;
-
-  // Load a new head or its refreshed plan
-  always @(posedge clk) begin
-    if (load_plan) begin
-      need_exist  <= plan_exist;
-      need_zero   <= plan_need_zero;
-      need_role   <= plan_role;
-      need_region <= plan_region;
-      need_addr   <= plan_addr;
-      need_hit    <= plan_hit;
-      pair_flags  <= plan_pair_flags;
-    end else if (advance) begin
-      need_hit    <= step_hit;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (load_new) begin
-      row_luma_top      <= source_luma_y;
-      row_luma_bottom   <= nominal_luma_bottom;
-      row_chroma_top    <= source_chroma_y;
-      row_chroma_bottom <= nominal_chroma_bottom;
-      row_zero          <= {PIXELS*4{1'b0}};
-    end else if (subst_write && mode == SUBST) begin
-      row_luma_top[subst_pixel*12 +: 12]      <= subst_luma_top;
-      row_luma_bottom[subst_pixel*12 +: 12]   <= subst_luma_bottom;
-      row_chroma_top[subst_pixel*11 +: 11]    <= subst_chroma_top;
-      row_chroma_bottom[subst_pixel*11 +: 11] <= subst_chroma_bottom;
-      row_zero[subst_pixel*4 +: 4]            <= subst_zero;
-    end
-  end
-
-  // Keep the head mode and served needs
-  reg  [1:0]            mode_next;
-  wire [COUNT_BITS-1:0] count_next = count + {{(COUNT_BITS-1){1'b0}}, req_valid} - {{(COUNT_BITS-1){1'b0}}, pop};
+  // Step the head mode
+  reg [1:0] mode_next;
 
   always @* begin
     mode_next = mode;
     if (load_new) begin
-      mode_next = plan_resident ? READY : SUBST;
-    end else if (load_refresh) begin
+      mode_next = next_resident ? READY : SUBST;
+    end else if (mode == REFRESH) begin
       mode_next = READY;
     end else if (part_active && stale) begin
       mode_next = SUBST;
@@ -386,79 +336,100 @@ module row_cache_lane #(
     end
   end
 
+  wire has_head_next  = head_free ? load_new : has_head;
+
+  // Take a new head as ready for this choice
+  // A head that is not resident goes to substitution, where the planner is
+  // not used, so its residency need not reach this register.
+  wire source_ready = load_new | (mode_next == READY);
+  wire part_last_next = load_part ? step_last : part_last;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      mode        <= READY;
-      source_head <= 1'b0;
-      source_next <= 1'b0;
-      stale       <= 1'b0;
-      served      <= {NEEDS{1'b0}};
+      has_head   <= 1'b0;
+      mode       <= READY;
+      stale      <= 1'b0;
+      served     <= {NEEDS{1'b0}};
+      source_new <= {COPIES{1'b1}};
     end else begin
-      mode        <= mode_next;
-      source_head <= (mode_next == REFRESH) & (count_next != {COUNT_BITS{1'b0}});
-      source_next <= (mode_next != REFRESH) & (count_next > 1);
-      stale       <= ~load_new & stale_now;
+      has_head   <= has_head_next;
+      source_new <= {COPIES{~has_head_next | (source_ready & part_last_next)}};
+      mode  <= mode_next;
+      stale <= ~load_new & stale_now;
       if (load_new) begin
         served <= {NEEDS{1'b0}};
       end else if (advance) begin
-        served <= step_served;
+        served <= served | part_capture;
       end
     end
   end
 
-  // Load the next part
-  // A refreshed plan starts with an empty part so that the step logic, which
-  // handles any row pairing, forms every part of a substituted request.
+  // Track the held quarters
+  // A fill write replaces a whole word, so it drops either quarter of its
+  // plane and row parity that lies in that word.
   always @(posedge clk) begin
     if (!rst_n) begin
-      part_want    <= 24'd0;
-      part_capture <= {NEEDS{1'b0}};
-    end else if (load_new) begin
-      part_region  <= plan_part_region;
-      part_addr    <= plan_part_addr;
-      part_want    <= plan_want;
-      part_fetch   <= plan_fetch;
-      part_capture <= plan_capture;
-      part_prev    <= plan_prev;
-    end else if (load_refresh) begin
-      part_want    <= 24'd0;
-      part_fetch   <= {NEEDS{1'b0}};
-      part_capture <= {NEEDS{1'b0}};
-      part_prev    <= {NEEDS{1'b0}};
-    end else if (advance) begin
-      part_region  <= step_region;
-      part_addr    <= step_addr;
-      part_want    <= step_want;
-      part_fetch   <= step_fetch;
-      part_capture <= step_capture;
-      part_prev    <= {NEEDS{1'b0}};
-    end
-  end
-
-  // Track the held words
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      tag      <= {24*9{1'b0}};
-      prev_tag <= {8*9{1'b0}};
+      tag_valid <= 8'd0;
     end else begin
-      if (grant) begin
-        for (bank = 0; bank < 24; bank = bank + 1) begin
-          if (part_want[bank]) begin
-            tag[bank*9 +: 9] <= {1'b1, part_addr[((bank < 16) ? bank % 4 : 4 + bank % 2)*8 +: 8]};
-          end
-        end
-        for (bank = 0; bank < 8; bank = bank + 1) begin
-          if (part_want[16 + bank]) begin
-            prev_tag[bank*9 +: 9] <= tag[(16 + bank)*9 +: 9];
-          end
+      for (role = 0; role < 8; role = role + 1) begin
+        if (grant && part_read[role]) begin
+          tag_valid[role] <= 1'b1;
+        end else if (fill_grant && fill_rows == role[2:1] && tag_key[role*12 + 1 +: 11] == fill_word_key) begin
+          tag_valid[role] <= 1'b0;
         end
       end
-      if (fill_grant) begin
-        tag[fill_bank*9 + 8] <= 1'b0;
-        if (fill_bank[4]) begin
-          prev_tag[fill_bank[2:0]*9 + 8] <= 1'b0;
-        end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (role = 0; role < 8; role = role + 1) begin
+      if (grant && part_read[role]) begin
+        tag_key[role*12 +: 12] <= part_key[role*12 +: 12];
       end
+    end
+  end
+
+  // Spread each role read of the next part over the banks
+  // A part reads at most one of the two quarter roles of a row parity. The
+  // bank requests are registered with the part so that arbitration starts
+  // from flip-flops; they count only while the lane is eligible.
+  reg [1:0]  bank_region;
+  reg        bank_rows;
+  reg        bank_parity;
+  reg        even_here;
+  reg        odd_here;
+  integer    even;
+
+  always @* begin
+    for (bank = 0; bank < 24; bank = bank + 1) begin
+      if (bank < 16) begin
+        bank_region = bank[3:2];
+        bank_rows   = bank[1];
+        bank_parity = bank[0];
+        even        = 2 * bank_rows;
+        even_here   = step_read[even] & (step_key[even*12 + 6 +: 2] == bank_region) & (step_key[even*12 + 1] == bank_parity);
+        odd_here    = step_read[even + 1] & (step_key[(even + 1)*12 + 6 +: 2] == bank_region) & (step_key[(even + 1)*12 + 1] == bank_parity);
+      end else begin
+        bank_region = bank[2:1];
+        bank_rows   = bank[0];
+        bank_parity = 1'b0;
+        even        = 4 + 2 * bank_rows;
+        even_here   = step_read[even] & (step_key[even*12 + 6 +: 2] == bank_region);
+        odd_here    = step_read[even + 1] & (step_key[(even + 1)*12 + 6 +: 2] == bank_region);
+      end
+      step_want_odd[bank] = odd_here;
+      step_want[bank]     = even_here | odd_here;
+    end
+  end
+
+  assign want     = part_want;
+  assign want_odd = part_want_odd;
+
+  // Form the bank address of each role
+  always @* begin
+    for (role = 0; role < 4; role = role + 1) begin
+      role_addr[role*10 +: 10]       = {part_key[role*12 + 8 +: 4], part_key[role*12 + 2 +: 4], part_key[role*12], role[0]};
+      role_addr[(4 + role)*10 +: 10] = {part_key[(4 + role)*12 + 8 +: 3], part_key[(4 + role)*12 + 1 +: 5], part_key[(4 + role)*12], role[0]};
     end
   end
 
@@ -472,29 +443,18 @@ module row_cache_lane #(
   end
 
   // Describe the head for the return path
-  wire [PIXELS*11-1:0] head_luma_x   = head_raw[0 +: PIXELS*11];
-  wire [PIXELS*10-1:0] head_chroma_x = head_raw[PIXELS*23 +: PIXELS*10];
-
-  assign head_luma_y   = head_raw[PIXELS*11 +: PIXELS*12];
-  assign head_chroma_y = head_raw[PIXELS*33 +: PIXELS*11];
-  assign subst_request = has_head & (mode == SUBST);
-
   always @* begin
     for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
-      pixel_info[pixel*18 + 0 +: 4]  = head_luma_x[pixel*11 +: 4];
-      pixel_info[pixel*18 + 4]       = head_luma_x[pixel*11 + 4];
-      pixel_info[pixel*18 + 5]       = &head_luma_x[pixel*11 +: 4];
-      pixel_info[pixel*18 + 6]       = row_luma_top[pixel*12];
-      pixel_info[pixel*18 + 7]       = row_luma_bottom[pixel*12];
-      pixel_info[pixel*18 + 8]       = row_zero[pixel*4 + 0];
-      pixel_info[pixel*18 + 9]       = row_zero[pixel*4 + 1];
-      pixel_info[pixel*18 + 10 +: 3] = head_chroma_x[pixel*10 +: 3];
-      pixel_info[pixel*18 + 13]      = &head_chroma_x[pixel*10 +: 3];
-      pixel_info[pixel*18 + 14]      = row_chroma_top[pixel*11];
-      pixel_info[pixel*18 + 15]      = row_chroma_bottom[pixel*11];
-      pixel_info[pixel*18 + 16]      = row_zero[pixel*4 + 2];
-      pixel_info[pixel*18 + 17]      = row_zero[pixel*4 + 3];
+      pixel_info[pixel*13 + 0 +: 3] = head_luma_x[pixel*11 +: 3];
+      pixel_info[pixel*13 + 3]      = slot_luma_top[pixel*5];
+      pixel_info[pixel*13 + 4]      = slot_luma_bottom[pixel*5];
+      pixel_info[pixel*13 + 5 +: 2] = head_chroma_x[pixel*10 +: 2];
+      pixel_info[pixel*13 + 7]      = slot_chroma_top[pixel*4];
+      pixel_info[pixel*13 + 8]      = slot_chroma_bottom[pixel*4];
+      pixel_info[pixel*13 + 9 +: 4] = row_zero[pixel*4 +: 4];
     end
   end
+
+  assign subst_request = has_head & (mode == SUBST);
 
 endmodule

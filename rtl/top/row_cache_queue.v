@@ -1,55 +1,99 @@
 // Lane request queue
 module row_cache_queue #(
   parameter WIDTH = 88,
-  parameter DEPTH = 6
+  parameter DEPTH = 5
 ) (
   input  wire                         clk,
   input  wire                         rst_n,
-  input  wire                         push,
-  input  wire [WIDTH-1:0]             push_data,
-  input  wire                         pop,
+  input  wire                         write,
+  input  wire [WIDTH-1:0]             write_data,
+  input  wire                         take,
   output reg  [$clog2(DEPTH+1)-1:0]   count,
-  output wire [WIDTH-1:0]             head,
-  output wire [WIDTH-1:0]             next
+  output reg                          empty,
+  output reg  [WIDTH-1:0]             next
 );
 
   localparam COUNT_BITS = $clog2(DEPTH + 1);
+  localparam COPIES     = (WIDTH + 15) / 16;
 
-  wire [WIDTH-1:0] entry [0:DEPTH];
+  integer index;
+  integer bit_index;
+  integer copy;
 
-  // Keep the count
+  wire [COUNT_BITS-1:0] count_next = count + {{(COUNT_BITS-1){1'b0}}, write} - {{(COUNT_BITS-1){1'b0}}, take};
+
   always @(posedge clk) begin
     if (!rst_n) begin
       count <= {COUNT_BITS{1'b0}};
+      empty <= 1'b1;
     end else begin
-      count <= count + {{(COUNT_BITS-1){1'b0}}, push} - {{(COUNT_BITS-1){1'b0}}, pop};
+      count <= count_next;
+      empty <= (count_next == {COUNT_BITS{1'b0}});
     end
   end
 
-  // Shift the entries toward the head on a pop
-  genvar index;
-
-  generate
-    for (index = 0; index < DEPTH; index = index + 1) begin : g_entry
-      reg [WIDTH-1:0] data;
-
-      wire load_push  = push & (pop ? (index + 1 == count) : (index == count));
-      wire load_shift = pop & (index + 1 < count);
-
-      always @(posedge clk) begin
-        if (load_push) begin
-          data <= push_data;
-        end else if (load_shift) begin
-          data <= entry[index + 1];
-        end
+  // Keep the write and read positions one-hot
+  // Every request is written at the tail, also one that goes straight on to
+  // the lane's head registers; taking it then moves the read position past
+  // it, so the write never waits for the grant. The read position and the
+  // empty flag are kept in copies that each steer 16 bits, to keep their
+  // loads small.
+  // Step a one-hot position
+  function [DEPTH-1:0] turn;
+    input [DEPTH-1:0] position;
+    integer k;
+    begin
+      for (k = 0; k < DEPTH; k = k + 1) begin
+        turn[k] = position[(k + DEPTH - 1) % DEPTH];
       end
-
-      assign entry[index] = data;
     end
-  endgenerate
+  endfunction
 
-  assign entry[DEPTH] = {WIDTH{1'b0}};
-  assign head         = entry[0];
-  assign next         = entry[1];
+  reg [DEPTH-1:0]  tail;
+  reg [DEPTH-1:0]  front [0:COPIES-1];
+  reg [COPIES-1:0] bypass;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= {{(DEPTH-1){1'b0}}, 1'b1};
+    end else if (write) begin
+      tail <= turn(tail);
+    end
+  end
+
+  always @(posedge clk) begin
+    for (copy = 0; copy < COPIES; copy = copy + 1) begin
+      if (!rst_n) begin
+        front[copy]  <= {{(DEPTH-1){1'b0}}, 1'b1};
+        bypass[copy] <= 1'b1;
+      end else begin
+        if (take) begin
+          front[copy] <= turn(front[copy]);
+        end
+        bypass[copy] <= (count_next == {COUNT_BITS{1'b0}});
+      end
+    end
+  end
+
+  // Store the entries
+  reg [WIDTH-1:0] entry [0:DEPTH-1];
+
+  always @(posedge clk) begin
+    for (index = 0; index < DEPTH; index = index + 1) begin
+      if (write && tail[index]) begin
+        entry[index] <= write_data;
+      end
+    end
+  end
+
+  // Present the oldest entry, or the new request when none waits
+  always @* begin
+    for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin
+      next[bit_index] = bypass[bit_index / 16] & write_data[bit_index];
+      for (index = 0; index < DEPTH; index = index + 1) begin
+        next[bit_index] = next[bit_index] | (~bypass[bit_index / 16] & front[bit_index / 16][index] & entry[index][bit_index]);
+      end
+    end
+  end
 
 endmodule

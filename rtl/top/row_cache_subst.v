@@ -16,10 +16,10 @@ module row_cache_subst #(
 
   output reg  [3:0]             write,
   output reg                    write_pixel,
-  output reg  [11:0]            luma_top,
-  output reg  [11:0]            luma_bottom,
-  output reg  [10:0]            chroma_top,
-  output reg  [10:0]            chroma_bottom,
+  output reg  [4:0]             luma_slot_top,
+  output reg  [4:0]             luma_slot_bottom,
+  output reg  [3:0]             chroma_slot_top,
+  output reg  [3:0]             chroma_slot_bottom,
   output reg  [3:0]             zero,
   output reg  [3:0]             done,
   output reg                    repeat_pulse,
@@ -80,6 +80,9 @@ module row_cache_subst #(
     end
   end
 
+  reg [31:0] luma_select;
+  reg [15:0] chroma_select;
+
   always @(posedge clk) begin
     if (state == PREP) begin
       for (offset = 0; offset < 6; offset = offset + 1) begin
@@ -88,23 +91,32 @@ module row_cache_subst #(
         luma_inside[offset]               <= ~luma_row[offset*13 + 12] & (luma_row[offset*13 +: 12] < src_height);
         chroma_inside[offset]             <= ~chroma_row[offset*12 + 11] & (chroma_row[offset*12 +: 11] < src_height[11:1]);
       end
+      luma_select   <= 32'd1 << luma_row[4:0];
+      chroma_select <= 16'd1 << chroma_row[3:0];
     end
   end
 
   // Look up which candidates are complete
+  // The slot of the first candidate is decoded once, and each later
+  // candidate uses that select turned by its offset.
   reg [5:0]  luma_ok;
   reg [5:0]  chroma_ok;
-  reg [11:0] candidate_luma;
-  reg [10:0] candidate_chroma;
+  reg [7:0]  luma_state;
+  reg [7:0]  chroma_state;
+  integer    slot;
 
   always @* begin
     for (offset = 0; offset < 6; offset = offset + 1) begin
-      candidate_luma    = luma_candidate[offset*12 +: 12];
-      candidate_chroma  = chroma_candidate[offset*11 +: 11];
-      luma_ok[offset]   = luma_inside[offset] & luma_complete[candidate_luma[4:0]]
-                        & (luma_high[candidate_luma[4:0]*7 +: 7] == candidate_luma[11:5]);
-      chroma_ok[offset] = chroma_inside[offset] & chroma_complete[candidate_chroma[3:0]]
-                        & (chroma_high[candidate_chroma[3:0]*7 +: 7] == candidate_chroma[10:4]);
+      luma_state   = 8'd0;
+      chroma_state = 8'd0;
+      for (slot = 0; slot < 32; slot = slot + 1) begin
+        luma_state = luma_state | ({8{luma_select[(slot + 32 - offset) % 32]}} & {luma_complete[slot], luma_high[slot*7 +: 7]});
+      end
+      for (slot = 0; slot < 16; slot = slot + 1) begin
+        chroma_state = chroma_state | ({8{chroma_select[(slot + 16 - offset) % 16]}} & {chroma_complete[slot], chroma_high[slot*7 +: 7]});
+      end
+      luma_ok[offset]   = luma_inside[offset] & luma_state[7] & (luma_state[6:0] == luma_candidate[offset*12 + 5 +: 7]);
+      chroma_ok[offset] = chroma_inside[offset] & chroma_state[7] & (chroma_state[6:0] == chroma_candidate[offset*11 + 4 +: 7]);
     end
   end
 
@@ -203,12 +215,12 @@ module row_cache_subst #(
   // Register the chosen rows for the lane
   always @(posedge clk) begin
     if (state == PICK) begin
-      write_pixel   <= current;
-      luma_top      <= luma_candidate[luma_top_pick*12 +: 12];
-      luma_bottom   <= luma_candidate[luma_bottom_pick*12 +: 12];
-      chroma_top    <= chroma_candidate[chroma_top_pick*11 +: 11];
-      chroma_bottom <= chroma_candidate[chroma_bottom_pick*11 +: 11];
-      zero          <= none;
+      write_pixel        <= current;
+      luma_slot_top      <= luma_candidate[luma_top_pick*12 +: 5];
+      luma_slot_bottom   <= luma_candidate[luma_bottom_pick*12 +: 5];
+      chroma_slot_top    <= chroma_candidate[chroma_top_pick*11 +: 4];
+      chroma_slot_bottom <= chroma_candidate[chroma_bottom_pick*11 +: 4];
+      zero               <= none;
     end
   end
 

@@ -16,7 +16,7 @@ fi
 
 echo "[row_cache] building P=$pixels in $build"
 mkdir -p "$build"
-verilator --binary --timing -j 4 -O2 \
+${SIM_VERILATE:?the simulator command, from the Makefile} --binary --timing -j 4 -O2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
   -GPIXELS="$pixels" \
   --top-module tb_row_cache --Mdir "$build" -o tb_row_cache \

@@ -10,11 +10,14 @@ module tb_row_cache;
   localparam NEEDS  = PIXELS * 8;
 
   // Service bound of a request at the head of its lane queue, in cycles.
-  // A head request takes at most PARTS parts plus the substitution wait, and
-  // an urgent fill word can take one cycle in every FILL_WAIT + 1. The lane
-  // becomes the arbiter head after at most three other head requests.
+  // A head request takes at most PARTS cycles of parts (four quarters per
+  // pixel share one row parity at most, and a part serves at least one of
+  // them, plus the cycle that plans a substituted request) and the
+  // substitution wait, and an urgent fill word can take one cycle in every
+  // FILL_WAIT + 1. The lane becomes the arbiter head after at most three
+  // other head requests.
   localparam FILL_WAIT = 8;
-  localparam PARTS     = 8 * PIXELS + 1;
+  localparam PARTS     = 4 * PIXELS + 1;
   localparam SUBST     = 4 * (2 * PIXELS + 1) + 3;
   localparam HEAD_TIME = ((PARTS + SUBST) * (FILL_WAIT + 1) + FILL_WAIT - 1) / FILL_WAIT;
   localparam BOUND     = 4 * HEAD_TIME;
@@ -87,10 +90,10 @@ module tb_row_cache;
   int lane_count [4];
 
   always_comb begin
-    lane_count[0] = int'(dut.g_lane[0].u_lane.count);
-    lane_count[1] = int'(dut.g_lane[1].u_lane.count);
-    lane_count[2] = int'(dut.g_lane[2].u_lane.count);
-    lane_count[3] = int'(dut.g_lane[3].u_lane.count);
+    lane_count[0] = int'(dut.g_lane[0].u_lane.queue_count) + int'(dut.g_lane[0].u_lane.has_head);
+    lane_count[1] = int'(dut.g_lane[1].u_lane.queue_count) + int'(dut.g_lane[1].u_lane.has_head);
+    lane_count[2] = int'(dut.g_lane[2].u_lane.queue_count) + int'(dut.g_lane[2].u_lane.has_head);
+    lane_count[3] = int'(dut.g_lane[3].u_lane.queue_count) + int'(dut.g_lane[3].u_lane.has_head);
   end
 
   // Watch the arbiter head
@@ -703,17 +706,22 @@ module tb_row_cache;
     wait_idle();
 
     // Latency without conflict and with an empty queue
-    errors_before = errors;
-    quads_before  = quads;
-    latency_max   = 0;
-    latency_min   = 1000;
+    // The requests step right by a quarter at most, so each needs one new
+    // quarter per row parity and is served in one part. A first request
+    // loads the quarters at the start.
     mode = "fixed";
-    for (int k = 0; k < 40; k++) begin
+    for (int k = -1; k < 40; k++) begin
+      if (k == 0) begin
+        errors_before = errors;
+        quads_before  = quads;
+        latency_max   = 0;
+        latency_min   = 1000;
+      end
       for (int p = 0; p < PIXELS; p++) begin
-        fixed_luma_x[0][p]   = 100 + 5 * k + p;
-        fixed_luma_y[0][p]   = 4 + (k / 10);
-        fixed_chroma_x[0][p] = 50 + 3 * k + p + ((50 + 3 * k) % 8 >= 6 ? 2 : 0);
-        fixed_chroma_y[0][p] = 2 + (k / 20);
+        fixed_luma_x[0][p]   = 100 + 3 * k + p;
+        fixed_luma_y[0][p]   = 4;
+        fixed_chroma_x[0][p] = 50 + k + p;
+        fixed_chroma_y[0][p] = 2;
       end
       lane_on[0] = 1'b1;
       rate[0]    = 100;
@@ -811,6 +819,9 @@ module tb_row_cache;
     $display("[row_cache] %0d quads, latency %0d to %0d, longest head service %0d cycles (bound %0d)", quads, latency_min, latency_max, service_max, BOUND);
     $display("[row_cache] %0d fill words, longest wait %0d cycles (bound %0d), %0d written as urgent", fill_sent, fill_wait_max, FILL_BOUND, fill_urgent_writes);
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "row cache testbench failed");
+    end
     $finish;
   end
 
@@ -819,7 +830,7 @@ module tb_row_cache;
     #(0.714 * 200000);
     $display("FAIL watchdog expired");
     $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    $fatal(1, "row cache testbench hung");
   end
 
 endmodule
