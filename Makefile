@@ -18,6 +18,8 @@ LANE_DIR := $(BUILD)/$(LANE)
 TOP_DIR := $(BUILD)/$(TOP)
 
 include tools/tools.mk
+include tests/unit.mk
+include scripts/checks.mk
 
 # ASAP7 views, used where the kit installs them
 FLOW_HOME ?= /opt/orfs/flow
@@ -212,7 +214,11 @@ ci:
 	for level in $(LANE) $(TOP); do \
 	  step "$$level lock, design and bench" signoff run signoff/$$level.toml --only lock,design,bench; \
 	done; \
+	step "unit benches" $(MAKE) --no-print-directory unit; \
+	step "four-state reset check" $(MAKE) --no-print-directory xcheck; \
+	step "texel latency check" $(MAKE) --no-print-directory latency-check; \
 	step "flow through placement" $(MAKE) --no-print-directory ci-flow; \
+	step "SLVT share of the synthesized levels" $(MAKE) --no-print-directory slvt-check SLVT_STAGE=1_synth; \
 	if [ -f $(TOP_DIR)/3_place.odb ]; then \
 	  step "early sign-off of the placed levels" $(MAKE) --no-print-directory signoff-early; \
 	  step "floorplan and scan check" $(MAKE) --no-print-directory check-floorplan; \

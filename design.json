@@ -1,6 +1,7 @@
 {
   "top": "meaford_lsr",
   "files": [
+    "rtl/common/lsr_async_fifo.v",
     "rtl/common/lsr_bank.v",
     "rtl/common/lsr_clock_gate.v",
     "rtl/common/lsr_reset_sync.v",
@@ -41,6 +42,13 @@
     "rtl/top/row_cache_queue.v",
     "rtl/top/row_cache_step.v",
     "rtl/top/row_cache_subst.v",
+    "rtl/top/row_fetch.v",
+    "rtl/top/row_fetch_bound.v",
+    "rtl/top/row_fetch_fill.v",
+    "rtl/top/row_fetch_issue.v",
+    "rtl/top/row_fetch_noc.v",
+    "rtl/top/row_fetch_table.v",
+    "rtl/top/row_fetch_token.v",
     "rtl/top/xbar_grant.v",
     "rtl/top/xbar_return.v"
   ],
@@ -109,7 +117,8 @@
   "spec": "doc/plan.rst",
   "model": "model/lsr_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "lsr_lane"
   ],
   "platform": "asap7",
   "flow": {

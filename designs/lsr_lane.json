@@ -38,6 +38,7 @@
   "bench": {
     "top": "meaford_lsr_tb",
     "files": [
+      "rtl/common/lsr_async_fifo.v",
       "rtl/top/lsr_frame_ctl.v",
       "rtl/top/lsr_regs.v",
       "rtl/top/meaford_lsr.v",
@@ -58,6 +59,13 @@
       "rtl/top/row_cache_queue.v",
       "rtl/top/row_cache_step.v",
       "rtl/top/row_cache_subst.v",
+      "rtl/top/row_fetch.v",
+      "rtl/top/row_fetch_bound.v",
+      "rtl/top/row_fetch_fill.v",
+      "rtl/top/row_fetch_issue.v",
+      "rtl/top/row_fetch_noc.v",
+      "rtl/top/row_fetch_table.v",
+      "rtl/top/row_fetch_token.v",
       "rtl/top/xbar_grant.v",
       "rtl/top/xbar_return.v",
       "tb/lsr_tb_pkg.sv",

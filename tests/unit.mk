@@ -10,18 +10,27 @@ UNIT_SEED ?= 1
 
 unit: unit-coord unit-lane unit-pose-regs unit-cache unit-fetch
 
+# Run a bench and pass only when it exits 0 and its last count shows no
+# failure: $(call unit_run,NAME,COMMAND)
+define unit_run
+	@echo "unit: $(1)"
+	@mkdir -p $(UNIT_BUILD)
+	@set -o pipefail; $(2) 2>&1 | tee $(UNIT_BUILD)/$(1).log | grep -E '^(PASS|FAIL|\[|[0-9]+ passed)' || true
+	@grep -qE '^[0-9]+ passed, 0 failed' $(UNIT_BUILD)/$(1).log || { echo "unit: $(1) failed"; exit 1; }
+	@! grep -qE '^[0-9]+ passed, [1-9][0-9]* failed' $(UNIT_BUILD)/$(1).log || { echo "unit: $(1) failed"; exit 1; }
+endef
+
 unit-coord:
-	@echo "unit: coordinate generator"
-	@$(MAKE) --no-print-directory -C tests/unit/coord_gen test BUILD=$(abspath $(UNIT_BUILD))/coord_gen SEED=$(UNIT_SEED)
+	$(call unit_run,coord_gen,$(MAKE) --no-print-directory -C tests/unit/coord_gen test BUILD=$(abspath $(UNIT_BUILD))/coord_gen SEED=$(UNIT_SEED))
 
 unit-lane:
-	@echo "unit: lane"
-	@BUILD_DIR=$(abspath $(UNIT_BUILD))/lane SEED=$(UNIT_SEED) sh tests/unit/lane/run.sh
+	$(call unit_run,lane,env BUILD_DIR=$(abspath $(UNIT_BUILD))/lane SEED=$(UNIT_SEED) sh tests/unit/lane/run.sh)
 
 unit-pose-regs:
-	@echo "unit: pose unit and registers"
-	@$(MAKE) --no-print-directory -C tests/unit/pose_regs BUILD=$(abspath $(UNIT_BUILD))/pose_regs SEED=$(UNIT_SEED)
+	$(call unit_run,pose_regs,$(MAKE) --no-print-directory -C tests/unit/pose_regs BUILD=$(abspath $(UNIT_BUILD))/pose_regs SEED=$(UNIT_SEED))
 
 unit-cache:
-	@echo "unit: row-strip cache"
-	@BUILD_DIR=$(abspath $(UNIT_BUILD))/row_cache SEED=$(UNIT_SEED) sh tests/unit/row_cache/run.sh
+	$(call unit_run,row_cache,env BUILD_DIR=$(abspath $(UNIT_BUILD))/row_cache SEED=$(UNIT_SEED) sh tests/unit/row_cache/run.sh)
+
+unit-fetch:
+	$(call unit_run,row_fetch,env BUILD_DIR=$(abspath $(UNIT_BUILD))/row_fetch SEED=$(UNIT_SEED) sh tests/unit/row_fetch/run.sh)

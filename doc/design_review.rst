@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by readers who had
+only the requirements and the plan. Each finding below was worked as a
+concrete case through the plan and is kept with its fix and the test or run
+that covers it. The last column says whether that test or run exists in this
+repository now.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Exists
+   * - D1
+     - Output in tile order cannot feed a raster display through FIFOs that
+       cannot reorder (row 0, column 32 would leave at slot 1,024).
+     - serious
+     - Lanes produce rows in raster order across their 30 tiles and keep a
+       row-start state per tile.
+     - Testbench: every link's pixel stream is compared in order with the
+       reference model.
+     - see below
+   * - D2
+     - A tile-ordered slice frees no ring slot before its last tile, so the
+       next slice finds too few free slots and repeats rows.
+     - serious
+     - Raster order, slots retired once every lane of the eye has passed
+       them, fill in order of first use, supported warp range stated.
+     - Testbench workload at zero warp and at the largest supported roll
+       with ``REPEATS`` zero; message model of the fetcher.
+     - see below
+   * - D3
+     - One endpoint every 8 cycles gives 23,040 busy cycles a slice, 25% over
+       the goal.
+     - serious
+     - The divide accepts one endpoint every 5 cycles.
+     - Workload ``FIGURE slice_cycles``; unit test of the divide's issue
+       rate.
+     - see below
+   * - D4
+     - All-or-nothing grants never serve a request that needs two words of
+       one bank (CbCr straddle, row crossing), so the lane hangs.
+     - serious
+     - Held words per lane and bank, split into parts, queued requests with
+       credits, quads with a valid, fraction FIFO, head lane keeps priority,
+       fill writer yields.
+     - Crossbar unit test and testbench runs with the straddle, row
+       crossing, four lanes on one bank and a concurrent fill, plus a bound
+       on service time.
+     - see below
+   * - D5
+     - A clock gate closed during reset hides the synchronous reset from the
+       FIFO pointers and credits.
+     - serious
+     - Every clock gate is held open while its domain is in reset.
+     - Four-state simulation with no unknown control output after reset;
+       testbench runs from a random start state.
+     - see below
+   * - D6
+     - A reset of one domain alone leaves the other side of a crossing with
+       stale pointers, counts or beats.
+     - serious
+     - Resets are synchronized into partner domains and clear both sides,
+       ports close through registers, the noc side drains, the core side
+       reissues.
+     - Testbench resets of each domain alone in mid-traffic, at minimum
+       length, with an access right after release.
+     - see below
+   * - D7
+     - A 40-bit base written as two words can be torn by a slice start.
+     - serious
+     - Shadow registers and a commit taken at a frame's first slice.
+     - Testbench commit during a slice.
+     - see below
+   * - D8
+     - Lane flip-flops 250 ps behind the top's fail hold on every lane
+       input.
+     - serious
+     - Every sink of every level near 550 ps, lane pins tapped earlier.
+     - Insertion and skew script, flat hold timing.
+     - not yet
+   * - D9
+     - A request stage that crosses 400 um of wire leaves no time for
+       arbitration at SS.
+     - serious
+     - Texel pipeline stages follow the placement, 250 um at most a stage.
+     - Placed timing at SS; latency check at the lane's ports.
+     - see below
+   * - D10
+     - 23,000 cells do not fit a 100 x 35 um lane at 68%.
+     - moderate
+     - Lane outline derived from the synthesized area.
+     - Floorplan check (utilization).
+     - see below
+   * - D11
+     - A 25 um crossbar band breaks the 12 um channel limit.
+     - moderate
+     - Arrays at most 12 um above the lanes, crossbar logic in the channels.
+     - Floorplan check (channels).
+     - see below
+   * - D12
+     - A gate that is open whenever a tile is in flight never closes during
+       scanout.
+     - moderate
+     - The datapath gate opens in bursts at the FIFO low watermark.
+     - Power script over the load and idle windows.
+     - not yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Exists
+   * - D13
+     - With only output credits, a lane can send 16 requests in 16 cycles
+       into a queue of four. On a 1,024-pixel source, lanes 0 and 1 share
+       region 0 and are each served every second cycle, so the fifth
+       waiting request is lost and its credits and fractions go out of step.
+     - serious
+     - The top returns a credit for each request that leaves its queue, and
+       the lane sends only while it holds one. The queue has six entries,
+       which covers the five-cycle registered credit loop at one request per
+       cycle.
+     - Crossbar unit test ``wide_1024`` (queue peak 6 of 6); testbench run
+       with a 1,024-pixel source.
+     - see below
+   * - D14
+     - Rows are retired and refilled under the old pose. A pose that arrives
+       after the deadline and moves the slice up by three rows finds rows 96
+       and 97 overwritten by 128 and 129, and the lanes show rows from 32
+       lines below.
+     - serious
+     - Slots are retired only ``FETCH`` reserve rows behind the lowest row
+       that any lane of the eye still reads, and residency is checked when a
+       request is arbitrated, against the row that the tile's latched pose
+       selects. The supported pose step between slices is stated in the
+       fetch protocol.
+     - Testbench run with a pose change of a few rows between slices;
+       message model of the fetcher.
+     - see below
+   * - D15
+     - A core reset alone clears the read request crossing while ARVALID
+       waits with ARREADY low. ARVALID falls before the handshake, and a
+       burst that the interconnect still returns is not counted, so its
+       beats are taken as data after the reset.
+     - serious
+     - ARVALID and its payload sit in a noc_clk register that only the noc
+       reset clears. After a core reset the handshake completes and its
+       burst joins the count of beats to discard.
+     - Fetcher unit test and testbench run with a core reset while ARREADY
+       is low.
+     - see below
+   * - D16
+     - Asynchronous gating of valid ports by the reset drops ``tx_valid``
+       next to a forwarded-clock edge and drops ``tok_ready`` at any time.
+     - serious
+     - Every valid and ready port is driven by a flip-flop of its own clock
+       and closes at that clock's first edge after the synchronized reset.
+       The link drops ``tx_valid`` in its update cycle and stops ``tx_clk``
+       before the lane logic is cleared.
+     - Lane unit test ``reset_link_stopped_before_clear``; testbench
+       assertion ``link_update_phase`` across resets.
+     - see below
