@@ -250,10 +250,11 @@ Texel requests and the crossbar
 
 Each lane sends one request for P pixels per cycle at most. For each pixel it
 gives the luma and CbCr quad positions (the texel coordinates above). The
-crossbar of the lane's eye reads the words that the request needs, keeps for
-each lane the last word it read from each bank, and reads only words that it
-does not already hold. A request that still needs two different words of one
-bank is served in parts of at most one word per bank, in consecutive cycles.
+crossbar of the lane's eye reads the bank words that the request needs and
+returns one quarter (4 bytes) of each. It keeps for each lane one quarter per
+role (plane, row parity and quarter parity), and reads only quarters that the
+lane does not already hold. A request that still needs two quarters of one
+row parity and plane is served in parts, in consecutive cycles.
 
 Every bank takes one of its eye's four lanes per cycle, or the fill writer.
 All banks of an eye use one priority order over the four lanes, which rotates

@@ -5,15 +5,16 @@ Each eye has one ``row_cache``. It holds the eye's ring of 32 luma rows and 16
 CbCr rows in 24 banks of 256 words of 128 bits, placed as the Banks table of
 the design specification gives, and it serves the eye's four lanes. A lane
 sends one request for P pixels per cycle at most. For every pixel the cache
-returns a luma quad and a CbCr quad, in request order, with
-``quad_valid``. The fill writer (``fill_*``) writes the rows that the row
-fetcher reads from memory.
+returns a luma quad and a CbCr quad, in request order, with ``quad_valid``.
+The fill writer (``fill_*``) writes the rows that the row fetcher reads from
+memory.
 
-Every lane keeps the last word that it read from each bank, with its address,
-so a request reads only the words that the lane does not already hold. A
-request reads at most one word per bank in a cycle. All banks of the eye use
-one priority order over the lanes, and a lane's read is granted only when every
-bank that it needs is granted in the same cycle.
+A bank read returns one quarter of the bank word: 4 bytes, which are four
+luma pixels or two CbCr pairs. Every lane keeps the last quarter that it read
+for each of eight roles, with its place, so a request reads only the quarters
+that the lane does not already hold. All banks of the eye use one priority
+order over the lanes, and a lane's read is granted only when every bank that
+it needs is granted in the same cycle.
 
 Ports
 -----
@@ -105,91 +106,93 @@ registers at both ends make the texel latency eight cycles.
      - Placed
      - Work before the edge
    * - 1
-     - request register (the lane's queue head and its plan)
+     - part register (the lane's head request and its first part)
      - middle of the array's south edge
-     - check the rows for residency, compare the needed words with the held
-       words, plan the first read
+     - check the rows for residency, compare the needed quarters with the
+       held quarters, plan the first part
    * - 2
      - bank address register
      - each bank's pin channel
-     - grant the banks, select each bank's address
+     - grant the banks, select each bank's address and quarter
    * - 3
      - bank read data
      - inside the bank
      - read or write the bank
    * - 4
-     - held words of every lane
-     - array's south edge, below each bank
-     - carry the read data down the array
+     - held quarters of every lane
+     - array's south edge
+     - select the quarter at the bank, carry it down the array
    * - 5
      - quad return register
      - above each lane
-     - select each quad byte from the held words
+     - select each quad byte from the held quarters
 
 No stage carries data across more than the width of the array (about 283 um).
 Each region's six banks take the fill data from their own register, so that the
 fill write data does not fan out across the whole array.
 
-Requests and held words
------------------------
+Requests and held quarters
+--------------------------
 
-A pixel can need eight words: the luma row ``y`` at words ``w`` and ``w+1``
-(the second only when the quad straddles a word, at column ``16k+15``), the
-luma row ``y+1`` likewise, and the same four for CbCr with a straddle at column
-``8k+7``. The four luma words of a quad always lie in four banks. The two CbCr
-words of a straddling row lie in one bank unless they cross a region.
-
-Every bank word belongs to one role, given by the plane and the row and word
-parities: four luma roles and two CbCr roles, each with one bank in each of
-the four regions. Within one part of a request every role reads at most one
-word, in one region.
+A pixel needs up to eight quarters: the luma row ``y`` at the quarter of
+column ``x`` and, when the quad straddles a quarter boundary (``x`` is
+``4k+3``), the next quarter, the luma row ``y+1`` likewise, and the same four
+for CbCr, which straddles at every odd column. Every quarter belongs to one
+role, given by the plane, the row parity and the quarter parity, so there are
+four luma and four CbCr roles. The two quarters that a straddling quad needs
+always have opposite parity.
 
 .. list-table::
    :header-rows: 1
 
-   * - State per lane and bank
+   * - State per lane and role
      - Contents
      - Updated
-   * - held word
-     - the 128-bit word last read
+   * - held quarter
+     - the 32 bits last read for the role
      - when the read data reaches the array edge (edge 4)
    * - held tag
-     - the word's address in the bank, and a valid bit
-     - when the read is granted; cleared by any fill write to the bank
-   * - previous edges (CbCr banks)
-     - pairs 0 and 7 of the word that the last read replaced, with its tag
-     - with the held word
+     - the quarter's place (row bits above the parity, quarter index) and a
+       valid bit
+     - when the read is granted; cleared by a fill write to the word that
+       holds the quarter
 
-A straddling CbCr quad needs pair 7 of word ``w`` and pair 0 of word ``w+1``.
-When the lane holds ``w``, the request reads ``w+1`` and takes pair 7 of ``w``
-from the previous edges. When it holds ``w+1`` and the previous edges hold
-``w``, it reads nothing. A lane that scans to the right therefore crosses a
-CbCr word in one part.
+A lane holds quarters rather than whole words to save area. Every bit that a
+lane can hold must be able to arrive from each bank that serves its role, and
+every quad byte is picked from the held bits, so both the crossbar and the
+byte select grow with the held width. Selecting the quarter once at each bank
+is shared by the four lanes. The cost is a read every fourth luma column of a
+row instead of every sixteenth, which the banks of a region have ample time
+for.
+
+The even and odd quarters of one row parity form an 8-byte window, and the
+low column bits point at the near texel in it. The far texel is the next
+byte (or pair), which wraps into the other quarter when the quad straddles.
 
 Parts
 -----
 
-The planner forms the first part of a request in the cycle before the request
-is arbitrated. It takes, for each role, the word of the request's first pixel
-that needs the role. The part captures every need on those words, and the
-left edge of a straddle as described above. A request whose needs all fit in
-this part is served in one part. Otherwise the step logic forms each further
-part in the cycle in which the previous one is granted: in each role it serves
-the held words first, then reads the first word still missing. Every part
-captures at least one word, so a request takes at most ``8*P`` parts besides
-the empty part that starts a substituted request.
+A part reads at most one quarter per role, and at most one of the two
+quarters of a plane and row parity, because both return to the lane over one
+path. In each role the part takes the quarter of the first open need, in the
+order of the pixels and then of the needs above, and it serves every open need
+on that quarter. When the even and the odd quarter of one row parity must
+both be read, the odd one waits for the next part. Every part serves at least
+one of the quarters of each row parity that still has an open need, so a
+request takes at most ``4*P`` parts.
+
+The next part is formed in the cycle before it is arbitrated, as if the
+current part is granted, and is loaded only when it is. So a split request
+takes one cycle per part, and the first part of the next request follows the
+last part of the current one without a gap.
 
 These requests take more than one part:
 
-* two different words of one bank, for example luma rows ``y`` and ``y+2`` in
-  one request, or two pixels in different words of one parity,
-* a straddling CbCr quad when the lane holds neither of its two words, or
-  holds the right word without the left word's edges,
-* a straddling CbCr quad of one pixel while the other pixel needs the whole
-  left word,
-* two needs of one role in different regions, which occurs only at a region
-  boundary,
-* a request with substituted rows, which always starts with an empty part.
+* two rows of one parity in one request, for example luma rows ``y`` and
+  ``y+2`` across the pixels, or rows that substitution made equal in parity,
+* two quarters of one role, for example two pixels four or more columns apart,
+* a straddle or a pixel pair whose even and odd quarters of one row parity
+  are both new, as after a row change or a jump.
 
 Each part's bytes are loaded into the lane's quad register at that part's
 edge 5, and ``quad_valid`` is raised with the last part. The parts of a request
@@ -213,11 +216,12 @@ granted in that cycle.
 Request queue and credits
 -------------------------
 
-Each lane has a queue of ``TEX_QUEUE`` requests (6). The head of the queue is
-the request being planned or served, and it leaves the queue when its last part
-is granted. ``req_credit`` then pulses once in the next cycle. The lane starts
-with ``TEX_QUEUE`` credits, spends one for each request and regains one for
-each pulse, so the queue can never hold more requests than it has entries.
+Each lane has room for ``TEX_QUEUE`` requests (6): the head request in the
+part register and ``TEX_QUEUE - 1`` waiting behind it. The head leaves when its
+last part is granted, and ``req_credit`` then pulses once in the next cycle.
+The lane starts with ``TEX_QUEUE`` credits, spends one for each request and
+regains one for each pulse, so the cache can never hold more requests than it
+has room for. ``TEX_QUEUE`` must be 2 or more.
 
 The depth covers the registered credit loop at one request per cycle:
 
@@ -231,7 +235,7 @@ The depth covers the registered credit loop at one request per cycle:
    * - 1
      - the request is in the lane's output register
    * - 2
-     - the request is in the cache's request register, and its part is granted
+     - the request is in the cache's part register, and its part is granted
    * - 3
      - ``req_credit`` is 1
    * - 4
@@ -240,24 +244,25 @@ The depth covers the registered credit loop at one request per cycle:
      - the lane's credit count has it back, and the lane can spend it again
 
 A credit returns five cycles after it is spent, so five credits keep a lane
-sending one request per cycle without a conflict. The sixth entry absorbs one
-extra part or one conflict without stalling the lane.
+sending one request per cycle without a conflict. The sixth absorbs one extra
+part or one conflict without stalling the lane.
 
 Progress bounds
 ---------------
 
 A request at the head of the priority order takes at most ``T`` cycles:
 
-``T = ceil((8*P + 1 + 4*(2*P + 1) + 3) * 9 / 8)``
+``T = ceil((4*P + 1 + 4*(2*P + 1) + 3) * 9/8)``
 
-The first term counts the parts and one empty part. The second counts the
-substitution engine, which may serve the other three lanes first (``2*P + 1``
-cycles each) before this one, and three cycles to load and refresh the plan.
-The factor 9/8 allows one cycle lost to an urgent fill word in every nine. Every
-lane with a request becomes the head within three other requests, so a request
-at the head of its lane's queue leaves the queue within ``4*T`` cycles: 180
-cycles at P = 2 and 108 at P = 1. The bound holds while the ring's ok bits of
-the rows that a request uses do not fall during the request.
+The first term counts the parts and the cycle that plans a substituted
+request again. The second counts the substitution engine, which may serve the
+other three lanes first (``2*P + 1`` cycles each) before this one, and three
+cycles to load and refresh the plan. The factor 9/8 allows one cycle lost to
+an urgent fill word in every nine. Every lane with a request becomes the head
+within three other requests, so a request at the head of its lane's queue
+leaves the queue within ``4*T`` cycles: 144 cycles at P = 2 and 92 at P = 1.
+The bound holds while the ring's ok bits of the rows that a request uses do not
+fall during the request.
 
 A fill word waits at most 8 cycles at the head of the fill buffer and is then
 written, so a word offered on ``fill_valid`` is accepted within 10 cycles. The
@@ -268,12 +273,12 @@ Row residency and substitution
 ------------------------------
 
 The cache keeps a registered copy of the ring state. A slot counts as complete
-when its ok bit is 1 and no word for it is still in the fill buffer. The planner
-checks the request's rows (``y``, ``y+1`` and the CbCr rows) against this copy
-in the cycle before the request is first arbitrated, by slot and by the row
-bits above the slot number. While a request waits, the slots of its rows are
-checked again every cycle, and a request whose slot is no longer complete is
-not arbitrated.
+when its ok bit is 1 and no word for it is still in the fill buffer. The rows
+of a request (``y``, ``y+1`` and the CbCr rows) are checked against this copy
+in the cycle before the request becomes the head, by slot and by the row
+bits above the slot number. While the head waits, the slots of its rows are
+checked again every cycle, and a head whose slot is no longer complete is not
+arbitrated.
 
 A request with a missing row goes to the eye's substitution engine, which
 serves one lane at a time in rotation and one pixel in two cycles. Each row is
@@ -293,7 +298,10 @@ The cache needs this behaviour from the fill writer:
 * a slot's ok bit falls at least one cycle before the first fill word of a new
   row for it is offered, and stays low while the row is written,
 * the ok bit rises no earlier than two cycles after the row's last word is
-  accepted.
+  accepted,
+* every word of a row that a lane reads is written again before the slot is
+  complete with a new row, because a held quarter is dropped only by a write
+  to its word.
 
 Collisions
 ----------
@@ -306,20 +314,23 @@ Collisions
    * - Two or more lanes need one bank in a cycle
      - the lane nearest the head is granted, with all the other banks of its
        part; the others try again in the next cycle
-   * - Two lanes need the same word of one bank
-     - each reads the word in its own cycle into its own held word
+   * - Two lanes need the same quarter of one bank
+     - each reads it in its own cycle into its own held quarter
+   * - One lane needs the even and the odd quarter of one row parity
+     - the even quarter is read in this part and the odd one in the next,
+       unless one of them is held
    * - Fill word and a lane read on one bank in a cycle
      - the lane reads when it is granted or is the head lane; the fill word
        waits, unless it is urgent, in which case it is written and the lane
        waits one cycle
-   * - Fill word for a bank in which lanes hold words
-     - every lane's held word of that bank is dropped when the fill word is
-       granted; the next request that needs the bank reads it again
+   * - Fill word for a bank word of which lanes hold a quarter
+     - every lane's held quarter of that word is dropped when the fill word is
+       granted; the next request that needs it reads it again
    * - Fill word for a slot that a request uses
      - cannot meet a read of the same word: the slot is incomplete from its ok
        bit or from the fill buffer, so the request is substituted or held back;
        a read granted in the same cycle as a write is ordered before it
-   * - A request that needs two words of one bank
+   * - A request that needs more than one quarter of one role
      - served in consecutive parts as above, with one ``quad_valid``
    * - Ok bit rises while the slot's last word is in the fill buffer
      - the slot stays incomplete until that word is written
@@ -336,11 +347,11 @@ buffered, the substitution engine works, a ring ok bit changes, or ``rst_n`` is
 low. A bank is enabled only in a cycle in which it is read or written. The
 gate's test enable is tied low here, and scan insertion connects it.
 
-``rst_n`` clears every queue, the plans, the held tags, the fill buffer, the
-substitution engine and the priority order, and holds ``fill_ready``,
-``req_credit`` and ``quad_valid`` low. Held words and quad data are not reset.
-The lanes must be reset with the cache, because a lane's credit count and the
-cache's queues start together.
+``rst_n`` clears every queue, the head and part state, the held tags, the fill
+buffer, the substitution engine and the priority order, and holds
+``fill_ready``, ``req_credit`` and ``quad_valid`` low. Held quarters and quad
+data are not reset. The lanes must be reset with the cache, because a lane's
+credit count and the cache's queues start together.
 
 Bank model
 ----------
@@ -354,12 +365,13 @@ Unit testbench
 --------------
 
 ``tests/unit/row_cache/run.sh`` builds and runs the unit testbench
-(``PIXELS`` 1 or 2, ``SEED``). It fills the ring through the fill port and
-drives four lane models that keep the lane's registered credit loop. Each quad
-is compared with quads computed from the source image and the ring state, and
-the testbench checks these rules on every cycle:
+(``PIXELS`` 1 or 2, ``SEED``), and exits non-zero when a check fails. It fills
+the ring through the fill port and drives four lane models that keep the
+lane's registered credit loop. Each quad is compared with quads computed from
+the source image and the ring state, and the testbench checks these rules on
+every cycle:
 
-* no queue holds more than ``TEX_QUEUE`` requests and no credit count leaves 0
+* no lane holds more than ``TEX_QUEUE`` requests and no credit count leaves 0
   to ``TEX_QUEUE``,
 * every request leaves its queue within ``4*T`` cycles of reaching its head,
 * the head of the priority order does not move while its request is unserved,
@@ -372,8 +384,8 @@ the testbench checks these rules on every cycle:
    * - Check
      - Traffic
    * - ``latency``
-     - one lane, single-part requests into an empty queue, each quad exactly 5
-       cycles after its request
+     - one lane, requests that step right by a quarter at most into an empty
+       queue, each quad exactly 5 cycles after its request
    * - ``cbcr_straddle``
      - four lanes, CbCr quads at column ``8k+7`` with the other pixel at
        ``8k+6`` to ``8k+8``, fills running

@@ -431,7 +431,7 @@ end;
 
 rule "confirm"
   running & !flush & !core_reset & !noc_reset
-  & confirm_ptr < fill_ptr & confirm_ptr < tok_count & credits >= 1
+  & confirm_ptr < fill_ptr & confirm_ptr < tok_count & credits >= 2
 ==>
 var s: slot_t;
 begin

@@ -75,6 +75,7 @@ var
   s1: op_t;
   s2: op_t;
   credits: 0..JOBS;
+  returned: boolean;
 
   -- jobs and issue
   job_n: 0..JOBS;
@@ -167,6 +168,7 @@ begin
   undefine issue_job;
   undefine issue_hdr_sent;
   credits := JOBS;
+  returned := false;
 end;
 
 procedure free_slot(s: slot_t);
@@ -292,8 +294,9 @@ begin
         n.state := FULL;
         write := true;
         job_push(J_FULL, s2.slot, s2.row);
-      else
         give := 1;
+      else
+        give := 2;
       endif;
       confirm_ptr := s2.row + 1;
     case O_HDR:
@@ -367,13 +370,13 @@ begin
     pop_head := true;
   elsif running & !flush & !interlock then
     r := maxc(confirm0, bound0);
-    if r < fill0 & r < tok0 & credits0 >= 1 then
+    if r < fill0 & r < tok0 & credits0 >= 2 then
       pick.valid := true;
       pick.kind := O_CONFIRM;
       pick.row := r;
       pick.slot := r % SLOTS;
       pick.pointer := confirm0;
-      pick.taken := 1;
+      pick.taken := 2;
       pick.age := 1;
     else
       r := maxc(fill0, bound0);
@@ -395,6 +398,8 @@ begin
   else
     credits := credits + give;
   endif;
+  if returned then credits := credits + 1; endif;
+  returned := false;
 
   -- pipeline advance
   s2 := s1;
@@ -469,7 +474,8 @@ begin
     if !issue_busy then
       issue_job := job_q[0];
       job_pop();
-      credits := credits + 1;
+      -- the credit comes back in the next cycle
+      returned := true;
       issue_busy := true;
       issue_hdr_sent := false;
     endif;
@@ -576,7 +582,7 @@ begin
 end;
 
 invariant "credits cover jobs, headers and operations in flight"
-  credits + job_n + heads() + held(s1) + held(s2) = JOBS;
+  credits + job_n + heads() + held(s1) + held(s2) + (returned ? 1 : 0) = JOBS;
 
 -- drain: no new input, memory and fill port always ready
 rule "drain"
