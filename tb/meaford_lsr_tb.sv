@@ -1,0 +1,1177 @@
+// Meaford-LSR top-level testbench
+`timescale 1ns/1ps
+
+module meaford_lsr_tb;
+  import lsr_tb_pkg::*;
+
+  // Clocks
+  real core_period = 0.714;
+  logic core_clk = 1'b0;
+  logic noc_clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.31;
+    forever #0.5 noc_clk = ~noc_clk;
+  end
+
+  initial begin
+    #0.83;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  // Resets
+  logic core_rst_n = 1'b0;
+  logic noc_rst_n = 1'b0;
+  logic hrst_n = 1'b0;
+
+  // Interconnect side
+  logic         tok_valid;
+  logic         tok_ready;
+  logic [31:0]  tok_data;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  // Control side
+  logic         ahb_hsel = 1'b0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [11:0]  ahb_haddr = '0;
+  logic [31:0]  ahb_hwdata = '0;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hready;
+  bit           ahb_data_phase = 0;
+  logic         ahb_hresp;
+  logic         pose_valid = 1'b0;
+  logic [127:0] pose_data = '0;
+  logic         irq;
+
+  // Links
+  logic [7:0]   tx_clk;
+  logic [14:0]  tx_data [0:7];
+  logic [7:0]   tx_valid;
+  logic [7:0]   tx_afull;
+
+  // Scan held off
+  logic [15:0]  scan_out;
+
+  meaford_lsr dut (
+    .core_clk      (core_clk),
+    .noc_clk       (noc_clk),
+    .hclk          (hclk),
+    .core_rst_n    (core_rst_n),
+    .noc_rst_n     (noc_rst_n),
+    .hrst_n        (hrst_n),
+    .tok_valid     (tok_valid),
+    .tok_ready     (tok_ready),
+    .tok_data      (tok_data),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .pose_valid    (pose_valid),
+    .pose_data     (pose_data),
+    .irq           (irq),
+    .tx0_clk       (tx_clk[0]),
+    .tx0_data      (tx_data[0]),
+    .tx0_valid     (tx_valid[0]),
+    .tx0_afull     (tx_afull[0]),
+    .tx1_clk       (tx_clk[1]),
+    .tx1_data      (tx_data[1]),
+    .tx1_valid     (tx_valid[1]),
+    .tx1_afull     (tx_afull[1]),
+    .tx2_clk       (tx_clk[2]),
+    .tx2_data      (tx_data[2]),
+    .tx2_valid     (tx_valid[2]),
+    .tx2_afull     (tx_afull[2]),
+    .tx3_clk       (tx_clk[3]),
+    .tx3_data      (tx_data[3]),
+    .tx3_valid     (tx_valid[3]),
+    .tx3_afull     (tx_afull[3]),
+    .tx4_clk       (tx_clk[4]),
+    .tx4_data      (tx_data[4]),
+    .tx4_valid     (tx_valid[4]),
+    .tx4_afull     (tx_afull[4]),
+    .tx5_clk       (tx_clk[5]),
+    .tx5_data      (tx_data[5]),
+    .tx5_valid     (tx_valid[5]),
+    .tx5_afull     (tx_afull[5]),
+    .tx6_clk       (tx_clk[6]),
+    .tx6_data      (tx_data[6]),
+    .tx6_valid     (tx_valid[6]),
+    .tx6_afull     (tx_afull[6]),
+    .tx7_clk       (tx_clk[7]),
+    .tx7_data      (tx_data[7]),
+    .tx7_valid     (tx_valid[7]),
+    .tx7_afull     (tx_afull[7]),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (16'd0),
+    .scan_out      (scan_out)
+  );
+
+  // Decoder and memory
+  lsr_tb_memory u_memory (
+    .noc_clk     (noc_clk),
+    .noc_rst_n   (noc_rst_n),
+    .tok_ready   (tok_ready),
+    .tok_valid   (tok_valid),
+    .tok_data    (tok_data),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast)
+  );
+
+  // Link receivers
+  bit armed = 0;
+  int afull_mode [0:7];
+  int link_frame [0:7];
+  int link_position [0:7];
+  int link_errors [0:7];
+  int link_pixels [0:7];
+  int link_gaps [0:7];
+  int link_afull_worst [0:7];
+  string case_name = "nominal";
+  int case_frames = 1;
+  int case_rows [0:7];
+  int case_stored [0:7];
+  int restart_frame = 0;
+  bit restart_check = 1;
+  event load_lanes;
+  event restart_lanes;
+
+  for (genvar k = 0; k < 8; k++) begin : lane
+    lsr_tb_link #(.LANE(k)) u_link (
+      .core_clk    (core_clk),
+      .tx_clk      (tx_clk[k]),
+      .tx_data     (tx_data[k]),
+      .tx_valid    (tx_valid[k]),
+      .tx_afull    (tx_afull[k]),
+      .armed       (armed),
+      .afull_mode  (afull_mode[k]),
+      .frame       (link_frame[k]),
+      .position    (link_position[k]),
+      .errors      (link_errors[k]),
+      .pixels      (link_pixels[k]),
+      .gaps        (link_gaps[k]),
+      .afull_worst (link_afull_worst[k])
+    );
+
+    always @(load_lanes)
+      u_link.load($sformatf("tests/cases/%s/lane%0d.hex", case_name, k), case_frames, case_rows,
+                  case_stored);
+
+    always @(restart_lanes) u_link.expect_restart(restart_frame, restart_check);
+  end
+
+  // Bench state
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  logic [31:0] random_state = 32'h9E37_79B9;
+  logic [31:0] params [0:255];
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    for (int k = 0; k < 8; k++) begin
+      afull_mode[k] = 0;
+      case_rows[k] = 0;
+      case_stored[k] = 0;
+    end
+  end
+
+  function automatic logic [31:0] random();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) $display("ERROR: %0t %s", $realtime, message);
+  endtask
+
+  // AHB-Lite bus with one slave
+  // Outside a data phase of this slave the bus's default slave drives
+  // HREADY high, as in any AHB-Lite system.
+  assign ahb_hready = ahb_data_phase ? ahb_hreadyout : 1'b1;
+
+  // AHB-Lite transfers
+  // Inputs change and outputs are read on the falling edge of hclk.
+  task automatic ahb_address(input bit write, input logic [11:0] address);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    ahb_haddr = address;
+  endtask
+
+  task automatic ahb_data(input logic [31:0] write_data, output logic [31:0] read_data);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write_data;
+    ahb_data_phase = 1;
+    while (ahb_hreadyout !== 1'b1) @(negedge hclk);
+    read_data = ahb_hrdata;
+    if (ahb_hresp !== 1'b0) fail("AHB error response");
+    @(negedge hclk);
+    ahb_data_phase = 0;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address,
+                              input logic [31:0] write_data, output logic [31:0] read_data);
+    @(negedge hclk);
+    ahb_address(write, address);
+    @(negedge hclk);
+    ahb_data(write_data, read_data);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    ahb_transfer(1'b1, address, data, ignored);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_transfer(1'b0, address, 32'd0, data);
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] mask,
+                            input logic [31:0] value, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data & mask, value & mask));
+  endtask
+
+  // Pose samples
+  task automatic send_pose(input logic [127:0] sample);
+    @(negedge hclk);
+    pose_valid = 1'b1;
+    pose_data = sample;
+    @(negedge hclk);
+    pose_valid = 1'b0;
+  endtask
+
+  // Count cycles of each reset in every clock
+  int core_reset_cycles = 0;
+  int core_reset_noc_cycles = 0;
+  int noc_reset_cycles = 0;
+  int hclk_reset_cycles = 0;
+
+  always @(negedge core_clk) core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+  always @(negedge noc_clk) core_reset_noc_cycles = core_rst_n ? 0 : core_reset_noc_cycles + 1;
+  always @(negedge noc_clk) noc_reset_cycles = noc_rst_n ? 0 : noc_reset_cycles + 1;
+  always @(negedge hclk) hclk_reset_cycles = hrst_n ? 0 : hclk_reset_cycles + 1;
+
+  // Check that ports close in reset
+  // A lane clears at its ninth core edge after the pin falls, or its tenth
+  // when the synchronizer resolves late, and releases five edges after the
+  // pin rises, so every link is still at its twelfth edge.
+  always @(negedge core_clk) begin
+    if (armed && core_reset_cycles == 12 && (tx_valid !== 8'h00 || tx_clk !== 8'h00))
+      fail($sformatf("links not stopped 12 cycles into core reset: tx_clk %b, tx_valid %b",
+                     tx_clk, tx_valid));
+    if (armed && core_reset_cycles >= 10 && tx_valid !== 8'h00)
+      fail($sformatf("tx_valid %b after %0d cycles of core reset", tx_valid, core_reset_cycles));
+  end
+
+  always @(negedge noc_clk) begin
+    if (armed && noc_reset_cycles >= 2 && (tok_ready !== 1'b0 || axi_arvalid !== 1'b0))
+      fail($sformatf("tok_ready %b, axi_arvalid %b in noc reset", tok_ready, axi_arvalid));
+    if (armed && core_reset_noc_cycles >= 4 && tok_ready !== 1'b0)
+      fail("tok_ready open while the core is in reset");
+  end
+
+  // Check that outputs move only at an edge of their own clock
+  realtime core_edge = -1.0;
+  realtime noc_edge = -1.0;
+  realtime hclk_edge = -1.0;
+  int edge_errors = 0;
+
+  always @(posedge core_clk) core_edge = $realtime;
+  always @(posedge noc_clk) noc_edge = $realtime;
+  always @(posedge hclk) hclk_edge = $realtime;
+
+  always @(tok_ready or axi_arvalid or axi_araddr or axi_arlen or axi_rready) begin
+    if (armed) begin
+      port_noc_edge: assert ($realtime == noc_edge)
+        else begin
+          edge_errors++;
+          if (edge_errors <= 5) $display("ERROR: %0t noc_clk port moved between noc_clk edges", $realtime);
+        end
+    end
+  end
+
+  always @(ahb_hreadyout or ahb_hrdata or ahb_hresp or irq) begin
+    if (armed) begin
+      port_hclk_edge: assert ($realtime == hclk_edge)
+        else begin
+          edge_errors++;
+          if (edge_errors <= 5) $display("ERROR: %0t hclk port moved between hclk edges", $realtime);
+        end
+    end
+  end
+
+  // Check control outputs for unknown values
+  always @(negedge core_clk) begin
+    if (armed && core_rst_n && noc_rst_n && hrst_n
+        && $isunknown({tok_ready, axi_arvalid, axi_rready, ahb_hreadyout, ahb_hresp, irq, tx_clk, tx_valid}))
+      fail($sformatf("control output unknown after reset: tok_ready %b arvalid %b rready %b hreadyout %b hresp %b irq %b tx_clk %b tx_valid %b", tok_ready, axi_arvalid, axi_rready, ahb_hreadyout, ahb_hresp, irq, tx_clk, tx_valid));
+  end
+
+  // Register addresses
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] IRQ_STATUS = 12'h008;
+  localparam logic [11:0] IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] SRC_SIZE = 12'h010;
+  localparam logic [11:0] FETCH = 12'h044;
+  localparam logic [11:0] LANE_BUSY0 = 12'h080;
+  localparam logic [11:0] REPEATS = 12'h0A0;
+  localparam logic [11:0] FRAMES = 12'h0A4;
+
+  // Frame parameters of the loaded case
+  function automatic logic [31:0] frame_word(input int frame, input int index);
+    return params[16 + 32 * frame + index];
+  endfunction
+
+  function automatic logic [127:0] frame_pose(input int frame, input int slice);
+    int base;
+    base = 20 + 4 * (slice > 0 ? 1 : 0);
+    return {frame_word(frame, base + 3), frame_word(frame, base + 2), frame_word(frame, base + 1),
+            frame_word(frame, base)};
+  endfunction
+
+  function automatic logic [7:0] frame_tag(input int frame);
+    return frame_word(frame, 14);
+  endfunction
+
+  function automatic int source_height(input int frame);
+    return frame_word(frame, 0) >> 16;
+  endfunction
+
+  function automatic int frame_layout(input int frame);
+    return frame_word(frame, 18) & 1;
+  endfunction
+
+  // Load expected pixels and stimulus of a case
+  task automatic load_case(input string name);
+    case_name = name;
+    for (int k = 0; k < 256; k++) params[k] = '0;
+    $readmemh({"tests/cases/", name, "/case.hex"}, params);
+    case_frames = params[0];
+    if (case_frames < 1 || case_frames > 8) begin
+      fail($sformatf("case %s: no frames", name));
+      finish();
+    end
+    for (int f = 0; f < 8; f++) begin
+      case_rows[f] = f < case_frames ? frame_word(f, 1) : 0;
+      case_stored[f] = f < case_frames ? frame_word(f, 15) : 0;
+    end
+    -> load_lanes;
+    #1;
+    for (int f = 0; f < case_frames; f++) memory_layout(f);
+    $display("case %s: %0d frames of %0d rows", name, case_frames, case_rows[0]);
+  endtask
+
+  // Point the memory at a frame's layout
+  task automatic memory_layout(input int frame);
+    int layout;
+    logic [31:0] word [0:7];
+    layout = frame_layout(frame);
+    for (int k = 0; k < 8; k++) word[k] = frame_word(frame, 4 + k);
+    u_memory.src_height[layout] = source_height(frame);
+    u_memory.src_width[layout] = frame_word(frame, 0) & 32'hFFF;
+    u_memory.row_stride[layout] = frame_word(frame, 2);
+    u_memory.luma_base[layout][0] = {word[1][7:0], word[0]};
+    u_memory.chroma_base[layout][0] = {word[3][7:0], word[2]};
+    u_memory.luma_base[layout][1] = {word[5][7:0], word[4]};
+    u_memory.chroma_base[layout][1] = {word[7][7:0], word[6]};
+  endtask
+
+  // Write a frame's set into the shadow registers
+  task automatic write_config(input int frame);
+    ahb_write(SRC_SIZE, frame_word(frame, 0));
+    ahb_write(12'h014, frame_word(frame, 1));
+    ahb_write(12'h018, frame_word(frame, 2));
+    ahb_write(12'h01C, frame_word(frame, 3));
+    for (int k = 0; k < 8; k++) ahb_write(12'h020 + 12'(4 * k), frame_word(frame, 4 + k));
+    ahb_write(12'h040, frame_word(frame, 12));
+    ahb_write(FETCH, frame_word(frame, 13));
+  endtask
+
+  // Rows that never become complete
+  // A plane with an open-ended entry gets tokens up to LATE rows before its
+  // first incomplete row. The LATE rows in between are complete in memory
+  // and have no token, so only a speculative read brings them in time. The
+  // rows from the gap on hold the previous frame's row (STALE kind) or were
+  // never written. A BAD row has its token and a header of another frame.
+  localparam int LATE = 2;
+  localparam int STALE_ROWS = 4;
+  localparam int KIND_NEVER = 0;
+  localparam int KIND_STALE = 1;
+  localparam int KIND_BAD = 2;
+
+  int missing_places [6] = '{16, 17, 28, 29, 30, 31};
+
+  function automatic logic [31:0] missing_spec(input int frame, input int place);
+    return frame_word(frame, missing_places[place]);
+  endfunction
+
+  // First row of the open-ended entry of a plane, and its kind
+  function automatic int first_missing(input int frame, input int eye, input int plane,
+                                       output int kind);
+    logic [31:0] spec;
+    kind = KIND_NEVER;
+    for (int k = 0; k < 6; k++) begin
+      spec = missing_spec(frame, k);
+      if (spec[31] && spec[29] == eye[0] && spec[28] == plane[0] && spec[23:12] == 0) begin
+        kind = spec[27:26];
+        return spec[11:0];
+      end
+    end
+    return 1 << 20;
+  endfunction
+
+  function automatic bit bad_row(input int frame, input int eye, input int plane, input int row);
+    logic [31:0] spec;
+    for (int k = 0; k < 6; k++) begin
+      spec = missing_spec(frame, k);
+      if (spec[31] && spec[29] == eye[0] && spec[28] == plane[0] && spec[27:26] == KIND_BAD
+          && row >= spec[11:0] && row < spec[11:0] + spec[23:12])
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Decode rows of every eye and plane
+  // Source rows are counted in luma rows; a CbCr row comes with every even
+  // luma row. Tokens go only with rows that are complete before the late ones.
+  task automatic decode_rows(input int frame, input int first, input int last, input bit write,
+                             input bit tokens);
+    int rows;
+    int plane_row;
+    int gap;
+    int kind;
+    for (int row = first; row <= last; row++) begin
+      for (int plane = 0; plane < 2; plane++) begin
+        rows = plane == 0 ? source_height(frame) : source_height(frame) / 2;
+        if (plane == 1 && row % 2 == 1) continue;
+        plane_row = plane == 0 ? row : row / 2;
+        if (plane_row >= rows) continue;
+        for (int eye = 0; eye < 2; eye++) begin
+          gap = first_missing(frame, eye, plane, kind);
+          if (plane_row < gap) begin
+            if (write && bad_row(frame, eye, plane, plane_row))
+              u_memory.write_bad_row(frame_layout(frame), eye[0], plane[0], plane_row, frame_tag(frame));
+            else if (write)
+              u_memory.write_row(frame_layout(frame), eye[0], plane[0], plane_row, frame_tag(frame));
+            if (tokens && plane_row < gap - LATE)
+              u_memory.send_token(eye[0], plane[0], plane_row, frame_tag(frame));
+          end else if (write && kind == KIND_STALE && plane_row < gap + STALE_ROWS) begin
+            u_memory.write_row(frame_layout(frame), eye[0], plane[0], plane_row, frame_tag(frame) - 8'd1);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Decode rows a few at a time while a frame runs
+  task automatic decode_paced(input int frame, input int first, input int last, input real interval_ns);
+    fork
+      begin
+        for (int row = first; row <= last && row < source_height(frame); row++) begin
+          #(interval_ns);
+          decode_rows(frame, row, row, 1, 1);
+        end
+      end
+    join_none
+  endtask
+
+  // Repeat the newest token of every plane, as after a core reset
+  task automatic repeat_tokens(input int frame, input int last);
+    int kind;
+    for (int plane = 0; plane < 2; plane++) begin
+      for (int eye = 0; eye < 2; eye++) begin
+        int row;
+        row = plane == 0 ? last : last / 2;
+        if (row >= first_missing(frame, eye, plane, kind) - LATE)
+          row = first_missing(frame, eye, plane, kind) - LATE - 1;
+        u_memory.send_token(eye[0], plane[0], row, frame_tag(frame));
+      end
+    end
+  endtask
+
+  // Wait until the fetcher has gone quiet on the interconnect
+  real fill_wait_ns = 40000.0;
+
+  task automatic wait_fetch();
+    int last_bursts;
+    real quiet_ns;
+    real waited_ns;
+    last_bursts = -1;
+    quiet_ns = 0.0;
+    waited_ns = 0.0;
+    while (quiet_ns < 1000.0 && waited_ns < fill_wait_ns) begin
+      #100;
+      waited_ns += 100.0;
+      if (u_memory.bursts_accepted != last_bursts || u_memory.bursts_waiting() > 0 || axi_arvalid !== 1'b0) begin
+        last_bursts = u_memory.bursts_accepted;
+        quiet_ns = 0.0;
+      end else begin
+        quiet_ns += 100.0;
+      end
+    end
+    $display("%0t fetch quiet after %0.0f ns, %0d bursts so far", $realtime, waited_ns,
+             u_memory.bursts_accepted);
+  endtask
+
+  // Rows and pixels that every lane has sent of a frame
+  function automatic int pixels_done(input int frame);
+    int least;
+    least = 1 << 30;
+    for (int k = 0; k < 8; k++) begin
+      int count;
+      if (link_frame[k] > frame) count = 1 << 30;
+      else if (link_frame[k] < frame) count = 0;
+      else count = link_position[k];
+      if (count < least) least = count;
+    end
+    return least;
+  endfunction
+
+  function automatic int pixels_most(input int frame);
+    int most;
+    most = 0;
+    for (int k = 0; k < 8; k++) begin
+      int count;
+      if (link_frame[k] > frame) count = 1 << 30;
+      else if (link_frame[k] < frame) count = 0;
+      else count = link_position[k];
+      if (count > most) most = count;
+    end
+    return most;
+  endfunction
+
+  function automatic int rows_done(input int frame);
+    return pixels_done(frame) >= (1 << 30) ? 1 << 20 : pixels_done(frame) / LANE_WIDTH;
+  endfunction
+
+  function automatic int rows_most(input int frame);
+    int most;
+    most = 0;
+    for (int k = 0; k < 8; k++) begin
+      int rows;
+      if (link_frame[k] > frame) rows = 1 << 20;
+      else if (link_frame[k] < frame) rows = 0;
+      else rows = link_position[k] / LANE_WIDTH;
+      if (rows > most) most = rows;
+    end
+    return most;
+  endfunction
+
+  task automatic wait_rows(input int frame, input int rows);
+    int reported;
+    reported = -1;
+    while (rows_done(frame) < rows) begin
+      #100;
+      if (rows_done(frame) != reported) begin
+        reported = rows_done(frame);
+        if (reported % 4 == 0 || reported >= rows)
+          $display("%0t frame %0d: %0d rows on every link", $realtime, frame, reported);
+      end
+    end
+  endtask
+
+  task automatic wait_pixels(input int frame, input int count);
+    while (pixels_done(frame) < count) #20;
+  endtask
+
+  task automatic wait_pixels_most(input int frame, input int count);
+    while (pixels_most(frame) < count) #20;
+  endtask
+
+  // Minimum reset lengths
+  // The lanes need ten core cycles, the pose and register crossings two
+  // hclk periods, and the fetcher 3 ns of either reset.
+  real core_reset_ns = 10 * 0.714 + 0.013;
+  real noc_reset_ns = 3.013;
+  real hclk_reset_ns = 5.013;
+
+  // Apply the resets together and release them
+  task automatic reset_all(input real hold_ns);
+    core_rst_n = 1'b0;
+    noc_rst_n = 1'b0;
+    hrst_n = 1'b0;
+    #(hold_ns);
+    @(negedge hclk);
+    hrst_n = 1'b1;
+    @(negedge noc_clk);
+    noc_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Pulse one domain's reset for exactly its minimum length
+  task automatic pulse_core_reset();
+    core_rst_n = 1'b0;
+    #(core_reset_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_noc_reset();
+    noc_rst_n = 1'b0;
+    #(noc_reset_ns);
+    noc_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_hclk_reset();
+    hrst_n = 1'b0;
+    #(hclk_reset_ns);
+    hrst_n = 1'b1;
+  endtask
+
+  // Busy cycles of the slowest lane
+  task automatic read_slice_cycles(output int worst);
+    logic [31:0] busy;
+    worst = 0;
+    for (int k = 0; k < 8; k++) begin
+      ahb_read(LANE_BUSY0 + 12'(4 * k), busy);
+      $display("lane %0d: %0d busy cycles in the last slice", k, busy[17:0]);
+      if (busy[17:0] > worst) worst = busy[17:0];
+    end
+  endtask
+
+  // End the run
+  task automatic finish();
+    int total;
+    total = errors + edge_errors + u_memory.errors;
+    for (int k = 0; k < 8; k++) begin
+      total += link_errors[k];
+      $display("lane %0d: %0d pixels, %0d gaps, %0d errors", k, link_pixels[k], link_gaps[k],
+               link_errors[k]);
+    end
+    $display("memory: %0d bursts, %0d headers, %0d beats, %0d tokens, %0d errors",
+             u_memory.bursts_accepted, u_memory.header_reads, u_memory.beats_sent,
+             u_memory.tokens_sent, u_memory.errors);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog
+  real watchdog_ns = 300000.0;
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+    finish();
+  end
+
+  // Bring the design up on a frame of the loaded case
+  task automatic start_case(input string name, input int frame, input int decoded_rows);
+    load_case(name);
+    reset_all(40.0);
+    armed = 1;
+    $display("%0t configure, pose and decode %0d rows", $realtime, decoded_rows);
+    write_config(frame);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    send_pose(frame_pose(frame, 0));
+    decode_rows(frame, 0, decoded_rows - 1, 1, 1);
+    wait_fetch();
+    $display("%0t enable", $realtime);
+    ahb_write(CTRL, 32'h1);
+  endtask
+
+  // Sustained workload with every row resident
+  // The fetcher starts a frame's reads at its start, so slice 1 is the first
+  // slice whose rows are all resident before the lanes reach them.
+  task automatic run_workload();
+    int slice_cycles;
+    int first_slice;
+    real load_from;
+    real load_to;
+    real idle_from;
+    start_case("workload", 0, 64);
+    ahb_write(IRQ_ENABLE, 32'h1);
+    wait_rows(0, 34);
+    read_slice_cycles(first_slice);
+    $display("slice 0: slowest lane %0d busy cycles", first_slice);
+    wait_rows(0, 36);
+    load_from = $realtime;
+    wait_rows(0, 60);
+    load_to = $realtime;
+    wait_rows(0, case_rows[0]);
+    #2000;
+    idle_from = $realtime;
+    read_slice_cycles(slice_cycles);
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "workload repeats");
+    ahb_expect(FRAMES, 32'hFFFF_FFFF, 1, "workload frames");
+    ahb_expect(STATUS, 32'h1, 0, "workload idle");
+    ahb_expect(IRQ_STATUS, 32'h1, 32'h1, "frame done interrupt");
+    if (irq !== 1'b1) fail("irq low after the frame");
+    ahb_write(IRQ_STATUS, 32'h1);
+    ahb_expect(IRQ_STATUS, 32'h1, 32'h0, "frame done interrupt cleared");
+    @(negedge hclk);
+    if (irq !== 1'b0) fail("irq high after its status was cleared");
+    #8000;
+    if (rows_most(1) != 0) fail("a second frame started inside the idle window");
+    $display("FIGURE slice_cycles %0d", slice_cycles);
+    $display("FIGURE load_from_ns %0.0f", load_from);
+    $display("FIGURE load_to_ns %0.0f", load_to);
+    $display("FIGURE idle_from_ns %0.0f", idle_from);
+    $display("FIGURE idle_to_ns %0.0f", $realtime);
+    if (slice_cycles > 18432) fail($sformatf("slice takes %0d busy cycles", slice_cycles));
+  endtask
+
+  // Largest roll, a pose step between slices, samples inside the handshake
+  task automatic run_warp();
+    logic [127:0] stray;
+    start_case("warp", 0, 32);
+    decode_paced(0, 32, 63, 1500.0);
+    // Send the step once the leading link is early in row 31
+    // A lane asks for slice 1's first setup two tiles before the end of row
+    // 31, and its link trails its requests by less than 200 pixels.
+    wait_pixels_most(0, 31 * LANE_WIDTH + 100);
+    if (rows_done(0) < 30) fail("links more than a row apart at the pose step");
+    $display("%0t pose three rows higher for slice 1, as the last of three samples in three hclk cycles",
+             $realtime);
+    stray = frame_pose(0, 1) ^ 128'h0123_4567_89AB_CDEF_0F1E_2D3C_4B5A_6978;
+    @(negedge hclk);
+    pose_valid = 1'b1;
+    pose_data = stray;
+    @(negedge hclk);
+    pose_data = ~stray;
+    @(negedge hclk);
+    pose_data = frame_pose(0, 1);
+    @(negedge hclk);
+    pose_valid = 1'b0;
+    wait_rows(0, 40);
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "warp repeats");
+  endtask
+
+  // Four lanes on one bank, straddles and row crossings with fills
+  task automatic run_crossbar();
+    start_case("crossbar", 0, 12);
+    decode_paced(0, 12, 63, 3000.0);
+    wait_rows(0, 16);
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "crossbar repeats");
+  endtask
+
+  // Two lanes in one region at full rate, almost-full toggling on eye 1
+  task automatic run_shared();
+    start_case("shared", 0, 32);
+    for (int k = 4; k < 8; k++) afull_mode[k] = 1;
+    wait_rows(0, 12);
+    for (int k = 0; k < 8; k++) begin
+      afull_mode[k] = 0;
+      $display("lane %0d: at most %0d pixels after tx_afull rose", k, link_afull_worst[k]);
+    end
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "shared repeats");
+  endtask
+
+  // Configuration commit during a slice, then hclk resets in the next frame
+  task automatic run_commit();
+    logic [31:0] value;
+    start_case("commit", 0, 32);
+    ahb_write(IRQ_ENABLE, 32'h1);
+    wait_rows(0, 8);
+    $display("%0t write the next set and commit it in the slice", $realtime);
+    write_config(1);
+    ahb_write(CTRL, 32'h3);
+    ahb_expect(STATUS, 32'h3, 32'h3, "commit waits in the frame");
+    ahb_expect(CTRL, 32'h3, 32'h3, "commit bit set in the frame");
+    wait_rows(0, 16);
+
+    // Decode the next frame, and rows of this one that the fetcher still reads at its end
+    $display("%0t decode the next frame and late rows of this one", $realtime);
+    decode_rows(1, 0, 31, 1, 1);
+    decode_paced(0, 32, 47, 4000.0);
+    ahb_expect(STATUS, 32'h2, 32'h2, "commit still waits in the frame");
+    wait_rows(1, 1);
+    ahb_expect(CTRL, 32'h3, 32'h1, "commit taken at the frame start");
+    ahb_expect(STATUS, 32'h3, 32'h1, "next frame runs with the new set");
+    wait_rows(1, 4);
+
+    // Start a write inside an hclk reset
+    $display("%0t hrst_n for %0.2f ns with a write started inside it", $realtime, hclk_reset_ns);
+    #(real'(random() % 1000) / 1000.0 * 2.5);
+    fork
+      pulse_hclk_reset();
+      begin
+        @(negedge hclk);
+        ahb_write(IRQ_ENABLE, 32'h2);
+      end
+    join
+    ahb_expect(IRQ_ENABLE, 32'h3, 32'h2, "write started inside hrst_n");
+    ahb_expect(CTRL, 32'h3, 0, "ENABLE after hrst_n");
+    if (irq !== 1'b0) fail("irq set after hrst_n");
+    wait_rows(1, 8);
+
+    // Write and pose sample in the first cycle after a second reset
+    $display("%0t hrst_n for %0.2f ns, then a write and a pose sample in the first cycle", $realtime,
+             hclk_reset_ns);
+    @(negedge hclk);
+    #0.4;
+    pulse_hclk_reset();
+    @(negedge hclk);
+    ahb_address(1'b1, IRQ_ENABLE);
+    pose_valid = 1'b1;
+    pose_data = frame_pose(1, 0);
+    @(negedge hclk);
+    pose_valid = 1'b0;
+    ahb_data(32'h3, value);
+    ahb_hwdata = 32'h0;
+    ahb_expect(IRQ_ENABLE, 32'h3, 32'h3, "write in the first cycle after hrst_n");
+    ahb_write(IRQ_ENABLE, 32'h0);
+    ahb_expect(IRQ_ENABLE, 32'h3, 32'h0, "write after hrst_n");
+
+    // Let the frame end and no other start
+    wait_rows(1, case_rows[1]);
+    #3000;
+    ahb_expect(FRAMES, 32'hFFFF_FFFF, 2, "frames after hrst_n");
+    ahb_expect(STATUS, 32'h1, 0, "no frame after hrst_n");
+    if (rows_most(2) != 0) fail("a frame started after hrst_n cleared ENABLE");
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "commit repeats");
+  endtask
+
+  // Late, missing and stale tokens and rows, the deadline repeat
+  task automatic run_tokens();
+    logic [31:0] spec;
+    u_memory.ar_ready_percent = 70;
+    u_memory.r_valid_percent = 80;
+    u_memory.latency_spread = 40;
+    load_case("tokens");
+    reset_all(40.0);
+    armed = 1;
+    write_config(0);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    ahb_write(IRQ_ENABLE, 32'h2);
+    send_pose(frame_pose(0, 0));
+
+    // Write every row, send tokens for the first half only
+    $display("%0t decode 32 rows, tokens for 16", $realtime);
+    decode_rows(0, 0, 31, 1, 0);
+    decode_rows(0, 0, 15, 0, 1);
+    wait_fetch();
+    ahb_write(CTRL, 32'h1);
+
+    // Send the late tokens while the lanes run
+    for (int row = 16; row < 32; row++) begin
+      #1500;
+      decode_rows(0, row, row, 0, 1);
+    end
+
+    // Tokens of the previous frame for stale and missing rows
+    $display("%0t stale tokens", $realtime);
+    for (int place = 0; place < 6; place++) begin
+      spec = missing_spec(0, place);
+      if (spec[31] && spec[23:12] == 0)
+        u_memory.send_token(spec[29], spec[28], spec[11:0] + 1, frame_tag(0) - 8'd1);
+    end
+    wait_rows(0, case_rows[0]);
+    #3000;
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, frame_word(0, 19), "repeats of the missing rows");
+    ahb_expect(IRQ_STATUS, 32'h2, 32'h2, "repeat interrupt");
+    if (irq !== 1'b1) fail("irq low after repeats");
+  endtask
+
+  // Reset of core_clk alone
+  task automatic run_reset_core();
+    real offsets [4] = '{0.2, 0.9, 1.4, 2.1};
+    start_case("nominal", 0, 32);
+
+    // Reset while a read address waits for ARREADY
+    wait_rows(0, 1);
+    $display("%0t hold ARREADY low and wait for a read address", $realtime);
+    u_memory.hold_arready_low = 1;
+    fork
+      begin
+        while (axi_arvalid !== 1'b1) @(negedge noc_clk);
+      end
+      begin
+        #4000;
+      end
+    join_any
+    disable fork;
+    if (axi_arvalid !== 1'b1) fail("no read address while the frame fetches");
+    repeat (3) @(negedge noc_clk);
+    $display("%0t core_rst_n for %0.2f ns with ARVALID waiting", $realtime, core_reset_ns);
+    restart_frame = 0;
+    restart_check = 0;
+    -> restart_lanes;
+    pulse_core_reset();
+    #20;
+    u_memory.hold_arready_low = 0;
+
+    // Restart with the tokens sent again, then reset at several link phases
+    // The frames that restart on an empty ring are not checked.
+    repeat_tokens(0, 31);
+    wait_rows(0, 1);
+    for (int k = 0; k < 4; k++) begin
+      if (k % 2 == 0) @(posedge tx_clk[k]);
+      else @(negedge tx_clk[k]);
+      #(offsets[k]);
+      $display("%0t core_rst_n for %0.2f ns, %0.1f ns after a tx_clk%0d edge", $realtime,
+               core_reset_ns, offsets[k], k);
+      -> restart_lanes;
+      if (k == 3) ahb_write(CTRL, 32'h0);
+      pulse_core_reset();
+      if (k < 3) #1500;
+    end
+
+    // Commit and offer a pose sample in the first hclk cycle after the reset
+    fork
+      begin
+        @(negedge hclk);
+        ahb_write(CTRL, 32'h2);
+      end
+      begin
+        @(negedge hclk);
+        pose_valid = 1'b1;
+        pose_data = frame_pose(0, 0);
+        @(negedge hclk);
+        pose_valid = 1'b0;
+      end
+    join
+    wait_commit_taken(-1);
+    ahb_expect(FRAMES, 32'hFFFF_FFFF, 0, "frames after core_rst_n");
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats after core_rst_n");
+
+    // Check the frame that follows
+    repeat_tokens(0, 31);
+    #200;
+    restart_check = 1;
+    -> restart_lanes;
+    ahb_write(CTRL, 32'h1);
+    wait_rows(0, case_stored[0] / 2);
+  endtask
+
+  // Reset of noc_clk alone
+  task automatic run_reset_noc();
+    u_memory.latency_min = 60;
+    u_memory.latency_spread = 60;
+    start_case("nominal", 0, 12);
+    decode_paced(0, 12, 31, 1200.0);
+    wait_rows(0, 3);
+    while (u_memory.bursts_waiting() < 2) @(negedge noc_clk);
+    $display("%0t noc_rst_n for %0.2f ns with %0d bursts outstanding", $realtime, noc_reset_ns,
+             u_memory.bursts_waiting());
+    u_memory.bursts_after_mark = 0;
+    noc_rst_n = 1'b0;
+    #(noc_reset_ns);
+
+    // Offer a token in the first cycle after the reset
+    repeat_tokens(0, 12);
+    noc_rst_n = 1'b1;
+    wait_rows(0, 12);
+    if (u_memory.bursts_after_mark == 0) fail("no read after noc_rst_n");
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats after noc_rst_n");
+  endtask
+
+  // Counterexamples of the fetch protocol models
+  // Rows 0 to 47 are complete and headed from the start, but their tokens
+  // come one at a time while the frame runs, so up to 15 speculative header
+  // reads and their pixel jobs compete for the job queue. Rows 20 to 23 of
+  // each plane still hold the previous frame until their speculative header
+  // has been read; the decoder then completes them and sends their token
+  // while that stale header is on its way back.
+  task automatic run_fetch();
+    u_memory.ar_ready_percent = 60;
+    u_memory.r_valid_percent = 70;
+    u_memory.latency_spread = 30;
+    load_case("fetch");
+    reset_all(40.0);
+    armed = 1;
+    write_config(0);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    send_pose(frame_pose(0, 0));
+    decode_rows(0, 0, 47, 1, 0);
+    for (int plane = 0; plane < 2; plane++) begin
+      for (int eye = 0; eye < 2; eye++) begin
+        for (int row = 20; row < 24; row++) begin
+          int plane_row;
+          plane_row = plane == 0 ? row : row / 2;
+          u_memory.write_row(frame_layout(0), eye[0], plane[0], plane_row, frame_tag(0) - 8'd1);
+          u_memory.race(frame_layout(0), eye[0], plane[0], plane_row, frame_tag(0));
+        end
+      end
+    end
+    decode_rows(0, 0, 1, 0, 1);
+    #2000;
+    ahb_write(CTRL, 32'h1);
+    $display("%0t tokens one row at a time", $realtime);
+    for (int row = 2; row < 48; row++) begin
+      #600;
+      decode_rows(0, row, row, 0, 1);
+    end
+    wait_rows(0, 12);
+    $display("%0t %0d rows completed during their header read", $realtime, u_memory.races);
+    if (u_memory.races == 0) fail("no header read met a completing row");
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "fetch repeats");
+  endtask
+
+  // Wait for a commit to be taken while no frame runs
+  task automatic wait_commit_taken(input int sweep);
+    logic [31:0] value;
+    for (int tries = 0; tries < 20; tries++) begin
+      ahb_read(CTRL, value);
+      if (value[1] === 1'b0) return;
+    end
+    if (sweep < 0) fail("commit never taken while no frame runs");
+    else fail($sformatf("commit never taken after reset sweep %0d", sweep));
+  endtask
+
+  // Every reset at its minimum length, together and in transfers
+  task automatic run_reset_all();
+    real longest;
+    load_case("nominal");
+
+    // Run from an unknown start, then reset everything together
+    core_rst_n = 1'b1;
+    noc_rst_n = 1'b1;
+    hrst_n = 1'b1;
+    #(10.0 + real'(random() % 10000) / 1000.0);
+    longest = core_reset_ns > noc_reset_ns ? core_reset_ns : noc_reset_ns;
+    longest = longest > hclk_reset_ns ? longest : hclk_reset_ns;
+    $display("%0t every reset together for %0.2f ns", $realtime, longest);
+    core_rst_n = 1'b0;
+    noc_rst_n = 1'b0;
+    hrst_n = 1'b0;
+    #(longest);
+    core_rst_n = 1'b1;
+    noc_rst_n = 1'b1;
+    hrst_n = 1'b1;
+    #20;
+    armed = 1;
+
+    // Sweep each reset over the pose, commit and token transfers
+    // A token that arrives after a core reset and before the set is taken
+    // again is read with the cleared set, so the memory answers stray
+    // addresses here with zeros. The reset of everything that follows
+    // clears the rows that such reads bring in.
+    $display("%0t each reset alone over the pose, commit and token transfers", $realtime);
+    u_memory.lenient = 1;
+    write_config(0);
+    for (int k = 0; k < 30; k++) begin
+      logic [2:0] which;
+      which = 3'b001 << (k % 3);
+      fork
+        begin
+          u_memory.send_token(1'b0, 1'b0, k, frame_tag(0));
+          send_pose(frame_pose(0, 0) ^ 128'(k));
+          ahb_write(CTRL, 32'h2);
+        end
+        begin
+          #(1.0 + 0.9 * (k / 3));
+          if (which[0]) pulse_core_reset();
+          if (which[1]) pulse_noc_reset();
+          if (which[2]) pulse_hclk_reset();
+        end
+      join
+      wait_commit_taken(k);
+    end
+
+    // Sweep every reset together over a commit
+    $display("%0t every reset together over a commit", $realtime);
+    for (int k = 0; k < 8; k++) begin
+      fork
+        ahb_write(CTRL, 32'h2);
+        begin
+          #(0.7 + 1.3 * k);
+          core_rst_n = 1'b0;
+          noc_rst_n = 1'b0;
+          hrst_n = 1'b0;
+          #(longest);
+          core_rst_n = 1'b1;
+          noc_rst_n = 1'b1;
+          hrst_n = 1'b1;
+        end
+      join
+      #60;
+    end
+
+    // Work normally afterwards
+    $display("%0t configure after the sweeps, %0d stray reads in them", $realtime,
+             u_memory.stray_reads);
+    u_memory.lenient = 0;
+    u_memory.drop_tokens();
+    write_config(0);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    send_pose(frame_pose(0, 0));
+    decode_rows(0, 0, 31, 1, 1);
+    wait_fetch();
+    ahb_write(CTRL, 32'h1);
+    wait_rows(0, 4);
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats after the sweeps");
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("fill_wait_ns=%f", fill_wait_ns));
+    random_state = random_state ^ seed;
+    $display("run %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": run_workload();
+      "warp": run_warp();
+      "crossbar": run_crossbar();
+      "shared": run_shared();
+      "commit": run_commit();
+      "tokens": run_tokens();
+      "fetch": run_fetch();
+      "reset_core": run_reset_core();
+      "reset_noc": run_reset_noc();
+      "reset_all": run_reset_all();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish();
+  end
+
+endmodule
