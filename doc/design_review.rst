@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice before the RTL was written, by readers who had
 only the requirements and the plan. Each finding below was worked as a
 concrete case through the plan and is kept with its fix and the test or run
-that covers it. The last column says whether that test or run exists in this
-repository now.
+that covers it. The last column gives the state of that test or run in this repository
+now.
 
 First review
 ------------
@@ -28,7 +28,7 @@ First review
        row-start state per tile.
      - Testbench: every link's pixel stream is compared in order with the
        reference model.
-     - see below
+     - written; fails on the integrated RTL (open)
    * - D2
      - A tile-ordered slice frees no ring slot before its last tile, so the
        next slice finds too few free slots and repeats rows.
@@ -37,7 +37,7 @@ First review
        them, fill in order of first use, supported warp range stated.
      - Testbench workload at zero warp and at the largest supported roll
        with ``REPEATS`` zero; message model of the fetcher.
-     - see below
+     - message model passes; workload run open
    * - D3
      - One endpoint every 8 cycles gives 23,040 busy cycles a slice, 25% over
        the goal.
@@ -45,7 +45,7 @@ First review
      - The divide accepts one endpoint every 5 cycles.
      - Workload ``FIGURE slice_cycles``; unit test of the divide's issue
        rate.
-     - see below
+     - issue-rate unit test passes; workload figure open
    * - D4
      - All-or-nothing grants never serve a request that needs two words of
        one bank (CbCr straddle, row crossing), so the lane hangs.
@@ -56,7 +56,7 @@ First review
      - Crossbar unit test and testbench runs with the straddle, row
        crossing, four lanes on one bank and a concurrent fill, plus a bound
        on service time.
-     - see below
+     - crossbar unit test passes
    * - D5
      - A clock gate closed during reset hides the synchronous reset from the
        FIFO pointers and credits.
@@ -64,7 +64,7 @@ First review
      - Every clock gate is held open while its domain is in reset.
      - Four-state simulation with no unknown control output after reset;
        testbench runs from a random start state.
-     - see below
+     - reset check passes; bench from a random start open
    * - D6
      - A reset of one domain alone leaves the other side of a crossing with
        stale pointers, counts or beats.
@@ -74,13 +74,13 @@ First review
        reissues.
      - Testbench resets of each domain alone in mid-traffic, at minimum
        length, with an access right after release.
-     - see below
+     - fetcher unit test passes; top bench open
    * - D7
      - A 40-bit base written as two words can be torn by a slice start.
      - serious
      - Shadow registers and a commit taken at a frame's first slice.
      - Testbench commit during a slice.
-     - see below
+     - register unit test passes
    * - D8
      - Lane flip-flops 250 ps behind the top's fail hold on every lane
        input.
@@ -94,19 +94,19 @@ First review
      - serious
      - Texel pipeline stages follow the placement, 250 um at most a stage.
      - Placed timing at SS; latency check at the lane's ports.
-     - see below
+     - latency check passes; placed top fails by 1,169 ps (open)
    * - D10
      - 23,000 cells do not fit a 100 x 35 um lane at 68%.
      - moderate
      - Lane outline derived from the synthesized area.
      - Floorplan check (utilization).
-     - see below
+     - floorplan check passes
    * - D11
      - A 25 um crossbar band breaks the 12 um channel limit.
      - moderate
      - Arrays at most 12 um above the lanes, crossbar logic in the channels.
      - Floorplan check (channels).
-     - see below
+     - floorplan check passes
    * - D12
      - A gate that is open whenever a tile is in flight never closes during
        scanout.
@@ -140,7 +140,7 @@ Second review
        cycle.
      - Crossbar unit test ``wide_1024`` (queue peak 6 of 6); testbench run
        with a 1,024-pixel source.
-     - see below
+     - crossbar unit test ``wide_1024`` passes
    * - D14
      - Rows are retired and refilled under the old pose. A pose that arrives
        after the deadline and moves the slice up by three rows finds rows 96
@@ -154,7 +154,7 @@ Second review
        fetch protocol.
      - Testbench run with a pose change of a few rows between slices;
        message model of the fetcher.
-     - see below
+     - message model passes; top bench open
    * - D15
      - A core reset alone clears the read request crossing while ARVALID
        waits with ARREADY low. ARVALID falls before the handshake, and a
@@ -166,7 +166,7 @@ Second review
        burst joins the count of beats to discard.
      - Fetcher unit test and testbench run with a core reset while ARREADY
        is low.
-     - see below
+     - fetcher unit test ``core_reset_ar_held`` passes
    * - D16
      - Asynchronous gating of valid ports by the reset drops ``tx_valid``
        next to a forwarded-clock edge and drops ``tok_ready`` at any time.
@@ -177,4 +177,4 @@ Second review
        before the lane logic is cleared.
      - Lane unit test ``reset_link_stopped_before_clear``; testbench
        assertion ``link_update_phase`` across resets.
-     - see below
+     - lane unit test passes
