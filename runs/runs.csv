@@ -13,3 +13,4 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 03c,meaford_lsr,place,snapshot 07:36,327740,185474,75.9,-961.8,-2314311,-180.0,placer estimate 1.5,,24.0,6.5,03_top_placement.rst
 04,meaford_lsr,floorplan check on a bad DEF,snapshot 07:36,,,,,,,,,,1.0,04_floorplan_check.rst
 05,meaford_lsr,place,snapshot 10:16,189248,163947,67.1,-1169.4,-3752888,-180.0,placer estimate 1.4,,24.0,9.1,05_top_placement_fetcher.rst
+06,meaford_lsr,place (clean CI run),commit 1039552,185332,163962,67.1,-880.0,-1187006,-180.0,placer estimate,,24.0,8.8,06_crossbar_roles.rst
