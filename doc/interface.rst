@@ -65,7 +65,7 @@ its clock domain, and every input is captured by one.
      - out
      - 8
      - noc_clk
-     - 15 for a pixel burst, 0 for a header
+     - 0 for a header; 15 for a pixel burst, less at a row end or a 4 KB boundary
    * - ``axi_arsize``, ``axi_arburst``
      - out
      - 3, 2

@@ -10,7 +10,9 @@ fill port.
 
 The protocol state is kept in core_clk. The noc_clk side holds the token
 port, the AXI4 address register, the count of outstanding bursts and the
-descriptors of those bursts. Three asynchronous FIFOs with Gray pointers
+descriptors of those bursts. The fetcher takes the committed configuration
+into its own core_clk registers, one cycle after the configuration changes,
+which is before the first allocation of a frame. Three asynchronous FIFOs with Gray pointers
 (``lsr_async_fifo``) connect the two sides.
 
 .. list-table::
@@ -81,7 +83,11 @@ one header read and eight bursts of 16 beats when the pixel words start on a
 256-byte boundary. Otherwise a burst is cut at each 4 KB boundary, because
 AXI4 forbids an INCR burst that crosses one, and the row takes one more
 burst per boundary. Up to 16 bursts are outstanding, counted on the noc side
-from the address handshake to the last beat.
+from the address handshake to the last beat. The next request waits in a
+noc_clk register, and the address register is loaded only when it is empty,
+so that ``axi_arready`` drives only a few flip-flops. The fetcher therefore
+issues at most one address in two noc_clk cycles, which is far more than
+bursts of up to 16 beats need.
 
 Slot states
 ~~~~~~~~~~~
@@ -189,10 +195,13 @@ allocation.
      - ``PIXL`` or ``SKIP``
      - ``DONE`` when ``PIXL`` and no beat had an error, else ``FAIL``
 
-The job queue holds eight jobs and is guarded by eight credits. An
-allocation takes two credits and a confirmation one. A ``FULL`` allocation
-gives one back, and a ``HEAD`` slot keeps its second credit for the job that
-its header decides, so a returning header always finds room.
+The job queue holds eight jobs and is guarded by eight credits. Every
+allocation and confirmation takes two credits in stage 0, so that the count
+does not wait for the choice of stream, and stage 2 returns what it does not
+use: one for a ``FULL`` allocation or a confirmation that queues a job, two
+when no job is queued. A ``HEAD`` slot keeps its second credit for the job
+that its header decides, so a returning header always finds room. A job's
+credit comes back one cycle after the job leaves the queue.
 
 Fill port
 ~~~~~~~~~
@@ -310,7 +319,8 @@ Core reset alone
 The core side returns to its reset state: no frame, every slot free, no
 token seen. Both sides of the three FIFOs are cleared, and ``tok_ready``
 closes. The address register keeps a waiting request until its handshake,
-as AXI4 requires. The noc side sets its discard count to the outstanding
+as AXI4 requires. A request in the noc_clk staging register, which has not
+reached the bus, is dropped with the FIFOs. The noc side sets its discard count to the outstanding
 bursts plus the waiting one, keeps ``axi_rready`` at 1 and drops every beat
 until that count reaches 0. Because ARID is single, these beats come before
 any beat of a burst issued after the reset. The fetcher reads nothing until
@@ -324,11 +334,13 @@ The interconnect is reset with ``noc_rst_n``, so every outstanding read is
 lost. The noc side clears its address register, counts and descriptors, and
 ``tok_ready``, ``axi_arvalid`` and ``axi_rready`` close. While
 ``noc_rst_core_n`` is low the core side abandons its reads: every slot in
-``HEAD``, ``WAIT``, ``FULL``, ``PIXL`` or ``SKIP`` becomes free, the pointers
-return to the bound, the job queue, the issue engine and the credits are
-cleared, and a row end still in the fill port raises nothing. ``DONE`` and
-``FAIL`` slots, the frame tags and the token counts are kept, so allocation
-then reissues exactly the abandoned rows. Tokens in the FIFO are lost. The
+``HEAD``, ``FULL``, ``PIXL`` or ``SKIP`` becomes free, the pointers return to
+the bound, the job queue, the issue engine and the credits are cleared, and a
+row end still in the fill port raises nothing. Words already in the fill
+port are still written, into slots whose ok bit is 0. The slot states, the
+frame tags and the token counts are kept otherwise, so allocation then
+reissues every row from the bound up that is not ``DONE``. A ``WAIT`` row gets
+a new speculative header and a ``FAIL`` row a second read. Tokens in the FIFO are lost. The
 decoder, which is reset with the interconnect, sends the next token again.
 
 Minimum lengths
@@ -357,12 +369,12 @@ run fails on any error, deadlock or time-out.
    * - ``fetch_messages.m``
      - 4 slots, 5 rows, 2 frames, 1 speculative row, reserve 1, 2 words a
        row, 2 jobs, 2 bursts outstanding, FIFOs of 1
-     - 11,559,280
-     - 96 s to 106 s
+     - 8,772,698
+     - 87 s
    * - ``fetch_pipeline.m``
      - 2 slots, 3 rows, 1 speculative row, 2 words a row, 2 jobs, 2 reads
-     - 1,102,928
-     - 44 s
+     - 1,318,641
+     - 64 s
 
 The message model has the decoder, the token port, the three crossings, the
 address register, the discard count, an in-order interconnect, the slot
@@ -380,8 +392,9 @@ header, and it gives each frame its own buffer.
 The pipeline model runs the table pipeline cycle by cycle with stages 0 to
 2, the bypass, the pointer lock, the registered limits, the credits, the job
 queue, the issue engine, a read queue and the fill port, against a memory,
-decoder and lane that may act in any cycle. It checks the entry that stage 2
-works on, the pointers under an operation, that a row becomes ``DONE`` only
+decoder and lane that may act in any cycle. It has the two credits of every
+stream operation and the credit that returns one cycle after a job leaves the
+queue. It checks the entry that stage 2 works on, the pointers under an operation, that a row becomes ``DONE`` only
 with every word written, a matching header and the ok delay, and progress
 while draining. It leaves out the other three streams, which only share the
 stage 0 pick, the skid register of the fill port, the address arithmetic and
@@ -391,7 +404,10 @@ Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each finding was seen as a counterexample, on an earlier version or on a
-copy with the fix taken out, and each has a case in the unit testbench.
+copy with the fix taken out. The bypass and the pointer lock are kept
+although no unit case can tell them apart, because they keep the rule that
+the pipeline model checks: stage 2 always works on the current entry and
+pointer.
 
 .. list-table::
    :header-rows: 1
@@ -419,12 +435,15 @@ copy with the fix taken out, and each has a case in the unit testbench.
    * - Without the stage 2 to stage 1 bypass, stage 2 worked on an old entry
        (8,484 states)
      - stage 1 takes stage 2's result for the same slot
-     - ``token_race``, ``rows_land``
+     - none can fail: with the present operations an old entry gives the
+       same result, and a copy of the RTL without the bypass passes every
+       unit case; ``token_race`` and ``retire_in_flight`` count the bypasses
    * - Without the pointer lock, a second allocation of a stream read a
        pointer that the first then changed
      - a stream is not picked while its allocation or confirmation is in
        stage 1 or 2
-     - ``rows_land``
+     - none can fail: the second pick finds the slot busy and tries again,
+       and a copy of the RTL without the lock passes every unit case
 
 Besides these, the following were decided here: the frame tag is taken per
 eye at ``frame_go``; a newer tag is one ahead by 1 to 127; reads in flight at
@@ -437,10 +456,16 @@ Unit testbench
 --------------
 
 ``tests/unit/row_fetch/run.sh`` builds the testbench in the simulator and
-runs 13 cases (``SEED`` selects the random stalls). An AXI4 slave with random
-address and data stalls checks the address channel rules, the 4 KB rule and
-the 16-burst limit, and a cache model with random ``fill_ready`` checks every
-row's words, its slot and the ok bit timing when the ok bit rises.
+runs 14 cases (``SEED`` selects the random stalls, 1 by default), and exits
+non-zero when one fails. An AXI4 slave with random address and data stalls
+checks the address channel rules, the 4 KB rule and the 16-burst limit, and a
+cache model with random ``fill_ready`` checks every row's words, its slot and
+the ok bit timing when the ok bit rises, and that no fill word is offered to
+a slot whose ok bit is set. The cases that depend on an internal event also
+check that the event happened. The testbench was seen to fail on a copy whose
+discard count leaves out the waiting request (``core_reset_ar_held``) and on
+one in which a speculative allocation keeps no credit for its header
+(``rows_land``).
 
 Top testbench cases
 -------------------
@@ -489,6 +514,10 @@ Top testbench cases
    * - ``fetch_frame_flush``
      - ``frame_go`` with reads in flight
      - no beat of the old frame reaches the cache
+   * - ``fetch_retire_in_flight``
+     - slow memory, lanes passing rows that are still being read
+     - slots are reused once their rows end, nothing hangs, resident rows
+       match
    * - ``fetch_4k_boundary``
      - ``ROW_STRIDE`` and bases that put bursts across 4 KB boundaries
      - no burst crosses one, rows land
