@@ -4,9 +4,9 @@ Run 06: top placement with one held word per lane and role
 Run 05 missed 714 ps by 1,169 ps, and 480 of the 500 worst endpoints were
 in the crossbar's request planner. The crossbar then kept a held word for
 every lane and bank (12,288 flip-flops an eye) and chose quad bytes from all
-24 of them. A lane reads at most one word per role in a request part, so the
-held words were cut to eight per lane (four luma roles and two words for each
-CbCr row parity), each with a region and address tag.
+24 of them. The held state was cut to one 32-bit quarter per lane and role
+(plane, row parity and quarter parity, eight roles), each with a tag, and
+each bank picks the quarter once for all four lanes.
 
 This run is the first whole ``make ci`` from an empty build folder, on commit
 ``1039552``, with 6 threads.
