@@ -1,6 +1,6 @@
 // Lane request side of the crossbar
 module row_cache_lane #(
-  parameter PIXELS    = 2,
+  parameter PIXELS    = 1,
   parameter TEX_QUEUE = 6
 ) (
   input  wire                   clk,
@@ -118,8 +118,6 @@ module row_cache_lane #(
   reg                 next_resident;
   reg [11:0]          luma_row;
   reg [10:0]          chroma_row;
-  reg [31:0]          luma_select;
-  reg [15:0]          chroma_select;
   reg [7:0]           luma_top_state;
   reg [7:0]           luma_bottom_state;
   reg [7:0]           chroma_top_state;
@@ -127,9 +125,26 @@ module row_cache_lane #(
   reg [6:0]           luma_bottom_high;
   reg [6:0]           chroma_bottom_high;
 
+  // Lay out the ring state one byte per slot
+  // Byte s holds the complete bit and the high row bits of slot s, and the
+  // table is repeated once so that the row below wraps without an adder.
+  wire [64*8-1:0] luma_table;
+  wire [32*8-1:0] chroma_table;
+
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 32; slot = slot + 1) begin : g_luma_table
+      assign luma_table[slot*8 +: 8]        = {luma_complete[slot], luma_high[slot*7 +: 7]};
+      assign luma_table[(slot + 32)*8 +: 8] = {luma_complete[slot], luma_high[slot*7 +: 7]};
+    end
+    for (slot = 0; slot < 16; slot = slot + 1) begin : g_chroma_table
+      assign chroma_table[slot*8 +: 8]        = {chroma_complete[slot], chroma_high[slot*7 +: 7]};
+      assign chroma_table[(slot + 16)*8 +: 8] = {chroma_complete[slot], chroma_high[slot*7 +: 7]};
+    end
+  endgenerate
+
   // Check the rows of the next request against the ring
-  // The slot of a row is decoded once; the row below uses the same select
-  // turned by one slot, and its high bits carry when the ring wraps.
   always @* begin
     next_resident = 1'b1;
     for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
@@ -141,20 +156,8 @@ module row_cache_lane #(
       next_slot_chroma_top[pixel*4 +: 4]    = chroma_row[3:0];
       next_slot_chroma_bottom[pixel*4 +: 4] = chroma_row[3:0] + 4'd1;
 
-      luma_select         = 32'd1 << luma_row[4:0];
-      chroma_select       = 16'd1 << chroma_row[3:0];
-      luma_top_state      = 8'd0;
-      luma_bottom_state   = 8'd0;
-      chroma_top_state    = 8'd0;
-      chroma_bottom_state = 8'd0;
-      for (index = 0; index < 32; index = index + 1) begin
-        luma_top_state    = luma_top_state | ({8{luma_select[index]}} & {luma_complete[index], luma_high[index*7 +: 7]});
-        luma_bottom_state = luma_bottom_state | ({8{luma_select[(index + 31) % 32]}} & {luma_complete[index], luma_high[index*7 +: 7]});
-      end
-      for (index = 0; index < 16; index = index + 1) begin
-        chroma_top_state    = chroma_top_state | ({8{chroma_select[index]}} & {chroma_complete[index], chroma_high[index*7 +: 7]});
-        chroma_bottom_state = chroma_bottom_state | ({8{chroma_select[(index + 15) % 16]}} & {chroma_complete[index], chroma_high[index*7 +: 7]});
-      end
+      {luma_bottom_state, luma_top_state}     = luma_table[luma_row[4:0]*8 +: 16];
+      {chroma_bottom_state, chroma_top_state} = chroma_table[chroma_row[3:0]*8 +: 16];
       luma_bottom_high   = luma_row[11:5] + {6'd0, &luma_row[4:0]};
       chroma_bottom_high = chroma_row[10:4] + {6'd0, &chroma_row[3:0]};
 
@@ -216,13 +219,17 @@ module row_cache_lane #(
   wire [SOURCE-1:0] source_next = {{NEEDS{1'b0}}, {PIXELS*4{1'b0}},
                                    next_slot_chroma_bottom, next_slot_chroma_top, next_slot_luma_bottom, next_slot_luma_top,
                                    next_chroma_x, next_luma_x};
-  reg  [SOURCE-1:0] source;
+  wire [COPIES*16-1:0] source_mask;
 
-  always @* begin
-    for (index = 0; index < SOURCE; index = index + 1) begin
-      source[index] = source_new[index / 16] ? source_next[index] : source_head[index];
+  genvar chunk;
+
+  generate
+    for (chunk = 0; chunk < COPIES; chunk = chunk + 1) begin : g_source
+      assign source_mask[chunk*16 +: 16] = {16{source_new[chunk]}};
     end
-  end
+  endgenerate
+
+  wire [SOURCE-1:0] source = (source_mask[SOURCE-1:0] & source_next) | (~source_mask[SOURCE-1:0] & source_head);
 
   wire [PIXELS*11-1:0] source_luma_x        = source[0 +: PIXELS*11];
   wire [PIXELS*10-1:0] source_chroma_x      = source[PIXELS*11 +: PIXELS*10];

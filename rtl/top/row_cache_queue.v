@@ -17,7 +17,6 @@ module row_cache_queue #(
   localparam COPIES     = (WIDTH + 15) / 16;
 
   integer index;
-  integer bit_index;
   integer copy;
 
   wire [COUNT_BITS-1:0] count_next = count + {{(COUNT_BITS-1){1'b0}}, write} - {{(COUNT_BITS-1){1'b0}}, take};
@@ -87,12 +86,25 @@ module row_cache_queue #(
   end
 
   // Present the oldest entry, or the new request when none waits
-  always @* begin
-    for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin
-      next[bit_index] = bypass[bit_index / 16] & write_data[bit_index];
-      for (index = 0; index < DEPTH; index = index + 1) begin
-        next[bit_index] = next[bit_index] | (~bypass[bit_index / 16] & front[bit_index / 16][index] & entry[index][bit_index]);
+  wire [COPIES*16-1:0] bypass_mask;
+  wire [COPIES*16-1:0] front_mask [0:DEPTH-1];
+
+  genvar chunk;
+  genvar place;
+
+  generate
+    for (chunk = 0; chunk < COPIES; chunk = chunk + 1) begin : g_chunk
+      assign bypass_mask[chunk*16 +: 16] = {16{bypass[chunk]}};
+      for (place = 0; place < DEPTH; place = place + 1) begin : g_place
+        assign front_mask[place][chunk*16 +: 16] = {16{front[chunk][place]}};
       end
+    end
+  endgenerate
+
+  always @* begin
+    next = bypass_mask[WIDTH-1:0] & write_data;
+    for (index = 0; index < DEPTH; index = index + 1) begin
+      next = next | (~bypass_mask[WIDTH-1:0] & front_mask[index][WIDTH-1:0] & entry[index]);
     end
   end
 
