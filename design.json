@@ -102,15 +102,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=roll",
+      "+test=warp",
       "+test=crossbar",
       "+test=shared",
-      "+test=pose_step",
       "+test=commit",
       "+test=tokens",
+      "+test=fetch",
       "+test=reset_core",
       "+test=reset_noc",
-      "+test=reset_hclk",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

@@ -1,7 +1,6 @@
 {
   "top": "lsr_lane",
   "files": [
-    "rtl/common/lsr_bank.v",
     "rtl/common/lsr_clock_gate.v",
     "rtl/common/lsr_reset_sync.v",
     "rtl/common/lsr_sync.v",
@@ -39,6 +38,8 @@
     "top": "meaford_lsr_tb",
     "files": [
       "rtl/common/lsr_async_fifo.v",
+      "rtl/common/lsr_bank.v",
+      "tb/models/fakeram_256x128.v",
       "rtl/top/lsr_frame_ctl.v",
       "rtl/top/lsr_regs.v",
       "rtl/top/meaford_lsr.v",
@@ -81,15 +82,14 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=roll",
+      "+test=warp",
       "+test=crossbar",
       "+test=shared",
-      "+test=pose_step",
       "+test=commit",
       "+test=tokens",
+      "+test=fetch",
       "+test=reset_core",
       "+test=reset_noc",
-      "+test=reset_hclk",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

@@ -78,9 +78,9 @@ CASES_TABLE = {
     "crossbar": [frame(512, 1024, 0x61, [ZOOMED], 4, eye_offsets=(16, -32))],
     "shared": [frame(1024, 768, 0x71, [SHARED], 4, eye_offsets=(-8, 8))],
     "tokens": [frame(2048, 1152, 0x81, [NOMINAL], 4, eye_offsets=(40, -40),
-                     missing=((1, 0, 12, 0, NEVER), (0, 1, 6, 0, STALE),
-                              (0, 0, 15, 0, STALE), (1, 1, 9, 0, NEVER),
-                              (0, 0, 7, 1, BAD), (1, 1, 3, 1, BAD)))],
+                     missing=((1, 0, 19, 0, NEVER), (0, 1, 10, 0, STALE),
+                              (0, 0, 20, 0, STALE), (1, 1, 10, 0, NEVER),
+                              (0, 0, 16, 1, BAD), (1, 1, 7, 1, BAD)))],
 }
 
 

@@ -255,11 +255,19 @@ module lsr_tb_memory (
       errors++;
       $display("ERROR: %0t memory: burst at %h crosses a 4 KB boundary", $realtime, axi_araddr);
     end
-    if (bursts_waiting() >= 16) begin
+    if (bursts_waiting() >= OUTSTANDING) begin
       errors++;
-      $display("ERROR: %0t memory: more than 16 bursts outstanding", $realtime);
+      $display("ERROR: %0t memory: more than %0d bursts outstanding", $realtime, OUTSTANDING);
     end
     burst_address[burst_tail % QUEUE] = axi_araddr;
+    burst_header[burst_tail % QUEUE] = word_at(axi_araddr);
+    if (locate(axi_araddr, layout, eye, plane, row, offset) && offset < 16
+        && race_row[row_index(layout, eye, plane, row)]) begin
+      race_row[row_index(layout, eye, plane, row)] = 0;
+      write_row(layout, eye, plane, row, race_tag);
+      send_token(eye, plane, row, race_tag);
+      races++;
+    end
     burst_length[burst_tail % QUEUE] = axi_arlen + 1;
     burst_due[burst_tail % QUEUE] = cycle + latency_min + (random() % latency_spread);
     burst_tail++;

@@ -726,18 +726,56 @@ module meaford_lsr_tb;
     ahb_write(CTRL, 32'h1);
   endtask
 
-  // Sustained workload with every row resident
+  // Sustained workload with every row resident, hclk resets in slice 0
   // The fetcher starts a frame's reads at its start, so slice 1 is the first
-  // slice whose rows are all resident before the lanes reach them.
+  // slice whose rows are all resident before the lanes reach them. An hclk
+  // reset clears ENABLE, so this frame ends normally and no other starts.
   task automatic run_workload();
+    logic [31:0] value;
     int slice_cycles;
     int first_slice;
     real load_from;
     real load_to;
     real idle_from;
     start_case("workload", 0, 64);
+    wait_rows(0, 4);
+
+    // Start a write inside an hclk reset
+    $display("%0t hrst_n for %0.2f ns with a write started inside it", $realtime, hclk_reset_ns);
+    #(real'(random() % 1000) / 1000.0 * 2.5);
+    fork
+      pulse_hclk_reset();
+      begin
+        @(negedge hclk);
+        ahb_write(IRQ_ENABLE, 32'h2);
+      end
+    join
+    ahb_expect(IRQ_ENABLE, 32'h3, 32'h2, "write started inside hrst_n");
+    ahb_expect(CTRL, 32'h3, 0, "ENABLE after hrst_n");
+    if (irq !== 1'b0) fail("irq set after hrst_n");
+    wait_rows(0, 8);
+
+    // Write and pose sample in the first cycle after a second reset
+    $display("%0t hrst_n for %0.2f ns, then a write and a pose sample in the first cycle", $realtime,
+             hclk_reset_ns);
+    @(negedge hclk);
+    #0.4;
+    pulse_hclk_reset();
+    @(negedge hclk);
+    ahb_address(1'b1, IRQ_ENABLE);
+    pose_valid = 1'b1;
+    pose_data = frame_pose(0, 0);
+    @(negedge hclk);
+    pose_valid = 1'b0;
+    ahb_data(32'h3, value);
+    ahb_hwdata = 32'h0;
+    ahb_expect(IRQ_ENABLE, 32'h3, 32'h3, "write in the first cycle after hrst_n");
+    ahb_write(IRQ_ENABLE, 32'h0);
+    ahb_expect(IRQ_ENABLE, 32'h3, 32'h0, "write after hrst_n");
+
     ahb_write(IRQ_ENABLE, 32'h1);
     wait_rows(0, 34);
+    ahb_expect(FRAMES, 32'hFFFF_FFFF, 0, "frames kept over hrst_n");
     read_slice_cycles(first_slice);
     $display("slice 0: slowest lane %0d busy cycles", first_slice);
     wait_rows(0, 36);
@@ -757,8 +795,8 @@ module meaford_lsr_tb;
     ahb_expect(IRQ_STATUS, 32'h1, 32'h0, "frame done interrupt cleared");
     @(negedge hclk);
     if (irq !== 1'b0) fail("irq high after its status was cleared");
-    #8000;
-    if (rows_most(1) != 0) fail("a second frame started inside the idle window");
+    #6000;
+    if (rows_most(1) != 0) fail("a frame started after hrst_n cleared ENABLE");
     $display("FIGURE slice_cycles %0d", slice_cycles);
     $display("FIGURE load_from_ns %0.0f", load_from);
     $display("FIGURE load_to_ns %0.0f", load_to);
@@ -789,7 +827,7 @@ module meaford_lsr_tb;
     pose_data = frame_pose(0, 1);
     @(negedge hclk);
     pose_valid = 1'b0;
-    wait_rows(0, 40);
+    wait_rows(0, 36);
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "warp repeats");
   endtask
 
@@ -813,11 +851,9 @@ module meaford_lsr_tb;
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "shared repeats");
   endtask
 
-  // Configuration commit during a slice, then hclk resets in the next frame
+  // Configuration commit during a slice
   task automatic run_commit();
-    logic [31:0] value;
     start_case("commit", 0, 32);
-    ahb_write(IRQ_ENABLE, 32'h1);
     wait_rows(0, 8);
     $display("%0t write the next set and commit it in the slice", $realtime);
     write_config(1);
@@ -835,46 +871,6 @@ module meaford_lsr_tb;
     ahb_expect(CTRL, 32'h3, 32'h1, "commit taken at the frame start");
     ahb_expect(STATUS, 32'h3, 32'h1, "next frame runs with the new set");
     wait_rows(1, 4);
-
-    // Start a write inside an hclk reset
-    $display("%0t hrst_n for %0.2f ns with a write started inside it", $realtime, hclk_reset_ns);
-    #(real'(random() % 1000) / 1000.0 * 2.5);
-    fork
-      pulse_hclk_reset();
-      begin
-        @(negedge hclk);
-        ahb_write(IRQ_ENABLE, 32'h2);
-      end
-    join
-    ahb_expect(IRQ_ENABLE, 32'h3, 32'h2, "write started inside hrst_n");
-    ahb_expect(CTRL, 32'h3, 0, "ENABLE after hrst_n");
-    if (irq !== 1'b0) fail("irq set after hrst_n");
-    wait_rows(1, 8);
-
-    // Write and pose sample in the first cycle after a second reset
-    $display("%0t hrst_n for %0.2f ns, then a write and a pose sample in the first cycle", $realtime,
-             hclk_reset_ns);
-    @(negedge hclk);
-    #0.4;
-    pulse_hclk_reset();
-    @(negedge hclk);
-    ahb_address(1'b1, IRQ_ENABLE);
-    pose_valid = 1'b1;
-    pose_data = frame_pose(1, 0);
-    @(negedge hclk);
-    pose_valid = 1'b0;
-    ahb_data(32'h3, value);
-    ahb_hwdata = 32'h0;
-    ahb_expect(IRQ_ENABLE, 32'h3, 32'h3, "write in the first cycle after hrst_n");
-    ahb_write(IRQ_ENABLE, 32'h0);
-    ahb_expect(IRQ_ENABLE, 32'h3, 32'h0, "write after hrst_n");
-
-    // Let the frame end and no other start
-    wait_rows(1, case_rows[1]);
-    #3000;
-    ahb_expect(FRAMES, 32'hFFFF_FFFF, 2, "frames after hrst_n");
-    ahb_expect(STATUS, 32'h1, 0, "no frame after hrst_n");
-    if (rows_most(2) != 0) fail("a frame started after hrst_n cleared ENABLE");
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "commit repeats");
   endtask
 
