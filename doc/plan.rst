@@ -69,11 +69,13 @@ Frames and slices
 
 A frame has ``OUT_ROWS`` output rows (a multiple of 32, from the committed
 configuration) and is processed in slices of 32 rows. Software sets
-``CTRL.ENABLE``. The core-side control then starts a frame (``ctl_frame_go``
-to every lane and to the fetcher), waits until every lane has written the
-frame's last pixel into its output FIFO, waits ``VBLANK`` core cycles, takes a
-pending configuration commit, and starts the next frame. While no frame runs,
-no tile is in flight and the lane datapath clocks are stopped.
+``CTRL.ENABLE``. The core-side control then takes a pending configuration
+commit and starts the fetcher on the new frame. It waits ``VBLANK`` core cycles
+while the fetcher fills the ring, starts the lanes (``ctl_frame_go``), and
+waits until every lane has written the frame's last pixel into its output FIFO
+before it takes the next commit. ``VBLANK`` must cover the fill of the rows
+that the first output row reads, or those rows are substituted. While no
+frame runs, no tile is in flight and the lane datapath clocks are stopped.
 
 Arithmetic
 ----------

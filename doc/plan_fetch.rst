@@ -251,11 +251,10 @@ source width ``W``, ``D`` is about ``W*tan(a) + 1``:
 Rows outside this range are served by the cache's neighbour substitution,
 and the ``REPEATS`` counter counts them.
 
-The fetcher starts reading a frame at ``frame_go``, one cycle before the
-lanes start. A 2,048-pixel row takes 129 beats, so the first rows of a frame
-arrive a few microseconds after the lanes ask for them, and the first output
-rows of a frame can be substituted unless frame control starts the fetcher
-earlier.
+The fetcher starts reading a frame when frame control takes the frame's
+configuration, ``VBLANK`` core cycles before the lanes start. A 2,048-pixel row
+takes 129 beats, so the blanking must cover the rows that the first output
+row reads, or those rows are substituted.
 
 Collisions
 ----------

@@ -10,6 +10,7 @@ module lsr_frame_ctl (
     input  wire [11:0] cfg_out_rows,
     input  wire [19:0] cfg_vblank,
     input  wire [7:0]  lane_frame_done,
+    output reg         fetch_go,
     output reg         frame_go,
     output wire        running,
     output reg         frame_done,
@@ -33,14 +34,18 @@ module lsr_frame_ctl (
     assign running = (state == RUN);
 
     // Sequence frames
+    // The fetcher starts when the configuration is taken and fills the ring
+    // during the blanking, so the lanes find their first rows resident.
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
+            fetch_go <= 1'b0;
             frame_go <= 1'b0;
             frame_done <= 1'b0;
             done_mask <= 8'd0;
             blank_count <= 20'd0;
         end else begin
+            fetch_go <= 1'b0;
             frame_go <= 1'b0;
             frame_done <= 1'b0;
             case (state)
@@ -52,27 +57,28 @@ module lsr_frame_ctl (
                 TAKE: begin
                     if (taken) begin
                         if (startable) begin
-                            state <= RUN;
-                            frame_go <= 1'b1;
-                            done_mask <= 8'd0;
+                            state <= BLANK;
+                            fetch_go <= 1'b1;
+                            blank_count <= cfg_vblank;
                         end else begin
                             state <= IDLE;
                         end
                     end
                 end
-                RUN: begin
-                    done_mask <= done_next;
-                    if (&done_next) begin
-                        state <= BLANK;
-                        frame_done <= 1'b1;
-                        blank_count <= cfg_vblank;
+                BLANK: begin
+                    if (blank_count == 20'd0) begin
+                        state <= RUN;
+                        frame_go <= 1'b1;
+                        done_mask <= 8'd0;
+                    end else begin
+                        blank_count <= blank_count - 20'd1;
                     end
                 end
                 default: begin
-                    if (blank_count == 20'd0) begin
+                    done_mask <= done_next;
+                    if (&done_next) begin
                         state <= IDLE;
-                    end else begin
-                        blank_count <= blank_count - 20'd1;
+                        frame_done <= 1'b1;
                     end
                 end
             endcase

@@ -1,7 +1,7 @@
 // Meaford-LSR top level
 
 module meaford_lsr #(
-    parameter PIXELS = 2
+    parameter PIXELS = 1
 ) (
     input  wire         core_clk,
     input  wire         noc_clk,
@@ -149,6 +149,7 @@ module meaford_lsr #(
     wire                   taken;
     wire                   take_needed;
     wire                   enable;
+    wire                   fetch_go;
     wire                   frame_go;
     wire                   frame_running;
     wire                   frame_done;
@@ -704,7 +705,7 @@ module meaford_lsr #(
         .cfg_src_height   (cfg_src_height),
         .cfg_reserve      (cfg_reserve),
         .cfg_spec_ahead   (cfg_spec_ahead),
-        .frame_go         (frame_go),
+        .frame_go         (fetch_go),
         .row_low_valid    (sts_row_low_valid),
         .row_low          (sts_row_low),
         .fill_valid       (fill_valid),
@@ -746,7 +747,9 @@ module meaford_lsr #(
     );
 
     // Control registers
-    lsr_regs u_regs (
+    lsr_regs #(
+        .PIXELS (PIXELS)
+    ) u_regs (
         .hclk             (hclk),
         .hclk_rst_hclk_n  (hclk_rst_hclk_n),
         .core_rst_hclk_n  (core_rst_hclk_n),
@@ -797,6 +800,7 @@ module meaford_lsr #(
         .cfg_out_rows    (cfg_out_rows),
         .cfg_vblank      (cfg_vblank),
         .lane_frame_done (sts_frame_done),
+        .fetch_go        (fetch_go),
         .frame_go        (frame_go),
         .running         (frame_running),
         .frame_done      (frame_done),
