@@ -13,7 +13,7 @@ set top [setting SYNTH_TOP]
 set out [setting SYNTH_OUT]
 set reports [setting SYNTH_REPORTS]
 file mkdir [file dirname $out] $reports
-puts "synth: $top at PIXELS=[setting SYNTH_PIXELS 2], [setting THREADS 1] threads"
+puts "synth: $top at PIXELS=[setting SYNTH_PIXELS 1], [setting THREADS 1] threads"
 
 set_thread_count [setting THREADS 1]
 
@@ -23,7 +23,7 @@ foreach lib [setting SYNTH_LIBS] {
 }
 
 # Read the RTL
-set read_options [list -top $top -parameter PIXELS=[setting SYNTH_PIXELS 2]]
+set read_options [list -top $top -parameter PIXELS=[setting SYNTH_PIXELS 1]]
 foreach box [setting SYNTH_BLACKBOXES] {
   lappend read_options -blackbox $box
 }
