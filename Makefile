@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 # Threads of every run, pinned so that layouts repeat exactly
 THREADS ?= 6
-PIXELS ?= 2
+PIXELS ?= 1
 
 BUILD := build
 RTL_DIR ?= rtl

@@ -357,7 +357,7 @@ Every transfer takes one cycle (``ahb_hreadyout`` is 1) and answers OKAY.
    * - 0x01C
      - ``VBLANK``
      - RW, shadow
-     - bits 19:0, core cycles between frames
+     - bits 19:0, core cycles from the start of a frame's fetch to the lanes' start
    * - 0x020, 0x024
      - ``LUMA_BASE0``
      - RW, shadow
@@ -394,3 +394,7 @@ Every transfer takes one cycle (``ahb_hreadyout`` is 1) and answers OKAY.
      - ``FRAMES``
      - RO
      - frames completed since reset
+   * - 0x0A8
+     - ``CONFIG``
+     - RO
+     - bits 1:0 ``PIXELS``, output pixels per lane and cycle on cache hits

@@ -1,7 +1,7 @@
 // Coordinate generator
 
 module lsr_coord_gen #(
-  parameter PIXELS = 2
+  parameter PIXELS = 1
 ) (
   input  wire                 clk,
   input  wire                 rst_n,

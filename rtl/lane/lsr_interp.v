@@ -1,7 +1,7 @@
 // Span interpolator
 
 module lsr_interp #(
-  parameter PIXELS = 2
+  parameter PIXELS = 1
 ) (
   input  wire                 clk,
   input  wire                 rst_n,

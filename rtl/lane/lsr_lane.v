@@ -1,6 +1,6 @@
 // Warp lane partition
 module lsr_lane #(
-  parameter PIXELS    = 2,
+  parameter PIXELS    = 1,
   parameter TEX_QUEUE = 6
 ) (
   input  wire                 core_clk,

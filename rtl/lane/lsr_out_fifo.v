@@ -1,6 +1,6 @@
 // Output pixel FIFO
 module lsr_out_fifo #(
-  parameter PIXELS = 2
+  parameter PIXELS = 1
 ) (
   input  wire                 write_clk,
   input  wire                 read_clk,

@@ -1,6 +1,6 @@
 // Texel request stage
 module lsr_texreq #(
-  parameter PIXELS    = 2,
+  parameter PIXELS    = 1,
   parameter TEX_QUEUE = 6
 ) (
   input  wire                 clk,

@@ -1,6 +1,8 @@
 // Control registers
 
-module lsr_regs (
+module lsr_regs #(
+    parameter PIXELS = 1
+) (
     input  wire         hclk,
     input  wire         hclk_rst_hclk_n,
     input  wire         core_rst_hclk_n,
@@ -95,7 +97,9 @@ module lsr_regs (
     );
 
     // Register file in hclk
-    regs_file u_file (
+    regs_file #(
+        .PIXELS (PIXELS)
+    ) u_file (
         .clk               (hclk),
         .hclk_rst_hclk_n   (hclk_rst_hclk_n),
         .core_rst_hclk_n   (core_rst_hclk_n),

@@ -1,6 +1,8 @@
 // Control register file
 
-module regs_file (
+module regs_file #(
+    parameter PIXELS = 1
+) (
     input  wire         clk,
     input  wire         hclk_rst_hclk_n,
     input  wire         core_rst_hclk_n,
@@ -57,6 +59,7 @@ module regs_file (
     localparam ADDR_LANE_BUSY7 = 10'h027;
     localparam ADDR_REPEATS = 10'h028;
     localparam ADDR_FRAMES = 10'h029;
+    localparam ADDR_CONFIG = 10'h02A;
 
     wire        cross_rst_n;
     wire        req_sync;
@@ -262,6 +265,7 @@ module regs_file (
             ADDR_FETCH: read_value = {20'd0, spec_ahead_next, 2'd0, reserve_next};
             ADDR_REPEATS: read_value = status_repeats;
             ADDR_FRAMES: read_value = status_frames;
+            ADDR_CONFIG: read_value = PIXELS;
             default: begin
                 if ((read_addr >= ADDR_LANE_BUSY0) & (read_addr <= ADDR_LANE_BUSY7)) begin
                     read_value = {14'd0, status_busy[busy_index*18 +: 18]};

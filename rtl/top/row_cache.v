@@ -1,6 +1,6 @@
 // Row-strip cache and crossbar of one eye
 module row_cache #(
-  parameter PIXELS    = 2,
+  parameter PIXELS    = 1,
   parameter TEX_QUEUE = 6
 ) (
   input  wire                   clk,

@@ -1,6 +1,6 @@
 // Texel request quarters
 module row_cache_plan #(
-  parameter PIXELS = 2
+  parameter PIXELS = 1
 ) (
   input  wire [PIXELS*11-1:0]   luma_x,
   input  wire [PIXELS*10-1:0]   chroma_x,

@@ -1,6 +1,6 @@
 // Next part of a texel request
 module row_cache_step #(
-  parameter PIXELS = 2
+  parameter PIXELS = 1
 ) (
   input  wire [PIXELS*8-1:0]    need_exist,
   input  wire [PIXELS*8-1:0]    need_zero,

@@ -1,6 +1,6 @@
 // Missing row substitution
 module row_cache_subst #(
-  parameter PIXELS = 2
+  parameter PIXELS = 1
 ) (
   input  wire                   clk,
   input  wire                   rst_n,

@@ -1,6 +1,6 @@
 // Held quarters and quad return of one lane
 module xbar_return #(
-  parameter PIXELS = 2,
+  parameter PIXELS = 1,
   parameter LANE   = 0
 ) (
   input  wire                  clk,

@@ -3,7 +3,7 @@
 
 module texel_latency_tb;
 
-  localparam PIXELS    = 2;
+  localparam PIXELS    = 1;
   localparam TEX_QUEUE = 6;
 
   // Cycles inside the lane, from its pixel path table: the port register

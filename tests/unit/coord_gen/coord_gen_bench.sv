@@ -1,7 +1,7 @@
 // Coordinate generator checks at one pixel count
 
 module coord_gen_bench #(
-  parameter int PIXELS = 2,
+  parameter int PIXELS = 1,
   parameter bit LONG_RUN = 1'b1
 ) (
   input  logic clk,

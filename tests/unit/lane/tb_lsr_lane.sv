@@ -3,7 +3,7 @@
 
 module tb_lsr_lane;
 
-  parameter int PIXELS    = 2;
+  parameter int PIXELS    = 1;
   parameter int TEX_QUEUE = 6;
   parameter int SEED      = 1;
 

@@ -3,7 +3,7 @@
 
 module tb_row_cache;
 
-  parameter PIXELS    = 2;
+  parameter PIXELS    = 1;
   parameter TEX_QUEUE = 6;
 
   localparam HEIGHT = 1024;
