@@ -18,6 +18,22 @@ module lsr_reset_sync (
   end
 
   // Hand the reset to the pin in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+  // The select is built from kit cells because synthesis otherwise adds the
+  // consensus term (rst_in_n | stages[1]), which lets the raw reset reach the
+  // flip-flops even while test_mode is 0.
+  wire functional;
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional),
+    .B2 (stages[1]),
+    .Y  (rst_out_n)
+  );
 
 endmodule

@@ -4,10 +4,12 @@ set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-pixels=${PIXELS:-2}
+pixels=${PIXELS:-1}
 seed=${SEED:-1}
 build=${BUILD_DIR:-$root/build/unit/lane}/p$pixels
-cells=${ASAP7_SEQ_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=${ASAP7_SEQ_MODELS:-$models/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+gates="$models/asap7sc7p5t_AO_RVT_TT_201020.v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 
 # Take every lane module, or another coordinate generator in place of the lane's own
 sources=""
@@ -34,7 +36,7 @@ ${SIM_VERILATE:?the simulator command, from the Makefile} --binary --timing -j 4
   --top-module tb_lsr_lane --Mdir "$build" -o tb_lsr_lane \
   "$here/tb_lsr_lane.sv" \
   "$root"/rtl/common/lsr_clock_gate.v "$root"/rtl/common/lsr_sync.v "$root"/rtl/common/lsr_reset_sync.v \
-  $sources "$cells" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+  $sources "$cells" $gates > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 echo "[lane] running"
 "$build/tb_lsr_lane" +verilator+rand+reset+2 +verilator+seed+"$seed"

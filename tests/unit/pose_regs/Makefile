@@ -5,12 +5,15 @@ BUILD ?= $(ROOT)/build/unit/pose_regs
 RTL ?= $(ROOT)/rtl
 SEED ?= 1
 FLOW_HOME ?= /opt/orfs/flow
-CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELLS := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+GATES := $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 COMMON := \
 	$(RTL)/common/lsr_sync.v \
 	$(RTL)/common/lsr_reset_sync.v \
-	$(RTL)/common/lsr_clock_gate.v
+	$(RTL)/common/lsr_clock_gate.v \
+	$(GATES)
 
 POSE_SOURCES := $(COMMON) $(CELLS) \
 	$(RTL)/top/pose_unit.v \

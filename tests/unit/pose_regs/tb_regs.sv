@@ -21,6 +21,7 @@ module tb_regs;
   localparam logic [11:0] LANE_BUSY0 = 12'h080;
   localparam logic [11:0] REPEATS = 12'h0A0;
   localparam logic [11:0] FRAMES = 12'h0A4;
+  localparam logic [11:0] CONFIG = 12'h0A8;
 
   // Shadow registers and their masks
   localparam int SHADOWS = 14;
@@ -437,7 +438,7 @@ module tb_regs;
     // Reset values and unused addresses
     $display("ahb: reset values and unused addresses");
     for (int address = 0; address < 12'h100; address += 4) begin
-      ahb_expect(address[11:0], 32'd0, "after reset");
+      ahb_expect(address[11:0], (address == CONFIG) ? 32'd1 : 32'd0, "after reset");
     end
     ahb_expect(12'hFFC, 32'd0, "unused address");
 

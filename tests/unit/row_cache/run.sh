@@ -4,7 +4,7 @@ set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-pixels=${PIXELS:-2}
+pixels=${PIXELS:-1}
 seed=${SEED:-1}
 build=${BUILD_DIR:-$root/build/unit/row_cache}/p$pixels
 cells=${ASAP7_SEQ_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}

@@ -16,7 +16,9 @@ ${SIM_VERILATE:?the simulator command, from the Makefile} --binary --timing -j 4
   "$root"/rtl/top/row_fetch.v "$root"/rtl/top/row_fetch_noc.v "$root"/rtl/top/row_fetch_token.v \
   "$root"/rtl/top/row_fetch_bound.v "$root"/rtl/top/row_fetch_table.v "$root"/rtl/top/row_fetch_issue.v \
   "$root"/rtl/top/row_fetch_fill.v "$root"/rtl/common/lsr_async_fifo.v "$root"/rtl/common/lsr_sync.v \
-  "$root"/rtl/common/lsr_reset_sync.v > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+  "$root"/rtl/common/lsr_reset_sync.v \
+  "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+  "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 echo "[row_fetch] running"
 "$build/tb_row_fetch" +verilator+seed+"$seed" +seed="$seed" "$@"
