@@ -178,3 +178,51 @@ Second review
      - Lane unit test ``reset_link_stopped_before_clear``; testbench
        assertion ``link_update_phase`` across resets.
      - lane unit test passes
+
+Changes after the reviews
+-------------------------
+
+Three later changes to the architecture were worked through in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Exists
+   * - D17
+     - The crossbar keeps one 32-bit quarter per lane and role instead of a
+       word per lane and bank. Row 5 of the next frame lands in slot 5 with
+       the same tag as row 5 of the last frame, so a lane could reuse a
+       quarter of the old frame.
+     - serious
+     - A fill write drops every held quarter of its word, and the fetcher
+       writes every word that a lane can read (columns are clamped to the
+       source width) before the slot is complete.
+     - Crossbar unit test ``refill`` (the last 16 requests of each lane
+       replayed on new rows).
+     - crossbar unit test passes
+   * - D18
+     - The fetcher started one cycle before the lanes. A 2,048-pixel row
+       takes 129 beats, so the rows of the first output row were never
+       resident and were substituted in every frame.
+     - serious
+     - Frame control starts the fetcher when it takes the configuration and
+       the lanes ``VBLANK`` cycles later, so the ring fills during the
+       blanking.
+     - Testbench: every run compares the first output row with the model.
+     - testbench runs
+   * - D19
+     - With P = 1 a lane needs 30,720 busy cycles a slice, so the goal of
+       18,432 (15,360 plus 20%) cannot be met.
+     - moderate
+     - None in the design. The goal scales with P to 36,864 at P = 1, and
+       a slice still uses 30% of the 122,880 cycles of its scanout, so the
+       lanes still idle most of each frame. The locked figure is listed as
+       open because it states the P = 2 goal.
+     - Workload run, ``FIGURE slice_cycles``.
+     - testbench runs
