@@ -14,3 +14,7 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 04,meaford_lsr,floorplan check on a bad DEF,snapshot 07:36,,,,,,,,,,1.0,04_floorplan_check.rst
 05,meaford_lsr,place,snapshot 10:16,189248,163947,67.1,-1169.4,-3752888,-180.0,placer estimate 1.4,,24.0,9.1,05_top_placement_fetcher.rst
 06,meaford_lsr,place (clean CI run),commit 1039552,185332,163962,67.1,-880.0,-1187006,-180.0,placer estimate,,24.0,8.8,06_crossbar_roles.rst
+07,lsr_lane,synth P=1,commit 8383f3c,20475,4219,,,,,,,6.9,0.1,07_pixels_per_cycle.rst
+07,meaford_lsr,synth P=1,commit 8383f3c,92047,13665,,,,,,,6.9,0.6,07_pixels_per_cycle.rst
+07,lsr_lane,synth P=2,commit 8383f3c,23638,4762,,,,,,,3.5,0.2,07_pixels_per_cycle.rst
+07,meaford_lsr,synth P=2,commit 8383f3c,117266,17015,,,,,,,6.6,0.8,07_pixels_per_cycle.rst
