@@ -10,7 +10,7 @@ section Arithmetic.
 Top-level ports
 ---------------
 
-P is the parameter ``PIXELS`` (2). Every output is driven by a flip-flop of
+P is the parameter ``PIXELS`` (1, read from ``CONFIG``). Every output is driven by a flip-flop of
 its clock domain, and every input is captured by one.
 
 .. list-table::
@@ -287,6 +287,52 @@ pixel bits 14:0 and ``tx_valid`` as the frame-start mark, which is 1 only for
 the first pixel of a frame. A period whose valid is 0 carries no pixel. Once
 the synchronized ``tx_afull`` is 1, the transmitter starts no new pixel. It
 can send at most two pixels after ``tx_afull`` rises at the pin.
+
+Resets
+------
+
+Each of the three reset pins asserts asynchronously and is released in each
+domain through a two-stage synchronizer, so every domain leaves reset two or
+three of its own cycles after the pin rises. No port accepts a transfer while
+the logic behind it is in reset. The valid and ready outputs close at the
+first edge of their own clock after the synchronized reset asserts, before the
+logic behind them is cleared. The AHB-Lite port is the one exception that
+AHB-Lite itself demands: it keeps ``ahb_hreadyout`` at 1 while idle and
+inserts wait states for a transfer that arrives during the reset, which is
+performed once the registers leave reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum low time
+     - Set by
+     - Seen at the ports during and after a reset of this pin alone
+   * - ``core_rst_n``
+     - 7.15 ns (10 core cycles)
+     - the lane's reset sequence
+     - every link drops ``tx_valid`` in its update cycle and stops ``tx_clk``
+       low; ``tok_ready`` closes; a waiting ``axi_arvalid`` is kept until
+       its handshake and the beats of every burst issued before the reset
+       are taken and dropped; frames stop, and ``FRAMES`` and ``REPEATS``
+       restart from 0; the next frame starts with the last committed set
+   * - ``noc_rst_n``
+     - 3 ns
+     - the fetcher's crossings
+     - ``tok_ready``, ``axi_arvalid`` and ``axi_rready`` close; reads that
+       were outstanding are issued again once the noc side leaves reset;
+       tokens not yet taken must be sent again
+   * - ``hrst_n``
+     - 5 ns (two hclk periods)
+     - the register and pose crossings
+     - every register reads 0 and ``irq`` is low; a running frame ends and no
+       other starts; pose samples are dropped until the hclk side leaves
+       reset; the core keeps its committed set and pose
+
+Pulses of all three pins together must each meet their own minimum. The
+effect of each reset on every unit is given in the unit specifications
+(Row fetcher, Lane pixel path, Pose unit, registers and frame control),
+each in its section on resets.
 
 Completion tokens
 -----------------

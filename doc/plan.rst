@@ -12,7 +12,10 @@ times.
 
 The ports, registers and the outcome of every collision are given in the
 interface document (Meaford-LSR interface). This document gives the function,
-the arithmetic, the clocking and the floorplan.
+the arithmetic, the clocking and the floorplan. Each unit has a specification
+of its own, which this one includes by title: Coordinate generator, Lane
+pixel path, Row-strip cache and crossbar, Row fetcher, and Pose unit,
+registers and frame control.
 
 Levels and units
 ----------------
@@ -372,9 +375,10 @@ flip-flops use synchronous reset. Every port that signals a transfer (valid
 or ready) is driven by a flip-flop in its own clock domain and closes at the
 first edge of that clock after the synchronized reset asserts, before the
 logic behind it is cleared. The link first drops ``tx_valid`` in its normal
-update cycle and then stops ``tx_clk`` low. The full rules, each reset's
-effect on the other domains and each reset's minimum length are in the
-interface document.
+update cycle and then stops ``tx_clk`` low. Each reset's minimum length and
+what the ports show are given in the interface document (Meaford-LSR
+interface, Resets), and each unit's reset behaviour in its unit
+specification.
 
 Crossings
 ~~~~~~~~~
