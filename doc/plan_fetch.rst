@@ -164,7 +164,11 @@ same slot in that cycle. Stage 2 computes the new state, writes the table and
 the pointers, and queues the read job. A stream is not picked while an
 allocation or confirmation of it is in stage 1 or 2. The window top and the
 token limit are registered, one cycle late, which can only delay an
-allocation.
+allocation. Each stream's candidate row and its checks against the bound,
+the window, the image and the tokens are also registered a cycle before the
+pick, and a stream whose operation was in stage 1 or 2 in that cycle is not
+picked, so a stream is picked at most once in four cycles. The job credits
+and the run state are checked in the cycle of the pick.
 
 .. list-table::
    :header-rows: 1

@@ -207,7 +207,7 @@ unit testbench measured at most 15.9 ns from a frame's end to ``FRAMES``.
      - a frame runs
    * - ``LANE_BUSY0`` to ``7``
      - each lane's ``sts_slice_busy``
-     - sampled at least one cycle after ``sts_slice_done``
+     - sampled at least two cycles after ``sts_slice_done``
    * - ``REPEATS``
      - both caches' repeat pulses
      - 32 bits, cleared by a core reset

@@ -53,10 +53,14 @@ module pose_setup (
     reg  [95:0]        origin_x;
     reg  [95:0]        origin_y;
     reg  [7:0]         answered;
-    reg  [2:0]         pointer;
+    reg  [7:0]         above;
     reg                pick_found;
     reg  [2:0]         pick_lane;
-    reg  [2:0]         candidate;
+    reg  [7:0]         pick_one;
+    reg  [7:0]         from;
+    reg  [7:0]         below;
+    reg  [11:0]        pick_x;
+    reg  [11:0]        pick_y;
 
     reg                active;
     reg  [2:0]         lane;
@@ -116,19 +120,26 @@ module pose_setup (
 
     // Pick next lane in rotation
     // A lane stays answered until its request is seen low, so one request
-    // is never served twice.
+    // is never served twice. The lanes after the last one served are kept as
+    // a mask, and the first waiting lane among them is taken, or else the
+    // first waiting lane of all.
     assign eligible = waiting & ~answered;
 
     always @* begin
-        pick_found = 1'b0;
-        pick_lane = pointer;
-        candidate = pointer;
-        for (i = 7; i >= 0; i = i - 1) begin
-            candidate = pointer + i[2:0];
-            if (eligible[candidate]) begin
-                pick_found = 1'b1;
-                pick_lane = candidate;
-            end
+        from = ((eligible & above) != 8'd0) ? (eligible & above) : eligible;
+        below[0] = 1'b0;
+        for (i = 1; i < 8; i = i + 1) begin
+            below[i] = below[i-1] | from[i-1];
+        end
+        pick_one = from & ~below;
+        pick_found = (eligible != 8'd0);
+        pick_lane = 3'd0;
+        pick_x = 12'd0;
+        pick_y = 12'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            pick_lane = pick_lane | ({3{pick_one[i]}} & i[2:0]);
+            pick_x = pick_x | ({12{pick_one[i]}} & origin_x[i*12 +: 12]);
+            pick_y = pick_y | ({12{pick_one[i]}} & origin_y[i*12 +: 12]);
         end
     end
 
@@ -151,12 +162,12 @@ module pose_setup (
             active <= 1'b0;
             lane <= 3'd0;
             pass <= 3'd0;
-            pointer <= 3'd0;
+            above <= 8'hFF;
         end else if (pick) begin
             active <= 1'b1;
             lane <= pick_lane;
             pass <= 3'd0;
-            pointer <= pick_lane + 3'd1;
+            above <= {below[6:0] | pick_one[6:0], 1'b0};
         end else if (active) begin
             if (pass == 3'd5) begin
                 active <= 1'b0;
@@ -180,8 +191,8 @@ module pose_setup (
     always @(posedge gclk) begin
         if (pick) begin
             sample <= pose;
-            tile_x <= origin_x[pick_lane*12 +: 12];
-            tile_y <= origin_y[pick_lane*12 +: 12];
+            tile_x <= pick_x;
+            tile_y <= pick_y;
         end
     end
 

@@ -46,14 +46,20 @@ module regs_status_core (
     end
 
     // Note status changes
-    // The slice pulses are registered first, so the snapshot of the busy
-    // counts is taken at least one cycle after a lane reports a slice.
+    // Each lane's slice pulse is registered on its own and then merged, so
+    // that no pin of a far lane meets the OR of all eight in one cycle. The
+    // snapshot of the busy counts is taken at least two cycles after a lane
+    // reports a slice.
+    reg [7:0] slice_done;
+
     always @(posedge clk) begin
         if (!core_rst_core_n) begin
+            slice_done <= 8'd0;
             slice_seen <= 1'b0;
             running_seen <= 1'b0;
         end else begin
-            slice_seen <= |lane_slice_done;
+            slice_done <= lane_slice_done;
+            slice_seen <= |slice_done;
             running_seen <= running;
         end
     end

@@ -225,16 +225,22 @@ module row_cache_subst #(
   end
 
   // Drain the repeat count one row per cycle
+  // Each pixel's count is registered before it is added, to keep the
+  // lookup and the count in separate cycles.
+  reg [2:0] counted;
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      counted      <= 3'd0;
       pending      <= 5'd0;
       repeat_pulse <= 1'b0;
     end else begin
-      pending      <= pending + ((state == PICK) ? {2'b00, substituted} : 5'd0) - {4'd0, (pending != 5'd0)};
+      counted      <= (state == PICK) ? substituted : 3'd0;
+      pending      <= pending + {2'b00, counted} - {4'd0, (pending != 5'd0)};
       repeat_pulse <= (pending != 5'd0);
     end
   end
 
-  assign busy = (state != IDLE) | (pending != 5'd0) | repeat_pulse | (|write) | (|done);
+  assign busy = (state != IDLE) | (counted != 3'd0) | (pending != 5'd0) | repeat_pulse | (|write) | (|done);
 
 endmodule

@@ -39,16 +39,32 @@ module row_fetch_bound (
       end
 
       // Take the lowest lane, less the reserve, and never move back
+      // The lanes' reports are compared in pairs a cycle before the lower of
+      // each pair is taken, because the reports come from across the die.
+      reg [11:0] held [0:3];
+      reg [1:0]  lower;
+
       always @(posedge clk) begin
         if (!rst_n | frame_go) begin
+          held[0]   <= 12'd0;
+          held[1]   <= 12'd0;
+          held[2]   <= 12'd0;
+          held[3]   <= 12'd0;
+          lower     <= 2'd0;
           pair[0]   <= 12'd0;
           pair[1]   <= 12'd0;
           least     <= 12'd0;
           candidate <= 12'd0;
           limit     <= 12'd0;
         end else begin
-          pair[0]   <= min12(low[0], low[1]);
-          pair[1]   <= min12(low[2], low[3]);
+          held[0]   <= low[0];
+          held[1]   <= low[1];
+          held[2]   <= low[2];
+          held[3]   <= low[3];
+          lower[0]  <= low[0] < low[1];
+          lower[1]  <= low[2] < low[3];
+          pair[0]   <= lower[0] ? held[0] : held[1];
+          pair[1]   <= lower[1] ? held[2] : held[3];
           least     <= min12(pair[0], pair[1]);
           candidate <= (least > {6'd0, reserve}) ? least - {6'd0, reserve} : 12'd0;
           limit     <= (candidate > limit) ? candidate : limit;

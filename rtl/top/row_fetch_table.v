@@ -101,7 +101,7 @@ module row_fetch_table #(
   reg [12:0] window_top  [0:3];
   reg [12:0] tok_limit   [0:3];
   reg [CREDIT_W-1:0] credits;
-  reg [1:0]  turn;
+  reg [3:0]  turn;
 
   // Stage registers
   reg        s1_valid;
@@ -125,10 +125,18 @@ module row_fetch_table #(
   reg [2:0]  s2_entry_state;
 
   // Stage 0: candidates of each stream
-  wire [3:0]  can_confirm;
-  wire [3:0]  can_alloc;
-  wire [11:0] confirm_row [0:3];
-  wire [11:0] alloc_row   [0:3];
+  // Each stream's candidate row and its checks are formed one cycle ahead
+  // and registered, so that the pick starts from flip-flops. A stream's
+  // candidate is dropped while an operation of it is in stage 1 or 2, which
+  // covers every cycle in which the registered pointer can be old, and the
+  // credits, the stage 1 lock and the run state are checked as they are.
+  wire        kill = frame_go | abandon;
+
+  reg  [3:0]  can_confirm;
+  reg  [3:0]  can_alloc;
+  reg  [11:0] confirm_row [0:3];
+  reg  [11:0] alloc_row   [0:3];
+  wire [3:0]  fresh;
 
   genvar i;
   generate
@@ -153,10 +161,22 @@ module row_fetch_table #(
       wire behind    = check_low ? (base < fill) : (check < fill);
       wire confirmed = check_low ? (base < tokens) : (check < tokens);
 
-      assign alloc_row[i]   = fill_low ? base : fill;
-      assign confirm_row[i] = check_low ? base : check;
-      assign can_confirm[i] = running[eye] & ~locked & behind & confirmed & (credits >= 2);
-      assign can_alloc[i]   = running[eye] & ~locked & in_height & in_window & in_tokens & (credits >= 2);
+      always @(posedge clk) begin
+        if (!rst_n | kill) begin
+          can_confirm[i] <= 1'b0;
+          can_alloc[i]   <= 1'b0;
+        end else begin
+          can_confirm[i] <= ~locked & behind & confirmed;
+          can_alloc[i]   <= ~locked & in_height & in_window & in_tokens;
+        end
+      end
+
+      always @(posedge clk) begin
+        alloc_row[i]   <= fill_low ? base : fill;
+        confirm_row[i] <= check_low ? base : check;
+      end
+
+      assign fresh[i] = running[eye] & ~(s1_valid & ~s1_kind[1] & (s1_stream == i));
 
       // Limits one cycle late, which only delays an allocation
       always @(posedge clk) begin
@@ -172,22 +192,28 @@ module row_fetch_table #(
   endgenerate
 
   // Stage 0: select, row ends first, then headers, then streams in turn
-  wire [3:0] want = (can_confirm | can_alloc) & {4{~flush & ~abandon}};
-  wire [3:0] order = (want >> turn) | (want << (3'd4 - {1'b0, turn}));
-  wire [1:0] offset = order[0] ? 2'd0 : order[1] ? 2'd1 : order[2] ? 2'd2 : 2'd3;
-  wire [1:0] chosen = turn + offset;
+  // The streams after the last one picked are kept as a mask, and the first
+  // wanting stream among them is taken, or else the first of all.
+  wire [3:0] want = (can_confirm | can_alloc) & fresh & {4{~flush & ~abandon & (credits >= 2)}};
+  wire [3:0] later = want & turn;
+  wire [3:0] from  = (later != 4'd0) ? later : want;
+  wire [3:0] below = {|from[2:0], |from[1:0], from[0], 1'b0};
+  wire [3:0] chosen_one = from & ~below;
+  wire [1:0] chosen = {chosen_one[3] | chosen_one[2], chosen_one[3] | chosen_one[1]};
   wire       stream_pick = (want != 4'd0) & ~done_valid & ~hdr_valid;
 
   assign hdr_take = hdr_valid & ~done_valid & ~abandon;
 
-  wire        pick_confirm = can_confirm[chosen];
-  wire [11:0] pick_row     = pick_confirm ? confirm_row[chosen] : alloc_row[chosen];
+  wire        pick_confirm = |(chosen_one & can_confirm);
+  wire [11:0] pick_alloc   = ({12{chosen_one[0]}} & alloc_row[0]) | ({12{chosen_one[1]}} & alloc_row[1])
+                           | ({12{chosen_one[2]}} & alloc_row[2]) | ({12{chosen_one[3]}} & alloc_row[3]);
+  wire [11:0] pick_check   = ({12{chosen_one[0]}} & confirm_row[0]) | ({12{chosen_one[1]}} & confirm_row[1])
+                           | ({12{chosen_one[2]}} & confirm_row[2]) | ({12{chosen_one[3]}} & confirm_row[3]);
+  wire [11:0] pick_row     = pick_confirm ? pick_check : pick_alloc;
   // Every stream operation takes two credits, so that the count does not wait
   // for the choice; stage 2 returns what its job does not use
   wire [1:0]  pick_taken   = stream_pick ? 2'd2 : 2'd0;
   wire        chosen_plane = chosen[0];
-
-  wire        kill = frame_go | abandon;
 
   always @(posedge clk) begin
     if (!rst_n | kill) begin
@@ -220,9 +246,9 @@ module row_fetch_table #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      turn <= 2'd0;
+      turn <= 4'hF;
     end else if (stream_pick) begin
-      turn <= chosen + 2'd1;
+      turn <= {below[2:0] | chosen_one[2:0], 1'b0};
     end
   end
 

@@ -603,7 +603,7 @@ module tb_row_cache;
           quiet = 0;
         end
       end
-      if (fill_plane_q.size() != 0) begin
+      if (fill_plane_q.size() != 0 || repeat_count_inc) begin
         quiet = 0;
       end
     end
