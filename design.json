@@ -110,6 +110,7 @@
       "+test=fetch",
       "+test=reset_core",
       "+test=reset_noc",
+      "+test=reset_hclk",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

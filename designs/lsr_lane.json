@@ -90,6 +90,7 @@
       "+test=fetch",
       "+test=reset_core",
       "+test=reset_noc",
+      "+test=reset_hclk",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
@@ -100,7 +101,8 @@
   "flow": {
     "config": "flow/lsr_lane/setup.tcl",
     "sdc": [
-      "constraints/lsr_lane.func.sdc"
+      "constraints/lsr_lane.func.sdc",
+      "constraints/lsr_lane.shift.sdc"
     ]
   },
   "goal": {

@@ -24,8 +24,13 @@ def pose(scale_x, scale_y, roll_degrees=0.0, shift_x=0.0, shift_y=0.0, tilt_x=0,
 
 
 # Fetch settings: reserve rows in bits 5:0, speculative rows ahead in bits 11:8
-FETCH = 4 | (4 << 8)
-FETCH_FAR = 4 | (15 << 8)
+RESERVE = 4
+FETCH = RESERVE | (4 << 8)
+FETCH_FAR = RESERVE | (15 << 8)
+
+# Blanking in core cycles, at least one and a half times what the fetcher was
+# seen to need for the rows of the first output row (4,500 at the nominal pose)
+VBLANK = 8000
 
 # Kinds of incomplete rows
 NEVER, STALE, BAD = 0, 1, 2
@@ -37,7 +42,7 @@ LAYOUTS = (
 )
 
 
-def frame(width, height, tag, poses, stored_rows, out_rows=32, stride=4096, vblank=20000,
+def frame(width, height, tag, poses, stored_rows, out_rows=32, stride=4096, vblank=VBLANK,
           eye_offsets=(0, 0), fetch=FETCH, missing=(), layout=0):
     """One frame of a case.
 
@@ -60,27 +65,40 @@ def fit(width):
 
 
 NOMINAL = pose(fit(2048), fit(2048), roll_degrees=0.1, shift_x=2.0, shift_y=1.5, tilt_x=-40)
-ROLL_DEGREES = 0.4
-ROLLED = pose(fit(2048), fit(2048), roll_degrees=ROLL_DEGREES, shift_x=1.0, shift_y=3.5, tilt_y=60)
-RAISED = pose(fit(2048), fit(2048), roll_degrees=ROLL_DEGREES, shift_x=1.0, shift_y=0.5, tilt_y=60)
-ZOOMED = pose(fit(512), 0.45, roll_degrees=0.2, shift_x=0.5, shift_y=2.0)
-SHARED = pose(fit(1024), fit(1024), roll_degrees=-0.1, shift_x=0.25, shift_y=4.0)
+
+# Pose sample of a core that has had no sample since its reset
+CLEARED = 0
+
+# Largest roll of the warp range at 2,048 pixels, then a move of the reserve upward
+LARGEST_ROLL = 0.5
+# The roll lifts the east lanes, so the retire bound must follow the lowest lane
+ROLLED = pose(fit(2048), fit(2048), roll_degrees=-LARGEST_ROLL, shift_x=1.5, shift_y=24.0, tilt_y=60)
+RAISED = pose(fit(2048), fit(2048), roll_degrees=-LARGEST_ROLL, shift_x=1.5, shift_y=24.0 - RESERVE,
+              tilt_y=60)
+ZOOMED = pose(fit(512), 0.45, roll_degrees=0.2, shift_x=0.5, shift_y=-1.5)
+SHARED = pose(fit(1024), fit(1024), roll_degrees=-0.1, shift_x=0.25, shift_y=20.5)
+
+# Frame 1 of the commit case starts where frame 0 ended, so every lane's first
+# quads lie in the quarters that it read last, now refilled with a new frame
+CONTINUED = pose(fit(2048), fit(2048), roll_degrees=0.1, shift_x=2.0 + 959 * fit(2048) - 7.5,
+                 shift_y=1.5 + 31 * fit(2048) + 0.5, tilt_x=-40)
 
 CASES_TABLE = {
-    "nominal": [frame(2048, 1152, 0x21, [NOMINAL], 8, vblank=100000, eye_offsets=(40, -40))],
-    "workload": [frame(2048, 1152, 0x25, [NOMINAL], 4, out_rows=64, vblank=100000,
-                       eye_offsets=(40, -40))],
-    "fetch": [frame(2048, 1152, 0x91, [NOMINAL], 4, eye_offsets=(24, -24), fetch=FETCH_FAR)],
-    "commit": [frame(2048, 1152, 0x31, [NOMINAL], 2, vblank=12000, eye_offsets=(40, -40)),
-               frame(2048, 1152, 0x32, [NOMINAL], 4, vblank=12000, eye_offsets=(160, -160),
+    "nominal": [frame(2048, 1152, 0x21, [NOMINAL], 8, eye_offsets=(40, -40)),
+                frame(2048, 1152, 0x21, [CLEARED], 2, eye_offsets=(40, -40))],
+    "workload": [frame(2048, 1152, 0x25, [NOMINAL], 4, eye_offsets=(40, -40))],
+    "fetch": [frame(2048, 1152, 0x91, [NOMINAL], 4, vblank=12000, eye_offsets=(24, -24),
+                    fetch=FETCH_FAR)],
+    "commit": [frame(2048, 1152, 0x31, [NOMINAL], 2, eye_offsets=(40, -40)),
+               frame(2048, 1152, 0x32, [CONTINUED], 2, vblank=24000, eye_offsets=(160, 80),
                      stride=2304, layout=1)],
-    "warp": [frame(2048, 1152, 0x41, [ROLLED, RAISED], 4, out_rows=64, eye_offsets=(40, -40))],
+    "warp": [frame(2048, 1152, 0x41, [ROLLED, RAISED], 4, out_rows=64, vblank=24000,
+                   eye_offsets=(40, -40))],
     "crossbar": [frame(512, 1024, 0x61, [ZOOMED], 4, eye_offsets=(16, -32))],
-    "shared": [frame(1024, 768, 0x71, [SHARED], 4, eye_offsets=(-8, 8))],
-    "tokens": [frame(2048, 1152, 0x81, [NOMINAL], 4, eye_offsets=(40, -40),
-                     missing=((1, 0, 19, 0, NEVER), (0, 1, 10, 0, STALE),
-                              (0, 0, 20, 0, STALE), (1, 1, 10, 0, NEVER),
-                              (0, 0, 16, 1, BAD), (1, 1, 7, 1, BAD)))],
+    "shared": [frame(1024, 24, 0x71, [SHARED], 4, vblank=12000, eye_offsets=(-8, 8))],
+    "tokens": [frame(2048, 1152, 0x81, [NOMINAL], 4, vblank=10000, eye_offsets=(40, -40),
+                     missing=((1, 0, 20, 0, NEVER), (0, 1, 11, 0, STALE),
+                              (0, 0, 19, 1, BAD), (1, 1, 10, 1, BAD)))],
 }
 
 
@@ -94,12 +112,15 @@ def missing_rows(spec, height):
     return rows
 
 
+FRAME_WORDS = 40
+
+
 def case_words(frames):
-    words = [0] * (16 + 32 * len(frames))
+    words = [0] * (16 + FRAME_WORDS * len(frames))
     words[0] = len(frames)
     for index, item in enumerate(frames):
-        base = 16 + 32 * index
-        block = [0] * 32
+        base = 16 + FRAME_WORDS * index
+        block = [0] * FRAME_WORDS
         block[0] = item["width"] | (item["height"] << 16)
         block[1] = item["out_rows"]
         block[2] = item["stride"]
@@ -118,13 +139,14 @@ def case_words(frames):
             block[place] = ((1 << 31) | (eye << 29) | (plane << 28) | (kind << 26)
                             | (count << 12) | first)
         block[18] = item["layout"]
-        block[19] = item.get("repeats", 0)
         poses = item["poses"]
         for slot in range(2):
             sample = poses[min(slot, len(poses) - 1)]
             for word in range(4):
                 block[20 + 4 * slot + word] = (sample >> (32 * word)) & 0xFFFFFFFF
-        words[base:base + 32] = block
+        block[32] = item["repeats"][0]
+        block[33] = item["repeats"][1]
+        words[base:base + FRAME_WORDS] = block
     return words
 
 
@@ -155,8 +177,9 @@ def write_case(name, frames):
                               missing_rows(item["missing"], item["height"]))
         poses = {k: item["poses"][min(k, len(item["poses"]) - 1)]
                  for k in range(item["out_rows"] // model.TILE)}
-        item["repeats"] = model.repeats(source, poses, item["eye_offsets"],
-                                        range(item["out_rows"])) if item["missing"] else 0
+        # Count repeats per request of one and of two pixels
+        item["repeats"] = [model.repeats(source, poses, item["eye_offsets"], range(item["out_rows"]),
+                                         pixels) if item["missing"] else 0 for pixels in (1, 2)]
         for lane in range(8):
             pixels = model.lane_rows(source, poses, item["eye_offsets"], lane,
                                      range(item["out_rows"]))

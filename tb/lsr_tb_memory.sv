@@ -49,6 +49,7 @@ module lsr_tb_memory (
   int tokens_sent = 0;
   int stalled_ar_cycles = 0;
   int bursts_after_mark = 0;
+  int highest_row [0:1][0:1] = '{'{-1, -1}, '{-1, -1}};
   longint cycle = 0;
 
   // Rows that the decoder completes as soon as their header is read
@@ -242,6 +243,7 @@ module lsr_tb_memory (
                  axi_araddr, axi_arlen + 1);
       end
       if (offset < 16) header_reads++;
+      else if (row > highest_row[eye][plane]) highest_row[eye][plane] = row;
     end
     if (axi_arsize != 3'd4 || axi_arburst != 2'd1) begin
       errors++;

@@ -68,8 +68,9 @@ module meaford_lsr_tb;
   logic [7:0]   tx_valid;
   logic [7:0]   tx_afull;
 
-  // Scan held off
+  // Scan held off, test mode only where a run asks
   logic [15:0]  scan_out;
+  logic         test_mode = 1'b0;
 
   meaford_lsr dut (
     .core_clk      (core_clk),
@@ -138,7 +139,7 @@ module meaford_lsr_tb;
     .tx7_valid     (tx_valid[7]),
     .tx7_afull     (tx_afull[7]),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'd0),
     .scan_out      (scan_out)
   );
@@ -180,6 +181,7 @@ module meaford_lsr_tb;
   bit restart_check = 1;
   event load_lanes;
   event restart_lanes;
+  logic [7:0] link_waiting;
 
   for (genvar k = 0; k < 8; k++) begin : lane
     lsr_tb_link #(.LANE(k)) u_link (
@@ -203,6 +205,8 @@ module meaford_lsr_tb;
                   case_stored);
 
     always @(restart_lanes) u_link.expect_restart(restart_frame, restart_check);
+
+    assign link_waiting[k] = u_link.resync;
   end
 
   // Bench state
@@ -210,7 +214,10 @@ module meaford_lsr_tb;
   int seed = 1;
   int errors = 0;
   logic [31:0] random_state = 32'h9E37_79B9;
-  logic [31:0] params [0:255];
+  logic [31:0] params [0:511];
+  int vblank_cycles = -1;
+  int pixels_per_cycle = 0;
+  int slice_goal = 0;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -370,10 +377,18 @@ module meaford_lsr_tb;
   localparam logic [11:0] LANE_BUSY0 = 12'h080;
   localparam logic [11:0] REPEATS = 12'h0A0;
   localparam logic [11:0] FRAMES = 12'h0A4;
+  localparam logic [11:0] CONFIG = 12'h0A8;
 
   // Frame parameters of the loaded case
+  localparam int FRAME_WORDS = 40;
+
   function automatic logic [31:0] frame_word(input int frame, input int index);
-    return params[16 + 32 * frame + index];
+    return params[16 + FRAME_WORDS * frame + index];
+  endfunction
+
+  // Repeats that the model counts for the design's requests of P pixels
+  function automatic logic [31:0] frame_repeats(input int frame);
+    return frame_word(frame, pixels_per_cycle == 1 ? 32 : 33);
   endfunction
 
   function automatic logic [127:0] frame_pose(input int frame, input int slice);
@@ -398,7 +413,7 @@ module meaford_lsr_tb;
   // Load expected pixels and stimulus of a case
   task automatic load_case(input string name);
     case_name = name;
-    for (int k = 0; k < 256; k++) params[k] = '0;
+    for (int k = 0; k < 512; k++) params[k] = '0;
     $readmemh({"tests/cases/", name, "/case.hex"}, params);
     case_frames = params[0];
     if (case_frames < 1 || case_frames > 8) begin
@@ -435,7 +450,7 @@ module meaford_lsr_tb;
     ahb_write(SRC_SIZE, frame_word(frame, 0));
     ahb_write(12'h014, frame_word(frame, 1));
     ahb_write(12'h018, frame_word(frame, 2));
-    ahb_write(12'h01C, frame_word(frame, 3));
+    ahb_write(12'h01C, blanking(frame));
     for (int k = 0; k < 8; k++) ahb_write(12'h020 + 12'(4 * k), frame_word(frame, 4 + k));
     ahb_write(12'h040, frame_word(frame, 12));
     ahb_write(FETCH, frame_word(frame, 13));
@@ -488,6 +503,8 @@ module meaford_lsr_tb;
   // Decode rows of every eye and plane
   // Source rows are counted in luma rows; a CbCr row comes with every even
   // luma row. Tokens go only with rows that are complete before the late ones.
+  int newest_row = -1;
+
   task automatic decode_rows(input int frame, input int first, input int last, input bit write,
                              input bit tokens);
     int rows;
@@ -495,6 +512,7 @@ module meaford_lsr_tb;
     int gap;
     int kind;
     for (int row = first; row <= last; row++) begin
+      if (tokens && row > newest_row) newest_row = row;
       for (int plane = 0; plane < 2; plane++) begin
         rows = plane == 0 ? source_height(frame) : source_height(frame) / 2;
         if (plane == 1 && row % 2 == 1) continue;
@@ -541,30 +559,6 @@ module meaford_lsr_tb;
         u_memory.send_token(eye[0], plane[0], row, frame_tag(frame));
       end
     end
-  endtask
-
-  // Wait until the fetcher has gone quiet on the interconnect
-  real fill_wait_ns = 40000.0;
-
-  task automatic wait_fetch();
-    int last_bursts;
-    real quiet_ns;
-    real waited_ns;
-    last_bursts = -1;
-    quiet_ns = 0.0;
-    waited_ns = 0.0;
-    while (quiet_ns < 1000.0 && waited_ns < fill_wait_ns) begin
-      #100;
-      waited_ns += 100.0;
-      if (u_memory.bursts_accepted != last_bursts || u_memory.bursts_waiting() > 0 || axi_arvalid !== 1'b0) begin
-        last_bursts = u_memory.bursts_accepted;
-        quiet_ns = 0.0;
-      end else begin
-        quiet_ns += 100.0;
-      end
-    end
-    $display("%0t fetch quiet after %0.0f ns, %0d bursts so far", $realtime, waited_ns,
-             u_memory.bursts_accepted);
   endtask
 
   // Rows and pixels that every lane has sent of a frame
@@ -672,12 +666,35 @@ module meaford_lsr_tb;
     hrst_n = 1'b1;
   endtask
 
+  // Blanking of a frame in core cycles
+  function automatic int blanking(input int frame);
+    return vblank_cycles >= 0 ? vblank_cycles : frame_word(frame, 3);
+  endfunction
+
+  // Read P and derive the throughput goal
+  // A slice takes 15,360 busy cycles at two pixels per cycle without
+  // conflicts, and conflicts may add 20%.
+  task automatic read_config();
+    logic [31:0] value;
+    ahb_read(CONFIG, value);
+    pixels_per_cycle = value[1:0];
+    if (value[31:2] !== 0 || (pixels_per_cycle != 1 && pixels_per_cycle != 2)) begin
+      fail($sformatf("CONFIG reads %h, PIXELS must be 1 or 2", value));
+      pixels_per_cycle = 1;
+    end
+    slice_goal = 15360 * 2 / pixels_per_cycle * 6 / 5;
+    $display("%0t PIXELS %0d, slice goal %0d busy cycles", $realtime, pixels_per_cycle, slice_goal);
+  endtask
+
   // Busy cycles of the slowest lane
+  int lane_busy [0:7];
+
   task automatic read_slice_cycles(output int worst);
     logic [31:0] busy;
     worst = 0;
     for (int k = 0; k < 8; k++) begin
       ahb_read(LANE_BUSY0 + 12'(4 * k), busy);
+      lane_busy[k] = busy[17:0];
       $display("lane %0d: %0d busy cycles in the last slice", k, busy[17:0]);
       if (busy[17:0] > worst) worst = busy[17:0];
     end
@@ -711,34 +728,87 @@ module meaford_lsr_tb;
   end
 
   // Bring the design up on a frame of the loaded case
+  // The fetcher starts on the frame when ENABLE is set and fills the ring
+  // during the blanking, so every row decoded here is resident in time.
   task automatic start_case(input string name, input int frame, input int decoded_rows);
     load_case(name);
     reset_all(40.0);
     armed = 1;
+    read_config();
     $display("%0t configure, pose and decode %0d rows", $realtime, decoded_rows);
     write_config(frame);
     ahb_write(CTRL, 32'h2);
     wait_commit_taken(-1);
     send_pose(frame_pose(frame, 0));
     decode_rows(frame, 0, decoded_rows - 1, 1, 1);
-    wait_fetch();
     $display("%0t enable", $realtime);
     ahb_write(CTRL, 32'h1);
   endtask
 
-  // Sustained workload with every row resident, hclk resets in slice 0
-  // The fetcher starts a frame's reads at its start, so slice 1 is the first
-  // slice whose rows are all resident before the lanes reach them. An hclk
-  // reset clears ENABLE, so this frame ends normally and no other starts.
+  // Sustained workload with every row resident, then an idle window
+  // ENABLE is cleared during the frame, so the frame ends normally and no
+  // other starts.
   task automatic run_workload();
-    logic [31:0] value;
     int slice_cycles;
-    int first_slice;
     real load_from;
     real load_to;
     real idle_from;
-    start_case("workload", 0, 64);
-    wait_rows(0, 4);
+    start_case("workload", 0, 32);
+    ahb_write(IRQ_ENABLE, 32'h1);
+    wait_rows(0, 2);
+    load_from = $realtime;
+    wait_rows(0, 30);
+    load_to = $realtime;
+    ahb_write(CTRL, 32'h0);
+    wait_rows(0, case_rows[0]);
+    #1000;
+    idle_from = $realtime;
+    read_slice_cycles(slice_cycles);
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "workload repeats");
+    ahb_expect(FRAMES, 32'hFFFF_FFFF, 1, "workload frames");
+    ahb_expect(STATUS, 32'h3, 0, "workload idle");
+    ahb_expect(IRQ_STATUS, 32'h3, 32'h1, "frame done interrupt");
+    if (irq !== 1'b1) fail("irq low after the frame");
+    ahb_write(IRQ_STATUS, 32'h1);
+    ahb_expect(IRQ_STATUS, 32'h1, 32'h0, "frame done interrupt cleared");
+    @(negedge hclk);
+    @(negedge hclk);
+    if (irq !== 1'b0) fail("irq high after its status was cleared");
+    #3000;
+    if (pixels_most(1) != 0) fail("a frame started after ENABLE was cleared");
+    $display("FIGURE slice_cycles %0d", slice_cycles);
+    $display("FIGURE load_from_ns %0.0f", load_from);
+    $display("FIGURE load_to_ns %0.0f", load_to);
+    $display("FIGURE idle_from_ns %0.0f", idle_from);
+    $display("FIGURE idle_to_ns %0.0f", $realtime);
+
+    // Check that the status survives a reset of hclk alone
+    // The core sends its status again within a few hclk cycles.
+    pulse_hclk_reset();
+    #100;
+    ahb_expect(FRAMES, 32'hFFFF_FFFF, 1, "frames kept over hrst_n");
+    ahb_expect(LANE_BUSY0 + 12'h01C, 32'h3_FFFF, lane_busy[7], "LANE_BUSY7 kept over hrst_n");
+    if (slice_cycles > slice_goal)
+      fail($sformatf("slice takes %0d busy cycles against %0d", slice_cycles, slice_goal));
+    if (slice_cycles < 32 * LANE_WIDTH / pixels_per_cycle)
+      fail($sformatf("slice takes %0d busy cycles, fewer than one per request", slice_cycles));
+
+    // Hold the nominal slice to 3% over one request per cycle
+    // At this pose the lanes of an eye read different regions, so conflicts
+    // and waits of the coordinate generator add well under 1% (139 cycles at
+    // P = 1). A lane that loses a cycle per span costs 6%.
+    if (slice_cycles > 32 * LANE_WIDTH / pixels_per_cycle * 103 / 100)
+      fail($sformatf("slice takes %0d busy cycles, over 3%% above one per request", slice_cycles));
+  endtask
+
+  // Reset of hclk alone while a frame runs
+  // The reset clears ENABLE, but the core keeps its set and its pose, so the
+  // running frame goes on unchanged and no other starts.
+  task automatic run_reset_hclk();
+    logic [31:0] value;
+    start_case("nominal", 0, 32);
+    ahb_write(IRQ_ENABLE, 32'h1);
+    wait_rows(0, 2);
 
     // Start a write inside an hclk reset
     $display("%0t hrst_n for %0.2f ns with a write started inside it", $realtime, hclk_reset_ns);
@@ -752,8 +822,10 @@ module meaford_lsr_tb;
     join
     ahb_expect(IRQ_ENABLE, 32'h3, 32'h2, "write started inside hrst_n");
     ahb_expect(CTRL, 32'h3, 0, "ENABLE after hrst_n");
+    ahb_expect(SRC_SIZE, 32'hFFFF_FFFF, 0, "shadow register after hrst_n");
+    ahb_expect(STATUS, 32'h1, 32'h1, "frame still runs after hrst_n");
     if (irq !== 1'b0) fail("irq set after hrst_n");
-    wait_rows(0, 8);
+    wait_rows(0, 3);
 
     // Write and pose sample in the first cycle after a second reset
     $display("%0t hrst_n for %0.2f ns, then a write and a pose sample in the first cycle", $realtime,
@@ -770,53 +842,83 @@ module meaford_lsr_tb;
     ahb_data(32'h3, value);
     ahb_hwdata = 32'h0;
     ahb_expect(IRQ_ENABLE, 32'h3, 32'h3, "write in the first cycle after hrst_n");
-    ahb_write(IRQ_ENABLE, 32'h0);
-    ahb_expect(IRQ_ENABLE, 32'h3, 32'h0, "write after hrst_n");
-
+    ahb_expect(CONFIG, 32'h3, pixels_per_cycle, "CONFIG after hrst_n");
+    ahb_write(CONFIG, 32'hFFFF_FFFF);
+    ahb_expect(CONFIG, 32'hFFFF_FFFF, pixels_per_cycle, "CONFIG after a write");
+    ahb_expect(12'h0FC, 32'hFFFF_FFFF, 0, "unused address");
+    ahb_expect(12'h048, 32'hFFFF_FFFF, 0, "unused address");
     ahb_write(IRQ_ENABLE, 32'h1);
-    wait_rows(0, 34);
-    ahb_expect(FRAMES, 32'hFFFF_FFFF, 0, "frames kept over hrst_n");
-    read_slice_cycles(first_slice);
-    $display("slice 0: slowest lane %0d busy cycles", first_slice);
-    wait_rows(0, 36);
-    load_from = $realtime;
-    wait_rows(0, 60);
-    load_to = $realtime;
-    wait_rows(0, case_rows[0]);
-    #2000;
-    idle_from = $realtime;
-    read_slice_cycles(slice_cycles);
-    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "workload repeats");
-    ahb_expect(FRAMES, 32'hFFFF_FFFF, 1, "workload frames");
-    ahb_expect(STATUS, 32'h1, 0, "workload idle");
-    ahb_expect(IRQ_STATUS, 32'h1, 32'h1, "frame done interrupt");
-    if (irq !== 1'b1) fail("irq low after the frame");
-    ahb_write(IRQ_STATUS, 32'h1);
-    ahb_expect(IRQ_STATUS, 32'h1, 32'h0, "frame done interrupt cleared");
-    @(negedge hclk);
-    if (irq !== 1'b0) fail("irq high after its status was cleared");
-    #6000;
-    if (rows_most(1) != 0) fail("a frame started after hrst_n cleared ENABLE");
-    $display("FIGURE slice_cycles %0d", slice_cycles);
-    $display("FIGURE load_from_ns %0.0f", load_from);
-    $display("FIGURE load_to_ns %0.0f", load_to);
-    $display("FIGURE idle_from_ns %0.0f", idle_from);
-    $display("FIGURE idle_to_ns %0.0f", $realtime);
-    if (slice_cycles > 18432) fail($sformatf("slice takes %0d busy cycles", slice_cycles));
+    ahb_expect(IRQ_ENABLE, 32'h3, 32'h1, "write after hrst_n");
+    wait_rows(0, 5);
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats over hrst_n");
+
+    // End the frame with a core reset, after which none starts
+    $display("%0t core_rst_n ends the frame, ENABLE stays clear", $realtime);
+    restart_frame = 0;
+    restart_check = 1;
+    -> restart_lanes;
+    pulse_core_reset();
+    #(real'(blanking(0)) * core_period + 1000.0);
+    if (link_waiting !== 8'hFF) fail("a frame started after hrst_n cleared ENABLE");
+
+    // Commit and send a pose again, reset hclk while idle, then set ENABLE alone
+    // The sample offered right after the last hclk reset came before that
+    // side left its reset, so it was dropped, and the core reset cleared the
+    // core's own. The core must keep this set and sample over the idle reset,
+    // so the frame repeats frame 0.
+    write_config(0);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    send_pose(frame_pose(0, 0));
+    #50;
+    $display("%0t hrst_n while idle, then ENABLE alone", $realtime);
+    pulse_hclk_reset();
+    #20;
+    restart_after_core_reset();
+    wait_rows(0, 2);
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats of the frame after hrst_n");
+
+    // Reset hclk, then the core, with no pose sample in between
+    // The hclk side has no sample to send again, so the core starts the
+    // next frame with its cleared sample (frame 1 of the case).
+    $display("%0t hrst_n, then core_rst_n with no pose sample, then a frame", $realtime);
+    pulse_hclk_reset();
+    #20;
+    restart_frame = 1;
+    -> restart_lanes;
+    pulse_core_reset();
+    #20;
+    write_config(1);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    restart_after_core_reset();
+    wait_rows(1, 2);
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats of the frame with the cleared sample");
   endtask
 
-  // Largest roll, a pose step between slices, samples inside the handshake
+  // Largest roll, and a pose jump of the fetch reserve between slices
+  // The decoder keeps a few rows ahead of the lanes, so the fetcher retires
+  // rows behind them and refills their slots with rows of slice 1 under the
+  // old pose. The new pose moves slice 1 up by the reserve. It arrives after
+  // that refill and before the first tile of slice 1 latches it, as the last
+  // of three samples in three hclk cycles. Every row it selects must still
+  // be resident.
   task automatic run_warp();
     logic [127:0] stray;
+    int reserve;
     start_case("warp", 0, 32);
-    decode_paced(0, 32, 63, 1500.0);
-    // Send the step once the leading link is early in row 31
+    reserve = frame_word(0, 13) & 32'h3F;
+    decode_paced(0, 32, 63, 3000.0);
+
+    // Send the jump once the leading link is early in row 31
     // A lane asks for slice 1's first setup two tiles before the end of row
     // 31, and its link trails its requests by less than 200 pixels.
     wait_pixels_most(0, 31 * LANE_WIDTH + 100);
-    if (rows_done(0) < 30) fail("links more than a row apart at the pose step");
-    $display("%0t pose three rows higher for slice 1, as the last of three samples in three hclk cycles",
-             $realtime);
+    if (rows_done(0) < 30) fail("links more than a row apart at the pose jump");
+    $display("%0t pose %0d rows higher for slice 1, luma rows fetched up to %0d and %0d", $realtime,
+             reserve, u_memory.highest_row[0][0], u_memory.highest_row[1][0]);
+    if (u_memory.highest_row[0][0] < 32 || u_memory.highest_row[1][0] < 32)
+      fail("the ring has not moved on before the pose jump");
     stray = frame_pose(0, 1) ^ 128'h0123_4567_89AB_CDEF_0F1E_2D3C_4B5A_6978;
     @(negedge hclk);
     pose_valid = 1'b1;
@@ -827,7 +929,7 @@ module meaford_lsr_tb;
     pose_data = frame_pose(0, 1);
     @(negedge hclk);
     pose_valid = 1'b0;
-    wait_rows(0, 36);
+    wait_rows(0, 33);
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "warp repeats");
   endtask
 
@@ -835,15 +937,16 @@ module meaford_lsr_tb;
   task automatic run_crossbar();
     start_case("crossbar", 0, 12);
     decode_paced(0, 12, 63, 3000.0);
-    wait_rows(0, 16);
+    wait_rows(0, 10);
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "crossbar repeats");
   endtask
 
-  // Two lanes in one region at full rate, almost-full toggling on eye 1
+  // Two lanes in one region at full rate, almost-full toggling on every link
+  // The source is 24 rows tall, so the lanes also read the clamped bottom rows.
   task automatic run_shared();
     start_case("shared", 0, 32);
-    for (int k = 4; k < 8; k++) afull_mode[k] = 1;
-    wait_rows(0, 12);
+    for (int k = 0; k < 8; k++) afull_mode[k] = 1;
+    wait_rows(0, 10);
     for (int k = 0; k < 8; k++) begin
       afull_mode[k] = 0;
       $display("lane %0d: at most %0d pixels after tx_afull rose", k, link_afull_worst[k]);
@@ -855,9 +958,10 @@ module meaford_lsr_tb;
   task automatic run_commit();
     start_case("commit", 0, 32);
     wait_rows(0, 8);
-    $display("%0t write the next set and commit it in the slice", $realtime);
+    $display("%0t write the next set and commit it in the slice, send the next frame's pose", $realtime);
     write_config(1);
     ahb_write(CTRL, 32'h3);
+    send_pose(frame_pose(1, 0));
     ahb_expect(STATUS, 32'h3, 32'h3, "commit waits in the frame");
     ahb_expect(CTRL, 32'h3, 32'h3, "commit bit set in the frame");
     wait_rows(0, 16);
@@ -870,7 +974,6 @@ module meaford_lsr_tb;
     wait_rows(1, 1);
     ahb_expect(CTRL, 32'h3, 32'h1, "commit taken at the frame start");
     ahb_expect(STATUS, 32'h3, 32'h1, "next frame runs with the new set");
-    wait_rows(1, 4);
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "commit repeats");
   endtask
 
@@ -883,22 +986,24 @@ module meaford_lsr_tb;
     load_case("tokens");
     reset_all(40.0);
     armed = 1;
+    read_config();
     write_config(0);
     ahb_write(CTRL, 32'h2);
     wait_commit_taken(-1);
     ahb_write(IRQ_ENABLE, 32'h2);
     send_pose(frame_pose(0, 0));
 
-    // Write every row, send tokens for the first half only
-    $display("%0t decode 32 rows, tokens for 16", $realtime);
-    decode_rows(0, 0, 31, 1, 0);
+    // Write every row, send tokens for the first third only
+    // The planes without an open gap are decoded far enough for their ring
+    // to wrap before the lanes reach their bad row.
+    $display("%0t decode 48 rows, tokens for 16", $realtime);
+    decode_rows(0, 0, 47, 1, 0);
     decode_rows(0, 0, 15, 0, 1);
-    wait_fetch();
     ahb_write(CTRL, 32'h1);
 
     // Send the late tokens while the lanes run
-    for (int row = 16; row < 32; row++) begin
-      #1500;
+    for (int row = 16; row < 48; row++) begin
+      #1000;
       decode_rows(0, row, row, 0, 1);
     end
 
@@ -911,20 +1016,44 @@ module meaford_lsr_tb;
     end
     wait_rows(0, case_rows[0]);
     #3000;
-    ahb_expect(REPEATS, 32'hFFFF_FFFF, frame_word(0, 19), "repeats of the missing rows");
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, frame_repeats(0), "repeats of the missing rows");
     ahb_expect(IRQ_STATUS, 32'h2, 32'h2, "repeat interrupt");
     if (irq !== 1'b1) fail("irq low after repeats");
   endtask
 
   // Reset of core_clk alone
+  // The core forgets its tokens in a reset, and a frame that starts without
+  // them reads nothing. So ENABLE is cleared before each reset, and after it
+  // the decoder sends its newest tokens again before ENABLE is set. Every
+  // frame that restarts is checked until the next reset cuts it.
+  task automatic restart_after_core_reset();
+    repeat_tokens(0, 31);
+    while (u_memory.tokens_waiting() > 0) @(negedge noc_clk);
+    #50;
+    ahb_write(CTRL, 32'h1);
+    while (link_waiting !== 8'h00) #20;
+  endtask
+
   task automatic run_reset_core();
     real offsets [4] = '{0.2, 0.9, 1.4, 2.1};
-    start_case("nominal", 0, 32);
+    logic [39:0] held_address;
+    int accepted;
+    load_case("nominal");
+    reset_all(40.0);
+    armed = 1;
+    read_config();
+    write_config(0);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    send_pose(frame_pose(0, 0));
+    decode_rows(0, 0, 31, 1, 1);
+    restart_frame = 0;
+    restart_check = 1;
 
-    // Reset while a read address waits for ARREADY
-    wait_rows(0, 1);
-    $display("%0t hold ARREADY low and wait for a read address", $realtime);
+    // Reset while the first read address of the frame waits for ARREADY
+    $display("%0t hold ARREADY low, enable and wait for a read address", $realtime);
     u_memory.hold_arready_low = 1;
+    ahb_write(CTRL, 32'h1);
     fork
       begin
         while (axi_arvalid !== 1'b1) @(negedge noc_clk);
@@ -935,29 +1064,35 @@ module meaford_lsr_tb;
     join_any
     disable fork;
     if (axi_arvalid !== 1'b1) fail("no read address while the frame fetches");
-    repeat (3) @(negedge noc_clk);
-    $display("%0t core_rst_n for %0.2f ns with ARVALID waiting", $realtime, core_reset_ns);
-    restart_frame = 0;
-    restart_check = 0;
+    ahb_write(CTRL, 32'h0);
+    held_address = axi_araddr;
+    accepted = u_memory.bursts_accepted;
+    $display("%0t core_rst_n for %0.2f ns with ARVALID waiting at %h", $realtime, core_reset_ns,
+             held_address);
     -> restart_lanes;
     pulse_core_reset();
-    #20;
+    repeat (20) @(negedge noc_clk);
+    if (axi_arvalid !== 1'b1 || axi_araddr !== held_address)
+      fail($sformatf("read address %h not held over core_rst_n", held_address));
     u_memory.hold_arready_low = 0;
-
-    // Restart with the tokens sent again, then reset at several link phases
-    // The frames that restart on an empty ring are not checked.
-    repeat_tokens(0, 31);
+    restart_after_core_reset();
+    if (u_memory.bursts_accepted <= accepted) fail("the held read address was never taken");
     wait_rows(0, 1);
+
+    // Reset at several link phases while pixels flow
     for (int k = 0; k < 4; k++) begin
+      ahb_write(CTRL, 32'h0);
       if (k % 2 == 0) @(posedge tx_clk[k]);
       else @(negedge tx_clk[k]);
       #(offsets[k]);
       $display("%0t core_rst_n for %0.2f ns, %0.1f ns after a tx_clk%0d edge", $realtime,
                core_reset_ns, offsets[k], k);
       -> restart_lanes;
-      if (k == 3) ahb_write(CTRL, 32'h0);
       pulse_core_reset();
-      if (k < 3) #1500;
+      if (k < 3) begin
+        restart_after_core_reset();
+        wait_pixels(0, 100);
+      end
     end
 
     // Commit and offer a pose sample in the first hclk cycle after the reset
@@ -979,30 +1114,29 @@ module meaford_lsr_tb;
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats after core_rst_n");
 
     // Check the frame that follows
-    repeat_tokens(0, 31);
-    #200;
-    restart_check = 1;
-    -> restart_lanes;
-    ahb_write(CTRL, 32'h1);
+    restart_after_core_reset();
     wait_rows(0, case_stored[0] / 2);
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats of the frame after core_rst_n");
   endtask
 
   // Reset of noc_clk alone
+  // The decoder stays a few rows ahead of the lanes, so the rows that the
+  // reset cuts off are read again and then used by the checked rows.
   task automatic run_reset_noc();
     u_memory.latency_min = 60;
     u_memory.latency_spread = 60;
-    start_case("nominal", 0, 12);
-    decode_paced(0, 12, 31, 1200.0);
+    start_case("nominal", 0, 8);
+    decode_paced(0, 8, 31, 4000.0);
     wait_rows(0, 3);
     while (u_memory.bursts_waiting() < 2) @(negedge noc_clk);
-    $display("%0t noc_rst_n for %0.2f ns with %0d bursts outstanding", $realtime, noc_reset_ns,
-             u_memory.bursts_waiting());
+    $display("%0t noc_rst_n for %0.2f ns with %0d bursts outstanding, newest token row %0d", $realtime,
+             noc_reset_ns, u_memory.bursts_waiting(), newest_row);
     u_memory.bursts_after_mark = 0;
     noc_rst_n = 1'b0;
     #(noc_reset_ns);
 
     // Offer a token in the first cycle after the reset
-    repeat_tokens(0, 12);
+    repeat_tokens(0, newest_row);
     noc_rst_n = 1'b1;
     wait_rows(0, 12);
     if (u_memory.bursts_after_mark == 0) fail("no read after noc_rst_n");
@@ -1012,10 +1146,11 @@ module meaford_lsr_tb;
   // Counterexamples of the fetch protocol models
   // Rows 0 to 47 are complete and headed from the start, but their tokens
   // come one at a time while the frame runs, so up to 15 speculative header
-  // reads and their pixel jobs compete for the job queue. Rows 20 to 23 of
-  // each plane still hold the previous frame until their speculative header
-  // has been read; the decoder then completes them and sends their token
-  // while that stale header is on its way back.
+  // reads and their pixel jobs compete for the job queue. Luma rows 6 to 9
+  // and their CbCr rows still hold the previous frame until their
+  // speculative header has been read. The decoder then completes them and
+  // sends their token while that stale header is on its way back. The first
+  // output rows read them, so their pixels show that they were read again.
   task automatic run_fetch();
     u_memory.ar_ready_percent = 60;
     u_memory.r_valid_percent = 70;
@@ -1023,6 +1158,7 @@ module meaford_lsr_tb;
     load_case("fetch");
     reset_all(40.0);
     armed = 1;
+    read_config();
     write_config(0);
     ahb_write(CTRL, 32'h2);
     wait_commit_taken(-1);
@@ -1030,7 +1166,7 @@ module meaford_lsr_tb;
     decode_rows(0, 0, 47, 1, 0);
     for (int plane = 0; plane < 2; plane++) begin
       for (int eye = 0; eye < 2; eye++) begin
-        for (int row = 20; row < 24; row++) begin
+        for (int row = 6; row < 10; row++) begin
           int plane_row;
           plane_row = plane == 0 ? row : row / 2;
           u_memory.write_row(frame_layout(0), eye[0], plane[0], plane_row, frame_tag(0) - 8'd1);
@@ -1041,12 +1177,15 @@ module meaford_lsr_tb;
     decode_rows(0, 0, 1, 0, 1);
     #2000;
     ahb_write(CTRL, 32'h1);
+    // Hold back the tokens of the stale rows until their headers have met
+    // the decoder, because a token says that its row is complete.
     $display("%0t tokens one row at a time", $realtime);
     for (int row = 2; row < 48; row++) begin
       #600;
+      while (row >= 6 && u_memory.races < 12) #100;
       decode_rows(0, row, row, 0, 1);
     end
-    wait_rows(0, 12);
+    wait_rows(0, 8);
     $display("%0t %0d rows completed during their header read", $realtime, u_memory.races);
     if (u_memory.races == 0) fail("no header read met a completing row");
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "fetch repeats");
@@ -1140,22 +1279,46 @@ module meaford_lsr_tb;
     write_config(0);
     ahb_write(CTRL, 32'h2);
     wait_commit_taken(-1);
+    read_config();
     send_pose(frame_pose(0, 0));
     decode_rows(0, 0, 31, 1, 1);
-    wait_fetch();
     ahb_write(CTRL, 32'h1);
-    wait_rows(0, 4);
+    wait_rows(0, 2);
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats after the sweeps");
+
+    // Run a frame in test mode, where every reset reaches its domain unsynchronized
+    // The lanes then clear without their port sequence, so the link checks
+    // are held off while the resets are low.
+    $display("%0t test mode: every reset together, then a frame", $realtime);
+    armed = 0;
+    test_mode = 1'b1;
+    reset_all(40.0);
+    #20;
+    armed = 1;
+    restart_frame = 0;
+    restart_check = 1;
+    -> restart_lanes;
+    write_config(0);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    send_pose(frame_pose(0, 0));
+    repeat_tokens(0, 31);
+    ahb_write(CTRL, 32'h1);
+    while (link_waiting !== 8'h00) #20;
+    wait_rows(0, 2);
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats in test mode");
   endtask
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("fill_wait_ns=%f", fill_wait_ns));
+    void'($value$plusargs("vblank=%d", vblank_cycles));
     random_state = random_state ^ seed;
+    u_memory.random_state = u_memory.random_state ^ ((seed - 1) * 32'h0001_0003);
     $display("run %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
     case (test_name)
       "workload": run_workload();
+      "reset_hclk": run_reset_hclk();
       "warp": run_warp();
       "crossbar": run_crossbar();
       "shared": run_shared();
