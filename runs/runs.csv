@@ -18,3 +18,11 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 07,meaford_lsr,synth P=1,commit 8383f3c,92047,13665,,,,,,,6.9,0.6,07_pixels_per_cycle.rst
 07,lsr_lane,synth P=2,commit 8383f3c,23638,4762,,,,,,,3.5,0.2,07_pixels_per_cycle.rst
 07,meaford_lsr,synth P=2,commit 8383f3c,117266,17015,,,,,,,6.6,0.8,07_pixels_per_cycle.rst
+08a,meaford_lsr,place,commit 8383f3c,151210,,63.8,-448.6,-355354,,,,,,08_top_timing_p1.rst
+08a,meaford_lsr,place,pose fetcher and crossbar changes,114753,,55.1,-216.0,-63751,,,,,,08_top_timing_p1.rst
+08b,meaford_lsr,place,commit 8383f3c,108514,,54.8,-177.3,-52450,,,,,,08_top_timing_p1.rst
+08b,meaford_lsr,place,commit 81a3a3f,110887,,,-233.9,-43700,,,,,,08_top_timing_p1.rst
+10,meaford_lsr,place,commit 8383f3c,108336,,55.5,-254.7,-92500,,,,,6.7,10_top_first_pass.rst
+10,meaford_lsr,cts,commit 8383f3c,118274,,,-386.8,-201800,-3.8,,,,4.9,10_top_first_pass.rst
+10,meaford_lsr,final (routed and extracted),commit 8383f3c,126490,,,-515.4,-739800,-3.7,0,0,19.1,20.4,10_top_first_pass.rst
+11,meaford_lsr,own checks on runs 09 and 10,commit 8383f3c,,,,-495.5,-491831,-10.6,,,,5.9,11_own_checks.rst
