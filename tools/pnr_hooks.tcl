@@ -5,3 +5,32 @@
 proc hook_settings {} {
   set_effort normal
 }
+
+# Top level: a tree without skew on purpose, since the specification bounds
+# the skew; setup repair only on clocks that miss by under a tenth of their
+# period; extraction that keeps the faults that routing left
+proc hook_top_clock_tree_options {} {
+  return {-no_timing}
+}
+
+proc hook_top_setup_repair_options {} {
+  return {-within_reach}
+}
+
+proc hook_top_extraction_options {} {
+  return {-allow_connection_faults}
+}
+
+# Even out the top's tree once the banks' own buffers are in it
+proc hook_top_even_clock_tree {} {
+  repair_clock_tree -no_timing -max_skew $::clock_skew
+}
+
+# Repair hold on the top's extracted wires, route the changes, and report
+# what the router leaves
+proc hook_top_routed_repair {} {
+  repair_routed_timing -rounds 2 -hold_margin $::hold_margin -repair_args {-within_reach} \
+    -hold_args {-allow_setup_violations} \
+    -extract_args [list -ext_model_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules -allow_connection_faults]
+  detailed_route -check_only -output_drc $::reports/5_route.drc.rpt
+}
