@@ -5,8 +5,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
-# Threads of every run, pinned so that layouts repeat exactly
+# Threads of every run, pinned so that layouts repeat exactly; detailed
+# routing takes more
 THREADS ?= 6
+ROUTE_THREADS ?= 8
 PIXELS ?= 1
 
 BUILD := build
@@ -20,6 +22,8 @@ TOP_DIR := $(BUILD)/$(TOP)
 include tools/tools.mk
 include tests/unit.mk
 include scripts/checks.mk
+include scripts/scan.mk
+include scripts/signoff.mk
 
 # ASAP7 views, used where the kit installs them
 FLOW_HOME ?= /opt/orfs/flow
@@ -54,14 +58,18 @@ RTL_COMMON = $(sort $(wildcard $(RTL_DIR)/common/*.v))
 RTL_LANE = $(RTL_COMMON) $(sort $(wildcard $(RTL_DIR)/lane/*.v))
 RTL_TOP = $(RTL_COMMON) $(sort $(wildcard $(RTL_DIR)/top/*.v)) $(RTL_DIR)/lane/$(LANE).v
 LANE_SDC = $(SDC_DIR)/$(LANE).func.sdc
+LANE_SHIFT_SDC = $(SDC_DIR)/$(LANE).shift.sdc
 TOP_SDC = $(SDC_DIR)/$(TOP).func.sdc
+TOP_SHIFT_SDC = $(SDC_DIR)/$(TOP).shift.sdc
 
-stage_flow = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_HOOKS)
+stage_flow = flow/common.tcl scripts/scan_chains.tcl flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_HOOKS)
 LANE_VIEWS = $(LANE_DIR)/$(LANE).lef $(foreach c,ss ff tt,$(LANE_DIR)/$(LANE)_$(c).lib)
+LANE_TIMING = $(foreach mode,func shift,$(foreach c,ss ff,$(LANE_DIR)/reports/6_final_$(mode)_$(c).summary))
 
 .PHONY: FORCE synth floorplan place views lane-synth lane-floorplan lane-place \
-  lane-views top-synth top-floorplan top-place check-floorplan check-slack \
-  pictures counts ci-flow ci signoff-early clean env
+  lane-cts lane-route lane-final lane-gds lane-views top-synth top-floorplan top-place \
+  top-cts top-route top-final top-gds check-floorplan check-slack \
+  pictures counts ci-flow ci signoff-early check-routed signoff clean env
 FORCE:
 
 # Write the hashes of a stage's inputs, and touch the file only when they
@@ -92,10 +100,18 @@ views: lane-views
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-place: $(LANE_DIR)/3_place.odb
+lane-cts: $(LANE_DIR)/4_cts.odb
+lane-route: $(LANE_DIR)/5_route.odb
+lane-final: $(LANE_DIR)/6_final.odb
+lane-gds: $(LANE_DIR)/6_final.gds $(LANE_VIEWS) $(LANE_TIMING)
 lane-views: $(LANE_VIEWS)
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
 
 # Synthesis
 SYNTH_SETTINGS = PIXELS=$(PIXELS) DONT_USE=$(DONT_USE) SYNTH=$(SYNTH_VERSION)
@@ -133,9 +149,11 @@ $(TOP_DIR)/1_synth.v: export SYNTH_BLACKBOXES := $(LANE)
 	echo "synth $(SYNTH_TOP): done in $$(( $$(date +%s) - start )) s"
 
 # Floorplan, placement and the lane's views
-FLOW_ENV_$(LANE) = FLOW_SDC=$(LANE_SDC)
-FLOW_ENV_$(TOP) = FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LEFS="$(BANK_LEF) $(LANE_DIR)/$(LANE).lef" \
-  FLOW_MACRO_LIBS_SS="$(BANK_LIB) $(LANE_DIR)/$(LANE)_ss.lib"
+FLOW_ENV_$(LANE) = FLOW_SDC=$(LANE_SDC) FLOW_SHIFT_SDC=$(LANE_SHIFT_SDC)
+FLOW_ENV_$(TOP) = FLOW_SDC=$(TOP_SDC) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) FLOW_MACRO_LEFS="$(BANK_LEF) $(LANE_DIR)/$(LANE).lef" \
+  FLOW_MACRO_LIBS_SS="$(BANK_LIB) $(LANE_DIR)/$(LANE)_ss.lib" \
+  FLOW_MACRO_LIBS_FF="$(BANK_LIB) $(LANE_DIR)/$(LANE)_ff.lib" \
+  FLOW_MACRO_LIBS_TT="$(BANK_LIB) $(LANE_DIR)/$(LANE)_tt.lib"
 LAYOUT_SETTINGS = THREADS=$(THREADS) PNR=$(PNR_VERSION) DONT_USE=$(DONT_USE)
 
 $(LANE_DIR)/2_floorplan.inputs: $(LANE_DIR)/1_synth.v FORCE
@@ -148,12 +166,33 @@ $(LANE_DIR)/3_place.inputs: $(LANE_DIR)/2_floorplan.odb FORCE
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_place.inputs
 	$(call layout,$(LANE),place)
 
-$(LANE_DIR)/views.inputs: $(LANE_DIR)/3_place.odb FORCE
-	$(call stamp,$< $(LANE_SDC) $(call stage_flow,$(LANE),views),$(LAYOUT_SETTINGS))
+$(LANE_DIR)/4_cts.inputs: $(LANE_DIR)/3_place.odb FORCE
+	$(call stamp,$< $(LANE_SDC) $(LANE_SHIFT_SDC) $(call stage_flow,$(LANE),clock),$(LAYOUT_SETTINGS))
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_cts.inputs
+	$(call layout,$(LANE),clock)
+
+$(LANE_DIR)/5_route.inputs: $(LANE_DIR)/4_cts.odb FORCE
+	$(call stamp,$< $(LANE_SDC) $(LANE_SHIFT_SDC) $(call stage_flow,$(LANE),route),$(LAYOUT_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.inputs
+	$(call layout,$(LANE),route,,FLOW_ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(LANE_DIR)/6_final.inputs: $(LANE_DIR)/5_route.odb FORCE
+	$(call stamp,$< $(LANE_SDC) $(LANE_SHIFT_SDC) $(call stage_flow,$(LANE),finish),$(LAYOUT_SETTINGS))
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/6_final.inputs
+	$(call layout,$(LANE),finish)
+
+# The lane's views for the top come from its final layout, each corner in a
+# session of its own
+$(LANE_DIR)/views.inputs: $(LANE_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(LANE_SDC) $(LANE_SHIFT_SDC) $(call stage_flow,$(LANE),views) flow/$(LANE)/report.tcl,$(LAYOUT_SETTINGS))
 $(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/views.inputs
 	$(call layout,$(LANE),views,views_$*,FLOW_CORNER=$*)
 $(LANE_DIR)/$(LANE).lef: $(LANE_DIR)/$(LANE)_ss.lib
 	@test -f $@
+
+# Timing of the final lane in each mode at each corner, one session each
+$(LANE_DIR)/reports/6_final_%.summary: $(LANE_DIR)/views.inputs
+	$(call layout,$(LANE),report,report_$*,FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)))
 
 $(TOP_DIR)/2_floorplan.inputs: $(TOP_DIR)/1_synth.v $(LANE_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(TOP_SDC) $(BANK_LEF) $(call stage_flow,$(TOP),floorplan),$(LAYOUT_SETTINGS))
@@ -161,9 +200,43 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.inputs
 	$(call layout,$(TOP),floorplan)
 
 $(TOP_DIR)/3_place.inputs: $(TOP_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(LANE_VIEWS) $(call stage_flow,$(TOP),place),$(LAYOUT_SETTINGS))
+	$(call stamp,$< $(TOP_SDC) $(LANE_VIEWS) $(LANE_DIR)/reports/scan_chains.tsv $(call stage_flow,$(TOP),place),$(LAYOUT_SETTINGS))
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.inputs
 	$(call layout,$(TOP),place)
+
+$(TOP_DIR)/4_cts.inputs: $(TOP_DIR)/3_place.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(LANE_VIEWS) $(call stage_flow,$(TOP),clock),$(LAYOUT_SETTINGS))
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.inputs
+	$(call layout,$(TOP),clock)
+
+$(TOP_DIR)/5_route.inputs: $(TOP_DIR)/4_cts.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(LANE_VIEWS) $(call stage_flow,$(TOP),route),$(LAYOUT_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.inputs
+	$(call layout,$(TOP),route,,FLOW_ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(LANE_VIEWS) $(call stage_flow,$(TOP),finish),$(LAYOUT_SETTINGS))
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs
+	$(call layout,$(TOP),finish)
+
+# GDS of a level: its final DEF with the layouts of the kit's cells and of
+# the blocks that it holds, merged by KLayout
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(ASAP7)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_BLOCKS_$(LANE) :=
+GDS_BLOCKS_$(TOP) = $(LANE_DIR)/6_final.gds
+GDS_EMPTY_$(LANE) :=
+GDS_EMPTY_$(TOP) := fakeram_256x128
+
+$(TOP_DIR)/6_final.gds: $(LANE_DIR)/6_final.gds
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb scripts/merge_gds.py
+	@echo "gds $*: started $$(date +%T)"
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/merge_gds.py \
+	  -rd in_def=$(BUILD)/$*/6_final.def -rd gds="$(CELL_GDS) $(GDS_BLOCKS_$*)" \
+	  -rd lefs="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(CHECK_LEFS_$*)" -rd empty="$(GDS_EMPTY_$*)" \
+	  -rd out=$@ > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; rm -f $@; exit 1; }
+	@grep '^gds:' $(BUILD)/$*/logs/gds.log | sed 's/^gds:/  /'
+	@echo "gds $*: $@"
 
 # Checks of the placed levels
 OPENROAD ?= openroad
@@ -184,7 +257,10 @@ check-floorplan: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	exit $$status
 
 check-slack: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
-	@tclsh scripts/check_slack.tcl $(BUILD) $(LANE) $(TOP)
+	@tclsh scripts/check_slack.tcl $(BUILD) 3_place $(LANE) $(TOP)
+
+check-routed: $(LANE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	@tclsh scripts/check_slack.tcl $(BUILD) 6_final $(LANE) $(TOP)
 
 signoff-early: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	@for level in $(LANE) $(TOP); do \
@@ -204,27 +280,57 @@ $(PICTURES)/%_placed.png: $(BUILD)/%/3_place.odb
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	@echo "picture $*: $@"
 
-# Continuous integration: the benches and checks of every level, the flow at
-# full size as far as it goes, and the checks of the placed levels
-ci-flow: place check-slack
+# Continuous integration: the benches, mutants and checks of every level,
+# the flow at full size through detailed routing and extraction, and the
+# checks of the placed and routed levels. The sign-off runs of the benches
+# and mutants go on beside the flow, each on a few cores.
+CI_SIGNOFF_JOBS ?= 3
+ci-flow: place check-slack lane-final top-final check-routed
 
 ci:
 	@passed=0; failed=0; \
 	step() { echo "ci: $$1"; if "$${@:2}"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; fi; }; \
+	mkdir -p $(BUILD)/ci; \
 	for level in $(LANE) $(TOP); do \
-	  step "$$level lock, design and bench" signoff run signoff/$$level.toml --only lock,design,bench; \
+	  echo "ci: $$level lock, design, bench and mutants started $$(date +%T), log in $(BUILD)/ci/$$level.log"; \
+	  { signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_JOBS) \
+	      --out $(BUILD)/ci/$$level > $(BUILD)/ci/$$level.log 2>&1; echo $$? > $(BUILD)/ci/$$level.status; } & \
 	done; \
 	step "unit benches" $(MAKE) --no-print-directory unit; \
 	step "four-state reset check" $(MAKE) --no-print-directory xcheck; \
 	step "texel latency check" $(MAKE) --no-print-directory latency-check; \
-	step "flow through placement" $(MAKE) --no-print-directory ci-flow; \
+	step "flow through detailed routing" $(MAKE) --no-print-directory ci-flow; \
 	step "SLVT share of the synthesized levels" $(MAKE) --no-print-directory slvt-check SLVT_STAGE=1_synth; \
 	if [ -f $(TOP_DIR)/3_place.odb ]; then \
 	  step "early sign-off of the placed levels" $(MAKE) --no-print-directory signoff-early; \
 	  step "floorplan and scan check" $(MAKE) --no-print-directory check-floorplan; \
 	fi; \
+	if [ -f $(LANE_DIR)/6_final.v ]; then \
+	  step "scan shift simulation of the lane" $(MAKE) --no-print-directory scan-check; \
+	fi; \
+	wait; \
+	for level in $(LANE) $(TOP); do \
+	  tail -4 $(BUILD)/ci/$$level.log; \
+	  step "$$level lock, design, bench and mutants" test "$$(cat $(BUILD)/ci/$$level.status 2>/dev/null)" = 0; \
+	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Sign-off of every level from an empty build folder: the flow to GDS, the
+# sign-off command on the lane and then on the top, and the project's own
+# checks. Its failures are the next work.
+signoff:
+	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP) $(BUILD)/signoff
+	$(MAKE) --no-print-directory lane-gds top-gds
+	@mkdir -p $(BUILD)/signoff; \
+	status=0; \
+	for level in $(LANE) $(TOP); do \
+	  echo "signoff $$level: started $$(date +%T)"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	  tail -2 $(BUILD)/signoff/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory own-checks scan-check || status=1; \
+	exit $$status
 
 # Cell counts at both values of PIXELS, the second from a copy of the RTL
 # whose every PIXELS default is 2

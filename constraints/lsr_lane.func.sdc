@@ -39,7 +39,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # Ports that face top-level registers
 set core [at_mean_arrival core_clk]
-set inputs [get_ports {ctl_* tile_rsp_* tex_credit tex_quad_*}]
+set inputs [get_ports {ctl_* tile_rsp_* tex_credit tex_quad_* scan_in*}]
 set_input_delay {*}$core -max 300 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set outputs [get_ports {tile_req_* tex_req_* sts_* scan_out*}]

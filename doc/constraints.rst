@@ -132,7 +132,8 @@ configuration.
      - Direction
      - Top's share (ps)
      - Lane's share (ps)
-   * - ``ctl_*``, ``tile_rsp_*``, ``tex_credit``, ``tex_quad_*``
+   * - ``ctl_*``, ``tile_rsp_*``, ``tex_credit``, ``tex_quad_*``,
+       ``scan_in``
      - in
      - 300
      - 393

@@ -459,20 +459,79 @@ height is rounded up to two rows (0.54 um).
    * - Well taps
      - every 25 um in each row, staggered, and at each row end
 
+At P = 1 the cells that enter placement take 4,948 um2, which gives a lane
+of 99.792 x 77.22 um. Placement reads about 69% of the core, and the clock
+tree, hold buffers and repairs take the routed lane to about 73%.
+
+The lane's clock tree is built from the ``core_clk`` pin with BUFx4 to
+BUFx12f cells and a skew limit of 40 ps, so that the top can tap each lane's
+pin early and every sink of both levels lands near one arrival. After the
+tree is built, the link's 17 flip-flops (``tx_clk``, ``tx_data`` and
+``tx_valid``) are moved onto one leaf buffer of their own, a twin of the
+``tx_clk`` flip-flop's leaf on the same branch, so that they stay near the
+mean arrival that the port registers are held to. Every one of them and of
+their output inverters is the same cell (SDFHx1 and INVx2, SLVT), held
+against repair. The data and valid pins then differ from the clock pin only
+by their own wires, by less than 20 ps at either corner.
+
+Every flip-flop but the two of the reset synchronizer is on one of four scan
+chains of about 2,500 flip-flops, stitched by location after a first global
+placement. The stages of each synchronizer follow each other in a chain and
+never end it. Synthesis ties the test enable of the clock gates that it
+infers low, so the flow connects each of them to ``scan_en``, which holds
+every gate open in shift. Repair builds the buffer tree of ``scan_en``.
+You stitch the top's chains with the same script, giving it the length of
+one lane chain, and the lane chains then go into the top's chains whole.
+
 Top
 ~~~
 
-The die is 850.176 um wide: eight lanes, seven 6 um gaps and a margin of
-about 4.8 um at each side. Its height is the width over 3.4, unless the lanes
-and arrays need more, and it is rounded up to 2.16 um. The lanes stand
-4.32 um above the south edge, so that the links reach their ports in that
-band, and the placement rows start at the lanes' south edge.
+The height of the die is fixed by what stands on top of each other from the
+south edge to the north edge, and the width follows from the 3.4:1 aspect
+ratio. The floorplan script reads the outlines of the lane and of the bank
+from their LEF views, so the die follows the lane when the lane is resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Height (um)
+     - Rule
+   * - Link band
+     - 4.32
+     - the links run from the lanes' south pins to the ports below them
+   * - Lanes
+     - 77.22
+     - the lane's LEF (P = 1, 68% utilization)
+   * - Band above the lanes
+     - 11.34
+     - 12 um at most, less what puts the banks on a 2.16 um grid
+   * - Arrays
+     - 176.88
+     - two 84 um banks, rows 92.88 um apart (84 + 8.64 rounded up to 2.16)
+   * - North band
+     - 13.20
+     - 12 um at least, and the height rounded up to 2.16 um
+   * - Die
+     - 282.96
+     - width 3.4 times the height, rounded up to 0.432 um: 962.064 um
+
+The die is therefore 962.064 x 282.960 um (272,226 um2). A die of 850 um
+would need lanes no taller than about 45 um, which 68% utilization does not
+give, so the width grows with the stack instead of the aspect ratio giving
+way. The lanes stand 4.32 um above the south edge with 6 um gaps and are
+centered, which leaves 60.9 um beside each end lane. The placement rows start
+at the lanes' south edge and run across the whole width, so the top's cells
+can also stand beside the lane row. They end 1.08 um short of the north
+edge, so that the M5 straps, which end with the rows, stay clear of the
+north pins on M5.
 
 Each eye's 24 banks stand in two rows of six pairs. In a pair the west bank
 is placed MY and the east bank R0, so that the pins of both face a 12 um
 channel between them. Pairs stand back to back 1.936 um apart, and the two
-rows 8.64 um apart, which makes an array 282.32 um by 176.64 um. The array
-is centered over its eye's four lanes, 12 um above them. The banks of one
+rows 8.88 um apart, which makes an array 282.32 um by 176.88 um. The array
+is centered over its eye's four lanes, 11.34 um above them. The bank rows
+stand on a 2.16 um grid, which puts the banks' M4 pins on the top's tracks. The banks of one
 512-pixel source region stand together, west to east in the order of the
 lanes:
 
@@ -516,15 +575,46 @@ bank address registers still find room there.
      - M2 to M7
    * - Supply grid
      - M1 and M2 rails, M5 and M6 straps (10.8 um pitch), M7 straps
-       (0.544 um, 21.6 um pitch) that take up the lanes' M6 straps, and an
-       M8 and M9 mesh (1.6 um straps, 25 um pitch, so that each rail has a
-       strap every 50 um) that carries nothing but the supply; the grid is
-       fed from bumps on M9
+       (0.544 um, 21.6 um pitch) that take up the lanes' M6 straps, an M8
+       mesh (1.6 um straps, a pair every 25 um) and M9 straps (1.6 um) under
+       the bump columns, VDD at x = 25 + 50k um and VSS at x = 50 + 50k um;
+       M8 and M9 carry nothing but the supply
    * - Pins
      - ``tx0_*`` to ``tx7_*`` on the south edge under their lanes, every
-       other port on the north edge, on M5
+       other port on the north edge between the arrays, on M5
    * - Bank supply
      - the banks' M4 rails are joined to the M5 straps above them
+
+The north pins stand in the column between the two arrays, above the row
+fetcher, the pose unit and the registers that they serve. From west to east
+come the host side (``ahb_*``, ``pose_*``, ``irq``, ``hclk``, ``hrst_n``),
+then ``core_clk``, ``core_rst_n`` and the test ports, then the interconnect
+side (``axi_*``, ``tok_*``, ``noc_clk``, ``noc_rst_n``), each in a stretch
+as wide as its share of the pins. ``core_clk`` thus enters near the middle
+of the north edge.
+
+The supply comes from bumps on a 50 um grid, VDD and VSS columns taking
+turns every 25 um, from y = 25 um up. Each bump feeds the M9 strap of its
+net under it, and the floorplan script stops if a bump column has no strap
+of its net. The sign-off configuration lists three feed points on the strap
+under each bump, 6 um apart, and each bank counts 3 mW in the drop analysis,
+of which the top may lose 2% of the supply.
+
+The top's clock tree is built without skew on purpose, with LVT buffers,
+and every clock gate is swapped for the LVT gate of twice the drive,
+because most registers sit behind two levels of gates and the tree spans
+the die. The tree builder reads the lane's clock insertion from the
+lane's timing view (about 280 to 335 ps at SS, by the slew at its pin) and
+taps each lane's clock pin that much earlier than the top's registers, so
+that the lanes' registers land with the top's. The banks are taken off
+their clock nets while the tree is built, since the builder would clock
+them on a tree of their own well ahead of the registers. Each bank then
+gets a buffer of its own at its clock pin, fed from the level above the
+nearest register leaf of its own gate's tree, so that its 25 fF pin slows
+no leaf. The tree is evened out once more with these buffers in it. The
+link nets between each lane and its ports are kept out of timing repair,
+since a buffer on a data wire and none on its clock would move the data
+edge against the forwarded clock.
 
 Scan flip-flops are swapped in right after the floorplan at both levels.
 ASAP7's scan flip-flop (SDFH) has only an inverted output, as does the
@@ -532,7 +622,6 @@ DFFHQN that it replaces, so a chain inverts at every stage. The chains are to
 be stitched by location after global placement; the trial placements have
 none yet.
 
-The trial netlist gives lanes of 99.792 x 86.4 um, twice the height that
-the plan assumed, because 45% of a lane's cells are registers. The lanes and
-arrays then need a die of 850.176 x 291.6 um (2.92:1), so the trial floorplan
-misses the 3.4:1 outline until the lane's area comes down.
+At P = 2 the trial netlist gave lanes of 99.792 x 86.4 um, and the
+floorplan then kept the die 850 um wide at 2.92:1. The die now takes its
+width from the aspect ratio, so the outline is 3.4:1 for any lane height.

@@ -21,6 +21,8 @@ if {[flow_env FLOW_HOOKS] ne ""} {
   source [flow_env FLOW_HOOKS]
 }
 
+source [file join [file dirname [file normalize [info script]]] .. scripts scan_chains.tcl]
+
 proc run_hook {name} {
   if {[llength [info procs ::hook_$name]]} {
     ::hook_$name
@@ -63,10 +65,64 @@ proc load_netlist {level} {
   read_constraints
 }
 
-proc load_stage {stage {corner ss}} {
+# Load a saved stage at one corner, or at several as timing corners
+proc load_stage {stage {corners ss}} {
   read_db $::results/$stage.odb
-  read_views $corner
+  if {[llength $corners] == 1} {
+    read_views $corners
+  } else {
+    read_corner_views $corners
+  }
   read_constraints
+}
+
+# Load a saved stage with a timing scene for each mode and corner, so that
+# repairs see the functional and the shift constraints at every corner. The
+# functional mode is left as the mode of commands.
+proc load_scenes {stage corners} {
+  read_db $::results/$stage.odb
+  set read {}
+  set libraries {}
+  foreach corner $corners {
+    set name [string toupper $corner]
+    foreach lib [concat [flow_env FLOW_LIBS_$name] [flow_env FLOW_MACRO_LIBS_$name]] {
+      if {![dict exists $read $lib]} {
+        read_liberty $lib
+        dict set read $lib 1
+      }
+      dict lappend libraries $corner $lib
+    }
+  }
+  set ::scenes {}
+  foreach {mode variable} {shift FLOW_SHIFT_SDC func FLOW_SDC} {
+    read_sdc -mode $mode [flow_env $variable]
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner]
+      lappend ::scenes ${mode}_$corner
+    }
+  }
+  source [flow_env FLOW_PLATFORM]/setRC.tcl
+  set_dont_use [flow_env FLOW_DONT_USE]
+}
+
+# Read each mode's constraints again behind the tree, so that port budgets
+# count from the registers' clock, and time the tree as built
+proc read_scene_constraints {} {
+  foreach {mode variable} {shift FLOW_SHIFT_SDC func FLOW_SDC} {
+    read_sdc -mode $mode [flow_env $variable]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc read_corner_views {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set name [string toupper $corner]
+    foreach lib [concat [flow_env FLOW_LIBS_$name] [flow_env FLOW_MACRO_LIBS_$name]] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 proc save_stage {stage} {
@@ -133,6 +189,20 @@ proc swap_scan_flops {enable_port} {
   flow_note "scan flip-flops swapped in: [llength $plain]"
 }
 
+# Time the scan paths too. The constraints hold scan_en at 0 in the
+# functional mode, and the flow lets it go, so that hold repair covers the
+# shift paths between scan flip-flops and sign-off's shift mode finds them met.
+proc free_scan_enable {port} {
+  if {![info exists ::scenes]} {
+    unset_case_analysis [get_ports $port]
+    return
+  }
+  foreach mode {shift func} {
+    set_mode $mode
+    unset_case_analysis [get_ports $port]
+  }
+}
+
 proc apply_routing_layers {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
@@ -141,9 +211,15 @@ proc apply_routing_layers {} {
 # table and the slack check
 proc report_stage {stage} {
   set worst [worst_slack -max]
-  set wns [expr {min(0.0, $worst)}]
   set tns [total_negative_slack -max]
   set hold [worst_slack -min]
+  if {[info exists ::scenes]} {
+    foreach scene $::scenes {
+      set worst [expr {min($worst, [worst_slack -max -scene $scene])}]
+      set hold [expr {min($hold, [worst_slack -min -scene $scene])}]
+    }
+  }
+  set wns [expr {min(0.0, $worst)}]
   set core [[ord::get_db_block] getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set cell_area 0
@@ -151,6 +227,9 @@ proc report_stage {stage} {
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
     if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
@@ -218,7 +297,7 @@ proc cap_slvt_share {limit} {
       continue
     }
     incr cells
-    if {[string match *_SL [$master getName]]} {
+    if {[string match *_SL [$master getName]] && ![$inst isDoNotTouch]} {
       lappend slvt $inst
     }
   }
@@ -253,4 +332,172 @@ proc cap_slvt_share {limit} {
   }
   flow_note [format "SLVT share %.1f%% over %.0f%%: %d cells back to LVT" \
     [expr {100.0 * [llength $slvt] / $cells}] [expr {100 * $limit}] $swapped]
+}
+
+# Clock figures of a stage: the latest arrival at every register's clock pin,
+# the forwarded clocks at their pins, and each link's data and valid offset
+# from its clock (the data edge lands 714 ps plus the offset after a clock
+# edge). With several corners loaded, the figures are the latest over them,
+# which are the slow corner's; sessions of one corner give that corner's.
+proc report_clocks {stage links {suffix ""}} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set channel [open $::reports/$stage.summary a]
+  puts $channel [format "clock_insertion_ps%s %.1f" $suffix $latest]
+  puts $channel [format "clock_spread_ps%s %.1f" $suffix [expr {$latest - $earliest}]]
+  set text [format "%s%s clocks: registers at %.1f to %.1f ps (%.1f ps apart)" $stage $suffix $earliest $latest [expr {$latest - $earliest}]]
+
+  foreach {clock_port data_ports} $links {
+    set clock [lindex [get_property [get_ports $clock_port] clocks] 0]
+    set half [expr {[get_property $clock period] / 2.0}]
+    set clock_pin [get_ports $clock_port]
+    set edges [list [get_property $clock_pin arrival_max_rise] [expr {[get_property $clock_pin arrival_max_fall] - $half}]]
+    set offsets {}
+    foreach port [get_ports $data_ports] {
+      foreach data [list [get_property $port arrival_max_rise] [get_property $port arrival_max_fall]] {
+        foreach edge $edges {
+          lappend offsets [expr {$data - $edge}]
+        }
+      }
+    }
+    set pin_latency [tcl::mathfunc::max {*}$edges]
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    puts $channel [format "fwd_clock_pin_ps_%s%s %.1f" $clock_port $suffix $pin_latency]
+    puts $channel [format "link_offset_min_ps_%s%s %.1f" $clock_port $suffix $low]
+    puts $channel [format "link_offset_max_ps_%s%s %.1f" $clock_port $suffix $high]
+    append text [format ", %s at %.1f ps with data %+.1f to %+.1f ps" $clock_port $pin_latency $low $high]
+  }
+  close $channel
+  flow_note $text
+  report_clock_latency > $::reports/$stage.clocks$suffix.rpt
+  report_clock_skew >> $::reports/$stage.clocks$suffix.rpt
+}
+
+# Violations that detailed routing left, from its report
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Worst setup and hold slack of each scene, added to the stage's summary
+proc report_scenes {stage} {
+  set channel [open $::reports/$stage.summary a]
+  set text "$stage by scene:"
+  foreach scene $::scenes {
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    puts $channel [format "setup_worst_ps_%s %.1f" $scene $setup]
+    puts $channel [format "hold_worst_ps_%s %.1f" $scene $hold]
+    append text [format " %s %.1f/%.1f ps," $scene $setup $hold]
+    report_checks -path_delay min_max -scenes $scene -group_path_count 5 -digits 1 \
+      > $::reports/$stage.$scene.rpt
+  }
+  close $channel
+  flow_note "[string trimright $text ,] (setup/hold)"
+}
+
+
+# Flip-flop and output driver behind each port of a link, the forwarded
+# clock first: {port flop driver}, where driver is the inverter or buffer
+# between them or empty
+proc link_cells {links} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach {clock_port data_ports} $links {
+    set ports [concat [list $clock_port] [lsort [lmap port [get_ports $data_ports] {get_full_name $port}]]]
+    foreach port [lsort -unique $ports] {
+      set net [[$block findBTerm $port] getNet]
+      set driver ""
+      set flop ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne "" && [string match SDFH* [[$driver getMaster] getName]]} {
+        set flop $driver
+        set driver ""
+      } elseif {$driver ne ""} {
+        foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set flop [$iterm getInst]
+          }
+        }
+      }
+      if {$flop eq "" || ![string match SDFH* [[$flop getMaster] getName]]} {
+        error "link: $port is not driven by a flip-flop through one cell"
+      }
+      lappend found [list $port $flop $driver]
+    }
+  }
+  return $found
+}
+
+# Give every link flip-flop and every output driver of a link one cell each,
+# and keep repairs off them, so that data and clock leave the lane through
+# equal cells and their offset is the difference of their clock arrivals
+proc hold_link_cells {links flop_master driver_master} {
+  set db [ord::get_db]
+  foreach cells [link_cells $links] {
+    lassign $cells port flop driver
+    $flop swapMaster [$db findMaster $flop_master]
+    $flop setDoNotTouch 1
+    if {$driver ne "" && [string match INV* [[$driver getMaster] getName]]} {
+      $driver swapMaster [$db findMaster $driver_master]
+      $driver setDoNotTouch 1
+    }
+  }
+  flow_note "link cells held: [llength [link_cells $links]] flip-flops of $flop_master"
+}
+
+# Clock every link flip-flop from one leaf buffer of their own, a twin of
+# the forwarded clock's leaf on the same branch, so that only their own cells
+# and wires differ and they still land near the mean arrival of the tree
+proc share_link_leaf {links} {
+  set block [ord::get_db_block]
+  set cells [link_cells $links]
+  set leaf [[[lindex $cells 0 1] findITerm CLK] getNet]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+    error "link: the leaf of [lindex $cells 0 0] is not driven by a buffer"
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] link_clock_leaf]
+  set net [odb::dbNet_create $block link_clock_leaf]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+
+  # Move the flip-flops over, and stand the buffer amid them
+  set x 0
+  set y 0
+  foreach entry $cells {
+    set flop [lindex $entry 1]
+    set held [$flop isDoNotTouch]
+    $flop setDoNotTouch 0
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $net
+    $flop setDoNotTouch $held
+    lassign [$flop getLocation] fx fy
+    set x [expr {$x + $fx}]
+    set y [expr {$y + $fy}]
+  }
+  $buffer setLocation [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]
+  $buffer setPlacementStatus PLACED
+  global_connect
+  flow_note "link flip-flops on a leaf of their own: [llength $cells], beside [$driver getName]"
 }

@@ -178,9 +178,9 @@ proc driving_port {net} {
     set next "NULL"
     foreach iterm [$net getITerms] {
       set cell [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} $cell]} {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $cell]} {
         set next [[[$iterm getInst] findITerm A] getNet]
-        if {[string match INV* $cell]} {
+        if {[regexp {^(INV|CKINV)} $cell]} {
           incr inversions
         }
       }
@@ -214,18 +214,115 @@ item scan_enable [expr {$off_enable == 0}] "$off_enable scan flip-flops off $sca
 if {$stitched == 0} {
   puts "check: note scan_chains: not stitched yet, so chains are not checked"
 } else {
+  # Walk each chain from its scan_in port through the scan inputs, and
+  # through buffers and inverters between stages
+  proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    for {set hops 0} {$hops < 64 && [llength $nets]} {incr hops} {
+      set next {}
+      foreach net $nets {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list port $bterm]
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] || [$iterm getMTerm] eq "NULL"} {
+            continue
+          }
+          set pin [[$iterm getMTerm] getName]
+          set cell [[[$iterm getInst] getMaster] getName]
+          if {$pin eq "SI"} {
+            lappend found [list pin $iterm]
+          } elseif {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* $pin]} {
+            lappend found [list block $iterm]
+          } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+            foreach output [[$iterm getInst] getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    return $found
+  }
+  set chain_faults {}
+  set on_chains {}
+  set on_blocks {}
+  set lengths {}
   set chains 0
   foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-          incr chains
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    incr chains
+    set net [$bterm getNet]
+    set length 0
+    set last ""
+    while 1 {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        lappend chain_faults "[$bterm getName] splits or stops after [expr {$last eq "" ? "the port" : $last}] ([llength $loads] loads)"
+        break
+      }
+      lassign [lindex $loads 0] kind load
+      if {$kind eq "port"} {
+        break
+      }
+      set inst [$load getInst]
+      set last [$inst getName]
+
+      # A block's chain goes in whole, from its scan input to the scan
+      # output of the same index
+      if {$kind eq "block"} {
+        set exit [string map {scan_in scan_out} [[$load getMTerm] getName]]
+        set last "$last/$exit"
+        if {[dict exists $on_blocks $last]} {
+          lappend chain_faults "$last is on two chains or in a loop"
+          break
+        }
+        dict set on_blocks $last 1
+        set net [[$inst findITerm $exit] getNet]
+        if {$net eq "NULL"} {
+          lappend chain_faults "[$bterm getName] stops at $last"
+          break
+        }
+        continue
+      }
+      if {[dict exists $on_chains $last]} {
+        lappend chain_faults "$last is on two chains or in a loop"
+        break
+      }
+      dict set on_chains $last 1
+      incr length
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        lappend chain_faults "[$bterm getName] stops at $last"
+        break
+      }
+    }
+    if {[regexp {\.g_stage\\?\[0\\?\]\.} $last]} {
+      lappend chain_faults "[$bterm getName] ends on the first stage of a synchronizer, $last"
+    }
+    lappend lengths $length
+  }
+  set stitched [dict size $on_chains]
+  set block_chains 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+          incr block_chains
         }
       }
     }
   }
-  item scan_chains [expr {$stitched == $scan && $chains == $scan_chains}] \
-    "$stitched of $scan flip-flops stitched, $chains chains from scan_in, $scan_chains wanted"
+  item scan_chains [expr {$stitched == $scan && [dict size $on_blocks] == $block_chains && $chains == $scan_chains && [llength $chain_faults] == 0}] \
+    "$stitched of $scan flip-flops and [dict size $on_blocks] of $block_chains block chains on $chains chains of [join $lengths {, }] flip-flops, $scan_chains chains wanted[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 5]" : ""}]"
 }
 
 if {$level eq "lsr_lane"} {
@@ -388,6 +485,43 @@ if {$level eq "meaford_lsr"} {
   item routing_layers [expr {[top_layer $signal_layers] eq "M7"}] "signals routed on $signal_layers"
   item supply_layers [expr {[dict exists $supply_layers M9] && [dict exists $supply_layers M8] && [llength [dict keys [dict get $supply_layers M9]]] == 2}] \
     "supply on [lsort [dict keys $supply_layers]], M8 and M9 wanted with both rails on M9"
+
+  # Every feed point of the sign-off configuration on an M9 wire of its net
+  set channel [open signoff/$level.toml]
+  set configuration [read $channel]
+  close $channel
+  set points 0
+  set misses {}
+  foreach net {VDD VSS} {
+    if {![regexp "sources\\.$net = \\\[(.*?)\n\\\]" $configuration -> list]} {
+      lappend misses "no sources for $net"
+      continue
+    }
+    set wires {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+          lappend wires [list [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]]]
+        }
+      }
+    }
+    foreach {-> x y} [regexp -all -inline {\["M9", ([-0-9.]+), ([-0-9.]+)\]} $list] {
+      incr points
+      set found 0
+      foreach wire $wires {
+        lassign $wire x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        lappend misses "$net at $x $y"
+      }
+    }
+  }
+  item feed_points [expr {$points > 0 && [llength $misses] == 0}] \
+    "$points feed points in signoff/$level.toml, [llength $misses] off an M9 strap of their net[expr {[llength $misses] ? ": [lrange $misses 0 5]" : ""}]"
 }
 
 puts "check_floorplan $level: $passed passed, $failed failed, $open open"

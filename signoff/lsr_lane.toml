@@ -2,10 +2,14 @@
 include = "signoff/lsr_lane.limits.toml"
 design = "designs/lsr_lane.json"
 
+# The build folder can be moved: signoff run ... -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/lsr_lane/1_synth.v"
-def = "build/lsr_lane/6_final.def"
-gds = "build/lsr_lane/6_final.gds"
+synth = "$build/lsr_lane/1_synth.v"
+def = "$build/lsr_lane/6_final.def"
+gds = "$build/lsr_lane/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +22,7 @@ sdc = ["constraints/lsr_lane.shift.sdc"]
 # Lane ports face registers of the top. Of the 714 ps cycle, the top keeps
 # 300 ps ahead of a lane input and 400 ps after a lane output.
 [[timing.port]]
-name = ["ctl_*", "tile_rsp_*", "tex_credit", "tex_quad_*"]
+name = ["ctl_*", "tile_rsp_*", "tex_credit", "tex_quad_*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_R"
@@ -39,7 +43,7 @@ both_edges = true
 load_ff = 5.0
 
 [[timing.port]]
-name = ["core_clk", "core_rst_n", "tx_afull", "scan_in*", "scan_en", "test_mode"]
+name = ["core_clk", "core_rst_n", "tx_afull", "scan_en", "test_mode"]
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 
@@ -87,3 +91,19 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 workload = "test=workload"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
+
+# Lane inputs whose low bits carry no information
+[[allow]]
+what = "unread_input"
+names = ["ctl_out_rows[0]", "ctl_out_rows[1]", "ctl_out_rows[2]", "ctl_out_rows[3]", "ctl_out_rows[4]"]
+reason = "OUT_ROWS is a multiple of 32, so the lane counts slices from bit 5 up"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_src_width[11]"]
+reason = "the lane uses only bits 10:0 of SRC_WIDTH - 2 and of half the width less one, because its largest column is 2,046, and the low bits of a difference do not depend on bit 11"
+
+[[allow]]
+what = "unread_input"
+names = ["tile_rsp_x[0]", "tile_rsp_x[1]", "tile_rsp_y[0]", "tile_rsp_y[1]", "tile_rsp_w[0]", "tile_rsp_w[1]"]
+reason = "the tile table keeps X, Y and W without their two low bits, which are zero in every setup and every step (Coordinate generator, tile table)"

@@ -6,10 +6,14 @@ design = "design.json"
 # operation the constraints keep them apart
 related_clocks = [["core_clk", "noc_clk", "hclk"]]
 
+# The build folder can be moved: signoff run ... -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/meaford_lsr/1_synth.v"
-def = "build/meaford_lsr/6_final.def"
-gds = "build/meaford_lsr/6_final.gds"
+synth = "$build/meaford_lsr/1_synth.v"
+def = "$build/meaford_lsr/6_final.def"
+gds = "$build/meaford_lsr/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -41,9 +45,9 @@ load_ff = 5.0
 # Macros
 [[macro]]
 name = "lsr_lane"
-lef = "build/lsr_lane/lsr_lane.lef"
-gds = "build/lsr_lane/6_final.gds"
-lib = { slow = "build/lsr_lane/lsr_lane_ss.lib", typical = "build/lsr_lane/lsr_lane_tt.lib", fast = "build/lsr_lane/lsr_lane_ff.lib" }
+lef = "$build/lsr_lane/lsr_lane.lef"
+gds = "$build/lsr_lane/6_final.gds"
+lib = { slow = "$build/lsr_lane/lsr_lane_ss.lib", typical = "$build/lsr_lane/lsr_lane_tt.lib", fast = "$build/lsr_lane/lsr_lane_ff.lib" }
 
 # The kit's model ORs a write into the old word; the testbench's model replaces it
 [[macro]]
@@ -141,6 +145,8 @@ sources.VDD = [
   ["M9", 725.0, 19.0], ["M9", 725.0, 25.0], ["M9", 725.0, 31.0],
   ["M9", 775.0, 19.0], ["M9", 775.0, 25.0], ["M9", 775.0, 31.0],
   ["M9", 825.0, 19.0], ["M9", 825.0, 25.0], ["M9", 825.0, 31.0],
+  ["M9", 875.0, 19.0], ["M9", 875.0, 25.0], ["M9", 875.0, 31.0],
+  ["M9", 925.0, 19.0], ["M9", 925.0, 25.0], ["M9", 925.0, 31.0],
   ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],
   ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
   ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
@@ -158,6 +164,8 @@ sources.VDD = [
   ["M9", 725.0, 69.0], ["M9", 725.0, 75.0], ["M9", 725.0, 81.0],
   ["M9", 775.0, 69.0], ["M9", 775.0, 75.0], ["M9", 775.0, 81.0],
   ["M9", 825.0, 69.0], ["M9", 825.0, 75.0], ["M9", 825.0, 81.0],
+  ["M9", 875.0, 69.0], ["M9", 875.0, 75.0], ["M9", 875.0, 81.0],
+  ["M9", 925.0, 69.0], ["M9", 925.0, 75.0], ["M9", 925.0, 81.0],
   ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0],
   ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0],
   ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0],
@@ -175,6 +183,8 @@ sources.VDD = [
   ["M9", 725.0, 119.0], ["M9", 725.0, 125.0], ["M9", 725.0, 131.0],
   ["M9", 775.0, 119.0], ["M9", 775.0, 125.0], ["M9", 775.0, 131.0],
   ["M9", 825.0, 119.0], ["M9", 825.0, 125.0], ["M9", 825.0, 131.0],
+  ["M9", 875.0, 119.0], ["M9", 875.0, 125.0], ["M9", 875.0, 131.0],
+  ["M9", 925.0, 119.0], ["M9", 925.0, 125.0], ["M9", 925.0, 131.0],
   ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0],
   ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0],
   ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0],
@@ -192,6 +202,8 @@ sources.VDD = [
   ["M9", 725.0, 169.0], ["M9", 725.0, 175.0], ["M9", 725.0, 181.0],
   ["M9", 775.0, 169.0], ["M9", 775.0, 175.0], ["M9", 775.0, 181.0],
   ["M9", 825.0, 169.0], ["M9", 825.0, 175.0], ["M9", 825.0, 181.0],
+  ["M9", 875.0, 169.0], ["M9", 875.0, 175.0], ["M9", 875.0, 181.0],
+  ["M9", 925.0, 169.0], ["M9", 925.0, 175.0], ["M9", 925.0, 181.0],
   ["M9", 25.0, 219.0], ["M9", 25.0, 225.0], ["M9", 25.0, 231.0],
   ["M9", 75.0, 219.0], ["M9", 75.0, 225.0], ["M9", 75.0, 231.0],
   ["M9", 125.0, 219.0], ["M9", 125.0, 225.0], ["M9", 125.0, 231.0],
@@ -209,6 +221,27 @@ sources.VDD = [
   ["M9", 725.0, 219.0], ["M9", 725.0, 225.0], ["M9", 725.0, 231.0],
   ["M9", 775.0, 219.0], ["M9", 775.0, 225.0], ["M9", 775.0, 231.0],
   ["M9", 825.0, 219.0], ["M9", 825.0, 225.0], ["M9", 825.0, 231.0],
+  ["M9", 875.0, 219.0], ["M9", 875.0, 225.0], ["M9", 875.0, 231.0],
+  ["M9", 925.0, 219.0], ["M9", 925.0, 225.0], ["M9", 925.0, 231.0],
+  ["M9", 25.0, 269.0], ["M9", 25.0, 275.0], ["M9", 25.0, 281.0],
+  ["M9", 75.0, 269.0], ["M9", 75.0, 275.0], ["M9", 75.0, 281.0],
+  ["M9", 125.0, 269.0], ["M9", 125.0, 275.0], ["M9", 125.0, 281.0],
+  ["M9", 175.0, 269.0], ["M9", 175.0, 275.0], ["M9", 175.0, 281.0],
+  ["M9", 225.0, 269.0], ["M9", 225.0, 275.0], ["M9", 225.0, 281.0],
+  ["M9", 275.0, 269.0], ["M9", 275.0, 275.0], ["M9", 275.0, 281.0],
+  ["M9", 325.0, 269.0], ["M9", 325.0, 275.0], ["M9", 325.0, 281.0],
+  ["M9", 375.0, 269.0], ["M9", 375.0, 275.0], ["M9", 375.0, 281.0],
+  ["M9", 425.0, 269.0], ["M9", 425.0, 275.0], ["M9", 425.0, 281.0],
+  ["M9", 475.0, 269.0], ["M9", 475.0, 275.0], ["M9", 475.0, 281.0],
+  ["M9", 525.0, 269.0], ["M9", 525.0, 275.0], ["M9", 525.0, 281.0],
+  ["M9", 575.0, 269.0], ["M9", 575.0, 275.0], ["M9", 575.0, 281.0],
+  ["M9", 625.0, 269.0], ["M9", 625.0, 275.0], ["M9", 625.0, 281.0],
+  ["M9", 675.0, 269.0], ["M9", 675.0, 275.0], ["M9", 675.0, 281.0],
+  ["M9", 725.0, 269.0], ["M9", 725.0, 275.0], ["M9", 725.0, 281.0],
+  ["M9", 775.0, 269.0], ["M9", 775.0, 275.0], ["M9", 775.0, 281.0],
+  ["M9", 825.0, 269.0], ["M9", 825.0, 275.0], ["M9", 825.0, 281.0],
+  ["M9", 875.0, 269.0], ["M9", 875.0, 275.0], ["M9", 875.0, 281.0],
+  ["M9", 925.0, 269.0], ["M9", 925.0, 275.0], ["M9", 925.0, 281.0],
 ]
 sources.VSS = [
   ["M9", 50.0, 19.0], ["M9", 50.0, 25.0], ["M9", 50.0, 31.0],
@@ -227,6 +260,9 @@ sources.VSS = [
   ["M9", 700.0, 19.0], ["M9", 700.0, 25.0], ["M9", 700.0, 31.0],
   ["M9", 750.0, 19.0], ["M9", 750.0, 25.0], ["M9", 750.0, 31.0],
   ["M9", 800.0, 19.0], ["M9", 800.0, 25.0], ["M9", 800.0, 31.0],
+  ["M9", 850.0, 19.0], ["M9", 850.0, 25.0], ["M9", 850.0, 31.0],
+  ["M9", 900.0, 19.0], ["M9", 900.0, 25.0], ["M9", 900.0, 31.0],
+  ["M9", 950.0, 19.0], ["M9", 950.0, 25.0], ["M9", 950.0, 31.0],
   ["M9", 50.0, 69.0], ["M9", 50.0, 75.0], ["M9", 50.0, 81.0],
   ["M9", 100.0, 69.0], ["M9", 100.0, 75.0], ["M9", 100.0, 81.0],
   ["M9", 150.0, 69.0], ["M9", 150.0, 75.0], ["M9", 150.0, 81.0],
@@ -243,6 +279,9 @@ sources.VSS = [
   ["M9", 700.0, 69.0], ["M9", 700.0, 75.0], ["M9", 700.0, 81.0],
   ["M9", 750.0, 69.0], ["M9", 750.0, 75.0], ["M9", 750.0, 81.0],
   ["M9", 800.0, 69.0], ["M9", 800.0, 75.0], ["M9", 800.0, 81.0],
+  ["M9", 850.0, 69.0], ["M9", 850.0, 75.0], ["M9", 850.0, 81.0],
+  ["M9", 900.0, 69.0], ["M9", 900.0, 75.0], ["M9", 900.0, 81.0],
+  ["M9", 950.0, 69.0], ["M9", 950.0, 75.0], ["M9", 950.0, 81.0],
   ["M9", 50.0, 119.0], ["M9", 50.0, 125.0], ["M9", 50.0, 131.0],
   ["M9", 100.0, 119.0], ["M9", 100.0, 125.0], ["M9", 100.0, 131.0],
   ["M9", 150.0, 119.0], ["M9", 150.0, 125.0], ["M9", 150.0, 131.0],
@@ -259,6 +298,9 @@ sources.VSS = [
   ["M9", 700.0, 119.0], ["M9", 700.0, 125.0], ["M9", 700.0, 131.0],
   ["M9", 750.0, 119.0], ["M9", 750.0, 125.0], ["M9", 750.0, 131.0],
   ["M9", 800.0, 119.0], ["M9", 800.0, 125.0], ["M9", 800.0, 131.0],
+  ["M9", 850.0, 119.0], ["M9", 850.0, 125.0], ["M9", 850.0, 131.0],
+  ["M9", 900.0, 119.0], ["M9", 900.0, 125.0], ["M9", 900.0, 131.0],
+  ["M9", 950.0, 119.0], ["M9", 950.0, 125.0], ["M9", 950.0, 131.0],
   ["M9", 50.0, 169.0], ["M9", 50.0, 175.0], ["M9", 50.0, 181.0],
   ["M9", 100.0, 169.0], ["M9", 100.0, 175.0], ["M9", 100.0, 181.0],
   ["M9", 150.0, 169.0], ["M9", 150.0, 175.0], ["M9", 150.0, 181.0],
@@ -275,6 +317,9 @@ sources.VSS = [
   ["M9", 700.0, 169.0], ["M9", 700.0, 175.0], ["M9", 700.0, 181.0],
   ["M9", 750.0, 169.0], ["M9", 750.0, 175.0], ["M9", 750.0, 181.0],
   ["M9", 800.0, 169.0], ["M9", 800.0, 175.0], ["M9", 800.0, 181.0],
+  ["M9", 850.0, 169.0], ["M9", 850.0, 175.0], ["M9", 850.0, 181.0],
+  ["M9", 900.0, 169.0], ["M9", 900.0, 175.0], ["M9", 900.0, 181.0],
+  ["M9", 950.0, 169.0], ["M9", 950.0, 175.0], ["M9", 950.0, 181.0],
   ["M9", 50.0, 219.0], ["M9", 50.0, 225.0], ["M9", 50.0, 231.0],
   ["M9", 100.0, 219.0], ["M9", 100.0, 225.0], ["M9", 100.0, 231.0],
   ["M9", 150.0, 219.0], ["M9", 150.0, 225.0], ["M9", 150.0, 231.0],
@@ -291,4 +336,26 @@ sources.VSS = [
   ["M9", 700.0, 219.0], ["M9", 700.0, 225.0], ["M9", 700.0, 231.0],
   ["M9", 750.0, 219.0], ["M9", 750.0, 225.0], ["M9", 750.0, 231.0],
   ["M9", 800.0, 219.0], ["M9", 800.0, 225.0], ["M9", 800.0, 231.0],
+  ["M9", 850.0, 219.0], ["M9", 850.0, 225.0], ["M9", 850.0, 231.0],
+  ["M9", 900.0, 219.0], ["M9", 900.0, 225.0], ["M9", 900.0, 231.0],
+  ["M9", 950.0, 219.0], ["M9", 950.0, 225.0], ["M9", 950.0, 231.0],
+  ["M9", 50.0, 269.0], ["M9", 50.0, 275.0], ["M9", 50.0, 281.0],
+  ["M9", 100.0, 269.0], ["M9", 100.0, 275.0], ["M9", 100.0, 281.0],
+  ["M9", 150.0, 269.0], ["M9", 150.0, 275.0], ["M9", 150.0, 281.0],
+  ["M9", 200.0, 269.0], ["M9", 200.0, 275.0], ["M9", 200.0, 281.0],
+  ["M9", 250.0, 269.0], ["M9", 250.0, 275.0], ["M9", 250.0, 281.0],
+  ["M9", 300.0, 269.0], ["M9", 300.0, 275.0], ["M9", 300.0, 281.0],
+  ["M9", 350.0, 269.0], ["M9", 350.0, 275.0], ["M9", 350.0, 281.0],
+  ["M9", 400.0, 269.0], ["M9", 400.0, 275.0], ["M9", 400.0, 281.0],
+  ["M9", 450.0, 269.0], ["M9", 450.0, 275.0], ["M9", 450.0, 281.0],
+  ["M9", 500.0, 269.0], ["M9", 500.0, 275.0], ["M9", 500.0, 281.0],
+  ["M9", 550.0, 269.0], ["M9", 550.0, 275.0], ["M9", 550.0, 281.0],
+  ["M9", 600.0, 269.0], ["M9", 600.0, 275.0], ["M9", 600.0, 281.0],
+  ["M9", 650.0, 269.0], ["M9", 650.0, 275.0], ["M9", 650.0, 281.0],
+  ["M9", 700.0, 269.0], ["M9", 700.0, 275.0], ["M9", 700.0, 281.0],
+  ["M9", 750.0, 269.0], ["M9", 750.0, 275.0], ["M9", 750.0, 281.0],
+  ["M9", 800.0, 269.0], ["M9", 800.0, 275.0], ["M9", 800.0, 281.0],
+  ["M9", 850.0, 269.0], ["M9", 850.0, 275.0], ["M9", 850.0, 281.0],
+  ["M9", 900.0, 269.0], ["M9", 900.0, 275.0], ["M9", 900.0, 281.0],
+  ["M9", 950.0, 269.0], ["M9", 950.0, 275.0], ["M9", 950.0, 281.0],
 ]

@@ -48,5 +48,6 @@ add_pdn_connect -grid lane -layers {M5 M6}
 pdngen
 
 swap_scan_flops $scan_enable
+connect_clock_gate_test_enables $scan_enable
 
 save_stage 2_floorplan

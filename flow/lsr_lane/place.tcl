@@ -7,6 +7,14 @@ run_hook settings
 
 # Place for timing at the slow corner, with ideal clocks
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch the chains by location, then place again with their wires
+stitch_scan_chains $scan_chains
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+hold_link_cells $links $link_flop $link_driver
+
+# Buffer the inputs, so that no port meets logic directly
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -24,6 +24,12 @@ set supply_pin_layer M6
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Fill, in the flavour of each row piece's neighbours
+set filler_cells {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+
 # Placement; the SLVT share is held a point under the specification's 25%
 # to leave room for later repairs
 set place_density 0.76
@@ -33,7 +39,24 @@ set slvt_limit 0.24
 set scan_enable scan_en
 set scan_chains 4
 
+# Timing corners from the clock tree on: setup binds at SS, hold at both.
+# The top reads timing views of the lane at these and at TT.
+set corners {ss ff}
+set view_corners {ss ff tt}
+
 # Clock tree: skew within the level under the specification's 60 ps, and
 # hold kept with a margin for the fast corner
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_skew 40
 set hold_margin 10
+
+# Setup repair from the tree on aims this far past zero, because sign-off's
+# extraction read the lane's paths up to 4 ps slower than the flow's
+set setup_margin 8
+
+# The link: forwarded clock port and the ports timed against it, and the
+# cells that every one of these ports is driven through
+set links {tx_clk {tx_data* tx_valid}}
+set link_flop SDFHx1_ASAP7_75t_SL
+set link_driver INVx2_ASAP7_75t_SL

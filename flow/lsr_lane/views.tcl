@@ -5,10 +5,10 @@ set corner [flow_env FLOW_CORNER ss]
 
 # Time the lane without the drivers of its ports, which the top's own cells
 # stand in for; a driver would be counted into every arc of the model
-read_db $results/3_place.odb
+read_db $results/6_final.odb
 read_views $corner
 set source [open [flow_env FLOW_SDC]]
-set constraints [open $results/views.sdc w]
+set constraints [open $results/views_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![regexp {^\s*set_driving_cell} $line]} {
     puts $constraints $line
@@ -16,9 +16,11 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
-read_sdc $results/views.sdc
+set ::clock_tree_built 1
+read_sdc $results/views_$corner.sdc
 source [flow_env FLOW_PLATFORM]/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/6_final_$corner.spef
 
 write_timing_model -library_name lsr_lane_$corner -cell_name lsr_lane $results/lsr_lane_$corner.lib
 flow_note "timing model at $corner written"

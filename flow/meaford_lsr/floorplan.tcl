@@ -48,28 +48,31 @@ foreach eye {0 1} {
 }
 lassign [master_size $bank_master] bank_width bank_height
 
-# Size the die
+# Size the die: the height is the stack of the link band, the lanes, the
+# band above them, the two bank rows and the north band, and the width
+# follows from the aspect ratio. The bank rows snap to 2.16 um, which puts
+# their M4 pins on the top's tracks and their edges on the placement rows.
 set pair_width [expr {2 * $bank_width + $pin_channel}]
 set array_width [expr {6 * $pair_width + 5 * $back_gap}]
-set array_height [expr {2 * $bank_height + $row_gap}]
-set die_width [snap $die_width $outline_step]
+set bank_pitch [snap [expr {$bank_height + $row_gap}] $height_step ceil]
+set array_height [expr {$bank_pitch + $bank_height}]
+set lane_span [expr {8 * $lane_width + 7 * $lane_gap}]
+set lane_top [expr {$lane_bottom + $lane_height}]
+set array_bottom [snap [expr {$lane_top + $array_gap}] $height_step floor]
+set die_height [snap [expr {$array_bottom + $array_height + $north_band}] $height_step ceil]
+set die_width [snap [expr {max($aspect_ratio * $die_height, $lane_span + 2 * $side_margin)}] $outline_step ceil]
 set lane_pitch [expr {$lane_width + $lane_gap}]
-set lane_left [snap [expr {($die_width - 8 * $lane_width - 7 * $lane_gap) / 2}] $outline_step]
-set array_bottom [expr {$lane_bottom + $lane_height + $array_gap}]
-set needed [expr {$array_bottom + $array_height + $array_gap}]
-set die_height [snap [expr {max($die_width / $aspect_ratio, $needed)}] $height_step ceil]
-flow_note [format "die %.3f x %.3f um (%.2f:1), lanes %.3f x %.3f um" \
-  $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height]
-if {$needed > $die_width / $aspect_ratio} {
-  flow_note [format "lanes and arrays need %.1f um of height, over the %.1f um of the aspect ratio" \
-    $needed [expr {$die_width / $aspect_ratio}]]
-}
+set lane_left [snap [expr {($die_width - $lane_span) / 2}] $outline_step]
+flow_note [format "die %.3f x %.3f um (%.2f:1), lanes %.3f x %.3f um from x %.3f, arrays %.2f um above them" \
+  $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height $lane_left \
+  [expr {$array_bottom - $lane_top}]]
 
 # Start the rows at the lanes' south edge: the band below them carries only
-# the links to their pins
+# the links to their pins. End them short of the north edge, so that the M5
+# straps stop clear of the north pins, which they would short at the edge.
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $lane_bottom $die_width $die_height]
+  -core_area [list 0 $lane_bottom $die_width [expr {$die_height - $north_margin}]]
 source $env(FLOW_PLATFORM)/openRoad/make_tracks.tcl
 
 # Place the lanes in a row along the south edge
@@ -100,18 +103,15 @@ foreach eye {0 1} {
     } else {
       set orientation MY
     }
-    set y [expr {$array_bottom + $row * ($bank_height + $row_gap)}]
+    set y [expr {$array_bottom + $row * $bank_pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
   }
 }
-flow_note [format "arrays %.2f x %.2f um at x %.2f and %.2f, %.2f um above the lanes" \
-  $array_width $array_height [dict get $array_left 0] [dict get $array_left 1] $array_gap]
+flow_note [format "arrays %.2f x %.2f um at x %.2f and %.2f" \
+  $array_width $array_height [dict get $array_left 0] [dict get $array_left 1]]
 
-# Keep cells out of the gaps beside the lanes
-set lane_top [expr {$lane_bottom + $lane_height}]
-create_blockage -region [list 0 $lane_bottom $lane_left $lane_top]
-create_blockage -region [list [expr {$lane_left + 8 * $lane_width + 7 * $lane_gap}] $lane_bottom $die_width $lane_top]
+# Keep cells out of the gaps between the lanes
 for {set index 0} {$index < 7} {incr index} {
   set x [expr {$lane_left + $index * $lane_pitch + $lane_width}]
   create_blockage -region [list $x $lane_bottom [expr {$x + $lane_gap}] $lane_top]
@@ -125,31 +125,57 @@ foreach eye {0 1} {
   for {set pair 0} {$pair < 6} {incr pair} {
     set x [expr {[dict get $array_left $eye] + $pair * ($pair_width + $back_gap) + $bank_width}]
     for {set row 0} {$row < 2} {incr row} {
-      set y [expr {$array_bottom + $row * ($bank_height + $row_gap)}]
+      set y [expr {$array_bottom + $row * $bank_pitch}]
       create_blockage -region [list [expr {$x + $inset}] $y [expr {$x + $pin_channel - $inset}] [expr {$y + $bank_height}]] \
         -max_density $pin_channel_density
     }
   }
 }
 
-# Place the links' pins on the south edge under their lanes, all others on
-# the north edge
-set index 0
+# Place each link pin on the south edge right under the lane pin that it
+# joins, so that a forwarded clock and its data get equal straight wires
 set link_pins {}
 foreach lane $lanes {
-  set x [expr {$lane_left + $index * $lane_pitch}]
-  set pins [lmap port [get_ports tx${index}_*] {get_full_name $port}]
-  set_io_pin_constraint -pin_names $pins -region bottom:[format %.3f-%.3f $x [expr {$x + $lane_width}]]
-  lappend link_pins {*}$pins
-  incr index
-}
-set north {}
-foreach port [get_ports *] {
-  if {[lsearch -exact $link_pins [get_full_name $port]] < 0} {
-    lappend north [get_full_name $port]
+  foreach iterm [$lane getITerms] {
+    if {![string match tx_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    foreach bterm [[$iterm getNet] getBTerms] {
+      place_pin -pin_name [$bterm getName] -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+      lappend link_pins [$bterm getName]
+    }
   }
 }
-set_io_pin_constraint -pin_names $north -region top:*
+flow_note "link pins under their lanes' pins: [llength $link_pins]"
+
+# Place every other pin on the north edge in the column between the arrays,
+# each interface in a stretch as wide as its share of the pins
+set column_west [expr {[dict get $array_left 0] + $array_width + $pin_inset}]
+set column_east [expr {[dict get $array_left 1] - $pin_inset}]
+set grouped $link_pins
+set groups {}
+foreach {group patterns} $north_groups {
+  set pins [lmap port [get_ports $patterns] {get_full_name $port}]
+  dict set groups $group $pins
+  lappend grouped {*}$pins
+}
+set strays [lmap port [get_ports *] {
+  if {[get_full_name $port] in $grouped} continue
+  get_full_name $port
+}]
+if {[llength $strays]} {
+  error "ports in no pin group: $strays"
+}
+set north_count [expr {[llength $grouped] - [llength $link_pins]}]
+set x $column_west
+dict for {group pins} $groups {
+  set width [expr {($column_east - $column_west) * [llength $pins] / $north_count}]
+  set_io_pin_constraint -pin_names $pins -region top:[format %.3f-%.3f $x [expr {$x + $width}]]
+  flow_note [format "%s pins: %d on the north edge from x %.1f to %.1f" $group [llength $pins] $x [expr {$x + $width}]]
+  set x [expr {$x + $width}]
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
 
 # Insert well taps; the row pieces in the lane gaps and between banks back
@@ -168,8 +194,8 @@ foreach blockage [$block getBlockages] {
 }
 
 # Build the supply grid: rails and M5 and M6 straps for the cells, M7
-# straps that also take up the lanes' M6 grid, and an M8 and M9 mesh fed
-# from bumps on M9
+# straps that also take up the lanes' M6 grid, an M8 mesh, and M9 straps
+# that alternate VDD and VSS under the bump columns
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -180,8 +206,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_width -pitch 25.0 -offset 5.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $bump_pitch -offset $bump_offset -nets VDD -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $bump_pitch -offset [expr {$bump_offset + $bump_pitch / 2}] -nets VSS -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -196,6 +223,34 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master -ha
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
+# Stop here if a bump column has no M9 strap of its net under it
+set m9 [[[ord::get_db] getTech] findLayer M9]
+foreach net {VDD VSS} first [list $bump_offset [expr {$bump_offset + $bump_pitch / 2}]] {
+  set centers {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m9 && [$wire getDY] > [$wire getDX]} {
+        lappend centers [expr {([um [$wire xMin]] + [um [$wire xMax]]) / 2}]
+      }
+    }
+  }
+  set columns 0
+  for {set x $first} {$x < $die_width - $mesh_width} {set x [expr {$x + $bump_pitch}]} {
+    set found 0
+    foreach center $centers {
+      if {abs($center - $x) < 0.01} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      error "no $net strap on M9 under the bump column at x $x"
+    }
+    incr columns
+  }
+  flow_note "$net: $columns bump columns, each over an M9 strap"
+}
+
 swap_scan_flops $scan_enable
+connect_clock_gate_test_enables $scan_enable
 
 save_stage 2_floorplan

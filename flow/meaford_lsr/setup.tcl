@@ -2,15 +2,17 @@
 
 source [file dirname [info script]]/../common.tcl
 
-# Die: eight lanes in a row along the south edge set the width, and the
-# height follows from the aspect ratio unless the lanes and arrays need more
-set die_width 850.0
+# Die: the lanes, the band above them, the arrays and the north band set
+# the height, and the aspect ratio sets the width
 set aspect_ratio 3.4
 set outline_step 0.432
 set height_step 2.16
 set lane_master lsr_lane
 set lane_gap 6.0
 set lane_bottom 4.32
+set side_margin 4.32
+set north_band 12.0
+set north_margin 1.08
 
 # Row-strip cache arrays: per eye two rows of six facing pairs of banks,
 # centered over the eye's four lanes
@@ -34,13 +36,26 @@ set bank_slots {
   12 {0 10} 13 {0 11} 14 {1 10} 15 {1 11} 22 {1 8} 23 {1 9}
 }
 
-# Pins, routing and supply
+# Pins, routing and supply; the north pins stand in the column between the
+# arrays, one group for each interface from west to east
+set north_groups {
+  host {ahb_* pose_* irq hclk hrst_n}
+  core {core_clk core_rst_n scan_en test_mode scan_in* scan_out*}
+  noc {axi_* tok_* noc_clk noc_rst_n}
+}
+set pin_inset 2.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers M2-M7
 set clock_layers M4-M7
 set macro_halo 1.08
 set row_min_width 8.0
+
+# Supply bumps over the die, VDD columns from x = 25 um and VSS columns
+# between them, so that each rail has an M9 strap under each of its columns
+set bump_pitch 50.0
+set bump_offset 25.0
+set mesh_width 1.6
 
 # Well taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -55,7 +70,113 @@ set slvt_limit 0.24
 set scan_enable scan_en
 set scan_chains 16
 
-# Clock tree: skew within the level under the specification's 60 ps, and
-# hold kept with a margin for the fast corner
+# Fill after routing, in each threshold voltage, since a row takes fill of
+# its neighbours' kind; no decap, whose metal can break spacing to the wires
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# Timing corners from the clock tree on: setup binds at SS, hold at both
+set corners {ss ff}
+
+# Clock tree: LVT buffers and gates, which keep the insertion of a tree
+# across the die under the specification's 650 ps where RVT ones reach it.
+# Each bank gets a buffer of its own for its 25 fF clock pin.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_gate ICGx2_ASAP7_75t_L
+
+# Skew within the level under the specification's 60 ps, and hold kept
+# with a margin for the fast corner
 set clock_skew 40
 set hold_margin 10
+
+# The links: each forwarded clock port and the ports timed against it
+set links {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend links tx${lane}_clk [list tx${lane}_data* tx${lane}_valid]
+}
+
+# Options that the layout tool's hooks add to a step, none without them
+proc hook_options {name} {
+  if {[llength [info procs ::hook_${name}_options]]} {
+    return [::hook_${name}_options]
+  }
+  return {}
+}
+
+# Clock insertion inside the lane, as its slow timing view gives it: pairs
+# of clock slew at the lane's pin and insertion
+proc lane_clock_table {} {
+  set table {0 0}
+  foreach lib [flow_env FLOW_MACRO_LIBS_SS] {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set start [string first {pin("core_clk")} $text]
+    if {$start < 0 || ![regexp -start $start -indices {max_clock_tree_path;} $text found]} {
+      continue
+    }
+    regexp -start [lindex $found 1] {cell_rise\(([^)]*)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
+    set table [list 0 $values]
+    if {$template ne "scalar"} {
+      set start [string first "lu_table_template($template)" $text]
+      regexp -start $start {index_1\("([^"]*)"\)} $text -> slews
+      set table {}
+      foreach slew [split $slews ,] value [split $values ,] {
+        lappend table $slew $value
+      }
+    }
+  }
+  return $table
+}
+
+proc lane_clock_insertion {table slew} {
+  set insertion [lindex $table 1]
+  foreach {low below} [lrange $table 0 end-2] {high above} [lrange $table 2 end] {
+    if {$high eq ""} {
+      break
+    }
+    if {$slew >= $low} {
+      set share [expr {min(1.0, double($slew - $low) / ($high - $low))}]
+      set insertion [expr {$below + $share * ($above - $below)}]
+    }
+  }
+  return $insertion
+}
+
+# Clock arrival at each kind of sink of core_clk: the top's registers, the
+# banks, and the lanes' clock pins with each lane's own insertion behind them
+proc report_clock_sinks {stage lane_table} {
+  set kinds {registers {} banks {} lane_pins {} lane_registers {}}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {$master ne $::bank_master && $master ne $::lane_master
+        && [lsearch [get_property [get_property $pin clocks] name] core_clk] >= 0} {
+      dict lappend kinds registers [get_property $pin arrival_max_rise]
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::bank_master" *] -filter "name == clk"] {
+    dict lappend kinds banks [get_property $pin arrival_max_rise]
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::lane_master" *] -filter "name == core_clk"] {
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend kinds lane_pins $arrival
+    dict lappend kinds lane_registers [expr {$arrival + [lane_clock_insertion $lane_table [get_property $pin slew_max_rise]]}]
+  }
+  set all [concat [dict get $kinds registers] [dict get $kinds banks] [dict get $kinds lane_registers]]
+  set channel [open $::reports/$stage.summary a]
+  set text "$stage core_clk sinks:"
+  dict for {kind arrivals} $kinds {
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts $channel [format "%s_arrival_ps %.1f %.1f" $kind $low $high]
+    append text [format " %s %.1f to %.1f ps," [string map {_ " "} $kind] $low $high]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+  puts $channel [format "sink_spread_ps %.1f" $spread]
+  close $channel
+  flow_note [format "%s all within %.1f ps" $text $spread]
+}

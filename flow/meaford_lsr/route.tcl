@@ -1,0 +1,50 @@
+# Top routing
+
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_stage 4_cts $corners
+set_propagated_clock [all_clocks]
+free_scan_enable $scan_enable
+apply_routing_layers
+run_hook settings
+set lane_table [lane_clock_table]
+
+# Route globally. The router stops with an error on overflow, so a route
+# that goes on has none.
+global_route -congestion_report_file $reports/5_route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_global
+
+# Repair on the global routes, and route the changes again. A clock that
+# misses by over a tenth of its period is left to the RTL, and hold repair
+# may take setup slack.
+repair_timing -setup {*}[hook_options top_setup_repair]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+cap_slvt_share $slvt_limit
+detailed_placement
+check_placement
+global_route
+estimate_parasitics -global_routing
+report_stage 5_global_repaired
+report_clocks 5_global_repaired $links
+report_clock_sinks 5_global_repaired $lane_table
+write_db $results/5_global.odb
+
+# Route in detail on more threads
+set_thread_count [flow_env FLOW_ROUTE_THREADS [flow_env FLOW_THREADS 1]]
+detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
+
+# Repair hold on extracted wires, where the tree's own wires show, route
+# the changes and count the violations again
+run_hook top_routed_repair
+set_thread_count [flow_env FLOW_THREADS 1]
+set violations [route_violations $reports/5_route.drc.rpt]
+set antennas [check_antennas -report_file $reports/5_route.antenna.rpt]
+flow_note "detailed route: $violations violations, $antennas antenna violations"
+
+set channel [open $reports/5_route.summary w]
+puts $channel "overflow 0"
+puts $channel "drc_violations $violations"
+puts $channel "antenna_violations $antennas"
+close $channel
+save_stage 5_route
