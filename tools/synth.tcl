@@ -45,11 +45,22 @@ set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE 0.04]]
 
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+# Keep the inner stages as hints for the equivalence check when asked. They
+# don't change the netlist.
+set hints [setting SYNTH_HINTS ""]
+if {$hints ne ""} {
+  file delete -force $hints
+  synthesize -effort [setting SYNTH_EFFORT medium] -stages $hints
+} else {
+  synthesize -effort [setting SYNTH_EFFORT medium]
+}
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt
 report_checks -path_count 20 > $reports/synth_paths.txt
 write_netlist $out
+if {$hints ne ""} {
+  write_hints $hints
+}
 puts "synth: wrote $out"
