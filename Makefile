@@ -20,6 +20,7 @@ LANE_DIR := $(BUILD)/$(LANE)
 TOP_DIR := $(BUILD)/$(TOP)
 
 include tools/tools.mk
+include tools/equiv.mk
 include tests/unit.mk
 include scripts/checks.mk
 include scripts/scan.mk
