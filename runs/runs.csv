@@ -26,3 +26,6 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 10,meaford_lsr,cts,commit 8383f3c,118274,,,-386.8,-201800,-3.8,,,,4.9,10_top_first_pass.rst
 10,meaford_lsr,final (routed and extracted),commit 8383f3c,126490,,,-515.4,-739800,-3.7,0,0,19.1,20.4,10_top_first_pass.rst
 11,meaford_lsr,own checks on runs 09 and 10,commit 8383f3c,,,,-495.5,-491831,-10.6,,,,5.9,11_own_checks.rst
+09,lsr_lane,place,commit 8383f3c,21671,,69.4,0.0,0.0,,,,9.4,0.5,09_lane_first_pass.rst
+09,lsr_lane,cts,commit 8383f3c,23968,,73.0,20.1,0.0,10.0,,,,0.8,09_lane_first_pass.rst
+09,lsr_lane,final (routed and extracted),commit 8383f3c,24571,5396,73.6,15.7,0.0,8.9,0,0,10.4,3.4,09_lane_first_pass.rst
