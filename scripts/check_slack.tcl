@@ -34,10 +34,16 @@ proc read_summary {path var} {
     if {[string trim $line] eq ""} {
       continue
     }
-    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+    set values [lrange $line 1 end]
+    if {[llength $values] == 0} {
       return "unparsed line in $path: $line"
     }
-    set figure([lindex $line 0]) [lindex $line 1]
+    foreach value $values {
+      if {![string is double -strict $value]} {
+        return "unparsed line in $path: $line"
+      }
+    }
+    set figure([lindex $line 0]) $values
   }
   return ""
 }
@@ -92,6 +98,11 @@ foreach level $levels {
       continue
     }
     set value $figure($key)
+    if {[llength $value] != 1} {
+      puts "slack: FAIL $level: $key in $summary.summary holds [llength $value] values"
+      incr failed
+      continue
+    }
     judge $level $item [format $format $value] [expr "\$value $test"]
   }
 }
