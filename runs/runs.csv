@@ -29,3 +29,5 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 09,lsr_lane,place,commit 8383f3c,21671,,69.4,0.0,0.0,,,,9.4,0.5,09_lane_first_pass.rst
 09,lsr_lane,cts,commit 8383f3c,23968,,73.0,20.1,0.0,10.0,,,,0.8,09_lane_first_pass.rst
 09,lsr_lane,final (routed and extracted),commit 8383f3c,24571,5396,73.6,15.7,0.0,8.9,0,0,10.4,3.4,09_lane_first_pass.rst
+12,lsr_lane,final (CI),commit 541816d,,,,0.0,0.0,8.9,0,0,,,12_ci_full_flow.rst
+12,meaford_lsr,final (CI),commit 541816d,132592,,55.7,-677.8,-690396,-5.8,0,0,,40.9,12_ci_full_flow.rst
