@@ -136,6 +136,7 @@ $(TOP_DIR)/1_synth.v: export SYNTH_SDC = $(TOP_SDC)
 $(TOP_DIR)/1_synth.v: export SYNTH_LIBS = $(FLOW_LIBS_SS) $(BANK_LIB) $(TOP_LANE_LIB)
 $(TOP_DIR)/1_synth.v: export SYNTH_BLACKBOXES := $(LANE)
 %/1_synth.v: export SYNTH_PIXELS = $(PIXELS)
+%/1_synth.v: export SYNTH_HINTS = $(@D)/1_synth_hints
 %/1_synth.v: export SYNTH_DONT_USE = $(DONT_USE)
 %/1_synth.v: export SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 %/1_synth.v: export SYNTH_OUT = $@
@@ -281,11 +282,13 @@ $(PICTURES)/%_placed.png: $(BUILD)/%/3_place.odb
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	@echo "picture $*: $@"
 
-# Continuous integration: the benches, mutants and checks of every level,
-# the flow at full size through detailed routing and extraction, and the
-# checks of the placed and routed levels. The sign-off runs of the benches
-# and mutants go on beside the flow, each on a few cores.
+# Continuous integration: the benches, coverage, mutants and checks of every
+# level, the flow at full size through detailed routing and extraction, the
+# checks of the placed and routed levels, and the equivalence of each level's
+# final netlist with its RTL. The sign-off runs of the benches and mutants go
+# on beside the flow, each on a few cores.
 CI_SIGNOFF_JOBS ?= 3
+CI_EQUIV_BUDGET ?= 1200
 ci-flow: place check-slack lane-final top-final check-routed
 
 ci:
@@ -293,8 +296,8 @@ ci:
 	step() { echo "ci: $$1"; if "$${@:2}"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; fi; }; \
 	mkdir -p $(BUILD)/ci; \
 	for level in $(LANE) $(TOP); do \
-	  echo "ci: $$level lock, design, bench and mutants started $$(date +%T), log in $(BUILD)/ci/$$level.log"; \
-	  { signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_JOBS) \
+	  echo "ci: $$level lock, design, bench, coverage and mutants started $$(date +%T), log in $(BUILD)/ci/$$level.log"; \
+	  { signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
 	      --out $(BUILD)/ci/$$level > $(BUILD)/ci/$$level.log 2>&1; echo $$? > $(BUILD)/ci/$$level.status; } & \
 	done; \
 	step "unit benches" $(MAKE) --no-print-directory unit; \
@@ -309,10 +312,14 @@ ci:
 	if [ -f $(LANE_DIR)/6_final.v ]; then \
 	  step "scan shift simulation of the lane" $(MAKE) --no-print-directory scan-check; \
 	fi; \
+	for level in $(LANE) $(TOP); do \
+	  step "equivalence of the final $$level" $(MAKE) --no-print-directory equiv LEVEL=$$level \
+	    NETLIST=$(BUILD)/$$level/6_final.v EQUIV_BUDGET=$(CI_EQUIV_BUDGET); \
+	done; \
 	wait; \
 	for level in $(LANE) $(TOP); do \
 	  tail -4 $(BUILD)/ci/$$level.log; \
-	  step "$$level lock, design, bench and mutants" test "$$(cat $(BUILD)/ci/$$level.status 2>/dev/null)" = 0; \
+	  step "$$level lock, design, bench, coverage and mutants" test "$$(cat $(BUILD)/ci/$$level.status 2>/dev/null)" = 0; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
