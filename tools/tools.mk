@@ -8,6 +8,3 @@ SYNTH = gatesyn tools/synth.tcl
 PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 export FLOW_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
-
-# Cell counts of a synthesized netlist, by level
-COUNT_CELLS = tclsh tools/count_cells.tcl
