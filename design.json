@@ -105,6 +105,7 @@
       "+test=warp",
       "+test=crossbar",
       "+test=shared",
+      "+test=deep",
       "+test=commit",
       "+test=tokens",
       "+test=fetch",

@@ -78,6 +78,10 @@ RAISED = pose(fit(2048), fit(2048), roll_degrees=-LARGEST_ROLL, shift_x=1.5, shi
 ZOOMED = pose(fit(512), 0.45, roll_degrees=0.2, shift_x=0.5, shift_y=-1.5)
 SHARED = pose(fit(1024), fit(1024), roll_degrees=-0.1, shift_x=0.25, shift_y=20.5)
 
+# Nearly two source rows per output row from the highest rows of the first
+# ring, so that the lanes reach CbCr rows above 31 early in the slice
+DEEP = pose(fit(256), 1.99, shift_x=1.0, shift_y=28.0)
+
 # Frame 1 of the commit case starts where frame 0 ended, so every lane's first
 # quads lie in the quarters that it read last, now refilled with a new frame
 CONTINUED = pose(fit(2048), fit(2048), roll_degrees=0.1, shift_x=2.0 + 959 * fit(2048) - 7.5,
@@ -96,6 +100,8 @@ CASES_TABLE = {
                    eye_offsets=(40, -40))],
     "crossbar": [frame(512, 1024, 0x61, [ZOOMED], 4, eye_offsets=(16, -32))],
     "shared": [frame(1024, 24, 0x71, [SHARED], 4, vblank=12000, eye_offsets=(-8, 8))],
+    "deep": [frame(256, 1152, 0xA1, [DEEP], 2, vblank=4000, eye_offsets=(24, -24),
+                   missing=((0, 1, 23, 1, BAD), (1, 1, 23, 1, BAD)))],
     "tokens": [frame(2048, 1152, 0x81, [NOMINAL], 4, vblank=10000, eye_offsets=(40, -40),
                      missing=((1, 0, 20, 0, NEVER), (0, 1, 11, 0, STALE),
                               (0, 0, 19, 1, BAD), (1, 1, 10, 1, BAD)))],

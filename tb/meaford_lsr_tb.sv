@@ -906,6 +906,7 @@ module meaford_lsr_tb;
   task automatic run_warp();
     logic [127:0] stray;
     int reserve;
+    int slowest;
     start_case("warp", 0, 32);
     reserve = frame_word(0, 13) & 32'h3F;
     decode_paced(0, 32, 63, 3000.0);
@@ -931,6 +932,16 @@ module meaford_lsr_tb;
     pose_valid = 1'b0;
     wait_rows(0, 33);
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "warp repeats");
+
+    // Read the busy counts of slice 0 while slice 1 runs
+    // No repeat, frame end or run change happens in between, so only the
+    // slice end itself can have sent these counts.
+    read_slice_cycles(slowest);
+    for (int k = 0; k < 8; k++) begin
+      if (lane_busy[k] < 32 * LANE_WIDTH / pixels_per_cycle)
+        fail($sformatf("LANE_BUSY%0d reads %0d in slice 1, fewer than one per request of slice 0",
+                       k, lane_busy[k]));
+    end
   endtask
 
   // Four lanes on one bank, straddles and row crossings with fills
@@ -939,6 +950,17 @@ module meaford_lsr_tb;
     decode_paced(0, 12, 63, 3000.0);
     wait_rows(0, 10);
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "crossbar repeats");
+  endtask
+
+  // Substitution while the ring holds CbCr rows on both sides of row 32
+  // Each output row reads about two source rows further down, and CbCr row
+  // 23 has a bad header in both eyes. When the lanes reach it in row 9,
+  // slot 1 holds row 33, whose row bits above the slot number differ from
+  // those of the neighbour 22 that replaces row 23.
+  task automatic run_deep();
+    start_case("deep", 0, 72);
+    wait_rows(0, 11);
+    ahb_expect(REPEATS, 32'hFFFF_FFFF, frame_repeats(0), "repeats of the bad CbCr row");
   endtask
 
   // Two lanes in one region at full rate, almost-full toggling on every link
@@ -1322,6 +1344,7 @@ module meaford_lsr_tb;
       "warp": run_warp();
       "crossbar": run_crossbar();
       "shared": run_shared();
+      "deep": run_deep();
       "commit": run_commit();
       "tokens": run_tokens();
       "fetch": run_fetch();
