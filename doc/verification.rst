@@ -102,6 +102,11 @@ minute.
      - lanes 0 and 1 of each eye in region 0, most pixels clamped to the
        bottom rows
      - ``shared``
+   * - ``deep``
+     - 256 x 1,152
+     - 1.99 source rows per output row from row 28, every lane of an eye in
+       region 0; CbCr row 23 has a bad header in both eyes
+     - ``deep``
    * - ``commit``
      - 2,048 x 1,152, two frames
      - new eye offsets, bases and a 2,304-byte stride in frame 1, whose pose
@@ -226,8 +231,10 @@ The throughput goal is 15,360 busy cycles at P = 2, scaled by 2/P, plus
        pose, and before slice 1's first tile latches it, as the last of three
        samples in three hclk cycles
      - 34 rows of every lane, that the ring has moved on (rows above 31
-       read) before the jump, ``REPEATS``
-     - all pixels match, slice 1 uses the newest sample, no repeat
+       read) before the jump, ``REPEATS``, ``LANE_BUSY0`` to ``7`` while
+       slice 1 runs
+     - all pixels match, slice 1 uses the newest sample, no repeat, every
+       lane's count of slice 0 at least one busy cycle per request
    * - ``crossbar``
      - a 512-pixel source, so the four lanes of an eye read the banks of one
        region; CbCr quads at column 8k+7, luma pairs across rows, rows
@@ -240,6 +247,12 @@ The throughput goal is 15,360 busy cycles at P = 2, scaled by 2/P, plus
        ``tx_afull`` toggling on every link
      - 12 rows of every lane, pixels started after ``tx_afull`` rises
      - all pixels match, at most two pixels after each rise
+   * - ``deep``
+     - a ring that holds CbCr rows 22 and 33 in slots 6 and 1 when the lanes
+       reach the bad CbCr row 23 in output row 9, so the substitution search
+       compares row bits above the slot number that differ between slots
+     - 11 rows of every lane, ``REPEATS``
+     - all pixels match, ``REPEATS`` as the model counts for P
    * - ``commit``
      - a new set (eye offsets, bases, a 2,304-byte stride that cuts bursts
        at 4 KB boundaries) written and committed in the middle of a slice;
@@ -368,6 +381,10 @@ with which its run was seen to pass, found with ``+vblank``:
      - 12,000
      - 6,000
      - 8,000
+   * - ``deep``
+     - 4,000
+     - 2,000
+     - 2,500
    * - ``tokens``
      - 10,000
      - 4,500
@@ -389,8 +406,8 @@ Results
 -------
 
 The runs below were made in Verilator through the sign-off command at P = 1,
-on the RTL of commit 46c09f2. They were not repeated in the four-state
-simulator.
+on the RTL of commit 79f45d9 with the testbench of commit 84bd328. They were
+not repeated in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -401,60 +418,125 @@ simulator.
      - Result
    * - ``workload``
      - 98 us
-     - 3.8 s
+     - 4.8 s
      - passes, slowest lane 30,859 busy cycles against 36,864
    * - ``warp``
      - 108 us
-     - 5.8 s
-     - passes, luma rows up to 48 read before the jump
+     - 4.1 s
+     - passes, luma rows up to 49 read before the jump, slice 0 counts
+       30,817 to 30,859 read during slice 1
    * - ``crossbar``
      - 34 us
-     - 1.4 s
+     - 1.6 s
      - passes
    * - ``shared``
      - 42 us
      - 2.4 s
-     - passes
+     - passes, at most one pixel after each rise of ``tx_afull``
+   * - ``deep``
+     - 45 us
+     - 3.2 s
+     - passes, ``REPEATS`` 15,360 as the model counts at P = 1
    * - ``commit``
      - 114 us
-     - 5.6 s
+     - 5.1 s
      - passes
    * - ``tokens``
      - 118 us
-     - 5.8 s
+     - 7.3 s
      - passes, ``REPEATS`` 41,232 as the model counts at P = 1
    * - ``fetch``
      - 34 us
-     - 1.7 s
+     - 1.6 s
      - passes, 12 rows completed during their header read
    * - ``reset_core``
      - 44 us
-     - 1.9 s
+     - 1.8 s
      - passes
    * - ``reset_noc``
      - 39 us
-     - 1.7 s
+     - 1.9 s
      - passes
    * - ``reset_hclk``
      - 50 us
-     - 1.9 s
+     - 2.4 s
      - passes
    * - ``reset_all``
      - 25 us
      - 1.3 s
      - passes
 
-The runs took 33.3 s together, on a machine that other jobs kept busy. Under
-the lane's configuration the same runs took 40.5 s with a heavier load. The
-sign-off command's mutants, run on this testbench before its last changes,
-caught 22 of 30 mutants over all modules and 17 of 20 in control logic at the
-top, and 24 of 30 and 17 of 20 in the lane. The two lane survivors that the
-last changes answer (a lost cycle per span in the interpolator and a missing
-top clamp of the CbCr row) fail ``workload`` and ``crossbar`` when run
-alone. The other survivors change nothing at the pins at P = 1, or only at
-source rows above 511 or counts near 262,143.
+The twelve runs took 36.9 s together, on a machine that other jobs kept
+busy (a load of about 14 on 15 cores). Each run's time swings by about a
+fifth with the load, so the total is close to the 40 s that the sign-off
+command allows.
 
-Coverage over all runs is 99.4% of lines and 98.5% of branches. The points
+The sign-off command's mutants, run on the same commits, caught 23 of 30
+mutants over all modules against a bar of 26, and 18 of 20 in control logic
+against a bar of 14 (22 and 17 before this testbench). The ``deep`` run
+catches a wrong slot select in the CbCr substitution search, and the busy
+counts that ``warp`` reads during slice 1 catch a slice end that no longer
+sends the status to hclk. The survivors below change no pixel and no
+register value in any run. The table gives what a test would need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run fails
+   * - ``lsr_endpoint_fifo`` writes slot 3 whenever three entries are kept
+     - Slot 3 holds no entry then, and it is written again before it holds
+       one, so no output changes.
+   * - ``regs_status_core`` loses the running state, and ``lsr_lane`` of
+       lane 6 inverts its slice pulse
+     - The status transfer then repeats back to back, each time with the
+       current values, so the registers show the same values at most one
+       handshake later. The core events that start a transfer are not seen
+       at the pins to within the eight hclk cycles that the copies may lag.
+   * - ``lsr_texreq`` of lane 1 drops bit 9 of a beat's lowest row
+     - It raises lane 1's row report only on rows above 511 that rise along
+       the lane's row. The report counts only while lane 1 is the lowest
+       lane of its eye, which no pose makes it, because source rows are
+       monotonic along an output row. Rows above 511 are resident only after
+       the lanes have walked down from row 0, since the retire bound
+       restarts with each frame and a pose moves at most two source rows per
+       output row, which takes over 240 output rows.
+   * - ``row_cache_lane`` of lane 1 in eye 0 drops a held quarter on every
+       other fill write of its plane and row parity and keeps it on the one
+       that replaces it
+     - It fails only when the replacing write is the only write of that
+       plane and row parity between the lane's read and its next need of the
+       quarter. Frame 1 of ``commit`` rewrites whole rows, which drop the
+       quarter first. A second frame whose first fill writes one even luma
+       word (a 16 x 4 source without eye 0's luma row 0 and luma tokens,
+       after a frame that ends with lanes 0 and 1 clamped to column 0)
+       catches it, but it needs a whole first frame, about 90 us and 4.5 s,
+       which the 40 s of the runs do not hold.
+   * - ``row_fetch_fill`` keeps a row end over a noc reset
+     - The kept row end reaches the fetch table only when the row's last
+       word waits in the fill port until the reset has ended, and it matters
+       only when the slot is writing pixels again by then, which needs a
+       header round trip within those few cycles.
+   * - ``xbar_return`` of lane 4 inverts luma quad bit 25 in every idle
+       cycle
+     - It shows only when a request is split into parts, the luma bytes
+       come with an earlier part and the last part waits an odd number of
+       cycles. In ``crossbar``, ``shared`` and ``deep`` every split request
+       (up to 971 per lane) had its parts granted in consecutive cycles.
+   * - ``row_fetch_table`` writes an ok bit in the first cycle of a noc
+       reset (drawn twice)
+     - A row that ends in that cycle stays readable until it is allocated
+       again, where the design substitutes it. A lane would have to read the
+       row while it is being filled, whose pixels depend on the cycle of the
+       fill.
+   * - ``row_fetch_table`` writes entry 33 in every cycle that stage 2
+       holds it
+     - The write repeats the value read a cycle earlier, except right after
+       a frame start, where an operation on that slot in stage 1 would
+       restore its state of the previous frame. The bench cannot place a
+       frame start to the cycle against the fetcher's operations.
+
+Coverage over all runs is 99.4% of lines and 98.6% of branches. The points
 not reached are substitutions in which the row itself becomes complete while
 it is planned again, a head whose slot falls incomplete during a part, a
 fill word that is neither urgent nor written, and three table states of the
@@ -485,9 +567,7 @@ kit's ``ICGx1`` clock gate cell:
 The four-state simulator takes the same file list, and ``tools/README.rst``
 says how it is started. ``+seed=N`` changes the interconnect's stalls and
 the reset offsets, and ``+vblank=N`` overrides the ``VBLANK`` of the case,
-which is how the blanking each case needs was found. The eleven runs take
-about 33 s together in Verilator under the sign-off command, and each under
-6 s.
+which is how the blanking each case needs was found.
 
 Not covered
 -----------
