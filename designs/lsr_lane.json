@@ -55,6 +55,7 @@
       "rtl/top/row_cache.v",
       "rtl/top/row_cache_bank.v",
       "rtl/top/row_cache_fill.v",
+      "rtl/top/row_cache_first.v",
       "rtl/top/row_cache_lane.v",
       "rtl/top/row_cache_plan.v",
       "rtl/top/row_cache_queue.v",

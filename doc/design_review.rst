@@ -182,7 +182,7 @@ Second review
 Changes after the reviews
 -------------------------
 
-Three later changes to the architecture were worked through in the same way.
+Later changes to the architecture are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +226,20 @@ Three later changes to the architecture were worked through in the same way.
        open because it states the P = 2 goal.
      - Workload run, ``FIGURE slice_cycles``.
      - testbench runs
+   * - D20
+     - The crossbar planned a new head's first part in one cycle, from the
+       queue output through the quarter adders, the pair compares, the first
+       need of each role and the compare with the held tags, 20 to 27 cells.
+       Within five cache cycles it could not meet 714 ps: -233.9 ps placed
+       and -677.8 ps routed and extracted at SS (run 12).
+     - serious
+     - A sixth cache cycle in front of the planner. A next request register
+       holds the static plan of the first part, and the head's cycle only
+       compares role keys with the held tags. The texel latency counts the
+       lane's port register, six cache cycles and the lane's input register,
+       eight in all, and the six credits just cover the six-cycle credit
+       loop.
+     - Latency check (6 cache cycles, 8 in all); crossbar unit test
+       ``latency`` (every quad 6 cycles) and ``wide_1024`` (queue peak 6 of
+       6); placed timing at SS.
+     - latency check and crossbar unit test pass

@@ -273,9 +273,10 @@ The top holds a queue of ``TEX_QUEUE`` requests for each lane and returns a
 credit (``tex_credit``) for each request that leaves the queue. The lane
 counts these credits, so a lane can never overflow its queue. Quads return to
 each lane in request order with ``tex_quad_valid``. Without a conflict and
-with an empty queue, ``tex_quad_valid`` reaches the lane's input port five
-cycles after ``tex_req_valid`` left its output port, and the lane registers
-at both ends make the texel latency eight cycles.
+with an empty queue, ``tex_quad_valid`` reaches the lane's input port six
+cycles after ``tex_req_valid`` left its output port. The lane's port register,
+which takes the formed request, and its input register, which takes the quad,
+make the texel latency eight cycles.
 
 A row that is not complete in its slot when a request part is arbitrated is
 served from its nearest complete neighbor, tried in the order ``r - 1``,

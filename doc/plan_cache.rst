@@ -94,9 +94,10 @@ Pipeline
 --------
 
 A request that is served in one part, meets an empty queue and meets no other
-lane or urgent fill word on its banks passes five registers. Its quads
-leave the cache five cycles after ``req_valid`` arrives, and the lane's
-registers at both ends make the texel latency eight cycles.
+lane or urgent fill word on its banks passes six registers. Its quads
+leave the cache six cycles after ``req_valid`` arrives. With the lane's
+port register, which takes the request, and its input register, which takes
+the quad, the texel latency is eight cycles.
 
 .. list-table::
    :header-rows: 1
@@ -106,23 +107,28 @@ registers at both ends make the texel latency eight cycles.
      - Placed
      - Work before the edge
    * - 1
-     - part register (the lane's head request and its first part)
+     - next request register
      - middle of the array's south edge
-     - check the rows for residency, compare the needed quarters with the
-       held quarters, plan the first part
+     - take the oldest waiting request, or the arriving one, and work out
+       the static plan of its first part
    * - 2
+     - part register (the lane's head request and its part)
+     - middle of the array's south edge
+     - check the rows for residency, compare the role keys with the held
+       tags, plan the part
+   * - 3
      - bank address register
      - each bank's pin channel
      - grant the banks, select each bank's address and quarter
-   * - 3
+   * - 4
      - bank read data
      - inside the bank
      - read or write the bank
-   * - 4
+   * - 5
      - held quarters of every lane
      - array's south edge
      - select the quarter at the bank, carry it down the array
-   * - 5
+   * - 6
      - quad return register
      - above each lane
      - select each quad byte from the held quarters
@@ -130,6 +136,18 @@ registers at both ends make the texel latency eight cycles.
 No stage carries data across more than the width of the array (about 283 um).
 Each region's six banks take the fill data from their own register, so that the
 fill write data does not fan out across the whole array.
+
+The first part of a request is planned in two cycles. While the request
+waits in the next request register, it carries the part of its plan that
+depends on the request alone: the quarter after each straddled one, the
+slots and row bits of its four rows, and for each role the key of its first
+need and whether the role has one. A first part serves no need yet, so these
+are known before the request becomes the head. In the cycle in which the
+request becomes the head, only the role keys are compared with the held tags,
+and the deferred odd quarters, the captures, the last flag and the bank
+requests follow from that. The next part of a head that is already served in
+part is planned from the head registers in the same cycle, and the result
+of one of the two plans is taken at the end.
 
 Requests and held quarters
 --------------------------
@@ -150,7 +168,7 @@ always have opposite parity.
      - Updated
    * - held quarter
      - the 32 bits last read for the role
-     - when the read data reaches the array edge (edge 4)
+     - when the read data reaches the array edge (edge 5)
    * - held tag
      - the quarter's place (row bits above the parity, quarter index) and a
        valid bit
@@ -195,15 +213,15 @@ These requests take more than one part:
   are both new, as after a row change or a jump.
 
 Each part's bytes are loaded into the lane's quad register at that part's
-edge 5, and ``quad_valid`` is raised with the last part. The parts of a request
+edge 6, and ``quad_valid`` is raised with the last part. The parts of a request
 follow each other in the pipeline, so quads always return in request order.
 
 Arbitration
 -----------
 
 The four lanes are ordered from a head lane. The head moves to the next lane
-when the head lane has no request or when the last part of its request is
-granted, so the head lane keeps its place until its whole request is served. In
+when the head lane has no request in its part register or when the last part
+of its request is granted, so the head lane keeps its place until its whole request is served. In
 every cycle the lanes are taken in this order, and a lane's part is granted
 when none of its banks is granted to a lane ahead of it. A part that reads no
 bank is always granted.
@@ -217,11 +235,14 @@ Request queue and credits
 -------------------------
 
 Each lane has room for ``TEX_QUEUE`` requests (6): the head request in the
-part register and ``TEX_QUEUE - 1`` waiting behind it. The head leaves when its
-last part is granted, and ``req_credit`` then pulses once in the next cycle.
-The lane starts with ``TEX_QUEUE`` credits, spends one for each request and
-regains one for each pulse, so the cache can never hold more requests than it
-has room for. ``TEX_QUEUE`` must be 2 or more.
+part register, the next request in its own register and ``TEX_QUEUE - 2``
+waiting in the queue. The next request register loads from the queue, or
+straight from the lane when the queue is empty, whenever it is empty or its
+request becomes the head. The head leaves when its last part is granted, and
+``req_credit`` then pulses once in the next cycle. The lane starts with
+``TEX_QUEUE`` credits, spends one for each request and regains one for each
+pulse, so the cache can never hold more requests than it has room for.
+``TEX_QUEUE`` must be 3 or more.
 
 The depth covers the registered credit loop at one request per cycle:
 
@@ -235,17 +256,20 @@ The depth covers the registered credit loop at one request per cycle:
    * - 1
      - the request is in the lane's output register
    * - 2
-     - the request is in the cache's part register, and its part is granted
+     - the request is in the cache's next request register
    * - 3
-     - ``req_credit`` is 1
+     - the request is in the part register, and its part is granted
    * - 4
-     - the credit is in the lane's input register
+     - ``req_credit`` is 1
    * - 5
+     - the credit is in the lane's input register
+   * - 6
      - the lane's credit count has it back, and the lane can spend it again
 
-A credit returns five cycles after it is spent, so five credits keep a lane
-sending one request per cycle without a conflict. The sixth absorbs one extra
-part or one conflict without stalling the lane.
+A credit returns six cycles after it is spent, so the six credits keep a lane
+sending one request per cycle without a conflict, with none to spare. Every
+extra part and every cycle that a head waits for its banks costs the lane one
+request slot.
 
 Progress bounds
 ---------------
@@ -276,7 +300,10 @@ The cache keeps a registered copy of the ring state. A slot counts as complete
 when its ok bit is 1 and no word for it is still in the fill buffer. The rows
 of a request (``y``, ``y+1`` and the CbCr rows) are checked against this copy
 in the cycle before the request becomes the head, by slot and by the row
-bits above the slot number. While the head waits, the slots of its rows are
+bits above the slot number. The next request register holds the slot of each
+top row as a one-hot select, which turned by one selects the bottom row, and
+the row bits that each of the four rows must show, so the check is a lookup
+and a compare. While the head waits, the slots of its rows are
 checked again every cycle, and a head whose slot is no longer complete is not
 arbitrated.
 
@@ -347,11 +374,11 @@ buffered, the substitution engine works, a ring ok bit changes, or ``rst_n`` is
 low. A bank is enabled only in a cycle in which it is read or written. The
 gate's test enable is tied low here, and scan insertion connects it.
 
-``rst_n`` clears every queue, the head and part state, the held tags, the fill
-buffer, the substitution engine and the priority order, and holds
-``fill_ready``, ``req_credit`` and ``quad_valid`` low. Held quarters and quad
-data are not reset. The lanes must be reset with the cache, because a lane's
-credit count and the cache's queues start together.
+``rst_n`` clears every queue, the next request, the head and part state, the
+held tags, the fill buffer, the substitution engine and the priority order,
+and holds ``fill_ready``, ``req_credit`` and ``quad_valid`` low. Held quarters
+and quad data are not reset. The lanes must be reset with the cache, because a
+lane's credit count and the cache's queues start together.
 
 Bank model
 ----------
@@ -374,7 +401,8 @@ every cycle:
 * no lane holds more than ``TEX_QUEUE`` requests and no credit count leaves 0
   to ``TEX_QUEUE``,
 * every request leaves its queue within ``4*T`` cycles of reaching its head,
-* the head of the priority order does not move while its request is unserved,
+* the head of the priority order does not move while its lane's head request
+  is unserved,
 * every fill word is accepted within 10 cycles,
 * the repeat pulses match the missing rows of the substituted requests.
 
@@ -385,7 +413,7 @@ every cycle:
      - Traffic
    * - ``latency``
      - one lane, requests that step right by a quarter at most into an empty
-       queue, each quad exactly 5 cycles after its request
+       queue, each quad exactly 6 cycles after its request
    * - ``cbcr_straddle``
      - four lanes, CbCr quads at column ``8k+7`` with the other pixel at
        ``8k+6`` to ``8k+8``, fills running

@@ -53,16 +53,16 @@ fraction FIFO with ``tex_quad_valid``, and filters the quads in four stages.
      - Event
    * - 0
      - ``tex_req_valid`` and the coordinates leave the port registers
-   * - 5
-     - ``tex_quad_valid`` at the lane pins, without a conflict
    * - 6
+     - ``tex_quad_valid`` at the lane pins, without a conflict
+   * - 7
      - quads in the lane's input registers, their fractions at the head of
        the fraction FIFO
-   * - 7, 8
+   * - 8, 9
      - fraction FIFO pops, filter weighs and sums along x
-   * - 9, 10
+   * - 10, 11
      - filter weighs and sums along y, then rounds
-   * - 11
+   * - 12
      - the P pixels are written into the output FIFO
 
 The first stage of each blend reduces its partial products to a few rows
@@ -89,7 +89,7 @@ Queue credits
 
 The lane starts with ``TEX_QUEUE`` queue credits, spends one per request and
 regains one per ``tex_credit`` pulse. The shortest round trip of a credit
-is five cycles:
+is six cycles:
 
 .. list-table::
    :header-rows: 1
@@ -99,20 +99,21 @@ is five cycles:
    * - 0
      - request leaves the lane's port register
    * - 1
-     - top's request register, the request is queued
+     - top's next request register
    * - 2
-     - earliest grant, the request leaves the queue and ``tex_credit`` is set
+     - top's part register, the earliest grant
    * - 3
-     - lane's ``tex_credit`` input register
+     - the request has left the queue and ``tex_credit`` is set
    * - 4
-     - credit counter and its registered non-zero flag
+     - lane's ``tex_credit`` input register
    * - 5
+     - credit counter and its registered non-zero flag
+   * - 6
      - next request that uses the credit
 
-Five credits therefore sustain one request per cycle, and the default of
-six also covers a top that registers its credit one cycle after the grant.
+The default of six credits therefore just sustains one request per cycle.
 With six credits and no conflicts the unit testbench counts exactly 15,360
-busy cycles for a slice at P = 2, one beat in every busy cycle.
+busy cycles for the second slice at P = 2, one beat in every busy cycle.
 
 Fraction FIFO
 ~~~~~~~~~~~~~
@@ -306,7 +307,7 @@ Verification
 The unit testbench in ``tests/unit/lane`` runs the lane with its own
 coordinate generator against a behavioural top. The top answers tile setups
 from a pose that changes during the frame, queues ``TEX_QUEUE`` requests,
-returns quads from a generated source image five cycles after the request
+returns quads from a generated source image six cycles after the request
 when the queue is empty, and holds its queue head for random bank
 conflicts. A receiver samples the link on both ``tx_clk`` edges and compares
 every pixel with the specification's formulas, evaluated directly for each
@@ -344,12 +345,12 @@ P = 1). The build takes about 10 s and the run about 3 s.
      - Busy cycles, slice 0 and 1
    * - P = 2, seed 1
      - 28 passed, 0 failed
-     - 126,614
-     - 15,441 and 15,360
+     - 128,211
+     - 15,414 and 15,360
    * - P = 1, seed 1
      - 28 passed, 0 failed
-     - 128,600
-     - 30,774 and 30,720
+     - 128,243
+     - 30,765 and 30,720
 
 The same testbench also passes in a four-state simulation that starts every
 register unknown. Each of four broken copies of the lane failed it: the

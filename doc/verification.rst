@@ -444,6 +444,11 @@ simulator.
      - 1.3 s
      - passes
 
+With the sixth pipeline cycle of the row-strip cache (Row-strip cache and
+crossbar, Pipeline) the eleven runs still pass, and the slowest lane in
+``workload`` takes 30,892 busy cycles. The 33 cycles more come from the six
+credits, which leave no spare cycle for a split request or a bank conflict.
+
 The runs took 33.3 s together, on a machine that other jobs kept busy. Under
 the lane's configuration the same runs took 40.5 s with a heavier load. The
 sign-off command's mutants, run on this testbench before its last changes,

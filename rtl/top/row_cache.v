@@ -109,6 +109,7 @@ module row_cache #(
   // Lane request sides
   wire [3:0]             eligible;
   wire [3:0]             busy;
+  wire [3:0]             waiting;
   wire [3:0]             last;
   wire [4*24-1:0]        want;
   wire [4*24-1:0]        want_odd;
@@ -156,6 +157,7 @@ module row_cache #(
         .fill_word_key       (fill_word_key),
         .eligible            (eligible[lane]),
         .busy                (busy[lane]),
+        .waiting             (waiting[lane]),
         .last                (last[lane]),
         .want                (want[lane*24 +: 24]),
         .want_odd            (want_odd[lane*24 +: 24]),
@@ -309,7 +311,7 @@ module row_cache #(
   // A change of a slot's ok bit opens the gate so that the ring copy follows
   // the fetcher even while no lane is active.
   wire ring_change = (ring_luma_ok != luma_ok) | (ring_chroma_ok != chroma_ok);
-  wire active      = (|req_valid) | (|busy) | (|return_busy) | (|bank_busy) | (|req_credit)
+  wire active      = (|req_valid) | (|busy) | (|waiting) | (|return_busy) | (|bank_busy) | (|req_credit)
                    | fill_valid | fill_head_valid | subst_busy | ring_change;
 
   lsr_clock_gate u_gate (

@@ -24,6 +24,7 @@ module row_cache_lane #(
   input  wire [10:0]            fill_word_key,
   output wire                   eligible,
   output wire                   busy,
+  output wire                   waiting,
   output wire                   last,
   output wire [23:0]            want,
   output wire [23:0]            want_odd,
@@ -45,10 +46,10 @@ module row_cache_lane #(
   input  wire                   subst_done
 );
 
-  localparam NEEDS      = PIXELS * 8;
-  localparam WIDTH      = PIXELS * 44;
-  localparam WAITING    = TEX_QUEUE - 1;
-  localparam WAIT_BITS  = $clog2(WAITING + 1);
+  localparam NEEDS     = PIXELS * 8;
+  localparam WIDTH     = PIXELS * 44;
+  localparam WAITING   = TEX_QUEUE - 2;
+  localparam WAIT_BITS = $clog2(WAITING + 1);
 
   localparam [1:0] READY   = 2'd0;
   localparam [1:0] SUBST   = 2'd1;
@@ -56,11 +57,13 @@ module row_cache_lane #(
 
   integer pixel;
   integer role;
-  integer bank;
-  integer index;
+  integer need;
+
+  genvar n;
 
   // Head and part state
   reg                has_head;
+  reg                has_next;
   reg [1:0]          mode;
   reg                stale;
   reg [NEEDS-1:0]    served;
@@ -75,127 +78,294 @@ module row_cache_lane #(
   wire pop         = grant & part_last;
   wire advance     = grant & ~part_last;
   wire head_free   = ~has_head | pop;
+  wire load_new    = head_free & has_next;
+  wire next_free   = ~has_next | load_new;
 
   assign eligible = part_active & ~stale;
   assign busy     = has_head;
+  assign waiting  = has_next;
   assign last     = part_last;
   assign capture  = part_capture;
 
-  // Queue the requests behind the head
-  // The head itself is held in the head registers, so the queue needs one
-  // entry less than the lane has credits.
+  // Queue the requests behind the next request
+  // The head and the next request are held in registers of their own, so the
+  // queue needs two entries less than the lane has credits.
   wire [WIDTH-1:0]     push_data = {req_chroma_y, req_chroma_x, req_luma_y, req_luma_x};
-  wire [WIDTH-1:0]     next_raw;
+  wire [WIDTH-1:0]     queue_out;
   wire [WAIT_BITS-1:0] queue_count;
   wire                 queue_empty;
 
-  wire load_new = head_free & (~queue_empty | req_valid);
+  wire load_next = next_free & (~queue_empty | req_valid);
 
   row_cache_queue #(
     .WIDTH (WIDTH),
     .DEPTH (WAITING)
   ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
+    .clk        (clk),
+    .rst_n      (rst_n),
     .write      (req_valid),
     .write_data (push_data),
-    .take       (load_new),
+    .take       (load_next),
     .count      (queue_count),
     .empty      (queue_empty),
-    .next       (next_raw)
+    .next       (queue_out)
   );
 
-  // Take the next request from the queue or straight from the lane
-  wire [PIXELS*11-1:0] next_luma_x   = next_raw[0 +: PIXELS*11];
-  wire [PIXELS*12-1:0] next_luma_y   = next_raw[PIXELS*11 +: PIXELS*12];
-  wire [PIXELS*10-1:0] next_chroma_x = next_raw[PIXELS*23 +: PIXELS*10];
-  wire [PIXELS*11-1:0] next_chroma_y = next_raw[PIXELS*33 +: PIXELS*11];
+  // Work out the static plan of the oldest waiting request
+  // Its first part serves no need yet, so the first need of each role, the
+  // role keys and their banks depend on the request alone and are registered
+  // with it. The head's cycle then only compares them with the held tags.
+  wire [PIXELS*11-1:0] queue_luma_x   = queue_out[0 +: PIXELS*11];
+  wire [PIXELS*12-1:0] queue_luma_y   = queue_out[PIXELS*11 +: PIXELS*12];
+  wire [PIXELS*10-1:0] queue_chroma_x = queue_out[PIXELS*23 +: PIXELS*10];
+  wire [PIXELS*11-1:0] queue_chroma_y = queue_out[PIXELS*33 +: PIXELS*11];
 
-  reg [PIXELS*5-1:0]  next_slot_luma_top;
-  reg [PIXELS*5-1:0]  next_slot_luma_bottom;
-  reg [PIXELS*4-1:0]  next_slot_chroma_top;
-  reg [PIXELS*4-1:0]  next_slot_chroma_bottom;
-  reg                 next_resident;
-  reg [11:0]          luma_row;
-  reg [10:0]          chroma_row;
-  reg [7:0]           luma_top_state;
-  reg [7:0]           luma_bottom_state;
-  reg [7:0]           chroma_top_state;
-  reg [7:0]           chroma_bottom_state;
-  reg [6:0]           luma_bottom_high;
-  reg [6:0]           chroma_bottom_high;
+  reg [PIXELS*5-1:0] queue_luma_top;
+  reg [PIXELS*5-1:0] queue_luma_bottom;
+  reg [PIXELS*4-1:0] queue_chroma_top;
+  reg [PIXELS*4-1:0] queue_chroma_bottom;
+  reg [PIXELS*7-1:0] queue_luma_bottom_high;
+  reg [PIXELS*7-1:0] queue_chroma_bottom_high;
+  reg [PIXELS*9-1:0] queue_luma_far;
+  reg [PIXELS*9-1:0] queue_chroma_far;
+  reg [11:0]         luma_row;
+  reg [10:0]         chroma_row;
 
-  // Lay out the ring state one byte per slot
-  // Byte s holds the complete bit and the high row bits of slot s, and the
-  // table is repeated once so that the row below wraps without an adder.
-  wire [64*8-1:0] luma_table;
-  wire [32*8-1:0] chroma_table;
+  always @* begin
+    for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
+      luma_row   = queue_luma_y[pixel*12 +: 12];
+      chroma_row = queue_chroma_y[pixel*11 +: 11];
 
-  genvar slot;
+      queue_luma_top[pixel*5 +: 5]           = luma_row[4:0];
+      queue_luma_bottom[pixel*5 +: 5]        = luma_row[4:0] + 5'd1;
+      queue_chroma_top[pixel*4 +: 4]         = chroma_row[3:0];
+      queue_chroma_bottom[pixel*4 +: 4]      = chroma_row[3:0] + 4'd1;
+      queue_luma_bottom_high[pixel*7 +: 7]   = luma_row[11:5] + {6'd0, &luma_row[4:0]};
+      queue_chroma_bottom_high[pixel*7 +: 7] = chroma_row[10:4] + {6'd0, &chroma_row[3:0]};
+      queue_luma_far[pixel*9 +: 9]           = queue_luma_x[pixel*11 + 2 +: 9] + 9'd1;
+      queue_chroma_far[pixel*9 +: 9]         = queue_chroma_x[pixel*10 + 1 +: 9] + 9'd1;
+    end
+  end
+
+  wire [NEEDS-1:0]    fresh_exist;
+  wire [NEEDS-1:0]    fresh_zero;
+  wire [NEEDS*2-1:0]  fresh_role;
+  wire [NEEDS*12-1:0] fresh_key;
+
+  row_cache_plan #(
+    .PIXELS (PIXELS)
+  ) u_plan_fresh (
+    .luma_x        (queue_luma_x),
+    .chroma_x      (queue_chroma_x),
+    .luma_far      (queue_luma_far),
+    .chroma_far    (queue_chroma_far),
+    .luma_top      (queue_luma_top),
+    .luma_bottom   (queue_luma_bottom),
+    .chroma_top    (queue_chroma_top),
+    .chroma_bottom (queue_chroma_bottom),
+    .row_zero      ({PIXELS*4{1'b0}}),
+    .need_exist    (fresh_exist),
+    .need_zero     (fresh_zero),
+    .need_role     (fresh_role),
+    .need_key      (fresh_key)
+  );
+
+  wire [NEEDS-1:0] fresh_first;
+  wire [NEEDS-1:0] fresh_on_word;
+  wire [7:0]       fresh_role_has;
+  wire [8*12-1:0]  fresh_role_key;
+  wire [8*8-1:0]   fresh_role_match;
+
+  row_cache_first #(
+    .PIXELS (PIXELS),
+    .FRESH  (1)
+  ) u_first_fresh (
+    .active     (fresh_exist),
+    .need_role  (fresh_role),
+    .need_key   (fresh_key),
+    .first      (fresh_first),
+    .on_word    (fresh_on_word),
+    .role_has   (fresh_role_has),
+    .role_key   (fresh_role_key),
+    .role_match (fresh_role_match)
+  );
+
+  // Next request register
+  // The slot of the top rows is kept one-hot for the ring lookup, and the
+  // bottom rows' slot is the same select turned by one. CbCr keys have no
+  // bit 11, so it is not stored.
+  reg [PIXELS*11-1:0] next_luma_x;
+  reg [PIXELS*12-1:0] next_luma_y;
+  reg [PIXELS*10-1:0] next_chroma_x;
+  reg [PIXELS*11-1:0] next_chroma_y;
+  reg [PIXELS*32-1:0] next_luma_select;
+  reg [PIXELS*16-1:0] next_chroma_select;
+  reg [PIXELS*7-1:0]  next_luma_bottom_high;
+  reg [PIXELS*7-1:0]  next_chroma_bottom_high;
+  reg [PIXELS*9-1:0]  next_luma_far;
+  reg [PIXELS*9-1:0]  next_chroma_far;
+  reg [7:0]           next_role_has;
+  reg [4*12-1:0]      next_luma_key;
+  reg [4*11-1:0]      next_chroma_key;
+
+  always @(posedge clk) begin
+    if (load_next) begin
+      next_luma_x             <= queue_luma_x;
+      next_luma_y             <= queue_luma_y;
+      next_chroma_x           <= queue_chroma_x;
+      next_chroma_y           <= queue_chroma_y;
+      next_luma_bottom_high   <= queue_luma_bottom_high;
+      next_chroma_bottom_high <= queue_chroma_bottom_high;
+      next_luma_far           <= queue_luma_far;
+      next_chroma_far         <= queue_chroma_far;
+      next_role_has           <= fresh_role_has;
+      for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
+        next_luma_select[pixel*32 +: 32]   <= 32'd1 << queue_luma_top[pixel*5 +: 5];
+        next_chroma_select[pixel*16 +: 16] <= 16'd1 << queue_chroma_top[pixel*4 +: 4];
+      end
+      for (role = 0; role < 4; role = role + 1) begin
+        next_luma_key[role*12 +: 12]   <= fresh_role_key[role*12 +: 12];
+        next_chroma_key[role*11 +: 11] <= fresh_role_key[(4 + role)*12 +: 11];
+      end
+    end
+  end
+
+  // Keep whether each need of the second pixel is on its role's word
+  // A need that no earlier need of another pixel can share a role with is
+  // always first in its role, so only the others are stored.
+  wire [NEEDS-1:0] next_on_word;
+  wire             next_stuck;
 
   generate
-    for (slot = 0; slot < 32; slot = slot + 1) begin : g_luma_table
-      assign luma_table[slot*8 +: 8]        = {luma_complete[slot], luma_high[slot*7 +: 7]};
-      assign luma_table[(slot + 32)*8 +: 8] = {luma_complete[slot], luma_high[slot*7 +: 7]};
+    for (n = 0; n < NEEDS; n = n + 1) begin : g_on_word
+      if (n < 8) begin : g_alone
+        assign next_on_word[n] = 1'b1;
+      end else begin : g_shared
+        reg on_word;
+
+        always @(posedge clk) begin
+          if (load_next) begin
+            on_word <= fresh_on_word[n];
+          end
+        end
+
+        assign next_on_word[n] = on_word;
+      end
     end
-    for (slot = 0; slot < 16; slot = slot + 1) begin : g_chroma_table
-      assign chroma_table[slot*8 +: 8]        = {chroma_complete[slot], chroma_high[slot*7 +: 7]};
-      assign chroma_table[(slot + 16)*8 +: 8] = {chroma_complete[slot], chroma_high[slot*7 +: 7]};
+
+    if (PIXELS > 1) begin : g_stuck
+      reg stuck;
+
+      always @(posedge clk) begin
+        if (load_next) begin
+          stuck <= |(fresh_exist & ~fresh_on_word);
+        end
+      end
+
+      assign next_stuck = stuck;
+    end else begin : g_free
+      assign next_stuck = 1'b0;
     end
   endgenerate
 
-  // Check the rows of the next request against the ring
+  // Look up the rows of the next request in the ring copy
+  reg        next_resident;
+  reg [31:0] luma_bottom_select;
+  reg [15:0] chroma_bottom_select;
+  reg [7:0]  luma_top_state;
+  reg [7:0]  luma_bottom_state;
+  reg [7:0]  chroma_top_state;
+  reg [7:0]  chroma_bottom_state;
+  integer    slot;
+
   always @* begin
     next_resident = 1'b1;
     for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
-      luma_row   = next_luma_y[pixel*12 +: 12];
-      chroma_row = next_chroma_y[pixel*11 +: 11];
-
-      next_slot_luma_top[pixel*5 +: 5]      = luma_row[4:0];
-      next_slot_luma_bottom[pixel*5 +: 5]   = luma_row[4:0] + 5'd1;
-      next_slot_chroma_top[pixel*4 +: 4]    = chroma_row[3:0];
-      next_slot_chroma_bottom[pixel*4 +: 4] = chroma_row[3:0] + 4'd1;
-
-      {luma_bottom_state, luma_top_state}     = luma_table[luma_row[4:0]*8 +: 16];
-      {chroma_bottom_state, chroma_top_state} = chroma_table[chroma_row[3:0]*8 +: 16];
-      luma_bottom_high   = luma_row[11:5] + {6'd0, &luma_row[4:0]};
-      chroma_bottom_high = chroma_row[10:4] + {6'd0, &chroma_row[3:0]};
+      luma_bottom_select   = {next_luma_select[pixel*32 +: 31], next_luma_select[pixel*32 + 31]};
+      chroma_bottom_select = {next_chroma_select[pixel*16 +: 15], next_chroma_select[pixel*16 + 15]};
+      luma_top_state       = 8'd0;
+      luma_bottom_state    = 8'd0;
+      chroma_top_state     = 8'd0;
+      chroma_bottom_state  = 8'd0;
+      for (slot = 0; slot < 32; slot = slot + 1) begin
+        luma_top_state    = luma_top_state | ({8{next_luma_select[pixel*32 + slot]}} & {luma_complete[slot], luma_high[slot*7 +: 7]});
+        luma_bottom_state = luma_bottom_state | ({8{luma_bottom_select[slot]}} & {luma_complete[slot], luma_high[slot*7 +: 7]});
+      end
+      for (slot = 0; slot < 16; slot = slot + 1) begin
+        chroma_top_state    = chroma_top_state | ({8{next_chroma_select[pixel*16 + slot]}} & {chroma_complete[slot], chroma_high[slot*7 +: 7]});
+        chroma_bottom_state = chroma_bottom_state | ({8{chroma_bottom_select[slot]}} & {chroma_complete[slot], chroma_high[slot*7 +: 7]});
+      end
 
       next_resident = next_resident
-                    & luma_top_state[7] & (luma_top_state[6:0] == luma_row[11:5])
-                    & luma_bottom_state[7] & (luma_bottom_state[6:0] == luma_bottom_high)
-                    & chroma_top_state[7] & (chroma_top_state[6:0] == chroma_row[10:4])
-                    & chroma_bottom_state[7] & (chroma_bottom_state[6:0] == chroma_bottom_high);
+                    & luma_top_state[7] & (luma_top_state[6:0] == next_luma_y[pixel*12 + 5 +: 7])
+                    & luma_bottom_state[7] & (luma_bottom_state[6:0] == next_luma_bottom_high[pixel*7 +: 7])
+                    & chroma_top_state[7] & (chroma_top_state[6:0] == next_chroma_y[pixel*11 + 4 +: 7])
+                    & chroma_bottom_state[7] & (chroma_bottom_state[6:0] == next_chroma_bottom_high[pixel*7 +: 7]);
     end
   end
+
+  // Name the slots of the next request
+  wire [PIXELS*5-1:0] next_luma_top;
+  wire [PIXELS*5-1:0] next_luma_bottom;
+  wire [PIXELS*4-1:0] next_chroma_top;
+  wire [PIXELS*4-1:0] next_chroma_bottom;
+
+  generate
+    for (n = 0; n < PIXELS; n = n + 1) begin : g_next_slot
+      assign next_luma_top[n*5 +: 5]      = next_luma_y[n*12 +: 5];
+      assign next_luma_bottom[n*5 +: 5]   = next_luma_y[n*12 +: 5] + 5'd1;
+      assign next_chroma_top[n*4 +: 4]    = next_chroma_y[n*11 +: 4];
+      assign next_chroma_bottom[n*4 +: 4] = next_chroma_y[n*11 +: 4] + 4'd1;
+    end
+  endgenerate
 
   // Head registers
   reg [PIXELS*11-1:0] head_luma_x;
   reg [PIXELS*10-1:0] head_chroma_x;
   reg [PIXELS*12-1:0] head_luma_row;
   reg [PIXELS*11-1:0] head_chroma_row;
+  reg [PIXELS*9-1:0]  head_luma_far;
+  reg [PIXELS*9-1:0]  head_chroma_far;
   reg [PIXELS*5-1:0]  slot_luma_top;
   reg [PIXELS*5-1:0]  slot_luma_bottom;
   reg [PIXELS*4-1:0]  slot_chroma_top;
   reg [PIXELS*4-1:0]  slot_chroma_bottom;
   reg [PIXELS*4-1:0]  row_zero;
 
+  // Keep a second copy of the slots for the residency recheck
+  // The planner's copy drives the role of every need, and its load kept the
+  // recheck from its end of the cycle.
+  reg [PIXELS*5-1:0]  check_luma_top;
+  reg [PIXELS*5-1:0]  check_luma_bottom;
+  reg [PIXELS*4-1:0]  check_chroma_top;
+  reg [PIXELS*4-1:0]  check_chroma_bottom;
+
   always @(posedge clk) begin
     if (load_new) begin
-      head_luma_x        <= next_luma_x;
-      head_chroma_x      <= next_chroma_x;
-      head_luma_row      <= next_luma_y;
-      head_chroma_row    <= next_chroma_y;
-      slot_luma_top      <= next_slot_luma_top;
-      slot_luma_bottom   <= next_slot_luma_bottom;
-      slot_chroma_top    <= next_slot_chroma_top;
-      slot_chroma_bottom <= next_slot_chroma_bottom;
-      row_zero           <= {PIXELS*4{1'b0}};
+      head_luma_x     <= next_luma_x;
+      head_chroma_x   <= next_chroma_x;
+      head_luma_row   <= next_luma_y;
+      head_chroma_row <= next_chroma_y;
+      head_luma_far   <= next_luma_far;
+      head_chroma_far <= next_chroma_far;
+      slot_luma_top      <= next_luma_top;
+      slot_luma_bottom   <= next_luma_bottom;
+      slot_chroma_top    <= next_chroma_top;
+      slot_chroma_bottom <= next_chroma_bottom;
+      check_luma_top      <= next_luma_top;
+      check_luma_bottom   <= next_luma_bottom;
+      check_chroma_top    <= next_chroma_top;
+      check_chroma_bottom <= next_chroma_bottom;
+      row_zero <= {PIXELS*4{1'b0}};
     end else if (subst_write && mode == SUBST) begin
       slot_luma_top[subst_pixel*5 +: 5]      <= subst_luma_top;
       slot_luma_bottom[subst_pixel*5 +: 5]   <= subst_luma_bottom;
       slot_chroma_top[subst_pixel*4 +: 4]    <= subst_chroma_top;
       slot_chroma_bottom[subst_pixel*4 +: 4] <= subst_chroma_bottom;
+      check_luma_top[subst_pixel*5 +: 5]      <= subst_luma_top;
+      check_luma_bottom[subst_pixel*5 +: 5]   <= subst_luma_bottom;
+      check_chroma_top[subst_pixel*4 +: 4]    <= subst_chroma_top;
+      check_chroma_bottom[subst_pixel*4 +: 4] <= subst_chroma_bottom;
       row_zero[subst_pixel*4 +: 4]           <= subst_zero;
     end
   end
@@ -203,52 +373,22 @@ module row_cache_lane #(
   assign head_luma_y   = head_luma_row;
   assign head_chroma_y = head_chroma_row;
 
-  // Form the next part from the head or from the next request
-  // Forwarding the reads of the current part lets the next part be formed as
-  // if the current one is granted; it is loaded only when it is. The choice
-  // of source (no head, or the head's last part is up) is registered a cycle
-  // ahead, in copies that each steer 16 bits of the planner input.
-  localparam SOURCE = PIXELS * 43 + NEEDS;
-  localparam COPIES = (SOURCE + 15) / 16;
-
-  reg [COPIES-1:0] source_new;
-
-  wire [SOURCE-1:0] source_head = {served | ({NEEDS{part_active}} & part_capture), row_zero,
-                                   slot_chroma_bottom, slot_chroma_top, slot_luma_bottom, slot_luma_top,
-                                   head_chroma_x, head_luma_x};
-  wire [SOURCE-1:0] source_next = {{NEEDS{1'b0}}, {PIXELS*4{1'b0}},
-                                   next_slot_chroma_bottom, next_slot_chroma_top, next_slot_luma_bottom, next_slot_luma_top,
-                                   next_chroma_x, next_luma_x};
-  wire [COPIES*16-1:0] source_mask;
-
-  genvar chunk;
-
-  generate
-    for (chunk = 0; chunk < COPIES; chunk = chunk + 1) begin : g_source
-      assign source_mask[chunk*16 +: 16] = {16{source_new[chunk]}};
-    end
-  endgenerate
-
-  wire [SOURCE-1:0] source = (source_mask[SOURCE-1:0] & source_next) | (~source_mask[SOURCE-1:0] & source_head);
-
-  wire [PIXELS*11-1:0] source_luma_x        = source[0 +: PIXELS*11];
-  wire [PIXELS*10-1:0] source_chroma_x      = source[PIXELS*11 +: PIXELS*10];
-  wire [PIXELS*5-1:0]  source_luma_top      = source[PIXELS*21 +: PIXELS*5];
-  wire [PIXELS*5-1:0]  source_luma_bottom   = source[PIXELS*26 +: PIXELS*5];
-  wire [PIXELS*4-1:0]  source_chroma_top    = source[PIXELS*31 +: PIXELS*4];
-  wire [PIXELS*4-1:0]  source_chroma_bottom = source[PIXELS*35 +: PIXELS*4];
-  wire [PIXELS*4-1:0]  source_zero          = source[PIXELS*39 +: PIXELS*4];
-  wire [NEEDS-1:0]     source_served        = source[PIXELS*43 +: NEEDS];
-
-  reg [7:0]      tag_valid;
-  reg [8*12-1:0] tag_key;
-  reg [7:0]      tag_valid_after;
-  reg [8*12-1:0] tag_key_after;
+  // Forward the reads of the current part to the held tags
+  // The next part is formed as if the current one is granted, and it is
+  // loaded only when it is. The reads and captures to forward are kept in
+  // registers of their own that are cleared while no part is active, so
+  // that the mode does not steer every tag compare.
+  reg [7:0]       forward_read;
+  reg [NEEDS-1:0] forward_capture;
+  reg [7:0]       tag_valid;
+  reg [8*12-1:0]  tag_key;
+  reg [7:0]       tag_valid_after;
+  reg [8*12-1:0]  tag_key_after;
 
   always @* begin
     for (role = 0; role < 8; role = role + 1) begin
-      tag_valid_after[role] = tag_valid[role] | (part_active & part_read[role]);
-      if (part_active && part_read[role]) begin
+      tag_valid_after[role] = tag_valid[role] | forward_read[role];
+      if (forward_read[role]) begin
         tag_key_after[role*12 +: 12] = part_key[role*12 +: 12];
       end else begin
         tag_key_after[role*12 +: 12] = tag_key[role*12 +: 12];
@@ -256,61 +396,215 @@ module row_cache_lane #(
     end
   end
 
-  wire [NEEDS-1:0]    need_exist;
-  wire [NEEDS-1:0]    need_zero;
-  wire [NEEDS*2-1:0]  need_role;
-  wire [NEEDS*12-1:0] need_key;
-
+  // Plan the first part of the next request
+  wire [NEEDS-1:0]    next_exist;
+  wire [NEEDS-1:0]    next_zero;
+  wire [NEEDS*2-1:0]  next_role;
+  wire [NEEDS*12-1:0] next_key;
   row_cache_plan #(
     .PIXELS (PIXELS)
-  ) u_plan (
-    .luma_x        (source_luma_x),
-    .chroma_x      (source_chroma_x),
-    .luma_top      (source_luma_top),
-    .luma_bottom   (source_luma_bottom),
-    .chroma_top    (source_chroma_top),
-    .chroma_bottom (source_chroma_bottom),
-    .row_zero      (source_zero),
-    .need_exist    (need_exist),
-    .need_zero     (need_zero),
-    .need_role     (need_role),
-    .need_key      (need_key)
+  ) u_plan_next (
+    .luma_x        (next_luma_x),
+    .chroma_x      (next_chroma_x),
+    .luma_far      (next_luma_far),
+    .chroma_far    (next_chroma_far),
+    .luma_top      (next_luma_top),
+    .luma_bottom   (next_luma_bottom),
+    .chroma_top    (next_chroma_top),
+    .chroma_bottom (next_chroma_bottom),
+    .row_zero      ({PIXELS*4{1'b0}}),
+    .need_exist    (next_exist),
+    .need_zero     (next_zero),
+    .need_role     (next_role),
+    .need_key      (next_key)
   );
 
-  wire [NEEDS-1:0] step_capture;
-  wire [7:0]       step_read;
-  wire [8*12-1:0]  step_key;
-  wire             step_last;
-  reg  [23:0]      step_want;
-  reg  [23:0]      step_want_odd;
+  reg [8*12-1:0] new_key;
+  reg [8*8-1:0]  new_match;
+  reg [7:0]      new_miss;
+
+  always @* begin
+    for (role = 0; role < 4; role = role + 1) begin
+      new_key[role*12 +: 12]       = next_luma_key[role*12 +: 12];
+      new_key[(4 + role)*12 +: 12] = {1'b0, next_chroma_key[role*11 +: 11]};
+      new_match[role*8 +: 8]       = 8'd1 << {next_luma_key[role*12 + 6 +: 2], next_luma_key[role*12 + 1]};
+      new_match[(4 + role)*8 +: 8] = {4'd0, 4'd1 << next_chroma_key[role*11 + 6 +: 2]};
+    end
+    for (role = 0; role < 8; role = role + 1) begin
+      new_miss[role] = next_role_has[role]
+                     & ~(tag_valid_after[role] & (tag_key_after[role*12 +: 12] == new_key[role*12 +: 12]));
+    end
+  end
+
+  wire [NEEDS-1:0] new_base      = next_exist & next_on_word;
+  wire [NEEDS-1:0] new_deferable;
+
+  generate
+    for (n = 0; n < NEEDS; n = n + 1) begin : g_new_defer
+      assign new_deferable[n] = new_base[n] & next_role[n*2];
+    end
+  endgenerate
+
+  wire [NEEDS-1:0] new_capture;
+  wire [7:0]       new_read;
+  wire             new_last;
+  wire [23:0]      new_want;
+  wire [23:0]      new_want_odd;
 
   row_cache_step #(
     .PIXELS (PIXELS)
-  ) u_step (
-    .need_exist (need_exist),
-    .need_zero  (need_zero),
-    .need_role  (need_role),
-    .need_key   (need_key),
-    .served     (source_served),
-    .tag_valid  (tag_valid_after),
-    .tag_key    (tag_key_after),
+  ) u_step_new (
+    .role_miss  (new_miss),
+    .role_match (new_match),
+    .base       (new_base),
+    .deferable  (new_deferable),
+    .need_role  (next_role),
+    .stuck      (next_stuck),
+    .capture    (new_capture),
+    .part_read  (new_read),
+    .part_last  (new_last),
+    .want       (new_want),
+    .want_odd   (new_want_odd)
+  );
+
+  // Plan the next part of the head
+  // This covers a split request and the plan after substitution, whose rows
+  // may share a role, so every pair of needs is related here and each need
+  // is compared with the held tag of its own role.
+  wire [NEEDS-1:0]    head_exist;
+  wire [NEEDS-1:0]    head_zero;
+  wire [NEEDS*2-1:0]  head_role;
+  wire [NEEDS*12-1:0] head_key;
+
+  row_cache_plan #(
+    .PIXELS (PIXELS)
+  ) u_plan_head (
+    .luma_x        (head_luma_x),
+    .chroma_x      (head_chroma_x),
+    .luma_far      (head_luma_far),
+    .chroma_far    (head_chroma_far),
+    .luma_top      (slot_luma_top),
+    .luma_bottom   (slot_luma_bottom),
+    .chroma_top    (slot_chroma_top),
+    .chroma_bottom (slot_chroma_bottom),
+    .row_zero      (row_zero),
+    .need_exist    (head_exist),
+    .need_zero     (head_zero),
+    .need_role     (head_role),
+    .need_key      (head_key)
+  );
+
+  wire [NEEDS-1:0] head_served = served | forward_capture;
+  wire [NEEDS-1:0] head_active = head_exist & ~head_served & ~head_zero;
+
+  wire [NEEDS-1:0] head_first;
+  wire [NEEDS-1:0] head_on_word;
+  wire [7:0]       head_role_has;
+  wire [8*12-1:0]  head_role_key;
+  wire [8*8-1:0]   head_role_match;
+
+  row_cache_first #(
+    .PIXELS (PIXELS),
+    .FRESH  (0)
+  ) u_first_head (
+    .active     (head_active),
+    .need_role  (head_role),
+    .need_key   (head_key),
+    .first      (head_first),
+    .on_word    (head_on_word),
+    .role_has   (head_role_has),
+    .role_key   (head_role_key),
+    .role_match (head_role_match)
+  );
+
+  reg [NEEDS-1:0] head_hit;
+  reg [7:0]       head_miss;
+  integer         tag_role;
+
+  always @* begin
+    for (need = 0; need < NEEDS; need = need + 1) begin
+      tag_role       = ((need % 8) / 4) * 4 + head_role[need*2 +: 2];
+      head_hit[need] = tag_valid_after[tag_role] & (tag_key_after[tag_role*12 +: 12] == head_key[need*12 +: 12]);
+    end
+    for (role = 0; role < 8; role = role + 1) begin
+      head_miss[role] = 1'b0;
+      for (need = 0; need < NEEDS; need = need + 1) begin
+        if ((need % 8) / 4 == role / 4) begin
+          head_miss[role] = head_miss[role] | (head_first[need] & (head_role[need*2 +: 2] == role % 4) & ~head_hit[need]);
+        end
+      end
+    end
+  end
+
+  wire [NEEDS-1:0] head_base      = head_exist & ~head_served & (head_zero | head_on_word);
+  wire             head_stuck     = |(head_active & ~head_on_word);
+  wire [NEEDS-1:0] head_deferable;
+
+  generate
+    for (n = 0; n < NEEDS; n = n + 1) begin : g_head_defer
+      assign head_deferable[n] = head_active[n] & head_on_word[n] & head_role[n*2];
+    end
+  endgenerate
+
+  wire [NEEDS-1:0] step_capture;
+  wire [7:0]       step_read;
+  wire             step_last;
+  wire [23:0]      step_want;
+  wire [23:0]      step_want_odd;
+
+  row_cache_step #(
+    .PIXELS (PIXELS)
+  ) u_step_head (
+    .role_miss  (head_miss),
+    .role_match (head_role_match),
+    .base       (head_base),
+    .deferable  (head_deferable),
+    .need_role  (head_role),
+    .stuck      (head_stuck),
     .capture    (step_capture),
     .part_read  (step_read),
-    .part_key   (step_key),
-    .part_last  (step_last)
+    .part_last  (step_last),
+    .want       (step_want),
+    .want_odd   (step_want_odd)
   );
 
   // Load the next part
+  // The next request's plan is taken when there is no head or the head's
+  // current part is its last; both come from registers, so the choice is
+  // made at the end of the two plans.
+  wire take_new  = ~has_head | (part_active & part_last);
   wire load_part = load_new | advance | (has_head & mode == REFRESH);
 
   always @(posedge clk) begin
     if (load_part) begin
-      part_read    <= step_read;
-      part_key     <= step_key;
-      part_capture  <= step_capture;
-      part_last     <= step_last;
-      part_want     <= step_want;
-      part_want_odd <= step_want_odd;
+      if (take_new) begin
+        part_read     <= new_read;
+        part_key      <= new_key;
+        part_capture  <= new_capture;
+        part_last     <= new_last;
+        part_want     <= new_want;
+        part_want_odd <= new_want_odd;
+      end else begin
+        part_read     <= step_read;
+        part_key      <= head_role_key;
+        part_capture  <= step_capture;
+        part_last     <= step_last;
+        part_want     <= step_want;
+        part_want_odd <= step_want_odd;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      forward_read    <= 8'd0;
+      forward_capture <= {NEEDS{1'b0}};
+    end else if (load_part) begin
+      forward_read    <= take_new ? new_read : step_read;
+      forward_capture <= take_new ? new_capture : step_capture;
+    end else if (pop || mode == SUBST) begin
+      forward_read    <= 8'd0;
+      forward_capture <= {NEEDS{1'b0}};
     end
   end
 
@@ -320,10 +614,10 @@ module row_cache_lane #(
   always @* begin
     stale_now = 1'b0;
     for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
-      stale_now = stale_now | (~row_zero[pixel*4 + 0] & ~luma_complete[slot_luma_top[pixel*5 +: 5]]);
-      stale_now = stale_now | (~row_zero[pixel*4 + 1] & ~luma_complete[slot_luma_bottom[pixel*5 +: 5]]);
-      stale_now = stale_now | (~row_zero[pixel*4 + 2] & ~chroma_complete[slot_chroma_top[pixel*4 +: 4]]);
-      stale_now = stale_now | (~row_zero[pixel*4 + 3] & ~chroma_complete[slot_chroma_bottom[pixel*4 +: 4]]);
+      stale_now = stale_now | (~row_zero[pixel*4 + 0] & ~luma_complete[check_luma_top[pixel*5 +: 5]]);
+      stale_now = stale_now | (~row_zero[pixel*4 + 1] & ~luma_complete[check_luma_bottom[pixel*5 +: 5]]);
+      stale_now = stale_now | (~row_zero[pixel*4 + 2] & ~chroma_complete[check_chroma_top[pixel*4 +: 4]]);
+      stale_now = stale_now | (~row_zero[pixel*4 + 3] & ~chroma_complete[check_chroma_bottom[pixel*4 +: 4]]);
     end
   end
 
@@ -343,24 +637,20 @@ module row_cache_lane #(
     end
   end
 
-  wire has_head_next  = head_free ? load_new : has_head;
-
-  // Take a new head as ready for this choice
-  // A head that is not resident goes to substitution, where the planner is
-  // not used, so its residency need not reach this register.
-  wire source_ready = load_new | (mode_next == READY);
-  wire part_last_next = load_part ? step_last : part_last;
-
   always @(posedge clk) begin
     if (!rst_n) begin
-      has_head   <= 1'b0;
-      mode       <= READY;
-      stale      <= 1'b0;
-      served     <= {NEEDS{1'b0}};
-      source_new <= {COPIES{1'b1}};
+      has_head <= 1'b0;
+      has_next <= 1'b0;
+      mode     <= READY;
+      stale    <= 1'b0;
+      served   <= {NEEDS{1'b0}};
     end else begin
-      has_head   <= has_head_next;
-      source_new <= {COPIES{~has_head_next | (source_ready & part_last_next)}};
+      if (head_free) begin
+        has_head <= has_next;
+      end
+      if (next_free) begin
+        has_next <= ~queue_empty | req_valid;
+      end
       mode  <= mode_next;
       stale <= ~load_new & stale_now;
       if (load_new) begin
@@ -393,39 +683,6 @@ module row_cache_lane #(
       if (grant && part_read[role]) begin
         tag_key[role*12 +: 12] <= part_key[role*12 +: 12];
       end
-    end
-  end
-
-  // Spread each role read of the next part over the banks
-  // A part reads at most one of the two quarter roles of a row parity. The
-  // bank requests are registered with the part so that arbitration starts
-  // from flip-flops; they count only while the lane is eligible.
-  reg [1:0]  bank_region;
-  reg        bank_rows;
-  reg        bank_parity;
-  reg        even_here;
-  reg        odd_here;
-  integer    even;
-
-  always @* begin
-    for (bank = 0; bank < 24; bank = bank + 1) begin
-      if (bank < 16) begin
-        bank_region = bank[3:2];
-        bank_rows   = bank[1];
-        bank_parity = bank[0];
-        even        = 2 * bank_rows;
-        even_here   = step_read[even] & (step_key[even*12 + 6 +: 2] == bank_region) & (step_key[even*12 + 1] == bank_parity);
-        odd_here    = step_read[even + 1] & (step_key[(even + 1)*12 + 6 +: 2] == bank_region) & (step_key[(even + 1)*12 + 1] == bank_parity);
-      end else begin
-        bank_region = bank[2:1];
-        bank_rows   = bank[0];
-        bank_parity = 1'b0;
-        even        = 4 + 2 * bank_rows;
-        even_here   = step_read[even] & (step_key[even*12 + 6 +: 2] == bank_region);
-        odd_here    = step_read[even + 1] & (step_key[(even + 1)*12 + 6 +: 2] == bank_region);
-      end
-      step_want_odd[bank] = odd_here;
-      step_want[bank]     = even_here | odd_here;
     end
   end
 

@@ -4,6 +4,8 @@ module row_cache_plan #(
 ) (
   input  wire [PIXELS*11-1:0]   luma_x,
   input  wire [PIXELS*10-1:0]   chroma_x,
+  input  wire [PIXELS*9-1:0]    luma_far,
+  input  wire [PIXELS*9-1:0]    chroma_far,
   input  wire [PIXELS*5-1:0]    luma_top,
   input  wire [PIXELS*5-1:0]    luma_bottom,
   input  wire [PIXELS*4-1:0]    chroma_top,
@@ -23,15 +25,16 @@ module row_cache_plan #(
   // A quarter is four bytes of a bank word, four luma pixels or two CbCr
   // pairs. Needs 0 to 3 are luma and 4 to 7 CbCr, each as top near, top far,
   // bottom near and bottom far. A far quarter exists only when the quad
-  // straddles a quarter boundary.
+  // straddles a quarter boundary, and its index comes in already counted up,
+  // so that no adder sits in this wiring.
   generate
     for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin : g_pixel
       wire [10:0] x                   = luma_x[pixel*11 +: 11];
       wire [9:0]  cx                  = chroma_x[pixel*10 +: 10];
       wire [8:0]  quarter_luma        = x[10:2];
-      wire [8:0]  quarter_luma_next   = x[10:2] + 9'd1;
+      wire [8:0]  quarter_luma_next   = luma_far[pixel*9 +: 9];
       wire [8:0]  quarter_chroma      = cx[9:1];
-      wire [8:0]  quarter_chroma_next = cx[9:1] + 9'd1;
+      wire [8:0]  quarter_chroma_next = chroma_far[pixel*9 +: 9];
       wire        straddle_luma       = &x[1:0];
       wire        straddle_chroma     = cx[0];
 

@@ -7,9 +7,9 @@ module texel_latency_tb;
   localparam TEX_QUEUE = 6;
 
   // Cycles inside the lane, from its pixel path table: the port register
-  // that takes the formed request, then the input register and the first
-  // filter stage, which takes each quad with its fractions.
-  localparam LANE_CYCLES = 3;
+  // that takes the formed request and the input register that takes the
+  // quad. The filter works on a quad that has already arrived.
+  localparam LANE_CYCLES = 2;
   localparam LIMIT       = 8;
 
   // Clock and reset

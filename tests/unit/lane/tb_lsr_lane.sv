@@ -326,9 +326,10 @@ module tb_lsr_lane;
       returns.delete();
       tile_state = 0;
     end else begin
-      // Serve the queue head unless a bank conflict holds it. The credit leaves with the grant and the quads
-      // three cycles later, which is five cycles after the request when the queue was empty.
-      if (queue.size() > 0 && queue[0].enter < cycle && random_range(0, 99) >= stall_percent) begin
+      // Serve the queue head unless a bank conflict holds it. A request waits one cycle in the next request
+      // register, the credit leaves with the grant and the quads three cycles later, which is six cycles after
+      // the request when the queue was empty.
+      if (queue.size() > 0 && queue[0].enter + 1 < cycle && random_range(0, 99) >= stall_percent) begin
         request_t head;
         quad_t    answer;
         head = queue.pop_front();

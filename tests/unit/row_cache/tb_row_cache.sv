@@ -90,10 +90,10 @@ module tb_row_cache;
   int lane_count [4];
 
   always_comb begin
-    lane_count[0] = int'(dut.g_lane[0].u_lane.queue_count) + int'(dut.g_lane[0].u_lane.has_head);
-    lane_count[1] = int'(dut.g_lane[1].u_lane.queue_count) + int'(dut.g_lane[1].u_lane.has_head);
-    lane_count[2] = int'(dut.g_lane[2].u_lane.queue_count) + int'(dut.g_lane[2].u_lane.has_head);
-    lane_count[3] = int'(dut.g_lane[3].u_lane.queue_count) + int'(dut.g_lane[3].u_lane.has_head);
+    lane_count[0] = int'(dut.g_lane[0].u_lane.queue_count) + int'(dut.g_lane[0].u_lane.has_next) + int'(dut.g_lane[0].u_lane.has_head);
+    lane_count[1] = int'(dut.g_lane[1].u_lane.queue_count) + int'(dut.g_lane[1].u_lane.has_next) + int'(dut.g_lane[1].u_lane.has_head);
+    lane_count[2] = int'(dut.g_lane[2].u_lane.queue_count) + int'(dut.g_lane[2].u_lane.has_next) + int'(dut.g_lane[2].u_lane.has_head);
+    lane_count[3] = int'(dut.g_lane[3].u_lane.queue_count) + int'(dut.g_lane[3].u_lane.has_next) + int'(dut.g_lane[3].u_lane.has_head);
   end
 
   // Watch the arbiter head
@@ -482,6 +482,8 @@ module tb_row_cache;
       end
 
       // Keep the head in place until its whole request is served
+      // A request still in the next register is not yet the lane's head
+      // request, so the order may pass over it.
       if (head_before >= 0 && int'(arbiter_head) != head_before) begin
         hold_errors++;
         if (hold_errors < 4) begin
@@ -490,7 +492,7 @@ module tb_row_cache;
         errors++;
       end
       head_before = -1;
-      if (lane_count[arbiter_head] != 0 && !(dut.grant[arbiter_head] && dut.last[arbiter_head])) begin
+      if (dut.busy[arbiter_head] && !(dut.grant[arbiter_head] && dut.last[arbiter_head])) begin
         head_before = int'(arbiter_head);
       end
       for (int lane = 0; lane < 4; lane++) begin
@@ -729,11 +731,11 @@ module tb_row_cache;
       lane_on[0] = 1'b0;
       wait_idle();
     end
-    if (latency_min != 5 || latency_max != 5) begin
-      $display("FAIL latency is %0d to %0d cycles, not 5", latency_min, latency_max);
+    if (latency_min != 6 || latency_max != 6) begin
+      $display("FAIL latency is %0d to %0d cycles, not 6", latency_min, latency_max);
       errors++;
     end
-    check("latency", errors_before, quads_before, $sformatf(", every one 5 cycles from request to quad"));
+    check("latency", errors_before, quads_before, $sformatf(", every one 6 cycles from request to quad"));
 
     // CbCr quads straddling a word at column 8k+7
     errors_before = errors;
