@@ -565,7 +565,7 @@ which can't hold a tap, are dropped. So no cell stands in the lane gaps or
 between banks back to back. A hard keep-out also covers each lane gap. In
 each bank pin channel the placement density is held to 40%, so that the
 267 pins that each bank brings out on M4 can be wired, and the crossbar's
-bank address registers still find room there.
+address select of each bank still finds room there.
 
 .. list-table::
    :header-rows: 1

@@ -117,13 +117,14 @@ the quad, the texel latency is eight cycles.
      - check the rows for residency, compare the role keys with the held
        tags, plan the part
    * - 3
-     - bank address register
-     - each bank's pin channel
-     - grant the banks, select each bank's address and quarter
+     - bank grant register, and a copy of each lane's part addresses
+     - between the arbiter and the banks
+     - grant the banks
    * - 4
      - bank read data
      - inside the bank
-     - read or write the bank
+     - select each bank's address and quarter from the granted part, carry
+       it to the bank's pins, read or write the bank
    * - 5
      - held quarters of every lane
      - array's south edge
@@ -172,8 +173,9 @@ always have opposite parity.
    * - held tag
      - the quarter's place (row bits above the parity, quarter index) and a
        valid bit
-     - when the read is granted; cleared by a fill write to the word that
-       holds the quarter
+     - when the read is granted; cleared in every cycle in which a fill word
+       for the word that holds the quarter waits at the head of the fill
+       buffer, up to the cycle that writes it
 
 A lane holds quarters rather than whole words to save area. Every bit that a
 lane can hold must be able to arrive from each bank that serves its role, and
@@ -327,8 +329,8 @@ The cache needs this behaviour from the fill writer:
 * the ok bit rises no earlier than two cycles after the row's last word is
   accepted,
 * every word of a row that a lane reads is written again before the slot is
-  complete with a new row, because a held quarter is dropped only by a write
-  to its word.
+  complete with a new row, because a held quarter is dropped only by a fill
+  word for its word.
 
 Collisions
 ----------
@@ -351,8 +353,9 @@ Collisions
        waits, unless it is urgent, in which case it is written and the lane
        waits one cycle
    * - Fill word for a bank word of which lanes hold a quarter
-     - every lane's held quarter of that word is dropped when the fill word is
-       granted; the next request that needs it reads it again
+     - every lane's held quarter of that word is dropped while the fill word
+       waits at the head of the fill buffer and when it is granted; the next
+       request that needs it reads it again
    * - Fill word for a slot that a request uses
      - cannot meet a read of the same word: the slot is incomplete from its ok
        bit or from the fill buffer, so the request is substituted or held back;

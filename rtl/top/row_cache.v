@@ -76,6 +76,9 @@ module row_cache #(
   wire         fill_grant;
   wire [31:0]  luma_pending;
   wire [15:0]  chroma_pending;
+  wire         fill_next_valid;
+  wire [1:0]   fill_next_rows;
+  wire [10:0]  fill_next_key;
 
   row_cache_fill u_fill (
     .clk            (gclk),
@@ -93,6 +96,9 @@ module row_cache #(
     .head_data      (fill_head_data),
     .urgent         (fill_urgent),
     .grant          (fill_grant),
+    .next_valid     (fill_next_valid),
+    .next_rows      (fill_next_rows),
+    .next_word_key  (fill_next_key),
     .luma_pending   (luma_pending),
     .chroma_pending (chroma_pending)
   );
@@ -100,11 +106,6 @@ module row_cache #(
   // Treat a slot with a word still to write as incomplete
   wire [31:0] luma_complete   = luma_ok & ~luma_pending;
   wire [15:0] chroma_complete = chroma_ok & ~chroma_pending;
-
-  // Name the word that a fill write replaces
-  wire [1:0]  fill_rows     = fill_head_bank[4] ? {1'b1, fill_head_bank[0]} : {1'b0, fill_head_bank[1]};
-  wire [10:0] fill_word_key = fill_head_bank[4] ? {1'b0, fill_head_addr[7:5], fill_head_bank[2:1], fill_head_addr[4:0]}
-                                                : {fill_head_addr[7:4], fill_head_bank[3:2], fill_head_addr[3:0], fill_head_bank[0]};
 
   // Lane request sides
   wire [3:0]             eligible;
@@ -152,9 +153,9 @@ module row_cache #(
         .luma_high           (luma_high),
         .chroma_high         (chroma_high),
         .grant               (grant[lane]),
-        .fill_grant          (fill_grant),
-        .fill_rows           (fill_rows),
-        .fill_word_key       (fill_word_key),
+        .fill_next_valid     (fill_next_valid),
+        .fill_next_rows      (fill_next_rows),
+        .fill_next_key       (fill_next_key),
         .eligible            (eligible[lane]),
         .busy                (busy[lane]),
         .waiting             (waiting[lane]),
@@ -230,6 +231,12 @@ module row_cache #(
   wire [1:0] fill_region = fill_head_bank[4] ? fill_head_bank[2:1] : fill_head_bank[3:2];
 
   reg [127:0] write_data [0:3];
+  reg [7:0]   fill_addr;
+
+  // Keep the address of the granted fill word for the cycle after its grant
+  always @(posedge gclk) begin
+    fill_addr <= fill_head_addr;
+  end
 
   integer region;
 
@@ -256,22 +263,27 @@ module row_cache #(
       localparam EVEN   = (bank < 16) ? 2 * ((bank / 2) % 2) : 4 + 2 * (bank % 2);
 
       wire [3:0]      lane_grant;
-      wire [4*10-1:0] lane_addr;
+      wire [3:0]      lane_odd;
+      wire [4*10-1:0] lane_even_addr;
+      wire [4*10-1:0] lane_odd_addr;
 
       for (lane = 0; lane < 4; lane = lane + 1) begin : g_port
-        assign lane_grant[lane]        = grant[lane] & want[lane*24 + bank];
-        assign lane_addr[lane*10 +: 10] = want_odd[lane*24 + bank] ? role_addr[lane*80 + (EVEN + 1)*10 +: 10]
-                                                                   : role_addr[lane*80 + EVEN*10 +: 10];
+        assign lane_grant[lane]              = grant[lane] & want[lane*24 + bank];
+        assign lane_odd[lane]                = want_odd[lane*24 + bank];
+        assign lane_even_addr[lane*10 +: 10] = role_addr[lane*80 + EVEN*10 +: 10];
+        assign lane_odd_addr[lane*10 +: 10]  = role_addr[lane*80 + (EVEN + 1)*10 +: 10];
       end
 
       row_cache_bank u_bank (
-        .clk        (gclk),
-        .rst_n      (rst_n),
-        .lane_grant (lane_grant),
-        .lane_addr  (lane_addr),
-        .fill_grant (fill_grant & fill_head_select[bank]),
-        .fill_addr  (fill_head_addr),
-        .write_data (write_data[REGION]),
+        .clk            (gclk),
+        .rst_n          (rst_n),
+        .lane_grant     (lane_grant),
+        .lane_odd       (lane_odd),
+        .lane_even_addr (lane_even_addr),
+        .lane_odd_addr  (lane_odd_addr),
+        .fill_grant     (fill_grant & fill_head_select[bank]),
+        .fill_addr      (fill_addr),
+        .write_data     (write_data[REGION]),
         .read_data  (read_data[bank*32 +: 32]),
         .read_valid (read_valid[bank]),
         .read_lane  (read_lane[bank*2 +: 2]),

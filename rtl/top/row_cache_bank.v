@@ -1,70 +1,72 @@
 // Bank port of the crossbar
 module row_cache_bank (
-  input  wire          clk,
-  input  wire          rst_n,
+  input  wire            clk,
+  input  wire            rst_n,
 
-  input  wire [3:0]    lane_grant,
-  input  wire [4*10-1:0] lane_addr,
-  input  wire          fill_grant,
-  input  wire [7:0]    fill_addr,
-  input  wire [127:0]  write_data,
+  input  wire [3:0]      lane_grant,
+  input  wire [3:0]      lane_odd,
+  input  wire [4*10-1:0] lane_even_addr,
+  input  wire [4*10-1:0] lane_odd_addr,
+  input  wire            fill_grant,
+  input  wire [7:0]      fill_addr,
+  input  wire [127:0]    write_data,
 
-  output reg  [31:0]   read_data,
-  output reg           read_valid,
-  output reg  [1:0]    read_lane,
-  output reg           read_odd,
-  output wire          active
+  output reg  [31:0]     read_data,
+  output reg             read_valid,
+  output reg  [1:0]      read_lane,
+  output reg             read_odd,
+  output wire            active
 );
 
   integer lane;
+
+  // Register the grant of this bank
+  // Only the grant is registered at the end of arbitration. The addresses
+  // come from the registers that hold the granted parts, and the bank's own
+  // input latches take them at the next edge, so the wire from the arbiter
+  // to the bank's pins is driven from flip-flops.
+  reg [3:0] granted;
+  reg       granted_odd;
+  reg       filled;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= 4'd0;
+      filled  <= 1'b0;
+    end else begin
+      granted <= lane_grant;
+      filled  <= fill_grant;
+    end
+  end
+
+  always @(posedge clk) begin
+    granted_odd <= |(lane_grant & lane_odd);
+  end
 
   // Select the address and quarter of the granted requester
   reg [9:0] next_addr;
   reg [1:0] next_lane;
 
   always @* begin
-    next_addr = fill_grant ? {fill_addr, 2'd0} : 10'd0;
+    next_addr = filled ? {fill_addr, 2'd0} : 10'd0;
     next_lane = 2'd0;
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      if (lane_grant[lane]) begin
-        next_addr = next_addr | lane_addr[lane*10 +: 10];
+      if (granted[lane]) begin
+        next_addr = next_addr | (granted_odd ? lane_odd_addr[lane*10 +: 10] : lane_even_addr[lane*10 +: 10]);
         next_lane = next_lane | lane[1:0];
       end
     end
   end
 
-  // Register the access in the pin channel
-  reg       enable;
-  reg       write;
-  reg [7:0] address;
-  reg [1:0] quarter;
-  reg [1:0] lane_q;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      enable <= 1'b0;
-      write  <= 1'b0;
-    end else begin
-      enable <= fill_grant | (|lane_grant);
-      write  <= fill_grant;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (fill_grant || lane_grant != 4'd0) begin
-      address <= next_addr[9:2];
-      quarter <= next_addr[1:0];
-      lane_q  <= next_lane;
-    end
-  end
+  wire enable = filled | (|granted);
 
   wire [127:0] word;
 
   lsr_bank u_bank (
     .clk        (clk),
     .enable     (enable),
-    .write      (write),
-    .address    (address),
+    .write      (filled),
+    .address    (next_addr[9:2]),
     .write_data (write_data),
     .read_data  (word)
   );
@@ -76,14 +78,14 @@ module row_cache_bank (
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= enable & ~write;
+      read_valid <= enable & ~filled;
     end
   end
 
   always @(posedge clk) begin
     if (enable) begin
-      read_lane    <= lane_q;
-      read_quarter <= quarter;
+      read_lane    <= next_lane;
+      read_quarter <= next_addr[1:0];
     end
   end
 

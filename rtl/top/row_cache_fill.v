@@ -20,6 +20,10 @@ module row_cache_fill #(
   output wire         urgent,
   input  wire         grant,
 
+  output wire         next_valid,
+  output wire [1:0]   next_rows,
+  output wire [10:0]  next_word_key,
+
   output reg  [31:0]  luma_pending,
   output reg  [15:0]  chroma_pending
 );
@@ -92,6 +96,18 @@ module row_cache_fill #(
       head_select <= select[head_index_next];
     end
   end
+
+  // Name the word that the head will hold in the next cycle
+  // Each lane registers this next to its held tags and drops the tags of
+  // the word while the word waits at the head, so the compare starts from
+  // its own flip-flops.
+  wire [4:0] next_bank = (accept && write_index == head_index_next) ? new_bank : bank[head_index_next];
+  wire [7:0] next_addr = (accept && write_index == head_index_next) ? new_addr : addr[head_index_next];
+
+  assign next_valid    = (count_next != 2'd0);
+  assign next_rows     = next_bank[4] ? {1'b1, next_bank[0]} : {1'b0, next_bank[1]};
+  assign next_word_key = next_bank[4] ? {1'b0, next_addr[7:5], next_bank[2:1], next_addr[4:0]}
+                                      : {next_addr[7:4], next_bank[3:2], next_addr[3:0], next_bank[0]};
 
   // Count the cycles the head word has waited
   always @(posedge clk) begin

@@ -19,9 +19,9 @@ module row_cache_lane #(
   input  wire [16*7-1:0]        chroma_high,
 
   input  wire                   grant,
-  input  wire                   fill_grant,
-  input  wire [1:0]             fill_rows,
-  input  wire [10:0]            fill_word_key,
+  input  wire                   fill_next_valid,
+  input  wire [1:0]             fill_next_rows,
+  input  wire [10:0]            fill_next_key,
   output wire                   eligible,
   output wire                   busy,
   output wire                   waiting,
@@ -419,6 +419,9 @@ module row_cache_lane #(
     .need_key      (next_key)
   );
 
+  // Compare each role key with the held tag and with the current part's
+  // key side by side, and let the forwarded read pick one, so that the
+  // forward select does not sit in front of the compare.
   reg [8*12-1:0] new_key;
   reg [8*8-1:0]  new_match;
   reg [7:0]      new_miss;
@@ -431,8 +434,11 @@ module row_cache_lane #(
       new_match[(4 + role)*8 +: 8] = {4'd0, 4'd1 << next_chroma_key[role*11 + 6 +: 2]};
     end
     for (role = 0; role < 8; role = role + 1) begin
-      new_miss[role] = next_role_has[role]
-                     & ~(tag_valid_after[role] & (tag_key_after[role*12 +: 12] == new_key[role*12 +: 12]));
+      if (forward_read[role]) begin
+        new_miss[role] = next_role_has[role] & (part_key[role*12 +: 12] != new_key[role*12 +: 12]);
+      end else begin
+        new_miss[role] = next_role_has[role] & ~(tag_valid[role] & (tag_key[role*12 +: 12] == new_key[role*12 +: 12]));
+      end
     end
   end
 
@@ -663,7 +669,28 @@ module row_cache_lane #(
 
   // Track the held quarters
   // A fill write replaces a whole word, so it drops either quarter of its
-  // plane and row parity that lies in that word.
+  // plane and row parity that lies in that word. The tags are dropped in
+  // every cycle in which the word waits at the head of the fill buffer, up
+  // to the cycle that writes it, so the drop does not wait for the grant.
+  // No request reads a slot while a word for it is buffered, so an early
+  // drop costs at most a read of the same old word.
+  reg        fill_head;
+  reg [1:0]  fill_head_rows;
+  reg [10:0] fill_head_key;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fill_head <= 1'b0;
+    end else begin
+      fill_head <= fill_next_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    fill_head_rows <= fill_next_rows;
+    fill_head_key  <= fill_next_key;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= 8'd0;
@@ -671,7 +698,7 @@ module row_cache_lane #(
       for (role = 0; role < 8; role = role + 1) begin
         if (grant && part_read[role]) begin
           tag_valid[role] <= 1'b1;
-        end else if (fill_grant && fill_rows == role[2:1] && tag_key[role*12 + 1 +: 11] == fill_word_key) begin
+        end else if (fill_head && fill_head_rows == role[2:1] && tag_key[role*12 + 1 +: 11] == fill_head_key) begin
           tag_valid[role] <= 1'b0;
         end
       end
@@ -689,11 +716,22 @@ module row_cache_lane #(
   assign want     = part_want;
   assign want_odd = part_want_odd;
 
-  // Form the bank address of each role
-  always @* begin
+  // Keep the bank address of each role for the cycle after the grant
+  // The banks take the address of a granted part one cycle after its grant,
+  // so this copy follows the part register every cycle. The lowest address
+  // bit names the quarter parity, which is the role's own.
+  reg [8*9-1:0] read_addr;
+
+  always @(posedge clk) begin
     for (role = 0; role < 4; role = role + 1) begin
-      role_addr[role*10 +: 10]       = {part_key[role*12 + 8 +: 4], part_key[role*12 + 2 +: 4], part_key[role*12], role[0]};
-      role_addr[(4 + role)*10 +: 10] = {part_key[(4 + role)*12 + 8 +: 3], part_key[(4 + role)*12 + 1 +: 5], part_key[(4 + role)*12], role[0]};
+      read_addr[role*9 +: 9]       <= {part_key[role*12 + 8 +: 4], part_key[role*12 + 2 +: 4], part_key[role*12]};
+      read_addr[(4 + role)*9 +: 9] <= {part_key[(4 + role)*12 + 8 +: 3], part_key[(4 + role)*12 + 1 +: 5], part_key[(4 + role)*12]};
+    end
+  end
+
+  always @* begin
+    for (role = 0; role < 8; role = role + 1) begin
+      role_addr[role*10 +: 10] = {read_addr[role*9 +: 9], role[0]};
     end
   end
 

@@ -39,7 +39,11 @@ module row_cache_step #(
   assign part_read = role_miss & ~defer;
 
   // Capture every open need on the chosen words but the waiting ones
+  // The last flag looks at each plane and row parity once, so that it
+  // follows the defers by two gates.
   wire [NEEDS-1:0] waits;
+  reg  [3:0]       parity_waits;
+  integer          open_need;
 
   generate
     for (need = 0; need < NEEDS; need = need + 1) begin : g_capture
@@ -49,8 +53,16 @@ module row_cache_step #(
     end
   endgenerate
 
+  always @* begin
+    parity_waits = 4'd0;
+    for (open_need = 0; open_need < NEEDS; open_need = open_need + 1) begin
+      parity_waits[((open_need % 8) / 4)*2 + need_role[open_need*2 + 1]] = parity_waits[((open_need % 8) / 4)*2 + need_role[open_need*2 + 1]]
+                                                                         | deferable[open_need];
+    end
+  end
+
   assign capture   = base & ~waits;
-  assign part_last = ~stuck & ~|waits;
+  assign part_last = ~stuck & ~|(parity_waits & {defer[7], defer[5], defer[3], defer[1]});
 
   // Spread each role read over the banks
   integer bank;
