@@ -59,6 +59,7 @@
       "rtl/top/row_cache_lane.v",
       "rtl/top/row_cache_plan.v",
       "rtl/top/row_cache_queue.v",
+      "rtl/top/row_cache_relate.v",
       "rtl/top/row_cache_step.v",
       "rtl/top/row_cache_subst.v",
       "rtl/top/row_fetch.v",

@@ -121,19 +121,45 @@ module row_cache_fill #(
   end
 
   // Mark the slots that still have a word to write
-  integer index;
+  // The marks are worked out for the next cycle and registered, so that the
+  // residency checks of the lanes start from flip-flops. A word counts from
+  // the cycle after it is accepted until it is granted, as before.
+  wire       read_index_next  = grant ? ~read_index : read_index;
+  wire [1:0] stored           = count_next;
+  reg  [31:0] luma_pending_next;
+  reg  [15:0] chroma_pending_next;
+  reg         entry_plane;
+  reg  [4:0]  entry_slot;
+  integer     index;
 
   always @* begin
-    luma_pending   = 32'd0;
-    chroma_pending = 16'd0;
+    luma_pending_next   = 32'd0;
+    chroma_pending_next = 16'd0;
     for (index = 0; index < 2; index = index + 1) begin
-      if (count == 2'd2 || (count == 2'd1 && read_index == index[0])) begin
-        if (plane[index]) begin
-          chroma_pending[slot[index][3:0]] = 1'b1;
+      if (accept && write_index == index[0]) begin
+        entry_plane = fill_plane;
+        entry_slot  = fill_slot;
+      end else begin
+        entry_plane = plane[index];
+        entry_slot  = slot[index];
+      end
+      if (stored == 2'd2 || (stored == 2'd1 && read_index_next == index[0])) begin
+        if (entry_plane) begin
+          chroma_pending_next[entry_slot[3:0]] = 1'b1;
         end else begin
-          luma_pending[slot[index]] = 1'b1;
+          luma_pending_next[entry_slot] = 1'b1;
         end
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      luma_pending   <= 32'd0;
+      chroma_pending <= 16'd0;
+    end else begin
+      luma_pending   <= luma_pending_next;
+      chroma_pending <= chroma_pending_next;
     end
   end
 

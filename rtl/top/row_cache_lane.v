@@ -176,13 +176,27 @@ module row_cache_lane #(
   wire [8*12-1:0]  fresh_role_key;
   wire [8*8-1:0]   fresh_role_match;
 
-  row_cache_first #(
+  wire [NEEDS*NEEDS-1:0] fresh_same_role;
+  wire [NEEDS*NEEDS-1:0] fresh_same_word;
+
+  row_cache_relate #(
     .PIXELS (PIXELS),
     .FRESH  (1)
+  ) u_relate_fresh (
+    .need_role (fresh_role),
+    .need_key  (fresh_key),
+    .same_role (fresh_same_role),
+    .same_word (fresh_same_word)
+  );
+
+  row_cache_first #(
+    .PIXELS (PIXELS)
   ) u_first_fresh (
     .active     (fresh_exist),
     .need_role  (fresh_role),
     .need_key   (fresh_key),
+    .same_role  (fresh_same_role),
+    .same_word  (fresh_same_word),
     .first      (fresh_first),
     .on_word    (fresh_on_word),
     .role_has   (fresh_role_has),
@@ -340,35 +354,201 @@ module row_cache_lane #(
   reg [PIXELS*4-1:0]  check_chroma_top;
   reg [PIXELS*4-1:0]  check_chroma_bottom;
 
-  always @(posedge clk) begin
+  // Work out what the head registers take at the next edge
+  reg [PIXELS*11-1:0] head_luma_x_d;
+  reg [PIXELS*10-1:0] head_chroma_x_d;
+  reg [PIXELS*12-1:0] head_luma_row_d;
+  reg [PIXELS*11-1:0] head_chroma_row_d;
+  reg [PIXELS*9-1:0]  head_luma_far_d;
+  reg [PIXELS*9-1:0]  head_chroma_far_d;
+  reg [PIXELS*5-1:0]  slot_luma_top_d;
+  reg [PIXELS*5-1:0]  slot_luma_bottom_d;
+  reg [PIXELS*4-1:0]  slot_chroma_top_d;
+  reg [PIXELS*4-1:0]  slot_chroma_bottom_d;
+  reg [PIXELS*4-1:0]  row_zero_d;
+
+  wire subst_load  = subst_write & (mode == SUBST);
+  wire head_update = load_new | subst_load;
+
+  always @* begin
+    head_luma_x_d        = head_luma_x;
+    head_chroma_x_d      = head_chroma_x;
+    head_luma_row_d      = head_luma_row;
+    head_chroma_row_d    = head_chroma_row;
+    head_luma_far_d      = head_luma_far;
+    head_chroma_far_d    = head_chroma_far;
+    slot_luma_top_d      = slot_luma_top;
+    slot_luma_bottom_d   = slot_luma_bottom;
+    slot_chroma_top_d    = slot_chroma_top;
+    slot_chroma_bottom_d = slot_chroma_bottom;
+    row_zero_d           = row_zero;
     if (load_new) begin
-      head_luma_x     <= next_luma_x;
-      head_chroma_x   <= next_chroma_x;
-      head_luma_row   <= next_luma_y;
-      head_chroma_row <= next_chroma_y;
-      head_luma_far   <= next_luma_far;
-      head_chroma_far <= next_chroma_far;
-      slot_luma_top      <= next_luma_top;
-      slot_luma_bottom   <= next_luma_bottom;
-      slot_chroma_top    <= next_chroma_top;
-      slot_chroma_bottom <= next_chroma_bottom;
-      check_luma_top      <= next_luma_top;
-      check_luma_bottom   <= next_luma_bottom;
-      check_chroma_top    <= next_chroma_top;
-      check_chroma_bottom <= next_chroma_bottom;
-      row_zero <= {PIXELS*4{1'b0}};
-    end else if (subst_write && mode == SUBST) begin
-      slot_luma_top[subst_pixel*5 +: 5]      <= subst_luma_top;
-      slot_luma_bottom[subst_pixel*5 +: 5]   <= subst_luma_bottom;
-      slot_chroma_top[subst_pixel*4 +: 4]    <= subst_chroma_top;
-      slot_chroma_bottom[subst_pixel*4 +: 4] <= subst_chroma_bottom;
-      check_luma_top[subst_pixel*5 +: 5]      <= subst_luma_top;
-      check_luma_bottom[subst_pixel*5 +: 5]   <= subst_luma_bottom;
-      check_chroma_top[subst_pixel*4 +: 4]    <= subst_chroma_top;
-      check_chroma_bottom[subst_pixel*4 +: 4] <= subst_chroma_bottom;
-      row_zero[subst_pixel*4 +: 4]           <= subst_zero;
+      head_luma_x_d        = next_luma_x;
+      head_chroma_x_d      = next_chroma_x;
+      head_luma_row_d      = next_luma_y;
+      head_chroma_row_d    = next_chroma_y;
+      head_luma_far_d      = next_luma_far;
+      head_chroma_far_d    = next_chroma_far;
+      slot_luma_top_d      = next_luma_top;
+      slot_luma_bottom_d   = next_luma_bottom;
+      slot_chroma_top_d    = next_chroma_top;
+      slot_chroma_bottom_d = next_chroma_bottom;
+      row_zero_d           = {PIXELS*4{1'b0}};
+    end else if (subst_load) begin
+      slot_luma_top_d[subst_pixel*5 +: 5]      = subst_luma_top;
+      slot_luma_bottom_d[subst_pixel*5 +: 5]   = subst_luma_bottom;
+      slot_chroma_top_d[subst_pixel*4 +: 4]    = subst_chroma_top;
+      slot_chroma_bottom_d[subst_pixel*4 +: 4] = subst_chroma_bottom;
+      row_zero_d[subst_pixel*4 +: 4]           = subst_zero;
     end
   end
+
+  always @(posedge clk) begin
+    if (head_update) begin
+      head_luma_x         <= head_luma_x_d;
+      head_chroma_x       <= head_chroma_x_d;
+      head_luma_row       <= head_luma_row_d;
+      head_chroma_row     <= head_chroma_row_d;
+      head_luma_far       <= head_luma_far_d;
+      head_chroma_far     <= head_chroma_far_d;
+      slot_luma_top       <= slot_luma_top_d;
+      slot_luma_bottom    <= slot_luma_bottom_d;
+      slot_chroma_top     <= slot_chroma_top_d;
+      slot_chroma_bottom  <= slot_chroma_bottom_d;
+      check_luma_top      <= slot_luma_top_d;
+      check_luma_bottom   <= slot_luma_bottom_d;
+      check_chroma_top    <= slot_chroma_top_d;
+      check_chroma_bottom <= slot_chroma_bottom_d;
+      row_zero            <= row_zero_d;
+    end
+  end
+
+  // Relate the needs of the head whenever its rows are set
+  // The pairs are registered with the rows, so the plan of a later part
+  // starts from them. A new head's pairs come from the next request alone,
+  // and a substitution's from the head with the new slots of its pixel, so
+  // that the grant steers only the last choice.
+  wire [NEEDS-1:0]       relate_next_exist;
+  wire [NEEDS-1:0]       relate_next_zero;
+  wire [NEEDS*2-1:0]     relate_next_role;
+  wire [NEEDS*12-1:0]    relate_next_key;
+  wire [NEEDS-1:0]       relate_subst_exist;
+  wire [NEEDS-1:0]       relate_subst_zero;
+  wire [NEEDS*2-1:0]     relate_subst_role;
+  wire [NEEDS*12-1:0]    relate_subst_key;
+  wire [NEEDS*NEEDS-1:0] next_same_role;
+  wire [NEEDS*NEEDS-1:0] next_same_word;
+  wire [NEEDS*NEEDS-1:0] subst_same_role;
+  wire [NEEDS*NEEDS-1:0] subst_same_word;
+  reg  [PIXELS*5-1:0]    subst_luma_top_slots;
+  reg  [PIXELS*5-1:0]    subst_luma_bottom_slots;
+  reg  [PIXELS*4-1:0]    subst_chroma_top_slots;
+  reg  [PIXELS*4-1:0]    subst_chroma_bottom_slots;
+
+  always @* begin
+    subst_luma_top_slots                             = slot_luma_top;
+    subst_luma_bottom_slots                          = slot_luma_bottom;
+    subst_chroma_top_slots                           = slot_chroma_top;
+    subst_chroma_bottom_slots                        = slot_chroma_bottom;
+    subst_luma_top_slots[subst_pixel*5 +: 5]         = subst_luma_top;
+    subst_luma_bottom_slots[subst_pixel*5 +: 5]      = subst_luma_bottom;
+    subst_chroma_top_slots[subst_pixel*4 +: 4]       = subst_chroma_top;
+    subst_chroma_bottom_slots[subst_pixel*4 +: 4]    = subst_chroma_bottom;
+  end
+
+  row_cache_plan #(
+    .PIXELS (PIXELS)
+  ) u_plan_relate_next (
+    .luma_x        (next_luma_x),
+    .chroma_x      (next_chroma_x),
+    .luma_far      (next_luma_far),
+    .chroma_far    (next_chroma_far),
+    .luma_top      (next_luma_top),
+    .luma_bottom   (next_luma_bottom),
+    .chroma_top    (next_chroma_top),
+    .chroma_bottom (next_chroma_bottom),
+    .row_zero      ({PIXELS*4{1'b0}}),
+    .need_exist    (relate_next_exist),
+    .need_zero     (relate_next_zero),
+    .need_role     (relate_next_role),
+    .need_key      (relate_next_key)
+  );
+
+  row_cache_relate #(
+    .PIXELS (PIXELS),
+    .FRESH  (0)
+  ) u_relate_next (
+    .need_role (relate_next_role),
+    .need_key  (relate_next_key),
+    .same_role (next_same_role),
+    .same_word (next_same_word)
+  );
+
+  row_cache_plan #(
+    .PIXELS (PIXELS)
+  ) u_plan_relate_subst (
+    .luma_x        (head_luma_x),
+    .chroma_x      (head_chroma_x),
+    .luma_far      (head_luma_far),
+    .chroma_far    (head_chroma_far),
+    .luma_top      (subst_luma_top_slots),
+    .luma_bottom   (subst_luma_bottom_slots),
+    .chroma_top    (subst_chroma_top_slots),
+    .chroma_bottom (subst_chroma_bottom_slots),
+    .row_zero      ({PIXELS*4{1'b0}}),
+    .need_exist    (relate_subst_exist),
+    .need_zero     (relate_subst_zero),
+    .need_role     (relate_subst_role),
+    .need_key      (relate_subst_key)
+  );
+
+  row_cache_relate #(
+    .PIXELS (PIXELS),
+    .FRESH  (0)
+  ) u_relate_subst (
+    .need_role (relate_subst_role),
+    .need_key  (relate_subst_key),
+    .same_role (subst_same_role),
+    .same_word (subst_same_word)
+  );
+
+  wire [NEEDS*NEEDS-1:0] head_same_role;
+  wire [NEEDS*NEEDS-1:0] head_same_word;
+
+  genvar m;
+
+  generate
+    for (n = 0; n < NEEDS; n = n + 1) begin : g_pair_row
+      for (m = 0; m < NEEDS; m = m + 1) begin : g_pair
+        localparam SAME_PIXEL = (n / 8) == (m / 8);
+        localparam APART      = ((n % 8) / 4 != (m % 8) / 4) || (SAME_PIXEL && n % 2 != m % 2);
+
+        if (n == m) begin : g_self
+          assign head_same_role[n*NEEDS + m] = 1'b1;
+          assign head_same_word[n*NEEDS + m] = 1'b1;
+        end else if (APART) begin : g_apart
+          assign head_same_role[n*NEEDS + m] = 1'b0;
+          assign head_same_word[n*NEEDS + m] = 1'b0;
+        end else if (m < n) begin : g_mirror
+          assign head_same_role[n*NEEDS + m] = head_same_role[m*NEEDS + n];
+          assign head_same_word[n*NEEDS + m] = head_same_word[m*NEEDS + n];
+        end else begin : g_held
+          reg same_role;
+          reg same_word;
+
+          always @(posedge clk) begin
+            if (head_update) begin
+              same_role <= load_new ? next_same_role[n*NEEDS + m] : subst_same_role[n*NEEDS + m];
+              same_word <= load_new ? next_same_word[n*NEEDS + m] : subst_same_word[n*NEEDS + m];
+            end
+          end
+
+          assign head_same_role[n*NEEDS + m] = same_role;
+          assign head_same_word[n*NEEDS + m] = same_word;
+        end
+      end
+    end
+  endgenerate
 
   assign head_luma_y   = head_luma_row;
   assign head_chroma_y = head_chroma_row;
@@ -510,12 +690,13 @@ module row_cache_lane #(
   wire [8*8-1:0]   head_role_match;
 
   row_cache_first #(
-    .PIXELS (PIXELS),
-    .FRESH  (0)
+    .PIXELS (PIXELS)
   ) u_first_head (
     .active     (head_active),
     .need_role  (head_role),
     .need_key   (head_key),
+    .same_role  (head_same_role),
+    .same_word  (head_same_word),
     .first      (head_first),
     .on_word    (head_on_word),
     .role_has   (head_role_has),

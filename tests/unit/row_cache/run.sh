@@ -22,7 +22,7 @@ ${SIM_VERILATE:?the simulator command, from the Makefile} --binary --timing -j 4
   --top-module tb_row_cache --Mdir "$build" -o tb_row_cache \
   "$here/tb_row_cache.sv" \
   "$root"/rtl/top/row_cache.v "$root"/rtl/top/row_cache_lane.v "$root"/rtl/top/row_cache_queue.v \
-  "$root"/rtl/top/row_cache_plan.v "$root"/rtl/top/row_cache_first.v "$root"/rtl/top/row_cache_step.v "$root"/rtl/top/row_cache_subst.v \
+  "$root"/rtl/top/row_cache_plan.v "$root"/rtl/top/row_cache_first.v "$root"/rtl/top/row_cache_relate.v "$root"/rtl/top/row_cache_step.v "$root"/rtl/top/row_cache_subst.v \
   "$root"/rtl/top/row_cache_fill.v "$root"/rtl/top/row_cache_bank.v "$root"/rtl/top/xbar_grant.v \
   "$root"/rtl/top/xbar_return.v "$root"/rtl/common/lsr_bank.v "$root"/rtl/common/lsr_clock_gate.v \
   "$root"/tb/models/fakeram_256x128.v "$cells" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
