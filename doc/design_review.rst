@@ -242,4 +242,5 @@ Later changes to the architecture are kept in the same form.
      - Latency check (6 cache cycles, 8 in all); crossbar unit test
        ``latency`` (every quad 6 cycles) and ``wide_1024`` (queue peak 6 of
        6); placed timing at SS.
-     - latency check and crossbar unit test pass
+     - latency check and crossbar unit test pass; placed top still short
+       (open)

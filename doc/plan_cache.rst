@@ -222,11 +222,11 @@ Arbitration
 -----------
 
 The four lanes are ordered from a head lane. The head moves to the next lane
-when the head lane has no request in its part register or when the last part
-of its request is granted, so the head lane keeps its place until its whole request is served. In
-every cycle the lanes are taken in this order, and a lane's part is granted
-when none of its banks is granted to a lane ahead of it. A part that reads no
-bank is always granted.
+when the head lane has no request in its part register or when the last part of
+its request is granted, so the head lane keeps its place until its whole
+request is served. In every cycle the lanes are taken in this order, and a
+lane's part is granted when none of its banks is granted to a lane ahead of it.
+A part that reads no bank is always granted.
 
 The fill writer writes the bank of its oldest word when no granted lane and not
 the head lane needs that bank. A word that has waited 8 cycles becomes urgent.
@@ -301,13 +301,12 @@ Row residency and substitution
 The cache keeps a registered copy of the ring state. A slot counts as complete
 when its ok bit is 1 and no word for it is still in the fill buffer. The rows
 of a request (``y``, ``y+1`` and the CbCr rows) are checked against this copy
-in the cycle before the request becomes the head, by slot and by the row
-bits above the slot number. The next request register holds the slot of each
-top row as a one-hot select, which turned by one selects the bottom row, and
-the row bits that each of the four rows must show, so the check is a lookup
-and a compare. While the head waits, the slots of its rows are
-checked again every cycle, and a head whose slot is no longer complete is not
-arbitrated.
+in the cycle before the request becomes the head, by slot and by the row bits
+above the slot number. The next request register holds the slot of each top row
+as a one-hot select, which turned by one selects the bottom row, and the row
+bits that each of the four rows must show, so the check is a lookup and a
+compare. While the head waits, the slots of its rows are checked again every
+cycle, and a head whose slot is no longer complete is not arbitrated.
 
 A request with a missing row goes to the eye's substitution engine, which
 serves one lane at a time in rotation and one pixel in two cycles. Each row is

@@ -231,12 +231,6 @@ module row_cache #(
   wire [1:0] fill_region = fill_head_bank[4] ? fill_head_bank[2:1] : fill_head_bank[3:2];
 
   reg [127:0] write_data [0:3];
-  reg [7:0]   fill_addr;
-
-  // Keep the address of the granted fill word for the cycle after its grant
-  always @(posedge gclk) begin
-    fill_addr <= fill_head_addr;
-  end
 
   integer region;
 
@@ -246,6 +240,13 @@ module row_cache #(
         write_data[region] <= fill_head_data;
       end
     end
+  end
+
+  // Keep the address of the granted fill word for the cycle after its grant
+  reg [7:0] fill_addr;
+
+  always @(posedge gclk) begin
+    fill_addr <= fill_head_addr;
   end
 
   // Bank ports
