@@ -55,9 +55,11 @@
       "rtl/top/row_cache.v",
       "rtl/top/row_cache_bank.v",
       "rtl/top/row_cache_fill.v",
+      "rtl/top/row_cache_first.v",
       "rtl/top/row_cache_lane.v",
       "rtl/top/row_cache_plan.v",
       "rtl/top/row_cache_queue.v",
+      "rtl/top/row_cache_relate.v",
       "rtl/top/row_cache_step.v",
       "rtl/top/row_cache_subst.v",
       "rtl/top/row_fetch.v",

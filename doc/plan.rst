@@ -273,9 +273,10 @@ The top holds a queue of ``TEX_QUEUE`` requests for each lane and returns a
 credit (``tex_credit``) for each request that leaves the queue. The lane
 counts these credits, so a lane can never overflow its queue. Quads return to
 each lane in request order with ``tex_quad_valid``. Without a conflict and
-with an empty queue, ``tex_quad_valid`` reaches the lane's input port five
-cycles after ``tex_req_valid`` left its output port, and the lane registers
-at both ends make the texel latency eight cycles.
+with an empty queue, ``tex_quad_valid`` reaches the lane's input port six
+cycles after ``tex_req_valid`` left its output port. The lane's port register,
+which takes the formed request, and its input register, which takes the quad,
+make the texel latency eight cycles.
 
 A row that is not complete in its slot when a request part is arbitrated is
 served from its nearest complete neighbor, tried in the order ``r - 1``,
@@ -564,7 +565,7 @@ which can't hold a tap, are dropped. So no cell stands in the lane gaps or
 between banks back to back. A hard keep-out also covers each lane gap. In
 each bank pin channel the placement density is held to 40%, so that the
 267 pins that each bank brings out on M4 can be wired, and the crossbar's
-bank address registers still find room there.
+address select of each bank still finds room there.
 
 .. list-table::
    :header-rows: 1

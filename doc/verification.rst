@@ -471,6 +471,12 @@ busy (a load of about 14 on 15 cores). Each run's time swings by about a
 fifth with the load, so the total is close to the 40 s that the sign-off
 command allows.
 
+With the sixth pipeline cycle of the row-strip cache (Row-strip cache and
+crossbar, Pipeline) the eleven runs that existed then still pass, and the
+slowest lane in ``workload`` takes 30,892 busy cycles. The 33 cycles more
+come from the six credits, which leave no spare cycle for a split request or
+a bank conflict.
+
 The sign-off command's mutants, run on the same commits, caught 23 of 30
 mutants over all modules against a bar of 26, and 18 of 20 in control logic
 against a bar of 14 (22 and 17 before this testbench). The ``deep`` run

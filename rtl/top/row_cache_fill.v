@@ -20,6 +20,10 @@ module row_cache_fill #(
   output wire         urgent,
   input  wire         grant,
 
+  output wire         next_valid,
+  output wire [1:0]   next_rows,
+  output wire [10:0]  next_word_key,
+
   output reg  [31:0]  luma_pending,
   output reg  [15:0]  chroma_pending
 );
@@ -93,6 +97,18 @@ module row_cache_fill #(
     end
   end
 
+  // Name the word that the head will hold in the next cycle
+  // Each lane registers this next to its held tags and drops the tags of
+  // the word while the word waits at the head, so the compare starts from
+  // its own flip-flops.
+  wire [4:0] next_bank = (accept && write_index == head_index_next) ? new_bank : bank[head_index_next];
+  wire [7:0] next_addr = (accept && write_index == head_index_next) ? new_addr : addr[head_index_next];
+
+  assign next_valid    = (count_next != 2'd0);
+  assign next_rows     = next_bank[4] ? {1'b1, next_bank[0]} : {1'b0, next_bank[1]};
+  assign next_word_key = next_bank[4] ? {1'b0, next_addr[7:5], next_bank[2:1], next_addr[4:0]}
+                                      : {next_addr[7:4], next_bank[3:2], next_addr[3:0], next_bank[0]};
+
   // Count the cycles the head word has waited
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -105,19 +121,45 @@ module row_cache_fill #(
   end
 
   // Mark the slots that still have a word to write
-  integer index;
+  // The marks are worked out for the next cycle and registered, so that the
+  // residency checks of the lanes start from flip-flops. A word counts from
+  // the cycle after it is accepted until it is granted, as before.
+  wire       read_index_next  = grant ? ~read_index : read_index;
+  wire [1:0] stored           = count_next;
+  reg  [31:0] luma_pending_next;
+  reg  [15:0] chroma_pending_next;
+  reg         entry_plane;
+  reg  [4:0]  entry_slot;
+  integer     index;
 
   always @* begin
-    luma_pending   = 32'd0;
-    chroma_pending = 16'd0;
+    luma_pending_next   = 32'd0;
+    chroma_pending_next = 16'd0;
     for (index = 0; index < 2; index = index + 1) begin
-      if (count == 2'd2 || (count == 2'd1 && read_index == index[0])) begin
-        if (plane[index]) begin
-          chroma_pending[slot[index][3:0]] = 1'b1;
+      if (accept && write_index == index[0]) begin
+        entry_plane = fill_plane;
+        entry_slot  = fill_slot;
+      end else begin
+        entry_plane = plane[index];
+        entry_slot  = slot[index];
+      end
+      if (stored == 2'd2 || (stored == 2'd1 && read_index_next == index[0])) begin
+        if (entry_plane) begin
+          chroma_pending_next[entry_slot[3:0]] = 1'b1;
         end else begin
-          luma_pending[slot[index]] = 1'b1;
+          luma_pending_next[entry_slot] = 1'b1;
         end
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      luma_pending   <= 32'd0;
+      chroma_pending <= 16'd0;
+    end else begin
+      luma_pending   <= luma_pending_next;
+      chroma_pending <= chroma_pending_next;
     end
   end
 
