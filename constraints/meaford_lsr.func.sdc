@@ -100,9 +100,15 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# Scan ports, idle in functional operation, keep a nominal budget on core_clk
-set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 100 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 100 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan ports, idle in functional operation, keep a nominal budget on the
+# clock of their chain. The stitching shares the chains out by domain in name
+# order, so chains 0 to 13 are on core_clk, 14 on hclk and 15 on noc_clk.
+foreach {clock first last} {core_clk 0 13 hclk 14 14 noc_clk 15 15} {
+  set budget [at_mean_arrival $clock]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set_input_delay {*}$budget -max 100 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$budget -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$budget -max 100 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$budget -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}

@@ -99,7 +99,7 @@ Top level
      -
      - -644 to 644
    * - ``scan_in``, ``scan_out``
-     - ``core_clk``
+     - the clock of the chain
      - 0 to 100
      - 0 to 100
    * - ``tx*_afull``, resets
@@ -108,9 +108,11 @@ Top level
      -
 
 The scan ports are idle in functional operation. They keep a nominal
-100 ps budget on ``core_clk`` so that they stay timed without an exception.
-A chain that ends in ``noc_clk`` or ``hclk`` reaches ``scan_out`` through
-the crossing bound of its clock.
+100 ps budget on the clock of their chain so that they stay timed without an
+exception. At the top, chains 0 to 13 are on ``core_clk``, chain 14 on
+``hclk`` and chain 15 on ``noc_clk``, because the stitching shares the chains
+out by domain in the order of the clock names. A budget on another clock
+would make the chain's last flip-flop a crossing into ``scan_out``.
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries
 5 fF, at both levels and in both modes.
