@@ -682,6 +682,7 @@ module meaford_lsr #(
         .noc_rst_n        (noc_rst_noc_n),
         .core_rst_noc_n   (core_rst_noc_n),
         .noc_rst_core_n   (noc_rst_core_n),
+        .test_enable      (scan_en),
         .tok_valid        (tok_valid),
         .tok_ready        (tok_ready),
         .tok_data         (tok_data),

@@ -6,6 +6,7 @@ module row_fetch (
   input  wire         noc_rst_n,
   input  wire         core_rst_noc_n,
   input  wire         noc_rst_core_n,
+  input  wire         test_enable,
 
   // completion tokens
   input  wire         tok_valid,
@@ -59,6 +60,9 @@ module row_fetch (
   output wire [15:0]  ring_chroma_ok1
 );
 
+  // Fetcher state runs on a gated clock; the crossings stay on core_clk
+  wire gclk;
+
   // Take the committed configuration into registers; it is static within a frame
   reg [15:0] row_stride;
   reg [11:0] src_width;
@@ -66,7 +70,7 @@ module row_fetch (
   reg [5:0]  reserve;
   reg [3:0]  spec_ahead;
 
-  always @(posedge core_clk) begin
+  always @(posedge gclk) begin
     row_stride <= cfg_row_stride;
     src_width  <= cfg_src_width;
     src_height <= cfg_src_height;
@@ -181,12 +185,16 @@ module row_fetch (
   );
 
   // Token state
+  wire        token_active;
+  wire        table_active;
+  wire        issue_active;
+  wire        fill_active;
   wire [1:0]  running;
   wire [15:0] frame_tag;
   wire [47:0] tok_count;
 
   row_fetch_token u_token (
-    .clk         (core_clk),
+    .clk         (gclk),
     .rst_n       (core_rst_n),
     .link_rst_n  (core_link_n),
     .token_empty (token_empty),
@@ -195,14 +203,15 @@ module row_fetch (
     .frame_go    (frame_go),
     .running     (running),
     .frame_tag   (frame_tag),
-    .tok_count   (tok_count)
+    .tok_count   (tok_count),
+    .active      (token_active)
   );
 
   // Retire bound
   wire [23:0] bound;
 
   row_fetch_bound u_bound (
-    .clk           (core_clk),
+    .clk           (gclk),
     .rst_n         (core_rst_n),
     .frame_go      (frame_go),
     .reserve       (reserve),
@@ -232,7 +241,7 @@ module row_fetch (
   wire        job_pop;
 
   row_fetch_table u_table (
-    .clk              (core_clk),
+    .clk              (gclk),
     .rst_n            (core_rst_n),
     .abandon          (~noc_rst_core_n),
     .frame_go         (frame_go),
@@ -267,12 +276,13 @@ module row_fetch (
     .ring_chroma_row0 (ring_chroma_row0),
     .ring_chroma_row1 (ring_chroma_row1),
     .ring_chroma_ok0  (ring_chroma_ok0),
-    .ring_chroma_ok1  (ring_chroma_ok1)
+    .ring_chroma_ok1  (ring_chroma_ok1),
+    .active           (table_active)
   );
 
   // Request issue
   row_fetch_issue u_issue (
-    .clk           (core_clk),
+    .clk           (gclk),
     .rst_n         (core_link_n),
     .clear         (frame_go),
     .job_push      (job_push),
@@ -289,12 +299,13 @@ module row_fetch (
     .src_width     (src_width),
     .request_level (request_level),
     .request_push  (request_push),
-    .request_data  (request_in)
+    .request_data  (request_in),
+    .active        (issue_active)
   );
 
   // Read data and fill port
   row_fetch_fill u_fill (
-    .clk          (core_clk),
+    .clk          (gclk),
     .rst_n        (core_rst_n),
     .link_rst_n   (core_link_n),
     .frame_go     (frame_go),
@@ -319,7 +330,37 @@ module row_fetch (
     .fill_plane   (fill_plane),
     .fill_slot    (fill_slot),
     .fill_word    (fill_word),
-    .fill_data    (fill_data)
+    .fill_data    (fill_data),
+    .active       (fill_active)
+  );
+
+  // Gate the fetcher clock
+  // The clock stays open while a token, read beat, frame start or lane
+  // report arrives, while any unit holds work, and for SETTLE cycles after
+  // that, so that the retire bound and the table's candidates, which load
+  // every cycle, reach their final values before the clock stops.
+  localparam SETTLE = 4'd8;
+
+  wire events = ~core_link_n | frame_go | (|row_low_valid) | ~token_empty | ~data_empty;
+  wire busy   = token_active | table_active | issue_active | fill_active;
+
+  reg [3:0] settle;
+
+  always @(posedge core_clk) begin
+    if (events | busy) begin
+      settle <= SETTLE;
+    end else if (settle != 4'd0) begin
+      settle <= settle - 4'd1;
+    end
+  end
+
+  wire gate_enable = events | busy | (settle != 4'd0);
+
+  lsr_clock_gate u_gate (
+    .clk         (core_clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .gclk        (gclk)
   );
 
 endmodule

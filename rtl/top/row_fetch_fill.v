@@ -32,7 +32,8 @@ module row_fetch_fill (
   output wire         fill_plane,
   output wire [4:0]   fill_slot,
   output wire [6:0]   fill_word,
-  output wire [127:0] fill_data
+  output wire [127:0] fill_data,
+  output wire         active
 );
 
   // Head of the read data
@@ -184,6 +185,9 @@ module row_fetch_fill (
       end
     end
   end
+
+  // Report any word, row end or read still on its way
+  assign active = h_valid | o_valid | k_valid | done_valid | flush | (reads != 6'd0);
 
   assign fill_valid = {o_valid & o_stream[1], o_valid & ~o_stream[1]};
   assign fill_plane = o_stream[0];

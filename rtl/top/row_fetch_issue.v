@@ -23,7 +23,8 @@ module row_fetch_issue #(
 
   input  wire [REQUEST_LOG2:0] request_level,
   output wire                  request_push,
-  output wire [55:0]           request_data
+  output wire [55:0]           request_data,
+  output wire                  active
 );
 
   localparam JOB_HDR  = 2'd0;
@@ -70,6 +71,7 @@ module row_fetch_issue #(
   reg [11:0] row;
 
   assign job_pop = (state == IDLE) & job_ready & ~clear;
+  assign active  = job_ready | (state != IDLE);
 
   // Row address in words: products of two row bits, their sums, then the base
   reg [13:0] pair [0:5];

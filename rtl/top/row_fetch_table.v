@@ -44,7 +44,8 @@ module row_fetch_table #(
   output wire [191:0] ring_chroma_row0,
   output wire [191:0] ring_chroma_row1,
   output wire [15:0]  ring_chroma_ok0,
-  output wire [15:0]  ring_chroma_ok1
+  output wire [15:0]  ring_chroma_ok1,
+  output wire         active
 );
 
   // Slot states
@@ -473,6 +474,9 @@ module row_fetch_table #(
       assign ring_chroma_row1[12*i +: 12] = row_mem[48 + i];
     end
   endgenerate
+
+  // Report an operation in the stages or a stream that can take one
+  assign active = s1_valid | s2_valid | job_push | returned | (want != 4'd0);
 
   assign ring_luma_ok0   = ok_mem[31:0];
   assign ring_chroma_ok0 = ok_mem[47:32];

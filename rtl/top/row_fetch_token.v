@@ -11,7 +11,8 @@ module row_fetch_token (
   input  wire        frame_go,
   output reg  [1:0]  running,
   output wire [15:0] frame_tag,
-  output wire [47:0] tok_count
+  output wire [47:0] tok_count,
+  output wire        active
 );
 
   // Take one token per cycle, then count its rows
@@ -24,6 +25,7 @@ module row_fetch_token (
   reg [11:0] t_count;
 
   assign token_pop = ~token_empty & link_rst_n;
+  assign active    = r_valid | t_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin

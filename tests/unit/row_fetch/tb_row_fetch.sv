@@ -74,6 +74,7 @@ module tb_row_fetch;
     .noc_rst_n        (noc_rst_noc_n),
     .core_rst_noc_n   (core_rst_noc_n),
     .noc_rst_core_n   (noc_rst_core_n),
+    .test_enable      (1'b0),
     .tok_valid        (tok_valid),
     .tok_ready        (tok_ready),
     .tok_data         (tok_data),
