@@ -39,7 +39,9 @@ module row_cache #(
 
   integer slot;
 
-  wire gclk;
+  wire       gclk;
+  wire [3:0] lane_clk;
+  wire [3:0] region_clk;
 
   // Copy the ring state next to the planners
   reg  [31:0]     luma_ok;
@@ -138,7 +140,7 @@ module row_cache #(
         .PIXELS    (PIXELS),
         .TEX_QUEUE (TEX_QUEUE)
       ) u_lane (
-        .clk                 (gclk),
+        .clk                 (lane_clk[lane]),
         .rst_n               (rst_n),
         .req_valid           (req_valid[lane]),
         .req_luma_x          (req_luma_x[lane*PIXELS*11 +: PIXELS*11]),
@@ -229,15 +231,17 @@ module row_cache #(
 
   reg [127:0] write_data [0:3];
 
-  integer region;
+  genvar region;
 
-  always @(posedge gclk) begin
-    for (region = 0; region < 4; region = region + 1) begin
-      if (fill_head_valid && fill_region == region[1:0]) begin
-        write_data[region] <= fill_head_data;
+  generate
+    for (region = 0; region < 4; region = region + 1) begin : g_write
+      always @(posedge region_clk[region]) begin
+        if (fill_head_valid && fill_region == region) begin
+          write_data[region] <= fill_head_data;
+        end
       end
     end
-  end
+  endgenerate
 
   // Bank ports
   wire [24*32-1:0] read_data;
@@ -263,7 +267,7 @@ module row_cache #(
       end
 
       row_cache_bank u_bank (
-        .clk        (gclk),
+        .clk        (region_clk[REGION]),
         .rst_n      (rst_n),
         .lane_grant (lane_grant),
         .lane_addr  (lane_addr),
@@ -286,7 +290,7 @@ module row_cache #(
         .PIXELS (PIXELS),
         .LANE   (lane)
       ) u_return (
-        .clk         (gclk),
+        .clk         (lane_clk[lane]),
         .rst_n       (rst_n),
         .grant       (grant[lane]),
         .last        (last[lane]),
@@ -312,11 +316,36 @@ module row_cache #(
   wire active      = (|req_valid) | (|busy) | (|return_busy) | (|bank_busy) | (|req_credit)
                    | fill_valid | fill_head_valid | subst_busy | ring_change;
 
+  wire gate_enable = active | ~rst_n;
+
+  // Gate each lane's request and return side, each region's banks and the
+  // shared units apart, with one enable
+  // The gates are placed among their own registers, so that no gated tree
+  // spans the whole array, and each is reached at the same time.
   lsr_clock_gate u_gate (
     .clk         (clk),
-    .enable      (active | ~rst_n),
+    .enable      (gate_enable),
     .test_enable (1'b0),
     .gclk        (gclk)
   );
+
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane_gate
+      lsr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (1'b0),
+        .gclk        (lane_clk[lane])
+      );
+    end
+    for (region = 0; region < 4; region = region + 1) begin : g_region_gate
+      lsr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (1'b0),
+        .gclk        (region_clk[region])
+      );
+    end
+  endgenerate
 
 endmodule
