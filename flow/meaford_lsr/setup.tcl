@@ -80,17 +80,19 @@ foreach vt {R L SL} {
 # Timing corners from the clock tree on: setup binds at SS, hold at both
 set corners {ss ff}
 
-# Clock tree: LVT buffers and gates, which keep the insertion of a tree
-# across the die under the specification's 650 ps where RVT ones reach it.
-# Each bank gets a buffer of its own for its 25 fF clock pin.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set bank_clock_buffer BUFx12f_ASAP7_75t_L
-set clock_gate ICGx2_ASAP7_75t_L
+# Clock tree: SLVT buffers and gates. With LVT ones the latest sinks of a
+# tree across the die land about 35 ps later, over the specification's
+# 650 ps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate ICGx2_ASAP7_75t_SL
 
 # Skew within the level under the specification's 60 ps, and hold kept
-# with a margin for the fast corner
+# with a margin for the fast corner. Leaf clusters of 25 um gave the
+# narrowest spread of the top's sinks, against 18 um, 35 um and the
+# builder's own choice.
 set clock_skew 40
+set clock_cluster_diameter 25
 set hold_margin 10
 
 # The links: each forwarded clock port and the ports timed against it
