@@ -21,7 +21,7 @@ proc hook_top_extraction_options {} {
   return {-allow_connection_faults}
 }
 
-# Even out the top's tree once the banks' own buffers are in it
+# Even out the top's tree once it is built
 proc hook_top_even_clock_tree {} {
   repair_clock_tree -no_timing -max_skew $::clock_skew
 }
