@@ -340,12 +340,30 @@ Collisions
 Clock gating and reset
 ----------------------
 
-The datapath, the banks and the ring copy are behind one ``lsr_clock_gate``. It
-opens while any lane sends a request or has one queued, a part is in flight, a
-bank is accessed, a quad or credit pulse is out, a fill word is offered or
-buffered, the substitution engine works, a ring ok bit changes, or ``rst_n`` is
-low. A bank is enabled only in a cycle in which it is read or written. The
-gate's test enable is tied low here, and scan insertion connects it.
+The datapath, the banks and the ring copy are behind nine instances of
+``lsr_clock_gate`` with one enable. It opens while any lane sends a request or
+has one queued, a part is in flight, a bank is accessed, a quad or credit
+pulse is out, a fill word is offered or buffered, the substitution engine
+works, a ring ok bit changes, or ``rst_n`` is low. A bank is enabled only in a
+cycle in which it is read or written. The gates' test enables are tied low
+here, and scan insertion connects them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+   * - ``u_gate``
+     - fill buffer, substitution engine, bank arbiter, ring copy
+   * - ``g_lane_gate[k].u_gate``
+     - request side ``g_lane[k]`` and quad return ``g_return[k]`` of lane k
+   * - ``g_region_gate[r].u_gate``
+     - the six banks of region r (``g_bank``) and the region's write data
+       register
+
+The gates are split so that the layout can place each among its own
+registers. One gate for the whole eye would drive a tree across the whole
+array.
 
 ``rst_n`` clears every queue, the head and part state, the held tags, the fill
 buffer, the substitution engine and the priority order, and holds

@@ -11,8 +11,8 @@ fill port.
 The protocol state is kept in core_clk. The noc_clk side holds the token
 port, the AXI4 address register, the count of outstanding bursts and the
 descriptors of those bursts. The fetcher takes the committed configuration
-into its own core_clk registers, one cycle after the configuration changes,
-which is before the first allocation of a frame. Three asynchronous FIFOs with Gray pointers
+into its own core_clk registers while its clock gate is open, and at the
+latest with ``frame_go``, which is before the first allocation of a frame. Three asynchronous FIFOs with Gray pointers
 (``lsr_async_fifo``) connect the two sides.
 
 .. list-table::
@@ -291,6 +291,47 @@ Collisions
        issued before it have returned; nothing is allocated meanwhile
    * - a lane report that would lower the bound
      - the bound keeps its value
+
+Clock gate
+----------
+
+Every core_clk register of the fetcher, except those of the three FIFOs, is
+behind one ``lsr_clock_gate`` (``u_fetch.u_gate``). The FIFOs' core side,
+with its pointer synchronizers, stays on the free clock, so that a token or
+a read beat that arrives while the gate is closed is seen at once. The noc
+side has no gate of its own. The gate is open in every cycle in which one of
+the following holds, and for eight cycles after the last such cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Holds the gate open
+   * - crossings
+     - a token or read beat waits in its FIFO, or either synchronized
+       reset of the fetcher's core side is asserted
+   * - frame and lanes
+     - ``frame_go``, or any ``row_low_valid``
+   * - token state
+     - a token in its two registers
+   * - table
+     - an operation in stage 1 or 2, a job or a credit on its way to the
+       issue engine, or a stream that can be picked
+   * - issue engine
+     - a queued job, or a state other than idle
+   * - read data
+     - a beat in the head, output or skid register, a row end on its way to
+       the table, a flush, or a read that has been pushed and not yet
+       returned
+
+The eight cycles cover the retire bound (five register stages from a lane's
+report to the bound) and the table's stage 0, which load every cycle and
+must reach the values of their last inputs before the clock stops. With no
+input changing after that, a cycle with the gate open would change no
+register, so the gate never alters what the fetcher does. The committed
+configuration registers are behind the gate too, and take the new set at the
+latest in the ``frame_go`` cycle, ahead of the frame's first allocation.
+``scan_en`` drives the gate's test enable.
 
 Resets
 ------
