@@ -235,16 +235,18 @@ module meaford_lsr #(
     always @(posedge core_clk) begin
         if (!core_rst_core_n) begin
             ctl_frame_go <= 8'd0;
-            ctl_src_width <= 96'd0;
-            ctl_src_height <= 96'd0;
-            ctl_out_rows <= 96'd0;
         end else begin
             ctl_frame_go <= {8{frame_go}};
-            if (frame_go) begin
-                ctl_src_width <= {8{cfg_src_width}};
-                ctl_src_height <= {8{cfg_src_height}};
-                ctl_out_rows <= {8{cfg_out_rows}};
-            end
+        end
+    end
+
+    // The reset is folded into the load, so that synthesis gates the clock
+    // of these registers, which load once a frame
+    always @(posedge core_clk) begin
+        if (!core_rst_core_n | frame_go) begin
+            ctl_src_width <= core_rst_core_n ? {8{cfg_src_width}} : 96'd0;
+            ctl_src_height <= core_rst_core_n ? {8{cfg_src_height}} : 96'd0;
+            ctl_out_rows <= core_rst_core_n ? {8{cfg_out_rows}} : 96'd0;
         end
     end
 

@@ -39,11 +39,10 @@ module pose_receive (
     end
 
     // Take the sample
+    // The reset is folded into the load, so that synthesis gates the clock
     always @(posedge clk) begin
-        if (!core_rst_core_n) begin
-            pose <= 128'd0;
-        end else if (take) begin
-            pose <= xfer_data;
+        if (!core_rst_core_n | take) begin
+            pose <= core_rst_core_n ? xfer_data : 128'd0;
         end
     end
 
