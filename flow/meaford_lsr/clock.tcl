@@ -18,7 +18,7 @@ flow_note [format "lane clock insertion from its timing view: %.1f to %.1f ps" \
 # every gate near one arrival
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *u_gate?u_icg [$inst getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *?u_icg [$inst getName]]} {
     continue
   }
   set x 0.0

@@ -240,13 +240,26 @@ module meaford_lsr #(
         end
     end
 
-    // The reset is folded into the load, so that synthesis gates the clock
-    // of these registers, which load once a frame
-    always @(posedge core_clk) begin
-        if (!core_rst_core_n | frame_go) begin
-            ctl_src_width <= core_rst_core_n ? {8{cfg_src_width}} : 96'd0;
-            ctl_src_height <= core_rst_core_n ? {8{cfg_src_height}} : 96'd0;
-            ctl_out_rows <= core_rst_core_n ? {8{cfg_out_rows}} : 96'd0;
+    // Gate the frame geometry's clock between frame starts
+    // Synthesis gates no register whose reset comes ahead of its load.
+    wire geometry_clk;
+
+    lsr_clock_gate u_geometry_gate (
+        .clk         (core_clk),
+        .enable      (frame_go | ~core_rst_core_n),
+        .test_enable (1'b0),
+        .gclk        (geometry_clk)
+    );
+
+    always @(posedge geometry_clk) begin
+        if (!core_rst_core_n) begin
+            ctl_src_width <= 96'd0;
+            ctl_src_height <= 96'd0;
+            ctl_out_rows <= 96'd0;
+        end else if (frame_go) begin
+            ctl_src_width <= {8{cfg_src_width}};
+            ctl_src_height <= {8{cfg_src_height}};
+            ctl_out_rows <= {8{cfg_out_rows}};
         end
     end
 

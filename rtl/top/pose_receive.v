@@ -38,11 +38,23 @@ module pose_receive (
         end
     end
 
+    // Gate the sample's clock between takes
+    // Synthesis gates no register whose reset comes ahead of its load.
+    wire sample_clk;
+
+    lsr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take | ~core_rst_core_n),
+        .test_enable (1'b0),
+        .gclk        (sample_clk)
+    );
+
     // Take the sample
-    // The reset is folded into the load, so that synthesis gates the clock
-    always @(posedge clk) begin
-        if (!core_rst_core_n | take) begin
-            pose <= core_rst_core_n ? xfer_data : 128'd0;
+    always @(posedge sample_clk) begin
+        if (!core_rst_core_n) begin
+            pose <= 128'd0;
+        end else if (take) begin
+            pose <= xfer_data;
         end
     end
 

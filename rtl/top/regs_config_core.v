@@ -117,22 +117,45 @@ module regs_config_core (
         end
     end
 
-    // The reset is folded into the load, so that synthesis gates the clock
-    // of the set, which loads once a take
-    always @(posedge clk) begin
-        if (!core_rst_core_n | capture) begin
-            cfg_src_width <= core_rst_core_n ? hold_src_width : 12'd0;
-            cfg_src_height <= core_rst_core_n ? hold_src_height : 12'd0;
-            cfg_out_rows <= core_rst_core_n ? hold_out_rows : 12'd0;
-            cfg_row_stride <= core_rst_core_n ? hold_row_stride : 16'd0;
-            cfg_vblank <= core_rst_core_n ? hold_vblank : 20'd0;
-            cfg_luma_base0 <= core_rst_core_n ? hold_luma_base0 : 40'd0;
-            cfg_chroma_base0 <= core_rst_core_n ? hold_chroma_base0 : 40'd0;
-            cfg_luma_base1 <= core_rst_core_n ? hold_luma_base1 : 40'd0;
-            cfg_chroma_base1 <= core_rst_core_n ? hold_chroma_base1 : 40'd0;
-            cfg_eye_offset <= core_rst_core_n ? hold_eye_offset : 32'd0;
-            cfg_reserve <= core_rst_core_n ? hold_reserve : 6'd0;
-            cfg_spec_ahead <= core_rst_core_n ? hold_spec_ahead : 4'd0;
+    // Gate the set's clock between takes
+    // Synthesis gates no register whose reset comes ahead of its load, so
+    // the set, which loads once a take, has a gate of its own.
+    wire set_clk;
+
+    lsr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (capture | ~core_rst_core_n),
+        .test_enable (1'b0),
+        .gclk        (set_clk)
+    );
+
+    always @(posedge set_clk) begin
+        if (!core_rst_core_n) begin
+            cfg_src_width <= 12'd0;
+            cfg_src_height <= 12'd0;
+            cfg_out_rows <= 12'd0;
+            cfg_row_stride <= 16'd0;
+            cfg_vblank <= 20'd0;
+            cfg_luma_base0 <= 40'd0;
+            cfg_chroma_base0 <= 40'd0;
+            cfg_luma_base1 <= 40'd0;
+            cfg_chroma_base1 <= 40'd0;
+            cfg_eye_offset <= 32'd0;
+            cfg_reserve <= 6'd0;
+            cfg_spec_ahead <= 4'd0;
+        end else if (capture) begin
+            cfg_src_width <= hold_src_width;
+            cfg_src_height <= hold_src_height;
+            cfg_out_rows <= hold_out_rows;
+            cfg_row_stride <= hold_row_stride;
+            cfg_vblank <= hold_vblank;
+            cfg_luma_base0 <= hold_luma_base0;
+            cfg_chroma_base0 <= hold_chroma_base0;
+            cfg_luma_base1 <= hold_luma_base1;
+            cfg_chroma_base1 <= hold_chroma_base1;
+            cfg_eye_offset <= hold_eye_offset;
+            cfg_reserve <= hold_reserve;
+            cfg_spec_ahead <= hold_spec_ahead;
         end
     end
 

@@ -37,10 +37,11 @@ module regs_status_core (
     assign new_repeat = |repeat_inc;
 
     // Count row repeats
-    // The reset is folded into the load, so that synthesis gates the clock
     always @(posedge clk) begin
-        if (!core_rst_core_n | new_repeat) begin
-            repeats <= core_rst_core_n ? repeats + {31'd0, repeat_inc[0]} + {31'd0, repeat_inc[1]} : 32'd0;
+        if (!core_rst_core_n) begin
+            repeats <= 32'd0;
+        end else begin
+            repeats <= repeats + {31'd0, repeat_inc[0]} + {31'd0, repeat_inc[1]};
         end
     end
 
