@@ -91,7 +91,7 @@ set clock_gate ICGx2_ASAP7_75t_SL
 # with a margin for the fast corner. Leaf clusters of 25 um gave the
 # narrowest spread of the top's sinks, against 18 um, 35 um and the
 # builder's own choice.
-set clock_skew 40
+set clock_skew 30
 set clock_cluster_diameter 25
 set hold_margin 10
 
