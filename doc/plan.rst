@@ -600,22 +600,6 @@ of its net. The sign-off configuration lists three feed points on the strap
 under each bump, 6 um apart, and each bank counts 3 mW in the drop analysis,
 of which the top may lose 2% of the supply.
 
-The top's clock tree is built without skew on purpose, with LVT buffers,
-and every clock gate is swapped for the LVT gate of twice the drive,
-because most registers sit behind two levels of gates and the tree spans
-the die. The tree builder reads the lane's clock insertion from the
-lane's timing view (about 280 to 335 ps at SS, by the slew at its pin) and
-taps each lane's clock pin that much earlier than the top's registers, so
-that the lanes' registers land with the top's. The banks are taken off
-their clock nets while the tree is built, since the builder would clock
-them on a tree of their own well ahead of the registers. Each bank then
-gets a buffer of its own at its clock pin, fed from the level above the
-nearest register leaf of its own gate's tree, so that its 25 fF pin slows
-no leaf. The tree is evened out once more with these buffers in it. The
-link nets between each lane and its ports are kept out of timing repair,
-since a buffer on a data wire and none on its clock would move the data
-edge against the forwarded clock.
-
 Scan flip-flops are swapped in right after the floorplan at both levels.
 ASAP7's scan flip-flop (SDFH) has only an inverted output, as does the
 DFFHQN that it replaces, so a chain inverts at every stage. The chains are to
@@ -625,3 +609,97 @@ none yet.
 At P = 2 the trial netlist gave lanes of 99.792 x 86.4 um, and the
 floorplan then kept the die 850 um wide at 2.92:1. The die now takes its
 width from the aspect ratio, so the outline is 3.4:1 for any lane height.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+``core_clk`` enters at its north pin near the middle of the die, and one
+tree reaches every sink of the top from there: the lanes' clock pins, the
+23 clock gates of the RTL, and the registers that no gate of the RTL
+drives. The gates that synthesis infers hang below these. Before the tree is
+built, each gate of the RTL is placed at the centre of the registers and
+banks that it drives, so that its own tree stays local. The tree builder
+balances the branches behind the gates against the rest of the tree, and it
+taps each lane's clock pin earlier than the top's registers by the lane's
+own insertion, which it reads from the lane's timing view (264.7 to 322.5 ps
+at SS, by the slew at the pin). The banks stay on their region gate's net
+and are balanced with the registers around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Drives
+     - Registers
+   * - ``u_fetch.u_gate``
+     - the fetcher's core side
+     - 3,413
+   * - ``u_pose.u_setup.u_gate``
+     - the tile setup datapath
+     - 582
+   * - ``u_pose.u_receive.u_gate``
+     - the core's pose sample
+     - 128
+   * - ``u_regs.u_config.u_gate``
+     - the committed set in core_clk
+     - 254
+   * - ``u_geometry_gate``
+     - the lanes' frame geometry registers
+     - 288
+   * - ``u_cacheN.u_gate``
+     - fill buffer, substitution, arbiter and ring copy of eye N
+     - 1,029
+   * - ``u_cacheN.g_lane_gate[k].u_gate``
+     - request and return side of one lane
+     - 1,017
+   * - ``u_cacheN.g_region_gate[r].u_gate``
+     - the six banks of one region and their write data
+     - 242 and 6 banks
+   * - none
+     - crossings, status, frame control, tile answers and other lane port
+       registers
+     - 2,626
+
+The counts include the registers behind the gates that synthesis infers
+below each gate. The tree uses SLVT buffers (BUFx4 to BUFx12f) and every
+clock gate is swapped for the SLVT gate of twice the drive. Clock wires are
+priced on M5, the leaf clusters span at most 25 um, and the builder sees the
+data paths but puts no skew in on purpose. Once built, every buffer and
+gate of the tree is kept out of repair, so that neither timing repair nor
+the SLVT cap changes it.
+
+The insertion budget follows from the lanes. The root tree reaches the
+clock pin of an end lane, about 580 um of wire from the ``core_clk`` pin,
+in about 290 ps at SS, and the lane's own tree adds 265 to 323 ps. So the
+lanes' registers cannot land much before 580 ps, and the top's registers
+are aimed at the same arrival. The window from 580 ps to the insertion cap
+of 650 ps is wider than the 60 ps that the skew within the top allows, and
+the lanes then stay well within 120 ps of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path (SS, late)
+     - Budget
+   * - ``core_clk`` pin to a gate of the RTL or a lane pin
+     - 290 to 470 ps
+   * - Gate, its local tree, an inferred gate and the leaf
+     - 150 to 320 ps
+   * - Every register and bank of the top
+     - 590 to 650 ps, within 60 ps
+   * - Lane registers (pin and the lane's own tree)
+     - 560 to 650 ps, within 120 ps of the top
+
+The gates also set the idle power of the tree. With every gate closed, only
+the root tree, the lanes' taps and the ungated registers' leaves toggle.
+The gates of the RTL stand amid their sinks rather than at the root,
+because a gate at the root would put its whole tree behind the gate's own
+delay and a trunk across the array, over the insertion cap. The root tree
+to the gates is shared with the lanes' taps, which run in idle anyway.
+
+The link nets between each lane and its ports are kept out of timing
+repair, since a buffer on a data wire and none on its clock moves the data
+edge against the forwarded clock. Hold repair once put a BUFx6f on each of
+the 128 data and valid nets at the top and none on the clocks, which put
+the data 108 to 157 ps late at SS in flat timing, while the lane alone was
+within 20 ps.

@@ -237,6 +237,27 @@ that lane's ``tile_rsp_valid``. ``ctl_lane_x0`` is the constant
 outputs go to the units without a register in the top. Lanes 0 to 3 use
 ``u_cache0`` and lanes 4 to 7 use ``u_cache1``.
 
+Three groups of core_clk registers load rarely and have a reset, which
+keeps synthesis from gating them, so each has an ``lsr_clock_gate`` of its
+own. The gate is open while the group loads and while the core reset is
+asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open with
+   * - ``u_geometry_gate``
+     - ``ctl_src_width``, ``ctl_src_height``, ``ctl_out_rows`` of every lane
+     - ``frame_go``
+   * - ``u_regs.u_config.u_gate``
+     - the committed set in core_clk
+     - the take of a held set
+   * - ``u_pose.u_receive.u_gate``
+     - the core's pose sample
+     - the take of a sample
+
 The RTL connects only the lane chains that need no top flip-flop, and ties
 ``scan_out`` to 0. The scan flow stitches the top's own flip-flops and the
 remaining lane chain ends into the 16 top chains after placement.
