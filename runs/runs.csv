@@ -31,3 +31,6 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 09,lsr_lane,final (routed and extracted),commit 8383f3c,24571,5396,73.6,15.7,0.0,8.9,0,0,10.4,3.4,09_lane_first_pass.rst
 12,lsr_lane,final (CI),commit 541816d,,,,0.0,0.0,8.9,0,0,,,12_ci_full_flow.rst
 12,meaford_lsr,final (CI),commit 541816d,132592,,55.7,-677.8,-690396,-5.8,0,0,,40.9,12_ci_full_flow.rst
+13,meaford_lsr,cts (trial before the three new gates),commit bd47f5c,117963,,55.3,-270.3,-49096.4,-8.0,,,20.2,2.8,13_top_clock_tree.rst
+13,meaford_lsr,cts,commit 3084079,123931,148110,55.5,-1004.9,-541291.7,-6.6,,,22.7,5.5,13_top_clock_tree.rst
+13,meaford_lsr,final (routed and extracted),commit 3084079,127543,148419,55.6,-1055.3,-895200.4,-6.3,0,0,22.0,38.9,13_top_clock_tree.rst
