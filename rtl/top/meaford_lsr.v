@@ -235,16 +235,31 @@ module meaford_lsr #(
     always @(posedge core_clk) begin
         if (!core_rst_core_n) begin
             ctl_frame_go <= 8'd0;
+        end else begin
+            ctl_frame_go <= {8{frame_go}};
+        end
+    end
+
+    // Gate the frame geometry's clock between frame starts
+    // Synthesis gates no register whose reset comes ahead of its load.
+    wire geometry_clk;
+
+    lsr_clock_gate u_geometry_gate (
+        .clk         (core_clk),
+        .enable      (frame_go | ~core_rst_core_n),
+        .test_enable (1'b0),
+        .gclk        (geometry_clk)
+    );
+
+    always @(posedge geometry_clk) begin
+        if (!core_rst_core_n) begin
             ctl_src_width <= 96'd0;
             ctl_src_height <= 96'd0;
             ctl_out_rows <= 96'd0;
-        end else begin
-            ctl_frame_go <= {8{frame_go}};
-            if (frame_go) begin
-                ctl_src_width <= {8{cfg_src_width}};
-                ctl_src_height <= {8{cfg_src_height}};
-                ctl_out_rows <= {8{cfg_out_rows}};
-            end
+        end else if (frame_go) begin
+            ctl_src_width <= {8{cfg_src_width}};
+            ctl_src_height <= {8{cfg_src_height}};
+            ctl_out_rows <= {8{cfg_out_rows}};
         end
     end
 
@@ -682,6 +697,7 @@ module meaford_lsr #(
         .noc_rst_n        (noc_rst_noc_n),
         .core_rst_noc_n   (core_rst_noc_n),
         .noc_rst_core_n   (noc_rst_core_n),
+        .test_enable      (scan_en),
         .tok_valid        (tok_valid),
         .tok_ready        (tok_ready),
         .tok_data         (tok_data),

@@ -38,8 +38,19 @@ module pose_receive (
         end
     end
 
+    // Gate the sample's clock between takes
+    // Synthesis gates no register whose reset comes ahead of its load.
+    wire sample_clk;
+
+    lsr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take | ~core_rst_core_n),
+        .test_enable (1'b0),
+        .gclk        (sample_clk)
+    );
+
     // Take the sample
-    always @(posedge clk) begin
+    always @(posedge sample_clk) begin
         if (!core_rst_core_n) begin
             pose <= 128'd0;
         end else if (take) begin

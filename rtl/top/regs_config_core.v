@@ -117,7 +117,19 @@ module regs_config_core (
         end
     end
 
-    always @(posedge clk) begin
+    // Gate the set's clock between takes
+    // Synthesis gates no register whose reset comes ahead of its load, so
+    // the set, which loads once a take, has a gate of its own.
+    wire set_clk;
+
+    lsr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (capture | ~core_rst_core_n),
+        .test_enable (1'b0),
+        .gclk        (set_clk)
+    );
+
+    always @(posedge set_clk) begin
         if (!core_rst_core_n) begin
             cfg_src_width <= 12'd0;
             cfg_src_height <= 12'd0;
