@@ -31,3 +31,9 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 09,lsr_lane,final (routed and extracted),commit 8383f3c,24571,5396,73.6,15.7,0.0,8.9,0,0,10.4,3.4,09_lane_first_pass.rst
 12,lsr_lane,final (CI),commit 541816d,,,,0.0,0.0,8.9,0,0,,,12_ci_full_flow.rst
 12,meaford_lsr,final (CI),commit 541816d,132592,,55.7,-677.8,-690396,-5.8,0,0,,40.9,12_ci_full_flow.rst
+13a,meaford_lsr,place,commit 60669e9,121450,148335,55.5,-203.0,-16302,,,,18.5,4.2,13_planner_second_pass.rst
+13b,meaford_lsr,place,60669e9 with the residency row bits a cycle early,129271,149104,55.8,-264.6,-121970,,,,18.7,6.6,13_planner_second_pass.rst
+13c,meaford_lsr,place,60669e9 with the fill entry compares a cycle early,126317,148860,55.7,-167.0,-27150,,,,15.0,5.4,13_planner_second_pass.rst
+13d,meaford_lsr,place,60669e9 with fill entries in the lanes and bottom row selects,126134,148898,55.8,-229.9,-61481,,,,17.6,6.9,13_planner_second_pass.rst
+13e,meaford_lsr,place,60669e9 with a part address register,122443,148623,55.7,-177.7,-28335,,,,15.6,4.5,13_planner_second_pass.rst
+13f,meaford_lsr,place,60669e9 with the changes of 13d and 13e,126302,149070,55.8,-270.6,-65283,,,,17.4,5.5,13_planner_second_pass.rst
