@@ -34,3 +34,9 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 13,meaford_lsr,cts (trial before the three new gates),commit bd47f5c,117963,,55.3,-270.3,-49096.4,-8.0,,,20.2,2.8,13_top_clock_tree.rst
 13,meaford_lsr,cts,commit 3084079,123931,148110,55.5,-1004.9,-541291.7,-6.6,,,22.7,5.5,13_top_clock_tree.rst
 13,meaford_lsr,final (routed and extracted),commit 3084079,127543,148419,55.6,-1055.3,-895200.4,-6.3,0,0,22.0,38.9,13_top_clock_tree.rst
+14a,meaford_lsr,place,commit 60669e9,121450,148335,55.5,-203.0,-16302,,,,18.5,4.2,14_planner_second_pass.rst
+14b,meaford_lsr,place,60669e9 with the residency row bits a cycle early,129271,149104,55.8,-264.6,-121970,,,,18.7,6.6,14_planner_second_pass.rst
+14c,meaford_lsr,place,60669e9 with the fill entry compares a cycle early,126317,148860,55.7,-167.0,-27150,,,,15.0,5.4,14_planner_second_pass.rst
+14d,meaford_lsr,place,60669e9 with fill entries in the lanes and bottom row selects,126134,148898,55.8,-229.9,-61481,,,,17.6,6.9,14_planner_second_pass.rst
+14e,meaford_lsr,place,60669e9 with a part address register,122443,148623,55.7,-177.7,-28335,,,,15.6,4.5,14_planner_second_pass.rst
+14f,meaford_lsr,place,60669e9 with the changes of 13d and 13e,126302,149070,55.8,-270.6,-65283,,,,17.4,5.5,14_planner_second_pass.rst
