@@ -113,6 +113,42 @@ scheme = "qualified"
 from = ["u_regs.u_status_core.xfer_running", "u_regs.u_status_core.xfer_repeat", "u_regs.u_status_core.xfer_repeats", "u_regs.u_status_core.xfer_frame_done", "u_regs.u_status_core.xfer_frames", "u_regs.u_status_core.xfer_busy"]
 reason = "the status words, taken in hclk when the synchronized request toggles"
 
+# Ports whose value or use the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every AHB-Lite transfer answers OKAY without an error response (Top level, AHB-Lite port)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "every read starts on a 16-byte boundary, the width of a beat"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "a burst has at most 16 beats (ARLEN 15), so the high bits of ARLEN stay 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]", "axi_arburst[0]", "axi_arburst[1]"]
+reason = "every read is an INCR burst of 16-byte beats (ARSIZE 4, ARBURST 1)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "registers are written whole whatever HSIZE says, the byte offset is ignored, and HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY (Top level, AHB-Lite port)"
+
+[[allow]]
+what = "unread_input"
+names = ["tok_data[12]", "tok_data[13]", "tok_data[14]", "tok_data[15]", "tok_data[16]", "tok_data[17]", "tok_data[18]", "tok_data[19]", "tok_data[30]", "tok_data[31]"]
+reason = "bits 19:12 and 31:30 of a completion token are reserved and 0 (interface, Completion tokens)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "a read beat fails its row on SLVERR or DECERR, which bit 1 tells apart from OKAY; EXOKAY never answers a normal read"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
