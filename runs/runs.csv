@@ -39,4 +39,5 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 14c,meaford_lsr,place,60669e9 with the fill entry compares a cycle early,126317,148860,55.7,-167.0,-27150,,,,15.0,5.4,14_planner_second_pass.rst
 14d,meaford_lsr,place,60669e9 with fill entries in the lanes and bottom row selects,126134,148898,55.8,-229.9,-61481,,,,17.6,6.9,14_planner_second_pass.rst
 14e,meaford_lsr,place,60669e9 with a part address register,122443,148623,55.7,-177.7,-28335,,,,15.6,4.5,14_planner_second_pass.rst
-14f,meaford_lsr,place,60669e9 with the changes of 13d and 13e,126302,149070,55.8,-270.6,-65283,,,,17.4,5.5,14_planner_second_pass.rst
+14f,meaford_lsr,place,60669e9 with the changes of 14d and 14e,126302,149070,55.8,-270.6,-65283,,,,17.4,5.5,14_planner_second_pass.rst
+15,meaford_lsr,final (rebuilt to GDS; whole sign-off stopped by memory),commit 02c891b,132592,148762,55.7,-677.8,-690395.5,-5.8,0,0,18.5,,15_top_partial_signoff.rst
