@@ -277,11 +277,24 @@ module lsr_tb_memory (
     bursts_after_mark++;
   endtask
 
+  // Note when the first noc reset has acted
+  // A pin that is already low at power-up sets the synchronized reset only
+  // at the first noc_clk edge, and the ports close at the second. Until then
+  // the fetcher's noc side holds its power-up state, so the read address
+  // channel is neither served nor judged.
+  int reset_run = 0;
+  bit reset_acted = 0;
+
+  always @(posedge noc_clk) begin
+    reset_run = noc_rst_n ? 0 : reset_run + 1;
+    if (reset_run >= 2) reset_acted = 1;
+  end
+
   // Accept read addresses
   always @(negedge noc_clk) begin
     logic ready;
     cycle++;
-    if (!noc_rst_n) begin
+    if (!noc_rst_n || !reset_acted) begin
       ar_waiting = 0;
       axi_arready = 1'b0;
     end else begin
