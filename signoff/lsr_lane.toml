@@ -101,7 +101,7 @@ reason = "OUT_ROWS is a multiple of 32, so the lane counts slices from bit 5 up"
 [[allow]]
 what = "unread_input"
 names = ["ctl_src_width[11]"]
-reason = "the lane uses only bits 10:0 of SRC_WIDTH - 2 and of half the width less one, because its largest column is 2,046, and the low bits of a difference do not depend on bit 11"
+reason = "the clamp limits keep bits 10:0 of SRC_WIDTH - 2 and bits 9:0 of SRC_WIDTH/2 - 2, which hold the largest columns of 2,046 and 1,022, and the low bits of a difference do not depend on higher bits of its operands"
 
 [[allow]]
 what = "unread_input"
