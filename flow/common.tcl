@@ -476,7 +476,9 @@ proc share_link_leaf {links} {
   if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
     error "link: the leaf of [lindex $cells 0 0] is not driven by a buffer"
   }
-  set buffer [odb::dbInst_create $block [$driver getMaster] link_clock_leaf]
+  # Name the cell and its net apart, because a netlist reader takes one
+  # name for both as a clash
+  set buffer [odb::dbInst_create $block [$driver getMaster] link_clock_buffer]
   set net [odb::dbNet_create $block link_clock_leaf]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$driver findITerm A] getNet]
