@@ -31,3 +31,4 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 09,lsr_lane,final (routed and extracted),commit 8383f3c,24571,5396,73.6,15.7,0.0,8.9,0,0,10.4,3.4,09_lane_first_pass.rst
 12,lsr_lane,final (CI),commit 541816d,,,,0.0,0.0,8.9,0,0,,,12_ci_full_flow.rst
 12,meaford_lsr,final (CI),commit 541816d,132592,,55.7,-677.8,-690396,-5.8,0,0,,40.9,12_ci_full_flow.rst
+13,lsr_lane,final (rebuilt) and whole sign-off,commit 61713b8,24526,5397,73.6,15.7,0.0,8.9,0,0,9.7,3.6,13_lane_signoff.rst
