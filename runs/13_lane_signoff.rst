@@ -91,6 +91,13 @@ Verdicts of the whole run:
      - pass
      - 4.13 mW over the workload's load window (2.57 internal, 1.50
        switching, 0.06 leakage)
+   * - ir
+     - pass
+     - 0.18% on VDD and 0.17% on VSS against 1%
+   * - drc
+     - pass
+     - 36 of 80 windows, with 18,301 markers in 13 rules that stock blocks
+       also break, which are not judged
    * - antenna, macros, rebuilt, frozen
      - not applicable
      -
@@ -98,6 +105,7 @@ Verdicts of the whole run:
      - not applicable
      - no locked copy beside the checkout that ran
 
-The gate-level runs, mutants, IR drop and DRC had not finished when this
-record was written. Of the gate-level runs, workload, warp and
-crossbar had passed on both netlists from all four starts.
+The gate-level runs and the mutants had not finished when this record was
+written, so the run has no verdict here. Of the 88 gate-level runs, 61 had
+ended and every one had passed, and ``reset_all`` passed from all ones on
+both netlists when run alone from the same builds.
