@@ -41,3 +41,4 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 14e,meaford_lsr,place,60669e9 with a part address register,122443,148623,55.7,-177.7,-28335,,,,15.6,4.5,14_planner_second_pass.rst
 14f,meaford_lsr,place,60669e9 with the changes of 14d and 14e,126302,149070,55.8,-270.6,-65283,,,,17.4,5.5,14_planner_second_pass.rst
 15,meaford_lsr,final (rebuilt to GDS; whole sign-off stopped by memory),commit 02c891b,132592,148762,55.7,-677.8,-690395.5,-5.8,0,0,18.5,,15_top_partial_signoff.rst
+16,lsr_lane,final (rebuilt) and whole sign-off,commit 61713b8,24526,5397,73.6,15.7,0.0,8.9,0,0,9.7,3.6,16_lane_signoff.rst
