@@ -244,3 +244,56 @@ Later changes to the architecture are kept in the same form.
        6); placed timing at SS.
      - latency check and crossbar unit test pass; placed top still short
        (open)
+
+Review of the sixth cache cycle
+-------------------------------
+
+The revised cache chapter was read the same way, by a reader who had only
+the requirements and the plan, after D20 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Exists
+   * - D21
+     - The plan did not say that a new head's first part sees the held tags
+       as the current head's last part leaves them. Read literally, request
+       B (luma row 10) after A (row 12) after Z (row 10) on one role would
+       match Z's stale tag and take row 12's bytes.
+     - serious (plan)
+     - The RTL forwards the reads of the current part to the compare of
+       every next part, the first part of the next request included
+       (``forward_read``). The plan now states it.
+     - Crossbar unit test: every quad is compared with the stored texels
+       over random requests.
+     - crossbar unit test passes
+   * - D22
+     - A request served in two parts, such as a straddling luma quad whose
+       two quarters of one row parity are both new after a row change,
+       returns its quad in 9 cycles with no other requester involved.
+     - serious (requirement)
+     - None in the design yet. The plan counts a second part as a conflict
+       on the lane's own return path, because both quarters of one row
+       parity return over it. Whether the requirement's "without
+       conflict" allows this is open with the customer. Two return paths
+       per row parity would remove it, at the cost of twice the held
+       quarters.
+     - Latency check (single-part requests only).
+     - open
+   * - D23
+     - A reset pulse of 300 ps, below the 10-cycle minimum, releases the
+       cache before a lane whose synchronizer resolves late has closed its
+       port, so a last request and its credit can arrive after the lane was
+       cleared.
+     - minor
+     - None. Pulses below the minimum length are outside the
+       specification, and the testbench's short-pulse case must be read as
+       a lane-only case.
+     - Not covered.
+     - open

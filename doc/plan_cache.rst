@@ -202,9 +202,13 @@ one of the quarters of each row parity that still has an open need, so a
 request takes at most ``4*P`` parts.
 
 The next part is formed in the cycle before it is arbitrated, as if the
-current part is granted, and is loaded only when it is. So a split request
-takes one cycle per part, and the first part of the next request follows the
-last part of the current one without a gap.
+current part is granted, and is loaded only when it is. This holds for the
+first part of the next request too: its role keys are compared with the held
+tags as the current part's reads leave them. So a split request takes one
+cycle per part, and the first part of the next request follows the last part
+of the current one without a gap. A second or later part is counted as a
+conflict on the lane's own return path, so its quad comes one cycle later
+for each part after the first.
 
 These requests take more than one part:
 
