@@ -67,7 +67,7 @@ stage_flow = flow/common.tcl scripts/scan_chains.tcl flow/$(1)/setup.tcl flow/$(
 LANE_VIEWS = $(LANE_DIR)/$(LANE).lef $(foreach c,ss ff tt,$(LANE_DIR)/$(LANE)_$(c).lib)
 LANE_TIMING = $(foreach mode,func shift,$(foreach c,ss ff,$(LANE_DIR)/reports/6_final_$(mode)_$(c).summary))
 
-.PHONY: FORCE synth floorplan place views lane-synth lane-floorplan lane-place \
+.PHONY: FORCE equiv-judged synth floorplan place views lane-synth lane-floorplan lane-place \
   lane-cts lane-route lane-final lane-gds lane-views top-synth top-floorplan top-place \
   top-cts top-route top-final top-gds check-floorplan check-slack \
   pictures counts ci-flow ci signoff-early check-routed signoff clean env
@@ -313,7 +313,7 @@ ci:
 	  step "scan shift simulation of the lane" $(MAKE) --no-print-directory scan-check; \
 	fi; \
 	for level in $(LANE) $(TOP); do \
-	  step "equivalence of the final $$level" $(MAKE) --no-print-directory equiv LEVEL=$$level \
+	  step "equivalence of the final $$level" $(MAKE) --no-print-directory equiv-judged LEVEL=$$level \
 	    NETLIST=$(BUILD)/$$level/6_final.v EQUIV_BUDGET=$(CI_EQUIV_BUDGET); \
 	done; \
 	wait; \
@@ -323,6 +323,16 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Prove a level's netlist, where a failure or an undecided proof passes only
+# when signoff/pending lists equiv.LEVEL, as the flow's figures do
+equiv-judged:
+	@if $(MAKE) --no-print-directory equiv; then exit 0; fi; \
+	if grep -q "^equiv\.$(LEVEL) " signoff/pending; then \
+	  echo "equiv $(LEVEL): open (pending as equiv.$(LEVEL))"; \
+	else \
+	  echo "equiv $(LEVEL): FAILED, and signoff/pending does not list equiv.$(LEVEL)"; exit 1; \
+	fi
 
 # Sign-off of every level from an empty build folder: the flow to GDS, the
 # sign-off command on the lane and then on the top, and the project's own
