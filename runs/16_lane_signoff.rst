@@ -105,7 +105,9 @@ Verdicts of the whole run:
      - not applicable
      - no locked copy beside the checkout that ran
 
-The gate-level runs and the mutants had not finished when this record was
-written, so the run has no verdict here. Of the 88 gate-level runs, 61 had
-ended and every one had passed, and ``reset_all`` passed from all ones on
-both netlists when run alone from the same builds.
+The run has no verdict. It was stopped after about two and a half hours,
+before gatesim, mutants, goals and levels had ended, with 86 of its 88
+gate-level runs passed and none failed. ``reset_all`` passed from all ones
+on both netlists when run alone from the same builds. The lane's mutants
+passed in CI afterwards (run 17, both draws at or above their bars). The
+whole run has to be repeated, with ``--record``, on a machine left to it.
