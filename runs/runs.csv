@@ -42,3 +42,6 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 14f,meaford_lsr,place,60669e9 with the changes of 14d and 14e,126302,149070,55.8,-270.6,-65283,,,,17.4,5.5,14_planner_second_pass.rst
 15,meaford_lsr,final (rebuilt to GDS; whole sign-off stopped by memory),commit 02c891b,132592,148762,55.7,-677.8,-690395.5,-5.8,0,0,18.5,,15_top_partial_signoff.rst
 16,lsr_lane,final (rebuilt) and whole sign-off,commit 61713b8,24526,5397,73.6,15.7,0.0,8.9,0,0,9.7,3.6,16_lane_signoff.rst
+17,meaford_lsr,place,commit 790e4ff,122992,148580,55.6,-101.6,-10570.9,,,,16.3,4.7,17_ci_merged.rst
+17,meaford_lsr,cts,commit 790e4ff,134029,149806,56.1,-325.5,-48278.5,-7.4,,,18.2,2.5,17_ci_merged.rst
+17,meaford_lsr,final (routed and extracted),commit 790e4ff,141454,150424,56.3,-350.4,-234816.1,-6.5,0,0,17.2,,17_ci_merged.rst
