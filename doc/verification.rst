@@ -479,7 +479,12 @@ a bank conflict.
 
 The sign-off command's mutants, run on the same commits, caught 23 of 30
 mutants over all modules against a bar of 26, and 18 of 20 in control logic
-against a bar of 14 (22 and 17 before this testbench). The ``deep`` run
+against a bar of 14 (22 and 17 before this testbench). On the RTL with the
+cache's sixth cycle and the new clock gates (CI run 17) they caught 23 of 30
+and 15 of 20. The held-quarter drop below then moved out of the draw, and a
+deferred odd role in a head's later part (``row_cache_step``), a reset of
+the fetch table's returned flag and a held pair relation of the head came
+in as survivors; no test was written for these yet. The ``deep`` run
 catches a wrong slot select in the CbCr substitution search, and the busy
 counts that ``warp`` reads during slice 1 catch a slice end that no longer
 sends the status to hclk. The survivors below change no pixel and no
