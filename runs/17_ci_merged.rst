@@ -77,3 +77,38 @@ undecided after 13 minutes (exit 2): 17,271 registers found no partner, and
 the synthesis hints could not be read because they name the lane, which the
 proof holds as a black box. The lane's proof passed. CI now passes that step
 only where ``signoff/pending`` lists it, and the top is listed.
+
+The project's own checks ran afterwards on this run's final layouts
+(``make own-checks`` with the run's build folder, 12 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Verdict
+   * - Links at the top's pins, SS / FF
+     - +17.6 / -8.0 ps
+     - +-70 ps
+     - pass
+   * - core_clk insertion, top
+     - 674.2 ps
+     - 650 ps
+     - fail
+   * - Skew within the top, SS / FF
+     - 141.3 / 113.7 ps
+     - 60 ps
+     - fail
+   * - Skew across levels, SS / FF
+     - 150.2 / 142.5 ps
+     - 120 ps
+     - fail
+   * - Flat setup at SS, flat hold at FF
+     - -350.4 ps, -10.2 ps (``scan_in[12]`` into the cache)
+     - 0 ps
+     - fail
+   * - Idle-to-load power, TT
+     - 14.01 / 66.87 mW = 21.0%
+     - 15%
+     - fail
