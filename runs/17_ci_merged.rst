@@ -112,3 +112,9 @@ The project's own checks ran afterwards on this run's final layouts
      - 14.01 / 66.87 mW = 21.0%
      - 15%
      - fail
+
+The CI command was run again from an empty build folder on commit
+``ce72d8f``, which judges each level's equivalence against the open list.
+It passed all 12 steps in 50 minutes with the same layout figures, and the
+top's proof again ended undecided (exit 2, after 834 s), which the open list
+now names.
