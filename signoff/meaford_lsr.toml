@@ -6,6 +6,10 @@ design = "design.json"
 # operation the constraints keep them apart
 related_clocks = [["core_clk", "noc_clk", "hclk"]]
 
+# The top holds about 141,000 cells and eight lane views: give each tool
+# three times its default time-out
+patience = 3
+
 # The build folder can be moved: signoff run ... -D build=FOLDER
 [vars]
 build = "build"
@@ -152,9 +156,9 @@ reason = "a read beat fails its row on SLVERR or DECERR, which bit 1 tells apart
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement, which also rewires the lanes' scan inputs; the RTL ties scan_out low"
 
 # Power over the workload's load window, fed from the bump grid on M9: VDD
 # bumps every 50 um from x = 25 um, VSS bumps between them, rows every 50 um
