@@ -156,9 +156,9 @@ reason = "a read beat fails its row on SLVERR or DECERR, which bit 1 tells apart
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after placement, which also rewires the lanes' scan inputs; the RTL ties scan_out low"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
 
 # Power over the workload's load window, fed from the bump grid on M9: VDD
 # bumps every 50 um from x = 25 um, VSS bumps between them, rows every 50 um
