@@ -5,8 +5,148 @@ load_stage 2_floorplan
 apply_routing_layers
 run_hook settings
 
+# Cells that serve only the given registers: their fan-in cones, as far as
+# every load of a cell lies in the set
+proc own_logic {registers} {
+  set members {}
+  foreach inst $registers {
+    dict set members $inst 1
+  }
+  set front $registers
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach source [$net getITerms] {
+          set cell [$source getInst]
+          if {![$source isOutputSignal] || [dict exists $members $cell]
+              || [[$cell getMaster] isBlock] || [[$cell getMaster] isSequential]} {
+            continue
+          }
+          set own 1
+          foreach output [$cell getITerms] {
+            set load_net [$output getNet]
+            if {![$output isOutputSignal] || $load_net eq "NULL"} {
+              continue
+            }
+            if {[llength [$load_net getBTerms]]} {
+              set own 0
+            }
+            foreach load [$load_net getITerms] {
+              if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+                set own 0
+              }
+            }
+          }
+          if {$own} {
+            dict set members $cell 1
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $members]
+}
+
+# Find each eye's array, each lane side's planner registers, and the lane
+# that each side serves, which takes the side's quad valid at its pin
+set block [ord::get_db_block]
+set arrays {}
+set planners {}
+set served {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[[$inst getMaster] getName] eq $bank_master && [regexp $eye_pattern $name -> eye]} {
+    set box [$inst getBBox]
+    set edges [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    if {[dict exists $arrays $eye]} {
+      lassign [dict get $arrays $eye] x0 y0 x1 y1
+      set edges [list [expr {min($x0, [lindex $edges 0])}] [expr {min($y0, [lindex $edges 1])}] \
+        [expr {max($x1, [lindex $edges 2])}] [expr {max($y1, [lindex $edges 3])}]]
+    }
+    dict set arrays $eye $edges
+  } elseif {[regexp $planner_pattern $name -> eye side]} {
+    dict lappend planners [list $eye $side] $inst
+  } elseif {[regexp $quad_valid_pattern $name -> eye side]} {
+    foreach load [[[$inst findITerm QN] getNet] getITerms] {
+      foreach output [[$load getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach pin [[$output getNet] getITerms] {
+          if {[[[$pin getInst] getMaster] getName] eq $lane_master} {
+            dict set served [list $eye $side] [$pin getInst]
+          }
+        }
+      }
+    }
+  }
+}
+
 # Place for timing at the slow corner, with ideal clocks
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Gather the planner of each eye's outer side, whose lane lies farthest from
+# the array's end nearer the middle of the die, into a box beside that end,
+# where the other three sides stand, and hold it there while the rest is
+# placed again around it. Left alone, its cells spread along the thin bands
+# between and above the bank rows, from its lane to the ring copy. The box
+# is sized for the side's cells at the planner density, and the cells keep
+# their order in it.
+set die_middle [expr {[um [[$block getDieArea] xMax]] / 2}]
+set dbu [$block getDbUnitsPerMicron]
+set held {}
+dict for {eye edges} $arrays {
+  lassign $edges x0 y0 x1 y1
+  set inner [expr {($x0 + $x1) / 2 < $die_middle ? $x1 : $x0}]
+  set outer ""
+  set farthest 0
+  dict for {key lane} $served {
+    lassign $key served_eye side
+    set box [$lane getBBox]
+    set distance [expr {abs(([um [$box xMin]] + [um [$box xMax]]) / 2 - $inner)}]
+    if {$served_eye eq $eye && $distance > $farthest} {
+      set outer $side
+      set farthest $distance
+    }
+  }
+  set cells [own_logic [dict get $planners [list $eye $outer]]]
+  set area 0
+  set xs {}
+  set ys {}
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set height [expr {$area / ($planner_density * $planner_width)}]
+  set bottom [expr {($y0 + $y1 - $height) / 2}]
+  if {$inner == $x1} {
+    set left [expr {$x1 + $macro_halo}]
+  } else {
+    set left [expr {$x0 - $macro_halo - $planner_width}]
+  }
+  set from_x [tcl::mathfunc::min {*}$xs]
+  set from_y [tcl::mathfunc::min {*}$ys]
+  set span_x [expr {max(1, [tcl::mathfunc::max {*}$xs] - $from_x)}]
+  set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $from_y)}]
+  foreach inst $cells x $xs y $ys {
+    $inst setLocation [expr {round(($left + $planner_width * ($x - $from_x) / $span_x) * $dbu)}] \
+      [expr {round(($bottom + $height * ($y - $from_y) / $span_y) * $dbu)}]
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  flow_note [format "outer planner of eye %s (side %s, %.0f um from the array's end): %d cells, %.0f um2, gathered into x %.1f to %.1f, y %.1f to %.1f um" \
+    $eye $outer $farthest [llength $cells] $area $left [expr {$left + $planner_width}] $bottom [expr {$bottom + $height}]]
+}
 
 # Stitch the chains by location, each lane chain as one piece of the length
 # that the lane's own stitching reports, then place again with their wires
@@ -19,6 +159,9 @@ while {[gets $channel line] >= 0} {
 close $channel
 stitch_scan_chains $scan_chains [list $lane_master $lane_chain]
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

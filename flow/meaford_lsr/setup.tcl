@@ -66,6 +66,16 @@ set tap_distance 25
 set place_density 0.55
 set slvt_limit 0.24
 
+# The request planner of the lane side that serves an eye's outer lane is
+# gathered beside the inner end of the array, where the planners of the
+# other three sides stand, next to the ring copy, the arbiter and the fill
+# buffer that they all read. Its box is 20 um wide, and at half density it
+# is about 60 um tall.
+set planner_pattern {^u_cache([01])\.g_lane\[([0-9]+)\]\.u_lane\.(?!u_queue\.)}
+set quad_valid_pattern {^u_cache([01])\.g_return\[([0-9]+)\]\.u_return\.quad_valid}
+set planner_density 0.5
+set planner_width 20.0
+
 # Scan
 set scan_enable scan_en
 set scan_chains 16
