@@ -23,6 +23,12 @@ proc hook_top_extraction_options {} {
   return {-allow_connection_faults}
 }
 
+# Repair setup at the top's placement at high effort, which places the
+# rebuilt logic again before the tree is built
+proc hook_top_place_repair {} {
+  set_effort high
+}
+
 # Even out the top's tree once it is built
 proc hook_top_even_clock_tree {} {
   repair_clock_tree -no_timing -max_skew $::clock_skew
