@@ -165,6 +165,7 @@ foreach inst $held {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+run_hook top_place_repair
 repair_timing -setup
 cap_slvt_share $slvt_limit
 detailed_placement
