@@ -567,6 +567,15 @@ each bank pin channel the placement density is held to 40%, so that the
 267 pins that each bank brings out on M4 can be wired, and the crossbar's
 address select of each bank still finds room there.
 
+The request planners of an eye's four lane sides stand beside the inner end
+of its array, next to the ring copy, the arbiter and the fill buffer that
+they all read. The planner of the side that serves the eye's outer lane is
+300 um from its lane, and left to the placer it spreads along the thin bands
+between and above the bank rows. After the first global placement the flow
+therefore moves that planner into a box 20 um wide beside the array's inner
+end, sized at half density and in the cells' own order, and holds it there
+while the rest of the top is placed again.
+
 .. list-table::
    :header-rows: 1
 

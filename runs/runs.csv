@@ -45,3 +45,11 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 17,meaford_lsr,place,commit 790e4ff,122992,148580,55.6,-101.6,-10570.9,,,,16.3,4.7,17_ci_merged.rst
 17,meaford_lsr,cts,commit 790e4ff,134029,149806,56.1,-325.5,-48278.5,-7.4,,,18.2,2.5,17_ci_merged.rst
 17,meaford_lsr,final (routed and extracted),commit 790e4ff,141454,150424,56.3,-350.4,-234816.1,-6.5,0,0,17.2,,17_ci_merged.rst
+18a,meaford_lsr,place (4 threads),commit 8542f78,122992,148580,55.6,-101.6,-10570.9,,,,16.3,5.7,18_top_placement.rst
+18c,meaford_lsr,place,8542f78 with the planners in a hard region,122854,148783,55.7,-182.9,-22820.2,,,,14.1,5.2,18_top_placement.rst
+18d,meaford_lsr,place,8542f78 with the planners and shared control in a hard region,120964,148663,55.7,-203.8,-86724.4,,,,14.2,6.6,18_top_placement.rst
+18e,meaford_lsr,place,8542f78 with the planners and return paths in hard regions,125129,149391,55.9,-347.4,-312020.0,,,,16.5,9.6,18_top_placement.rst
+18f,meaford_lsr,place,8542f78 with the outer planners in a hard region,129272,149161,55.9,-560.3,-529252.6,,,,15.5,7.2,18_top_placement.rst
+18g,meaford_lsr,place,8542f78 with the outer planners gathered,120868,148334,55.5,-60.1,-743.9,,,,13.5,5.4,18_top_placement.rst
+18h,meaford_lsr,place,8542f78 with the outer planners gathered and repair at high effort,121348,148356,55.6,-44.7,-1308.2,,,,14.0,4.0,18_top_placement.rst
+18h,meaford_lsr,cts,8542f78 with the outer planners gathered and repair at high effort,132053,149493,56.0,-337.8,-18044.9,-8.0,,,15.7,2.5,18_top_placement.rst
