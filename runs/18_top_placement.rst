@@ -130,12 +130,21 @@ The setup repair at placement then runs at the layout tool's high effort.
      - -1.31
      - 115
      - 121,348
+   * - 18i
+     - 18h with all four planners of each eye gathered, in boxes stacked
+       in the order of their height
+     - -68.8
+     - -3.05
+     - 186
+     - 122,335
 
 In 18c the planners passed, but a buffer that the placer put at the corner
 of lane 0 left a 350 um wire unbuffered (-182.9 ps into the next request),
-and the arbiter's and return paths lost 35 to 105 ps, because the ring copy,
-the arbiter and the fill buffer could no longer stand in the column. 18e pushed the lanes' port
-registers out of the band above the lanes.
+and the arbiter's and return paths lost 35 to 105 ps, because the ring
+copy, the arbiter and the fill buffer could no longer stand in the column.
+18e pushed the lanes' port registers out of the band above the lanes. In
+18i the worst paths moved to the fetcher's table (-68.8 ps), lane 0's queue
+(-57.2 ps) and the substitution engines, so 18h was kept.
 
 In 18g and 18h no endpoint in an outer planner or a return path misses by
 more than 16 ps. The bank requests of the planners still reach the far

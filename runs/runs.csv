@@ -52,4 +52,5 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 18f,meaford_lsr,place,8542f78 with the outer planners in a hard region,129272,149161,55.9,-560.3,-529252.6,,,,15.5,7.2,18_top_placement.rst
 18g,meaford_lsr,place,8542f78 with the outer planners gathered,120868,148334,55.5,-60.1,-743.9,,,,13.5,5.4,18_top_placement.rst
 18h,meaford_lsr,place,8542f78 with the outer planners gathered and repair at high effort,121348,148356,55.6,-44.7,-1308.2,,,,14.0,4.0,18_top_placement.rst
+18i,meaford_lsr,place,8542f78 with all planners gathered and repair at high effort,122335,148494,55.6,-68.8,-3051.6,,,,15.4,3.3,18_top_placement.rst
 18h,meaford_lsr,cts,8542f78 with the outer planners gathered and repair at high effort,132053,149493,56.0,-337.8,-18044.9,-8.0,,,15.7,2.5,18_top_placement.rst
