@@ -2,9 +2,8 @@ Run 18: the top's placement with the outer planners gathered
 =============================================================
 
 The top was placed from the floorplan on commit ``8542f78`` (the design of
-run 17) with 4 threads, and then with each change below. The flow gives the
-same layout at 4 and 6 threads, so the first placement repeated run 17 to
-the picosecond. Slack is at SS with ideal clocks, and a path list stops at
+run 17) with 4 threads, and then with each change below. The first
+placement repeated run 17, which used 6 threads, to the picosecond. Slack is at SS with ideal clocks, and a path list stops at
 500 endpoints.
 
 Cause
@@ -202,6 +201,7 @@ What was not run
 
 The placed WNS of -44.7 ps still misses the specification's -36 ps. Routing,
 extraction, sign-off, the benches and the equivalence check were not run on
-these layouts, and the lane was not rebuilt. Each setting was run once, so
-the spread that placement shows between near-equal netlists (50 to 70 ps in
-run 14) was not measured for it.
+these layouts, and the lane was not rebuilt. The kept flow was not run at 6
+threads. 18h placed twice gave the same layout to the byte, but each setting
+was tried on this one netlist, so the spread that placement shows between
+near-equal netlists (50 to 70 ps in run 14) was not measured for it.
