@@ -62,7 +62,7 @@ Fix
 
 Hard regions were tried first. Each held a group of registers and the logic
 that serves them alone, found by query. The placer keeps every cell that is
-not in a region's group out of it, and its wire length grew by 9% to 19%,
+not in a region's group out of it, and its wire length grew by 7% to 19%,
 so each of these runs lost more elsewhere than it gained. Run 18b, with the
 planners in a column of 40 um and the return paths in the band above all
 four lanes of an eye, more than doubled the wire length and was stopped
