@@ -29,6 +29,9 @@ equiv_quote = $(subst $() ,$(comma) ,$(foreach word,$(1),'$(word)'))
 
 # Prove a netlist against the RTL in a folder of its own:
 # $(call equiv_run,NETLIST,FOLDER)
+# The hint stages of synthesis are stripped like the netlist and get the box
+# declarations, because eqcheck leaves out every stage that names a module it
+# can't find or whose box pins differ from the reference.
 define equiv_run
 name="equiv $(LEVEL) $(basename $(notdir $(1)))"; \
 for file in $(1) $(EQUIV_HINTS)/hints.lec $(EQUIV_RTL_$(LEVEL)); do \
@@ -42,7 +45,15 @@ gatesyn ref --top $(LEVEL) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --black
   || { tail -20 $(2)/ref.log; echo "$$name: FAILED, no reference"; exit 1; }; \
 $(equiv_strip) $(2)/in/ref.v $(2)/in/ref.v | sed "s/^/  /"; \
 $(equiv_strip) $(addprefix --port ,$(EQUIV_SCAN_PORTS)) $(1) $(2)/in/net.v | sed "s/^/  /"; \
-cp -al $(EQUIV_HINTS) $(2)/in/hints 2> /dev/null || cp -r $(EQUIV_HINTS) $(2)/in/hints; \
+mkdir -p $(2)/in/hints; \
+for file in $(EQUIV_HINTS)/*; do \
+  case $$file in *.v) ;; *) cp -r $$file $(2)/in/hints/;; esac; \
+done; \
+stages=$$(ls $(EQUIV_HINTS)/*.v | wc -l); \
+ls $(EQUIV_HINTS)/*.v | xargs -P $(EQUIV_THREADS) -I {} $(equiv_strip) $(addprefix --port ,$(EQUIV_SCAN_PORTS)) \
+  --append $(2)/in/ref.v.boxes {} $(2)/in/hints > /dev/null \
+  || { echo "$$name: FAILED, the hint stages could not be stripped"; exit 1; }; \
+echo "$$name: $$stages hint stages stripped as the netlist, with the box declarations"; \
 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.findings; then \
   golden_x=dont_care; else golden_x=free; fi; \
 sed -e "s/@TOP@/$(LEVEL)/" -e "s/@GOLDEN_X@/$$golden_x/" -e "s/@THREADS@/$(EQUIV_THREADS)/" \

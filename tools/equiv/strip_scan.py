@@ -2,6 +2,7 @@
 """Copy a netlist without its scan outputs."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -31,7 +32,11 @@ def drop_ports(text, top, ports):
     # Declare them as wires, so that their drivers stay
     for port in ports:
         pattern = r"(^|;)(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;"
-        body, count = re.subn(pattern, r"\1\2wire\3" + port + ";", body, flags=re.M)
+        declared = r"(^|;)\s*wire\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;"
+        replacement = r"\1\2wire\3" + port + ";"
+        if re.search(declared, body, flags=re.M):
+            replacement = r"\1"
+        body, count = re.subn(pattern, replacement, body, flags=re.M)
         if count != 1:
             fail(f"{count} output declarations of {port} in {top}")
 
@@ -92,7 +97,12 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", default=[], help="an output of the top to remove")
     parser.add_argument("--box-pin", action="append", default=[], help="CELL/PIN to leave open")
+    parser.add_argument("--append", help="a file whose text is added at the end, such as box declarations")
     options = parser.parse_args()
+
+    target = options.target
+    if os.path.isdir(target):
+        target = os.path.join(target, os.path.basename(options.source))
 
     with open(options.source) as handle:
         text = handle.read()
@@ -102,7 +112,10 @@ def main():
     for item in options.box_pin:
         cell, _, pin = item.partition("/")
         text = free_box_pins(text, cell, pin)
-    with open(options.target, "w") as handle:
+    if options.append:
+        with open(options.append) as handle:
+            text += "\n" + handle.read()
+    with open(target, "w") as handle:
         handle.write(text)
 
 
