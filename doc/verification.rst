@@ -558,6 +558,61 @@ link checks fail: data staged one phase late failed ``link_update_phase`` at
 its first pixel, and ``tx_valid`` gated by the ``core_rst_n`` pin failed it
 0.2 ns after a ``tx_clk`` edge, between core edges.
 
+Equivalence
+-----------
+
+Each level's netlist is proved equal to its RTL with the equivalence checker,
+and CI proves both final netlists after the flow. You run one proof with
+``make equiv LEVEL=meaford_lsr NETLIST=build/meaford_lsr/6_final.v``, and
+only a proof passes. The banks, and at the top the lanes, are compared at
+their pins. Scan is held off (``scan_en`` at 0), the ``scan_out`` ports are
+taken off both designs, and at the top the lanes' ``scan_in`` pins are left
+open, because the chains are rewired after placement. Nothing else is left
+out. The checker is guided by the inner stages that synthesis writes beside
+each netlist, which are prepared like the netlist. The top's stages name the
+lane without its declaration, so until they got it the checker ignored them,
+and the top's proof ended undecided after 834 s in CI run 17.
+
+The proofs below were run on the netlists of CI run 17 (the landed design)
+with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+     - Time
+   * - ``lsr_lane`` final
+     - proved
+     - 16 s
+   * - ``meaford_lsr`` synthesized
+     - proved
+     - 86 s
+   * - ``meaford_lsr`` final
+     - proved
+     - 75 s
+   * - ``lsr_lane`` final with one AND gate made an OR
+     - not equivalent, as it must be
+     - 106 s
+   * - ``meaford_lsr`` synthesized with one AND gate made an OR
+     - undecided
+     - 583 s
+   * - ``meaford_lsr`` final with one AND gate made an OR
+     - undecided
+     - 1,236 s
+
+``make equiv-fault`` makes one AND gate of a copy of the netlist an OR and
+passes only when the checker finds the copy not equivalent. It fails at the
+top on both netlists. The gate that it changes in the final netlist drives the enable of the nine clock
+gates of eye 1's cache. A copy in which the first AND gate that reaches only
+flip-flop data and bank pins was changed instead ended undecided as well,
+after 1,142 s. In these runs the stages no longer led to the changed netlist,
+and without them the checker left about 17,300 registers of the final
+netlist and 2,903 of the synthesized one without a partner, as it did on the
+unchanged netlists before the stages were read. An undecided
+proof fails CI, so such a netlist cannot pass, but no fault at the top has
+yet been shown as not equivalent.
+
 How to run
 ----------
 
