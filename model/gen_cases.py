@@ -43,19 +43,21 @@ LAYOUTS = (
 
 
 def frame(width, height, tag, poses, stored_rows, out_rows=32, stride=4096, vblank=VBLANK,
-          eye_offsets=(0, 0), fetch=FETCH, missing=(), layout=0):
+          eye_offsets=(0, 0), fetch=FETCH, missing=(), layout=0, low_rows=0):
     """One frame of a case.
 
     `missing` holds up to six (eye, plane, first, count, kind) entries of
     rows that never become complete; a count of 0 runs to the end of the
     plane. Kind NEVER rows are not written, STALE rows hold the previous
     frame's row, BAD rows have their token but a header of another frame.
+    `low_rows` output rows get a table of each lane's lowest luma row.
     """
     return {
         "width": width, "height": height, "tag": tag, "poses": poses,
         "stored_rows": stored_rows, "out_rows": out_rows, "stride": stride,
         "vblank": vblank, "eye_offsets": eye_offsets, "fetch": fetch,
         "missing": missing, "layout": layout, "bases": LAYOUTS[layout],
+        "low_rows": low_rows,
     }
 
 
@@ -87,12 +89,18 @@ DEEP = pose(fit(256), 1.99, shift_x=1.0, shift_y=28.0)
 CONTINUED = pose(fit(2048), fit(2048), roll_degrees=0.1, shift_x=2.0 + 959 * fit(2048) - 7.5,
                  shift_y=1.5 + 31 * fit(2048) + 0.5, tilt_x=-40)
 
+# Source rows above 511 from the first output row, two source rows per
+# output row, and rows that rise by two along each lane's 960 columns, so
+# that lane 1 reads lower rows than lanes 2 and 3 and its own last pixels
+WINDOW = model.pose_sample([round(fit(64) * (1 << 14)), 0, 0, 34, 32604, 520 * 16, 0, 0])
+
 CASES_TABLE = {
     "nominal": [frame(2048, 1152, 0x21, [NOMINAL], 8, eye_offsets=(40, -40)),
                 frame(2048, 1152, 0x21, [CLEARED], 2, eye_offsets=(40, -40))],
     "workload": [frame(2048, 1152, 0x25, [NOMINAL], 4, eye_offsets=(40, -40))],
     "fetch": [frame(2048, 1152, 0x91, [NOMINAL], 4, vblank=12000, eye_offsets=(24, -24),
-                    fetch=FETCH_FAR)],
+                    fetch=FETCH_FAR),
+              frame(64, 1152, 0x92, [WINDOW], 0, vblank=2000, layout=1, low_rows=8)],
     "commit": [frame(2048, 1152, 0x31, [NOMINAL], 2, eye_offsets=(40, -40)),
                frame(2048, 1152, 0x32, [CONTINUED], 2, vblank=24000, eye_offsets=(160, 80),
                      stride=2304, layout=1)],
@@ -124,6 +132,7 @@ FRAME_WORDS = 40
 def case_words(frames):
     words = [0] * (16 + FRAME_WORDS * len(frames))
     words[0] = len(frames)
+    lows = []
     for index, item in enumerate(frames):
         base = 16 + FRAME_WORDS * index
         block = [0] * FRAME_WORDS
@@ -152,8 +161,25 @@ def case_words(frames):
                 block[20 + 4 * slot + word] = (sample >> (32 * word)) & 0xFFFFFFFF
         block[32] = item["repeats"][0]
         block[33] = item["repeats"][1]
+        if item["low_rows"]:
+            block[34] = item["low_rows"]
+            block[35] = len(words) + len(lows)
+            lows.extend(item["lows"])
         words[base:base + FRAME_WORDS] = block
-    return words
+    return words + lows
+
+
+def lowest_rows(item):
+    """Lowest luma row that each lane reads in each of the first output rows."""
+    lows = []
+    for lane in range(8):
+        eye = lane // model.LANES_PER_EYE
+        for out_row in range(item["low_rows"]):
+            texels = model.lane_row_texels(item["poses"][0], item["eye_offsets"][eye],
+                                           model.LANE_WIDTH * (lane % model.LANES_PER_EYE),
+                                           out_row, item["width"], item["height"])
+            lows.append(min(luma[1] for luma, _ in texels))
+    return lows
 
 
 def crossbar_counts(item, rows=4):
@@ -193,6 +219,9 @@ def write_case(name, frames):
             streams[lane].extend(model.row_signature(pixels[width * row:width * (row + 1)])
                                  for row in range(item["out_rows"]))
             streams[lane].extend(pixels[:width * item["stored_rows"]])
+        if item["low_rows"]:
+            item["lows"] = lowest_rows(item)
+            print(f"case {name}: frame {index}: lowest rows by lane {item['lows']}")
         straddles, crossings, regions = crossbar_counts(item)
         shared = [sorted(region) for region in regions]
         print(f"case {name}: frame {index}: {straddles} CbCr straddles, {crossings} row "

@@ -36,6 +36,7 @@ module lsr_tb_link #(
   int restart_frame = 0;
   int checked = 0;
   int marks = 0;
+  int since_mark = 0;
   logic [14:0] high_half = '0;
   logic high_valid = 1'b0;
 
@@ -91,6 +92,7 @@ module lsr_tb_link #(
   // Check one received pixel
   task automatic receive(input logic [29:0] pixel, input logic mark);
     pixels++;
+    since_mark = mark ? 1 : since_mark + 1;
     if (mark) begin
       marks++;
       if (resync) begin
@@ -231,12 +233,16 @@ module lsr_tb_link #(
   end
 
   // Drive tx_afull asynchronously
+  // Mode 0 holds it low, mode 1 toggles it at random and mode 2 holds it high.
   always @(negedge tx_afull) afull_pixels = 0;
 
   initial begin
     forever begin
       if (afull_mode == 0) begin
         tx_afull = 1'b0;
+        #50;
+      end else if (afull_mode == 2) begin
+        tx_afull = 1'b1;
         #50;
       end else begin
         random_state = xorshift(random_state);

@@ -50,6 +50,11 @@ module lsr_tb_memory (
   int stalled_ar_cycles = 0;
   int bursts_after_mark = 0;
   int highest_row [0:1][0:1] = '{'{-1, -1}, '{-1, -1}};
+
+  // Highest luma row that each eye may read, while the bench sets it
+  bit window_check = 0;
+  int window_limit [0:1] = '{1 << 20, 1 << 20};
+  int window_highest [0:1] = '{-1, -1};
   longint cycle = 0;
 
   // Rows that the decoder completes as soon as their header is read
@@ -244,6 +249,14 @@ module lsr_tb_memory (
       end
       if (offset < 16) header_reads++;
       else if (row > highest_row[eye][plane]) highest_row[eye][plane] = row;
+      if (window_check && offset >= 16 && plane == 1'b0) begin
+        if (row > window_highest[eye]) window_highest[eye] = row;
+        if (row > window_limit[eye]) begin
+          errors++;
+          $display("ERROR: %0t memory: eye %0d luma row %0d read above the window top %0d", $realtime,
+                   eye, row, window_limit[eye]);
+        end
+      end
     end
     if (axi_arsize != 3'd4 || axi_arburst != 2'd1) begin
       errors++;

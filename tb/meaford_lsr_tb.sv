@@ -182,6 +182,7 @@ module meaford_lsr_tb;
   event load_lanes;
   event restart_lanes;
   logic [7:0] link_waiting;
+  wire [31:0] link_received [0:7];
 
   for (genvar k = 0; k < 8; k++) begin : lane
     lsr_tb_link #(.LANE(k)) u_link (
@@ -207,6 +208,7 @@ module meaford_lsr_tb;
     always @(restart_lanes) u_link.expect_restart(restart_frame, restart_check);
 
     assign link_waiting[k] = u_link.resync;
+    assign link_received[k] = u_link.since_mark;
   end
 
   // Bench state
@@ -1211,6 +1213,84 @@ module meaford_lsr_tb;
     $display("%0t %0d rows completed during their header read", $realtime, u_memory.races);
     if (u_memory.races == 0) fail("no header read met a completing row");
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "fetch repeats");
+    run_window();
+  endtask
+
+  // Window top of each eye's luma ring
+  // A lane reports the lowest luma row of its last complete output row, and
+  // its requests lead its link by at most its 64 output credits and the
+  // pixel on the pins. So a row that needs more requests than the link has
+  // taken plus 66 is not complete yet, and the retire bound stays at or
+  // below the least of these rows' lowest rows over the eye's lanes, less
+  // the reserve. No luma row more than 31 above the bound may be read.
+  bit window_on = 0;
+  int window_table = 0;
+  int window_rows = 1;
+  int window_reserve = 0;
+
+  always @(negedge core_clk) begin
+    if (window_on) begin
+      for (int eye = 0; eye < 2; eye++) begin
+        int least;
+        least = 1 << 20;
+        for (int k = 4 * eye; k < 4 * eye + 4; k++) begin
+          int row;
+          row = (link_received[k] + 66) / LANE_WIDTH - 1;
+          if (row < 0) row = 0;
+          if (row >= window_rows) row = window_rows - 1;
+          if (params[window_table + window_rows * k + row] < least)
+            least = params[window_table + window_rows * k + row];
+        end
+        u_memory.window_limit[eye] = least - window_reserve + 31;
+      end
+    end
+  end
+
+  // Retire bound held by a lane inside its eye
+  // Frame 1 of the case reads source rows above 511 that rise by two along
+  // each lane, so lane 1's lowest row lies at its first pixels and below
+  // lanes 2 and 3. Lanes 1 to 3 stop on tx_afull once they have reported
+  // output row 0, and lane 0 runs on for two more rows, above lane 1. The
+  // ring must then stop at 31 rows over lane 1's lowest row, less the
+  // reserve. The frame starts on an empty ring, so its pixels are not checked.
+  task automatic run_window();
+    $display("%0t core_rst_n, then frame 1 with rows rising along each lane", $realtime);
+    ahb_write(CTRL, 32'h0);
+    restart_frame = 1;
+    restart_check = 0;
+    -> restart_lanes;
+    pulse_core_reset();
+    write_config(1);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    send_pose(frame_pose(1, 0));
+    decode_rows(1, 0, 699, 1, 0);
+    decode_rows(1, 700, 700, 1, 1);
+    window_reserve = frame_word(1, 13) & 32'h3F;
+    window_rows = frame_word(1, 34);
+    window_table = frame_word(1, 35);
+    window_on = 1;
+    #10;
+    u_memory.window_check = 1;
+    ahb_write(CTRL, 32'h1);
+
+    // Stop lanes 1 to 3 once output row 0 has left their links
+    // A lane's requests lead its link by at most 64 pixels, so each has then
+    // reported row 0 and none can finish row 1.
+    for (int k = 0; k < 4; k++) begin
+      while (link_frame[k] != 1 || link_received[k] < LANE_WIDTH) #20;
+    end
+    $display("%0t stop lanes 1 to 3, lane 0 runs on", $realtime);
+    for (int k = 1; k < 4; k++) afull_mode[k] = 2;
+    while (link_received[0] < 3 * LANE_WIDTH) #20;
+    #3000;
+    u_memory.window_check = 0;
+    window_on = 0;
+    for (int k = 1; k < 4; k++) afull_mode[k] = 0;
+    $display("%0t eye 0 read luma rows up to %0d against a window top of %0d", $realtime,
+             u_memory.window_highest[0], u_memory.window_limit[0]);
+    if (u_memory.window_highest[0] < u_memory.window_limit[0])
+      fail("the ring did not move up to its top over lane 1's lowest row");
   endtask
 
   // Wait for a commit to be taken while no frame runs
