@@ -70,6 +70,9 @@ minute.
      - pose sample of slice 0, then of later slices
    * - 32, 33
      - repeats that the model counts at P = 1 and at P = 2
+   * - 34, 35
+     - output rows in the table of each lane's lowest luma row, and the
+       table's first word in ``case.hex`` (lane by lane, row by row)
 
 .. list-table:: Cases
    :header-rows: 1
@@ -118,8 +121,9 @@ minute.
        eye 1 has luma rows never written from 20 on and a bad CbCr row 10
      - ``tokens``
    * - ``fetch``
-     - 2,048 x 1,152
-     - nominal, 15 speculative rows
+     - 2,048 x 1,152, then 64 x 1,152
+     - nominal, 15 speculative rows; in frame 1 source rows from 520 at two
+       per output row, rising by two along each lane
      - ``fetch``
 
 Testbench
@@ -137,7 +141,9 @@ Testbench
      - decoder, token source and AXI4 read slave: rows carry the 16-byte
        header with frame tag and row number, the decoder writes pixels
        before the header, ARREADY and RVALID stall at random, bursts return
-       in order after a random latency, and a noc reset drops every burst
+       in order after a random latency, and a noc reset drops every burst;
+       while a run asks, it fails a luma pixel burst above the window top
+       that the bench sets for the eye
    * - AHB-Lite bus
      - one transfer at a time, wait states honoured, every answer OKAY;
        outside this slave's data phase HREADY is high, as the bus's default
@@ -147,7 +153,8 @@ Testbench
    * - ``lsr_tb_link`` (eight)
      - samples each link on both ``tx_clk`` edges, rebuilds the pixel and
        frame-start mark, compares every pixel and row signature in order,
-       drives ``tx_afull`` at random times
+       counts the pixels since the last frame start, drives ``tx_afull`` at
+       random times or holds it high
    * - watchdog
      - ends a run that is not done after 300 us of simulated time
    * - ``CONFIG``
@@ -196,6 +203,13 @@ the run.
        four-state simulator)
    * - ``tx_afull``
      - at most two pixels start after ``tx_afull`` rises at the pin
+   * - luma window, where a run sets it
+     - no luma row is read more than 31 rows above the highest retire bound
+       that the links allow: a lane's requests lead its link by at most 64
+       pixels and the pixel on the pins, so an output row that needs more
+       requests than the link has taken plus 66 is not complete, and the
+       bound is at most the least lowest row of these rows over the eye's
+       lanes, less the reserve
 
 Runs
 ----
@@ -277,10 +291,15 @@ The throughput goal is 15,360 busy cycles at P = 2, scaled by 2/P, plus
        speculative header reads against the job queue, stale rows (luma 6
        to 9 and their CbCr rows) that the decoder completes, with their
        token, while their speculative header is on its way back, tokens one
-       row at a time against allocations
+       row at a time against allocations; then a core reset and frame 1,
+       whose rows rise along each lane, so that lane 1's first pixels read
+       the lowest row of lanes 1 to 3, with lanes 1 to 3 stopped by
+       ``tx_afull`` after output row 0 while lane 0 runs two rows on
      - 8 rows of every lane, which read the stale rows, ``REPEATS``, races
-       seen
-     - all pixels match, no repeat
+       seen; in frame 1 the luma window and the highest luma row read
+       (frame 1 starts on an empty ring, so its pixels are not checked)
+     - all pixels match, no repeat, no luma read above the window top, and
+       eye 0 reads up to it (548)
    * - ``reset_core``
      - ``core_rst_n`` alone while the frame's first read address waits with
        ARREADY held low in the blanking, then at four link phases (0.2, 0.9,
@@ -346,6 +365,8 @@ specification onto the runs.
      - ``reset_noc``, ``reset_hclk``, ``reset_all``
    * - frame start with reads in flight, 4 KB boundary
      - ``commit``
+   * - retire bound held by one lane while another runs ahead
+     - ``fetch``
 
 The hold multicycle path of the link rests on ``link_update_phase``: it
 fails any change of ``tx_data`` or ``tx_valid`` that is not at the core edge
@@ -406,7 +427,7 @@ Results
 -------
 
 The runs below were made in Verilator through the sign-off command at P = 1,
-on the RTL of commit 79f45d9 with the testbench of commit 84bd328. They were
+on the RTL of commit 8542f78 with the testbench of commit 9849e74. They were
 not repeated in the four-state simulator.
 
 .. list-table::
@@ -418,134 +439,137 @@ not repeated in the four-state simulator.
      - Result
    * - ``workload``
      - 98 us
-     - 4.8 s
-     - passes, slowest lane 30,859 busy cycles against 36,864
+     - 4.4 s
+     - passes, slowest lane 30,892 busy cycles against 36,864
    * - ``warp``
      - 108 us
-     - 4.1 s
+     - 4.2 s
      - passes, luma rows up to 49 read before the jump, slice 0 counts
-       30,817 to 30,859 read during slice 1
+       30,863 to 30,937 read during slice 1
    * - ``crossbar``
      - 34 us
-     - 1.6 s
+     - 1.1 s
      - passes
    * - ``shared``
      - 42 us
-     - 2.4 s
+     - 2.2 s
      - passes, at most one pixel after each rise of ``tx_afull``
    * - ``deep``
      - 45 us
-     - 3.2 s
-     - passes, ``REPEATS`` 15,360 as the model counts at P = 1
+     - 2.7 s
+     - passes, ``REPEATS`` as the model counts at P = 1
    * - ``commit``
      - 114 us
-     - 5.1 s
+     - 4.5 s
      - passes
    * - ``tokens``
      - 118 us
-     - 7.3 s
-     - passes, ``REPEATS`` 41,232 as the model counts at P = 1
+     - 6.2 s
+     - passes, ``REPEATS`` as the model counts at P = 1
    * - ``fetch``
-     - 34 us
-     - 1.6 s
-     - passes, 12 rows completed during their header read
+     - 56 us
+     - 2.4 s
+     - passes, 12 rows completed during their header read, eye 0 read
+       luma rows up to its window top of 548 in frame 1
    * - ``reset_core``
      - 44 us
-     - 1.8 s
+     - 1.7 s
      - passes
    * - ``reset_noc``
      - 39 us
-     - 1.9 s
+     - 1.6 s
      - passes
    * - ``reset_hclk``
      - 50 us
-     - 2.4 s
+     - 2.0 s
      - passes
    * - ``reset_all``
      - 25 us
-     - 1.3 s
+     - 1.4 s
      - passes
 
-The twelve runs took 36.9 s together, on a machine that other jobs kept
-busy (a load of about 14 on 15 cores). Each run's time swings by about a
-fifth with the load, so the total is close to the 40 s that the sign-off
-command allows.
+The sign-off command timed the twelve runs at 33.9 s together. Before
+``fetch`` had its second frame, the twelve runs took 46.8 s one after the
+other on a build of their own while other jobs kept the machine busy, so
+the total swings by about a third with the load.
 
 With the sixth pipeline cycle of the row-strip cache (Row-strip cache and
-crossbar, Pipeline) the eleven runs that existed then still pass, and the
-slowest lane in ``workload`` takes 30,892 busy cycles. The 33 cycles more
-come from the six credits, which leave no spare cycle for a split request or
-a bank conflict.
+crossbar, Pipeline) the slowest lane in ``workload`` takes 30,892 busy
+cycles, 33 more than before. They come from the six credits, which leave no
+spare cycle for a split request or a bank conflict.
 
-The sign-off command's mutants, run on the same commits, caught 23 of 30
-mutants over all modules against a bar of 26, and 18 of 20 in control logic
-against a bar of 14 (22 and 17 before this testbench). On the RTL with the
-cache's sixth cycle and the new clock gates (CI run 17) they caught 23 of 30
-and 15 of 20. The held-quarter drop below then moved out of the draw, and a
-deferred odd role in a head's later part (``row_cache_step``), a reset of
-the fetch table's returned flag and a held pair relation of the head came
-in as survivors; no test was written for these yet. The ``deep`` run
-catches a wrong slot select in the CbCr substitution search, and the busy
-counts that ``warp`` reads during slice 1 catch a slice end that no longer
-sends the status to hclk. The survivors below change no pixel and no
-register value in any run. The table gives what a test would need.
+Mutants
+~~~~~~~
+
+``signoff run signoff/meaford_lsr.toml --only design,bench,mutants`` on the
+same commits caught 24 of 30 mutants over all modules against a bar of 26,
+and 15 of 20 in control logic against a bar of 14. The first bar is
+therefore still missed. The second frame of ``fetch`` catches the lane row
+report that drops bit 9 of a beat's row, which survived before. The five
+survivors of the control draw are the fetch table's ok bits kept over a noc
+reset (drawn twice), the table's returned flag without its reset, a held
+pair relation of the head in ``row_cache_lane``, and entry 33 of the table
+written in every cycle that stage 2 holds it.
+
+The table below gives the reason for each survivor of the draw over all
+modules.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run fails
-   * - ``lsr_endpoint_fifo`` writes slot 3 whenever three entries are kept
-     - Slot 3 holds no entry then, and it is written again before it holds
-       one, so no output changes.
-   * - ``regs_status_core`` loses the running state, and ``lsr_lane`` of
-       lane 6 inverts its slice pulse
-     - The status transfer then repeats back to back, each time with the
-       current values, so the registers show the same values at most one
-       handshake later. The core events that start a transfer are not seen
-       at the pins to within the eight hclk cycles that the copies may lag.
-   * - ``lsr_texreq`` of lane 1 drops bit 9 of a beat's lowest row
-     - It raises lane 1's row report only on rows above 511 that rise along
-       the lane's row. The report counts only while lane 1 is the lowest
-       lane of its eye, which no pose makes it, because source rows are
-       monotonic along an output row. Rows above 511 are resident only after
-       the lanes have walked down from row 0, since the retire bound
-       restarts with each frame and a pose moves at most two source rows per
-       output row, which takes over 240 output rows.
-   * - ``row_cache_lane`` of lane 1 in eye 0 drops a held quarter on every
-       other fill write of its plane and row parity and keeps it on the one
-       that replaces it
-     - It fails only when the replacing write is the only write of that
-       plane and row parity between the lane's read and its next need of the
-       quarter. Frame 1 of ``commit`` rewrites whole rows, which drop the
-       quarter first. A second frame whose first fill writes one even luma
-       word (a 16 x 4 source without eye 0's luma row 0 and luma tokens,
-       after a frame that ends with lanes 0 and 1 clamped to column 0)
-       catches it, but it needs a whole first frame, about 90 us and 4.5 s,
-       which the 40 s of the runs do not hold.
+   * - ``lsr_endpoint_fifo`` of lane 0 writes slot 3 whenever three entries
+       are kept, with or without a push
+     - It changes no output. Slot 3 holds an entry only while the FIFO holds
+       four. With three entries kept and no push the count falls to three,
+       so the written slot is empty and is written again by the push that
+       fills it. With four entries and a pop, slot 2 takes the old slot 3 at
+       the same edge.
+   * - ``row_cache_step`` of lane 1 in eye 0 holds bit 2 of a need's defer
+       index at 0 (``u_step_new``)
+     - It changes no output. The drawn index belongs to a luma need, for
+       which ``PLANE*4`` is 0 and the index is 1 or 3, so its bit 2 is
+       always 0. A copy of the RTL with that bit held at 0 in the index of
+       every need, CbCr included, fails ``warp``, ``crossbar``, ``shared``,
+       ``deep``, ``commit`` and ``tokens``.
    * - ``row_fetch_fill`` keeps a row end over a noc reset
-     - The kept row end reaches the fetch table only when the row's last
-       word waits in the fill port until the reset has ended, and it matters
-       only when the slot is writing pixels again by then, which needs a
-       header round trip within those few cycles.
+     - No input can expose it. The kept row end reaches the fetch table a
+       few cycles after the fill port hands over the row's last word, which
+       the cache accepts within 10 cycles. The noc reset has freed the slot
+       by then, and a row end changes only a slot in ``PIXL`` or ``SKIP``. A
+       freed slot returns to ``PIXL`` only after a header read through both
+       crossings and the interconnect, which takes longer.
+   * - ``lsr_lane`` of lane 6 inverts its slice pulse, and
+       ``regs_status_core`` loses the running state
+     - Both make the status transfer repeat back to back, and every transfer
+       carries the current values. The registers then differ only in when
+       ``LANE_BUSY`` shows a slice's count: from the slice's last request
+       rather than from the first lane's slice pulse, 12 to about 90 core
+       cycles earlier. A run would have to read ``LANE_BUSY`` inside that
+       window, which the pins do not show.
    * - ``xbar_return`` of lane 4 inverts luma quad bit 25 in every idle
        cycle
-     - It shows only when a request is split into parts, the luma bytes
-       come with an earlier part and the last part waits an odd number of
-       cycles. In ``crossbar``, ``shared`` and ``deep`` every split request
-       (up to 971 per lane) had its parts granted in consecutive cycles.
-   * - ``row_fetch_table`` writes an ok bit in the first cycle of a noc
-       reset (drawn twice)
-     - A row that ends in that cycle stays readable until it is allocated
-       again, where the design substitutes it. A lane would have to read the
-       row while it is being filled, whose pixels depend on the cycle of the
-       fill.
-   * - ``row_fetch_table`` writes entry 33 in every cycle that stage 2
-       holds it
-     - The write repeats the value read a cycle earlier, except right after
-       a frame start, where an operation on that slot in stage 1 would
-       restore its state of the previous frame. The bench cannot place a
-       frame start to the cycle against the fetcher's operations.
+     - It shows only when a split request's later part waits an odd number
+       of cycles after a part that brought the luma bytes. Such a wait needs
+       a lane ahead in the priority order on the same bank, or an urgent
+       fill word. Copies of the RTL that report these waits saw them on
+       lanes 3, 5, 6 and 7 in ``workload``, ``crossbar``, ``warp`` and
+       ``commit``, but never on lane 4, also with 32 offsets of eye 1 from
+       -7.5 to 7.5 pixels in ``workload``, 16 in ``crossbar`` and 8 in
+       ``shared``. Lane 4 splits its requests mostly at its row starts, on
+       the west edge of its eye's source, where a lane ahead of it rarely
+       needs the same bank in the next cycle.
+
+The two mutants that change no output stay survivors because the sign-off
+command cannot run its equivalence proof on this RTL. Its model of the
+design stops on ``u_cacheN.write_data``, an array that the four region
+clocks write, which synthesis keeps as a memory that the prover cannot read.
+A copy of the RTL in which each region declares its own write register
+inside ``g_write`` passes the twelve runs, and the proof then runs.
+
+Coverage
+~~~~~~~~
 
 Coverage over all runs is 99.4% of lines and 98.6% of branches. The points
 not reached are substitutions in which the row itself becomes complete while
