@@ -571,16 +571,21 @@ inside ``g_write`` passes the twelve runs, and the proof then runs.
 Coverage
 ~~~~~~~~
 
-Coverage over all runs is 99.4% of lines and 98.6% of branches. The points
-not reached are substitutions in which the row itself becomes complete while
-it is planned again, a head whose slot falls incomplete during a part, a
-fill word that is neither urgent nor written, and three table states of the
-fetcher that need a header or an allocation to meet a busy slot.
+Coverage over all runs (``--only coverage``, on the same commits) is 99.5%
+of lines and 98.5% of branches. The points not reached are substitutions in
+which the row itself becomes complete while it is planned again, a head
+whose slot falls incomplete during a part, a fill word that is neither
+urgent nor written, three table states of the fetcher that need a header or
+an allocation to meet a busy slot, and the hold branches of the frame
+geometry, the core's pose sample and the committed set, whose clock gates
+open only when they load.
 
 Two broken copies of the lane were run on an earlier version to see the
 link checks fail: data staged one phase late failed ``link_update_phase`` at
 its first pixel, and ``tx_valid`` gated by the ``core_rst_n`` pin failed it
-0.2 ns after a ``tx_clk`` edge, between core edges.
+0.2 ns after a ``tx_clk`` edge, between core edges. The luma window check
+failed ``fetch`` on the mutant of lane 1's row report: eye 0 read luma row
+550 against a window top of 548.
 
 How to run
 ----------
