@@ -566,7 +566,10 @@ command cannot run its equivalence proof on this RTL. Its model of the
 design stops on ``u_cacheN.write_data``, an array that the four region
 clocks write, which synthesis keeps as a memory that the prover cannot read.
 A copy of the RTL in which each region declares its own write register
-inside ``g_write`` passes the twelve runs, and the proof then runs.
+inside ``g_write`` passes the twelve runs, and the proof then runs. On that
+copy it proved the ``row_cache_step`` mutant equivalent and replaced it with
+a draw that ``reset_all`` catches, which gave 25 of 30. It did not decide the
+``lsr_endpoint_fifo`` mutant.
 
 Coverage
 ~~~~~~~~
