@@ -221,6 +221,7 @@ module row_cache #(
     .fill_valid  (fill_head_valid),
     .fill_select (fill_head_select),
     .fill_urgent (fill_urgent),
+    .active      (active),
     .grant       (grant),
     .fill_grant  (fill_grant),
     .head        (head)
@@ -256,8 +257,8 @@ module row_cache #(
   // Bank ports
   wire [24*32-1:0] read_data;
   wire [23:0]      read_valid;
-  wire [24*2-1:0]  read_lane;
-  wire [23:0]      read_odd;
+  wire [24*4-1:0]  bank_granted;
+  wire [23:0]      bank_odd;
   wire [23:0]      bank_busy;
 
   genvar bank;
@@ -290,9 +291,9 @@ module row_cache #(
         .fill_addr      (fill_addr),
         .write_data     (write_data[REGION]),
         .read_data  (read_data[bank*32 +: 32]),
-        .read_valid (read_valid[bank]),
-        .read_lane  (read_lane[bank*2 +: 2]),
-        .read_odd   (read_odd[bank]),
+        .read_valid  (read_valid[bank]),
+        .granted     (bank_granted[bank*4 +: 4]),
+        .granted_odd (bank_odd[bank]),
         .active     (bank_busy[bank])
       );
     end
@@ -301,9 +302,14 @@ module row_cache #(
   // Return the quads
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_return
+      wire [23:0] from_bank;
+
+      for (bank = 0; bank < 24; bank = bank + 1) begin : g_from
+        assign from_bank[bank] = bank_granted[bank*4 + lane];
+      end
+
       xbar_return #(
-        .PIXELS (PIXELS),
-        .LANE   (lane)
+        .PIXELS (PIXELS)
       ) u_return (
         .clk         (lane_clk[lane]),
         .rst_n       (rst_n),
@@ -312,9 +318,8 @@ module row_cache #(
         .capture     (capture[lane*NEEDS +: NEEDS]),
         .pixel_info  (pixel_info[lane*PIXELS*13 +: PIXELS*13]),
         .read_data   (read_data),
-        .read_valid  (read_valid),
-        .read_lane   (read_lane),
-        .read_odd    (read_odd),
+        .bank_grant  (from_bank),
+        .bank_odd    (bank_odd),
         .quad_valid  (quad_valid[lane]),
         .quad_luma   (quad_luma[lane*PIXELS*32 +: PIXELS*32]),
         .quad_cb     (quad_cb[lane*PIXELS*32 +: PIXELS*32]),
@@ -324,22 +329,48 @@ module row_cache #(
     end
   endgenerate
 
-  // Open the datapath clock only while there is work
-  // A change of a slot's ok bit opens the gate so that the ring copy follows
-  // the fetcher even while no lane is active.
+  // Collect the work of the cache
+  // A change of a slot's ok bit counts, so that the ring copy follows the
+  // fetcher even while no lane is active.
   wire ring_change = (ring_luma_ok != luma_ok) | (ring_chroma_ok != chroma_ok);
-  wire active      = (|req_valid) | (|busy) | (|waiting) | (|return_busy) | (|bank_busy) | (|req_credit)
-                   | fill_valid | fill_head_valid | subst_busy | ring_change;
+  wire work        = (|busy) | (|waiting) | (|return_busy) | (|bank_busy) | (|req_credit)
+                   | fill_head_valid | subst_busy;
+  wire active      = work | (|req_valid) | fill_valid | ring_change;
 
-  wire gate_enable = active | ~rst_n;
+  // Register the activity once for each gate
+  // Every gate opens on its own copy and on the inputs that can load its
+  // registers in the same cycle, so no gate enable waits for the OR of the
+  // whole array. Without those inputs, idle logic stays idle, so work in one
+  // cycle was always preceded by activity in the cycle before. Each copy
+  // stands next to its gate, and the synchronous reset keeps the first cycle
+  // after reset closed unless an input wakes it.
+  reg       active_shared;
+  reg [3:0] active_lane;
+  reg [3:0] active_region;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      active_shared <= 1'b0;
+      active_lane   <= 4'd0;
+      active_region <= 4'd0;
+    end else begin
+      active_shared <= active;
+      active_lane   <= {4{active}};
+      active_region <= {4{active}};
+    end
+  end
+
+  wire       shared_enable = active_shared | (|req_valid) | fill_valid | ring_change | ~rst_n;
+  wire [3:0] lane_enable   = active_lane | req_valid | {4{fill_valid | ~rst_n}};
+  wire [3:0] region_enable = active_region | {4{~rst_n}};
 
   // Gate each lane's request and return side, each region's banks and the
-  // shared units apart, with one enable
+  // shared units apart
   // The gates are placed among their own registers, so that no gated tree
   // spans the whole array, and each is reached at the same time.
   lsr_clock_gate u_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (shared_enable),
     .test_enable (1'b0),
     .gclk        (gclk)
   );
@@ -348,7 +379,7 @@ module row_cache #(
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane_gate
       lsr_clock_gate u_gate (
         .clk         (clk),
-        .enable      (gate_enable),
+        .enable      (lane_enable[lane]),
         .test_enable (1'b0),
         .gclk        (lane_clk[lane])
       );
@@ -356,7 +387,7 @@ module row_cache #(
     for (region = 0; region < 4; region = region + 1) begin : g_region_gate
       lsr_clock_gate u_gate (
         .clk         (clk),
-        .enable      (gate_enable),
+        .enable      (region_enable[region]),
         .test_enable (1'b0),
         .gclk        (region_clk[region])
       );

@@ -13,8 +13,8 @@ module row_cache_bank (
 
   output reg  [31:0]     read_data,
   output reg             read_valid,
-  output reg  [1:0]      read_lane,
-  output reg             read_odd,
+  output reg  [3:0]      granted,
+  output reg             granted_odd,
   output wire            active
 );
 
@@ -25,9 +25,7 @@ module row_cache_bank (
   // come from the registers that hold the granted parts, and the bank's own
   // input latches take them at the next edge, so the wire from the arbiter
   // to the bank's pins is driven from flip-flops.
-  reg [3:0] granted;
-  reg       granted_odd;
-  reg       filled;
+  reg filled;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -45,15 +43,12 @@ module row_cache_bank (
 
   // Select the address and quarter of the granted requester
   reg [9:0] next_addr;
-  reg [1:0] next_lane;
 
   always @* begin
     next_addr = filled ? {fill_addr, 2'd0} : 10'd0;
-    next_lane = 2'd0;
     for (lane = 0; lane < 4; lane = lane + 1) begin
       if (granted[lane]) begin
         next_addr = next_addr | (granted_odd ? lane_odd_addr[lane*10 +: 10] : lane_even_addr[lane*10 +: 10]);
-        next_lane = next_lane | lane[1:0];
       end
     end
   end
@@ -71,7 +66,7 @@ module row_cache_bank (
     .read_data  (word)
   );
 
-  // Mark the read data for its lane
+  // Mark the read data
   reg [1:0] read_quarter;
 
   always @(posedge clk) begin
@@ -84,7 +79,6 @@ module row_cache_bank (
 
   always @(posedge clk) begin
     if (enable) begin
-      read_lane    <= next_lane;
       read_quarter <= next_addr[1:0];
     end
   end
@@ -98,7 +92,6 @@ module row_cache_bank (
       2'd2:    read_data = word[95:64];
       default: read_data = word[127:96];
     endcase
-    read_odd = read_quarter[0];
   end
 
   assign active = enable | read_valid;

@@ -11,6 +11,7 @@ module xbar_grant (
   input  wire            fill_valid,
   input  wire [23:0]     fill_select,
   input  wire            fill_urgent,
+  input  wire            active,
 
   output reg  [3:0]      grant,
   output wire            fill_grant,
@@ -69,10 +70,13 @@ module xbar_grant (
   assign fill_grant = fill_valid & (fill_urgent | ~lane_on_fill);
 
   // Move the head on once its request is served or it has none
+  // The head steps only in a cycle in which the cache is active. A gate can
+  // stay open for one cycle after the work ends, and a step there would
+  // change the priority order that the next requests meet.
   always @(posedge clk) begin
     if (!rst_n) begin
       head <= 2'd0;
-    end else if (!busy[head] || (grant[head] && last[head])) begin
+    end else if (active && (!busy[head] || (grant[head] && last[head]))) begin
       head <= head + 2'd1;
     end
   end

@@ -1,7 +1,6 @@
 // Held quarters and quad return of one lane
 module xbar_return #(
-  parameter PIXELS = 1,
-  parameter LANE   = 0
+  parameter PIXELS = 1
 ) (
   input  wire                  clk,
   input  wire                  rst_n,
@@ -12,9 +11,8 @@ module xbar_return #(
   input  wire [PIXELS*13-1:0]  pixel_info,
 
   input  wire [24*32-1:0]      read_data,
-  input  wire [23:0]           read_valid,
-  input  wire [24*2-1:0]       read_lane,
-  input  wire [23:0]           read_odd,
+  input  wire [23:0]           bank_grant,
+  input  wire [23:0]           bank_odd,
 
   output reg                   quad_valid,
   output reg  [PIXELS*32-1:0]  quad_luma,
@@ -60,12 +58,31 @@ module xbar_return #(
   wire [NEEDS-1:0]     part_take  = desc_data[1 +: NEEDS];
   wire [PIXELS*13-1:0] part_pixel = desc_data[1 + NEEDS +: PIXELS*13];
 
+  // Register which banks read for this lane
+  // A bank's grant register names the lane that its next read data belongs
+  // to, so each lane takes its selects a cycle ahead into flip-flops of its
+  // own. The held quarters then load on a local enable, and no lane number
+  // is compared across the array.
+  reg [23:0] from_bank;
+  reg [23:0] from_odd;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      from_bank <= 24'd0;
+    end else begin
+      from_bank <= bank_grant;
+    end
+  end
+
+  always @(posedge clk) begin
+    from_odd <= bank_odd;
+  end
+
   // Gather the quarters read for this lane
   // A part reads at most one quarter per plane and row parity, so both
   // quarter roles share one gather and the quarter parity picks the role.
   reg [31:0] incoming [0:3];
   reg [1:0]  arrive [0:3];
-  reg        here;
 
   always @* begin
     for (rows = 0; rows < 4; rows = rows + 1) begin
@@ -74,9 +91,8 @@ module xbar_return #(
     end
     for (bank = 0; bank < 24; bank = bank + 1) begin
       rows = (bank < 16) ? (bank / 2) % 2 : 2 + bank % 2;
-      here = read_valid[bank] & (read_lane[bank*2 +: 2] == LANE);
-      incoming[rows] = incoming[rows] | ({32{here}} & read_data[bank*32 +: 32]);
-      arrive[rows]   = arrive[rows] | {here & read_odd[bank], here & ~read_odd[bank]};
+      incoming[rows] = incoming[rows] | ({32{from_bank[bank]}} & read_data[bank*32 +: 32]);
+      arrive[rows]   = arrive[rows] | {from_bank[bank] & from_odd[bank], from_bank[bank] & ~from_odd[bank]};
     end
   end
 

@@ -86,6 +86,73 @@ module tb_row_cache;
     .repeat_count_inc (repeat_count_inc)
   );
 
+  // Twin of the cache with every clock gate held open
+  // Its outputs must equal the gated cache's in every cycle, so a gate that
+  // closes while a register behind it would still change is caught.
+  logic [3:0]             open_req_credit;
+  logic [3:0]             open_quad_valid;
+  logic [4*PIXELS*32-1:0] open_quad_luma;
+  logic [4*PIXELS*32-1:0] open_quad_cb;
+  logic [4*PIXELS*32-1:0] open_quad_cr;
+  logic                   open_fill_ready;
+  logic                   open_repeat_count_inc;
+
+  row_cache #(
+    .PIXELS    (PIXELS),
+    .TEX_QUEUE (TEX_QUEUE)
+  ) open_dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .req_valid        (req_valid),
+    .req_luma_x       (req_luma_x),
+    .req_luma_y       (req_luma_y),
+    .req_chroma_x     (req_chroma_x),
+    .req_chroma_y     (req_chroma_y),
+    .req_credit       (open_req_credit),
+    .quad_valid       (open_quad_valid),
+    .quad_luma        (open_quad_luma),
+    .quad_cb          (open_quad_cb),
+    .quad_cr          (open_quad_cr),
+    .fill_valid       (fill_valid),
+    .fill_ready       (open_fill_ready),
+    .fill_plane       (fill_plane),
+    .fill_slot        (fill_slot),
+    .fill_word        (fill_word),
+    .fill_data        (fill_data),
+    .ring_luma_row    (ring_luma_row),
+    .ring_luma_ok     (ring_luma_ok),
+    .ring_chroma_row  (ring_chroma_row),
+    .ring_chroma_ok   (ring_chroma_ok),
+    .src_width        (12'd2048),
+    .src_height       (12'(HEIGHT)),
+    .repeat_count_inc (open_repeat_count_inc)
+  );
+
+  // Open the twin's gates for good at the first wake-up after reset
+  // Until then both caches follow the same enables, because fill_ready rises
+  // only at the first clock edge that an input opens.
+  logic woken = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      woken <= 1'b0;
+    end else if (dut.shared_enable) begin
+      woken <= 1'b1;
+    end
+  end
+
+  initial begin
+    force open_dut.u_gate.enable                  = woken | dut.shared_enable;
+    force open_dut.g_lane_gate[0].u_gate.enable   = woken | dut.lane_enable[0];
+    force open_dut.g_lane_gate[1].u_gate.enable   = woken | dut.lane_enable[1];
+    force open_dut.g_lane_gate[2].u_gate.enable   = woken | dut.lane_enable[2];
+    force open_dut.g_lane_gate[3].u_gate.enable   = woken | dut.lane_enable[3];
+    force open_dut.g_region_gate[0].u_gate.enable = woken | dut.region_enable[0];
+    force open_dut.g_region_gate[1].u_gate.enable = woken | dut.region_enable[1];
+    force open_dut.g_region_gate[2].u_gate.enable = woken | dut.region_enable[2];
+    force open_dut.g_region_gate[3].u_gate.enable = woken | dut.region_enable[3];
+  end
+
   // Watch the queue of each lane
   int lane_count [4];
 
@@ -191,6 +258,9 @@ module tb_row_cache;
   int      service_max = 0;
   int      queue_max = 0;
   int      passed = 0;
+  int      gate_errors = 0;
+  int      gate_closed = 0;
+  int      gate_cycles = 0;
   int      failed = 0;
   string   mode = "idle";
 
@@ -476,6 +546,40 @@ module tb_row_cache;
       end
       if (repeat_count_inc) begin
         repeats_seen++;
+      end
+
+      // Compare with the twin whose gates stay open
+      gate_cycles++;
+      if (!dut.shared_enable) begin
+        gate_closed++;
+      end
+      if (req_credit !== open_req_credit || quad_valid !== open_quad_valid ||
+          fill_ready !== open_fill_ready || repeat_count_inc !== open_repeat_count_inc) begin
+        if (gate_errors < 4) begin
+          $display("FAIL outputs differ from the open-clock twin at cycle %0d: credit %b/%b, quad %b/%b, fill_ready %b/%b, repeat %b/%b",
+                   cycle, req_credit, open_req_credit, quad_valid, open_quad_valid,
+                   fill_ready, open_fill_ready, repeat_count_inc, open_repeat_count_inc);
+        end
+        gate_errors++;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (quad_valid[lane] && open_quad_valid[lane] &&
+            (quad_luma[lane*PIXELS*32 +: PIXELS*32] !== open_quad_luma[lane*PIXELS*32 +: PIXELS*32] ||
+             quad_cb[lane*PIXELS*32 +: PIXELS*32] !== open_quad_cb[lane*PIXELS*32 +: PIXELS*32] ||
+             quad_cr[lane*PIXELS*32 +: PIXELS*32] !== open_quad_cr[lane*PIXELS*32 +: PIXELS*32])) begin
+          if (gate_errors < 4) begin
+            $display("FAIL lane %0d quad differs from the open-clock twin at cycle %0d", lane, cycle);
+          end
+          gate_errors++;
+        end
+      end
+
+      // Check that work is never left behind a closed gate
+      if (dut.work && !(dut.active_shared && (&dut.active_lane) && (&dut.active_region))) begin
+        if (gate_errors < 4) begin
+          $display("FAIL work behind a closed clock gate at cycle %0d", cycle);
+        end
+        gate_errors++;
       end
       if (dut.fill_grant && dut.fill_urgent) begin
         fill_urgent_writes++;
@@ -817,6 +921,14 @@ module tb_row_cache;
       errors++;
     end
     check("substitute", errors_before, quads_before, $sformatf(", %0d rows repeated", repeats_expected));
+
+    if (gate_errors == 0 && gate_closed > 0) begin
+      $display("PASS gating: outputs equal to the open-clock twin in %0d cycles, shared gate closed in %0d", gate_cycles, gate_closed);
+      passed++;
+    end else begin
+      $display("FAIL gating: %0d differences from the open-clock twin, shared gate closed in %0d of %0d cycles", gate_errors, gate_closed, gate_cycles);
+      failed++;
+    end
 
     $display("[row_cache] %0d quads, latency %0d to %0d, longest head service %0d cycles (bound %0d)", quads, latency_min, latency_max, service_max, BOUND);
     $display("[row_cache] %0d fill words, longest wait %0d cycles (bound %0d), %0d written as urgent", fill_sent, fill_wait_max, FILL_BOUND, fill_urgent_writes);
