@@ -42,6 +42,7 @@ module row_cache #(
   wire       gclk;
   wire [3:0] lane_clk;
   wire [3:0] region_clk;
+  wire       active;
 
   // Copy the ring state next to the planners
   reg  [31:0]     luma_ok;
@@ -335,7 +336,7 @@ module row_cache #(
   wire ring_change = (ring_luma_ok != luma_ok) | (ring_chroma_ok != chroma_ok);
   wire work        = (|busy) | (|waiting) | (|return_busy) | (|bank_busy) | (|req_credit)
                    | fill_head_valid | subst_busy;
-  wire active      = work | (|req_valid) | fill_valid | ring_change;
+  assign active    = work | (|req_valid) | fill_valid | ring_change;
 
   // Register the activity once for each gate
   // Every gate opens on its own copy and on the inputs that can load its
