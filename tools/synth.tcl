@@ -37,8 +37,13 @@ set_design_rules -same_polarity -keep_macros
 # Bar cells that layout or scan can't use
 set_dont_use [setting SYNTH_DONT_USE]
 
-# Gate clocks where a register group shares an enable
-set_clock_gating -cells [setting SYNTH_CLOCK_GATE] -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS 8]
+# Gate clocks where a register group shares an enable, but not for the
+# registers that the level lists, whose enables come too late for a gate
+set gating [list -cells [setting SYNTH_CLOCK_GATE] -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS 8]]
+if {[setting SYNTH_CLOCK_GATE_EXCEPT] ne ""} {
+  lappend gating -except [setting SYNTH_CLOCK_GATE_EXCEPT]
+}
+set_clock_gating {*}$gating
 
 # Steer the threshold mix towards the leakier cells only where time is short
 set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE 0.04]]
