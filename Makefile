@@ -124,7 +124,13 @@ $(LANE_DIR)/1_synth.inputs: FORCE
 TOP_LANE_LIB ?= $(LANE_DIR)/$(LANE)_ss.lib
 
 $(TOP_DIR)/1_synth.inputs: $(TOP_LANE_LIB) FORCE
-	$(call stamp,tools/synth.tcl $(RTL_TOP) $(TOP_SDC) $(BANK_LIB) $(TOP_LANE_LIB),$(SYNTH_SETTINGS))
+	$(call stamp,tools/synth.tcl $(RTL_TOP) $(TOP_SDC) $(BANK_LIB) $(TOP_LANE_LIB),$(SYNTH_SETTINGS) UNGATED=$(TOP_UNGATED))
+
+# Registers of the cache's lane sides that load on the bank grant of the
+# same cycle get no inferred clock gate. Such a gate takes its clock about
+# 150 ps before the registers, and the grant comes too late for it.
+TOP_UNGATED := $(addprefix u_cache*.g_lane*.u_lane.,next_* head_* slot_* check_* row_zero* g_pair_row* part_* tag_key*) \
+  u_cache*.g_return*.u_return.desc_address*
 
 $(LANE_DIR)/1_synth.v: export SYNTH_TOP := $(LANE)
 $(LANE_DIR)/1_synth.v: export SYNTH_RTL = $(RTL_LANE)
@@ -135,6 +141,7 @@ $(TOP_DIR)/1_synth.v: export SYNTH_RTL = $(RTL_TOP)
 $(TOP_DIR)/1_synth.v: export SYNTH_SDC = $(TOP_SDC)
 $(TOP_DIR)/1_synth.v: export SYNTH_LIBS = $(FLOW_LIBS_SS) $(BANK_LIB) $(TOP_LANE_LIB)
 $(TOP_DIR)/1_synth.v: export SYNTH_BLACKBOXES := $(LANE)
+$(TOP_DIR)/1_synth.v: export SYNTH_CLOCK_GATE_EXCEPT = $(TOP_UNGATED)
 %/1_synth.v: export SYNTH_PIXELS = $(PIXELS)
 %/1_synth.v: export SYNTH_HINTS = $(@D)/1_synth_hints
 %/1_synth.v: export SYNTH_DONT_USE = $(DONT_USE)
