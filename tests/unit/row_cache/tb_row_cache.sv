@@ -465,6 +465,8 @@ module tb_row_cache;
   int  fill_word_q[$];
   int  fill_row_q[$];
   int  last_fill_accept = 0;
+  int  fill_gap = 0;
+  int  fill_woken = 0;
   int  fill_offered = 0;
   int  fill_wait_max = 0;
   int  fill_urgent_writes = 0;
@@ -628,9 +630,12 @@ module tb_row_cache;
       fill_sent++;
       last_fill_accept = cycle;
     end
-    if (fill_plane_q.size() > 0) begin
+    if (fill_plane_q.size() > 0 && ((fill_valid && !fill_pending_ready) || fill_gap == 0 || cycle - last_fill_accept > fill_gap)) begin
       if (!fill_valid || fill_pending_ready) begin
         fill_offered = cycle;
+        if (!dut.active_shared) begin
+          fill_woken++;
+        end
       end
       fill_valid = 1'b1;
       fill_plane = fill_plane_q[0][0];
@@ -900,6 +905,28 @@ module tb_row_cache;
     chroma_high = 46;
     run_lanes("replay", 2000, 4'b1111, 100);
     check("refill", errors_before, quads_before, ", the last 16 requests of each lane replayed on the new rows");
+
+    // Rows refilled one word at a time into an idle cache
+    // Each word arrives after the gates have closed, so it must open the
+    // lane sides itself to drop the held quarters of its word.
+    errors_before = errors;
+    quads_before  = quads;
+    fill_woken    = 0;
+    run_lanes("random", 2000, 4'b1111, 100);
+    fill_gap = 6;
+    for (int s = 0; s < 32; s++) begin
+      fill_row(0, s, s + 128, 128);
+    end
+    for (int s = 0; s < 16; s++) begin
+      fill_row(1, s, s + 64, 128);
+    end
+    fill_gap = 0;
+    luma_low = 128;
+    luma_high = 158;
+    chroma_low = 64;
+    chroma_high = 78;
+    run_lanes("replay", 2000, 4'b1111, 100);
+    check("idle_refill", errors_before, quads_before, $sformatf(", %0d fill words offered to closed gates", fill_woken));
 
     // Missing rows served from their neighbours
     errors_before  = errors;
