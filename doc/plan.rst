@@ -649,13 +649,13 @@ and are balanced with the registers around them.
      - 288
    * - ``u_cacheN.u_gate``
      - fill buffer, substitution, arbiter and ring copy of eye N
-     - 1,029
+     - 1,085
    * - ``u_cacheN.g_lane_gate[k].u_gate``
      - request and return side of one lane
-     - 1,017
+     - 1,384
    * - ``u_cacheN.g_region_gate[r].u_gate``
      - the six banks of one region and their write data
-     - 242 and 6 banks
+     - 182 and 6 banks
    * - none
      - crossings, status, frame control, tile answers and other lane port
        registers

@@ -135,6 +135,9 @@ the quad, the texel latency is eight cycles.
      - select each quad byte from the held quarters
 
 No stage carries data across more than the width of the array (about 283 um).
+Each lane's return path registers the banks' grant registers as its read
+selects, a cycle ahead of the read data, so the held quarters load on an
+enable from the lane's own flip-flops.
 Each region's six banks take the fill data from their own register, so that the
 fill write data does not fan out across the whole array.
 
@@ -374,29 +377,129 @@ Clock gating and reset
 ----------------------
 
 The datapath, the banks and the ring copy are behind nine instances of
-``lsr_clock_gate`` with one enable. It opens while any lane sends a request or
-has one queued, a part is in flight, a bank is accessed, a quad or credit
-pulse is out, a fill word is offered or buffered, the substitution engine
-works, a ring ok bit changes, or ``rst_n`` is low. A bank is enabled only in a
-cycle in which it is read or written. The gates' test enables are tied low
-here, and scan insertion connects them.
+``lsr_clock_gate``. The cache is active in a cycle in which a lane sends a
+request or has one queued, a part is in flight, a bank is accessed, a quad or
+credit pulse is out, a fill word is offered or buffered, the substitution
+engine works, or a ring ok bit differs from the ring copy. Every gate has its
+own register that holds whether the cache was active in the cycle before
+(``active_shared``, ``active_lane[k]``, ``active_region[r]``, cleared by
+``rst_n``). A gate opens on its register, on the inputs that can load its own
+registers in the same cycle, and while ``rst_n`` is low. A bank is enabled only
+in a cycle in which it is read or written. The gates' test enables are tied
+low here, and scan insertion connects them.
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
      - Clocks
+     - Opens on
    * - ``u_gate``
      - fill buffer, substitution engine, bank arbiter, ring copy
+     - ``active_shared``, any ``req_valid``, ``fill_valid``, a ring ok bit
+       that differs from the copy
    * - ``g_lane_gate[k].u_gate``
      - request side ``g_lane[k]`` and quad return ``g_return[k]`` of lane k
+     - ``active_lane[k]``, ``req_valid[k]``, ``fill_valid``
    * - ``g_region_gate[r].u_gate``
      - the six banks of region r (``g_bank``) and the region's write data
        register
+     - ``active_region[r]``
 
+Each gate stands at the top of its own branch of the clock tree and takes its
+clock about 150 ps before its registers, so its enable must be a short path.
+Each enable is an OR of registers and port registers, except the ring
+compare of ``u_gate``, and each activity register is placed next to its gate.
 The gates are split so that the layout can place each among its own
 registers. One gate for the whole eye would drive a tree across the whole
 array.
+
+Idle stability
+~~~~~~~~~~~~~~
+
+The registered activity opens every gate in time because the cache is
+idle-stable. In a cycle in which it is not active, a clock edge leaves every
+term of the activity at 0 and changes no register that is read before it is
+loaded again. Work in a cycle therefore always follows activity in the cycle
+before, and a gate that is closed hides no change. A gate can stay open for one
+cycle after the work ends. The arbiter head steps only in an active cycle, so
+that this cycle does not move the priority order, and the outputs are the same
+in every cycle as with the gates held open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Load on
+     - On an edge in a cycle that is not active
+   * - ring copy ``luma_ok``, ``chroma_ok``
+     - every edge, from ``ring_*_ok``
+     - unchanged, because no ok bit differs
+   * - ring copy ``luma_high``, ``chroma_high``
+     - every edge, from ``ring_*_row``
+     - unchanged, because the fetcher changes a slot's row only in the cycle in
+       which its ok bit falls
+   * - fill buffer (``u_fill``): count, indexes, words, ``head_select``,
+       ``waited``, pending marks
+     - an accepted or a granted word
+     - unchanged, since each register already holds its next value
+   * - ``fill_ready``
+     - every edge, from the count
+     - unchanged, except at the first edge after reset, which only an input
+       opens
+   * - ``fill_addr``
+     - every edge, from the head word
+     - may change; read only in the cycle after a fill grant
+   * - substitution engine (``u_subst``)
+     - a head in substitution, a busy engine, repeats to count
+     - unchanged
+   * - arbiter head (``u_grant.head``)
+     - an active cycle in which the head lane has no request or its last part
+       is granted
+     - unchanged
+   * - lane queue, next request register, ``has_next``
+     - ``req_valid[k]`` or a waiting request
+     - unchanged
+   * - head, part, forward, pair and tag registers, ``served``, ``mode``,
+       ``req_credit``
+     - a head, a next request, a grant or a substitution result
+     - unchanged
+   * - ``fill_head``, ``fill_head_rows``, ``fill_head_key``
+     - every edge, from the fill buffer's next head
+     - unchanged
+   * - ``stale``
+     - every edge, from the ring copy
+     - may change; read only while the lane has a head, and cleared when a
+       head is loaded
+   * - ``read_addr``
+     - every edge, from the part register
+     - may change; read by a bank only in the cycle after a grant, one cycle
+       after the part register is loaded
+   * - return pipeline ``valid``, ``desc_*``, ``from_bank``, ``held``,
+       quads, ``quad_valid``
+     - a grant of the lane or of a bank to it
+     - unchanged
+   * - ``from_odd``, ``granted_odd``
+     - every edge, from the banks' grants
+     - may change; read only with a bank grant
+   * - bank ``granted``, ``filled``, ``read_valid``, ``read_quarter``, the
+       bank itself
+     - a lane or fill grant of the bank
+     - unchanged
+   * - ``write_data`` of the region
+     - a buffered fill word for the region
+     - unchanged
+
+The activity registers are on the free clock. Because they are cleared in
+reset, the first cycle after reset opens only on an input, so ``fill_ready``
+rises at the first edge that a fill word, a request or a ring change opens.
+
+Synthesis infers clock gates below these for the registers that share an
+enable, but not for the lane side's registers that load on the bank grant of
+the same cycle (the next request, head, part and tag registers, and the return
+path's part descriptor). Their enable is the end of the arbitration, which
+cannot meet a gate's early clock. These registers keep their enable
+multiplexers and are clocked whenever the lane's gate is open.
 
 ``rst_n`` clears every queue, the next request, the head and part state, the
 held tags, the fill buffer, the substitution engine and the priority order,
@@ -428,7 +531,10 @@ every cycle:
 * the head of the priority order does not move while its lane's head request
   is unserved,
 * every fill word is accepted within 10 cycles,
-* the repeat pulses match the missing rows of the substituted requests.
+* the repeat pulses match the missing rows of the substituted requests,
+* every output equals that of a twin cache whose gates are held open once the
+  first input has woken the gates after reset,
+* no work is present while an activity register is low.
 
 .. list-table::
    :header-rows: 1
@@ -457,5 +563,8 @@ every cycle:
    * - ``refill``
      - every slot refilled with a new row, then each lane's last 16 requests
        repeated on the new rows of the same slots
+   * - ``idle_refill``
+     - every slot refilled one word at a time, each word reaching closed
+       gates, then each lane's last 16 requests repeated on the new rows
    * - ``substitute``
      - missing rows, neighbours and rows that read 0
