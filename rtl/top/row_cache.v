@@ -45,12 +45,16 @@ module row_cache #(
   wire       active;
 
   // Copy the ring state next to the planners
+  // The ok bits follow the fetcher on the free clock, so that no gate waits
+  // for a compare with them. A slot's row changes only when its ok bit falls,
+  // and the row's fill words open the shared gate before the bit rises
+  // again, so the row copy is taken with the fill buffer's clock.
   reg  [31:0]     luma_ok;
   reg  [15:0]     chroma_ok;
   reg  [32*7-1:0] luma_high;
   reg  [16*7-1:0] chroma_high;
 
-  always @(posedge gclk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       luma_ok   <= 32'd0;
       chroma_ok <= 16'd0;
@@ -79,6 +83,7 @@ module row_cache #(
   wire         fill_grant;
   wire [31:0]  luma_pending;
   wire [15:0]  chroma_pending;
+  wire         fill_busy;
   wire         fill_next_valid;
   wire [1:0]   fill_next_rows;
   wire [10:0]  fill_next_key;
@@ -103,7 +108,8 @@ module row_cache #(
     .next_rows      (fill_next_rows),
     .next_word_key  (fill_next_key),
     .luma_pending   (luma_pending),
-    .chroma_pending (chroma_pending)
+    .chroma_pending (chroma_pending),
+    .busy           (fill_busy)
   );
 
   // Treat a slot with a word still to write as incomplete
@@ -144,6 +150,7 @@ module row_cache #(
         .TEX_QUEUE (TEX_QUEUE)
       ) u_lane (
         .clk                 (lane_clk[lane]),
+        .fill_clk            (gclk),
         .rst_n               (rst_n),
         .req_valid           (req_valid[lane]),
         .req_luma_x          (req_luma_x[lane*PIXELS*11 +: PIXELS*11]),
@@ -212,8 +219,10 @@ module row_cache #(
   // Arbitrate the banks
   wire [1:0] head;
 
+  // The arbiter's only register is its head, which steps in every active
+  // cycle, so it runs on the free clock.
   xbar_grant u_grant (
-    .clk         (gclk),
+    .clk         (clk),
     .rst_n       (rst_n),
     .eligible    (eligible),
     .want        (want),
@@ -260,7 +269,6 @@ module row_cache #(
   wire [23:0]      read_valid;
   wire [24*4-1:0]  bank_granted;
   wire [23:0]      bank_odd;
-  wire [23:0]      bank_busy;
 
   genvar bank;
 
@@ -294,8 +302,7 @@ module row_cache #(
         .read_data  (read_data[bank*32 +: 32]),
         .read_valid  (read_valid[bank]),
         .granted     (bank_granted[bank*4 +: 4]),
-        .granted_odd (bank_odd[bank]),
-        .active     (bank_busy[bank])
+        .granted_odd (bank_odd[bank])
       );
     end
   endgenerate
@@ -331,11 +338,11 @@ module row_cache #(
   endgenerate
 
   // Collect the work of the cache
-  // A change of a slot's ok bit counts, so that the ring copy follows the
-  // fetcher even while no lane is active.
+  // A bank that is granted or reads shows in its lane's return pipeline, and
+  // one that is written in the fill buffer's flag. A change of a slot's ok
+  // bit counts as well, as it moves the arbiter head.
   wire ring_change = (ring_luma_ok != luma_ok) | (ring_chroma_ok != chroma_ok);
-  wire work        = (|busy) | (|waiting) | (|return_busy) | (|bank_busy) | (|req_credit)
-                   | fill_head_valid | subst_busy;
+  wire work        = (|busy) | (|waiting) | (|return_busy) | (|req_credit) | fill_busy | subst_busy;
   assign active    = work | (|req_valid) | fill_valid | ring_change;
 
   // Register the activity once for each gate
@@ -343,8 +350,12 @@ module row_cache #(
   // registers in the same cycle, so no gate enable waits for the OR of the
   // whole array. Without those inputs, idle logic stays idle, so work in one
   // cycle was always preceded by activity in the cycle before. Each copy
-  // stands next to its gate, and the synchronous reset keeps the first cycle
-  // after reset closed unless an input wakes it.
+  // stands next to its gate.
+  // The lane and region copies also hold the reset of the cycle before, which
+  // keeps their gates open from the second cycle of a reset to the first
+  // cycle after it; that last edge finds every register behind them idle. The
+  // shared gate opens on the reset itself and its copy is cleared, because
+  // an extra edge after reset would raise fill_ready early.
   reg       active_shared;
   reg [3:0] active_lane;
   reg [3:0] active_region;
@@ -352,18 +363,19 @@ module row_cache #(
   always @(posedge clk) begin
     if (!rst_n) begin
       active_shared <= 1'b0;
-      active_lane   <= 4'd0;
-      active_region <= 4'd0;
     end else begin
       active_shared <= active;
-      active_lane   <= {4{active}};
-      active_region <= {4{active}};
     end
   end
 
-  wire       shared_enable = active_shared | (|req_valid) | fill_valid | ring_change | ~rst_n;
-  wire [3:0] lane_enable   = active_lane | req_valid | {4{fill_valid | ~rst_n}};
-  wire [3:0] region_enable = active_region | {4{~rst_n}};
+  always @(posedge clk) begin
+    active_lane   <= {4{active | ~rst_n}};
+    active_region <= {4{active | ~rst_n}};
+  end
+
+  wire       shared_enable = active_shared | fill_valid | ~rst_n;
+  wire [3:0] lane_enable   = active_lane | req_valid;
+  wire [3:0] region_enable = active_region;
 
   // Gate each lane's request and return side, each region's banks and the
   // shared units apart

@@ -14,8 +14,7 @@ module row_cache_bank (
   output reg  [31:0]     read_data,
   output reg             read_valid,
   output reg  [3:0]      granted,
-  output reg             granted_odd,
-  output wire            active
+  output reg             granted_odd
 );
 
   integer lane;
@@ -93,7 +92,5 @@ module row_cache_bank (
       default: read_data = word[127:96];
     endcase
   end
-
-  assign active = enable | read_valid;
 
 endmodule

@@ -25,7 +25,8 @@ module row_cache_fill #(
   output wire [10:0]  next_word_key,
 
   output reg  [31:0]  luma_pending,
-  output reg  [15:0]  chroma_pending
+  output reg  [15:0]  chroma_pending,
+  output wire         busy
 );
 
   reg [1:0]   count;
@@ -108,6 +109,19 @@ module row_cache_fill #(
   assign next_rows     = next_bank[4] ? {1'b1, next_bank[0]} : {1'b0, next_bank[1]};
   assign next_word_key = next_bank[4] ? {1'b0, next_addr[7:5], next_bank[2:1], next_addr[4:0]}
                                       : {next_addr[7:4], next_bank[3:2], next_addr[3:0], next_bank[0]};
+
+  // Flag the cycle in which a granted word is written
+  reg written;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+    end else begin
+      written <= grant;
+    end
+  end
+
+  assign busy = head_valid | written;
 
   // Count the cycles the head word has waited
   always @(posedge clk) begin

@@ -4,6 +4,7 @@ module row_cache_lane #(
   parameter TEX_QUEUE = 6
 ) (
   input  wire                   clk,
+  input  wire                   fill_clk,
   input  wire                   rst_n,
 
   input  wire                   req_valid,
@@ -854,12 +855,14 @@ module row_cache_lane #(
   // every cycle in which the word waits at the head of the fill buffer, up
   // to the cycle that writes it, so the drop does not wait for the grant.
   // No request reads a slot while a word for it is buffered, so an early
-  // drop costs at most a read of the same old word.
+  // drop costs at most a read of the same old word. The head word's copy is
+  // clocked with the fill buffer, so a word that arrives at an idle cache
+  // reaches it without opening the lane's gate.
   reg        fill_head;
   reg [1:0]  fill_head_rows;
   reg [10:0] fill_head_key;
 
-  always @(posedge clk) begin
+  always @(posedge fill_clk) begin
     if (!rst_n) begin
       fill_head <= 1'b0;
     end else begin
@@ -867,7 +870,7 @@ module row_cache_lane #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge fill_clk) begin
     fill_head_rows <= fill_next_rows;
     fill_head_key  <= fill_next_key;
   end
