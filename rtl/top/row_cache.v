@@ -90,7 +90,9 @@ module row_cache #(
 
   row_cache_fill u_fill (
     .clk            (gclk),
+    .free_clk       (clk),
     .rst_n          (rst_n),
+    .active         (active),
     .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),
     .fill_plane     (fill_plane),
@@ -351,29 +353,20 @@ module row_cache #(
   // whole array. Without those inputs, idle logic stays idle, so work in one
   // cycle was always preceded by activity in the cycle before. Each copy
   // stands next to its gate.
-  // The lane and region copies also hold the reset of the cycle before, which
-  // keeps their gates open from the second cycle of a reset to the first
-  // cycle after it; that last edge finds every register behind them idle. The
-  // shared gate opens on the reset itself and its copy is cleared, because
-  // an extra edge after reset would raise fill_ready early.
+  // The copies also hold the reset of the cycle before, which keeps the gates
+  // open from the second cycle of a reset to the first cycle after it; that
+  // last edge finds every register behind them idle.
   reg       active_shared;
   reg [3:0] active_lane;
   reg [3:0] active_region;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      active_shared <= 1'b0;
-    end else begin
-      active_shared <= active;
-    end
-  end
-
-  always @(posedge clk) begin
+    active_shared <= active | ~rst_n;
     active_lane   <= {4{active | ~rst_n}};
     active_region <= {4{active | ~rst_n}};
   end
 
-  wire       shared_enable = active_shared | fill_valid | ~rst_n;
+  wire       shared_enable = active_shared | fill_valid;
   wire [3:0] lane_enable   = active_lane | req_valid;
   wire [3:0] region_enable = active_region;
 

@@ -3,7 +3,9 @@ module row_cache_fill #(
   parameter WAIT = 8
 ) (
   input  wire         clk,
+  input  wire         free_clk,
   input  wire         rst_n,
+  input  wire         active,
 
   input  wire         fill_valid,
   output reg          fill_ready,
@@ -60,12 +62,10 @@ module row_cache_fill #(
   always @(posedge clk) begin
     if (!rst_n) begin
       count       <= 2'd0;
-      fill_ready  <= 1'b0;
       write_index <= 1'b0;
       read_index  <= 1'b0;
     end else begin
-      count      <= count_next;
-      fill_ready <= (count_next != 2'd2);
+      count <= count_next;
       if (accept) begin
         write_index <= ~write_index;
       end
@@ -83,6 +83,18 @@ module row_cache_fill #(
       data[write_index]   <= fill_data;
       plane[write_index]  <= fill_plane;
       slot[write_index]   <= fill_slot;
+    end
+  end
+
+  // Open the fill port while the buffer has room
+  // The register runs on the free clock, so that the port does not depend on
+  // the buffer's gate. After reset it rises at the end of the first active
+  // cycle, which is the first edge that the gate passes.
+  always @(posedge free_clk) begin
+    if (!rst_n) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= (count_next != 2'd2) & (fill_ready | active);
     end
   end
 
