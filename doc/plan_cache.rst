@@ -336,7 +336,10 @@ The cache needs this behaviour from the fill writer:
   accepted,
 * every word of a row that a lane reads is written again before the slot is
   complete with a new row, because a held quarter is dropped only by a fill
-  word for its word.
+  word for its word,
+* a slot's row changes only while its ok bit is low or in the cycle in which
+  it falls, because the cache copies the rows only while its shared gate is
+  open, which the row's fill words ensure before the bit rises.
 
 Collisions
 ----------
@@ -376,17 +379,18 @@ Collisions
 Clock gating and reset
 ----------------------
 
-The datapath, the banks and the ring copy are behind nine instances of
+The datapath, the banks and the ring rows are behind nine instances of
 ``lsr_clock_gate``. The cache is active in a cycle in which a lane sends a
-request or has one queued, a part is in flight, a bank is accessed, a quad or
-credit pulse is out, a fill word is offered or buffered, the substitution
-engine works, or a ring ok bit differs from the ring copy. Every gate has its
-own register that holds whether the cache was active in the cycle before
-(``active_shared``, ``active_lane[k]``, ``active_region[r]``, cleared by
-``rst_n``). A gate opens on its register, on the inputs that can load its own
-registers in the same cycle, and while ``rst_n`` is low. A bank is enabled only
-in a cycle in which it is read or written. The gates' test enables are tied
-low here, and scan insertion connects them.
+request or has one queued, a part is in flight or its quad is on the way back,
+a credit pulse is out, a fill word is offered, buffered or being written, the
+substitution engine works, or a ring ok bit differs from the ring copy. A bank
+that is granted or reads shows in the return pipeline of its lane. Every gate
+has its own register that holds whether the cache was active in the cycle
+before (``active_shared``, ``active_lane[k]``, ``active_region[r]``), and a
+gate opens on its register and on the inputs that can load its own registers
+in the same cycle. A bank is enabled only in a cycle in which it is read or
+written. The gates' test enables are tied low here, and scan insertion
+connects them.
 
 .. list-table::
    :header-rows: 1
@@ -395,12 +399,12 @@ low here, and scan insertion connects them.
      - Clocks
      - Opens on
    * - ``u_gate``
-     - fill buffer, substitution engine, bank arbiter, ring copy
-     - ``active_shared``, any ``req_valid``, ``fill_valid``, a ring ok bit
-       that differs from the copy
+     - fill buffer, each lane's copy of the head fill word, substitution
+       engine, ring rows
+     - ``active_shared``, ``fill_valid``
    * - ``g_lane_gate[k].u_gate``
      - request side ``g_lane[k]`` and quad return ``g_return[k]`` of lane k
-     - ``active_lane[k]``, ``req_valid[k]``, ``fill_valid``
+     - ``active_lane[k]``, ``req_valid[k]``
    * - ``g_region_gate[r].u_gate``
      - the six banks of region r (``g_bank``) and the region's write data
        register
@@ -408,11 +412,19 @@ low here, and scan insertion connects them.
 
 Each gate stands at the top of its own branch of the clock tree and takes its
 clock about 150 ps before its registers, so its enable must be a short path.
-Each enable is an OR of registers and port registers, except the ring
-compare of ``u_gate``, and each activity register is placed next to its gate.
-The gates are split so that the layout can place each among its own
-registers. One gate for the whole eye would drive a tree across the whole
-array.
+Every enable is an OR of the gate's activity register and at most one port
+register, and each activity register is placed next to its gate. The ring
+copy's ok bits, the arbiter head, ``fill_ready`` and the activity registers
+are on the free clock, so that no gate waits for the ring compare, the reset
+tree or the OR over the array. The gates are split so that the layout can
+place each among its own registers. One gate for the whole eye would drive a
+tree across the whole array.
+
+The activity registers also take ``rst_n`` low as activity, so every gate is
+open from the second cycle of a reset to the first cycle after it. A reset
+must therefore be at least two cycles long. ``fill_ready`` is cleared at the
+first edge of a reset. After reset it rises at the end of the first active
+cycle, and from then on it is 1 whenever the fill buffer has room.
 
 Idle stability
 ~~~~~~~~~~~~~~
@@ -429,70 +441,56 @@ in every cycle as with the gates held open.
 .. list-table::
    :header-rows: 1
 
-   * - Registers
+   * - Registers (gate)
      - Load on
      - On an edge in a cycle that is not active
-   * - ring copy ``luma_ok``, ``chroma_ok``
-     - every edge, from ``ring_*_ok``
-     - unchanged, because no ok bit differs
-   * - ring copy ``luma_high``, ``chroma_high``
+   * - ring rows ``luma_high``, ``chroma_high`` (shared)
      - every edge, from ``ring_*_row``
-     - unchanged, because the fetcher changes a slot's row only in the cycle in
-       which its ok bit falls
+     - unchanged for every slot whose ok bit is set, because a row changes
+       only when its ok bit falls
    * - fill buffer (``u_fill``): count, indexes, words, ``head_select``,
-       ``waited``, pending marks
+       ``waited``, pending marks, write flag (shared)
      - an accepted or a granted word
      - unchanged, since each register already holds its next value
-   * - ``fill_ready``
-     - every edge, from the count
-     - unchanged, except at the first edge after reset, which only an input
-       opens
-   * - ``fill_addr``
+   * - ``fill_addr`` (shared)
      - every edge, from the head word
      - may change; read only in the cycle after a fill grant
-   * - substitution engine (``u_subst``)
+   * - ``fill_head``, ``fill_head_rows``, ``fill_head_key`` of each lane
+       (shared)
+     - every edge, from the fill buffer's next head
+     - unchanged
+   * - substitution engine ``u_subst`` (shared)
      - a head in substitution, a busy engine, repeats to count
      - unchanged
-   * - arbiter head (``u_grant.head``)
-     - an active cycle in which the head lane has no request or its last part
-       is granted
-     - unchanged
-   * - lane queue, next request register, ``has_next``
+   * - lane queue, next request register, ``has_next`` (lane)
      - ``req_valid[k]`` or a waiting request
      - unchanged
    * - head, part, forward, pair and tag registers, ``served``, ``mode``,
-       ``req_credit``
+       ``req_credit`` (lane)
      - a head, a next request, a grant or a substitution result
      - unchanged
-   * - ``fill_head``, ``fill_head_rows``, ``fill_head_key``
-     - every edge, from the fill buffer's next head
-     - unchanged
-   * - ``stale``
+   * - ``stale`` (lane)
      - every edge, from the ring copy
      - may change; read only while the lane has a head, and cleared when a
        head is loaded
-   * - ``read_addr``
+   * - ``read_addr`` (lane)
      - every edge, from the part register
      - may change; read by a bank only in the cycle after a grant, one cycle
        after the part register is loaded
    * - return pipeline ``valid``, ``desc_*``, ``from_bank``, ``held``,
-       quads, ``quad_valid``
+       quads, ``quad_valid`` (lane)
      - a grant of the lane or of a bank to it
      - unchanged
-   * - ``from_odd``, ``granted_odd``
+   * - ``from_odd`` (lane), ``granted_odd`` (region)
      - every edge, from the banks' grants
      - may change; read only with a bank grant
    * - bank ``granted``, ``filled``, ``read_valid``, ``read_quarter``, the
-       bank itself
+       bank itself (region)
      - a lane or fill grant of the bank
      - unchanged
-   * - ``write_data`` of the region
+   * - ``write_data`` of the region (region)
      - a buffered fill word for the region
      - unchanged
-
-The activity registers are on the free clock. Because they are cleared in
-reset, the first cycle after reset opens only on an input, so ``fill_ready``
-rises at the first edge that a fill word, a request or a ring change opens.
 
 Synthesis infers clock gates below these for the registers that share an
 enable, but not for the lane side's registers that load on the bank grant of
