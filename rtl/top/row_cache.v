@@ -268,7 +268,6 @@ module row_cache #(
 
   // Bank ports
   wire [24*32-1:0] read_data;
-  wire [23:0]      read_valid;
   wire [24*4-1:0]  bank_granted;
   wire [23:0]      bank_odd;
 
@@ -301,10 +300,9 @@ module row_cache #(
         .fill_grant     (fill_grant & fill_head_select[bank]),
         .fill_addr      (fill_addr),
         .write_data     (write_data[REGION]),
-        .read_data  (read_data[bank*32 +: 32]),
-        .read_valid  (read_valid[bank]),
-        .granted     (bank_granted[bank*4 +: 4]),
-        .granted_odd (bank_odd[bank])
+        .read_data      (read_data[bank*32 +: 32]),
+        .granted        (bank_granted[bank*4 +: 4]),
+        .granted_odd    (bank_odd[bank])
       );
     end
   endgenerate

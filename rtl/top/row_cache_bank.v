@@ -12,7 +12,6 @@ module row_cache_bank (
   input  wire [127:0]    write_data,
 
   output reg  [31:0]     read_data,
-  output reg             read_valid,
   output reg  [3:0]      granted,
   output reg             granted_odd
 );
@@ -65,16 +64,8 @@ module row_cache_bank (
     .read_data  (word)
   );
 
-  // Mark the read data
+  // Keep the quarter of the read data
   reg [1:0] read_quarter;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= enable & ~filled;
-    end
-  end
 
   always @(posedge clk) begin
     if (enable) begin
