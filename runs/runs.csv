@@ -45,3 +45,6 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 17,meaford_lsr,place,commit 790e4ff,122992,148580,55.6,-101.6,-10570.9,,,,16.3,4.7,17_ci_merged.rst
 17,meaford_lsr,cts,commit 790e4ff,134029,149806,56.1,-325.5,-48278.5,-7.4,,,18.2,2.5,17_ci_merged.rst
 17,meaford_lsr,final (routed and extracted),commit 790e4ff,141454,150424,56.3,-350.4,-234816.1,-6.5,0,0,17.2,,17_ci_merged.rst
+18,meaford_lsr,place,commit aa8c7b0,127781,148942,55.8,-140.4,-12434.4,,,,14.0,6.5,18_cache_gate_enables.rst
+18,meaford_lsr,cts,commit aa8c7b0,139239,150090,56.2,-256.2,-34766.6,-6.4,,,15.4,3.4,18_cache_gate_enables.rst
+18,meaford_lsr,final (routed and extracted),commit aa8c7b0,149278,150924,56.5,-364.3,-521773.7,-6.3,0,0,14.4,18.9,18_cache_gate_enables.rst
