@@ -93,11 +93,11 @@ gates fail only on the lane request input:
 
 .. code-block:: text
 
-   -256.2  u_lane0/tex_req_valid              ->  u_cache0.g_lane_gate[0].u_gate.u_icg/ENA
-   -191.8  u_lane0/sts_row_low_valid          ->  u_fetch.u_gate.u_icg/ENA
-   -152.2  u_cache1.active_lane[1]            ->  u_cache1.g_lane_gate[1].u_gate.u_icg/ENA
-   -147.7  u_cache1.g_lane[3].u_lane.tag_key[47]   ->  u_cache1.g_lane[3].u_lane.part_want[1]
-   -143.3  u_cache0.g_lane[3].u_lane.part_want[21] ->  u_cache0.g_lane[1].u_lane.fill_head_key[3]
+   -256.2  u_lane0/tex_req_valid                    ->  u_cache0.g_lane_gate[0].u_gate.u_icg/ENA
+   -191.8  u_lane0/sts_row_low_valid                ->  u_fetch.u_gate.u_icg/ENA
+   -152.2  u_cache1.active_lane[1]                  ->  u_cache1.g_lane_gate[1].u_gate.u_icg/ENA
+   -147.7  u_cache1.g_lane[3].u_lane.tag_key[47]    ->  u_cache1.g_lane[3].u_lane.part_want[1]
+   -143.3  u_cache0.g_lane[3].u_lane.part_want[21]  ->  u_cache0.g_lane[1].u_lane.fill_head_key[3]
 
 The request valid of lane 0 leaves the lane at 699 ps and crosses about
 250 um to its lane gate, whose clock arrives at 318 ps. The activity register
@@ -121,12 +121,40 @@ that fails, and no other gate of the cache or inferred gate shows among the
    -301.3  u_lane0/sts_row_low_valid                  ->  u_fetch.u_gate.u_icg/ENA
 
 The data paths lost far more to routing than in run 17, in units that this
-change does not touch as well (the pose unit's tile setup went from -160 ps
-to -363 ps). Global routing lists 211 congested cells, over capacity by up to 3 tracks
-(32 against 29), all at 77 to 94 um from the south edge, at the top of the
-lanes and in the band above them. Run 17 listed 7, none over capacity. That band holds the lane sides and return paths
-that gained the enable multiplexers, so the multiplexers are the likely
-cause. This was not tested apart.
+change does not touch as well (the pose unit's tile setup went from -160 ps to
+-363 ps). Global routing lists 211 congested cells, over capacity by up to 3
+tracks (32 against 29), all at 77 to 94 um from the south edge, at the top of
+the lanes and in the band above them. Run 17 listed 7, none over capacity.
+The same RTL built without the synthesis list (inferred gates on the
+grant-loaded registers, 98,427 cells and 2,024 gates) shows that the
+multiplexers are not the main cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top, SS)
+     - Run 18
+     - Run 18 without the list
+   * - Setup placed, WNS / TNS
+     - -140.4 ps / -12.4 ns
+     - -99.5 ps / -9.7 ns
+   * - Setup after the tree, WNS / TNS
+     - -256.2 ps / -34.8 ns
+     - -305.6 ps / -120.7 ns
+   * - Setup after global routing and repair, WNS / TNS
+     - -509.3 ps / -716.8 ns
+     - -476.8 ps / -667.2 ns
+   * - core_clk at the top's registers after the tree
+     - 573.8 to 643.6 ps
+     - 565.0 to 665.1 ps
+
+Without the list the placed planner paths lose their enable multiplexers and
+gain about 40 ps, but after the tree eleven inferred gates fail again, the
+worst at -267.2 ps from ``part_want`` of lane 2, and the planner's paths into
+the part register reach -305.6 ps. Both builds lose about as much in global
+routing. Note that run 17 placed with 6 threads and routed with 8, and these
+builds used 4 for both, so their layouts are not the same placement of a
+similar netlist, and part of the loss against run 17 can come from that.
 
 Idle power rose by 0.37 mW. Each cache now draws 0.12 mW in idle instead of
 0.01 mW, from its 60 registers on the free clock (ring ok copy, activity
