@@ -648,14 +648,14 @@ and are balanced with the registers around them.
      - the lanes' frame geometry registers
      - 288
    * - ``u_cacheN.u_gate``
-     - fill buffer, substitution, arbiter and ring copy of eye N
-     - 1,085
+     - fill buffer, substitution and ring rows of eye N
+     - 1,091
    * - ``u_cacheN.g_lane_gate[k].u_gate``
      - request and return side of one lane
-     - 1,384
+     - 1,370
    * - ``u_cacheN.g_region_gate[r].u_gate``
      - the six banks of one region and their write data
-     - 182 and 6 banks
+     - 176 and 6 banks
    * - none
      - crossings, status, frame control, tile answers and other lane port
        registers

@@ -352,7 +352,7 @@ module row_cache #(
   // cycle was always preceded by activity in the cycle before. Each copy
   // stands next to its gate.
   // The copies also hold the reset of the cycle before, which keeps the gates
-  // open from the second cycle of a reset to the first cycle after it; that
+  // open from the second cycle of a reset to the first cycle after it. That
   // last edge finds every register behind them idle.
   reg       active_shared;
   reg [3:0] active_lane;
