@@ -454,7 +454,7 @@ in every cycle as with the gates held open.
      - unchanged, since each register already holds its next value
    * - ``fill_addr`` (shared)
      - every edge, from the head word
-     - may change; read only in the cycle after a fill grant
+     - may change, but is read only in the cycle after a fill grant
    * - ``fill_head``, ``fill_head_rows``, ``fill_head_key`` of each lane
        (shared)
      - every edge, from the fill buffer's next head
@@ -471,19 +471,19 @@ in every cycle as with the gates held open.
      - unchanged
    * - ``stale`` (lane)
      - every edge, from the ring copy
-     - may change; read only while the lane has a head, and cleared when a
-       head is loaded
+     - may change, but is read only while the lane has a head, and cleared
+       when a head is loaded
    * - ``read_addr`` (lane)
      - every edge, from the part register
-     - may change; read by a bank only in the cycle after a grant, one cycle
-       after the part register is loaded
+     - may change, but is read by a bank only in the cycle after a grant,
+       one cycle after the part register is loaded
    * - return pipeline ``valid``, ``desc_*``, ``from_bank``, ``held``,
        quads, ``quad_valid`` (lane)
      - a grant of the lane or of a bank to it
      - unchanged
    * - ``from_odd`` (lane), ``granted_odd`` (region)
      - every edge, from the banks' grants
-     - may change; read only with a bank grant
+     - may change, but is read only with a bank grant
    * - bank ``granted``, ``filled``, ``read_valid``, ``read_quarter``, the
        bank itself (region)
      - a lane or fill grant of the bank
