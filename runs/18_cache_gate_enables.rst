@@ -126,8 +126,7 @@ change does not touch as well (the pose unit's tile setup went from -160 ps to
 tracks (32 against 29), all at 77 to 94 um from the south edge, at the top of
 the lanes and in the band above them. Run 17 listed 7, none over capacity.
 The same RTL built without the synthesis list (inferred gates on the
-grant-loaded registers, 98,427 cells and 2,024 gates) shows that the
-multiplexers are not the main cause:
+grant-loaded registers, 98,427 cells and 2,024 gates) compares as follows:
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +143,12 @@ multiplexers are not the main cause:
    * - Setup after global routing and repair, WNS / TNS
      - -509.3 ps / -716.8 ns
      - -476.8 ps / -667.2 ns
+   * - Setup routed and extracted, SS WNS / TNS
+     - -364.3 ps / -521.8 ns
+     - -410.4 ps / -510.1 ns
+   * - Clock-gate enables among the 532 worst routed endpoints
+     - 5 (the lane gates' request input)
+     - 93 (inferred gates from ``part_want``)
    * - core_clk at the top's registers after the tree
      - 573.8 to 643.6 ps
      - 565.0 to 665.1 ps
@@ -151,8 +156,12 @@ multiplexers are not the main cause:
 Without the list the placed planner paths lose their enable multiplexers and
 gain about 40 ps, but after the tree eleven inferred gates fail again, the
 worst at -267.2 ps from ``part_want`` of lane 2, and the planner's paths into
-the part register reach -305.6 ps. Both builds lose about as much in global
-routing. Note that run 17 placed with 6 threads and routed with 8, and these
+the part register reach -305.6 ps. Routed, the inferred gates lead at
+-410.4 ps. The build without the list shows 160 congested cells, over
+capacity by up to 3 tracks, at 90 to 91 um and at 177 to 189 um, and none at
+77 to 89 um. The multiplexers therefore crowd the top of the lanes and the
+band above them, but both builds lose about as much in global routing, and
+their routed TNS is about the same. Note that run 17 placed with 6 threads and routed with 8, and these
 builds used 4 for both, so their layouts are not the same placement of a
 similar netlist, and part of the loss against run 17 can come from that.
 
