@@ -156,13 +156,13 @@ grant-loaded registers, 98,427 cells and 2,024 gates) compares as follows:
 Without the list the placed planner paths lose their enable multiplexers and
 gain about 40 ps, but after the tree eleven inferred gates fail again, the
 worst at -267.2 ps from ``part_want`` of lane 2, and the planner's paths into
-the part register reach -305.6 ps. Routed, the inferred gates lead at
--410.4 ps. The build without the list shows 160 congested cells, over
-capacity by up to 3 tracks, at 90 to 91 um and at 177 to 189 um, and none at
-77 to 89 um. The multiplexers therefore crowd the top of the lanes and the
-band above them, but both builds lose about as much in global routing, and
-their routed TNS is about the same. Note that run 17 placed with 6 threads and routed with 8, and these
-builds used 4 for both, so their layouts are not the same placement of a
+the part register reach -305.6 ps. Routed, the inferred gates lead at -410.4
+ps. The build without the list shows 160 congested cells, over capacity by up
+to 3 tracks, at 90 to 91 um and at 177 to 189 um, and none at 77 to 89 um. The
+multiplexers therefore crowd the top of the lanes and the band above them, but
+both builds lose about as much in global routing, and their routed TNS is
+about the same. Note that run 17 placed with 6 threads and routed with 8, and
+these builds used 4 for both, so their layouts are not the same placement of a
 similar netlist, and part of the loss against run 17 can come from that.
 
 Idle power rose by 0.37 mW. Each cache now draws 0.12 mW in idle instead of
@@ -178,11 +178,12 @@ after the tree, with the reset tree at -249.4 ps into a region gate, the ring
 compare at -190.8 ps into the shared gate and ``fill_valid`` at -102.8 ps into
 a lane gate. Those inputs were then taken off the enables as described above.
 
-Checks on commit ``aa8c7b0``: ``make unit`` (every bench passes, the cache's
-11 checks at P = 1, and at P = 2 by hand), ``make latency-check`` (8 cycles),
-``make xcheck`` (no unknown output) and the top bench
-(``signoff run --only bench``, 17 of 17 items, ``slice_cycles`` 30,892 as
-before). The cache's unit bench compares every output in every cycle with a
+Checks: ``make unit`` on commit ``4d59895`` (every bench passes), and on
+commit ``aa8c7b0`` the cache's unit bench (11 checks, P = 1 and P = 2),
+``make latency-check`` (8 cycles), ``make xcheck`` (no unknown output) and the
+top bench (``signoff run --only bench``, 17 of 17 items, ``slice_cycles``
+30,892 as before). Later commits change only a comment of the RTL and
+documents. The cache's unit bench compares every output in every cycle with a
 twin whose gates are held open. It failed on two faulty builds, one with the
 arbiter head stepping in every cycle and one with the fill head copies behind
 the lane gates (stale quads in the idle refill). The cache's outputs were also
