@@ -54,3 +54,6 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 18h,meaford_lsr,place,8542f78 with the outer planners gathered and repair at high effort,121348,148356,55.6,-44.7,-1308.2,,,,14.0,4.0,18_top_placement.rst
 18i,meaford_lsr,place,8542f78 with all planners gathered and repair at high effort,122335,148494,55.6,-68.8,-3051.6,,,,15.4,3.3,18_top_placement.rst
 18h,meaford_lsr,cts,8542f78 with the outer planners gathered and repair at high effort,132053,149493,56.0,-337.8,-18044.9,-8.0,,,15.7,2.5,18_top_placement.rst
+19,meaford_lsr,place,commit aa8c7b0,127781,148942,55.8,-140.4,-12434.4,,,,14.0,6.5,19_cache_gate_enables.rst
+19,meaford_lsr,cts,commit aa8c7b0,139239,150090,56.2,-256.2,-34766.6,-6.4,,,15.4,3.4,19_cache_gate_enables.rst
+19,meaford_lsr,final (routed and extracted),commit aa8c7b0,149278,150924,56.5,-364.3,-521773.7,-6.3,0,0,14.4,18.9,19_cache_gate_enables.rst

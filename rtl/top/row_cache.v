@@ -42,14 +42,19 @@ module row_cache #(
   wire       gclk;
   wire [3:0] lane_clk;
   wire [3:0] region_clk;
+  wire       active;
 
   // Copy the ring state next to the planners
+  // The ok bits follow the fetcher on the free clock, so that no gate waits
+  // for a compare with them. A slot's row changes only when its ok bit falls,
+  // and the row's fill words open the shared gate before the bit rises
+  // again, so the row copy is taken with the fill buffer's clock.
   reg  [31:0]     luma_ok;
   reg  [15:0]     chroma_ok;
   reg  [32*7-1:0] luma_high;
   reg  [16*7-1:0] chroma_high;
 
-  always @(posedge gclk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       luma_ok   <= 32'd0;
       chroma_ok <= 16'd0;
@@ -78,13 +83,16 @@ module row_cache #(
   wire         fill_grant;
   wire [31:0]  luma_pending;
   wire [15:0]  chroma_pending;
+  wire         fill_busy;
   wire         fill_next_valid;
   wire [1:0]   fill_next_rows;
   wire [10:0]  fill_next_key;
 
   row_cache_fill u_fill (
     .clk            (gclk),
+    .free_clk       (clk),
     .rst_n          (rst_n),
+    .active         (active),
     .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),
     .fill_plane     (fill_plane),
@@ -102,7 +110,8 @@ module row_cache #(
     .next_rows      (fill_next_rows),
     .next_word_key  (fill_next_key),
     .luma_pending   (luma_pending),
-    .chroma_pending (chroma_pending)
+    .chroma_pending (chroma_pending),
+    .busy           (fill_busy)
   );
 
   // Treat a slot with a word still to write as incomplete
@@ -143,6 +152,7 @@ module row_cache #(
         .TEX_QUEUE (TEX_QUEUE)
       ) u_lane (
         .clk                 (lane_clk[lane]),
+        .fill_clk            (gclk),
         .rst_n               (rst_n),
         .req_valid           (req_valid[lane]),
         .req_luma_x          (req_luma_x[lane*PIXELS*11 +: PIXELS*11]),
@@ -211,8 +221,10 @@ module row_cache #(
   // Arbitrate the banks
   wire [1:0] head;
 
+  // The arbiter's only register is its head, which steps in every active
+  // cycle, so it runs on the free clock.
   xbar_grant u_grant (
-    .clk         (gclk),
+    .clk         (clk),
     .rst_n       (rst_n),
     .eligible    (eligible),
     .want        (want),
@@ -221,6 +233,7 @@ module row_cache #(
     .fill_valid  (fill_head_valid),
     .fill_select (fill_head_select),
     .fill_urgent (fill_urgent),
+    .active      (active),
     .grant       (grant),
     .fill_grant  (fill_grant),
     .head        (head)
@@ -255,10 +268,8 @@ module row_cache #(
 
   // Bank ports
   wire [24*32-1:0] read_data;
-  wire [23:0]      read_valid;
-  wire [24*2-1:0]  read_lane;
-  wire [23:0]      read_odd;
-  wire [23:0]      bank_busy;
+  wire [24*4-1:0]  bank_granted;
+  wire [23:0]      bank_odd;
 
   genvar bank;
 
@@ -289,11 +300,9 @@ module row_cache #(
         .fill_grant     (fill_grant & fill_head_select[bank]),
         .fill_addr      (fill_addr),
         .write_data     (write_data[REGION]),
-        .read_data  (read_data[bank*32 +: 32]),
-        .read_valid (read_valid[bank]),
-        .read_lane  (read_lane[bank*2 +: 2]),
-        .read_odd   (read_odd[bank]),
-        .active     (bank_busy[bank])
+        .read_data      (read_data[bank*32 +: 32]),
+        .granted        (bank_granted[bank*4 +: 4]),
+        .granted_odd    (bank_odd[bank])
       );
     end
   endgenerate
@@ -301,9 +310,14 @@ module row_cache #(
   // Return the quads
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_return
+      wire [23:0] from_bank;
+
+      for (bank = 0; bank < 24; bank = bank + 1) begin : g_from
+        assign from_bank[bank] = bank_granted[bank*4 + lane];
+      end
+
       xbar_return #(
-        .PIXELS (PIXELS),
-        .LANE   (lane)
+        .PIXELS (PIXELS)
       ) u_return (
         .clk         (lane_clk[lane]),
         .rst_n       (rst_n),
@@ -312,9 +326,8 @@ module row_cache #(
         .capture     (capture[lane*NEEDS +: NEEDS]),
         .pixel_info  (pixel_info[lane*PIXELS*13 +: PIXELS*13]),
         .read_data   (read_data),
-        .read_valid  (read_valid),
-        .read_lane   (read_lane),
-        .read_odd    (read_odd),
+        .bank_grant  (from_bank),
+        .bank_odd    (bank_odd),
         .quad_valid  (quad_valid[lane]),
         .quad_luma   (quad_luma[lane*PIXELS*32 +: PIXELS*32]),
         .quad_cb     (quad_cb[lane*PIXELS*32 +: PIXELS*32]),
@@ -324,22 +337,44 @@ module row_cache #(
     end
   endgenerate
 
-  // Open the datapath clock only while there is work
-  // A change of a slot's ok bit opens the gate so that the ring copy follows
-  // the fetcher even while no lane is active.
+  // Collect the work of the cache
+  // A bank that is granted or reads shows in its lane's return pipeline, and
+  // one that is written in the fill buffer's flag. A change of a slot's ok
+  // bit counts as well, as it moves the arbiter head.
   wire ring_change = (ring_luma_ok != luma_ok) | (ring_chroma_ok != chroma_ok);
-  wire active      = (|req_valid) | (|busy) | (|waiting) | (|return_busy) | (|bank_busy) | (|req_credit)
-                   | fill_valid | fill_head_valid | subst_busy | ring_change;
+  wire work        = (|busy) | (|waiting) | (|return_busy) | (|req_credit) | fill_busy | subst_busy;
+  assign active    = work | (|req_valid) | fill_valid | ring_change;
 
-  wire gate_enable = active | ~rst_n;
+  // Register the activity once for each gate
+  // Every gate opens on its own copy and on the inputs that can load its
+  // registers in the same cycle, so no gate enable waits for the OR of the
+  // whole array. Without those inputs, idle logic stays idle, so work in one
+  // cycle was always preceded by activity in the cycle before. Each copy
+  // stands next to its gate.
+  // The copies also hold the reset of the cycle before, which keeps the gates
+  // open from the second cycle of a reset to the first cycle after it. That
+  // last edge finds every register behind them idle.
+  reg       active_shared;
+  reg [3:0] active_lane;
+  reg [3:0] active_region;
+
+  always @(posedge clk) begin
+    active_shared <= active | ~rst_n;
+    active_lane   <= {4{active | ~rst_n}};
+    active_region <= {4{active | ~rst_n}};
+  end
+
+  wire       shared_enable = active_shared | fill_valid;
+  wire [3:0] lane_enable   = active_lane | req_valid;
+  wire [3:0] region_enable = active_region;
 
   // Gate each lane's request and return side, each region's banks and the
-  // shared units apart, with one enable
+  // shared units apart
   // The gates are placed among their own registers, so that no gated tree
   // spans the whole array, and each is reached at the same time.
   lsr_clock_gate u_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (shared_enable),
     .test_enable (1'b0),
     .gclk        (gclk)
   );
@@ -348,7 +383,7 @@ module row_cache #(
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane_gate
       lsr_clock_gate u_gate (
         .clk         (clk),
-        .enable      (gate_enable),
+        .enable      (lane_enable[lane]),
         .test_enable (1'b0),
         .gclk        (lane_clk[lane])
       );
@@ -356,7 +391,7 @@ module row_cache #(
     for (region = 0; region < 4; region = region + 1) begin : g_region_gate
       lsr_clock_gate u_gate (
         .clk         (clk),
-        .enable      (gate_enable),
+        .enable      (region_enable[region]),
         .test_enable (1'b0),
         .gclk        (region_clk[region])
       );

@@ -3,7 +3,9 @@ module row_cache_fill #(
   parameter WAIT = 8
 ) (
   input  wire         clk,
+  input  wire         free_clk,
   input  wire         rst_n,
+  input  wire         active,
 
   input  wire         fill_valid,
   output reg          fill_ready,
@@ -25,7 +27,8 @@ module row_cache_fill #(
   output wire [10:0]  next_word_key,
 
   output reg  [31:0]  luma_pending,
-  output reg  [15:0]  chroma_pending
+  output reg  [15:0]  chroma_pending,
+  output wire         busy
 );
 
   reg [1:0]   count;
@@ -59,12 +62,10 @@ module row_cache_fill #(
   always @(posedge clk) begin
     if (!rst_n) begin
       count       <= 2'd0;
-      fill_ready  <= 1'b0;
       write_index <= 1'b0;
       read_index  <= 1'b0;
     end else begin
-      count      <= count_next;
-      fill_ready <= (count_next != 2'd2);
+      count <= count_next;
       if (accept) begin
         write_index <= ~write_index;
       end
@@ -82,6 +83,18 @@ module row_cache_fill #(
       data[write_index]   <= fill_data;
       plane[write_index]  <= fill_plane;
       slot[write_index]   <= fill_slot;
+    end
+  end
+
+  // Open the fill port while the buffer has room
+  // The register runs on the free clock, so that the port does not depend on
+  // the buffer's gate. After reset it rises at the end of the first active
+  // cycle, which is the first edge that the gate passes.
+  always @(posedge free_clk) begin
+    if (!rst_n) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= (count_next != 2'd2) & (fill_ready | active);
     end
   end
 
@@ -108,6 +121,19 @@ module row_cache_fill #(
   assign next_rows     = next_bank[4] ? {1'b1, next_bank[0]} : {1'b0, next_bank[1]};
   assign next_word_key = next_bank[4] ? {1'b0, next_addr[7:5], next_bank[2:1], next_addr[4:0]}
                                       : {next_addr[7:4], next_bank[3:2], next_addr[3:0], next_bank[0]};
+
+  // Flag the cycle in which a granted word is written
+  reg written;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+    end else begin
+      written <= grant;
+    end
+  end
+
+  assign busy = head_valid | written;
 
   // Count the cycles the head word has waited
   always @(posedge clk) begin
