@@ -65,10 +65,26 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew \
   -sink_clustering_max_diameter $clock_cluster_diameter {*}[hook_options top_clock_tree]
 
-# Even out the tree, then keep repair off its cells. A gate's enable path
-# would otherwise move its clock edge, and the SLVT cap would trade the
-# tree's buffers, which show no data slack, for slower ones.
+# Even out the tree, and read the constraints again behind it, so that
+# port budgets count from the registers' clock
 run_hook top_even_clock_tree
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+free_scan_enable $scan_enable
+estimate_parasitics -placement
+report_clock_sinks 4_built $lane_table
+
+# Delay the branches that the builder left early. It balances the gated
+# branches against the free ones only roughly, and spreads the top's
+# sinks over about 90 ps.
+balance_clock_tree $clock_window $lane_table {apply_clock_edits}
+report_clock_sinks 4_tree $lane_table
+
+# Keep repair off the tree's cells. A gate's enable path would otherwise
+# move its clock edge, and the SLVT cap would trade the tree's buffers,
+# which show no data slack, for slower ones.
 set tree_cells 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
@@ -80,16 +96,6 @@ foreach inst [$block getInsts] {
   }
 }
 flow_note "clock tree cells held against repair: $tree_cells"
-
-# Read the constraints again behind the tree, so that port budgets count
-# from the registers' clock
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-free_scan_enable $scan_enable
-estimate_parasitics -placement
-report_clock_sinks 4_tree $lane_table
 
 # Buffer the scan enable, which was held constant until now, and whatever
 # else breaks a slew or load limit

@@ -87,13 +87,21 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate ICGx2_ASAP7_75t_SL
 
-# Skew within the level under the specification's 60 ps, and hold kept
-# with a margin for the fast corner. Leaf clusters of 25 um gave the
-# narrowest spread of the top's sinks, against 18 um, 35 um and the
-# builder's own choice.
-set clock_skew 30
+# Skew limit of the tree builder, and hold kept with a margin for the fast
+# corner. The builder keeps about 58 ps of its limit back for legalizing and
+# routing, so the former 30 ps left it nothing to balance with, and it
+# padded the gates' branches to 675 ps. At 66 ps the same placement lands
+# at 531 to 618 ps. Leaf clusters of 25 um gave the narrowest spread of the
+# top's sinks, against 18 um, 35 um and the builder's own choice.
+set clock_skew 66
 set clock_cluster_diameter 25
 set hold_margin 10
+
+# Window of arrivals that the built tree is evened to, lanes' registers
+# included. It ends 10 ps under the specification's 650 ps to leave room
+# for routing.
+set clock_window {590 640}
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
 
 # The links: each forwarded clock port and the ports timed against it
 set links {}
@@ -181,4 +189,142 @@ proc report_clock_sinks {stage lane_table} {
   puts $channel [format "sink_spread_ps %.1f" $spread]
   close $channel
   flow_note [format "%s all within %.1f ps" $text $spread]
+}
+
+# Clock tree of core_clk as nodes (buffers and gates), each with its parent,
+# its children and the arrivals of the sinks that it drives. A lane counts
+# with the arrival at its registers, its pin's plus its own insertion.
+set clock_refused [dict create]
+
+proc read_clock_tree {lane_table} {
+  set block [ord::get_db_block]
+  set ::clock_parent [dict create]
+  set ::clock_children [dict create]
+  set ::clock_arrivals [dict create]
+  set ::clock_order {}
+  set pending [list [list [[$block findBTerm core_clk] getNet] ROOT]]
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net parent
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set cell [[$inst getMaster] getName]
+      set output NULL
+      if {[string match BUF* $cell]} {
+        set output [$inst findITerm Y]
+      } elseif {[string match ICG* $cell]} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        dict set ::clock_parent $name $parent
+        dict lappend ::clock_children $parent $name
+        lappend ::clock_order $name
+        lappend pending [list [$output getNet] $name]
+        continue
+      }
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$cell eq $::lane_master} {
+        set arrival [expr {$arrival + [lane_clock_insertion $lane_table [get_property $pin slew_max_rise]]}]
+      }
+      dict lappend ::clock_arrivals $parent $arrival
+    }
+  }
+
+  # Earliest and latest sink below each node, children before parents
+  set ::clock_range [dict create]
+  foreach name [lreverse $::clock_order] {
+    set arrivals {}
+    if {[dict exists $::clock_arrivals $name]} {
+      set arrivals [dict get $::clock_arrivals $name]
+    }
+    if {[dict exists $::clock_children $name]} {
+      foreach child [dict get $::clock_children $name] {
+        lappend arrivals {*}[dict get $::clock_range $child]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      set arrivals {1e9 -1e9}
+    }
+    dict set ::clock_range $name [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+
+# Put a buffer behind each highest node whose sinks all arrive before the
+# window and stay inside it by the buffer's delay. A node whose buffer was
+# taken back before passes the task to its children.
+proc delay_early_branches {low high step} {
+  set block [ord::get_db_block]
+  set ::clock_added {}
+  set pending [dict get $::clock_children ROOT]
+  while {[llength $pending]} {
+    set name [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lassign [dict get $::clock_range $name] first last
+    if {$first >= $low} {
+      continue
+    }
+    if {$last + $step > $high || [dict exists $::clock_refused $name]} {
+      if {[dict exists $::clock_children $name]} {
+        lappend pending {*}[dict get $::clock_children $name]
+      }
+      continue
+    }
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set cell [expr {[string match BUF* $master] ? $master : $::clock_delay_buffer}]
+    set net [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      -location [list [um $x] [um $y]] -buffer_name clock_delay -net_name clock_delay]
+    set buffer [$block findInst [get_full_name $buffer]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    lappend ::clock_added [$buffer getName]
+  }
+  return [llength $::clock_added]
+}
+
+# Take back each buffer just put in whose branch now ends after the window
+proc undo_late_delays {high} {
+  set late {}
+  foreach name $::clock_added {
+    if {[lindex [dict get $::clock_range $name] 1] > $high} {
+      lappend late $name
+      dict set ::clock_refused [dict get $::clock_parent $name] 1
+    }
+  }
+  if {[llength $late]} {
+    remove_buffers {*}[get_cells $late]
+  }
+  return [llength $late]
+}
+
+# Even the tree into a window in rounds; update is the command that places
+# and times the edits of a round
+proc balance_clock_tree {window lane_table update} {
+  lassign $window low high
+  for {set round 1} {$round <= 10} {incr round} {
+    read_clock_tree $lane_table
+    set added [delay_early_branches $low $high 15]
+    if {$added == 0} {
+      break
+    }
+    {*}$update
+    read_clock_tree $lane_table
+    set undone [undo_late_delays $high]
+    if {$undone} {
+      {*}$update
+    }
+    flow_note "clock balance round $round: $added delay buffers put in, $undone taken back"
+  }
+}
+
+# Place the buffers of a balance round and time them on placement wires
+proc apply_clock_edits {} {
+  detailed_placement
+  estimate_parasitics -placement
 }
