@@ -665,38 +665,119 @@ The counts include the registers behind the gates that synthesis infers
 below each gate. The tree uses SLVT buffers (BUFx4 to BUFx12f) and every
 clock gate is swapped for the SLVT gate of twice the drive. Clock wires are
 priced on M5, the leaf clusters span at most 25 um, and the builder sees the
-data paths but puts no skew in on purpose. Once built, every buffer and
-gate of the tree is kept out of repair, so that neither timing repair nor
-the SLVT cap changes it.
+data paths but puts no skew in on purpose.
+
+The builder's skew limit is 66 ps. The builder keeps about 58 ps of its
+limit back for legalizing and routing, so a limit under that leaves it
+nothing to balance with. At 30 ps it padded the path to some gates with up
+to 17 buffers and spread the top's sinks from 571 to 676 ps. At 66 ps the
+same placement gives 531 to 618 ps, with 287 fewer buffers in the
+tree.
+
+The builder balances the branches behind the gates against the free ones
+only roughly, so the flow evens the built tree itself. In each round it
+puts a buffer behind the highest node of the tree whose sinks all arrive
+before the window (590 to 640 ps) and stay inside it by about 15 ps, and
+it takes back any such buffer that pushes its branch past 640 ps. The
+children of that node are then tried in the next round. A lane counts by
+its registers, so the lanes' taps are delayed with the rest. The window
+ends 10 ps under the insertion cap, because routing moves arrivals. Once
+evened, every buffer and gate of the tree is kept out of repair, so that
+neither timing repair nor the SLVT cap changes it.
 
 The insertion budget follows from the lanes. The root tree reaches the
 clock pin of an end lane, about 580 um of wire from the ``core_clk`` pin,
-in about 290 ps at SS, and the lane's own tree adds 265 to 323 ps. So the
-lanes' registers cannot land much before 580 ps, and the top's registers
-are aimed at the same arrival. The window from 580 ps to the insertion cap
-of 650 ps is wider than the 60 ps that the skew within the top allows, and
-the lanes then stay well within 120 ps of the top.
+in 235 to 285 ps at SS, and the lane's own tree adds 265 to 323 ps. So the
+lanes' registers cannot land much before 520 ps, and the delay buffers put
+them and the top's registers into one window. The window is 50 ps wide, which
+leaves 10 ps of the 60 ps that the skew within the top allows to routing.
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the path (SS, late)
      - Budget
-   * - ``core_clk`` pin to a gate of the RTL or a lane pin
-     - 290 to 470 ps
+   * - ``core_clk`` pin to a gate of the RTL
+     - 300 to 510 ps
+   * - ``core_clk`` pin to a lane pin, delay buffers included
+     - 310 to 330 ps
    * - Gate, its local tree, an inferred gate and the leaf
-     - 150 to 320 ps
-   * - Every register and bank of the top
+     - 95 to 325 ps
+   * - Every register and bank of the top, after the tree
+     - 590 to 640 ps
+   * - The same, routed
      - 590 to 650 ps, within 60 ps
    * - Lane registers (pin and the lane's own tree)
-     - 560 to 650 ps, within 120 ps of the top
+     - 550 to 650 ps, within 120 ps of the top
+
+Note that routing moves the sinks against the placement estimate by -49 to
++38 ps. The branches with the longest padding above their gates come
+earlier, and leaves far out in the arrays come later. A tree evened on the
+estimate therefore does not yet meet the 60 ps within the top once routed,
+and it has to be evened again on the routed wires.
+
+Idle power
+~~~~~~~~~~
 
 The gates also set the idle power of the tree. With every gate closed, only
 the root tree, the lanes' taps and the ungated registers' leaves toggle.
 The gates of the RTL stand amid their sinks rather than at the root,
 because a gate at the root would put its whole tree behind the gate's own
-delay and a trunk across the array, over the insertion cap. The root tree
-to the gates is shared with the lanes' taps, which run in idle anyway.
+delay and a trunk across the array, over the insertion cap. Its enable
+would also have to arrive about 300 ps earlier in the cycle than it does
+now. The root tree to the gates is shared with the lanes' taps, which run
+in idle anyway.
+
+The specification allows 15% of the load window's standard-cell power in
+idle. The table gives the idle power at TT by group, from the workload's
+idle window on the routed top of run 18, together with what each group may
+take so that the sum stays within 15% of the load window's 66.68 mW
+(10.00 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (idle, TT)
+     - Cells
+     - Run 18
+     - Budget
+   * - Lanes, free branch and leakage (8 lanes)
+     - hardened
+     - 4.56 mW
+     - 4.56 mW
+   * - ``core_clk`` tree above the gates of the RTL
+     - 302 buffers
+     - 3.89 mW
+     - 1.50 mW
+   * - ``core_clk`` registers and inferred gates behind no RTL gate
+     - 450 and 272
+     - 1.03 mW
+     - 1.03 mW
+   * - ``noc_clk`` tree and registers (the fetcher's noc side)
+     - 62 and 1,832
+     - 3.08 mW
+     - 1.00 mW
+   * - ``hclk`` tree and registers
+     - 102 and 1,060
+     - 0.87 mW
+     - 0.87 mW
+   * - Everything else (gated trees, leakage)
+     -
+     - 0.51 mW
+     - 0.51 mW
+   * - Total
+     -
+     - 13.94 mW (20.9%)
+     - 9.47 mW (14.2%)
+
+Every gate of the RTL is closed in the idle window, so the gated trees and
+registers take almost nothing. The two large items are the free part of the
+``core_clk`` tree and the noc side of the fetcher, which runs at 1 GHz
+with no gate of its own. Neither the tree alone nor the RTL alone can reach
+the budget. The budget leaves the tree above the gates under 40% of what it
+takes now, which needs the gates to stand near the root and so enables that
+come straight from registers. The noc side needs a gate that closes while
+no burst is outstanding and its FIFOs are empty.
 
 The link nets between each lane and its ports are kept out of timing
 repair, since a buffer on a data wire and none on its clock moves the data

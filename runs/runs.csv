@@ -45,3 +45,5 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 17,meaford_lsr,place,commit 790e4ff,122992,148580,55.6,-101.6,-10570.9,,,,16.3,4.7,17_ci_merged.rst
 17,meaford_lsr,cts,commit 790e4ff,134029,149806,56.1,-325.5,-48278.5,-7.4,,,18.2,2.5,17_ci_merged.rst
 17,meaford_lsr,final (routed and extracted),commit 790e4ff,141454,150424,56.3,-350.4,-234816.1,-6.5,0,0,17.2,,17_ci_merged.rst
+18,meaford_lsr,cts,commit a03bdd1,133678,149797,56.1,-290.5,-45078.2,-8.7,,,18.5,4.5,18_top_clock.rst
+18,meaford_lsr,final (routed and extracted),commit a03bdd1,140827,150388,56.3,-387.8,-227148.9,-7.2,0,0,17.6,14.8,18_top_clock.rst
