@@ -107,7 +107,18 @@ on run 17's routed database stopped at the first buffer, because the
 tree's cells are held against repair and the layout tool then puts no
 buffer behind them. That session also had both corners loaded, and the
 arrivals that it read (284.5 to 408.9 ps at the top's registers) were not
-the slow corner's. Neither was pursued further in this run.
+the slow corner's.
+
+A second try, outside the flow, ran the same rounds on run 18's routed
+database with the tree's cells released, the slow corner timed on freshly
+extracted wires after each round, and each round's buffers placed and
+routed incrementally. Four rounds put in 63 buffers and took back 7, in
+13.6 minutes. The top's registers then lay at 602.1 to 661.7 ps (59.6 ps
+apart), the banks at 605.6 to 638.3 ps and the lanes' registers at 603.9
+to 625.0 ps, all within 59.5 ps. The router ended each round with no
+violation. That database was not saved, and its data timing was not checked. Delay alone cannot bring
+the insertion under 650 ps, so a flow that takes this step also needs the
+first window lowered by the 12 ps that routing added to the latest sinks.
 
 Setup is 37 ps worse than in run 17. The worst path still ends at the enable
 of a gate that synthesis inferred (``part_want[4]`` to ``clockgate$_495``,
