@@ -57,3 +57,5 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 19,meaford_lsr,place,commit aa8c7b0,127781,148942,55.8,-140.4,-12434.4,,,,14.0,6.5,19_cache_gate_enables.rst
 19,meaford_lsr,cts,commit aa8c7b0,139239,150090,56.2,-256.2,-34766.6,-6.4,,,15.4,3.4,19_cache_gate_enables.rst
 19,meaford_lsr,final (routed and extracted),commit aa8c7b0,149278,150924,56.5,-364.3,-521773.7,-6.3,0,0,14.4,18.9,19_cache_gate_enables.rst
+20,meaford_lsr,cts,commit a03bdd1,133678,149797,56.1,-290.5,-45078.2,-8.7,,,18.5,4.5,20_top_clock.rst
+20,meaford_lsr,final (routed and extracted),commit a03bdd1,140827,150388,56.3,-387.8,-227148.9,-7.2,0,0,17.6,14.8,20_top_clock.rst
