@@ -73,10 +73,14 @@ module row_cache_subst #(
   reg [6*13-1:0] luma_row;
   reg [6*12-1:0] chroma_row;
 
+  // Keep the pixel index inside the rows at one pixel a cycle, where the
+  // index register holds 0 after reset but may power up at 1
+  wire pixel_index = current & LAST_PIXEL;
+
   always @* begin
     for (offset = 0; offset < 6; offset = offset + 1) begin
-      luma_row[offset*13 +: 13]   = {1'b0, luma_y[current*12 +: 12]} + offset[12:0] - 13'd2;
-      chroma_row[offset*12 +: 12] = {1'b0, chroma_y[current*11 +: 11]} + offset[11:0] - 12'd2;
+      luma_row[offset*13 +: 13]   = {1'b0, luma_y[pixel_index*12 +: 12]} + offset[12:0] - 13'd2;
+      chroma_row[offset*12 +: 12] = {1'b0, chroma_y[pixel_index*11 +: 11]} + offset[11:0] - 12'd2;
     end
   end
 
