@@ -572,9 +572,12 @@ of its array, next to the ring copy, the arbiter and the fill buffer that
 they all read. The planner of the side that serves the eye's outer lane is
 300 um from its lane, and left to the placer it spreads along the thin bands
 between and above the bank rows. After the first global placement the flow
-therefore moves that planner into a box 20 um wide beside the array's inner
+therefore moves that planner into a box 20 um wide near the array's inner
 end, sized at half density and in the cells' own order, and holds it there
-while the rest of the top is placed again.
+while the rest of the top is placed again. The box stands 20 um away from
+the array, because the other three planners need the strip right beside its
+end: with the box against the array, one of them was pushed out along the
+bank rows and missed by about 145 ps.
 
 .. list-table::
    :header-rows: 1

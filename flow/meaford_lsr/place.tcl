@@ -130,9 +130,9 @@ dict for {eye edges} $arrays {
   set height [expr {$area / ($planner_density * $planner_width)}]
   set bottom [expr {($y0 + $y1 - $height) / 2}]
   if {$inner == $x1} {
-    set left [expr {$x1 + $macro_halo}]
+    set left [expr {$x1 + $macro_halo + $planner_offset}]
   } else {
-    set left [expr {$x0 - $macro_halo - $planner_width}]
+    set left [expr {$x0 - $macro_halo - $planner_width - $planner_offset}]
   }
   set from_x [tcl::mathfunc::min {*}$xs]
   set from_y [tcl::mathfunc::min {*}$ys]
