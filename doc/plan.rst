@@ -569,15 +569,15 @@ address select of each bank still finds room there.
 
 The request planners of an eye's four lane sides stand beside the inner end
 of its array, next to the ring copy, the arbiter and the fill buffer that
-they all read. The planner of the side that serves the eye's outer lane is
-300 um from its lane, and left to the placer it spreads along the thin bands
-between and above the bank rows. After the first global placement the flow
-therefore moves that planner into a box 20 um wide near the array's inner
-end, sized at half density and in the cells' own order, and holds it there
-while the rest of the top is placed again. The box stands 20 um away from
-the array, because the other three planners need the strip right beside its
-end: with the box against the array, one of them was pushed out along the
-bank rows and missed by about 145 ps.
+they all read. The planners of the two sides that serve the eye's outer
+lanes are 194 and 300 um from their lanes, and left to the placer they
+spread along the thin bands between and above the bank rows. After the
+first global placement the flow therefore moves each of these two planners
+into a box 20 um wide, sized at half density and in the cells' own order,
+and holds them there while the rest of the top is placed again. The
+outermost lane's box stands against the array's inner end and the next
+one's beside it. With only the outermost planner gathered, the next one was
+pushed out along the bank rows and missed by up to 145 ps.
 
 .. list-table::
    :header-rows: 1

@@ -92,60 +92,64 @@ foreach inst [$block getInsts] {
 # Place for timing at the slow corner, with ideal clocks
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Gather the planner of each eye's outer side, whose lane lies farthest from
-# the array's end nearer the middle of the die, into a box beside that end,
-# where the other three sides stand, and hold it there while the rest is
-# placed again around it. Left alone, its cells spread along the thin bands
-# between and above the bank rows, from its lane to the ring copy. The box
-# is sized for the side's cells at the planner density, and the cells keep
-# their order in it.
+# Gather the planners of each eye's outer sides, whose lanes lie farthest
+# from the array's end nearer the middle of the die, into boxes beside that
+# end, where the other sides stand, and hold them there while the rest is
+# placed again around them. Left alone, their cells spread along the thin
+# bands between and above the bank rows, from their lanes to the ring copy.
+# A box is sized for its side's cells at the planner density, and the cells
+# keep their order in it.
 set die_middle [expr {[um [[$block getDieArea] xMax]] / 2}]
 set dbu [$block getDbUnitsPerMicron]
 set held {}
 dict for {eye edges} $arrays {
   lassign $edges x0 y0 x1 y1
   set inner [expr {($x0 + $x1) / 2 < $die_middle ? $x1 : $x0}]
-  set outer ""
-  set farthest 0
+
+  # Rank the eye's sides by the distance of their lanes from the array's end
+  set ranked {}
   dict for {key lane} $served {
     lassign $key served_eye side
     set box [$lane getBBox]
-    set distance [expr {abs(([um [$box xMin]] + [um [$box xMax]]) / 2 - $inner)}]
-    if {$served_eye eq $eye && $distance > $farthest} {
-      set outer $side
-      set farthest $distance
+    if {$served_eye eq $eye} {
+      lappend ranked [list $side [expr {abs(([um [$box xMin]] + [um [$box xMax]]) / 2 - $inner)}]]
     }
   }
-  set cells [own_logic [dict get $planners [list $eye $outer]]]
-  set area 0
-  set xs {}
-  set ys {}
-  foreach inst $cells {
-    set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
+  set ranked [lsort -real -decreasing -index 1 $ranked]
+
+  foreach offset $planner_offsets entry [lrange $ranked 0 [expr {[llength $planner_offsets] - 1}]] {
+    lassign $entry side distance
+    set cells [own_logic [dict get $planners [list $eye $side]]]
+    set area 0
+    set xs {}
+    set ys {}
+    foreach inst $cells {
+      set master [$inst getMaster]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set height [expr {$area / ($planner_density * $planner_width)}]
+    set bottom [expr {($y0 + $y1 - $height) / 2}]
+    if {$inner == $x1} {
+      set left [expr {$x1 + $macro_halo + $offset}]
+    } else {
+      set left [expr {$x0 - $macro_halo - $planner_width - $offset}]
+    }
+    set from_x [tcl::mathfunc::min {*}$xs]
+    set from_y [tcl::mathfunc::min {*}$ys]
+    set span_x [expr {max(1, [tcl::mathfunc::max {*}$xs] - $from_x)}]
+    set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $from_y)}]
+    foreach inst $cells x $xs y $ys {
+      $inst setLocation [expr {round(($left + $planner_width * ($x - $from_x) / $span_x) * $dbu)}] \
+        [expr {round(($bottom + $height * ($y - $from_y) / $span_y) * $dbu)}]
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+    flow_note [format "planner of eye %s, side %s (lane %.0f um from the array's end): %d cells, %.0f um2, gathered into x %.1f to %.1f, y %.1f to %.1f um" \
+      $eye $side $distance [llength $cells] $area $left [expr {$left + $planner_width}] $bottom [expr {$bottom + $height}]]
   }
-  set height [expr {$area / ($planner_density * $planner_width)}]
-  set bottom [expr {($y0 + $y1 - $height) / 2}]
-  if {$inner == $x1} {
-    set left [expr {$x1 + $macro_halo + $planner_offset}]
-  } else {
-    set left [expr {$x0 - $macro_halo - $planner_width - $planner_offset}]
-  }
-  set from_x [tcl::mathfunc::min {*}$xs]
-  set from_y [tcl::mathfunc::min {*}$ys]
-  set span_x [expr {max(1, [tcl::mathfunc::max {*}$xs] - $from_x)}]
-  set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $from_y)}]
-  foreach inst $cells x $xs y $ys {
-    $inst setLocation [expr {round(($left + $planner_width * ($x - $from_x) / $span_x) * $dbu)}] \
-      [expr {round(($bottom + $height * ($y - $from_y) / $span_y) * $dbu)}]
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-  flow_note [format "outer planner of eye %s (side %s, %.0f um from the array's end): %d cells, %.0f um2, gathered into x %.1f to %.1f, y %.1f to %.1f um" \
-    $eye $outer $farthest [llength $cells] $area $left [expr {$left + $planner_width}] $bottom [expr {$bottom + $height}]]
 }
 
 # Stitch the chains by location, each lane chain as one piece of the length
@@ -162,6 +166,12 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# Buffer the ports, so that none meets logic directly. The links keep their
+# wires from the lanes' pins to the ports, since a buffer on a data wire
+# and none on its clock would move the data edge.
+set_dont_touch [get_nets -of_objects [get_ports tx*]]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -66,18 +66,18 @@ set tap_distance 25
 set place_density 0.55
 set slvt_limit 0.24
 
-# The request planner of the lane side that serves an eye's outer lane is
-# gathered beside the inner end of the array, where the planners of the
-# other three sides stand, next to the ring copy, the arbiter and the fill
-# buffer that they all read. Its box is 20 um wide, and at half density it
-# is about 70 um tall. The box stands one box width away from the array, so
-# that the other three planners keep the strip beside the array's end;
-# placed against the array it pushed one of them out along the bank rows.
+# The request planners of the two lane sides that serve an eye's outer
+# lanes are gathered beside the inner end of the array, where the planners
+# of the other two sides stand, next to the ring copy, the arbiter and the
+# fill buffer that they all read. Each box is 20 um wide, and at half
+# density it is about 70 um tall. The outermost lane's box stands against
+# the array and the next one's beside it; with only the outermost gathered,
+# the next one was pushed out along the bank rows.
 set planner_pattern {^u_cache([01])\.g_lane\[([0-9]+)\]\.u_lane\.(?!u_queue\.)}
 set quad_valid_pattern {^u_cache([01])\.g_return\[([0-9]+)\]\.u_return\.quad_valid}
 set planner_density 0.5
 set planner_width 20.0
-set planner_offset 20.0
+set planner_offsets {0.0 20.0}
 
 # Scan
 set scan_enable scan_en
