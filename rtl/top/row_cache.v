@@ -245,17 +245,21 @@ module row_cache #(
   // held here in the cycle that writes the bank.
   wire [1:0] fill_region = fill_head_bank[4] ? fill_head_bank[2:1] : fill_head_bank[3:2];
 
-  reg [127:0] write_data [0:3];
+  wire [4*128-1:0] write_data;
 
   genvar region;
 
   generate
     for (region = 0; region < 4; region = region + 1) begin : g_write
+      reg [127:0] data;
+
       always @(posedge region_clk[region]) begin
         if (fill_head_valid && fill_region == region) begin
-          write_data[region] <= fill_head_data;
+          data <= fill_head_data;
         end
       end
+
+      assign write_data[region*128 +: 128] = data;
     end
   endgenerate
 
@@ -299,7 +303,7 @@ module row_cache #(
         .lane_odd_addr  (lane_odd_addr),
         .fill_grant     (fill_grant & fill_head_select[bank]),
         .fill_addr      (fill_addr),
-        .write_data     (write_data[REGION]),
+        .write_data     (write_data[REGION*128 +: 128]),
         .read_data      (read_data[bank*32 +: 32]),
         .granted        (bank_granted[bank*4 +: 4]),
         .granted_odd    (bank_odd[bank])
