@@ -295,12 +295,16 @@ Collisions
 Clock gate
 ----------
 
-Every core_clk register of the fetcher, except those of the three FIFOs, is
-behind one ``lsr_clock_gate`` (``u_fetch.u_gate``). The FIFOs' core side,
-with its pointer synchronizers, stays on the free clock, so that a token or
-a read beat that arrives while the gate is closed is seen at once. The noc
-side has no gate of its own. The gate is open in every cycle in which one of
-the following holds, and for eight cycles after the last such cycle.
+Every core_clk register of the fetcher, except those of the three FIFOs and
+the copies of the lanes' reports, is behind one ``lsr_clock_gate``
+(``u_fetch.u_gate``). The FIFOs' core side, with its pointer synchronizers,
+stays on the free clock, so that a token or a read beat that arrives while
+the gate is closed is seen at once. The copies of the lanes' reports
+(``u_bound.g_eye[e].low``, 96 bits) are on the free clock too, because a
+report comes from a lane across the die and arrives too late for the gate's
+early clock. The noc side has no gate of its own. The gate is open in every
+cycle in which one of the following holds, and for eight cycles after the
+last such cycle.
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +314,8 @@ the following holds, and for eight cycles after the last such cycle.
    * - crossings
      - a token or read beat waits in its FIFO, or either synchronized
        reset of the fetcher's core side is asserted
-   * - frame and lanes
-     - ``frame_go``, or any ``row_low_valid``
+   * - frame
+     - ``frame_go``
    * - token state
      - a token in its two registers
    * - table
@@ -324,9 +328,13 @@ the following holds, and for eight cycles after the last such cycle.
        the table, a flush, or a read that has been pushed and not yet
        returned
 
-The eight cycles cover the retire bound (five register stages from a lane's
-report to the bound) and the table's stage 0, which load every cycle and
-must reach the values of their last inputs before the clock stops. With no
+A lane report (any ``row_low_valid``) opens the gate only through the count
+of eight cycles, so the gate opens in the cycle after the report, when the
+report is in its free-clock copy and the next stage of the bound takes it.
+The report pins thus reach the copies and the count, never the gate's
+enable. The eight cycles cover the retire bound (five register stages from a
+lane's report to the bound) and the table's stage 0, which load every cycle
+and must reach the values of their last inputs before the clock stops. With no
 input changing after that, a cycle with the gate open would change no
 register, so the gate never alters what the fetcher does. The committed
 configuration registers are behind the gate too, and take the new set at the

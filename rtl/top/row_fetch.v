@@ -212,6 +212,7 @@ module row_fetch (
 
   row_fetch_bound u_bound (
     .clk           (gclk),
+    .free_clk      (core_clk),
     .rst_n         (core_rst_n),
     .frame_go      (frame_go),
     .reserve       (reserve),
@@ -335,19 +336,23 @@ module row_fetch (
   );
 
   // Gate the fetcher clock
-  // The clock stays open while a token, read beat, frame start or lane
-  // report arrives, while any unit holds work, and for SETTLE cycles after
-  // that, so that the retire bound and the table's candidates, which load
-  // every cycle, reach their final values before the clock stops.
+  // The clock stays open while a token, read beat or frame start arrives,
+  // while any unit holds work, and for SETTLE cycles after that, so that the
+  // retire bound and the table's candidates, which load every cycle, reach
+  // their final values before the clock stops.
+  // A lane report comes from across the die and lands in a free-clock
+  // register, so it opens the gate only through the settle count, a cycle
+  // later. Its enable then never waits for a lane pin.
   localparam SETTLE = 4'd8;
 
-  wire events = ~core_link_n | frame_go | (|row_low_valid) | ~token_empty | ~data_empty;
+  wire events = ~core_link_n | frame_go | ~token_empty | ~data_empty;
+  wire report = |row_low_valid;
   wire busy   = token_active | table_active | issue_active | fill_active;
 
   reg [3:0] settle;
 
   always @(posedge core_clk) begin
-    if (events | busy) begin
+    if (events | report | busy) begin
       settle <= SETTLE;
     end else if (settle != 4'd0) begin
       settle <= settle - 4'd1;

@@ -1,6 +1,7 @@
 // Row fetch retire bound
 module row_fetch_bound (
   input  wire        clk,
+  input  wire        free_clk,
   input  wire        rst_n,
   input  wire        frame_go,
   input  wire [5:0]  reserve,
@@ -27,9 +28,12 @@ module row_fetch_bound (
       reg [11:0] limit;
 
       // Keep each lane's last report
+      // A report can arrive while the fetcher's gate is closed, so these
+      // registers run on the free clock, and the gate opens in the next
+      // cycle on the fetcher's settle count.
       genvar k;
       for (k = 0; k < 4; k = k + 1) begin : g_lane
-        always @(posedge clk) begin
+        always @(posedge free_clk) begin
           if (!rst_n | frame_go) begin
             low[k] <= 12'd0;
           end else if (row_low_valid[4*e+k]) begin
