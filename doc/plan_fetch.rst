@@ -513,11 +513,16 @@ non-zero when one fails. An AXI4 slave with random address and data stalls
 checks the address channel rules, the 4 KB rule and the 16-burst limit, and a
 cache model with random ``fill_ready`` checks every row's words, its slot and
 the ok bit timing when the ok bit rises, and that no fill word is offered to
-a slot whose ok bit is set. The cases that depend on an internal event also
+a slot whose ok bit is set. A twin of the fetcher with its gate held open
+takes the same inputs, and every output of both must be equal in every cycle
+of every case. The bench reports this as a fifteenth result, which also
+counts the lane reports that arrive while the gate is closed and fails if
+there are none. The cases that depend on an internal event also
 check that the event happened. The testbench was seen to fail on a copy whose
 discard count leaves out the waiting request (``core_reset_ar_held``) and on
 one in which a speculative allocation keeps no credit for its header
-(``rows_land``).
+(``rows_land``). The twin check failed on a copy whose report copies were
+behind the gate.
 
 Top testbench cases
 -------------------

@@ -117,6 +117,121 @@ module tb_row_fetch;
     .ring_chroma_ok1  (ring_chroma_ok1)
   );
 
+  // Twin of the fetcher with its clock gate held open
+  // Its outputs must equal the gated fetcher's in every cycle, so a gate that
+  // closes while a register behind it would still change is caught.
+  wire          open_tok_ready;
+  wire          open_axi_arvalid;
+  wire  [39:0]  open_axi_araddr;
+  wire  [7:0]   open_axi_arlen;
+  wire  [2:0]   open_axi_arsize;
+  wire  [1:0]   open_axi_arburst;
+  wire          open_axi_rready;
+  wire  [1:0]   open_fill_valid;
+  wire          open_fill_plane;
+  wire  [4:0]   open_fill_slot;
+  wire  [6:0]   open_fill_word;
+  wire  [127:0] open_fill_data;
+  wire  [383:0] open_ring_luma_row0;
+  wire  [383:0] open_ring_luma_row1;
+  wire  [31:0]  open_ring_luma_ok0;
+  wire  [31:0]  open_ring_luma_ok1;
+  wire  [191:0] open_ring_chroma_row0;
+  wire  [191:0] open_ring_chroma_row1;
+  wire  [15:0]  open_ring_chroma_ok0;
+  wire  [15:0]  open_ring_chroma_ok1;
+
+  row_fetch open_fetch (
+    .core_clk         (core_clk),
+    .noc_clk          (noc_clk),
+    .core_rst_n       (core_rst_core_n),
+    .noc_rst_n        (noc_rst_noc_n),
+    .core_rst_noc_n   (core_rst_noc_n),
+    .noc_rst_core_n   (noc_rst_core_n),
+    .test_enable      (1'b0),
+    .tok_valid        (tok_valid),
+    .tok_ready        (open_tok_ready),
+    .tok_data         (tok_data),
+    .axi_arvalid      (open_axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (open_axi_araddr),
+    .axi_arlen        (open_axi_arlen),
+    .axi_arsize       (open_axi_arsize),
+    .axi_arburst      (open_axi_arburst),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (open_axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .axi_rlast        (axi_rlast),
+    .cfg_luma_base0   (cfg_base[0]),
+    .cfg_chroma_base0 (cfg_base[1]),
+    .cfg_luma_base1   (cfg_base[2]),
+    .cfg_chroma_base1 (cfg_base[3]),
+    .cfg_row_stride   (16'(STRIDE)),
+    .cfg_src_width    (12'(WIDTH)),
+    .cfg_src_height   (12'(HEIGHT)),
+    .cfg_reserve      (6'(RESERVE)),
+    .cfg_spec_ahead   (cfg_spec_ahead),
+    .frame_go         (frame_go),
+    .row_low_valid    (row_low_valid),
+    .row_low          (row_low),
+    .fill_valid       (open_fill_valid),
+    .fill_ready       (fill_ready),
+    .fill_plane       (open_fill_plane),
+    .fill_slot        (open_fill_slot),
+    .fill_word        (open_fill_word),
+    .fill_data        (open_fill_data),
+    .ring_luma_row0   (open_ring_luma_row0),
+    .ring_luma_row1   (open_ring_luma_row1),
+    .ring_luma_ok0    (open_ring_luma_ok0),
+    .ring_luma_ok1    (open_ring_luma_ok1),
+    .ring_chroma_row0 (open_ring_chroma_row0),
+    .ring_chroma_row1 (open_ring_chroma_row1),
+    .ring_chroma_ok0  (open_ring_chroma_ok0),
+    .ring_chroma_ok1  (open_ring_chroma_ok1)
+  );
+
+  initial begin
+    force open_fetch.u_gate.enable = 1'b1;
+  end
+
+  // Compare both sides with the twin, and count the lane reports that reach a
+  // closed gate
+  int twin_errors    = 0;
+  int twin_cycles    = 0;
+  int closed_reports = 0;
+
+  always @(negedge core_clk) begin
+    twin_cycles++;
+    if ({fill_valid, fill_plane, fill_slot, fill_word, fill_data} !==
+        {open_fill_valid, open_fill_plane, open_fill_slot, open_fill_word, open_fill_data} ||
+        {ring_luma_row0, ring_luma_row1, ring_luma_ok0, ring_luma_ok1} !==
+        {open_ring_luma_row0, open_ring_luma_row1, open_ring_luma_ok0, open_ring_luma_ok1} ||
+        {ring_chroma_row0, ring_chroma_row1, ring_chroma_ok0, ring_chroma_ok1} !==
+        {open_ring_chroma_row0, open_ring_chroma_row1, open_ring_chroma_ok0, open_ring_chroma_ok1}) begin
+      if (twin_errors < 4) begin
+        $display("  [%0t] core outputs differ from the open-gate twin", $time);
+      end
+      twin_errors++;
+    end
+  end
+
+  always @(negedge noc_clk) begin
+    if ({tok_ready, axi_arvalid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_rready} !==
+        {open_tok_ready, open_axi_arvalid, open_axi_araddr, open_axi_arlen, open_axi_arsize, open_axi_arburst, open_axi_rready}) begin
+      if (twin_errors < 4) begin
+        $display("  [%0t] noc outputs differ from the open-gate twin", $time);
+      end
+      twin_errors++;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (row_low_valid != 8'd0 && !dut.gate_enable) begin
+      closed_reports++;
+    end
+  end
+
   // Streams: 0 eye 0 luma, 1 eye 0 CbCr, 2 eye 1 luma, 3 eye 1 CbCr
   function automatic int rows_of(int s);
     return s[0] ? HEIGHT / 2 : HEIGHT;
@@ -976,6 +1091,15 @@ module tb_row_fetch;
     case_reset_together();
     // The bypass changes no outcome that the cases can see, so it is counted only
     $display("[row_fetch] stage 2 result bypassed to stage 1 %0d times", seen_bypass);
+    if (twin_errors == 0 && closed_reports > 0) begin
+      $display("[row_fetch]   pass gating: outputs equal to the open-gate twin in %0d core cycles, %0d lane reports reached a closed gate",
+               twin_cycles, closed_reports);
+      passed++;
+    end else begin
+      $display("[row_fetch]   FAIL gating: %0d differences from the open-gate twin, %0d lane reports reached a closed gate",
+               twin_errors, closed_reports);
+      failed++;
+    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "row fetch cases failed");
     $finish;
