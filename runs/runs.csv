@@ -59,3 +59,11 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 19,meaford_lsr,final (routed and extracted),commit aa8c7b0,149278,150924,56.5,-364.3,-521773.7,-6.3,0,0,14.4,18.9,19_cache_gate_enables.rst
 20,meaford_lsr,cts,commit a03bdd1,133678,149797,56.1,-290.5,-45078.2,-8.7,,,18.5,4.5,20_top_clock.rst
 20,meaford_lsr,final (routed and extracted),commit a03bdd1,140827,150388,56.3,-387.8,-227148.9,-7.2,0,0,17.6,14.8,20_top_clock.rst
+21a,meaford_lsr,place,commit bf4e464,127709,148903,55.8,-143.3,-5213.6,,,,13.9,4.1,21_top_integration.rst
+21a,meaford_lsr,cts,commit bf4e464,137492,,56.2,-276.2,-16446.3,-7.9,,,13.1,2.3,21_top_integration.rst
+21a,meaford_lsr,final (routed and extracted),commit bf4e464,154224,151360,56.7,-331.7,-487146.8,-6.9,0,0,13.9,16.1,21_top_integration.rst
+21b,meaford_lsr,place,bf4e464 without the ungated list,123586,148574,55.6,-148.8,-7353.3,,,,15.5,4.2,21_top_integration.rst
+21c,meaford_lsr,place,commit ab643f6,128368,,55.8,-12.3,-85.2,,,,,4.1,21_top_integration.rst
+21d,meaford_lsr,place,21c with port buffers,128160,148951,55.8,-116.9,-8536.5,,,,14.0,3.2,21_top_integration.rst
+21e,meaford_lsr,place,commit 641e8f9,127728,148899,55.8,-20.0,-365.4,,,,13.0,4.2,21_top_integration.rst
+21f,meaford_lsr,place,641e8f9 with the two boxes swapped,127888,148916,55.8,-31.4,-280.2,,,,12.7,4.2,21_top_integration.rst
