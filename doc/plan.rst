@@ -646,7 +646,7 @@ and are balanced with the registers around them.
      - Registers
    * - ``u_fetch.u_gate``
      - the fetcher's core side
-     - 3,413
+     - 3,317
    * - ``u_pose.u_setup.u_gate``
      - the tile setup datapath
      - 582
@@ -669,9 +669,9 @@ and are balanced with the registers around them.
      - the six banks of one region and their write data
      - 176 and 6 banks
    * - none
-     - crossings, status, frame control, tile answers and other lane port
-       registers
-     - 2,626
+     - crossings, status, frame control, tile answers, the fetcher's copies
+       of the lane reports and other lane port registers
+     - 2,722
 
 The counts include the registers behind the gates that synthesis infers
 below each gate. The tree uses SLVT buffers (BUFx4 to BUFx12f) and every
