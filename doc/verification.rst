@@ -561,15 +561,15 @@ modules.
        the west edge of its eye's source, where a lane ahead of it rarely
        needs the same bank in the next cycle.
 
-The two mutants that change no output stay survivors because the sign-off
-command cannot run its equivalence proof on this RTL. Its model of the
-design stops on ``u_cacheN.write_data``, an array that the four region
-clocks write, which synthesis keeps as a memory that the prover cannot read.
-A copy of the RTL in which each region declares its own write register
-inside ``g_write`` passes the twelve runs, and the proof then runs. On that
-copy it proved the ``row_cache_step`` mutant equivalent and replaced it with
-a draw that ``reset_all`` catches, which gave 25 of 30. It did not decide the
-``lsr_endpoint_fifo`` mutant.
+Each region of the cache now keeps its fill write data in a register of its
+own (commit ``cc32b87``), so synthesis builds plain registers and the
+sign-off command's equivalence proof runs. In CI of commit ``4c67c6a``
+(run 24) it proved the ``row_cache_step`` mutant equivalent and set one
+aside by rule. The draw then caught 24 of 30 over all modules and 15 of 20
+in control logic. The ``lsr_endpoint_fifo`` mutant stayed undecided, and a
+new draw survived: ``u_cache0.work`` with ``|busy`` inverted. That mutant
+shifts credits and quads by one cycle, which the top-level testbench does
+not time, and the cache's unit bench fails on it at once.
 
 Coverage
 ~~~~~~~~
