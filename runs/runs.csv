@@ -67,3 +67,7 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 21d,meaford_lsr,place,21c with port buffers,128160,148951,55.8,-116.9,-8536.5,,,,14.0,3.2,21_top_integration.rst
 21e,meaford_lsr,place,commit 641e8f9,127728,148899,55.8,-20.0,-365.4,,,,13.0,4.2,21_top_integration.rst
 21f,meaford_lsr,place,641e8f9 with the two boxes swapped,127888,148916,55.8,-31.4,-280.2,,,,12.7,4.2,21_top_integration.rst
+24,lsr_lane,final (routed and extracted),commit 4c67c6a,24526,,73.6,0.0,0.0,8.9,0,0,9.8,3.5,24_ci_integrated.rst
+24,meaford_lsr,place,commit 4c67c6a,128688,,55.8,13.4,0.0,,,,,5.5,24_ci_integrated.rst
+24,meaford_lsr,cts,commit 4c67c6a,139023,,56.2,-197.4,-2080.0,-7.3,,,,3.5,24_ci_integrated.rst
+24,meaford_lsr,final (routed and extracted),commit 4c67c6a,150701,151096,56.6,-223.6,-173370.2,-6.7,0,0,14.9,20.2,24_ci_integrated.rst
