@@ -5,13 +5,15 @@ The top of run 17 (RTL and flow of commit ``a498039``, built by CI at 6
 threads, 8 for detailed routing) was given its GDS, and the sign-off command
 ran on it from a checkout of commit ``cc5ff40``, which changes nothing
 that the command reads but a longer time-out (``patience = 3``). The whole
-run was stopped by the kernel after 57 minutes, when the command's own
+run was stopped by the kernel after 50 minutes, when the command's own
 process reached 38 GB of the machine's 47 GB, beside four layout and
 equivalence runs. The remaining checks were then run in groups with
 ``--only``, each in a folder of its own, two or three at a time. A watchdog
 stopped a group whenever less than 2.5 GB of memory was left, and the rtl,
 lvs, power and ir groups and the sdc group were stopped that way, the rtl
-group's process at 19.5 GB.
+group's process at 19.5 GB. The gatesim and drc groups and the clocks
+check were stopped by hand, after 30 to 180 minutes, to free the machine
+for CI and for the same checks on run 24's layout.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +36,10 @@ group's process at 19.5 GB.
      - 5 of 6 items; the 32 lane ``scan_in`` pins that the stitching
        rewires differ from the synthesized netlist
    * - slack
-     - fail
+     - open (fails)
      - 32 of 45 items, see below
    * - electrical
-     - fail
+     - open (fails)
      - 3 pins over the 0.32 ns slew limit by 9 ps at most, and 186 ports
        that meet logic with no buffer
    * - clocks, corners, parasitics, sdc, constrained, exceptions,
