@@ -80,3 +80,9 @@ byte for byte and its flow figures repeat to the picosecond. The top
 bench's twelve runs took 47 s together on the loaded machine, against the
 40 s that the sign-off command asks for. The sign-off command's checks of
 the top were not run on this layout.
+
+The sign-off command's power check passed on this layout (run with
+``--only power,ir`` from the CI checkout; its only failing item was the open
+row that this commit removes). Its ir, slack, clocks, electrical and sdc
+group runs on this layout were still running when the work stopped and
+gave no verdict.
