@@ -78,12 +78,6 @@ from = ["core_rst_n", "noc_rst_n", "hrst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through lsr_reset_sync in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "noc_rst_n", "hrst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds the resets steady while it shifts"
-
 # Token, read request and read data FIFOs between noc_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
