@@ -148,11 +148,13 @@ names = ["axi_rresp[0]"]
 reason = "a read beat fails its row on SLVERR or DECERR, which bit 1 tells apart from OKAY; EXOKAY never answers a normal read"
 
 # Scan
+# The stitching rewires each lane's scan inputs after placement. A lane reads
+# them only while scan_en is 1, so they are held at 0 for the comparison.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low, and each lane's scan inputs are read only in shift"
 
 # Power over the workload's load window, fed from the bump grid on M9: VDD
 # bumps every 50 um from x = 25 um, VSS bumps between them, rows every 50 um
