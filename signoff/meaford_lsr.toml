@@ -27,6 +27,9 @@ sdc = ["constraints/meaford_lsr.func.sdc"]
 name = "shift"
 sdc = ["constraints/meaford_lsr.shift.sdc"]
 
+[timing]
+depth_derates = "each lane is timed by its model, whose arcs all run through the lane's own clock tree (about 270 to 320 ps at SS) and at least ten cells; the forwarded clock and its data share that tree, which flat timing credits and the model cannot, so the lanes take 5% over the square root of ten (1.6%); the project's flat timing of the top, with each lane's netlist and parasitics, keeps 5% on every cell"
+
 # Ports that the specification's port budgets leave out
 [[timing.port]]
 name = ["core_clk", "noc_clk", "hclk", "core_rst_n", "noc_rst_n", "hrst_n", "tx*_afull", "scan_in*", "scan_en", "test_mode"]
