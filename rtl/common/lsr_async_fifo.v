@@ -4,12 +4,14 @@ module lsr_async_fifo #(
   parameter DEPTH_LOG2 = 2
 ) (
   input  wire                  wr_clk,
+  input  wire                  wr_sync_clk,
   input  wire                  wr_rst_n,
   input  wire                  wr_push,
   input  wire [WIDTH-1:0]      wr_data,
   output wire [DEPTH_LOG2:0]   wr_level,
 
   input  wire                  rd_clk,
+  input  wire                  rd_sync_clk,
   input  wire                  rd_rst_n,
   input  wire                  rd_pop,
   output wire [WIDTH-1:0]      rd_data,
@@ -76,10 +78,12 @@ module lsr_async_fifo #(
   assign rd_data  = storage[rd_bin[DEPTH_LOG2-1:0]];
 
   // Pointer synchronizers
+  // Each runs on its side's free clock, so that the other side's pointer is
+  // seen while that side's own clock is gated off.
   lsr_sync #(
     .WIDTH (DEPTH_LOG2 + 1)
   ) u_wr_to_rd (
-    .clk   (rd_clk),
+    .clk   (rd_sync_clk),
     .rst_n (rd_rst_n),
     .d     (wr_gray),
     .q     (wr_gray_at_rd)
@@ -88,7 +92,7 @@ module lsr_async_fifo #(
   lsr_sync #(
     .WIDTH (DEPTH_LOG2 + 1)
   ) u_rd_to_wr (
-    .clk   (wr_clk),
+    .clk   (wr_sync_clk),
     .rst_n (wr_rst_n),
     .d     (rd_gray),
     .q     (rd_gray_at_wr)

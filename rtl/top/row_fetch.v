@@ -63,6 +63,11 @@ module row_fetch (
   // Fetcher state runs on a gated clock; the crossings stay on core_clk
   wire gclk;
 
+  // The noc side runs on a gated noc_clk, and its synchronizers, gate enable
+  // and ready flip-flops on the free one
+  wire noc_gclk;
+  wire noc_enable;
+
   // Take the committed configuration into registers; it is static within a frame
   reg [15:0] row_stride;
   reg [11:0] src_width;
@@ -94,16 +99,18 @@ module row_fetch (
     .WIDTH      (22),
     .DEPTH_LOG2 (2)
   ) u_token_fifo (
-    .wr_clk   (noc_clk),
-    .wr_rst_n (noc_link_n),
-    .wr_push  (token_push),
-    .wr_data  (token_in),
-    .wr_level (token_level),
-    .rd_clk   (core_clk),
-    .rd_rst_n (core_link_n),
-    .rd_pop   (token_pop),
-    .rd_data  (token_out),
-    .rd_empty (token_empty)
+    .wr_clk      (noc_gclk),
+    .wr_sync_clk (noc_clk),
+    .wr_rst_n    (noc_link_n),
+    .wr_push     (token_push),
+    .wr_data     (token_in),
+    .wr_level    (token_level),
+    .rd_clk      (core_clk),
+    .rd_sync_clk (core_clk),
+    .rd_rst_n    (core_link_n),
+    .rd_pop      (token_pop),
+    .rd_data     (token_out),
+    .rd_empty    (token_empty)
   );
 
   // Read requests
@@ -118,16 +125,18 @@ module row_fetch (
     .WIDTH      (56),
     .DEPTH_LOG2 (3)
   ) u_request_fifo (
-    .wr_clk   (core_clk),
-    .wr_rst_n (core_link_n),
-    .wr_push  (request_push),
-    .wr_data  (request_in),
-    .wr_level (request_level),
-    .rd_clk   (noc_clk),
-    .rd_rst_n (noc_link_n),
-    .rd_pop   (request_pop),
-    .rd_data  (request_out),
-    .rd_empty (request_empty)
+    .wr_clk      (core_clk),
+    .wr_sync_clk (core_clk),
+    .wr_rst_n    (core_link_n),
+    .wr_push     (request_push),
+    .wr_data     (request_in),
+    .wr_level    (request_level),
+    .rd_clk      (noc_gclk),
+    .rd_sync_clk (noc_clk),
+    .rd_rst_n    (noc_link_n),
+    .rd_pop      (request_pop),
+    .rd_data     (request_out),
+    .rd_empty    (request_empty)
   );
 
   // Read data
@@ -142,23 +151,27 @@ module row_fetch (
     .WIDTH      (146),
     .DEPTH_LOG2 (3)
   ) u_data_fifo (
-    .wr_clk   (noc_clk),
-    .wr_rst_n (noc_link_n),
-    .wr_push  (data_push),
-    .wr_data  (data_in),
-    .wr_level (data_level),
-    .rd_clk   (core_clk),
-    .rd_rst_n (core_link_n),
-    .rd_pop   (data_pop),
-    .rd_data  (data_out),
-    .rd_empty (data_empty)
+    .wr_clk      (noc_gclk),
+    .wr_sync_clk (noc_clk),
+    .wr_rst_n    (noc_link_n),
+    .wr_push     (data_push),
+    .wr_data     (data_in),
+    .wr_level    (data_level),
+    .rd_clk      (core_clk),
+    .rd_sync_clk (core_clk),
+    .rd_rst_n    (core_link_n),
+    .rd_pop      (data_pop),
+    .rd_data     (data_out),
+    .rd_empty    (data_empty)
   );
 
   // Read master on noc_clk
   row_fetch_noc u_noc (
-    .clk           (noc_clk),
+    .clk           (noc_gclk),
+    .free_clk      (noc_clk),
     .rst_n         (noc_rst_n),
     .core_rst_n    (core_rst_noc_n),
+    .gate_enable   (noc_enable),
     .tok_valid     (tok_valid),
     .tok_ready     (tok_ready),
     .tok_data      (tok_data),
@@ -182,6 +195,17 @@ module row_fetch (
     .data_push     (data_push),
     .data_out      (data_in),
     .data_level    (data_level)
+  );
+
+  // Gate the noc side
+  // The enable is a register, because the gate's enable is timed against the
+  // early clock at the gate. A token or request therefore waits one noc_clk
+  // cycle for the gate to open, and tok_ready stays low while it is closed.
+  lsr_clock_gate u_noc_gate (
+    .clk         (noc_clk),
+    .enable      (noc_enable),
+    .test_enable (test_enable),
+    .gclk        (noc_gclk)
   );
 
   // Token state

@@ -4,8 +4,10 @@ module row_fetch_noc #(
   parameter DATA_LOG2  = 3
 ) (
   input  wire                 clk,
+  input  wire                 free_clk,
   input  wire                 rst_n,
   input  wire                 core_rst_n,
+  output reg                  gate_enable,
 
   // tokens in
   input  wire                 tok_valid,
@@ -49,15 +51,6 @@ module row_fetch_noc #(
   assign token_push = tok_valid & tok_ready;
   assign token_data = {tok_data[29:20], tok_data[11:0]};
 
-  // Assume a push in this cycle, so that the registered ready never overfills
-  always @(posedge clk) begin
-    if (!link_rst_n) begin
-      tok_ready <= 1'b0;
-    end else begin
-      tok_ready <= (token_level < TOKEN_DEPTH - 1);
-    end
-  end
-
   // Address register, which only the noc reset clears: a request that the
   // interconnect may have seen is completed even when the core resets
   reg         ar_valid;
@@ -87,7 +80,9 @@ module row_fetch_noc #(
   wire [4:0] settled = outstanding - {4'd0, complete};
   wire       load    = next_valid & core_rst_n & ~ar_valid & (settled <= 5'd15);
 
-  assign request_pop = ~request_empty & ~next_valid & core_rst_n;
+  // Pop only in a cycle whose gate is open, so that the noc side does the
+  // same whether its clock runs or not
+  assign request_pop = ~request_empty & ~next_valid & core_rst_n & gate_enable;
 
   always @(posedge clk) begin
     if (!link_rst_n) begin
@@ -228,13 +223,33 @@ module row_fetch_noc #(
   // Keep room for the beat in the register and one more
   wire [DATA_LOG2:0] data_free = DATA_DEPTH - data_level;
 
-  always @(posedge clk) begin
+  always @(posedge free_clk) begin
     if (!rst_n) begin
       axi_rready <= 1'b0;
     end else if (!core_rst_n) begin
       axi_rready <= 1'b1;
     end else begin
       axi_rready <= (data_free > {{DATA_LOG2{1'b0}}, r_valid} + {{DATA_LOG2{1'b0}}, axi_rready});
+    end
+  end
+
+  // Gate enable, from a register on the free clock
+  // A beat in the input register or a discard count above 0 always belongs
+  // to an outstanding burst or the waiting address, so neither is listed.
+  wire pending = tok_valid | ~request_empty | next_valid | ar_valid | (outstanding != 5'd0);
+  wire open_next = ~link_rst_n | pending;
+
+  always @(posedge free_clk) begin
+    gate_enable <= open_next;
+  end
+
+  // Open the token port only in a cycle whose gate is open
+  // Assume a push in this cycle, so that the registered ready never overfills.
+  always @(posedge free_clk) begin
+    if (!link_rst_n) begin
+      tok_ready <= 1'b0;
+    end else begin
+      tok_ready <= (token_level < TOKEN_DEPTH - 1) & pending;
     end
   end
 
