@@ -117,7 +117,7 @@ module tb_row_fetch;
     .ring_chroma_ok1  (ring_chroma_ok1)
   );
 
-  // Twin of the fetcher with its clock gate held open
+  // Twin of the fetcher with both clock gates held open
   // Its outputs must equal the gated fetcher's in every cycle, so a gate that
   // closes while a register behind it would still change is caught.
   wire          open_tok_ready;
@@ -193,6 +193,7 @@ module tb_row_fetch;
 
   initial begin
     force open_fetch.u_gate.enable = 1'b1;
+    force open_fetch.u_noc_gate.enable = 1'b1;
   end
 
   // Compare both sides with the twin, and count the lane reports that reach a
@@ -230,6 +231,62 @@ module tb_row_fetch;
     if (row_low_valid != 8'd0 && !dut.gate_enable) begin
       closed_reports++;
     end
+  end
+
+  // Watch the noc gate: cycles closed, tokens and requests that reach it
+  // closed and how long each waits, and every token and request end to end
+  int noc_closed      = 0;
+  int token_wakes     = 0;
+  int token_wait_max  = 0;
+  int token_age       = 0;
+  bit token_at_closed = 1'b0;
+  int request_wakes     = 0;
+  int request_wait_max  = 0;
+  int request_age       = 0;
+  bit request_at_closed = 1'b0;
+  int tokens_taken    = 0;
+  int tokens_popped   = 0;
+  int requests_pushed = 0;
+  int requests_issued = 0;
+
+  always @(posedge noc_clk) begin
+    if (!dut.noc_enable) noc_closed++;
+
+    if (tok_valid) begin
+      if (token_age == 0) token_at_closed = !dut.noc_enable;
+      token_age++;
+      if (tok_ready) begin
+        tokens_taken++;
+        if (token_at_closed) begin
+          token_wakes++;
+          if (token_age > token_wait_max) token_wait_max = token_age;
+        end
+        token_age = 0;
+      end
+    end else begin
+      token_age = 0;
+    end
+
+    if (!dut.request_empty && !dut.u_noc.next_valid && core_rst_noc_n) begin
+      if (request_age == 0) request_at_closed = !dut.noc_enable;
+      request_age++;
+      if (dut.request_pop) begin
+        if (request_at_closed) begin
+          request_wakes++;
+          if (request_age > request_wait_max) request_wait_max = request_age;
+        end
+        request_age = 0;
+      end
+    end else begin
+      request_age = 0;
+    end
+
+    if (axi_arvalid & axi_arready) requests_issued++;
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.token_pop) tokens_popped++;
+    if (dut.request_push) requests_pushed++;
   end
 
   // Streams: 0 eye 0 luma, 1 eye 0 CbCr, 2 eye 1 luma, 3 eye 1 CbCr
@@ -1060,6 +1117,64 @@ module tb_row_fetch;
     end_test();
   endtask
 
+  // Wait until the noc gate has stayed closed for a number of noc_clk cycles
+  task automatic wait_noc_closed(int cycles, int limit);
+    int closed;
+    int waited;
+    closed = 0;
+    waited = 0;
+    while (closed < cycles) begin
+      @(posedge noc_clk);
+      closed = dut.noc_enable ? 0 : closed + 1;
+      waited++;
+      if (waited >= limit) begin
+        fail($sformatf("noc gate not closed for %0d cycles within %0d", cycles, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic case_noc_wake();
+    int wakes;
+    begin_test("noc_wake: requests and tokens reach a closed noc gate, and none is lost or late");
+    full_reset();
+    clear_memory();
+    use_buffer(0);
+    tokens_taken = 0;
+    tokens_popped = 0;
+    requests_pushed = 0;
+    requests_issued = 0;
+    token_wakes = 0;
+    request_wakes = 0;
+    lane_mode = 0;
+
+    // Let the tokens of the first rows in, then idle the noc side
+    decode_frame(0, 8'h11, 0, 9, 0, 1'b1);
+    wait_noc_closed(200, 4000);
+
+    // Start the frame: its first requests meet the closed gate
+    wakes = request_wakes;
+    start_frame(8'h11, 8'h11);
+    for (int s = 0; s < 4; s++) wait_landed(s, 0, 9, 20000);
+    if (request_wakes == wakes) fail("no request reached the closed noc gate");
+
+    // Idle again, then send the remaining rows with their tokens
+    wait_noc_closed(200, 8000);
+    wakes = token_wakes;
+    decode_frame(0, 8'h11, 10, HEIGHT - 1, 40, 1'b1);
+    if (token_wakes == wakes) fail("no token reached the closed noc gate");
+    lane_mode = 1;
+    wait_frame(80000);
+    wait_noc_closed(200, 8000);
+
+    // Every token taken reached the core, and every request reached the bus
+    if (tokens_taken != tokens_popped) fail($sformatf("%0d tokens taken, %0d reached the core", tokens_taken, tokens_popped));
+    if (requests_pushed != requests_issued) fail($sformatf("%0d requests queued, %0d issued", requests_pushed, requests_issued));
+    $display("[row_fetch]   %0d tokens and %0d requests, of which %0d and %0d found the gate closed",
+             tokens_taken, requests_issued, token_wakes, request_wakes);
+    end_test();
+  endtask
+
   // Watchdog
   initial begin
     #2ms;
@@ -1089,9 +1204,11 @@ module tb_row_fetch;
     case_token_race();
     case_retire_in_flight();
     case_reset_together();
+    case_noc_wake();
     // The bypass changes no outcome that the cases can see, so it is counted only
     $display("[row_fetch] stage 2 result bypassed to stage 1 %0d times", seen_bypass);
-    if (twin_errors == 0 && closed_reports > 0) begin
+    // A token or request that finds the noc gate closed is taken in its second cycle
+    if (twin_errors == 0 && closed_reports > 0 && noc_closed > 0 && token_wait_max <= 2 && request_wait_max <= 2) begin
       $display("[row_fetch]   pass gating: outputs equal to the open-gate twin in %0d core cycles, %0d lane reports reached a closed gate",
                twin_cycles, closed_reports);
       passed++;
@@ -1100,6 +1217,8 @@ module tb_row_fetch;
                twin_errors, closed_reports);
       failed++;
     end
+    $display("[row_fetch]   noc gate closed in %0d noc cycles; at a closed gate a token waited at most %0d cycles and a request %0d",
+             noc_closed, token_wait_max, request_wait_max);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "row fetch cases failed");
     $finish;
