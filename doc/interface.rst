@@ -358,6 +358,11 @@ Completion tokens
 A token says that the row and every earlier row of the same frame, eye and
 plane are complete in memory.
 
+``tok_ready`` can stay 0 until ``tok_valid`` is 1, so the source must offer
+a token without waiting for ``tok_ready``, and hold it until the handshake.
+While the fetcher has no read in progress, a token is taken at the second
+noc_clk edge after ``tok_valid`` rises.
+
 Registers
 ---------
 

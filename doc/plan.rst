@@ -788,8 +788,12 @@ registers take almost nothing. The two large items are the free part of the
 with no gate of its own. Neither the tree alone nor the RTL alone can reach
 the budget. The budget leaves the tree above the gates under 40% of what it
 takes now, which needs the gates to stand near the root and so enables that
-come straight from registers. The noc side needs a gate that closes while
-no burst is outstanding and its FIFOs are empty.
+come straight from registers. The noc side therefore has a gate of its
+own (``u_fetch.u_noc_gate``), which closes while no token is offered, no
+read request waits and no burst is outstanding. Its enable comes from a
+register, and only the enable, the ready flip-flops and the pointer
+synchronizers stay on the free ``noc_clk``. The row fetcher's specification
+gives its rules (Row fetcher, Clock gates).
 
 The link nets between each lane and its ports are kept out of timing
 repair, since a buffer on a data wire and none on its clock moves the data

@@ -292,8 +292,16 @@ Collisions
    * - a lane report that would lower the bound
      - the bound keeps its value
 
-Clock gate
-----------
+Clock gates
+-----------
+
+Each side of the fetcher has a clock gate of its own, and each gate is open
+only while its side has work. Neither gate changes what the fetcher does,
+so a fetcher whose gates are held open gives the same outputs in every
+cycle.
+
+Core side
+~~~~~~~~~
 
 Every core_clk register of the fetcher, except those of the three FIFOs and
 the copies of the lanes' reports, is behind one ``lsr_clock_gate``
@@ -302,7 +310,7 @@ stays on the free clock, so that a token or a read beat that arrives while
 the gate is closed is seen at once. The copies of the lanes' reports
 (``u_bound.g_eye[e].low``, 96 bits) are on the free clock too, because a
 report comes from a lane across the die and arrives too late for the gate's
-early clock. The noc side has no gate of its own. The gate is open in every
+early clock. The gate is open in every
 cycle in which one of the following holds, and for eight cycles after the
 last such cycle.
 
@@ -340,6 +348,83 @@ register, so the gate never alters what the fetcher does. The committed
 configuration registers are behind the gate too, and take the new set at the
 latest in the ``frame_go`` cycle, ahead of the frame's first allocation.
 ``scan_en`` drives the gate's test enable.
+
+Noc side
+~~~~~~~~
+
+The noc side is behind ``u_fetch.u_noc_gate`` on noc_clk. The gate drives
+the staging and address registers, the outstanding and discard counts, the
+descriptors, the read data register and the noc side of the three FIFOs:
+the write pointers and storage of the token and read data FIFOs and the
+read pointer of the request FIFO. These stay on the free noc_clk:
+
+* the three pointer synchronizers from the core side, so that a request is
+  seen while the gate is closed and the levels that set the ready outputs
+  stay current,
+* the gate's enable register (``u_noc.gate_enable``),
+* the ``tok_ready`` and ``axi_rready`` flip-flops, which stay valid while
+  the gate is closed.
+
+The enable comes straight from a register, because a gate's enable is timed
+against the early clock at the gate. The register is loaded with 1 in every
+noc_clk cycle in which one of the following holds, so the gate opens at the
+first edge after such a cycle and closes at the first edge after a cycle in
+which none holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Work that it stands for
+   * - ``tok_valid``
+     - a token is offered
+   * - the request FIFO is not empty, as its synchronized write pointer
+       shows it
+     - a read request waits in the FIFO
+   * - the staging register holds a request
+     - a request waits for the address register
+   * - ``axi_arvalid``
+     - a request waits for ``axi_arready``
+   * - the outstanding count is above 0
+     - beats of a burst are still to come
+   * - either synchronized reset of the noc side is asserted
+     - the registers behind the gate are to be cleared
+
+Nothing else needs the gate. A beat in the read data register belongs to an
+outstanding burst, because the count falls only with the push of a burst's
+last beat. The discard count never exceeds the outstanding bursts and the
+waiting address, and the descriptor pointers are equal and the beat number
+is 0 when no burst is outstanding.
+
+Two rules keep the gate out of the noc side's behaviour. ``tok_ready`` is
+loaded with 0 in every cycle in which the enable is loaded with 0, so no
+token is taken at an edge that the gate holds back. The request FIFO is
+popped only in a cycle whose enable is 1. The cost is one noc_clk cycle at
+a closed gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Taken at a closed gate
+     - Taken at an open gate
+   * - ``tok_valid`` first sampled at edge ``n``
+     - edge ``n + 1``
+     - edge ``n``
+   * - the synchronized write pointer of the request FIFO shows a request
+       from edge ``n``
+     - popped at edge ``n + 2``
+     - popped at edge ``n + 1``
+
+``tok_ready`` is therefore 0 while the noc side is idle and no token is
+offered. A closed gate holds no data that the core side waits for, since
+every beat has been pushed before the outstanding count reaches 0.
+
+In a reset the enable register is loaded with 1 at the first noc_clk edge,
+and the registers behind the gate clear from the second. ``axi_arvalid`` is
+1 only while the gate is open, and ``tok_ready`` and ``axi_rready`` are on
+the free clock, so every noc port still closes at the first edge. ``scan_en``
+drives the gate's test enable.
 
 Resets
 ------
@@ -401,8 +486,10 @@ Minimum lengths
 ``core_rst_n`` and ``noc_rst_n`` must each stay low for at least 3 ns for the
 fetcher. Each must span a rising edge of both core_clk and noc_clk, so that
 both sides of every crossing clear and the noc side takes its discard count
-during the reset. Three noc_clk periods give that with margin. The top's
-minimum is the largest over all units.
+during the reset. The registers behind the noc side's gate clear from the
+second noc_clk edge of the synchronized reset, which stays low for at least
+two edges after the pin rises. Three noc_clk periods give that with margin.
+The top's minimum is the largest over all units.
 
 Protocol models
 ---------------
@@ -508,21 +595,36 @@ Unit testbench
 --------------
 
 ``tests/unit/row_fetch/run.sh`` builds the testbench in the simulator and
-runs 14 cases (``SEED`` selects the random stalls, 1 by default), and exits
+runs 15 cases (``SEED`` selects the random stalls, 1 by default), and exits
 non-zero when one fails. An AXI4 slave with random address and data stalls
 checks the address channel rules, the 4 KB rule and the 16-burst limit, and a
 cache model with random ``fill_ready`` checks every row's words, its slot and
 the ok bit timing when the ok bit rises, and that no fill word is offered to
-a slot whose ok bit is set. A twin of the fetcher with its gate held open
+a slot whose ok bit is set. A twin of the fetcher with both gates held open
 takes the same inputs, and every output of both must be equal in every cycle
-of every case. The bench reports this as a fifteenth result, which also
-counts the lane reports that arrive while the gate is closed and fails if
-there are none. The cases that depend on an internal event also
-check that the event happened. The testbench was seen to fail on a copy whose
+of every case. The bench reports this as a sixteenth result, which also
+counts the lane reports that arrive while the core side's gate is closed
+and fails if there are none, or if the noc side's gate never closed, or if
+a token or request that found the noc side's gate closed waited more than
+two noc_clk cycles. The cases that depend on an internal event also
+check that the event happened.
+
+``noc_wake`` idles the noc side until its gate has been closed for 200
+cycles and then starts a frame, whose first requests reach the closed gate.
+It idles the noc side again and then sends the tokens of the remaining
+rows, the first of which reaches the closed gate. Every token taken at the
+port must reach the core side, every request queued by the core side must
+be issued, and every row must land.
+
+The testbench was seen to fail on a copy whose
 discard count leaves out the waiting request (``core_reset_ar_held``) and on
 one in which a speculative allocation keeps no credit for its header
 (``rows_land``). The twin check failed on a copy whose report copies were
-behind the gate.
+behind the gate. On a copy whose ``tok_ready`` ignores the noc side's
+enable, ``noc_wake`` found 2 of 192 tokens lost, and three other cases and
+the twin check failed. On a copy whose request synchronizer is behind the
+noc side's gate, the fetcher never woke for a request, four cases failed
+and the watchdog stopped the run in ``frame_flush``.
 
 Top testbench cases
 -------------------
