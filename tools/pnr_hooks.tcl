@@ -16,7 +16,7 @@ proc hook_top_clock_tree_options {} {
 }
 
 proc hook_top_setup_repair_options {} {
-  return {-within_reach}
+  return {}
 }
 
 proc hook_top_extraction_options {} {
@@ -37,8 +37,7 @@ proc hook_top_even_clock_tree {} {
 # Repair hold on the top's extracted wires, route the changes, and report
 # what the router leaves
 proc hook_top_routed_repair {} {
-  repair_routed_timing -rounds 2 -hold_margin $::hold_margin -repair_args {-within_reach} \
-    -hold_args {-allow_setup_violations} \
+  repair_routed_timing -rounds 2 -hold_margin $::hold_margin -hold_args {-allow_setup_violations} \
     -extract_args [list -ext_model_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules -allow_connection_faults]
   detailed_route -check_only -output_drc $::reports/5_route.drc.rpt
 }
