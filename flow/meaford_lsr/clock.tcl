@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 load_stage 3_place $corners
 apply_routing_layers
 run_hook settings
+run_hook top_settings
 set block [ord::get_db_block]
 
 # Read the lane's own clock insertion from its slow timing view. The tree
@@ -70,6 +71,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 run_hook top_even_clock_tree
 set ::clock_tree_built 1
 read_constraints
+run_hook top_settings
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 free_scan_enable $scan_enable

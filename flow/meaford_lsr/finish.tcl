@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 load_stage 5_route $corners
 set_propagated_clock [all_clocks]
 run_hook settings
+run_hook top_settings
 set lane_table [lane_clock_table]
 
 # Fill the rows and join the fill to the supply

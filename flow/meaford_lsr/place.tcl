@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 load_stage 2_floorplan
 apply_routing_layers
 run_hook settings
+run_hook top_settings
 
 # Cells that serve only the given registers: their fan-in cones, as far as
 # every load of a cell lies in the set

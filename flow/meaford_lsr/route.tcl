@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 free_scan_enable $scan_enable
 apply_routing_layers
 run_hook settings
+run_hook top_settings
 set lane_table [lane_clock_table]
 
 # Route globally. The router stops with an error on overflow, so a route
