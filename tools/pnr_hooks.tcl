@@ -23,6 +23,15 @@ proc hook_top_extraction_options {} {
   return {-allow_connection_faults}
 }
 
+# Top level: estimates that foretell extraction, which read the built tree
+# 50 ps later and 130 ps more setup miss than the platform's wire values,
+# close to the routed layout; and repair that pays area for period, since
+# the top's core is little more than half full
+proc hook_top_settings {} {
+  set_extraction_rules_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules
+  set_opt_config -area_per_period 20
+}
+
 # Repair setup at the top's placement at high effort, which places the
 # rebuilt logic again before the tree is built
 proc hook_top_place_repair {} {
