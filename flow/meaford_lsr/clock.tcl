@@ -14,12 +14,56 @@ set lane_table [lane_clock_table]
 flow_note [format "lane clock insertion from its timing view: %.1f to %.1f ps" \
   [lindex $lane_table 1] [lindex $lane_table end]]
 
+# Split each clock gate of the RTL whose loads spread along the die into
+# copies, one for each stretch of about $clock_gate_reach um. Behind one gate
+# the frame geometry's branch ran 660 um and its far leaves came 75 ps later
+# once routed than the estimate that the tree was balanced on.
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *?u_icg [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads [list [lindex [$load getAvgXY] 1] $load]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set width [um [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]]
+  set parts [expr {int(ceil($width / $clock_gate_reach))}]
+  if {$parts < 2} {
+    continue
+  }
+  set size [expr {int(ceil(double([llength $loads]) / $parts))}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$part"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_$part"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach entry [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+      set load [lindex $entry 1]
+      $load disconnect
+      $load connect $copy_net
+    }
+    incr copies
+  }
+}
+flow_note "clock gates of the RTL copied along their loads: $copies copies"
+
 # Stand each clock gate of the RTL amid the sinks that it drives, banks
 # included, so that its own tree stays local and the root tree reaches
 # every gate near one arrival
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *?u_icg [$inst getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *?u_icg* [$inst getName]]} {
     continue
   }
   set x 0.0

@@ -9,6 +9,7 @@ apply_routing_layers
 run_hook settings
 run_hook top_settings
 set lane_table [lane_clock_table]
+set block [ord::get_db_block]
 
 # Route globally. The router stops with an error on overflow, so a route
 # that goes on has none.
@@ -35,8 +36,24 @@ write_db $results/5_global.odb
 set_thread_count [flow_env FLOW_ROUTE_THREADS [flow_env FLOW_THREADS 1]]
 detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
 
-# Repair hold on extracted wires, where the tree's own wires show, route
-# the changes and count the violations again
+# Even out the tree on the extracted wires, where its far leaves come later
+# than on the estimate that it was balanced on. Its cells are released for
+# this and held against the data repair again after.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [regexp {^(ICG|BUF)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend tree_cells $inst
+  }
+}
+run_hook top_routed_clock_tree
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
+report_clock_sinks 5_routed_tree $lane_table
+
+# Repair setup and hold on extracted wires, where the tree's own wires show,
+# route the changes and count the violations again
 run_hook top_routed_repair
 set_thread_count [flow_env FLOW_THREADS 1]
 set violations [route_violations $reports/5_route.drc.rpt]

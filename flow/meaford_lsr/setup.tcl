@@ -100,6 +100,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate ICGx2_ASAP7_75t_SL
 
+# Widest stretch of loads behind one clock gate of the RTL, beyond which the
+# gate is copied
+set clock_gate_reach 160.0
+
 # Skew limit of the tree builder, and hold kept with a margin for the fast
 # corner. The builder keeps about 58 ps of its limit back for legalizing and
 # routing, so the former 30 ps left it nothing to balance with, and it
