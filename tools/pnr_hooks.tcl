@@ -43,10 +43,16 @@ proc hook_top_even_clock_tree {} {
   repair_clock_tree -no_timing -max_skew $::clock_skew
 }
 
-# Repair hold on the top's extracted wires, route the changes, and report
-# what the router leaves
+# Even out the top's routed tree on extracted wires, rerouting each round
+proc hook_top_routed_clock_tree {} {
+  repair_clock_tree -max_skew $::clock_skew -rounds 3 \
+    -extract_args [list -ext_model_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules -allow_connection_faults]
+}
+
+# Repair setup and hold on the top's extracted wires, route the changes, and
+# report what the router leaves
 proc hook_top_routed_repair {} {
-  repair_routed_timing -rounds 2 -hold_margin $::hold_margin -hold_args {-allow_setup_violations} \
+  repair_routed_timing -rounds 4 -hold_margin $::hold_margin -hold_args {-allow_setup_violations} \
     -extract_args [list -ext_model_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules -allow_connection_faults]
   detailed_route -check_only -output_drc $::reports/5_route.drc.rpt
 }
