@@ -16,11 +16,20 @@ proc hook_top_clock_tree_options {} {
 }
 
 proc hook_top_setup_repair_options {} {
-  return {-within_reach}
+  return {}
 }
 
 proc hook_top_extraction_options {} {
   return {-allow_connection_faults}
+}
+
+# Top level: estimates that foretell extraction, which read the built tree
+# 50 ps later and 130 ps more setup miss than the platform's wire values,
+# close to the routed layout; and repair that pays area for period, since
+# the top's core is little more than half full
+proc hook_top_settings {} {
+  set_extraction_rules_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules
+  set_opt_config -area_per_period 20
 }
 
 # Repair setup at the top's placement at high effort, which places the
@@ -34,11 +43,16 @@ proc hook_top_even_clock_tree {} {
   repair_clock_tree -no_timing -max_skew $::clock_skew
 }
 
-# Repair hold on the top's extracted wires, route the changes, and report
-# what the router leaves
+# Even out the top's routed tree on extracted wires, rerouting each round
+proc hook_top_routed_clock_tree {} {
+  repair_clock_tree -max_skew $::clock_skew -rounds 3 \
+    -extract_args [list -ext_model_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules -allow_connection_faults]
+}
+
+# Repair setup and hold on the top's extracted wires, route the changes, and
+# report what the router leaves
 proc hook_top_routed_repair {} {
-  repair_routed_timing -rounds 2 -hold_margin $::hold_margin -repair_args {-within_reach} \
-    -hold_args {-allow_setup_violations} \
+  repair_routed_timing -rounds 4 -hold_margin $::hold_margin -hold_args {-allow_setup_violations} \
     -extract_args [list -ext_model_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules -allow_connection_faults]
   detailed_route -check_only -output_drc $::reports/5_route.drc.rpt
 }

@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 load_stage 3_place $corners
 apply_routing_layers
 run_hook settings
+run_hook top_settings
 set block [ord::get_db_block]
 
 # Read the lane's own clock insertion from its slow timing view. The tree
@@ -13,12 +14,56 @@ set lane_table [lane_clock_table]
 flow_note [format "lane clock insertion from its timing view: %.1f to %.1f ps" \
   [lindex $lane_table 1] [lindex $lane_table end]]
 
+# Split each clock gate of the RTL whose loads spread along the die into
+# copies, one for each stretch of about $clock_gate_reach um. Behind one gate
+# the frame geometry's branch ran 660 um and its far leaves came 75 ps later
+# once routed than the estimate that the tree was balanced on.
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *?u_icg [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads [list [lindex [$load getAvgXY] 1] $load]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set width [um [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]]
+  set parts [expr {int(ceil($width / $clock_gate_reach))}]
+  if {$parts < 2} {
+    continue
+  }
+  set size [expr {int(ceil(double([llength $loads]) / $parts))}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$part"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_$part"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach entry [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+      set load [lindex $entry 1]
+      $load disconnect
+      $load connect $copy_net
+    }
+    incr copies
+  }
+}
+flow_note "clock gates of the RTL copied along their loads: $copies copies"
+
 # Stand each clock gate of the RTL amid the sinks that it drives, banks
 # included, so that its own tree stays local and the root tree reaches
 # every gate near one arrival
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *?u_icg [$inst getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *?u_icg* [$inst getName]]} {
     continue
   }
   set x 0.0
@@ -70,6 +115,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 run_hook top_even_clock_tree
 set ::clock_tree_built 1
 read_constraints
+run_hook top_settings
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 free_scan_enable $scan_enable
