@@ -69,6 +69,18 @@ and nets are derated by 5% early and late. The row-strip cache banks
 (``fakeram_256x128``) have a typical timing view only, so their cells are
 derated by 10% each way.
 
+At the top each lane is timed by its timing model, and every arc of the
+model runs through the lane's own clock tree (about 270 to 320 ps at SS) and
+at least ten cells. The forwarded clock and its data share that tree, which
+flat timing credits as a common path and the model cannot. At 5% the model
+put the links 42 ps under flat timing on both setup and hold (-23.6 and
+-7.0 ps against +18.6 and +34.3 ps on the top of run 25d). The lanes are
+therefore derated by 5% over the square root of ten stages, 1.6% each way,
+and the sign-off configuration gives this reason. The project's flat timing
+of the top keeps 5% on every cell of the lanes. Note that the depth derate
+also reads the lanes' other outputs up to about 13 ps better than flat
+timing does, so flat timing is the check for those paths.
+
 Port budgets
 ------------
 

@@ -638,6 +638,15 @@ own insertion, which it reads from the lane's timing view (264.7 to 322.5 ps
 at SS, by the slew at the pin). The banks stay on their region gate's net
 and are balanced with the registers around them.
 
+A gate of the RTL whose loads spread over more than 160 um along the die is
+copied before the tree is built, one copy for each stretch of about 160 um,
+and each copy drives the loads of its stretch. The copies share the gate's
+enable and test enable. Behind one gate the frame geometry's branch ran
+660 um along the lanes, and once routed its far leaves came 75 ps later than
+on the estimate that the tree was balanced on. The lane gates and region
+gates of both caches and the fetcher's core-side gate are copied too, 23
+copies in all.
+
 .. list-table::
    :header-rows: 1
 
@@ -677,7 +686,11 @@ The counts include the registers behind the gates that synthesis infers
 below each gate. The tree uses SLVT buffers (BUFx4 to BUFx12f) and every
 clock gate is swapped for the SLVT gate of twice the drive. Clock wires are
 priced on M5, the leaf clusters span at most 25 um, and the builder sees the
-data paths but puts no skew in on purpose.
+data paths but puts no skew in on purpose. From placement on, the layout
+tool's estimates follow the extraction rules. With the platform's wire
+values alone the same built tree read 50 ps earlier and its setup 170 ps
+better than with the rules, which come close to what routing and
+extraction later give (run 25).
 
 The builder's skew limit is 66 ps. The builder keeps about 58 ps of its
 limit back for legalizing and routing, so a limit under that leaves it
