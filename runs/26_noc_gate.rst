@@ -49,3 +49,8 @@ The check still fails: 15% of the load window is 10.32 mW, 1.35 mW under
 the idle figure, which leaves the free ``core_clk`` tree above the gates.
 A mutant that drops the enable from the request FIFO's pop would survive
 the top-level testbench, since only the unit bench's twin sees the cycle.
+
+With run 24's flow the routed top of this netlist missed setup by 325.6 ps at
+SS (TNS -81.2 ns) on ``u_fetch.u_bound``, a core_clk path that the gate does
+not touch, behind a chain of INVx1 repeaters. The flow of run 25 took the
+same RTL to -116.6 ps (run 25d).

@@ -71,3 +71,11 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 24,meaford_lsr,place,commit 4c67c6a,128688,,55.8,13.4,0.0,,,,,5.5,24_ci_integrated.rst
 24,meaford_lsr,cts,commit 4c67c6a,139023,,56.2,-197.4,-2080.0,-7.3,,,,3.5,24_ci_integrated.rst
 24,meaford_lsr,final (routed and extracted),commit 4c67c6a,150701,151096,56.6,-223.6,-173370.2,-6.7,0,0,14.9,20.2,24_ci_integrated.rst
+25a,meaford_lsr,final (routed and extracted),commit 8cb8ee1,147109,,56.5,-225.7,-173054.2,-6.7,0,0,,15.4,25_top_timing.rst
+25b,meaford_lsr,final (routed and extracted),commit 8cb8ee1,141033,,56.4,-107.1,-14088.9,-6.1,0,0,,12.6,25_top_timing.rst
+25c,meaford_lsr,final (routed and extracted),commit 8cb8ee1,141599,,56.4,-23.9,-2547.5,-6.0,0,0,,18.0,25_top_timing.rst
+25d,meaford_lsr,cts,commit cb3d7a3,136920,,56.2,-12.4,-46.7,10.0,,,14.1,3.1,25_top_timing.rst
+25d,meaford_lsr,final (routed and extracted),commit cb3d7a3,139311,,56.5,-116.6,-8480.9,7.9,0,0,,12.8,25_top_timing.rst
+25e,meaford_lsr,final (routed and extracted),commit cb3d7a3,139517,,56.5,-137.5,-15814.4,10.1,0,0,,14.2,25_top_timing.rst
+26,meaford_lsr,synth,commit db02d55,102579,,,,,,,,,,26_noc_gate.rst
+26,meaford_lsr,final (routed and extracted),commit db02d55,,,,-325.6,-81200.0,-7.2,,0,,,26_noc_gate.rst
