@@ -11,12 +11,15 @@ module lsr_tb_link #(
   output logic        tx_afull,
   input  bit          armed,
   input  int          afull_mode,
+  input  int          hold_at,
+  input  int          steps,
   output int          frame,
   output int          position,
   output int          errors,
   output int          pixels,
   output int          gaps,
-  output int          afull_worst
+  output int          afull_worst,
+  output realtime     received_at
 );
   import lsr_tb_pkg::*;
 
@@ -45,6 +48,8 @@ module lsr_tb_link #(
   int afull_low_ns = 200;
   int afull_rises = 0;
   int afull_pixels = 0;
+  bit holding = 0;
+  bit stepping = 0;
   logic [31:0] random_state = 32'h1234_5678 ^ (LANE * 32'h0101_0101 + 32'h77);
 
   initial begin
@@ -55,6 +60,7 @@ module lsr_tb_link #(
     pixels = 0;
     gaps = 0;
     afull_worst = 0;
+    received_at = -1.0;
   end
 
   // Load one lane's expected pixels
@@ -92,6 +98,7 @@ module lsr_tb_link #(
   // Check one received pixel
   task automatic receive(input logic [29:0] pixel, input logic mark);
     pixels++;
+    received_at = $realtime;
     since_mark = mark ? 1 : since_mark + 1;
     if (mark) begin
       marks++;
@@ -144,6 +151,12 @@ module lsr_tb_link #(
                  expected[frame_offset[frame] + position / LANE_WIDTH]);
     end
     position++;
+
+    // Hold the link at a set count of pixels in the frame
+    if (hold_at > 0 && position == hold_at) begin
+      holding = 1;
+      tx_afull = 1'b1;
+    end
   endtask
 
   // Sample both halves of a pixel
@@ -233,13 +246,39 @@ module lsr_tb_link #(
   end
 
   // Drive tx_afull asynchronously
-  // Mode 0 holds it low, mode 1 toggles it at random and mode 2 holds it high.
+  // Mode 0 holds it low unless the link is held at a pixel count, mode 1
+  // toggles it at random and mode 2 holds it high.
   always @(negedge tx_afull) afull_pixels = 0;
+
+  always @(hold_at) begin
+    if (hold_at <= 0 && holding) begin
+      holding = 0;
+      if (afull_mode == 0) tx_afull = 1'b0;
+    end
+  end
+
+  // Let one pixel out of a held link for each step
+  // The flag is low for exactly one pop decision, which falls on the
+  // falling tx_clk edge. It falls just after one such edge and rises just
+  // after the next, and the synchronizer brings each change to the
+  // decision within three core edges.
+  always @(steps) begin
+    if (holding) begin
+      stepping = 1;
+      @(negedge tx_clk);
+      #0.1;
+      tx_afull = 1'b0;
+      @(negedge tx_clk);
+      #0.1;
+      tx_afull = 1'b1;
+      stepping = 0;
+    end
+  end
 
   initial begin
     forever begin
       if (afull_mode == 0) begin
-        tx_afull = 1'b0;
+        if (!stepping) tx_afull = holding;
         #50;
       end else if (afull_mode == 2) begin
         tx_afull = 1'b1;

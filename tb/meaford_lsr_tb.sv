@@ -173,6 +173,9 @@ module meaford_lsr_tb;
   int link_pixels [0:7];
   int link_gaps [0:7];
   int link_afull_worst [0:7];
+  int link_hold [0:7];
+  int link_step [0:7];
+  realtime link_time [0:7];
   string case_name = "nominal";
   int case_frames = 1;
   int case_rows [0:7];
@@ -193,12 +196,15 @@ module meaford_lsr_tb;
       .tx_afull    (tx_afull[k]),
       .armed       (armed),
       .afull_mode  (afull_mode[k]),
+      .hold_at     (link_hold[k]),
+      .steps       (link_step[k]),
       .frame       (link_frame[k]),
       .position    (link_position[k]),
       .errors      (link_errors[k]),
       .pixels      (link_pixels[k]),
       .gaps        (link_gaps[k]),
-      .afull_worst (link_afull_worst[k])
+      .afull_worst (link_afull_worst[k]),
+      .received_at (link_time[k])
     );
 
     always @(load_lanes)
@@ -225,6 +231,8 @@ module meaford_lsr_tb;
     $timeformat(-9, 3, " ns", 0);
     for (int k = 0; k < 8; k++) begin
       afull_mode[k] = 0;
+      link_hold[k] = 0;
+      link_step[k] = 0;
       case_rows[k] = 0;
       case_stored[k] = 0;
     end
@@ -368,6 +376,35 @@ module meaford_lsr_tb;
         && $isunknown({tok_ready, axi_arvalid, axi_rready, ahb_hreadyout, ahb_hresp, irq, tx_clk, tx_valid}))
       fail($sformatf("control output unknown after reset: tok_ready %b arvalid %b rready %b hreadyout %b hresp %b irq %b tx_clk %b tx_valid %b", tok_ready, axi_arvalid, axi_rready, ahb_hreadyout, ahb_hresp, irq, tx_clk, tx_valid));
   end
+
+  // Read one register in every hclk cycle until it changes
+  // The address stays on the bus, so each cycle starts another read, and
+  // each value is taken in the data phase that began at the last hclk edge.
+  // The value and that edge are returned; the value is the old one when the
+  // register did not change before give_up.
+  task automatic ahb_watch(input logic [11:0] address, input logic [31:0] old_value,
+                           input realtime give_up, output logic [31:0] new_value,
+                           output realtime new_edge);
+    new_value = old_value;
+    new_edge = -1.0;
+    @(negedge hclk);
+    ahb_address(1'b0, address);
+    @(negedge hclk);
+    ahb_data_phase = 1;
+    forever begin
+      if (ahb_hreadyout === 1'b1 && ahb_hrdata !== old_value) begin
+        new_value = ahb_hrdata;
+        new_edge = hclk_edge;
+        break;
+      end
+      if ($realtime > give_up) break;
+      @(negedge hclk);
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_data_phase = 0;
+    @(negedge hclk);
+  endtask
 
   // Register addresses
   localparam logic [11:0] CTRL = 12'h000;
@@ -747,6 +784,79 @@ module meaford_lsr_tb;
     ahb_write(CTRL, 32'h1);
   endtask
 
+  // Check when LANE_BUSY takes the count of a slice
+  // Every link is held 67 pixels before the slice end, where no lane has
+  // the credit for its last request, and each lane in turn is then let out
+  // one pixel at a time while its LANE_BUSY is read in every hclk cycle. A
+  // burst reopens at the pop that leaves 32 pixels, so the last request
+  // cannot leave before that pop plus a cycle for each further beat. The
+  // pulse follows it by 12 edges, the sample by two more, and the copy in
+  // hclk and HRDATA by three hclk periods. Each pop is followed by 100 ns,
+  // longer than this whole way, so a new count always belongs to the last
+  // pop. No other lane and no other status moves meanwhile.
+  localparam real HCLK_PERIOD = 2.5;
+
+  task automatic check_slice_reports();
+    int slice_end;
+    int held [0:7];
+    logic [31:0] previous [0:7];
+    slice_end = 32 * LANE_WIDTH;
+    $display("%0t hold every link 67 pixels before the slice end", $realtime);
+    for (int k = 0; k < 8; k++) link_hold[k] = slice_end - 67;
+    for (int k = 0; k < 8; k++) begin
+      while (link_frame[k] == 0 && link_position[k] < slice_end - 67) #20;
+    end
+    #500;
+    for (int k = 0; k < 8; k++) begin
+      held[k] = link_position[k];
+      ahb_read(LANE_BUSY0 + 12'(4 * k), previous[k]);
+      if (link_frame[k] != 0 || held[k] > slice_end - 65)
+        fail($sformatf("link %0d ran on to pixel %0d of frame %0d while held", k, held[k], link_frame[k]));
+    end
+
+    // Step each lane and read its LANE_BUSY in every hclk cycle
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] value;
+      realtime shown;
+      realtime last_pop;
+      realtime earliest;
+      int popped;
+      int beats;
+      bit seen;
+      seen = 0;
+      last_pop = -1.0;
+      popped = held[k];
+      fork
+        begin
+          ahb_watch(LANE_BUSY0 + 12'(4 * k), previous[k], $realtime + 10000.0, value, shown);
+          seen = 1;
+        end
+        begin
+          for (int step = 0; step < 80 && !seen; step++) begin
+            link_step[k]++;
+            while (link_position[k] == popped) #0.1;
+            if (seen && shown < link_time[k] - 4.0 * core_period) break;
+            popped = link_position[k];
+            last_pop = link_time[k] - 4.0 * core_period;
+            for (int wait_ns = 0; wait_ns < 100 && !seen; wait_ns++) #1;
+          end
+        end
+      join
+      beats = (slice_end - popped - 32 + pixels_per_cycle - 1) / pixels_per_cycle;
+      if (beats < 1) beats = 1;
+      earliest = last_pop + real'(beats - 1 + 14) * core_period + 3.0 * HCLK_PERIOD;
+      link_hold[k] = 0;
+      if (shown < 0.0)
+        fail($sformatf("LANE_BUSY%0d kept %0d while its lane was let out to pixel %0d", k, previous[k], popped));
+      else if (last_pop < 0.0 || shown < earliest)
+        fail($sformatf("LANE_BUSY%0d shows %0d from the hclk edge at %0.3f ns, before its slice can end (%0.3f ns)",
+                       k, value, shown, earliest));
+      else
+        $display("%0t lane %0d: LANE_BUSY%0d shows %0d after pixel %0d, %0.1f ns after the earliest slice end",
+                 $realtime, k, k, value, popped, shown - earliest);
+    end
+  endtask
+
   // Sustained workload with every row resident, then an idle window
   // ENABLE is cleared during the frame, so the frame ends normally and no
   // other starts.
@@ -762,6 +872,7 @@ module meaford_lsr_tb;
     wait_rows(0, 30);
     load_to = $realtime;
     ahb_write(CTRL, 32'h0);
+    check_slice_reports();
     wait_rows(0, case_rows[0]);
     #1000;
     idle_from = $realtime;
