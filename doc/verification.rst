@@ -154,7 +154,8 @@ Testbench
      - samples each link on both ``tx_clk`` edges, rebuilds the pixel and
        frame-start mark, compares every pixel and row signature in order,
        counts the pixels since the last frame start, drives ``tx_afull`` at
-       random times or holds it high
+       random times or holds it high, and can hold its link at a set pixel
+       count and then let out one pixel at a time
    * - watchdog
      - ends a run that is not done after 300 us of simulated time
    * - ``CONFIG``
@@ -230,13 +231,17 @@ The throughput goal is 15,360 busy cycles at P = 2, scaled by 2/P, plus
    * - ``workload``
      - one 32-row slice of the nominal pose with the decoder ahead, so every
        row is resident before the lanes reach it; ``ENABLE`` cleared late in
-       the frame; an idle window with no tile in flight
-     - every pixel, ``LANE_BUSY0`` to ``7``, ``REPEATS``, ``FRAMES``,
+       the frame; every link held 67 pixels before the slice end and each
+       lane then let out one pixel at a time; an idle window with no tile in
+       flight
+     - every pixel, ``LANE_BUSY0`` to ``7`` in every hclk cycle around each
+       lane's slice end (see Slice reports), ``REPEATS``, ``FRAMES``,
        ``STATUS``, the frame interrupt and its clear, ``FRAMES`` and
        ``LANE_BUSY7`` again after an ``hrst_n`` that follows the idle window
-     - all pixels match, no repeat, slowest lane within the goal, between
-       one busy cycle per request and 3% more (conflicts are rare at this
-       pose), the frame ends normally and no other starts
+     - all pixels match, no repeat, no slice count shown before the slice
+       can have ended, slowest lane within the goal, between one busy cycle
+       per request and 3% more (conflicts are rare at this pose), the frame
+       ends normally and no other starts
    * - ``warp``
      - the largest roll of the warp range (0.5 degrees at 2,048 pixels) with
        the decoder a few rows ahead; a pose four rows (the fetch reserve)
@@ -423,12 +428,61 @@ with which its run was seen to pass, found with ``+vblank``:
      - 14,000
      - 16,000
 
+Slice reports
+~~~~~~~~~~~~~
+
+``workload`` checks when each ``LANE_BUSY`` register takes the count of its
+slice. A lane's count is final one cycle after its last request, but the
+lane raises ``sts_slice_done`` only 12 edges after that request leaves its
+port register, and the status sender samples the counts at least two cycles
+after the pulse. A status transfer that starts for any other reason would
+carry the count at least 12 cycles early, so the run makes sure that nothing
+else starts one and times the reads.
+
+Every link is held by ``tx_afull`` 67 pixels before the slice end, and the
+lanes are left to settle for 500 ns. The output credits of a held lane
+cover only the 64 pixels after the held one, so it stops short of its last
+request, with its burst closed and 33 to 64 pixels in its FIFO. The lanes
+are then let out one at a time, one pixel at a time: ``tx_afull`` falls just
+after a falling edge of ``tx_clk`` and rises just after the next, so exactly
+one pop decision sees it low. After each pop the run waits 100 ns, and
+``LANE_BUSY`` of that lane is read in every hclk cycle with its address held
+on the bus.
+
+The burst reopens at the pop that leaves 32 pixels in the FIFO, so at that
+pop the lane has issued the popped count plus 32 and needs a cycle for each
+further beat. A read may show the new count no earlier than the data phase
+that starts at
+
+.. code-block:: none
+
+   pop + (beats - 1 + 14) core cycles + 3 hclk periods
+
+where the pop is the last one before the read, ``beats`` is the rest of the
+slice after the popped count plus 32, in beats of P pixels, the 14 cycles are
+the 12 edges to the pulse and the two to the sample, and the three hclk
+periods are the two-stage synchronizer in front of the hclk copy and the
+``ahb_hrdata`` register. The whole way from a pop to the read is shorter
+than 100 ns, so a new count always belongs to the last pop. No other lane
+moves and no other status changes meanwhile.
+
+On commit ``f355aef`` every lane shows its count 4.0 to 4.9 ns after this
+bound. Two broken copies of the RTL, built outside the repository, failed
+the run on all eight lanes, 0.3 to 5.8 ns early: one with lane 6's slice
+pulse inverted, and one whose status sender holds the running state at 0.
+Both send the status back to back, and the first reported:
+
+.. code-block:: none
+
+   ERROR: 97476.130 ns LANE_BUSY0 shows 30824 from the hclk edge at 97472.080 ns, before its slice can end (97477.425 ns)
+
 Results
 -------
 
-The runs below were made in Verilator through the sign-off command at P = 1,
-on the RTL of commit 8542f78 with the testbench of commit 9849e74. They were
-not repeated in the four-state simulator.
+The runs below were made in Verilator through the sign-off command at P = 1
+(``--only design,bench,mutants``), on the RTL of commit 15306d0 with the
+testbench of commit f355aef. They were not repeated in the four-state
+simulator.
 
 .. list-table::
    :header-rows: 1
@@ -438,60 +492,66 @@ not repeated in the four-state simulator.
      - Verilator
      - Result
    * - ``workload``
-     - 98 us
-     - 4.4 s
-     - passes, slowest lane 30,892 busy cycles against 36,864
+     - 118 us
+     - 4.0 s
+     - passes, slowest lane 30,892 busy cycles against 36,864, each
+       ``LANE_BUSY`` 4.0 to 4.9 ns after its earliest slice end
    * - ``warp``
      - 108 us
-     - 4.2 s
+     - 4.0 s
      - passes, luma rows up to 49 read before the jump, slice 0 counts
        30,863 to 30,937 read during slice 1
    * - ``crossbar``
      - 34 us
-     - 1.1 s
+     - 1.9 s
      - passes
    * - ``shared``
      - 42 us
-     - 2.2 s
+     - 2.1 s
      - passes, at most one pixel after each rise of ``tx_afull``
    * - ``deep``
      - 45 us
-     - 2.7 s
+     - 3.1 s
      - passes, ``REPEATS`` as the model counts at P = 1
    * - ``commit``
      - 114 us
-     - 4.5 s
+     - 4.0 s
      - passes
    * - ``tokens``
      - 118 us
-     - 6.2 s
+     - 5.7 s
      - passes, ``REPEATS`` as the model counts at P = 1
    * - ``fetch``
      - 56 us
-     - 2.4 s
+     - 1.9 s
      - passes, 12 rows completed during their header read, eye 0 read
        luma rows up to its window top of 548 in frame 1
    * - ``reset_core``
      - 44 us
-     - 1.7 s
+     - 1.4 s
      - passes
    * - ``reset_noc``
      - 39 us
-     - 1.6 s
+     - 1.0 s
      - passes
    * - ``reset_hclk``
      - 50 us
-     - 2.0 s
+     - 1.6 s
      - passes
    * - ``reset_all``
      - 25 us
-     - 1.4 s
+     - 1.3 s
      - passes
 
-The sign-off command timed the twelve runs at 33.9 s together. Before
-``fetch`` had its second frame, the twelve runs took 46.8 s one after the
-other on a build of their own while other jobs kept the machine busy, so
-the total swings by about a third with the load.
+The sign-off command timed the twelve runs at 32.0 s together, against
+36.7 s for the testbench before the slice report check, in a run of its own
+on the same draw while other jobs kept the machine busy. The check adds
+20 us of simulated time to ``workload``, mostly 100 ns after each of the
+pixels that are let out one at a time. Run one after the other on the same
+loaded machine, the twelve runs took 28.3 s before the check and 32.5 s
+with it, and ``workload`` alone 2.6 to 4.1 s against 3.5 to 3.9 s in three
+tries each, so the total swings with the load by more than the check
+costs.
 
 With the sixth pipeline cycle of the row-strip cache (Row-strip cache and
 crossbar, Pipeline) the slowest lane in ``workload`` takes 30,892 busy
@@ -501,18 +561,37 @@ spare cycle for a split request or a bank conflict.
 Mutants
 ~~~~~~~
 
-``signoff run signoff/meaford_lsr.toml --only design,bench,mutants`` on the
-same commits caught 24 of 30 mutants over all modules against a bar of 26,
-and 15 of 20 in control logic against a bar of 14. The first bar is
-therefore still missed. The second frame of ``fetch`` catches the lane row
-report that drops bit 9 of a beat's row, which survived before. The five
-survivors of the control draw are the fetch table's ok bits kept over a noc
-reset (drawn twice), the table's returned flag without its reset, a held
-pair relation of the head in ``row_cache_lane``, and entry 33 of the table
-written in every cycle that stage 2 holds it.
+``signoff run signoff/meaford_lsr.toml --only design,bench,mutants`` draws
+30 mutants over all modules and 20 more in control logic. The draw is
+seeded, and both runs below drew the same 50 on the RTL of commit 15306d0,
+which is the RTL of run 24. Each run replaced the same mutant of the bank
+enable (set aside by rule) and proved the ``row_cache_step`` mutant below
+equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - commit 8cb8ee1, before the slice report check
+     - 24 of 30
+     - 15 of 20
+   * - commit f355aef, with it
+     - 26 of 30
+     - 15 of 20
+
+Both bars are met with the testbench of commit f355aef. ``workload`` now
+catches the two mutants that send the status back to back, lane 6's slice
+pulse inverted and ``regs_status_core`` without its running state, on all
+eight lanes (see Slice reports). The five survivors of the control draw are
+the fetch table's ok bits kept over a noc reset (drawn twice), the table's
+returned flag without its reset, a held pair relation of the head in lane 4's
+``row_cache_lane``, and entry 33 of the table written in every cycle that
+stage 2 holds it.
 
 The table below gives the reason for each survivor of the draw over all
-modules.
+modules, and for the mutant that the proof found equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -521,14 +600,14 @@ modules.
      - Why no run fails
    * - ``lsr_endpoint_fifo`` of lane 0 writes slot 3 whenever three entries
        are kept, with or without a push
-     - It changes no output. Slot 3 holds an entry only while the FIFO holds
-       four. With three entries kept and no push the count falls to three,
-       so the written slot is empty and is written again by the push that
-       fills it. With four entries and a pop, slot 2 takes the old slot 3 at
-       the same edge.
+     - It changes no output, although the proof ends undecided. Slot 3
+       holds an entry only while the FIFO holds four. With three entries
+       kept and no push the count falls to three, so the written slot is
+       empty and is written again by the push that fills it. With four
+       entries and a pop, slot 2 takes the old slot 3 at the same edge.
    * - ``row_cache_step`` of lane 1 in eye 0 holds bit 2 of a need's defer
        index at 0 (``u_step_new``)
-     - It changes no output. The drawn index belongs to a luma need, for
+     - Proved equivalent. The drawn index belongs to a luma need, for
        which ``PLANE*4`` is 0 and the index is 1 or 3, so its bit 2 is
        always 0. A copy of the RTL with that bit held at 0 in the index of
        every need, CbCr included, fails ``warp``, ``crossbar``, ``shared``,
@@ -540,14 +619,6 @@ modules.
        by then, and a row end changes only a slot in ``PIXL`` or ``SKIP``. A
        freed slot returns to ``PIXL`` only after a header read through both
        crossings and the interconnect, which takes longer.
-   * - ``lsr_lane`` of lane 6 inverts its slice pulse, and
-       ``regs_status_core`` loses the running state
-     - Both make the status transfer repeat back to back, and every transfer
-       carries the current values. The registers then differ only in when
-       ``LANE_BUSY`` shows a slice's count: from the slice's last request
-       rather than from the first lane's slice pulse, 12 to about 90 core
-       cycles earlier. A run would have to read ``LANE_BUSY`` inside that
-       window, which the pins do not show.
    * - ``xbar_return`` of lane 4 inverts luma quad bit 25 in every idle
        cycle
      - It shows only when a split request's later part waits an odd number
@@ -559,23 +630,35 @@ modules.
        -7.5 to 7.5 pixels in ``workload``, 16 in ``crossbar`` and 8 in
        ``shared``. Lane 4 splits its requests mostly at its row starts, on
        the west edge of its eye's source, where a lane ahead of it rarely
-       needs the same bank in the next cycle.
-
-Each region of the cache now keeps its fill write data in a register of its
-own (commit ``cc32b87``), so synthesis builds plain registers and the
-sign-off command's equivalence proof runs. In CI of commit ``4c67c6a``
-(run 24) it proved the ``row_cache_step`` mutant equivalent and set one
-aside by rule. The draw then caught 24 of 30 over all modules and 15 of 20
-in control logic. The ``lsr_endpoint_fifo`` mutant stayed undecided, and a
-new draw survived: ``u_cache0.work`` with ``|busy`` inverted. That mutant
-shifts credits and quads by one cycle, which the top-level testbench does
-not time, and the cache's unit bench fails on it at once.
+       needs the same bank in the next cycle. A copy of the RTL that reports
+       every quad whose luma byte 3 was kept over idle cycles found 12 such
+       quads in the twelve runs of commit 8cb8ee1, on lanes 1, 3, 6 and 7,
+       each kept over an even number of cycles.
+   * - ``row_cache`` of eye 0 counts the cache as working when no lane has
+       a head request (``|busy`` inverted in ``work``)
+     - The cache's gates then stay open and its arbiter's head steps in
+       idle cycles. The rule for the head in the specification (Row-strip
+       cache and crossbar, Arbitration) moves it whenever the head lane has
+       no request, idle cycles included, so it cannot tell the two apart.
+       The RTL steps it only in active cycles, to keep the priority order
+       that the next requests meet. The mutant also closes a lane's gate
+       for a cycle when its head request meets no other activity, which can delay that request. Pixels
+       and their order are unchanged. A copy of the RTL with this change,
+       run with the testbench of commit 8cb8ee1, returned every quad of
+       ``workload`` and ``warp`` 6 to 8 cycles after its request, as the
+       RTL does, and three more of lane 3's requests in ``workload`` waited
+       a cycle. The slice counts differ by 2 to 4 cycles in ``warp`` and
+       not at all in ``workload``, inside what conflicts may add. The
+       testbench sees only the pins, because the sign-off command fails a
+       bench that reaches inside the design, so it cannot time requests at
+       the lane ports. The cache's unit bench fails on this mutant at once.
 
 Coverage
 ~~~~~~~~
 
-Coverage over all runs (``--only coverage``, on the same commits) is 99.5%
-of lines and 98.5% of branches. The points not reached are substitutions in
+Coverage over all runs (``--only coverage``, on the RTL of commit 8542f78
+with the testbench of commit 9849e74) is 99.5% of lines and 98.5% of
+branches. The points not reached are substitutions in
 which the row itself becomes complete while it is planned again, a head
 whose slot falls incomplete during a part, a fill word that is neither
 urgent nor written, three table states of the fetcher that need a header or
@@ -670,8 +753,9 @@ which is how the blanking each case needs was found.
 Not covered
 -----------
 
-The testbench sees only the pins. The texel latency and the service bound of
-a request inside the crossbar are checked by the cache's own tests. Scan
+The testbench sees only the pins, as the sign-off command requires. The
+texel latency and the service bound of a request inside the crossbar are
+checked by the cache's own tests. Scan
 shift and the shift mode are not run by this testbench, and P = 2 is run only
 by building the design with that parameter, which the sign-off command does
 not do. A token that arrives after the lanes have passed its row is not run.
