@@ -543,15 +543,15 @@ simulator.
      - 1.3 s
      - passes
 
-The sign-off command timed the twelve runs at 32.0 s together, against
-36.7 s for the testbench before the slice report check, in a run of its own
-on the same draw while other jobs kept the machine busy. The check adds
-20 us of simulated time to ``workload``, mostly 100 ns after each of the
-pixels that are let out one at a time. Run one after the other on the same
-loaded machine, the twelve runs took 28.3 s before the check and 32.5 s
-with it, and ``workload`` alone 2.6 to 4.1 s against 3.5 to 3.9 s in three
-tries each, so the total swings with the load by more than the check
-costs.
+The sign-off command timed the twelve runs at 32.0 s together, and at 30.8 s
+in the second run on commit 3d9f139, against 36.7 s for the testbench before
+the slice report check, each in a run of its own while other jobs kept the
+machine busy. The check adds 20 us of simulated time to ``workload``, mostly
+100 ns after each of the pixels that are let out one at a time. Run one
+after the other on the same loaded machine, the twelve runs took 28.3 s
+before the check and 32.5 s with it, and ``workload`` alone 2.6 to 4.1 s
+against 3.5 to 3.9 s in three tries each, so the total swings with the load
+by more than the check costs.
 
 With the sixth pipeline cycle of the row-strip cache (Row-strip cache and
 crossbar, Pipeline) the slowest lane in ``workload`` takes 30,892 busy
@@ -581,14 +581,16 @@ equivalent.
      - 26 of 30
      - 15 of 20
 
-Both bars are met with the testbench of commit f355aef. ``workload`` now
-catches the two mutants that send the status back to back, lane 6's slice
-pulse inverted and ``regs_status_core`` without its running state, on all
-eight lanes (see Slice reports). The five survivors of the control draw are
-the fetch table's ok bits kept over a noc reset (drawn twice), the table's
-returned flag without its reset, a held pair relation of the head in lane 4's
-``row_cache_lane``, and entry 33 of the table written in every cycle that
-stage 2 holds it.
+Both bars are met with the testbench of commit f355aef. A second run on
+commit 3d9f139 (``--only design,bench,coverage,mutants``), after the mutant
+row left ``signoff/pending``, gave the same figures and passed every group
+that it ran. ``workload`` now catches the two mutants that send the status
+back to back, lane 6's slice pulse inverted and ``regs_status_core`` without
+its running state, on all eight lanes (see Slice reports). The five
+survivors of the control draw are the fetch table's ok bits kept over a noc
+reset (drawn twice), the table's returned flag without its reset, a held
+pair relation of the head in lane 4's ``row_cache_lane``, and entry 33 of
+the table written in every cycle that stage 2 holds it.
 
 The table below gives the reason for each survivor of the draw over all
 modules, and for the mutant that the proof found equivalent.
@@ -656,15 +658,15 @@ modules, and for the mutant that the proof found equivalent.
 Coverage
 ~~~~~~~~
 
-Coverage over all runs (``--only coverage``, on the RTL of commit 8542f78
-with the testbench of commit 9849e74) is 99.5% of lines and 98.5% of
-branches. The points not reached are substitutions in
-which the row itself becomes complete while it is planned again, a head
-whose slot falls incomplete during a part, a fill word that is neither
-urgent nor written, three table states of the fetcher that need a header or
-an allocation to meet a busy slot, and the hold branches of the frame
-geometry, the core's pose sample and the committed set, whose clock gates
-open only when they load.
+Coverage over all runs (``--only coverage``, on the RTL of commit 15306d0
+with the testbench of commit f355aef) is 99.5% of lines (2,195 of 2,207) and
+98.5% of branches (997 of 1,012), as it was before the slice report check.
+The points not reached are substitutions in which the row itself becomes
+complete while it is planned again, a head whose slot falls incomplete
+during a part, a fill word that is neither urgent nor written, three table
+states of the fetcher that need a header or an allocation to meet a busy
+slot, and the hold branches of the frame geometry, the core's pose sample
+and the committed set, whose clock gates open only when they load.
 
 Two broken copies of the lane were run on an earlier version to see the
 link checks fail: data staged one phase late failed ``link_update_phase`` at
