@@ -467,7 +467,8 @@ than 100 ns, so a new count always belongs to the last pop. No other lane
 moves and no other status changes meanwhile.
 
 On commit ``f355aef`` every lane shows its count 4.0 to 4.9 ns after this
-bound. Two broken copies of the RTL, built outside the repository, failed
+bound in Verilator, and 2.9 to 5.6 ns after it in a ``workload`` run of the
+four-state simulator. Two broken copies of the RTL, built outside the repository, failed
 the run on all eight lanes, 0.3 to 5.8 ns early: one with lane 6's slice
 pulse inverted, and one whose status sender holds the running state at 0.
 Both send the status back to back, and the first reported:
