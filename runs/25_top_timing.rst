@@ -90,3 +90,9 @@ undid every round of core_clk that it tried, in runs 25c to 25e.
 Not checked here: the sign-off command's own timing of these layouts (see
 run 28), and whether run 25c's result holds over other placements of the
 same netlist.
+
+A placement density of 0.50 instead of 0.55 (run 25f, on the RTL of run
+25d), which the router's congestion message suggests, placed the top at
+-19.5 ps, -87.3 ps after the tree and -246.4 ps at global routing before
+repair, each worse than run 25d. It was stopped there and is not in the
+flow.
