@@ -74,12 +74,38 @@ the slice report check to the top-level testbench.
      - the kit has no antenna rules
 
 The timing group (slack, clocks, electrical, sdc, constrained, exceptions,
-corners and parasitics together) finished its six timing sessions, one for
-each mode and corner, in 85 minutes, and then ran the clocks audit, which
-had not ended when the work stopped two hours later. The same group
-without clocks, started again with ``-j 3``, ran its sessions one after the
-other and had not ended either. So these checks have no verdict. What the
-finished sessions report:
+corners and parasitics together) took 3 hours 15 minutes: 85 minutes for
+the six timing sessions, one for each mode and corner, and then the clocks
+audit of each mode at SS (68 and 40 minutes). The IR and power group took
+40 minutes and the levels check one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - clocks, sdc, constrained, exceptions, corners, parasitics
+     - pass
+     - the lanes' depth derate is taken with its reason; the exception
+       that needs the project's proof is the links' hold multicycle, which
+       the testbench assertion ``link_update_phase`` covers
+   * - power
+     - pass
+     - 278.5 mW over the load window, banks and lanes by their views
+   * - slack
+     - fail (open)
+     - 37 of 39 items, see below
+   * - electrical
+     - fail (open)
+     - 144 ports meet a lane's pins with no buffer of the top between
+   * - ir
+     - fail (open)
+     - 5.91% on VDD (41.3 mV) and 4.95% on VSS against 2%, worst at
+       (759.2, 177.9) um between the bank rows of ``u_cache1``
+   * - levels
+     - open
+     - no run of the lane's own has judged this build's lane GDS
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +114,7 @@ finished sessions report:
      - Worst setup
      - Worst hold
    * - func SS
-     - -113.0 ps (5 paths listed fail)
+     - -113.0 ps (290 of 60,264 endpoints, -6.06 ns in all)
      - +14.8 ps
    * - func TT
      - +19.5 ps
@@ -104,15 +130,27 @@ finished sessions report:
      - +11.5 ps
    * - shift FF
      - +2,529 ps
-     - -11.7 ps
+     - -11.7 ps (17 of 229 output endpoints)
 
 .. code-block:: text
 
-   func SS   -113.0 ps  u_cache1.g_return[3] desc_data[15] -> quad_cr[2]
-   func SS    -91.5 ps  u_cache0.g_bank[13] read -> g_return[0] held[1][29]
-   shift FF   -11.7 ps  u_lane5 -> tx5_data[14], timed against core_clk
+   fail setup/func/SS: -0.113 ns, u_cache1.g_return[3].u_return.desc_data[15]
+        to quad_cr[2]; 290 of 60264 endpoints miss, by 6.056 ns in all
+   fail output_hold/shift/FF: -0.011667 ns, u_lane5/tx_data[14] to tx5_data[14];
+        17 of 229 endpoints miss
+   fail port_buffers: 144 ports meet logic with no buffer or pad between:
+        tx0_afull, tx0_clk, tx0_data[0] and 141 more
+   fail drop/VDD: 5.9059 % (at most 2), 41.3 mV at clock_delay71873 (759.159, 177.93)
 
 In shift mode the forwarded clocks are not defined, so the link ports are
 timed against ``core_clk`` with the budget of every port in shift, and the
-flow keeps the link nets out of hold repair. The worst slew is 0.311 ns
-against 0.32 ns and the worst load 12.8 fF against 23.0 fF, both met.
+flow keeps the link nets out of hold repair. The unbuffered ports are the
+eight links and the eight almost-full inputs, which meet each lane's own
+link cells directly, since a buffer on one net of a link and not on its
+clock moves the data edge. The levels check needs a run of the lane's own on
+the GDS of this build. Run 23 judged a lane with the same netlist and flow
+figures, but its report is not on this machine, and a new run of the lane
+(over three hours in run 23) was started and stopped for the landing.
+
+Not judged: the IR drop's cause, and every check against the testbench of
+``513960f`` other than bench, coverage and mutants.
