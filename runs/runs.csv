@@ -79,3 +79,8 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 25e,meaford_lsr,final (routed and extracted),commit cb3d7a3,139517,,56.5,-137.5,-15814.4,10.1,0,0,,14.2,25_top_timing.rst
 26,meaford_lsr,synth,commit db02d55,102579,,,,,,,,,,26_noc_gate.rst
 26,meaford_lsr,final (routed and extracted),commit db02d55,,,,-325.6,-81200.0,-7.2,,0,,,26_noc_gate.rst
+27,lsr_lane,final (routed and extracted),commit 9eb185d,24526,,73.6,0.0,0.0,8.9,0,0,,1.5,27_ci_timing.rst
+27,meaford_lsr,synth,commit 9eb185d,102610,,,,,,,,6.3,0.5,27_ci_timing.rst
+27,meaford_lsr,place,commit 9eb185d,126771,,55.7,0.0,0.0,,,,,2.9,27_ci_timing.rst
+27,meaford_lsr,cts,commit 9eb185d,136920,,56.2,-12.4,-46.7,10.0,,,,10.1,27_ci_timing.rst
+27,meaford_lsr,final (routed and extracted),commit 9eb185d,139311,,56.5,-116.6,-8480.9,7.9,0,0,,10.8,27_ci_timing.rst
