@@ -1,0 +1,399 @@
+#!/usr/bin/env python3
+# Clock gate copy merge
+
+import argparse
+import gzip
+import re
+import sys
+from collections import defaultdict
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|//[^\n]*|/\*.*?\*/|\s+|.", re.S)
+COPY_NAME = re.compile(r"^(.*)_(\d+)$")
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1"}
+
+
+def note(text):
+    print(f"gate copies: {text}")
+    sys.stdout.flush()
+
+
+def fail(text):
+    print(f"gate copies: FAILED, {text}")
+    sys.exit(1)
+
+
+def bare(name):
+    return name[1:] if name.startswith("\\") else re.sub(r"\s+", "", name)
+
+
+def written(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name) else f"\\{name} "
+
+
+def truth_table(function, inputs):
+    """The function of a Liberty expression as a number, one bit for each row of its inputs."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'()*&+|^]", function)
+
+    def parse(index, values):
+        def primary(index):
+            word = tokens[index]
+            if word == "!":
+                value, index = primary(index + 1)
+                return 1 - value, index
+            if word == "(":
+                value, index = either(index + 1)
+                index += 1
+            elif word in ("0", "1"):
+                value, index = int(word), index + 1
+            else:
+                value, index = values[word], index + 1
+            while index < len(tokens) and tokens[index] == "'":
+                value, index = 1 - value, index + 1
+            return value, index
+
+        def exclusive(index):
+            value, index = primary(index)
+            while index < len(tokens) and tokens[index] == "^":
+                other, index = primary(index + 1)
+                value ^= other
+            return value, index
+
+        def both(index):
+            value, index = exclusive(index)
+            while index < len(tokens) and tokens[index] not in ("+", "|", ")"):
+                if tokens[index] in ("*", "&"):
+                    index += 1
+                other, index = exclusive(index)
+                value &= other
+            return value, index
+
+        def either(index):
+            value, index = both(index)
+            while index < len(tokens) and tokens[index] in ("+", "|"):
+                other, index = both(index + 1)
+                value |= other
+            return value, index
+
+        return either(index)[0]
+
+    table = 0
+    for row in range(1 << len(inputs)):
+        values = {pin: (row >> bit) & 1 for bit, pin in enumerate(inputs)}
+        table |= parse(0, values) << row
+    return table
+
+
+class Library:
+    """Pin directions, buffers, inverters and clock gates of the Liberty cells."""
+
+    def __init__(self, files):
+        self.directions = defaultdict(dict)
+        self.functions = defaultdict(dict)
+        self.gates = {}
+        self.sequential = set()
+        for path in files:
+            self.read(path)
+        self.buffers = {}
+        for cell, functions in self.functions.items():
+            inputs = [pin for pin, way in self.directions[cell].items() if way == "input"]
+            outputs = [pin for pin, way in self.directions[cell].items() if way == "output"]
+            if len(inputs) != 1 or len(outputs) != 1 or cell in self.gates:
+                continue
+            function = functions.get(outputs[0], "").replace(" ", "").strip("()")
+            if function == inputs[0]:
+                self.buffers[cell] = (inputs[0], outputs[0], 0)
+            elif function in (f"!{inputs[0]}", f"{inputs[0]}'", f"!({inputs[0]})"):
+                self.buffers[cell] = (inputs[0], outputs[0], 1)
+
+    def read(self, path):
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        depth = 0
+        with opener(path, "rt", errors="replace") as handle:
+            for line in handle:
+                text = line.strip()
+                group = re.match(r"(cell|pin|bus)\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text)
+                if group and group.group(1) == "cell" and depth == 1:
+                    cell = group.group(2)
+                elif group and group.group(1) in ("pin", "bus") and depth == 2 and cell:
+                    pin = group.group(2)
+                    self.directions[cell].setdefault(pin, None)
+                elif cell and depth == 2:
+                    found = re.match(r"clock_gating_integrated_cell\s*:\s*\"?([\w]+)", text)
+                    if found:
+                        self.gates[cell] = found.group(1)
+                    if re.match(r"(ff|latch|ff_bank|latch_bank|statetable)\s*\(", text):
+                        self.sequential.add(cell)
+                elif cell and pin and depth == 3:
+                    found = re.match(r"direction\s*:\s*\"?(\w+)", text)
+                    if found:
+                        self.directions[cell][pin] = found.group(1)
+                    found = re.match(r"function\s*:\s*\"([^\"]*)\"", text)
+                    if found:
+                        self.functions[cell][pin] = found.group(1)
+                depth += text.count("{") - text.count("}")
+                if depth < 3:
+                    pin = None
+                if depth < 2:
+                    cell = None
+
+
+class Netlist:
+    """The top module of a structural netlist, with the text spans of its statements."""
+
+    def __init__(self, path, top, library):
+        with open(path) as handle:
+            self.text = handle.read()
+        self.library = library
+        self.instances = {}
+        self.wires = defaultdict(list)
+        self.drivers = {}
+        self.loads = defaultdict(list)
+        self.ports = set()
+        self.known = {}
+        self.parse(top)
+        self.connect()
+
+    def parse(self, top):
+        tokens = [(match.group(), match.start()) for match in TOKEN.finditer(self.text)]
+        tokens = [(word, start) for word, start in tokens if not (word.isspace() or word.startswith(("//", "/*")))]
+        index = 0
+        inside = False
+        found = False
+        while index < len(tokens):
+            word, start = tokens[index]
+            if not inside:
+                if word == "module" and bare(tokens[index + 1][0]) == top:
+                    inside = found = True
+                index += 1
+                continue
+            if word == "endmodule":
+                break
+            end = index
+            while tokens[end][0] != ";":
+                end += 1
+            statement = tokens[index:end]
+            if word in ("input", "output", "inout"):
+                self.ports.update(bare(name) for name, _ in statement[1:] if name[0].isalpha() or name[0] == "\\")
+            elif word == "wire" and len(statement) == 2:
+                self.wires[bare(statement[1][0])].append(self.line(start, tokens[end][1] + 1))
+            elif word == "assign":
+                fail(f"assign statements are not read ({self.text[start:start + 80]})")
+            elif word not in KEYWORDS and word != "(":
+                self.add_instance(statement, *self.line(start, tokens[end][1] + 1))
+            index = end + 1
+        if not found:
+            fail(f"no module {top}")
+
+    def line(self, start, finish):
+        """A statement's span, widened to whole lines where it stands alone on them."""
+        head = self.text.rfind("\n", 0, start) + 1
+        if self.text[head:start].strip() == "" and self.text[finish:finish + 1] == "\n":
+            return head, finish + 1
+        return start, finish
+
+    def add_instance(self, statement, start, finish):
+        master = statement[0][0]
+        name = bare(statement[1][0])
+        pins = {}
+        pin = None
+        depth = 0
+        previous = None
+        for word, position in statement[2:]:
+            if word == "(":
+                depth += 1
+            elif word == ")":
+                depth -= 1
+            elif previous == "." and depth == 1:
+                pin = word
+                pins.setdefault(pin, [])
+            elif depth >= 2 and pin and (word[0].isalpha() or word[0] in "_\\"):
+                pins[pin].append((bare(word), position, len(word)))
+            previous = word
+        self.instances[name] = {"master": master, "pins": pins, "span": (start, finish)}
+
+    def connect(self):
+        for name, instance in self.instances.items():
+            directions = self.library.directions.get(instance["master"], {})
+            for pin, nets in instance["pins"].items():
+                for net, _, _ in nets:
+                    way = directions.get(pin)
+                    if way == "output":
+                        if net in self.drivers:
+                            fail(f"net {net} has two drivers")
+                        self.drivers[net] = (name, pin)
+                    else:
+                        self.loads[net].append((name, pin))
+
+    def net(self, name, pin):
+        nets = self.instances[name]["pins"].get(pin, [])
+        if len(nets) != 1:
+            fail(f"pin {pin} of {name} is not connected to one net")
+        return nets[0][0]
+
+    def source(self, net, depth=0):
+        """The logic that drives a net, as far as a few levels of gates, seen through buffers."""
+        if (net, depth) not in self.known:
+            self.known[net, depth] = self.trace(net, depth)
+        return self.known[net, depth]
+
+    def trace(self, net, depth):
+        inverted = 0
+        seen = set()
+        while net in self.drivers and net not in seen:
+            seen.add(net)
+            name, _ = self.drivers[net]
+            master = self.instances[name]["master"]
+            if master not in self.library.buffers:
+                break
+            pin, _, inverts = self.library.buffers[master]
+            inverted ^= inverts
+            net = self.net(name, pin)
+        if net not in self.drivers or depth >= 6:
+            return net, inverted
+        name, pin = self.drivers[net]
+        master = self.instances[name]["master"]
+        function = self.library.functions[master].get(pin)
+        if not function or master in self.library.sequential or master in self.library.gates:
+            return net, inverted
+        # Order the inputs by what drives them, so that swapped pins of a copied gate compare equal
+        inputs = [way for way, kind in self.library.directions[master].items() if kind == "input"]
+        sources = sorted((repr(self.source(self.net(name, way), depth + 1)), way) for way in inputs)
+        order = [way for _, way in sources]
+        return (truth_table(function, order), tuple(text for text, _ in sources)), inverted
+
+    def sinks(self, net):
+        """The pins that a net reaches through buffers and inverters."""
+        found = set()
+        stack = [(net, 0)]
+        seen = set()
+        while stack:
+            net, inverted = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net.split("[")[0] in self.ports:
+                found.add(("port", net, inverted))
+            for name, pin in self.loads.get(net, []):
+                master = self.instances[name]["master"]
+                if master in self.library.buffers:
+                    _, output, inverts = self.library.buffers[master]
+                    stack.append((self.net(name, output), inverted ^ inverts))
+                else:
+                    found.add((name, pin, inverted))
+        return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--synthesized", required=True, help="the netlist that synthesis wrote")
+    parser.add_argument("--lib", action="append", required=True)
+    options = parser.parse_args()
+
+    note(f"reading {len(options.lib)} libraries")
+    library = Library(options.lib)
+    if not library.gates or not library.buffers:
+        fail("the libraries hold no clock gates or no buffers")
+    note(f"{len(library.gates)} clock gates, {len(library.buffers)} buffers and inverters")
+    note(f"reading {options.synthesized}")
+    synthesized = Netlist(options.synthesized, options.top, library)
+    note(f"reading {options.netlist}")
+    netlist = Netlist(options.netlist, options.top, library)
+
+    # Find the copies by name
+    copies = defaultdict(list)
+    for name, instance in netlist.instances.items():
+        if name in synthesized.instances:
+            continue
+        match = COPY_NAME.match(name)
+        original = match.group(1) if match else None
+        if original in synthesized.instances and synthesized.instances[original]["master"] in library.gates:
+            copies[original].append(name)
+        elif instance["master"] in library.gates:
+            fail(f"clock gate {name} is neither in the synthesized netlist nor a copy of a gate there")
+    count = sum(len(names) for names in copies.values())
+    note(f"{count} copies of {len(copies)} clock gates")
+
+    # Check each copy against its original
+    problems = []
+    renames = {}
+    for original, names in sorted(copies.items()):
+        if original not in netlist.instances:
+            problems.append(f"{original} has copies but is not in {options.netlist}")
+            continue
+        master = netlist.instances[original]["master"]
+        kind = library.gates.get(master)
+        inputs = sorted(pin for pin, way in library.directions[master].items() if way == "input")
+        output = [pin for pin, way in library.directions[master].items() if way == "output"][0]
+        wanted = synthesized.sinks(synthesized.net(original, output))
+        reached = netlist.sinks(netlist.net(original, output))
+        stray = sorted(reached - wanted)
+        if stray:
+            problems.append(f"{original} drives {len(stray)} pins that it did not drive after synthesis, "
+                            f"such as {stray[0][1]} of {stray[0][0]}")
+        for name in names:
+            copy_master = netlist.instances[name]["master"]
+            if library.gates.get(copy_master) != kind or sorted(library.directions[copy_master]) != sorted(library.directions[master]):
+                problems.append(f"{name} is {copy_master}, not a clock gate like {original} ({master})")
+                continue
+            for pin in inputs:
+                theirs = netlist.source(netlist.net(original, pin))
+                ours = netlist.source(netlist.net(name, pin))
+                if ours != theirs:
+                    problems.append(f"{name} takes {pin} from other logic ({netlist.net(name, pin)}) "
+                                    f"than {original} ({netlist.net(original, pin)})")
+            net = netlist.net(name, output)
+            sinks = netlist.sinks(net)
+            stray = sorted(sinks - wanted)
+            if stray:
+                problems.append(f"{name} drives {len(stray)} pins that {original} did not drive after synthesis, "
+                                f"such as {stray[0][1]} of {stray[0][0]}")
+            reached |= sinks
+            renames[net] = netlist.net(original, output)
+        lost = sorted(wanted - reached)
+        if lost:
+            problems.append(f"{original} and its copies miss {len(lost)} of its pins after synthesis, "
+                            f"such as {lost[0][1]} of {lost[0][0]}")
+    for problem in problems:
+        note(problem)
+    if problems:
+        fail(f"{len(problems)} faults in the copies, nothing written")
+    if count:
+        note("every copy matches its original in cell kind, inputs and loads")
+
+    # Drop the copies and hand their loads to the originals
+    edits = []
+    dropped = {name for names in copies.values() for name in names}
+    for name in dropped:
+        edits.append((*netlist.instances[name]["span"], ""))
+    for net in renames:
+        for span in netlist.wires.get(net, []):
+            edits.append((*span, ""))
+    for name, instance in netlist.instances.items():
+        if name in dropped:
+            continue
+        for nets in instance["pins"].values():
+            for net, position, length in nets:
+                if net in renames:
+                    edits.append((position, position + length, written(renames[net])))
+    edits.sort()
+    pieces = []
+    position = 0
+    for start, finish, text in edits:
+        if start < position:
+            fail("overlapping edits")
+        pieces.append(netlist.text[position:start])
+        pieces.append(text)
+        position = finish
+    pieces.append(netlist.text[position:])
+    with open(options.output, "w") as handle:
+        handle.write("".join(pieces))
+    note(f"{count} copies merged into {options.output}")
+
+
+if __name__ == "__main__":
+    main()
