@@ -26,6 +26,10 @@ def bare(name):
     return name[1:] if name.startswith("\\") else re.sub(r"\s+", "", name)
 
 
+def pin_count(count):
+    return f"{count} pin" if count == 1 else f"{count} pins"
+
+
 def written(name):
     return name if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name) else f"\\{name} "
 
@@ -333,7 +337,7 @@ def main():
         reached = netlist.sinks(netlist.net(original, output))
         stray = sorted(reached - wanted)
         if stray:
-            problems.append(f"{original} drives {len(stray)} pins that it did not drive after synthesis, "
+            problems.append(f"{original} drives {pin_count(len(stray))} that it did not drive after synthesis, "
                             f"such as {stray[0][1]} of {stray[0][0]}")
         for name in names:
             copy_master = netlist.instances[name]["master"]
@@ -350,13 +354,13 @@ def main():
             sinks = netlist.sinks(net)
             stray = sorted(sinks - wanted)
             if stray:
-                problems.append(f"{name} drives {len(stray)} pins that {original} did not drive after synthesis, "
+                problems.append(f"{name} drives {pin_count(len(stray))} that {original} did not drive after synthesis, "
                                 f"such as {stray[0][1]} of {stray[0][0]}")
             reached |= sinks
             renames[net] = netlist.net(original, output)
         lost = sorted(wanted - reached)
         if lost:
-            problems.append(f"{original} and its copies miss {len(lost)} of its pins after synthesis, "
+            problems.append(f"{original} and its copies miss {pin_count(len(lost))} that it drove after synthesis, "
                             f"such as {lost[0][1]} of {lost[0][0]}")
     for problem in problems:
         note(problem)
