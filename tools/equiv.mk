@@ -116,7 +116,7 @@ name="equiv $(LEVEL) $(basename $(notdir $(1)))"; \
 [ -f $(1) ] || { echo "$$name: FAILED, missing $(1)"; exit 1; }; \
 start=$$(date +%s); \
 mkdir -p $(2) && rm -f $(2)/netlist.v $(2)/merged.v; \
-echo "$$name: the clock gate copies merged back in $(2)/merged.v"; \
+echo "$$name: checking the clock gate copies and merging them back into $(2)/merged.v"; \
 $(equiv_strip) $(addprefix --port ,$(EQUIV_SCAN_PORTS)) $(1) $(2)/netlist.v | sed "s/^/  /"; \
 python3 scripts/merge_gate_copies.py --top $(LEVEL) --synthesized $(EQUIV_SYNTH) \
   $(addprefix --lib ,$(EQUIV_LIBS)) $(2)/netlist.v $(2)/merged.v | sed "s/^/  /" \
