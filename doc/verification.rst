@@ -679,20 +679,53 @@ failed ``fetch`` on the mutant of lane 1's row report: eye 0 read luma row
 Equivalence
 -----------
 
-Each level's netlist is proved equal to its RTL with the equivalence checker,
-and CI proves both final netlists after the flow. You run one proof with
+Each level's final netlist is proved equal to its RTL with the equivalence
+checker, and CI proves both after the flow. You run one proof with
 ``make equiv LEVEL=meaford_lsr NETLIST=build/meaford_lsr/6_final.v``, and
-only a proof passes. The banks, and at the top the lanes, are compared at
-their pins. Scan is held off (``scan_en`` at 0), the ``scan_out`` ports are
-taken off both designs, and at the top the lanes' ``scan_in`` pins are left
-open, because the chains are rewired after placement. Nothing else is left
-out. The checker is guided by the inner stages that synthesis writes beside
-each netlist, which are prepared like the netlist. The top's stages name the
-lane without its declaration, so until they got it the checker ignored them,
-and the top's proof ended undecided after 834 s in CI run 17.
+only a proof passes. The proof goes through the synthesized netlist of the
+same build in three steps:
 
-The proofs below were run on the netlists of CI run 17 (the landed design)
-with 4 threads.
+#. The synthesized netlist is proved against the RTL. The checker is guided
+   by the inner stages that synthesis writes beside the netlist.
+#. A copy of the final netlist with its clock gate copies merged back is
+   proved against the synthesized netlist, register by register.
+#. The final netlist is proved against the merged copy, register by
+   register. The copies of the clock gates are the only difference.
+
+The banks, and at the top the lanes, are compared at their pins. Scan is
+held off (``scan_en`` at 0), the ``scan_out`` ports are taken off every
+design, and at the top the lanes' ``scan_in`` pins are left open, because
+the chains are rewired after placement. Step 3 takes the latch of each
+copied clock gate to power up like that of its original. Merging the copies
+assumes the same, and the latch follows its enable from the first low phase
+of the clock. Nothing else is left out. If you give the synthesized netlist
+as ``NETLIST``, only step 1 runs.
+
+The clock stage of the top copies every RTL clock gate whose loads spread
+over more than 160 um, and gives each copy a share of the loads (27 copies).
+The stages of synthesis do not describe the copies, so the proof of the
+final top straight against its RTL paired no registers and ended undecided
+after 1,101 s in CI run 27. The merge is a check of its own
+(``scripts/merge_gate_copies.py``). It finds each copy by its name, the
+original's name with ``_1``, ``_2`` and so on, and refuses the netlist
+unless every copy meets three rules:
+
+* It is a clock gate of the same kind as its original. A different drive
+  strength is allowed, since the repair resizes gates.
+* Each of its inputs comes from the same logic as the original's, seen
+  through buffers, inverters and gates that the repair copied, to a depth of
+  six gates.
+* Every pin that it reaches through the clock tree was a load of the
+  original in the synthesized netlist. The original and its copies together
+  must reach all of those loads.
+
+The script is not trusted, because step 3 proves the merge. It was seen to
+fail on three broken copies of the final top, and step 3 alone also ended
+undecided on the first and third.
+
+The figures below come from the build of commit caf1308, with the budget
+that CI gives each level (1,200 s) and 6 threads. The times are whole
+``make`` runs, including the reference and the merge.
 
 .. list-table::
    :header-rows: 1
@@ -701,35 +734,38 @@ with 4 threads.
      - Result
      - Time
    * - ``lsr_lane`` final
-     - proved
-     - 16 s
-   * - ``meaford_lsr`` synthesized
-     - proved
-     - 86 s
+     - proved (no copies, so step 3 is left out)
+     - 23 s
    * - ``meaford_lsr`` final
-     - proved
+     - proved, steps 1 to 3 in 34 s, 4 s and 4 s
      - 75 s
    * - ``lsr_lane`` final with one AND gate made an OR
-     - not equivalent, as it must be
-     - 106 s
-   * - ``meaford_lsr`` synthesized with one AND gate made an OR
-     - undecided
-     - 583 s
+     - not equivalent in step 2, as it must be
+     - 26 s
    * - ``meaford_lsr`` final with one AND gate made an OR
-     - undecided
-     - 1,236 s
+     - not equivalent in step 2, as it must be (7 s)
+     - 71 s
+   * - ``meaford_lsr`` final, a copy's enable taken from another gate
+     - refused by the merge
+     - 31 s
+   * - ``meaford_lsr`` final, a copy made an AND gate
+     - refused by the merge
+     - 25 s
+   * - ``meaford_lsr`` final, one clock pin moved to another gate's copy
+     - refused by the merge
+     - 20 s
 
 ``make equiv-fault`` makes one AND gate of a copy of the netlist an OR and
-passes only when the checker finds the copy not equivalent. It fails at the
-top on both netlists. The gate that it changes in the final netlist drives the enable of the nine clock
-gates of eye 1's cache. A copy in which the first AND gate that reaches only
-flip-flop data and bank pins was changed instead ended undecided as well,
-after 1,142 s. In these runs the stages no longer led to the changed netlist,
-and without them the checker left about 17,300 registers of the final
-netlist and 2,903 of the synthesized one without a partner, as it did on the
-unchanged netlists before the stages were read. An undecided
-proof fails CI, so such a netlist cannot pass, but no fault at the top has
-yet been shown as not equivalent.
+passes only when the check finds the copy not equivalent. It passes at both
+levels on the final netlists. At the top the changed gate (``_110499_``)
+feeds the data pins of ``u_cache1.g_return[0].u_return.held``, and step 2
+names it as the suspect.
+
+A fault in the synthesized netlist itself is left to step 1, which has not
+yet shown one as not equivalent at the top. On the netlists of CI run 17,
+when the top was proved straight against its RTL, a changed gate of the
+synthesized netlist ended undecided after 583 s. An undecided proof fails,
+so such a netlist cannot pass.
 
 How to run
 ----------
