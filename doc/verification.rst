@@ -762,10 +762,10 @@ feeds the data pins of ``u_cache1.g_return[0].u_return.held``, and step 2
 names it as the suspect.
 
 A fault in the synthesized netlist itself is left to step 1, which has not
-yet shown one as not equivalent at the top. On the netlists of CI run 17,
-when the top was proved straight against its RTL, a changed gate of the
-synthesized netlist ended undecided after 583 s. An undecided proof fails,
-so such a netlist cannot pass.
+yet shown one as not equivalent at the top. With the same gate changed in
+the synthesized netlist of that build, step 1 alone ended undecided after
+327 s, with 1,877 registers that it could not pair. An undecided proof
+fails, so such a netlist cannot pass.
 
 How to run
 ----------
