@@ -644,8 +644,8 @@ and each copy drives the loads of its stretch. The copies share the gate's
 enable and test enable. Behind one gate the frame geometry's branch ran
 660 um along the lanes, and once routed its far leaves came 75 ps later than
 on the estimate that the tree was balanced on. The lane gates and region
-gates of both caches and the fetcher's core-side gate are copied too, 23
-copies in all.
+gates of both caches and the fetcher's core-side and noc-side gates are
+copied too, 27 copies of 18 gates in all (CI run 27).
 
 .. list-table::
    :header-rows: 1
