@@ -263,8 +263,9 @@ row parity and plane is served in parts, in consecutive cycles.
 
 Every bank takes one of its eye's four lanes per cycle, or the fill writer.
 All banks of an eye use one priority order over the four lanes, which rotates
-by one every cycle, except that the lane at the head of the order keeps its
-place until its whole request is served. A part is granted only when every
+by one in every cycle in which the cache is active, except that the lane at
+the head of the order keeps its place until its whole request is served. While
+the cache is idle the order stays where it is. A part is granted only when every
 word of it is granted in the same cycle. The fill writer writes a bank only
 when no lane that is granted in that cycle needs it and the head lane does not
 need it.

@@ -228,12 +228,15 @@ follow each other in the pipeline, so quads always return in request order.
 Arbitration
 -----------
 
-The four lanes are ordered from a head lane. The head moves to the next lane
-when the head lane has no request in its part register or when the last part of
-its request is granted, so the head lane keeps its place until its whole
-request is served. In every cycle the lanes are taken in this order, and a
-lane's part is granted when none of its banks is granted to a lane ahead of it.
-A part that reads no bank is always granted.
+The four lanes are ordered from a head lane. In an active cycle (see Clock
+gating and reset) the head moves to the next lane when the head lane has no
+request in its part register or when the last part of its request is granted,
+so the head lane keeps its place until its whole request is served. In a cycle
+that is not active the head stays where it is. A cycle in which any lane holds
+a request in its part register is always active, so holding the head in idle
+cycles never delays a request. In every cycle the lanes are taken in this
+order, and a lane's part is granted when none of its banks is granted to a
+lane ahead of it. A part that reads no bank is always granted.
 
 The fill writer writes the bank of its oldest word when no granted lane and not
 the head lane needs that bank. A word that has waited 8 cycles becomes urgent.

@@ -640,11 +640,9 @@ modules, and for the mutant that the proof found equivalent.
    * - ``row_cache`` of eye 0 counts the cache as working when no lane has
        a head request (``|busy`` inverted in ``work``)
      - The cache's gates then stay open and its arbiter's head steps in
-       idle cycles. The rule for the head in the specification (Row-strip
-       cache and crossbar, Arbitration) moves it whenever the head lane has
-       no request, idle cycles included, so it cannot tell the two apart.
-       The RTL steps it only in active cycles, to keep the priority order
-       that the next requests meet. The mutant also closes a lane's gate
+       idle cycles, where the specification (Row-strip cache and crossbar,
+       Arbitration) keeps it in place. Such a step changes only the
+       priority order that the next requests meet. The mutant also closes a lane's gate
        for a cycle when its head request meets no other activity, which can delay that request. Pixels
        and their order are unchanged. A copy of the RTL with this change,
        run with the testbench of commit 8cb8ee1, returned every quad of
