@@ -275,7 +275,8 @@ with its scheme, and the sign-off tool checks the structure.
    * - ``core_rst_n``, ``noc_rst_n``, ``hrst_n`` (top)
      - every domain they clear
      - 714
-     - a reset synchronizer in each domain
+     - a reset synchronizer in each domain, and for ``core_rst_n`` the
+       lane's, 300 ps of it inside the lane
    * - ``noc_clk``
      - ``core_clk``
      - 714
@@ -299,6 +300,31 @@ crossing is bounded by the shorter period of its two clocks. A
 Gray-coded pointer stays a valid code when all its bits arrive within one
 period of its source clock, and the handshakes hold their data for at least
 two cycles of the receiving clock, so this bound suffices for both.
+
+A reset is asserted asynchronously, and its assertion needs no bound beyond
+the reset's minimum length. The release is what the bound times. Every domain
+must leave reset two or three of its own cycles after the pin rises
+(Meaford-LSR interface, Resets), so the release must reach both flip-flops of
+each of its synchronizers within one period of the domain's clock, less their
+recovery time. The bound takes 714 ps, the shortest of these periods, for
+every domain. The top's bound runs from the pin to the synchronizer in each
+lane as well as to the top's own, and the lane's 300 ps bound is its share
+inside the lane, as for ``tx*_afull``. The bound ignores clock latency, so
+that it does not depend on either level's clock tree.
+
+The top alone cannot see this bound at the lanes. The lane's timing model
+holds the lane's bound as a setup check of ``core_rst_n`` against
+``core_clk``, and that check counts the lane's clock insertion at its
+synchronizer (about 235 ps at SS) as time for the reset. The project's flat
+timing reads the lanes' netlists, so it is the check of the core reset into
+the lanes.
+
+The synchronizer's output select passes the raw reset on its second input
+(``u_select/A2``) in test mode only. In ``func`` the case analysis of
+``test_mode`` disables that input, so each reset path also ends there and is
+held to the bound without a recovery margin. Both levels and flat timing
+time these pins in the same way. They carry no requirement in ``func``, and
+they need about 45 ps more than the synchronizer's flip-flops.
 
 Exceptions
 ----------
