@@ -5,7 +5,8 @@ Flat timing (``make flat-timing``) ran at SS and FF on a copy of the build
 of commit ``b7b5962``, whose top and lane are the layout of CI run 27. Each
 corner took 27 s on 3 threads. Further sessions on the same build timed the
 lane alone and the top with the lanes' timing models, to see where the two
-levels put the reset.
+levels put the reset. A second run of flat timing on commit ``5ac977f``, which
+changes only documents, gave the same figures.
 
 ::
 
@@ -97,8 +98,8 @@ release at both flip-flops of each synchronizer within one core cycle. The
 lane's synchronizer is the core domain's synchronizer for that lane, and the
 top's bound is meant to reach it, with 300 ps of it inside the lane as for
 ``tx*_afull`` (Meaford-LSR timing constraints, Asynchronous inputs and
-crossings). Flat timing applies the two levels' bounds as they are meant, so
-it stays as it is.
+crossings). Flat timing applies the reset bounds of both levels as they are
+meant, so it stays as it is.
 
 The top alone passes because the lane's model holds the lane's bound as a
 setup check against ``core_clk`` (about -66 ps at lane 0's slews), which
