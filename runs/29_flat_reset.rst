@@ -5,7 +5,7 @@ Flat timing (``make flat-timing``) ran at SS and FF on a copy of the build
 of commit ``b7b5962``, whose top and lane are the layout of CI run 27. Each
 corner took 27 s on 3 threads. Further sessions on the same build timed the
 lane alone and the top with the lanes' timing models, to see where the two
-levels put the reset. A second run of flat timing on commit ``5ac977f``, which
+levels put the reset. A second run of flat timing on commit ``780eca8``, which
 changes only documents, gave the same figures.
 
 ::
