@@ -15,13 +15,17 @@ set north_band 12.0
 set north_margin 1.08
 
 # Row-strip cache arrays: per eye two rows of six facing pairs of banks,
-# centered over the eye's four lanes
+# centered over the eye's four lanes. The band over the lanes and the gap
+# between the bank rows carry the banks' read data to the return logic
+# and the quads down to the lanes. At 12 um and 8.64 um they were so
+# crowded that the routed return paths ran 5 to 10 times their best
+# length and setup missed by 117 ps at SS.
 set bank_master fakeram_256x128
 set eye_pattern {u_cache([01])}
-set array_gap 12.0
+set array_gap 18.0
 set pin_channel 12.0
 set back_gap 1.936
-set row_gap 8.64
+set row_gap 17.28
 set pin_channel_density 40
 
 # Bank index to place in the array as {row column}; row 0 is the south row,
@@ -115,9 +119,10 @@ set clock_cluster_diameter 25
 set hold_margin 10
 
 # Window of arrivals that the built tree is evened to, lanes' registers
-# included. It ends 10 ps under the specification's 650 ps to leave room
-# for routing.
-set clock_window {590 640}
+# included. Routing put the top's sinks 26.5 ps later on average than the
+# placement estimate that the tree is balanced on, and up to 75 ps later,
+# so the window ends 35 ps under the specification's 650 ps.
+set clock_window {565 615}
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 
 # The links: each forwarded clock port and the ports timed against it
