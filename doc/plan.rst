@@ -505,23 +505,30 @@ from their LEF views, so the die follows the lane when the lane is resized.
      - 77.22
      - the lane's LEF (P = 1, 68% utilization)
    * - Band above the lanes
-     - 11.34
-     - 12 um at most, less what puts the banks on a 2.16 um grid
+     - 17.82
+     - 18 um at most, less what puts the banks on a 2.16 um grid
    * - Arrays
-     - 176.88
-     - two 84 um banks, rows 92.88 um apart (84 + 8.64 rounded up to 2.16)
+     - 185.52
+     - two 84 um banks, rows 101.52 um apart (84 + 17.28 rounded up to 2.16)
    * - North band
      - 13.20
      - 12 um at least, and the height rounded up to 2.16 um
    * - Die
-     - 282.96
-     - width 3.4 times the height, rounded up to 0.432 um: 962.064 um
+     - 298.08
+     - width 3.4 times the height, rounded up to 0.432 um: 1013.904 um
 
-The die is therefore 962.064 x 282.960 um (272,226 um2). A die of 850 um
-would need lanes no taller than about 45 um, which 68% utilization does not
-give, so the width grows with the stack instead of the aspect ratio giving
-way. The lanes stand 4.32 um above the south edge with 6 um gaps and are
-centered, which leaves 60.9 um beside each end lane. The placement rows start
+The die is therefore 1013.904 x 298.080 um (302,225 um2). A die as wide as
+the lane row (about 850 um) would be 250 um tall at 3.4:1, which the stack
+does not fit, so the width grows with the stack instead of the aspect ratio
+giving way. The lanes stand 4.32 um above the south edge with 6 um gaps and
+are centered, which leaves 86.8 um beside each end lane.
+
+The band above the lanes and the gap between the bank rows carry every
+bank's read data to the return logic and the quads down to the lanes. At
+12 um and 8.64 um they were so crowded that 9% of the die was over its
+routing supply, the return paths were wired at 5 to 10 times their best
+length, and routed setup missed by 116.6 ps at SS (run 25d). At 18 um and
+17.28 um the same flow missed by 0.7 ps (run 30), for 11% more die area. The placement rows start
 at the lanes' south edge and run across the whole width, so the top's cells
 can also stand beside the lane row. They end 1.08 um short of the north
 edge, so that the M5 straps, which end with the rows, stay clear of the
@@ -530,8 +537,8 @@ north pins on M5.
 Each eye's 24 banks stand in two rows of six pairs. In a pair the west bank
 is placed MY and the east bank R0, so that the pins of both face a 12 um
 channel between them. Pairs stand back to back 1.936 um apart, and the two
-rows 8.88 um apart, which makes an array 282.32 um by 176.88 um. The array
-is centered over its eye's four lanes, 11.34 um above them. The bank rows
+rows 17.52 um apart, which makes an array 282.32 um by 185.52 um. The array
+is centered over its eye's four lanes, 17.82 um above them. The bank rows
 stand on a 2.16 um grid, which puts the banks' M4 pins on the top's tracks. The banks of one
 512-pixel source region stand together, west to east in the order of the
 lanes:
@@ -702,11 +709,13 @@ tree.
 The builder balances the branches behind the gates against the free ones
 only roughly, so the flow evens the built tree itself. In each round it
 puts a buffer behind the highest node of the tree whose sinks all arrive
-before the window (590 to 640 ps) and stay inside it by about 15 ps, and
-it takes back any such buffer that pushes its branch past 640 ps. The
+before the window (565 to 615 ps) and stay inside it by about 15 ps, and
+it takes back any such buffer that pushes its branch past 615 ps. The
 children of that node are then tried in the next round. A lane counts by
 its registers, so the lanes' taps are delayed with the rest. The window
-ends 10 ps under the insertion cap, because routing moves arrivals. Once
+ends 35 ps under the insertion cap, because routing put the top's sinks
+26.5 ps later than the placement estimate on average, and up to 75 ps later
+(run 30). Once
 evened, every buffer and gate of the tree is kept out of repair, so that
 neither timing repair nor the SLVT cap changes it.
 
@@ -729,9 +738,9 @@ leaves 10 ps of the 60 ps that the skew within the top allows to routing.
    * - Gate, its local tree, an inferred gate and the leaf
      - 95 to 325 ps
    * - Every register and bank of the top, after the tree
-     - 590 to 640 ps
+     - 565 to 615 ps
    * - The same, routed
-     - 590 to 650 ps, within 60 ps
+     - up to 650 ps, within 60 ps
    * - Lane registers (pin and the lane's own tree)
      - 550 to 650 ps, within 120 ps of the top
 
