@@ -276,6 +276,10 @@ with its scheme, and the sign-off tool checks the structure.
      - every domain they clear
      - 714
      - a reset synchronizer in each domain
+   * - ``core_rst_n`` (top)
+     - each lane's ``core_rst_n`` pin
+     - 414
+     - the lane's reset synchronizer, 300 ps of the 714 ps inside the lane
    * - ``noc_clk``
      - ``core_clk``
      - 714
@@ -299,6 +303,27 @@ crossing is bounded by the shorter period of its two clocks. A
 Gray-coded pointer stays a valid code when all its bits arrive within one
 period of its source clock, and the handshakes hold their data for at least
 two cycles of the receiving clock, so this bound suffices for both.
+
+The core reset of each lane is synchronized inside the lane, and the 714 ps
+bound runs from the top's port to the lane's synchronizer. The lane's own
+constraints give the reset 300 ps from its pin, so the top must deliver it to
+every lane pin within 414 ps. The top cannot see this share through the
+lane's timing model alone. The model times the reset pin as a setup check
+against ``core_clk``, and the setup is negative because it counts the lane's
+clock insertion as time for the reset. A bound to the pin is read with that
+setup added, which is -78 to -94 ps at the slews of a buffered net (20 to
+31 ps on the lane's clock pin and 10 to 46 ps on its reset pin). The top
+therefore bounds the release (the rising edge) at the lane pins to
+414 - 94 = 320 ps, so that the bound as the model reads it stays within
+414 ps. The model has no check on the assertion, which is bounded at 414 ps
+as it stands. The top's timing repair meets both bounds with a buffered net,
+and no layout step of its own is needed.
+
+The two bounds at the lane pins are set only where the lane enters as its
+timing model. Flat timing reads the lanes' netlists, where a lane's pin is
+not an endpoint, and times each path from the port to the synchronizer's
+flip-flops and its test-mode select input against the 714 ps bound. Flat
+timing is therefore the check of the whole path.
 
 Exceptions
 ----------
@@ -334,6 +359,11 @@ Exceptions
      - both levels, func
      - Asserted asynchronously, released through a synchronizer
      - Reset entries of the sign-off configuration
+   * - Bound of 414 ps (release 320 ps) from ``core_rst_n`` to the lanes'
+       ``core_rst_n`` pins
+     - top, func, lanes as timing models
+     - The top's share of the reset bound, the lane holding 300 ps of it
+     - The lane's own reset bound, and flat timing of the whole path
    * - Bound and no hold between ``core_clk``, ``noc_clk`` and ``hclk``
      - top, func
      - Gray-coded FIFOs, handshakes and reset synchronizers
