@@ -277,6 +277,10 @@ with its scheme, and the sign-off tool checks the structure.
      - 714
      - a reset synchronizer in each domain, and for ``core_rst_n`` the
        lane's, 300 ps of it inside the lane
+   * - ``core_rst_n`` (top)
+     - each lane's ``core_rst_n`` pin
+     - 414
+     - the lane's reset synchronizer, 300 ps of the 714 ps inside the lane
    * - ``noc_clk``
      - ``core_clk``
      - 714
@@ -312,12 +316,26 @@ lane as well as to the top's own, and the lane's 300 ps bound is its share
 inside the lane, as for ``tx*_afull``. The bound ignores clock latency, so
 that it does not depend on either level's clock tree.
 
-The top alone cannot see this bound at the lanes. The lane's timing model
-holds the lane's bound as a setup check of ``core_rst_n`` against
-``core_clk``, and that check counts the lane's clock insertion at its
-synchronizer (about 235 ps at SS) as time for the reset. The project's flat
-timing reads the lanes' netlists, so it is the check of the core reset into
-the lanes.
+The core reset of each lane is synchronized inside the lane, and the 714 ps
+bound runs from the top's port to the lane's synchronizer. The lane's own
+constraints give the reset 300 ps from its pin, so the top must deliver it to
+every lane pin within 414 ps. The top cannot see this share through the
+lane's timing model alone. The model times the reset pin as a setup check
+against ``core_clk``, and the setup is negative because it counts the lane's
+clock insertion as time for the reset. A bound to the pin is read with that
+setup added, which is -78 to -94 ps at the slews of a buffered net (20 to
+31 ps on the lane's clock pin and 10 to 46 ps on its reset pin). The top
+therefore bounds the release (the rising edge) at the lane pins to
+414 - 94 = 320 ps, so that the bound as the model reads it stays within
+414 ps. The model has no check on the assertion, which is bounded at 414 ps
+as it stands. The top's timing repair meets both bounds with a buffered net,
+and no layout step of its own is needed.
+
+The two bounds at the lane pins are set only where the lane enters as its
+timing model. Flat timing reads the lanes' netlists, where a lane's pin is
+not an endpoint, and times each path from the port to the synchronizer's
+flip-flops and its test-mode select input against the 714 ps bound. Flat
+timing is therefore the check of the whole path.
 
 The synchronizer's output select passes the raw reset on its second input
 (``u_select/A2``) in test mode only. In ``func`` the case analysis of
@@ -360,6 +378,11 @@ Exceptions
      - both levels, func
      - Asserted asynchronously, released through a synchronizer
      - Reset entries of the sign-off configuration
+   * - Bound of 414 ps (release 320 ps) from ``core_rst_n`` to the lanes'
+       ``core_rst_n`` pins
+     - top, func, lanes as timing models
+     - The top's share of the reset bound, the lane holding 300 ps of it
+     - The lane's own reset bound, and flat timing of the whole path
    * - Bound and no hold between ``core_clk``, ``noc_clk`` and ``hclk``
      - top, func
      - Gray-coded FIFOs, handshakes and reset synchronizers
