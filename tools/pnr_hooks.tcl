@@ -56,3 +56,11 @@ proc hook_top_routed_repair {} {
     -extract_args [list -ext_model_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules -allow_connection_faults]
   detailed_route -check_only -output_drc $::reports/5_route.drc.rpt
 }
+
+# Top level: short M5 straps where a row runs on over half a strap pitch
+# past its last strap. On run 28's layout, clock buffers at the end of a row
+# in a bank pin channel, 8.4 um from its strap, dropped 14 mV more than the
+# full rows beside them.
+proc hook_top_grid_options {} {
+  return {-feed_rail_ends}
+}
