@@ -194,8 +194,7 @@ foreach blockage [$block getBlockages] {
 }
 
 # Build the supply grid: rails and M5 and M6 straps for the cells, M7
-# straps that also take up the lanes' M6 grid, an M8 mesh, and M9 straps
-# that alternate VDD and VSS under the bump columns
+# straps that also take up the lanes' M6 grid, and an M8 and M9 mesh
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -203,12 +202,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $cell_strap_pitch -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_width -pitch 25.0 -offset 5.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $bump_pitch -offset $bump_offset -nets VDD -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $bump_pitch -offset [expr {$bump_offset + $bump_pitch / 2}] -nets VSS -extend_to_boundary
+
+# Straddle each bump row with an M8 pair, VDD below and VSS above, eight
+# pairs to a bump pitch, so that every feed point lies within 1.6 um of an
+# M8 strap of its net
+set pair_pitch [expr {$bump_pitch / 8}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$pair_pitch / 2 - $mesh_width}] \
+  -pitch $pair_pitch -offset [expr {fmod($bump_offset - $pair_pitch / 4 - $lane_bottom, $pair_pitch)}] \
+  -starts_with POWER -extend_to_boundary
+
+# Alternate VDD and VSS on M9 every 5 um, which puts a strap of its net
+# under every bump column
+set column_pitch [expr {$bump_pitch / 5}]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$column_pitch / 2 - $mesh_width}] \
+  -pitch $column_pitch -offset [expr {fmod($bump_offset, $column_pitch)}] -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -221,7 +231,11 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -ha
 add_pdn_connect -grid banks -layers {M4 M5}
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
-pdngen
+
+# Build it. A row in a bank pin channel is under 10 um long and draws only
+# on the M5 straps that cross it, so where the layout tool can, it adds a
+# strap where such a row runs on past its last one.
+pdngen {*}[hook_options top_grid]
 
 # Stop here if a bump column has no M9 strap of its net under it
 set m9 [[[ord::get_db] getTech] findLayer M9]

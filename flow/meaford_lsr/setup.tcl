@@ -52,10 +52,15 @@ set macro_halo 1.08
 set row_min_width 8.0
 
 # Supply bumps over the die, VDD columns from x = 25 um and VSS columns
-# between them, so that each rail has an M9 strap under each of its columns
+# between them, in rows every 50 um from y = 25 um
 set bump_pitch 50.0
 set bump_offset 25.0
-set mesh_width 1.6
+
+# Supply grid: M5 straps at the lane's pitch, since the short rows in the
+# bank pin channels draw only on the straps that cross them, and M8 and M9
+# straps at the widest that the rules allow
+set cell_strap_pitch 5.4
+set mesh_width 2.0
 
 # Well taps
 set tap_cell TAPCELL_ASAP7_75t_R
