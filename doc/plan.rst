@@ -587,11 +587,12 @@ pushed out along the bank rows and missed by up to 145 ps.
    * - Signal routing
      - M2 to M7
    * - Supply grid
-     - M1 and M2 rails, M5 and M6 straps (10.8 um pitch), M7 straps
-       (0.544 um, 21.6 um pitch) that take up the lanes' M6 straps, an M8
-       mesh (1.6 um straps, a pair every 25 um) and M9 straps (1.6 um) under
-       the bump columns, VDD at x = 25 + 50k um and VSS at x = 50 + 50k um;
-       M8 and M9 carry nothing but the supply
+     - M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch), M6 straps
+       (0.288 um, 10.8 um pitch), M7 straps (0.544 um, 21.6 um pitch) that
+       take up the lanes' M6 straps, M8 straps (2 um, a pair every 6.25 um
+       that straddles each bump row) and M9 straps (2 um) that alternate VDD
+       and VSS every 5 um, VDD at x = 5 + 10k um; M8 and M9 carry nothing
+       but the supply (see Top supply grid)
    * - Pins
      - ``tx0_*`` to ``tx7_*`` on the south edge under their lanes, every
        other port on the north edge between the arrays, on M5
@@ -606,13 +607,6 @@ side (``axi_*``, ``tok_*``, ``noc_clk``, ``noc_rst_n``), each in a stretch
 as wide as its share of the pins. ``core_clk`` thus enters near the middle
 of the north edge.
 
-The supply comes from bumps on a 50 um grid, VDD and VSS columns taking
-turns every 25 um, from y = 25 um up. Each bump feeds the M9 strap of its
-net under it, and the floorplan script stops if a bump column has no strap
-of its net. The sign-off configuration lists three feed points on the strap
-under each bump, 6 um apart, and each bank counts 3 mW in the drop analysis,
-of which the top may lose 2% of the supply.
-
 Scan flip-flops are swapped in right after the floorplan at both levels.
 ASAP7's scan flip-flop (SDFH) has only an inverted output, as does the
 DFFHQN that it replaces, so a chain inverts at every stage. The chains are to
@@ -622,6 +616,90 @@ none yet.
 At P = 2 the trial netlist gave lanes of 99.792 x 86.4 um, and the
 floorplan then kept the die 850 um wide at 2.92:1. The die now takes its
 width from the aspect ratio, so the outline is 3.4:1 for any lane height.
+
+Top supply grid
+~~~~~~~~~~~~~~~
+
+The supply comes from bumps on a 50 um grid, VDD and VSS columns taking
+turns every 25 um, in rows from y = 25 um up. Each bump feeds the M9 strap
+of its net under it, and the floorplan script stops if a bump column has no
+strap of its net. The sign-off configuration lists three feed points on that
+strap for each bump, at the bump row and 6 um to either side of it. In the
+drop analysis each bank counts 3 mW on top of its own power, and the top may
+lose 2% of the supply (14 mV) on either rail, since each lane holds 1% of
+the specification's 3%.
+
+The grid is sized for the arrays. A bank takes 4.8 to 5.6 mW in the drop
+analysis on 1,404 um2, so the banks alone draw 2.3 to 2.7 W/mm2 over an
+array, 8 to 10 mA for each VDD bump. Note that the analysis counts no
+current in the lanes, whose timing views carry no power. With their 4.2 mW
+each added, an estimate moved by less than 0.1 mV.
+
+M8 and M9 carry nothing but the supply, so they are as dense as the rules
+allow. Their straps are 2 um wide, the widest that the DRC deck accepts,
+and at least 1 um apart. M8 has a VDD and VSS pair every 6.25 um, eight to
+a bump pitch, placed so that each bump row lies between the VDD strap
+1.56 um below it and the VSS strap 1.56 um above it. Every feed point then
+lies within 1.6 um of an M8 strap of its net, and a bump's current turns
+down into M8 under the bump. On M9 the nets alternate every 5 um. The 25 um
+from a VDD column to a VSS column is an odd number of these steps, so each
+bump column has a strap of its net. In the first grid (an M8 pair every
+25 um and one 1.6 um M9 strap under each bump column) a bump's current ran
+up to 25 um along M9 and as far again along M8, at 0.25 ohm/um, and the
+arrays lay 20 to 25 mV down.
+
+M5 straps stand every 5.4 um, as in the lane. A row in a bank pin channel is
+9.8 um long and is fed only by the straps that cross it, and the M1 and M2
+rails together have about 28 ohm/um. At a 10.8 um pitch such a row could
+end 8.4 um past its only strap, and clock buffers there lay 14 mV below the
+full rows beside them. Where a row still runs on over half a pitch past its
+last strap, the layout tool adds a short strap at its end (29 for VDD and
+33 for VSS, all but one in pin channels). M6 and M7 keep their pitch. In
+quicker estimates with the layout tool's own solver, a 5.4 um M6 pitch
+gained 1.7 mV, and a 43.2 um M7 pitch lost 8 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Signal tracks taken, about
+   * - M5
+     - a 0.312 um pair every 5.4 um, and the short pairs at row ends
+     - 8 of 112 in each pitch (7%, against 3.6% at 10.8 um)
+   * - M6
+     - a 0.672 um pair every 10.8 um
+     - 12 of 169 in each pitch (7%)
+   * - M7
+     - a 1.568 um pair every 21.6 um
+     - 26 of 338 in each pitch (8%)
+   * - M8, M9
+     - 2 um straps, 1.125 and 3 um apart
+     - none, no signal is routed there
+
+The table gives the drop that run 28 found on run 25d's layout, and the
+estimates that led to this grid. Each estimate rebuilt the grid on that
+layout, kept its cells and run 28's powers, and was solved with OpenROAD's
+analysis, which the sign-off command runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+   * - first grid (run 28, sign-off)
+     - 5.91% (41.3 mV)
+     - 4.95% (34.7 mV)
+   * - M8 and M9 mesh alone (estimate)
+     - 3.14%
+     - not run
+   * - and straps at row ends (estimate)
+     - 2.59%
+     - not run
+   * - and M5 every 5.4 um (estimate)
+     - 1.27% (8.9 mV)
+     - 1.36% (9.6 mV)
 
 Top clock tree
 ~~~~~~~~~~~~~~
