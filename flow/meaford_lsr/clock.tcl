@@ -100,7 +100,7 @@ flow_note "clock gates swapped to $clock_gate: $gates"
 
 # Keep repair off the links: a buffer on a data wire and none on its clock
 # would move the data edge against the forwarded clock
-set_dont_touch [get_nets -of_objects [get_ports tx*]]
+hold_links
 
 # Build a balanced tree, without skew on purpose, since the specification
 # bounds the skew. Price clock wires on M5, where most of the tree is

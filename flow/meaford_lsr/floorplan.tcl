@@ -67,12 +67,13 @@ flow_note [format "die %.3f x %.3f um (%.2f:1), lanes %.3f x %.3f um from x %.3f
   $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height $lane_left \
   [expr {$array_bottom - $lane_top}]]
 
-# Start the rows at the lanes' south edge: the band below them carries only
-# the links to their pins. End them short of the north edge, so that the M5
-# straps stop clear of the north pins, which they would short at the edge.
+# Start the rows in the link band under the lanes, where the link buffers
+# stand between the lanes' pins and the ports, and end them short of both
+# edges, so that the M5 straps stop clear of the pins on M5, which they
+# would short at the edge.
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $lane_bottom $die_width [expr {$die_height - $north_margin}]]
+  -core_area [list 0 $south_margin $die_width [expr {$die_height - $north_margin}]]
 source $env(FLOW_PLATFORM)/openRoad/make_tracks.tcl
 
 # Place the lanes in a row along the south edge
@@ -204,9 +205,13 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+
+# Count the horizontal straps from the lanes' south edge, as before the
+# link band had rows, since offsets count from the core's edge
+set band [expr {$lane_bottom - $south_margin}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset [expr {0.513 + $band}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_width -pitch 25.0 -offset 5.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_width -pitch 25.0 -offset [expr {5.0 + $band}] -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $bump_pitch -offset $bump_offset -nets VDD -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $bump_pitch -offset [expr {$bump_offset + $bump_pitch / 2}] -nets VSS -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}

@@ -90,6 +90,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the link band under the lanes for the link buffers
+create_blockage -soft -region [list 0 $south_margin [um [[$block getDieArea] xMax]] $lane_bottom]
+
 # Place for timing at the slow corner, with ideal clocks
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -168,10 +171,82 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Buffer the ports, so that none meets logic directly. The links keep their
-# wires from the lanes' pins to the ports, since a buffer on a data wire
-# and none on its clock would move the data edge.
-set_dont_touch [get_nets -of_objects [get_ports tx*]]
+# Buffer every link port in the band row right under its lane, each buffer
+# below its lane pin, in the pins' order and clear of the taps. The clock,
+# data and valid of a link get the same cell and the same wires, so that
+# the data keep their offsets to the forwarded clock.
+set db [ord::get_db]
+set site [[lindex [$block getRows] 0] getSite]
+set link_y [expr {round(($lane_bottom - $macro_halo) * $dbu) - [$site getHeight]}]
+set link_row ""
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == $link_y} {
+    set link_row $row
+  }
+}
+if {$link_row eq ""} {
+  error "no placement row at y [um $link_y] in the link band"
+}
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMin] <= $link_y && [$box yMax] > $link_y && [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+}
+set link_buffers {}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne $lane_master} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {[string match tx_* [[$iterm getMTerm] getName]] && $net ne "NULL" && [llength [$net getBTerms]] == 1} {
+      lappend pins [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+  }
+  set next 0
+  foreach entry [lsort -integer -index 0 $pins] {
+    lassign $entry pin_x iterm
+    set net [$iterm getNet]
+    set bterm [lindex [$net getBTerms] 0]
+    set name "link_[string map {\[ _ \] {}} [$bterm getName]]"
+    set output [$iterm isOutputSignal]
+    set buffer [odb::dbInst_create $block [$db findMaster [expr {$output ? $link_buffer : $link_input_buffer}]] $name]
+    set lane_side [odb::dbNet_create $block ${name}_lane]
+    $iterm disconnect
+    $iterm connect $lane_side
+    if {$output} {
+      [$buffer findITerm A] connect $lane_side
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $lane_side
+    }
+
+    # Take the first free sites at or after the pin
+    set width [[$buffer getMaster] getWidth]
+    set x [expr {max($next, ($pin_x - $width / 2) / [$site getWidth] * [$site getWidth])}]
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {($high + [$site getWidth] - 1) / [$site getWidth] * [$site getWidth]}]
+      }
+    }
+    $buffer setOrient [$link_row getOrient]
+    $buffer setLocation $x $link_y
+    $buffer setPlacementStatus FIRM
+    lappend taken [list $x [expr {$x + $width}]]
+    set next [expr {$x + $width}]
+    lappend link_buffers $buffer
+  }
+}
+flow_note "link buffers in the band row at y [um $link_y] um: [llength $link_buffers]"
+
+# Buffer the other ports, so that none meets logic directly, and hold the
+# links' buffers and wires against repair
+hold_links
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design

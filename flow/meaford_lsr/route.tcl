@@ -10,6 +10,7 @@ run_hook settings
 run_hook top_settings
 set lane_table [lane_clock_table]
 set block [ord::get_db_block]
+hold_links
 
 # Route globally. The router stops with an error on overflow, so a route
 # that goes on has none.
@@ -41,7 +42,8 @@ detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
 # this and held against the data repair again after.
 set tree_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [regexp {^(ICG|BUF)} [[$inst getMaster] getName]]} {
+  if {[$inst isDoNotTouch] && [regexp {^(ICG|BUF)} [[$inst getMaster] getName]]
+      && ![string match link_tx* [$inst getName]]} {
     $inst setDoNotTouch 0
     lappend tree_cells $inst
   }
@@ -56,6 +58,7 @@ report_clock_sinks 5_routed_tree $lane_table
 # route the changes and count the violations again
 run_hook top_routed_repair
 set_thread_count [flow_env FLOW_THREADS 1]
+
 set violations [route_violations $reports/5_route.drc.rpt]
 set antennas [check_antennas -report_file $reports/5_route.antenna.rpt]
 flow_note "detailed route: $violations violations, $antennas antenna violations"

@@ -13,6 +13,7 @@ set lane_bottom 4.32
 set side_margin 4.32
 set north_band 12.0
 set north_margin 1.08
+set south_margin 1.08
 
 # Row-strip cache arrays: per eye two rows of six facing pairs of banks,
 # centered over the eye's four lanes
@@ -124,6 +125,32 @@ set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set links {}
 for {set lane 0} {$lane < 8} {incr lane} {
   lappend links tx${lane}_clk [list tx${lane}_data* tx${lane}_valid]
+}
+
+# Link buffers in the band under the lanes: one cell on every net of a
+# link, clock included, and one on each almost-full input. BUFx3 drives the
+# port's 5 fF fastest of the small buffers.
+set link_buffer BUFx3_ASAP7_75t_SL
+set link_input_buffer BUFx2_ASAP7_75t_R
+
+# Hold every link buffer and the wires on either side of it against repair
+proc hold_links {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match link_tx* [$inst getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr count
+  }
+  if {$count != 144} {
+    error "link: $count link buffers held, not 144"
+  }
 }
 
 # Options that the layout tool's hooks add to a step, none without them
