@@ -59,6 +59,42 @@ report_clock_sinks 5_routed_tree $lane_table
 run_hook top_routed_repair
 set_thread_count [flow_env FLOW_THREADS 1]
 
+# Give each link the slowest flavour of its buffer cell that keeps its
+# forwarded clock under the ceiling at SS. In shift the link outputs must
+# hold past the top's mean clock at FF, where the lanes' registers come
+# earlier than the top's, and every picosecond of the buffers counts.
+set db [ord::get_db]
+foreach {clock_port data_ports} $links {
+  regexp {^tx([0-9]+)_clk$} $clock_port -> lane
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match link_tx${lane}_* [$inst getName]] && ![string match *_afull [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  set port [get_ports $clock_port]
+  set half [expr {[get_property [lindex [get_property $port clocks] 0] period] / 2.0}]
+  set chosen [lindex $link_buffer_flavours 0]
+  foreach flavour $link_buffer_flavours {
+    foreach buffer $buffers {
+      $buffer setDoNotTouch 0
+      $buffer swapMaster [$db findMaster $flavour]
+      $buffer setDoNotTouch 1
+    }
+    set latency [expr {max([get_property $port arrival_max_rise], [get_property $port arrival_max_fall] - $half)}]
+    if {$latency > $link_clock_ceiling} {
+      break
+    }
+    set chosen $flavour
+  }
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 0
+    $buffer swapMaster [$db findMaster $chosen]
+    $buffer setDoNotTouch 1
+  }
+  set latency [expr {max([get_property $port arrival_max_rise], [get_property $port arrival_max_fall] - $half)}]
+  flow_note [format "link %d: %d buffers of %s, %s at %.1f ps" $lane [llength $buffers] $chosen $clock_port $latency]
+}
 set violations [route_violations $reports/5_route.drc.rpt]
 set antennas [check_antennas -report_file $reports/5_route.antenna.rpt]
 flow_note "detailed route: $violations violations, $antennas antenna violations"

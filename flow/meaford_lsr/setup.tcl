@@ -129,8 +129,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
 
 # Link buffers in the band under the lanes: one cell on every net of a
 # link, clock included, and one on each almost-full input. BUFx3 drives the
-# port's 5 fF fastest of the small buffers.
+# port's 5 fF fastest of the small buffers. After routing each link takes
+# the slowest of its flavours whose forwarded clock stays under the ceiling
+# at SS, which lies 20 ps under the specification's 760 ps, because flat
+# timing reads the forwarded clocks about 12 ps later than the lanes' models.
 set link_buffer BUFx3_ASAP7_75t_SL
+set link_buffer_flavours {BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R}
+set link_clock_ceiling 740.0
 set link_input_buffer BUFx2_ASAP7_75t_R
 
 # Hold every link buffer and the wires on either side of it against repair
