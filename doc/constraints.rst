@@ -241,9 +241,10 @@ cycle of every run it checks that ``tx_data`` and ``tx_valid`` change only
 in the core cycle after a ``tx_clk`` edge, never together with one.
 
 At the top the forwarded clock and its data both pass through the lane's
-timing view and then the top's wire from the lane's south edge to the port
-below it. The top's check is the same as the lane's, so the two wires must
-be matched.
+timing view, then through a buffer of the top under the lane's pin and the
+wire to the port below it. The top's check is the same as the lane's, so
+every net of a link has the same buffer cell and equal wires
+(Meaford-LSR design specification, Links at the top).
 
 Asynchronous inputs and crossings
 ---------------------------------
@@ -356,6 +357,15 @@ of its domain: ``core_clk`` for the links, ``tx*_afull`` and ``core_rst_n``,
 domain, but a chain's port does not say which, so ``scan_in`` and
 ``scan_out`` are timed against all three clocks. In the lane every port is
 timed against ``core_clk``.
+
+The link outputs, ``tx*_clk`` included, must therefore hold past the mean
+``core_clk`` arrival at the top's registers at FF. A lane's link registers
+are clocked near the mean arrival of the lane's own tree. The top's tree,
+balanced at SS, taps some lanes so early that at FF their outputs change
+before the top's mean even with the clock-to-output and the link buffer
+behind them (runs 28 and 29). The link buffers carry what margin the links'
+other budgets leave (Meaford-LSR design specification, Links at the top),
+and the rest needs those lanes' clock taps nearer the top's mean at FF.
 
 Using the constraints in the flow
 ---------------------------------

@@ -500,7 +500,8 @@ from their LEF views, so the die follows the lane when the lane is resized.
      - Rule
    * - Link band
      - 4.32
-     - the links run from the lanes' south pins to the ports below them
+     - the link buffers, between the lanes' south pins and the ports below
+       them
    * - Lanes
      - 77.22
      - the lane's LEF (P = 1, 68% utilization)
@@ -521,11 +522,14 @@ The die is therefore 962.064 x 282.960 um (272,226 um2). A die of 850 um
 would need lanes no taller than about 45 um, which 68% utilization does not
 give, so the width grows with the stack instead of the aspect ratio giving
 way. The lanes stand 4.32 um above the south edge with 6 um gaps and are
-centered, which leaves 60.9 um beside each end lane. The placement rows start
-at the lanes' south edge and run across the whole width, so the top's cells
-can also stand beside the lane row. They end 1.08 um short of the north
-edge, so that the M5 straps, which end with the rows, stay clear of the
-north pins on M5.
+centered, which leaves 60.9 um beside each end lane. The placement rows run
+across the whole width, so the top's cells can also stand beside the lane
+row, and they start and end 1.08 um inside the south and north edges, so
+that the M5 straps, which end with the rows, stay clear of the pins on M5.
+The rows of the link band hold the link buffers (Links at the top), and a
+soft keep-out over the band keeps all but a few other cells out of it. The
+M6 straps and the M8 mesh keep their places over the lanes, since their
+offsets count from the lanes' south edge.
 
 Each eye's 24 banks stand in two rows of six pairs. In a pair the west bank
 is placed MY and the east bank R0, so that the pins of both face a 12 um
@@ -808,9 +812,99 @@ register, and only the enable, the ready flip-flops and the pointer
 synchronizers stay on the free ``noc_clk``. The row fetcher's specification
 gives its rules (Row fetcher, Clock gates).
 
-The link nets between each lane and its ports are kept out of timing
-repair, since a buffer on a data wire and none on its clock moves the data
-edge against the forwarded clock. Hold repair once put a BUFx6f on each of
-the 128 data and valid nets at the top and none on the clocks, which put
-the data 108 to 157 ps late at SS in flat timing, while the lane alone was
-within 20 ps.
+Links at the top
+~~~~~~~~~~~~~~~~
+
+No port of a link meets a pin of its lane. Each of the 17 outputs of a link
+(``txN_clk``, ``txN_data`` and ``txN_valid``) is driven by a buffer of the
+top, and each ``txN_afull`` input drives a BUFx2 (RVT) in front of the
+lane's pin. Every output buffer of one link is the same cell, so the
+forwarded clock and its data pass equal cells. The buffers stand in the row
+of the link band right under their lane, each below its lane pin and in the
+pins' order, so that their wires are equal too. The flow places and fixes
+them before it buffers the other ports, and holds them and the wires on
+either side against every repair. A buffer on a data wire and none on its
+clock moves the data edge: hold repair once put a BUFx6f on each of the 128
+data and valid nets at the top and none on the clocks, which put the data
+108 to 157 ps late at SS in flat timing, while the lane alone was within
+20 ps.
+
+The cell is a BUFx3. A cell on every net of a link leaves the offsets
+alone, but it still costs three budgets, which the table gives for the
+candidates, each put on every link of the layout of run 27 and timed with
+the lanes' models:
+
+* the setup of the links' constraints at SS, which the lanes' depth derate
+  leaves at only a few picoseconds, although flat timing keeps the data
+  52 ps inside the window. Each cell moves it by the difference of its rise
+  and fall delays and by a tenth of its delay;
+* the forwarded clocks at their pins, which the specification caps at
+  760 ps at SS. Flat timing reads them about 12 ps later than the models;
+* the hold of the link outputs in shift at FF (Meaford-LSR timing
+  constraints, Scan shift), which every cell helps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell on every net of every link
+     - Latest forwarded clock at SS (ps)
+     - Link setup at SS (ps)
+     - Link hold at SS (ps)
+     - Shift hold at FF (ps)
+   * - none (run 27)
+     - 726.7
+     - +1.3
+     - +16.7
+     - -0.2
+   * - BUFx2, SLVT
+     - 743.4
+     - +0.7
+     - +13.7
+     - +6.7
+   * - BUFx3, SLVT
+     - 739.2
+     - +1.6
+     - +14.1
+     - +4.9
+   * - BUFx3, RVT
+     - 753.1
+     - +2.6
+     - +10.8
+     - +8.2
+   * - BUFx2, RVT
+     - 759.5
+     - +1.2
+     - +10.4
+     - +10.7
+   * - BUFx4, RVT
+     - 764.2
+     - -1.7
+     - +6.6
+     - +12.3
+   * - two BUFx3, SLVT
+     - 754.8
+     - +0.4
+     - +11.2
+     - +12.6
+   * - HB1xp67, RVT
+     - 791.2
+     - -9.8
+     - +0.6
+     - +21.6
+
+The shift hold is the timer's own reading against the register that it
+takes for the mean clock arrival. The sign-off command, which extracts the
+layout again and takes another register, read -11.7 ps for the same
+layout without buffers (run 28), so its figures stand about 11.5 ps lower.
+
+BUFx3 drives the port's 5 fF faster than BUFx2 and loads the lane's output
+inverter less than BUFx4, and its RVT flavour keeps the most link setup.
+The links are placed with the SLVT flavour. After routing, the flow gives
+each link the slowest flavour (SLVT, LVT or RVT) whose forwarded clock
+stays under 740 ps at SS in its own timing, 20 ps under the cap, and it
+swaps all 17 buffers of the link together, which their equal footprints
+allow without new wires. No single cell meets all three budgets on every
+layout: the shift-mode hold of the links whose lanes take their clock
+earliest needs about 20 ps at FF more than the lanes give, and a cell that
+adds this much at FF adds about 50 ps at SS and takes the link setup below
+zero.
