@@ -15,7 +15,11 @@ unit: unit-coord unit-lane unit-pose-regs unit-cache unit-fetch
 define unit_run
 	@echo "unit: $(1)"
 	@mkdir -p $(UNIT_BUILD)
-	@set -o pipefail; $(2) 2>&1 | tee $(UNIT_BUILD)/$(1).log | grep -E '^(PASS|FAIL|\[|[0-9]+ passed)' || true
+	@rm -f $(UNIT_BUILD)/$(1).status
+	@{ $(2) && echo 0 > $(UNIT_BUILD)/$(1).status || echo $$? > $(UNIT_BUILD)/$(1).status; } 2>&1 \
+	  | tee $(UNIT_BUILD)/$(1).log | grep -E '^(PASS|FAIL|\[|[0-9]+ passed)' || true
+	@[ "$$(cat $(UNIT_BUILD)/$(1).status 2>/dev/null)" = 0 ] \
+	  || { echo "unit: $(1) failed with exit $$(cat $(UNIT_BUILD)/$(1).status 2>/dev/null || echo lost)"; exit 1; }
 	@grep -qE '^[0-9]+ passed, 0 failed' $(UNIT_BUILD)/$(1).log || { echo "unit: $(1) failed"; exit 1; }
 	@! grep -qE '^[0-9]+ passed, [1-9][0-9]* failed' $(UNIT_BUILD)/$(1).log || { echo "unit: $(1) failed"; exit 1; }
 endef

@@ -22,7 +22,7 @@ POSE_SOURCES := $(COMMON) $(CELLS) \
 	$(RTL)/top/pose_setup.v \
 	tb_pose.sv
 
-REGS_SOURCES := $(COMMON) \
+REGS_SOURCES := $(COMMON) $(CELLS) \
 	$(RTL)/top/lsr_regs.v \
 	$(RTL)/top/regs_ahb_port.v \
 	$(RTL)/top/regs_file.v \
