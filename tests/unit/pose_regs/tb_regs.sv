@@ -616,8 +616,12 @@ module tb_regs;
     lanes_hold = 1;
     while (!running) @(posedge core_clk);
     #($urandom % 3000);
+    check(u_regs.u_status_hclk.status_frames != 0, "FRAMES counts before hclk reset");
     hrst_n = 1'b0;
     #(RESET_MIN);
+    check(u_regs.u_status_hclk.status_frames == 0 && u_regs.u_status_hclk.status_repeats == 0
+          && u_regs.u_status_hclk.status_busy == 0 && u_regs.u_status_hclk.status_running == 0,
+          "status copy cleared during hclk reset");
     hrst_n = 1'b1;
     repeat (4) @(posedge hclk);
     check(core_holds(third), "core keeps its set");
