@@ -856,7 +856,7 @@ The specification allows 15% of the load window's standard-cell power in
 idle. The project's power check takes both windows from the workload run of
 the RTL testbench and prices them on the routed and extracted top at TT.
 The table splits the idle window's power by where each cell hangs on the
-clock network, for the top of run 27 and for that of run 29, which has the
+clock network, for the top of run 27 and for that of run 30, which has the
 gates described below.
 
 .. list-table::
@@ -864,7 +864,7 @@ gates described below.
 
    * - Group (idle, TT)
      - Run 27
-     - Run 29
+     - Run 30
    * - Lanes, with their free branch and leakage (8)
      - 4.53 mW
      - 4.53 mW
@@ -908,7 +908,7 @@ Its sinks are the 32 gates of the RTL and their copies, the 24 inferred
 gates of the request origins, the registers behind no gate and the lanes'
 clock pins. It is deep because the gates take their clock 300 to 510 ps
 after the pin, and the tree is padded so that every sink lands in the
-window: 84 of its 268 buffers in run 29 drive a single buffer. The
+window: 84 of its 268 buffers in run 30 drive a single buffer. The
 registers still behind no gate are the crossings, the frame control, the
 caches' own ungated registers and the fetcher's copies of the lane reports,
 whose enables come from the lanes' pins too late for a gate.

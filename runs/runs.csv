@@ -84,9 +84,9 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 27,meaford_lsr,place,commit 9eb185d,126771,,55.7,0.0,0.0,,,,,2.9,27_ci_timing.rst
 27,meaford_lsr,cts,commit 9eb185d,136920,,56.2,-12.4,-46.7,10.0,,,,10.1,27_ci_timing.rst
 27,meaford_lsr,final (routed and extracted),commit 9eb185d,139311,,56.5,-116.6,-8480.9,7.9,0,0,,10.8,27_ci_timing.rst
-29a,meaford_lsr,final (routed and extracted),commit 489ff7f,139175,,56.5,-18.9,-183.3,10.0,0,0,25.9,7.6,29_idle_power.rst
-29b,meaford_lsr,synth,commit da9dc9e,101137,,,,,,,,5.3,0.4,29_idle_power.rst
-29b,meaford_lsr,place,commit da9dc9e,125086,,55.7,0.0,0.0,,,,13.7,3.1,29_idle_power.rst
-29b,meaford_lsr,cts,commit da9dc9e,133627,,56.1,-16.6,-86.2,10.0,,,16.3,4.7,29_idle_power.rst
-29b,meaford_lsr,final (routed and extracted),commit da9dc9e,141005,,56.4,-139.5,-15479.5,10.4,0,0,22.1,10.4,29_idle_power.rst
-29c,meaford_lsr,final (routed and extracted),commit da9dc9e with power recovery,140990,,56.4,-186.1,-15549.7,10.2,0,0,22.1,9.4,29_idle_power.rst
+30a,meaford_lsr,final (routed and extracted),commit 489ff7f,139175,,56.5,-18.9,-183.3,10.0,0,0,25.9,7.6,30_idle_power.rst
+30b,meaford_lsr,synth,commit da9dc9e,101137,,,,,,,,5.3,0.4,30_idle_power.rst
+30b,meaford_lsr,place,commit da9dc9e,125086,,55.7,0.0,0.0,,,,13.7,3.1,30_idle_power.rst
+30b,meaford_lsr,cts,commit da9dc9e,133627,,56.1,-16.6,-86.2,10.0,,,16.3,4.7,30_idle_power.rst
+30b,meaford_lsr,final (routed and extracted),commit da9dc9e,141005,,56.4,-139.5,-15479.5,10.4,0,0,22.1,10.4,30_idle_power.rst
+30c,meaford_lsr,final (routed and extracted),commit da9dc9e with power recovery,140990,,56.4,-186.1,-15549.7,10.2,0,0,22.1,9.4,30_idle_power.rst

@@ -1,4 +1,4 @@
-Run 29: clock gates for the idle power check
+Run 30: clock gates for the idle power check
 ============================================
 
 The project's power check failed on run 27's layout at 15.3% idle-to-load
@@ -27,9 +27,9 @@ The fix is in the RTL. Each lane's answers sit behind a gate of the RTL that
 opens with the pose unit's answer valid for that lane (``g_answer[k]``). The
 request FIFO's write side runs on the fetcher's gated clock, because the
 issue unit pushes only from a state that holds the gate open. The status
-words have a gate opened by the start of a transfer (run 29a). On ``hclk``
+words have a gate opened by the start of a transfer (run 30a). On ``hclk``
 the shadow and held sets open on a write, the status copy on its take, and
-the newest pose sample and its transfer word on their own loads (run 29b).
+the newest pose sample and its transfer word on their own loads (run 30b).
 Both runs took the RTL through run 27's flow (6 threads, 8 for detailed
 routing). The lane was rebuilt by the same flow and its netlist and timing
 model came out byte for byte those of run 27.
@@ -39,8 +39,8 @@ model came out byte for byte those of run 27.
 
    * - Figure (TT, idle window)
      - Run 27
-     - Run 29a
-     - Run 29b
+     - Run 30a
+     - Run 30b
    * - Lanes (8)
      - 4.53 mW
      - 4.53 mW
@@ -96,8 +96,8 @@ same windows). Synthesis now gives 1,198 gates (1,345 before) and leaves
 
    * - Figure (top, SS unless noted)
      - Run 27
-     - Run 29a
-     - Run 29b
+     - Run 30a
+     - Run 30b
    * - Cells synthesized / final
      - 102,610 / 139,311
      - 101,375 / 139,175
@@ -132,11 +132,11 @@ same windows). Synthesis now gives 1,198 gates (1,345 before) and leaves
      - 0, 0, 0
 
 Setup and insertion moved by more than the change can explain. The worst
-paths of run 29b are on the cache's return side, as in run 27, from the
+paths of run 30b are on the cache's return side, as in run 27, from the
 banks into ``u_cache0.g_return[0].u_return.held`` (-139.5 ps), which none of
 these gates touch, and its latest sink is a return register of ``u_cache1``
-at 697.9 ps. Run 29b differs from run 29a only in the ``hclk`` domain, yet
-its setup is 120 ps worse. In run 29b one lane's tap also came late once
+at 697.9 ps. Run 30b differs from run 30a only in the ``hclk`` domain, yet
+its setup is 120 ps worse. In run 30b one lane's tap also came late once
 globally routed (lane pins 317.7 to 345.1 ps after the tree, 323.7 to 380.4
 ps routed), which puts lane 2 at 665.0 ps and its forwarded clock at 760.4
 ps, both over their limits. Run 27 shows the same spread of the lane taps
@@ -144,7 +144,7 @@ after global routing (317.6 to 333.5 ps, then 298.2 to 353.9 ps). The routed
 figures of the top thus vary by about 100 ps from one placement to the next,
 and the two runs here are two samples of that spread.
 
-A flow change was tried on run 29b's tree as run 29c. Power recovery
+A flow change was tried on run 30b's tree as run 30c. Power recovery
 (``repair_timing -recover_power 100``, without size changes, 15 ps of setup
 margin) after the repair on global routes took idle to 9.358 mW and load to
 73.994 mW (12.6%), 0.04 mW less in idle, and the final SLVT share stayed at
@@ -153,7 +153,7 @@ and -186.1 ps against -139.5 ps routed, so the change was dropped.
 
 The fetcher's unit bench passes 16 of 16 cases, the pose bench 1,363 of
 1,363 checks and the register bench 419 of 419, each at seeds 1 to 3 on the
-RTL of run 29b. The register bench had not built since the committed set got
+RTL of run 30b. The register bench had not built since the committed set got
 its gate, for want of the gate cell's model, and the unit target passed on
 the pose bench's count alone. Its build now reads the model, and a unit run
 fails on its bench's exit code. Broken copies of the new gates were run
@@ -164,8 +164,8 @@ status again soon after the reset, so the register bench now checks that the
 copy reads 0 before ``hrst_n`` rises. The sign-off command's design and
 bench checks pass on both commits (12 runs of the top bench), as do the
 four-state reset check and the texel latency check (8 cycles). The sign-off
-command's crossings check passes on the final netlist of run 29b (11 of 11
-items). The clock check of run 29a was not run before its layout was
+command's crossings check passes on the final netlist of run 30b (11 of 11
+items). The clock check of run 30a was not run before its layout was
 replaced. Not run: flat timing, the link check, the equivalence check of the
 final top (open since run 27) and the sign-off groups other than design,
 bench and crossings.
