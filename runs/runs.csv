@@ -90,4 +90,4 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 30b,meaford_lsr,cts,commit da9dc9e,133627,,56.1,-16.6,-86.2,10.0,,,16.3,4.7,30_idle_power.rst
 30b,meaford_lsr,final (routed and extracted),commit da9dc9e,141005,,56.4,-139.5,-15479.5,10.4,0,0,22.1,10.4,30_idle_power.rst
 30c,meaford_lsr,final (routed and extracted),commit da9dc9e with power recovery,140990,,56.4,-186.1,-15549.7,10.2,0,0,22.1,9.4,30_idle_power.rst
-33b,meaford_lsr,final (routed and extracted),commit 95dc99c,139151,,50.7,-0.7,-1.1,8.2,0,0,,8.0,33_array_bands.rst
+33b,meaford_lsr,final (routed and extracted),commit 95dc99c,139151,,50.7,-0.7,-1.1,8.2,0,0,,,33_array_bands.rst
