@@ -507,23 +507,23 @@ from their LEF views, so the die follows the lane when the lane is resized.
      - 77.22
      - the lane's LEF (P = 1, 68% utilization)
    * - Band above the lanes
-     - 17.82
-     - 18 um at most, less what puts the banks on a 2.16 um grid
+     - 11.34
+     - 12 um at most, less what puts the banks on a 2.16 um grid
    * - Arrays
-     - 185.52
-     - two 84 um banks, rows 101.52 um apart (84 + 17.28 rounded up to 2.16)
+     - 179.04
+     - two 84 um banks, rows 95.04 um apart (84 + 11.04, on the 2.16 um grid)
    * - North band
      - 13.20
      - 12 um at least, and the height rounded up to 2.16 um
    * - Die
-     - 298.08
-     - width 3.4 times the height, rounded up to 0.432 um: 1013.904 um
+     - 285.12
+     - width 3.4 times the height, rounded up to 0.432 um: 969.408 um
 
-The die is therefore 1013.904 x 298.080 um (302,225 um2). A die as wide as
+The die is therefore 969.408 x 285.120 um (276,398 um2). A die as wide as
 the lane row (about 850 um) would be 250 um tall at 3.4:1, which the stack
 does not fit, so the width grows with the stack instead of the aspect ratio
 giving way. The lanes stand 4.32 um above the south edge with 6 um gaps and
-are centered, which leaves 86.8 um beside each end lane. The placement rows
+are centered, which leaves 64.4 um beside each end lane. The placement rows
 run across the whole width, so the top's cells can also stand beside the
 lane row, and they start and end 1.08 um inside the south and north edges,
 so that the M5 straps, which end with the rows, stay clear of the pins on
@@ -533,17 +533,19 @@ The M6 straps keep their places over the lanes, since their offsets count
 from the lanes' south edge.
 
 The band above the lanes and the gap between the bank rows carry every
-bank's read data to the return logic and the quads down to the lanes. At
-12 um and 8.64 um they were so crowded that 9% of the die was over its
-routing supply, the return paths were wired at 5 to 10 times their best
-length, and routed setup missed by 116.6 ps at SS (run 25d). At 18 um and
-17.28 um the same flow missed by 0.7 ps (run 33), for 11% more die area.
+bank's read data to the return logic and the quads down to the lanes. With
+the rows 8.88 um apart, 9% of the die was over its routing supply, the
+return paths were wired at 5 to 10 times their best length, and routed
+setup missed by 116.6 ps at SS (run 25d). The rows now stand 11.04 um
+apart, the widest gap on the 2.16 um grid within the specification's 12 um
+channels. A trial with an 18 um band and a 17.52 um gap met setup within
+0.7 ps, but it broke that limit and was not kept (run 33).
 
 Each eye's 24 banks stand in two rows of six pairs. In a pair the west bank
 is placed MY and the east bank R0, so that the pins of both face a 12 um
 channel between them. Pairs stand back to back 1.936 um apart, and the two
-rows 17.52 um apart, which makes an array 282.32 um by 185.52 um. The array
-is centered over its eye's four lanes, 17.82 um above them. The bank rows
+rows 11.04 um apart, which makes an array 282.32 um by 179.04 um. The array
+is centered over its eye's four lanes, 11.34 um above them. The bank rows
 stand on a 2.16 um grid, which puts the banks' M4 pins on the top's tracks. The banks of one
 512-pixel source region stand together, west to east in the order of the
 lanes:

@@ -23,10 +23,10 @@ set south_margin 1.08
 # length and setup missed by 117 ps at SS.
 set bank_master fakeram_256x128
 set eye_pattern {u_cache([01])}
-set array_gap 18.0
+set array_gap 12.0
 set pin_channel 12.0
 set back_gap 1.936
-set row_gap 17.28
+set row_gap 11.04
 set pin_channel_density 40
 
 # Bank index to place in the array as {row column}; row 0 is the south row,
