@@ -720,7 +720,7 @@ Top clock tree
 
 ``core_clk`` enters at its north pin near the middle of the die, and one
 tree reaches every sink of the top from there: the lanes' clock pins, the
-32 clock gates of the RTL, and the registers that no gate of the RTL
+23 clock gates of the RTL, and the registers that no gate of the RTL
 drives. The gates that synthesis infers hang below these. Before the tree is
 built, each gate of the RTL is placed at the centre of the registers and
 banks that it drives, so that its own tree stays local. The tree builder
@@ -747,7 +747,7 @@ copied too, 27 copies of 18 gates in all (CI run 27).
      - Registers
    * - ``u_fetch.u_gate``
      - the fetcher's core side
-     - 3,773
+     - 3,317
    * - ``u_pose.u_setup.u_gate``
      - the tile setup datapath
      - 582
@@ -757,15 +757,9 @@ copied too, 27 copies of 18 gates in all (CI run 27).
    * - ``u_regs.u_config.u_gate``
      - the committed set in core_clk
      - 254
-   * - ``u_regs.u_status_core.u_gate``
-     - the status words sent to hclk
-     - 211
    * - ``u_geometry_gate``
      - the lanes' frame geometry registers
      - 288
-   * - ``g_answer[k].u_gate``
-     - the tile answers of one lane
-     - 192
    * - ``u_cacheN.u_gate``
      - fill buffer, substitution and ring rows of eye N
      - 1,091
@@ -776,10 +770,9 @@ copied too, 27 copies of 18 gates in all (CI run 27).
      - the six banks of one region and their write data
      - 176 and 6 banks
    * - none
-     - crossings, status, frame control, the pose unit's request origins,
-       the fetcher's copies of the lane reports and other lane port
-       registers
-     - 639
+     - crossings, status, frame control, tile answers, the fetcher's copies
+       of the lane reports and other lane port registers
+     - 2,722
 
 The counts include the registers behind the gates that synthesis infers
 below each gate. The tree uses SLVT buffers (BUFx4 to BUFx12f) and every
@@ -855,72 +848,59 @@ now. The root tree to the gates is shared with the lanes' taps, which run
 in idle anyway.
 
 The specification allows 15% of the load window's standard-cell power in
-idle. The project's power check takes both windows from the workload run of
-the RTL testbench and prices them on the routed and extracted top at TT.
-The table splits the idle window's power by where each cell hangs on the
-clock network, for the top of run 27 and for that of run 30, which has the
-gates described below.
+idle. The table gives the idle power at TT by group, from the workload's
+idle window on the routed top of run 20, together with what each group may
+take so that the sum stays within 15% of the load window's 66.68 mW
+(10.00 mW).
 
 .. list-table::
    :header-rows: 1
 
    * - Group (idle, TT)
-     - Run 27
-     - Run 30
-   * - Lanes, with their free branch and leakage (8)
-     - 4.53 mW
-     - 4.53 mW
-   * - ``core_clk`` buffers above every gate
-     - 345 cells, 4.13 mW
-     - 268 cells, 3.16 mW
-   * - Clock gates on the free ``core_clk`` tree
-     - 321 gates, 0.32 mW
-     - 78 gates, 0.08 mW
-   * - ``core_clk`` registers behind no gate
-     - 666 cells, 1.14 mW
-     - 447 cells, 0.76 mW
-   * - ``noc_clk`` tree and registers
-     - 0.15 mW
-     - 0.15 mW
+     - Cells
+     - Run 20
+     - Budget
+   * - Lanes, free branch and leakage (8 lanes)
+     - hardened
+     - 4.56 mW
+     - 4.56 mW
+   * - ``core_clk`` tree above the gates of the RTL
+     - 302 buffers
+     - 3.89 mW
+     - 1.50 mW
+   * - ``core_clk`` registers and inferred gates behind no RTL gate
+     - 450 and 272
+     - 1.03 mW
+     - 1.03 mW
+   * - ``noc_clk`` tree and registers (the fetcher's noc side)
+     - 62 and 1,832
+     - 3.08 mW
+     - 1.00 mW
    * - ``hclk`` tree and registers
-     - 0.79 mW
-     - 0.10 mW
-   * - Everything else (gated trees, logic, leakage)
-     - 0.72 mW
-     - 0.62 mW
-   * - Idle against load
-     - 11.77 / 76.90 mW (15.3%)
-     - 9.40 / 74.03 mW (12.7%)
+     - 102 and 1,060
+     - 0.87 mW
+     - 0.87 mW
+   * - Everything else (gated trees, leakage)
+     -
+     - 0.51 mW
+     - 0.51 mW
+   * - Total
+     -
+     - 13.94 mW (20.9%)
+     - 9.47 mW (14.2%)
 
-Every gate is closed in the idle window, so the gated trees and registers
-take almost nothing, and the free trees set the figure. A gate that
-synthesis infers for registers behind no gate of the RTL stands on the free
-tree and draws the tree out to it. In run 27, 272 such gates served the
-lanes' tile answers (192), the fetcher's request FIFO (56) and the pose
-unit's request origins (24). Each lane's answers have a gate of the RTL
-that opens with the answer, and the request FIFO's write side runs on the
-fetcher's gated clock. Synthesis also leaves a register ungated where the
-timing exceptions of a reset port reach its enable, which left the status
-words and most of the ``hclk`` registers on the free clocks. These groups
-have gates of their own (Top level, Top-level connections), which leave 67
-of the 1,060 ``hclk`` flip-flops on the free ``hclk``.
-
-The free ``core_clk`` tree is the largest part that the top controls.
-Its sinks are the 32 gates of the RTL and their copies, the 24 inferred
-gates of the request origins, the registers behind no gate and the lanes'
-clock pins. It is deep because the gates take their clock 300 to 510 ps
-after the pin, and the tree is padded so that every sink lands in the
-window: 84 of its 268 buffers in run 30 drive a single buffer. The
-registers still behind no gate are the crossings, the frame control, the
-caches' own ungated registers and the fetcher's copies of the lane reports,
-whose enables come from the lanes' pins too late for a gate.
-
-The fetcher's noc side has a gate of its own (``u_fetch.u_noc_gate``),
-which closes while no token is offered, no read request waits and no burst
-is outstanding. Its enable comes from a register, and only the enable, the
-ready flip-flops and the pointer synchronizers stay on the free
-``noc_clk``. The row fetcher's specification gives its rules (Row fetcher,
-Clock gates).
+Every gate of the RTL is closed in the idle window, so the gated trees and
+registers take almost nothing. The two large items are the free part of the
+``core_clk`` tree and the noc side of the fetcher, which runs at 1 GHz
+with no gate of its own. Neither the tree alone nor the RTL alone can reach
+the budget. The budget leaves the tree above the gates under 40% of what it
+takes now, which needs the gates to stand near the root and so enables that
+come straight from registers. The noc side therefore has a gate of its
+own (``u_fetch.u_noc_gate``), which closes while no token is offered, no
+read request waits and no burst is outstanding. Its enable comes from a
+register, and only the enable, the ready flip-flops and the pointer
+synchronizers stay on the free ``noc_clk``. The row fetcher's specification
+gives its rules (Row fetcher, Clock gates).
 
 Links at the top
 ~~~~~~~~~~~~~~~~

@@ -303,13 +303,11 @@ cycle.
 Core side
 ~~~~~~~~~
 
-Every core_clk register of the fetcher, except the core side of the token
-and data FIFOs and the copies of the lanes' reports, is behind one
-``lsr_clock_gate`` (``u_fetch.u_gate``). The read side of the token and data
-FIFOs and every pointer synchronizer stay on the free clock, so that a token
-or a read beat that arrives while the gate is closed is seen at once. The
-request FIFO's write side is behind the gate, because the issue unit pushes
-only while it holds a job, which keeps the gate open. The copies of the lanes' reports
+Every core_clk register of the fetcher, except those of the three FIFOs and
+the copies of the lanes' reports, is behind one ``lsr_clock_gate``
+(``u_fetch.u_gate``). The FIFOs' core side, with its pointer synchronizers,
+stays on the free clock, so that a token or a read beat that arrives while
+the gate is closed is seen at once. The copies of the lanes' reports
 (``u_bound.g_eye[e].low``, 96 bits) are on the free clock too, because a
 report comes from a lane across the die and arrives too late for the gate's
 early clock. The gate is open in every

@@ -80,6 +80,8 @@ module meaford_lsr #(
     localparam CHROMA_Y = PIXELS * 11;
     localparam QUAD = PIXELS * 32;
 
+    integer k;
+
     // Synchronized resets
     wire                   core_rst_core_n;
     wire                   noc_rst_noc_n;
@@ -166,10 +168,10 @@ module meaford_lsr #(
     reg  [95:0]            ctl_src_height;
     reg  [95:0]            ctl_out_rows;
     reg  [7:0]             tile_rsp_valid;
-    wire [255:0]           tile_rsp_x;
-    wire [255:0]           tile_rsp_y;
-    wire [255:0]           tile_rsp_w;
-    wire [767:0]           tile_rsp_coef;
+    reg  [255:0]           tile_rsp_x;
+    reg  [255:0]           tile_rsp_y;
+    reg  [255:0]           tile_rsp_w;
+    reg  [767:0]           tile_rsp_coef;
 
     // Core reset in core_clk
     lsr_reset_sync u_core_rst_core (
@@ -270,40 +272,16 @@ module meaford_lsr #(
         end
     end
 
-    // Gate each lane's answer registers
-    // A gate of the RTL keeps the answers off the free tree, which synthesis
-    // would otherwise reach with a gate for every byte. Its enable comes
-    // straight from a register of the pose unit.
-    genvar lane;
-
-    generate
-        for (lane = 0; lane < 8; lane = lane + 1) begin : g_answer
-            wire       answer_clk;
-            reg [31:0] answer_x;
-            reg [31:0] answer_y;
-            reg [31:0] answer_w;
-            reg [95:0] answer_coef;
-
-            lsr_clock_gate u_gate (
-                .clk         (core_clk),
-                .enable      (setup_valid[lane]),
-                .test_enable (1'b0),
-                .gclk        (answer_clk)
-            );
-
-            always @(posedge answer_clk) begin
-                answer_x <= setup_x;
-                answer_y <= setup_y;
-                answer_w <= setup_w;
-                answer_coef <= setup_coef;
+    always @(posedge core_clk) begin
+        for (k = 0; k < 8; k = k + 1) begin
+            if (setup_valid[k]) begin
+                tile_rsp_x[k*32 +: 32] <= setup_x;
+                tile_rsp_y[k*32 +: 32] <= setup_y;
+                tile_rsp_w[k*32 +: 32] <= setup_w;
+                tile_rsp_coef[k*96 +: 96] <= setup_coef;
             end
-
-            assign tile_rsp_x[lane*32 +: 32] = answer_x;
-            assign tile_rsp_y[lane*32 +: 32] = answer_y;
-            assign tile_rsp_w[lane*32 +: 32] = answer_w;
-            assign tile_rsp_coef[lane*96 +: 96] = answer_coef;
         end
-    endgenerate
+    end
 
     // Lane 0
     lsr_lane u_lane0 (

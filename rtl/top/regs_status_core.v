@@ -95,27 +95,16 @@ module regs_status_core (
         end
     end
 
-    // Gate the status words between transfers
-    // Synthesis leaves an enable ungated where the timing exceptions of the
-    // reset ports reach it, as they reach this one through cross_rst_n, so
-    // the words have a gate of their own.
-    wire xfer_clk;
-
-    lsr_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (start),
-        .test_enable (1'b0),
-        .gclk        (xfer_clk)
-    );
-
     // Start transfer
-    always @(posedge xfer_clk) begin
-        xfer_busy <= lane_slice_busy;
-        xfer_repeats <= repeats;
-        xfer_frames <= frames;
-        xfer_running <= running;
-        xfer_frame_done <= pending_frame_done | frame_done;
-        xfer_repeat <= pending_repeat | new_repeat;
+    always @(posedge clk) begin
+        if (start) begin
+            xfer_busy <= lane_slice_busy;
+            xfer_repeats <= repeats;
+            xfer_frames <= frames;
+            xfer_running <= running;
+            xfer_frame_done <= pending_frame_done | frame_done;
+            xfer_repeat <= pending_repeat | new_repeat;
+        end
     end
 
     always @(posedge clk) begin

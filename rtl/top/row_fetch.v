@@ -121,13 +121,11 @@ module row_fetch (
   wire [55:0] request_out;
   wire        request_empty;
 
-  // The write side runs on the fetcher's gated clock, since the issue unit
-  // pushes only while it holds a job and so keeps the gate open
   lsr_async_fifo #(
     .WIDTH      (56),
     .DEPTH_LOG2 (3)
   ) u_request_fifo (
-    .wr_clk      (gclk),
+    .wr_clk      (core_clk),
     .wr_sync_clk (core_clk),
     .wr_rst_n    (core_link_n),
     .wr_push     (request_push),
