@@ -800,7 +800,7 @@ children of that node are then tried in the next round. A lane counts by
 its registers, so the lanes' taps are delayed with the rest. The window
 ends 35 ps under the insertion cap, because routing put the top's sinks
 26.5 ps later than the placement estimate on average, and up to 75 ps later
-(run 30). Once
+(run 33). Once
 evened, every buffer and gate of the tree is kept out of repair, so that
 neither timing repair nor the SLVT cap changes it.
 

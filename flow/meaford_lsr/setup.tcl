@@ -16,11 +16,9 @@ set north_margin 1.08
 set south_margin 1.08
 
 # Row-strip cache arrays: per eye two rows of six facing pairs of banks,
-# centered over the eye's four lanes. The band over the lanes and the gap
-# between the bank rows carry the banks' read data to the return logic
-# and the quads down to the lanes. At 12 um and 8.64 um they were so
-# crowded that the routed return paths ran 5 to 10 times their best
-# length and setup missed by 117 ps at SS.
+# centered over the eye's four lanes. The gap between the bank rows carries
+# the banks' read data to the return logic, so it is the widest that puts
+# the rows on the 2.16 um grid within the specification's 12 um channels.
 set bank_master fakeram_256x128
 set eye_pattern {u_cache([01])}
 set array_gap 12.0
