@@ -169,3 +169,13 @@ items). The clock check of run 30a was not run before its layout was
 replaced. Not run: flat timing, the link check, the equivalence check of the
 final top (open since run 27) and the sign-off groups other than design,
 bench and crossings.
+
+The gates were merged with the rest of the session's work and then taken
+out again. On the merged design the sign-off command's mutant check drew a
+new mutant in the gated tile answers, bit 7 of lane 0's ``answer_w`` stuck
+at 0, which the top-level testbench did not catch: 25 of 30 caught (83.3%,
+under the 85% bar), where the RTL without the gates passes at 26 of 30
+(run 28). No test that sees the bit through the lane's pixels was written in
+time, so the design keeps the RTL of run 27 and the power check stays open.
+The register bench's build fix and its reset check stay, since they pass on
+that RTL too.
