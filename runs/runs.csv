@@ -91,3 +91,7 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 30b,meaford_lsr,final (routed and extracted),commit da9dc9e,141005,,56.4,-139.5,-15479.5,10.4,0,0,22.1,10.4,30_idle_power.rst
 30c,meaford_lsr,final (routed and extracted),commit da9dc9e with power recovery,140990,,56.4,-186.1,-15549.7,10.2,0,0,22.1,9.4,30_idle_power.rst
 33b,meaford_lsr,final (routed and extracted),commit 95dc99c,139151,,50.7,-0.7,-1.1,8.2,0,0,,,33_array_bands.rst
+34,meaford_lsr,synth,commit 67f941a,102606,,,,,,,,6.3,0.3,34_merged_signoff.rst
+34,meaford_lsr,place,commit 67f941a,126932,148949,54.3,-34.0,-757.2,,,,15.0,1.7,34_merged_signoff.rst
+34,meaford_lsr,cts,commit 67f941a,135894,149901,54.6,-17.1,-37.6,9.8,,,20.2,2.6,34_merged_signoff.rst
+34,meaford_lsr,final (routed and extracted),commit 67f941a,138289,150297,54.8,-0.0,-0.0,10.0,0,0,23.4,4.7,34_merged_signoff.rst

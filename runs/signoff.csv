@@ -1,6 +1,6 @@
 name,figure,value
-lsr_lane,bench_idle_from_ns,94813
-lsr_lane,bench_idle_to_ns,97921
+lsr_lane,bench_idle_from_ns,114591
+lsr_lane,bench_idle_to_ns,117701
 lsr_lane,bench_load_from_ns,11508
 lsr_lane,bench_load_to_ns,88308
 lsr_lane,bench_slice_cycles,30892
