@@ -908,7 +908,9 @@ Links at the top
 No port of a link meets a pin of its lane. Each of the 17 outputs of a link
 (``txN_clk``, ``txN_data`` and ``txN_valid``) is driven by a buffer of the
 top, and each ``txN_afull`` input drives a BUFx2 (RVT) in front of the
-lane's pin. Every output buffer of one link is the same cell, so the
+lane's pin, the cell that the constraints take as every input's driver,
+since the flag is asynchronous and has 714 ps to reach the lane's
+synchronizer. Every output buffer of one link is the same cell, so the
 forwarded clock and its data pass equal cells. The buffers stand in the row
 of the link band right under their lane, each below its lane pin and in the
 pins' order, so that their wires are equal too. The flow places and fixes
