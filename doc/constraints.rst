@@ -410,11 +410,13 @@ timed against ``core_clk``.
 The link outputs, ``tx*_clk`` included, must therefore hold past the mean
 ``core_clk`` arrival at the top's registers at FF. A lane's link registers
 are clocked near the mean arrival of the lane's own tree. The top's tree,
-balanced at SS, taps some lanes so early that at FF their outputs change
-before the top's mean even with the clock-to-output and the link buffer
-behind them (runs 28 and 29). The link buffers carry what margin the links'
-other budgets leave (Meaford-LSR design specification, Links at the top),
-and the rest needs those lanes' clock taps nearer the top's mean at FF.
+balanced at SS, taps some lanes so early that at FF their outputs would
+change before the top's mean without a delay behind them. Lane 5 missed by
+11.7 ps without link buffers (run 28), and lane 4 met it by 1.1 ps behind
+the RVT link buffers (run 31). The link buffers carry what margin the
+links' other budgets leave (Meaford-LSR design specification, Links at the
+top), and more margin needs those lanes' clock taps nearer the top's mean
+at FF.
 
 Using the constraints in the flow
 ---------------------------------

@@ -978,6 +978,11 @@ the lanes' models:
      - +0.4
      - +11.2
      - +12.6
+   * - two BUFx3, RVT
+     - 778.3
+     - -2.9
+     - +5.0
+     - +18.2
    * - HB1xp67, RVT
      - 791.2
      - -9.8
@@ -995,8 +1000,8 @@ The links are placed with the SLVT flavour. After routing, the flow gives
 each link the slowest flavour (SLVT, LVT or RVT) whose forwarded clock
 stays under 740 ps at SS in its own timing, 20 ps under the cap, and it
 swaps all 17 buffers of the link together, which their equal footprints
-allow without new wires. No single cell meets all three budgets on every
-layout: the shift-mode hold of the links whose lanes take their clock
-earliest needs about 20 ps at FF more than the lanes give, and a cell that
-adds this much at FF adds about 50 ps at SS and takes the link setup below
-zero.
+allow without new wires. In run 31 every link took RVT, and the shift-mode
+hold passed in sign-off by 1.1 ps (lane 4). The margin is thin. A cell that
+adds 10 ps more at FF adds about 25 ps at SS and takes the link setup
+below zero, so a tree that taps a lane earlier than run 31 did needs that
+lane's clock tap moved, not a slower link buffer.

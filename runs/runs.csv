@@ -95,3 +95,6 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 34,meaford_lsr,place,commit 67f941a,126932,148949,54.3,-34.0,-757.2,,,,15.0,1.7,34_merged_signoff.rst
 34,meaford_lsr,cts,commit 67f941a,135894,149901,54.6,-17.1,-37.6,9.8,,,20.2,2.6,34_merged_signoff.rst
 34,meaford_lsr,final (routed and extracted),commit 67f941a,138289,150297,54.8,-0.0,-0.0,10.0,0,0,23.4,4.7,34_merged_signoff.rst
+31,meaford_lsr,place,commit 668f5a1,128848,,55.2,-11.7,-150.3,,,,15.5,3.7,31_link_buffers.rst
+31,meaford_lsr,cts,commit 668f5a1,137384,,55.5,-41.6,-180.1,10.0,,,17.4,3.6,31_link_buffers.rst
+31,meaford_lsr,final (routed and extracted),commit 668f5a1,143808,,55.8,-100.0,-26504.3,10.1,0,0,25.2,12.2,31_link_buffers.rst
