@@ -96,14 +96,13 @@ set_false_path -hold -from [get_ports {core_rst_n noc_rst_n hrst_n}]
 
 # The core reset reaches each lane's pin within 414 ps, the top's share of
 # the bound, because the lane's own constraints give it 300 ps from the pin.
-# These bounds apply where the lane enters as its timing model. Flat timing,
+# This bound applies where the lane enters as its timing model. Flat timing,
 # with the lanes as netlists, times the path through to the lanes'
-# synchronizers against 714 ps and needs neither.
+# synchronizers against 714 ps and needs none. The model checks only the
+# release, so the assertion is left to flat timing: a bound on the falling
+# edge at the pin matches no path in the sign-off timer.
 if {[llength [get_lib_cells -quiet */lsr_lane]]} {
   set lane_resets [get_pins -of_objects [get_cells -filter "ref_name == lsr_lane" *] -filter "name == core_rst_n"]
-
-  # Assertion, which the model does not check, within the share
-  set_max_delay 414 -ignore_clock_latency -from [get_ports core_rst_n] -fall_to $lane_resets
 
   # Release, which the model checks as a setup to core_clk. Its setup of -78
   # to -94 ps at the slews of a buffered net is added to the bound, so the

@@ -328,9 +328,10 @@ setup added, which is -78 to -94 ps at the slews of a buffered net (20 to
 31 ps on the lane's clock pin and 10 to 46 ps on its reset pin). The top
 therefore bounds the release (the rising edge) at the lane pins to
 414 - 94 = 320 ps, so that the bound as the model reads it stays within
-414 ps. The model has no check on the assertion, which is bounded at 414 ps
-as it stands. The top's timing repair meets both bounds with a buffered net,
-and no layout step of its own is needed.
+414 ps. The model has no check on the assertion, and a bound on the falling
+edge at the pin matches no path in the sign-off timer, so the assertion is
+left to flat timing. The top's timing repair meets the bound with a buffered
+net, and no layout step of its own is needed.
 
 The two bounds at the lane pins are set only where the lane enters as its
 timing model. Flat timing reads the lanes' netlists, where a lane's pin is
@@ -379,8 +380,8 @@ Exceptions
      - both levels, func
      - Asserted asynchronously, released through a synchronizer
      - Reset entries of the sign-off configuration
-   * - Bound of 414 ps (release 320 ps) from ``core_rst_n`` to the lanes'
-       ``core_rst_n`` pins
+   * - Release bound of 320 ps (the 414 ps share less the model's setup)
+       from ``core_rst_n`` to the lanes' ``core_rst_n`` pins
      - top, func, lanes as timing models
      - The top's share of the reset bound, the lane holding 300 ps of it
      - The lane's own reset bound, and flat timing of the whole path
