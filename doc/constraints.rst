@@ -472,8 +472,9 @@ the specification's limits they hold:
   bank macro with the testbench's model of it, and the power feed points.
 
 The top's supply is fed from bumps on a regular grid over the die, and the
-sign-off tool takes three points on the M9 strap under each bump. The grid
-assumes a die of 850 x 250 um:
+sign-off tool takes three points on the M9 strap under each bump. The points
+are generated for the die of the floorplan (969.408 x 285.120 um) by
+``scripts/bump_sources.py``:
 
 .. list-table::
    :header-rows: 1
@@ -483,12 +484,12 @@ assumes a die of 850 x 250 um:
      - Bump rows (y, um)
      - Points on the strap (y, um)
    * - ``VDD``
-     - 25 to 825, every 50
-     - 25 to 225, every 50
+     - 25 to 925, every 50
+     - 25 to 275, every 50
      - bump row -6, 0 and +6
    * - ``VSS``
-     - 50 to 800, every 50
-     - 25 to 225, every 50
+     - 50 to 950, every 50
+     - 25 to 275, every 50
      - bump row -6, 0 and +6
 
 The top's M9 straps of each net must therefore run under these columns.
