@@ -98,3 +98,6 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 31,meaford_lsr,place,commit 668f5a1,128848,,55.2,-11.7,-150.3,,,,15.5,3.7,31_link_buffers.rst
 31,meaford_lsr,cts,commit 668f5a1,137384,,55.5,-41.6,-180.1,10.0,,,17.4,3.6,31_link_buffers.rst
 31,meaford_lsr,final (routed and extracted),commit 668f5a1,143808,,55.8,-100.0,-26504.3,10.1,0,0,25.2,12.2,31_link_buffers.rst
+35,meaford_lsr,place,commit b06a293,127810,148953,54.3,-9.8,-71.5,,,,15.4,1.8,34_merged_signoff.rst
+35,meaford_lsr,cts,commit b06a293,136990,150022,54.7,-23.0,-129.0,9.4,,,19.1,2.6,34_merged_signoff.rst
+35,meaford_lsr,final (routed and extracted),commit b06a293,141236,150569,54.9,-61.9,-6713.8,10.1,0,0,22.0,9.0,34_merged_signoff.rst
