@@ -328,9 +328,10 @@ setup added, which is -78 to -94 ps at the slews of a buffered net (20 to
 31 ps on the lane's clock pin and 10 to 46 ps on its reset pin). The top
 therefore bounds the release (the rising edge) at the lane pins to
 414 - 94 = 320 ps, so that the bound as the model reads it stays within
-414 ps. The model has no check on the assertion, which is bounded at 414 ps
-as it stands. The top's timing repair meets both bounds with a buffered net,
-and no layout step of its own is needed.
+414 ps. The model has no check on the assertion, and a bound on the falling
+edge at the pin matches no path in the sign-off timer, so the assertion is
+left to flat timing. The top's timing repair meets the bound with a buffered
+net, and no layout step of its own is needed.
 
 The two bounds at the lane pins are set only where the lane enters as its
 timing model. Flat timing reads the lanes' netlists, where a lane's pin is
@@ -379,8 +380,8 @@ Exceptions
      - both levels, func
      - Asserted asynchronously, released through a synchronizer
      - Reset entries of the sign-off configuration
-   * - Bound of 414 ps (release 320 ps) from ``core_rst_n`` to the lanes'
-       ``core_rst_n`` pins
+   * - Release bound of 320 ps (the 414 ps share less the model's setup)
+       from ``core_rst_n`` to the lanes' ``core_rst_n`` pins
      - top, func, lanes as timing models
      - The top's share of the reset bound, the lane holding 300 ps of it
      - The lane's own reset bound, and flat timing of the whole path
@@ -410,11 +411,13 @@ timed against ``core_clk``.
 The link outputs, ``tx*_clk`` included, must therefore hold past the mean
 ``core_clk`` arrival at the top's registers at FF. A lane's link registers
 are clocked near the mean arrival of the lane's own tree. The top's tree,
-balanced at SS, taps some lanes so early that at FF their outputs change
-before the top's mean even with the clock-to-output and the link buffer
-behind them (runs 28 and 29). The link buffers carry what margin the links'
-other budgets leave (Meaford-LSR design specification, Links at the top),
-and the rest needs those lanes' clock taps nearer the top's mean at FF.
+balanced at SS, taps some lanes so early that at FF their outputs would
+change before the top's mean without a delay behind them. Lane 5 missed by
+11.7 ps without link buffers (run 28), and lane 4 met it by 1.1 ps behind
+the RVT link buffers (run 31). The link buffers carry what margin the
+links' other budgets leave (Meaford-LSR design specification, Links at the
+top), and more margin needs those lanes' clock taps nearer the top's mean
+at FF.
 
 Using the constraints in the flow
 ---------------------------------
@@ -469,8 +472,9 @@ the specification's limits they hold:
   bank macro with the testbench's model of it, and the power feed points.
 
 The top's supply is fed from bumps on a regular grid over the die, and the
-sign-off tool takes three points on the M9 strap under each bump. The grid
-assumes a die of 850 x 250 um:
+sign-off tool takes three points on the M9 strap under each bump. The points
+are generated for the die of the floorplan (969.408 x 285.120 um) by
+``scripts/bump_sources.py``:
 
 .. list-table::
    :header-rows: 1
@@ -480,12 +484,12 @@ assumes a die of 850 x 250 um:
      - Bump rows (y, um)
      - Points on the strap (y, um)
    * - ``VDD``
-     - 25 to 825, every 50
-     - 25 to 225, every 50
+     - 25 to 925, every 50
+     - 25 to 275, every 50
      - bump row -6, 0 and +6
    * - ``VSS``
-     - 50 to 800, every 50
-     - 25 to 225, every 50
+     - 50 to 950, every 50
+     - 25 to 275, every 50
      - bump row -6, 0 and +6
 
 The top's M9 straps of each net must therefore run under these columns.

@@ -507,23 +507,23 @@ from their LEF views, so the die follows the lane when the lane is resized.
      - 77.22
      - the lane's LEF (P = 1, 68% utilization)
    * - Band above the lanes
-     - 17.82
-     - 18 um at most, less what puts the banks on a 2.16 um grid
+     - 11.34
+     - 12 um at most, less what puts the banks on a 2.16 um grid
    * - Arrays
-     - 185.52
-     - two 84 um banks, rows 101.52 um apart (84 + 17.28 rounded up to 2.16)
+     - 179.04
+     - two 84 um banks, rows 95.04 um apart (84 + 11.04, on the 2.16 um grid)
    * - North band
      - 13.20
      - 12 um at least, and the height rounded up to 2.16 um
    * - Die
-     - 298.08
-     - width 3.4 times the height, rounded up to 0.432 um: 1013.904 um
+     - 285.12
+     - width 3.4 times the height, rounded up to 0.432 um: 969.408 um
 
-The die is therefore 1013.904 x 298.080 um (302,225 um2). A die as wide as
+The die is therefore 969.408 x 285.120 um (276,398 um2). A die as wide as
 the lane row (about 850 um) would be 250 um tall at 3.4:1, which the stack
 does not fit, so the width grows with the stack instead of the aspect ratio
 giving way. The lanes stand 4.32 um above the south edge with 6 um gaps and
-are centered, which leaves 86.8 um beside each end lane. The placement rows
+are centered, which leaves 64.4 um beside each end lane. The placement rows
 run across the whole width, so the top's cells can also stand beside the
 lane row, and they start and end 1.08 um inside the south and north edges,
 so that the M5 straps, which end with the rows, stay clear of the pins on
@@ -533,17 +533,19 @@ The M6 straps keep their places over the lanes, since their offsets count
 from the lanes' south edge.
 
 The band above the lanes and the gap between the bank rows carry every
-bank's read data to the return logic and the quads down to the lanes. At
-12 um and 8.64 um they were so crowded that 9% of the die was over its
-routing supply, the return paths were wired at 5 to 10 times their best
-length, and routed setup missed by 116.6 ps at SS (run 25d). At 18 um and
-17.28 um the same flow missed by 0.7 ps (run 33), for 11% more die area.
+bank's read data to the return logic and the quads down to the lanes. With
+the rows 8.88 um apart, 9% of the die was over its routing supply, the
+return paths were wired at 5 to 10 times their best length, and routed
+setup missed by 116.6 ps at SS (run 25d). The rows now stand 11.04 um
+apart, the widest gap on the 2.16 um grid within the specification's 12 um
+channels. A trial with an 18 um band and a 17.52 um gap met setup within
+0.7 ps, but it broke that limit and was not kept (run 33).
 
 Each eye's 24 banks stand in two rows of six pairs. In a pair the west bank
 is placed MY and the east bank R0, so that the pins of both face a 12 um
 channel between them. Pairs stand back to back 1.936 um apart, and the two
-rows 17.52 um apart, which makes an array 282.32 um by 185.52 um. The array
-is centered over its eye's four lanes, 17.82 um above them. The bank rows
+rows 11.04 um apart, which makes an array 282.32 um by 179.04 um. The array
+is centered over its eye's four lanes, 11.34 um above them. The bank rows
 stand on a 2.16 um grid, which puts the banks' M4 pins on the top's tracks. The banks of one
 512-pixel source region stand together, west to east in the order of the
 lanes:
@@ -718,7 +720,7 @@ Top clock tree
 
 ``core_clk`` enters at its north pin near the middle of the die, and one
 tree reaches every sink of the top from there: the lanes' clock pins, the
-32 clock gates of the RTL, and the registers that no gate of the RTL
+23 clock gates of the RTL, and the registers that no gate of the RTL
 drives. The gates that synthesis infers hang below these. Before the tree is
 built, each gate of the RTL is placed at the centre of the registers and
 banks that it drives, so that its own tree stays local. The tree builder
@@ -745,7 +747,7 @@ copied too, 27 copies of 18 gates in all (CI run 27).
      - Registers
    * - ``u_fetch.u_gate``
      - the fetcher's core side
-     - 3,773
+     - 3,317
    * - ``u_pose.u_setup.u_gate``
      - the tile setup datapath
      - 582
@@ -755,15 +757,9 @@ copied too, 27 copies of 18 gates in all (CI run 27).
    * - ``u_regs.u_config.u_gate``
      - the committed set in core_clk
      - 254
-   * - ``u_regs.u_status_core.u_gate``
-     - the status words sent to hclk
-     - 211
    * - ``u_geometry_gate``
      - the lanes' frame geometry registers
      - 288
-   * - ``g_answer[k].u_gate``
-     - the tile answers of one lane
-     - 192
    * - ``u_cacheN.u_gate``
      - fill buffer, substitution and ring rows of eye N
      - 1,091
@@ -774,10 +770,9 @@ copied too, 27 copies of 18 gates in all (CI run 27).
      - the six banks of one region and their write data
      - 176 and 6 banks
    * - none
-     - crossings, status, frame control, the pose unit's request origins,
-       the fetcher's copies of the lane reports and other lane port
-       registers
-     - 639
+     - crossings, status, frame control, tile answers, the fetcher's copies
+       of the lane reports and other lane port registers
+     - 2,722
 
 The counts include the registers behind the gates that synthesis infers
 below each gate. The tree uses SLVT buffers (BUFx4 to BUFx12f) and every
@@ -805,7 +800,7 @@ children of that node are then tried in the next round. A lane counts by
 its registers, so the lanes' taps are delayed with the rest. The window
 ends 35 ps under the insertion cap, because routing put the top's sinks
 26.5 ps later than the placement estimate on average, and up to 75 ps later
-(run 30). Once
+(run 33). Once
 evened, every buffer and gate of the tree is kept out of repair, so that
 neither timing repair nor the SLVT cap changes it.
 
@@ -853,72 +848,59 @@ now. The root tree to the gates is shared with the lanes' taps, which run
 in idle anyway.
 
 The specification allows 15% of the load window's standard-cell power in
-idle. The project's power check takes both windows from the workload run of
-the RTL testbench and prices them on the routed and extracted top at TT.
-The table splits the idle window's power by where each cell hangs on the
-clock network, for the top of run 27 and for that of run 30, which has the
-gates described below.
+idle. The table gives the idle power at TT by group, from the workload's
+idle window on the routed top of run 20, together with what each group may
+take so that the sum stays within 15% of the load window's 66.68 mW
+(10.00 mW).
 
 .. list-table::
    :header-rows: 1
 
    * - Group (idle, TT)
-     - Run 27
-     - Run 30
-   * - Lanes, with their free branch and leakage (8)
-     - 4.53 mW
-     - 4.53 mW
-   * - ``core_clk`` buffers above every gate
-     - 345 cells, 4.13 mW
-     - 268 cells, 3.16 mW
-   * - Clock gates on the free ``core_clk`` tree
-     - 321 gates, 0.32 mW
-     - 78 gates, 0.08 mW
-   * - ``core_clk`` registers behind no gate
-     - 666 cells, 1.14 mW
-     - 447 cells, 0.76 mW
-   * - ``noc_clk`` tree and registers
-     - 0.15 mW
-     - 0.15 mW
+     - Cells
+     - Run 20
+     - Budget
+   * - Lanes, free branch and leakage (8 lanes)
+     - hardened
+     - 4.56 mW
+     - 4.56 mW
+   * - ``core_clk`` tree above the gates of the RTL
+     - 302 buffers
+     - 3.89 mW
+     - 1.50 mW
+   * - ``core_clk`` registers and inferred gates behind no RTL gate
+     - 450 and 272
+     - 1.03 mW
+     - 1.03 mW
+   * - ``noc_clk`` tree and registers (the fetcher's noc side)
+     - 62 and 1,832
+     - 3.08 mW
+     - 1.00 mW
    * - ``hclk`` tree and registers
-     - 0.79 mW
-     - 0.10 mW
-   * - Everything else (gated trees, logic, leakage)
-     - 0.72 mW
-     - 0.62 mW
-   * - Idle against load
-     - 11.77 / 76.90 mW (15.3%)
-     - 9.40 / 74.03 mW (12.7%)
+     - 102 and 1,060
+     - 0.87 mW
+     - 0.87 mW
+   * - Everything else (gated trees, leakage)
+     -
+     - 0.51 mW
+     - 0.51 mW
+   * - Total
+     -
+     - 13.94 mW (20.9%)
+     - 9.47 mW (14.2%)
 
-Every gate is closed in the idle window, so the gated trees and registers
-take almost nothing, and the free trees set the figure. A gate that
-synthesis infers for registers behind no gate of the RTL stands on the free
-tree and draws the tree out to it. In run 27, 272 such gates served the
-lanes' tile answers (192), the fetcher's request FIFO (56) and the pose
-unit's request origins (24). Each lane's answers have a gate of the RTL
-that opens with the answer, and the request FIFO's write side runs on the
-fetcher's gated clock. Synthesis also leaves a register ungated where the
-timing exceptions of a reset port reach its enable, which left the status
-words and most of the ``hclk`` registers on the free clocks. These groups
-have gates of their own (Top level, Top-level connections), which leave 67
-of the 1,060 ``hclk`` flip-flops on the free ``hclk``.
-
-The free ``core_clk`` tree is the largest part that the top controls.
-Its sinks are the 32 gates of the RTL and their copies, the 24 inferred
-gates of the request origins, the registers behind no gate and the lanes'
-clock pins. It is deep because the gates take their clock 300 to 510 ps
-after the pin, and the tree is padded so that every sink lands in the
-window: 84 of its 268 buffers in run 30 drive a single buffer. The
-registers still behind no gate are the crossings, the frame control, the
-caches' own ungated registers and the fetcher's copies of the lane reports,
-whose enables come from the lanes' pins too late for a gate.
-
-The fetcher's noc side has a gate of its own (``u_fetch.u_noc_gate``),
-which closes while no token is offered, no read request waits and no burst
-is outstanding. Its enable comes from a register, and only the enable, the
-ready flip-flops and the pointer synchronizers stay on the free
-``noc_clk``. The row fetcher's specification gives its rules (Row fetcher,
-Clock gates).
+Every gate of the RTL is closed in the idle window, so the gated trees and
+registers take almost nothing. The two large items are the free part of the
+``core_clk`` tree and the noc side of the fetcher, which runs at 1 GHz
+with no gate of its own. Neither the tree alone nor the RTL alone can reach
+the budget. The budget leaves the tree above the gates under 40% of what it
+takes now, which needs the gates to stand near the root and so enables that
+come straight from registers. The noc side therefore has a gate of its
+own (``u_fetch.u_noc_gate``), which closes while no token is offered, no
+read request waits and no burst is outstanding. Its enable comes from a
+register, and only the enable, the ready flip-flops and the pointer
+synchronizers stay on the free ``noc_clk``. The row fetcher's specification
+gives its rules (Row fetcher, Clock gates).
 
 Links at the top
 ~~~~~~~~~~~~~~~~
@@ -926,7 +908,9 @@ Links at the top
 No port of a link meets a pin of its lane. Each of the 17 outputs of a link
 (``txN_clk``, ``txN_data`` and ``txN_valid``) is driven by a buffer of the
 top, and each ``txN_afull`` input drives a BUFx2 (RVT) in front of the
-lane's pin. Every output buffer of one link is the same cell, so the
+lane's pin, the cell that the constraints take as every input's driver,
+since the flag is asynchronous and has 714 ps to reach the lane's
+synchronizer. Every output buffer of one link is the same cell, so the
 forwarded clock and its data pass equal cells. The buffers stand in the row
 of the link band right under their lane, each below its lane pin and in the
 pins' order, so that their wires are equal too. The flow places and fixes
@@ -994,6 +978,11 @@ the lanes' models:
      - +0.4
      - +11.2
      - +12.6
+   * - two BUFx3, RVT
+     - 778.3
+     - -2.9
+     - +5.0
+     - +18.2
    * - HB1xp67, RVT
      - 791.2
      - -9.8
@@ -1011,8 +1000,8 @@ The links are placed with the SLVT flavour. After routing, the flow gives
 each link the slowest flavour (SLVT, LVT or RVT) whose forwarded clock
 stays under 740 ps at SS in its own timing, 20 ps under the cap, and it
 swaps all 17 buffers of the link together, which their equal footprints
-allow without new wires. No single cell meets all three budgets on every
-layout: the shift-mode hold of the links whose lanes take their clock
-earliest needs about 20 ps at FF more than the lanes give, and a cell that
-adds this much at FF adds about 50 ps at SS and takes the link setup below
-zero.
+allow without new wires. In run 31 every link took RVT, and the shift-mode
+hold passed in sign-off by 1.1 ps (lane 4). The margin is thin. A cell that
+adds 10 ps more at FF adds about 25 ps at SS and takes the link setup
+below zero, so a tree that taps a lane earlier than run 31 did needs that
+lane's clock tap moved, not a slower link buffer.

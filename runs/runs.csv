@@ -91,3 +91,13 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 30b,meaford_lsr,final (routed and extracted),commit da9dc9e,141005,,56.4,-139.5,-15479.5,10.4,0,0,22.1,10.4,30_idle_power.rst
 30c,meaford_lsr,final (routed and extracted),commit da9dc9e with power recovery,140990,,56.4,-186.1,-15549.7,10.2,0,0,22.1,9.4,30_idle_power.rst
 33b,meaford_lsr,final (routed and extracted),commit 95dc99c,139151,,50.7,-0.7,-1.1,8.2,0,0,,,33_array_bands.rst
+34,meaford_lsr,synth,commit 67f941a,102606,,,,,,,,6.3,0.3,34_merged_signoff.rst
+34,meaford_lsr,place,commit 67f941a,126932,148949,54.3,-34.0,-757.2,,,,15.0,1.7,34_merged_signoff.rst
+34,meaford_lsr,cts,commit 67f941a,135894,149901,54.6,-17.1,-37.6,9.8,,,20.2,2.6,34_merged_signoff.rst
+34,meaford_lsr,final (routed and extracted),commit 67f941a,138289,150297,54.8,-0.0,-0.0,10.0,0,0,23.4,4.7,34_merged_signoff.rst
+31,meaford_lsr,place,commit 668f5a1,128848,,55.2,-11.7,-150.3,,,,15.5,3.7,31_link_buffers.rst
+31,meaford_lsr,cts,commit 668f5a1,137384,,55.5,-41.6,-180.1,10.0,,,17.4,3.6,31_link_buffers.rst
+31,meaford_lsr,final (routed and extracted),commit 668f5a1,143808,,55.8,-100.0,-26504.3,10.1,0,0,25.2,12.2,31_link_buffers.rst
+35,meaford_lsr,place,commit b06a293,127810,148953,54.3,-9.8,-71.5,,,,15.4,1.8,34_merged_signoff.rst
+35,meaford_lsr,cts,commit b06a293,136990,150022,54.7,-23.0,-129.0,9.4,,,19.1,2.6,34_merged_signoff.rst
+35,meaford_lsr,final (routed and extracted),commit b06a293,141236,150569,54.9,-61.9,-6713.8,10.1,0,0,22.0,9.0,34_merged_signoff.rst
