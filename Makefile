@@ -74,10 +74,12 @@ LANE_TIMING = $(foreach mode,func shift,$(foreach c,ss ff,$(LANE_DIR)/reports/6_
 FORCE:
 
 # Write the hashes of a stage's inputs, and touch the file only when they
-# change, so that a stage is redone for new content and never for new dates
+# change, so that a stage is redone for new content and never for new dates.
+# Paths are kept relative to the checkout, so that a build folder moved to
+# another checkout of the same commit is not redone.
 define stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@{ echo "$(2)"; sha256sum $(1) | sed 's| $(CURDIR)/| |'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.inputs=) changed"; fi
 endef
 
