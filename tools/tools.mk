@@ -8,3 +8,4 @@ SYNTH = gatesyn tools/synth.tcl
 PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 export FLOW_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
+export FLOW_ECO_HOOKS := tools/pnr_eco_hooks.tcl
