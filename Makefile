@@ -69,7 +69,7 @@ LANE_TIMING = $(foreach mode,func shift,$(foreach c,ss ff,$(LANE_DIR)/reports/6_
 
 .PHONY: FORCE equiv-judged synth floorplan place views lane-synth lane-floorplan lane-place \
   lane-cts lane-route lane-final lane-gds lane-views top-synth top-floorplan top-place \
-  top-cts top-route top-final top-gds check-floorplan check-slack \
+  top-cts top-route top-eco top-final top-gds check-floorplan check-slack \
   pictures counts ci-flow ci signoff-early check-routed signoff clean env
 FORCE:
 
@@ -113,6 +113,7 @@ top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -225,7 +226,13 @@ $(TOP_DIR)/5_route.inputs: $(TOP_DIR)/4_cts.odb FORCE
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.inputs
 	$(call layout,$(TOP),route,,FLOW_ROUTE_THREADS=$(ROUTE_THREADS))
 
-$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_route.odb FORCE
+# Timing ECO on the routed top, in rounds that are each routed again
+$(TOP_DIR)/5_eco.inputs: $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(LANE_VIEWS) $(call stage_flow,$(TOP),eco) $(FLOW_ECO_HOOKS),$(LAYOUT_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.inputs
+	$(call layout,$(TOP),eco,,FLOW_ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/5_eco.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(LANE_VIEWS) $(call stage_flow,$(TOP),finish),$(LAYOUT_SETTINGS))
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs
 	$(call layout,$(TOP),finish)
