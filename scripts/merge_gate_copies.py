@@ -2,13 +2,18 @@
 # Clock gate copy merge
 
 import argparse
+import functools
 import gzip
+import os
 import re
+import shlex
+import subprocess
 import sys
-from collections import defaultdict
+from collections import defaultdict, deque
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|//[^\n]*|/\*.*?\*/|\s+|.", re.S)
 COPY_NAME = re.compile(r"^(.*)_(\d+)$")
+CONE_MODULE = "enable_cone"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1"}
 
 
@@ -34,57 +39,87 @@ def written(name):
     return name if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name) else f"\\{name} "
 
 
-def truth_table(function, inputs):
-    """The function of a Liberty expression as a number, one bit for each row of its inputs."""
+@functools.lru_cache(maxsize=None)
+def parse_function(function):
+    """A Liberty expression as nested tuples of operators, pin names and constants."""
     tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'()*&+|^]", function)
 
-    def parse(index, values):
-        def primary(index):
-            word = tokens[index]
-            if word == "!":
-                value, index = primary(index + 1)
-                return 1 - value, index
-            if word == "(":
-                value, index = either(index + 1)
+    def primary(index):
+        word = tokens[index]
+        if word == "!":
+            value, index = primary(index + 1)
+            return ("not", value), index
+        if word == "(":
+            value, index = either(index + 1)
+            index += 1
+        elif word in ("0", "1"):
+            value, index = ("constant", int(word)), index + 1
+        else:
+            value, index = ("pin", word), index + 1
+        while index < len(tokens) and tokens[index] == "'":
+            value, index = ("not", value), index + 1
+        return value, index
+
+    def exclusive(index):
+        value, index = primary(index)
+        while index < len(tokens) and tokens[index] == "^":
+            other, index = primary(index + 1)
+            value = ("xor", value, other)
+        return value, index
+
+    def both(index):
+        value, index = exclusive(index)
+        while index < len(tokens) and tokens[index] not in ("+", "|", ")"):
+            if tokens[index] in ("*", "&"):
                 index += 1
-            elif word in ("0", "1"):
-                value, index = int(word), index + 1
-            else:
-                value, index = values[word], index + 1
-            while index < len(tokens) and tokens[index] == "'":
-                value, index = 1 - value, index + 1
-            return value, index
+            other, index = exclusive(index)
+            value = ("and", value, other)
+        return value, index
 
-        def exclusive(index):
-            value, index = primary(index)
-            while index < len(tokens) and tokens[index] == "^":
-                other, index = primary(index + 1)
-                value ^= other
-            return value, index
+    def either(index):
+        value, index = both(index)
+        while index < len(tokens) and tokens[index] in ("+", "|"):
+            other, index = both(index + 1)
+            value = ("or", value, other)
+        return value, index
 
-        def both(index):
-            value, index = exclusive(index)
-            while index < len(tokens) and tokens[index] not in ("+", "|", ")"):
-                if tokens[index] in ("*", "&"):
-                    index += 1
-                other, index = exclusive(index)
-                value &= other
-            return value, index
+    return either(0)[0]
 
-        def either(index):
-            value, index = both(index)
-            while index < len(tokens) and tokens[index] in ("+", "|"):
-                other, index = both(index + 1)
-                value |= other
-            return value, index
 
-        return either(index)[0]
+def evaluate(tree, values, mask):
+    """A parsed expression on bit vectors, one bit for each row of a table."""
+    kind = tree[0]
+    if kind == "pin":
+        return values[tree[1]]
+    if kind == "constant":
+        return mask if tree[1] else 0
+    if kind == "not":
+        return mask ^ evaluate(tree[1], values, mask)
+    first = evaluate(tree[1], values, mask)
+    second = evaluate(tree[2], values, mask)
+    if kind == "and":
+        return first & second
+    if kind == "or":
+        return first | second
+    return first ^ second
 
-    table = 0
-    for row in range(1 << len(inputs)):
-        values = {pin: (row >> bit) & 1 for bit, pin in enumerate(inputs)}
-        table |= parse(0, values) << row
-    return table
+
+def column(bit, count):
+    """The values of one input in every row of a table of count inputs, where row r holds bit of r."""
+    width = 1 << bit
+    vector = ((1 << width) - 1) << width
+    span = width * 2
+    while span < 1 << count:
+        vector |= vector << span
+        span *= 2
+    return vector
+
+
+def truth_table(function, inputs):
+    """The function of a Liberty expression as a number, one bit for each row of its inputs."""
+    mask = (1 << (1 << len(inputs))) - 1
+    values = {pin: column(bit, len(inputs)) for bit, pin in enumerate(inputs)}
+    return evaluate(parse_function(function), values, mask)
 
 
 class Library:
@@ -94,6 +129,7 @@ class Library:
         self.directions = defaultdict(dict)
         self.functions = defaultdict(dict)
         self.gates = {}
+        self.controls = defaultdict(set)
         self.sequential = set()
         for path in files:
             self.read(path)
@@ -136,6 +172,8 @@ class Library:
                     found = re.match(r"function\s*:\s*\"([^\"]*)\"", text)
                     if found:
                         self.functions[cell][pin] = found.group(1)
+                    if re.match(r"clock_gate_(enable|test)_pin\s*:\s*true", text):
+                        self.controls[cell].add(pin)
                 depth += text.count("{") - text.count("}")
                 if depth < 3:
                     pin = None
@@ -288,6 +326,178 @@ class Netlist:
                     found.add((name, pin, inverted))
         return found
 
+    def fanin(self, net):
+        """The gate that drives a net and its input nets, or None at a leaf of a cone."""
+        if net not in self.drivers:
+            return None
+        name, pin = self.drivers[net]
+        master = self.instances[name]["master"]
+        if master in self.library.sequential or master in self.library.gates or pin not in self.library.functions[master]:
+            return None
+        inputs = [way for way, kind in self.library.directions[master].items() if kind == "input"]
+        return name, pin, {way: self.net(name, way) for way in inputs}
+
+
+class Undecided(Exception):
+    pass
+
+
+class EnableProof:
+    """Proofs that two nets of a netlist compute the same function of the logic behind them."""
+
+    def __init__(self, netlist, gate_limit, leaf_limit, prover, seconds, libraries, folder):
+        self.netlist = netlist
+        self.gate_limit = gate_limit
+        self.leaf_limit = leaf_limit
+        self.prover = prover
+        self.seconds = seconds
+        self.libraries = libraries
+        self.folder = folder
+        self.count = 0
+        self.known = {}
+
+    def compare(self, first, second):
+        """'equal', 'different' or 'undecided', with the way it was found or the reason."""
+        if (first, second) not in self.known:
+            self.known[first, second] = self.decide(first, second)
+        return self.known[first, second]
+
+    def decide(self, first, second):
+        try:
+            shared = self.meeting(first, second)
+            cones = [self.cone(root, shared) for root in (first, second)]
+        except Undecided as reason:
+            return "undecided", str(reason)
+        leaves = sorted(cones[0][1] | cones[1][1], key=lambda net: [int(part) if part.isdigit() else part
+                                                                     for part in re.split(r"(\d+)", net)])
+        gates = len({name for cone, _ in cones for _, (name, _, _) in cone})
+        size = f"{len(leaves)} leaves, {gates} gates"
+        if len(leaves) <= self.leaf_limit:
+            return self.evaluate(first, second, cones, leaves, size)
+        if not self.prover:
+            return "undecided", (f"the cones have {len(leaves)} leaves, more than the {self.leaf_limit} "
+                                 "that are evaluated exhaustively, and no prover was given")
+        return self.prove((first, second), cones, leaves, size)
+
+    def meeting(self, first, second):
+        """The nets that both cones reach, walking back from both roots a level at a time."""
+        seen = (set(), set())
+        queues = (deque([first]), deque([second]))
+        gates = (set(), set())
+        while queues[0] or queues[1]:
+            for side, queue in enumerate(queues):
+                for _ in range(len(queue)):
+                    net = queue.popleft()
+                    if net in seen[side]:
+                        continue
+                    seen[side].add(net)
+                    if net in seen[1 - side]:
+                        continue
+                    driver = self.netlist.fanin(net)
+                    if driver is None:
+                        continue
+                    gates[side].add(driver[0])
+                    if len(gates[0]) + len(gates[1]) > self.gate_limit:
+                        raise Undecided(f"the cones hold more than the {self.gate_limit} gates that are traced")
+                    queue.extend(driver[2].values())
+        return seen[0] & seen[1]
+
+    def cone(self, root, stops):
+        """The gates from the leaves to a root in the order that they evaluate, and the leaves."""
+        order = []
+        leaves = set()
+        done = set()
+        active = set()
+        stack = [(root, None)]
+        while stack:
+            net, driver = stack.pop()
+            if driver is not None:
+                active.discard(net)
+                done.add(net)
+                order.append((net, driver))
+                continue
+            if net in done or net in leaves:
+                continue
+            if net in active:
+                raise Undecided(f"the cone of {root} holds a combinational loop through {net}")
+            driver = None if net in stops else self.netlist.fanin(net)
+            if driver is None:
+                leaves.add(net)
+                continue
+            active.add(net)
+            stack.append((net, driver))
+            stack.extend((way, None) for way in driver[2].values())
+        return order, leaves
+
+    def evaluate(self, first, second, cones, leaves, size):
+        """Both cones over every row of their leaves at once, one bit for each row."""
+        mask = (1 << (1 << len(leaves))) - 1
+        values = {leaf: column(bit, len(leaves)) for bit, leaf in enumerate(leaves)}
+        for order, _ in cones:
+            for net, (name, pin, inputs) in order:
+                master = self.netlist.instances[name]["master"]
+                function = parse_function(self.netlist.library.functions[master][pin])
+                values[net] = evaluate(function, {way: values[input] for way, input in inputs.items()}, mask)
+        difference = values[first] ^ values[second]
+        if not difference:
+            return "equal", f"in all {1 << len(leaves)} rows of their leaves ({size})"
+        row = (difference & -difference).bit_length() - 1
+        ones = [leaf for bit, leaf in enumerate(leaves) if (row >> bit) & 1]
+        rest = len(leaves) - len(ones)
+        if not ones:
+            return "different", f"where all {len(leaves)} leaves are 0 ({size})"
+        shown = ", ".join(f"{leaf}=1" for leaf in ones[:6]) + (f" and {len(ones) - 6} more at 1" if len(ones) > 6 else "")
+        if rest:
+            shown += " and the other leaf at 0" if rest == 1 else f" and the other {rest} leaves at 0"
+        return "different", f"where {shown} ({size})"
+
+    def prove(self, roots, cones, leaves, size):
+        """A proof by the equivalence checker of two netlists, one cone in each."""
+        self.count += 1
+        folder = os.path.join(self.folder, str(self.count))
+        os.makedirs(folder, exist_ok=True)
+        paths = []
+        for title, root, (order, _) in zip(("golden", "candidate"), roots, cones):
+            paths.append(os.path.join(folder, f"{title}.v"))
+            with open(paths[-1], "w") as handle:
+                handle.write(self.module(root, order, leaves))
+        command = self.prover + paths + [CONE_MODULE] + self.libraries
+        try:
+            with open(os.path.join(folder, "prover.log"), "w") as log:
+                status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                        timeout=self.seconds).returncode
+        except subprocess.TimeoutExpired:
+            return "undecided", f"the prover gave no answer within {self.seconds} s ({size}, in {folder})"
+        except OSError as error:
+            return "undecided", f"the prover could not run ({error})"
+        if status == 0:
+            return "equal", f"by the prover ({size}, in {folder})"
+        if status == 1:
+            return "different", f"by the prover ({size}, in {folder})"
+        return "undecided", f"the prover ended with exit {status} ({size}, in {folder})"
+
+    def module(self, root, order, leaves):
+        """A netlist of one cone whose inputs are the leaves of both cones and whose output is the root."""
+        names = {leaf: f"leaf_{index}" for index, leaf in enumerate(leaves)}
+        for index, (net, _) in enumerate(order):
+            names[net] = f"node_{index}"
+        lines = [f"// Enable cone of {root}", ""]
+        ports = [names[leaf] for leaf in leaves] + ["enable"]
+        lines.append(f"module {CONE_MODULE} ({', '.join(ports)});")
+        lines += [f"  input {names[leaf]}; // {leaf}" for leaf in leaves]
+        lines.append("  output enable;")
+        lines += [f"  wire node_{index}; // {net}" for index, (net, _) in enumerate(order)]
+        gates = defaultdict(dict)
+        for net, (name, pin, inputs) in order:
+            gates[name][pin] = names[net]
+            gates[name].update({way: names[input] for way, input in inputs.items()})
+        for index, (name, pins) in enumerate(gates.items()):
+            connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
+            lines.append(f"  {self.netlist.instances[name]['master']} gate_{index} ({connections});")
+        lines.append(f"  assign enable = {names[root]};")
+        lines.append("endmodule")
+        return "\n".join(lines) + "\n"
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -296,6 +506,12 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--synthesized", required=True, help="the netlist that synthesis wrote")
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--prover", default="",
+                        help="a command that takes two netlists, a top and libraries, and exits 0 when they are equal")
+    parser.add_argument("--prover-seconds", type=int, default=120)
+    parser.add_argument("--cone-gates", type=int, default=2000, help="gates of two enable cones that are traced at most")
+    parser.add_argument("--cone-leaves", type=int, default=20, help="leaves that are evaluated exhaustively at most")
+    parser.add_argument("--cone-dir", help="where the cones for the prover go, beside the output if not given")
     options = parser.parse_args()
 
     note(f"reading {len(options.lib)} libraries")
@@ -325,6 +541,10 @@ def main():
     # Check each copy against its original
     problems = []
     renames = {}
+    proved = 0
+    folder = options.cone_dir or os.path.join(os.path.dirname(os.path.abspath(options.output)), "cones")
+    proof = EnableProof(netlist, options.cone_gates, options.cone_leaves, shlex.split(options.prover),
+                        options.prover_seconds, options.lib, folder)
     for original, names in sorted(copies.items()):
         if original not in netlist.instances:
             problems.append(f"{original} has copies but is not in {options.netlist}")
@@ -347,9 +567,25 @@ def main():
             for pin in inputs:
                 theirs = netlist.source(netlist.net(original, pin))
                 ours = netlist.source(netlist.net(name, pin))
-                if ours != theirs:
-                    problems.append(f"{name} takes {pin} from other logic ({netlist.net(name, pin)}) "
-                                    f"than {original} ({netlist.net(original, pin)})")
+                if ours == theirs:
+                    continue
+                ours, theirs = netlist.net(name, pin), netlist.net(original, pin)
+                if pin not in library.controls[master]:
+                    problems.append(f"{name} takes {pin} from other logic ({ours}) than {original} ({theirs})")
+                    continue
+
+                # Prove a rebuilt enable equal to the original's
+                verdict, detail = proof.compare(theirs, ours)
+                if verdict == "equal":
+                    note(f"{name} takes {pin} from other logic ({ours}) than {original} ({theirs}), "
+                         f"proved equal {detail}")
+                    proved += 1
+                elif verdict == "different":
+                    problems.append(f"{name} takes {pin} from logic ({ours}) that differs from that of {original} "
+                                    f"({theirs}) {detail}")
+                else:
+                    problems.append(f"{name} takes {pin} from other logic ({ours}) than {original} ({theirs}), "
+                                    f"not proved equal because {detail}")
             net = netlist.net(name, output)
             sinks = netlist.sinks(net)
             stray = sorted(sinks - wanted)
@@ -367,7 +603,8 @@ def main():
     if problems:
         fail(f"{len(problems)} faults in the copies, nothing written")
     if count:
-        note("every copy matches its original in cell kind, inputs and loads")
+        note("every copy matches its original in cell kind, inputs and loads"
+             + (f", and {proved} rebuilt {'input is' if proved == 1 else 'inputs are'} proved equal" if proved else ""))
 
     # Drop the copies and hand their loads to the originals
     edits = []
