@@ -12,6 +12,10 @@ EQUIV_PAIRED_BUDGET ?= 120
 EQUIV_THREADS ?= $(THREADS)
 EQUIV_LIBS = $(FLOW_LIBS_SS) $(BANK_LIB)
 
+# Prover of rebuilt clock gate enables whose cones have too many leaves for
+# the merge to evaluate them exhaustively
+EQUIV_CONE_PROVER := sh tools/equiv/prove_cones.sh
+
 # Sources, clocks and black boxes by level
 EQUIV_RTL_$(LANE) = $(RTL_LANE)
 EQUIV_RTL_$(TOP) = $(RTL_TOP)
@@ -105,8 +109,10 @@ endef
 # Prove a netlist of the flow in three steps: the synthesized netlist against
 # the RTL, the netlist with its clock gate copies merged back against the
 # synthesized one, and the netlist against the merged one, where the copies
-# are the only difference. The merge checks every copy first. The steps
-# share the budget.
+# are the only difference. The merge checks every copy first, and proves an
+# enable that the repair rebuilt from other gates equal to the original's,
+# with eqcheck on the two cones where they are too wide to evaluate. The
+# steps share the budget.
 # $(call equiv_chain,NETLIST,FOLDER)
 define equiv_chain
 if [ "$$(realpath $(1))" = "$$(realpath $(EQUIV_SYNTH))" ]; then \
@@ -115,11 +121,12 @@ fi; \
 name="equiv $(LEVEL) $(basename $(notdir $(1)))"; \
 [ -f $(1) ] || { echo "$$name: FAILED, missing $(1)"; exit 1; }; \
 start=$$(date +%s); \
-mkdir -p $(2) && rm -f $(2)/netlist.v $(2)/merged.v; \
+mkdir -p $(2) && rm -rf $(2)/netlist.v $(2)/merged.v $(2)/cones; \
 echo "$$name: checking the clock gate copies and merging them back into $(2)/merged.v"; \
 $(equiv_strip) $(addprefix --port ,$(EQUIV_SCAN_PORTS)) $(1) $(2)/netlist.v | sed "s/^/  /"; \
 python3 scripts/merge_gate_copies.py --top $(LEVEL) --synthesized $(EQUIV_SYNTH) \
-  $(addprefix --lib ,$(EQUIV_LIBS)) $(2)/netlist.v $(2)/merged.v | sed "s/^/  /" \
+  $(addprefix --lib ,$(EQUIV_LIBS)) --prover "$(EQUIV_CONE_PROVER)" --cone-dir $(2)/cones \
+  $(2)/netlist.v $(2)/merged.v | sed "s/^/  /" \
   || { echo "$$name: FAILED, the clock gate copies could not be merged"; exit 1; }; \
 echo "$$name: step 1 of 3, $(EQUIV_SYNTH) against the RTL"; \
 ( $(call equiv_run,$(EQUIV_SYNTH),$(2)/rtl,$$(( $(EQUIV_BUDGET) - 2 * $(EQUIV_PAIRED_BUDGET) ))) ) \
