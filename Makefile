@@ -22,6 +22,7 @@ TOP_DIR := $(BUILD)/$(TOP)
 include tools/tools.mk
 include tools/equiv.mk
 include tests/unit.mk
+include tests/gate_copies/gate_copies.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/signoff.mk
