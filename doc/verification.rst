@@ -712,7 +712,9 @@ unless every copy meets three rules:
   strength is allowed, since the repair resizes gates.
 * Each of its inputs comes from the same logic as the original's, seen
   through buffers, inverters and gates that the repair copied, to a depth of
-  six gates.
+  six gates. An enable or test input that the repair rebuilt from other
+  gates must instead be proved equal to the original's, as described below.
+  The clock input has no such exception.
 * Every pin that it reaches through the clock tree was a load of the
   original in the synthesized netlist. The original and its copies together
   must reach all of those loads.
@@ -720,6 +722,61 @@ unless every copy meets three rules:
 The script is not trusted, because step 3 proves the merge. It was seen to
 fail on three broken copies of the final top, and step 3 alone also ended
 undecided on the first and third.
+
+The routed repair can rebuild a copy's enable from other gates that
+compute the same function. In run 35 it drove two copies of
+``u_cache0.g_lane_gate[0].u_gate.u_icg`` from an AND2 and an inverter, where
+the original has a NAND2 of the same two nets. The merge then traces both
+cones back to their leaves, which are register outputs, ports, macro pins
+and the nets that both cones reach. It evaluates the two cones in every row
+of their leaves when there are at most 20. Wider cones are written as two
+small netlists in ``cones/`` of the check's folder and proved by the
+equivalence checker, one thread for at most 60 s. A copy is refused when
+the functions differ (the message gives a row of leaf values where they
+do), when the two cones hold more than 2,000 gates, when a cone contains a
+loop, or when the prover gives no proof.
+
+``make gate-copies-check`` runs the merge on the small netlists in
+``tests/cases/gate_copies``, where two gates, one with 2 and one with 24
+leaves, each get one copy. It takes about 5 s, and each case must end as
+the table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+   * - enable through a buffer
+     - merged
+   * - enable rebuilt as an OR2 and an inverter for the NOR2
+     - merged, proved in all 4 rows
+   * - 24-input parity rebuilt from XNOR2 pairs and a chain
+     - merged by the prover, and in all 16,777,216 rows with a leaf limit
+       of 24
+   * - enable rebuilt as an AND2 and an inverter (an OR of the registers)
+     - refused, differs where ``a_n`` is 1 and ``b_n`` is 0
+   * - clock through an AND2 of the clock with itself
+     - refused, the clock comes from other logic
+   * - parity rebuilt without ``wide[23]``
+     - refused by the prover, and where ``wide[22]`` alone is 1 with a leaf
+       limit of 24
+   * - 24-input parity with no prover
+     - refused, too many leaves
+   * - 24-input parity with a limit of 30 gates
+     - refused, too many gates
+   * - 24-input parity with a prover that is missing or ends with exit 2
+     - refused
+
+``make gate-copies-netlist`` rebuilds the enable of
+``u_fetch.u_gate.u_icg_3`` in a copy of the final top, once as an AND3 and
+an inverter in place of the NAND3 that drives it (the same function) and
+once as an OR3 and an inverter (another function), and proves both. The
+first must pass and the second must fail. On run 35's final netlist, with 4
+threads, the first was proved in 73 s, the rebuilt enable in all 8 rows of
+its 3 leaves. The second was refused by the merge after 21 s, where
+``_091374_`` alone is 1. In a trial with a merge that accepted that enable,
+step 3 ended undecided (exit 2) after 78 s and named the rebuilt OR3 among
+its suspects.
 
 The figures below come from the build of commit caf1308, with the budget
 that CI gives each level (1,200 s) and 6 threads. The times are whole
@@ -752,6 +809,12 @@ that CI gives each level (1,200 s) and 6 threads. The times are whole
    * - ``meaford_lsr`` final, one clock pin moved to another gate's copy
      - refused by the merge
      - 20 s
+
+On run 35's final top, with 4 threads, the merge proves the two rebuilt
+enables of ``u_cache0.g_lane_gate[0]`` in all 4 rows of their 2 leaves, and
+the whole proof passes in 57 s (the merge 22 s, steps 1 to 3 in 25 s, 3 s
+and 3 s). Before the rebuilt enables were proved, the merge refused this
+netlist after 21 s.
 
 ``make equiv-fault`` makes one AND gate of a copy of the netlist an OR and
 passes only when the check finds the copy not equivalent. It passes at both
