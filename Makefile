@@ -22,6 +22,7 @@ TOP_DIR := $(BUILD)/$(TOP)
 include tools/tools.mk
 include tools/equiv.mk
 include tests/unit.mk
+include tests/gate_copies/gate_copies.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/signoff.mk
@@ -319,6 +320,7 @@ ci:
 	step "unit benches" $(MAKE) --no-print-directory unit; \
 	step "four-state reset check" $(MAKE) --no-print-directory xcheck; \
 	step "texel latency check" $(MAKE) --no-print-directory latency-check; \
+	step "clock gate copy merge check" $(MAKE) --no-print-directory gate-copies-check; \
 	step "flow through detailed routing" $(MAKE) --no-print-directory ci-flow; \
 	step "SLVT share of the synthesized levels" $(MAKE) --no-print-directory slvt-check SLVT_STAGE=1_synth; \
 	if [ -f $(TOP_DIR)/3_place.odb ]; then \
