@@ -12,7 +12,7 @@ proc hook_top_eco_settings {} {
 # miss. The route stage's own rounds stop once a round gains under 0.2% of
 # the period, and left run 35 at -61.9 ps at SS.
 proc hook_top_eco_repair {} {
-  repair_routed_timing -rounds 8 -all_gains -hold_margin $::hold_margin -hold_args {-allow_setup_violations} \
+  repair_routed_timing -rounds 6 -all_gains -hold_margin $::hold_margin -hold_args {-allow_setup_violations} \
     -extract_args [list -ext_model_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules -allow_connection_faults]
   detailed_route -check_only -output_drc $::reports/5_eco.drc.rpt
 }
