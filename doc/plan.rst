@@ -1005,3 +1005,22 @@ hold passed in sign-off by 1.1 ps (lane 4). The margin is thin. A cell that
 adds 10 ps more at FF adds about 25 ps at SS and takes the link setup
 below zero, so a tree that taps a lane earlier than run 31 did needs that
 lane's clock tap moved, not a slower link buffer.
+
+On run 35's layout the data and valid ports missed that hold by up to
+27.4 ps in the flow's timing (lane 2, tapped at 301 ps against 355 ps for
+the latest lane), and the forwarded clock ports, which are plain outputs in
+shift, missed too. Pad buffers were tried in the timing ECO and taken out
+again (run 36): on a data port they break the link setup, and on a whole
+link they take the forwarded clock over its ceiling first. The open item
+is the lane taps' place in the tree.
+
+Timing ECO
+~~~~~~~~~~
+
+After detailed routing the top goes through a timing ECO of its own
+(``5_eco``). It extracts the routed layout at SS and FF and repairs setup
+and hold in up to six rounds, each routed and extracted again, and keeps a
+round for any gain. The route stage's own rounds end once a round gains
+under 0.2% of the period. The port buffers, the link buffers and the clock
+tree stay as they are. On run 35's layout the stage took setup at SS from
+-61.9 to -36.3 ps (run 36).

@@ -101,3 +101,5 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 35,meaford_lsr,place,commit b06a293,127810,148953,54.3,-9.8,-71.5,,,,15.4,1.8,34_merged_signoff.rst
 35,meaford_lsr,cts,commit b06a293,136990,150022,54.7,-23.0,-129.0,9.4,,,19.1,2.6,34_merged_signoff.rst
 35,meaford_lsr,final (routed and extracted),commit b06a293,141236,150569,54.9,-61.9,-6713.8,10.1,0,0,22.0,9.0,34_merged_signoff.rst
+36,meaford_lsr,eco (routed and extracted),commit ab34675,141236,150569,54.9,-36.3,-4866.1,10.0,0,0,22.0,2.0,36_top_eco.rst
+36,meaford_lsr,final (routed and extracted),commit ab34675,141236,150569,54.9,-36.3,-4866.1,10.0,0,0,22.0,0.3,36_top_eco.rst
