@@ -237,10 +237,13 @@ that lane's ``tile_rsp_valid``. ``ctl_lane_x0`` is the constant
 outputs go to the units without a register in the top. Lanes 0 to 3 use
 ``u_cache0`` and lanes 4 to 7 use ``u_cache1``.
 
-Three groups of core_clk registers load rarely and have a reset, which
-keeps synthesis from gating them, so each has an ``lsr_clock_gate`` of its
-own. The gate is open while the group loads and while the core reset is
-asserted.
+The groups of registers below load rarely, and synthesis leaves them
+ungated, because they have a reset or because the timing exceptions of a
+reset port reach their enable. Each group therefore has an
+``lsr_clock_gate`` of its own. The gate is open while the group loads and,
+for a group with a reset, while that reset is asserted. The first three are
+on core_clk and the last four on hclk, where nearly every register would
+otherwise take the free tree's clock in every cycle of idle.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +260,18 @@ asserted.
    * - ``u_pose.u_receive.u_gate``
      - the core's pose sample
      - the take of a sample
+   * - ``u_regs.u_file.u_write_gate``
+     - the shadow and held sets in hclk
+     - a register write
+   * - ``u_regs.u_status_hclk.u_gate``
+     - the status copy in hclk
+     - the take of a status transfer
+   * - ``u_pose.u_capture.u_sample_gate``
+     - the newest pose sample in hclk
+     - ``pose_valid``
+   * - ``u_pose.u_capture.u_xfer_gate``
+     - the sample sent to core_clk
+     - the start of a sample transfer
 
 The RTL connects only the lane chains that need no top flip-flop, and ties
 ``scan_out`` to 0. The scan flow stitches the top's own flip-flops and the

@@ -35,11 +35,29 @@ module pose_capture (
     assign busy = xfer_req ^ ack_sync;
     assign start = newest_full & ~busy & cross_rst_n;
 
+    // Gate the sample registers between samples and transfers
+    // Synthesis leaves an enable ungated where the timing exceptions of the
+    // reset ports reach it, so each register has a gate of its own.
+    wire sample_clk;
+    wire xfer_clk;
+
+    lsr_clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (pose_valid & hclk_rst_hclk_n),
+        .test_enable (1'b0),
+        .gclk        (sample_clk)
+    );
+
+    lsr_clock_gate u_xfer_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (1'b0),
+        .gclk        (xfer_clk)
+    );
+
     // Keep newest sample
-    always @(posedge clk) begin
-        if (pose_valid & hclk_rst_hclk_n) begin
-            newest <= pose_data;
-        end
+    always @(posedge sample_clk) begin
+        newest <= pose_data;
     end
 
     always @(posedge clk) begin
@@ -66,10 +84,8 @@ module pose_capture (
     end
 
     // Start transfer
-    always @(posedge clk) begin
-        if (start) begin
-            xfer_data <= newest;
-        end
+    always @(posedge xfer_clk) begin
+        xfer_data <= newest;
     end
 
     always @(posedge clk) begin

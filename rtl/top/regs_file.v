@@ -150,8 +150,21 @@ module regs_file #(
         end
     end
 
+    // Gate the shadow and held sets between writes
+    // Synthesis gates no register whose reset comes ahead of its load, so
+    // the two sets, which change only on a write, have a gate of their own.
+    // A commit is a CTRL write, so it opens the gate too.
+    wire write_clk;
+
+    lsr_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_en | ~hclk_rst_hclk_n),
+        .test_enable (1'b0),
+        .gclk        (write_clk)
+    );
+
     // Update shadow registers
-    always @(posedge clk) begin
+    always @(posedge write_clk) begin
         if (!hclk_rst_hclk_n) begin
             src_width <= 12'd0;
             src_height <= 12'd0;
@@ -182,7 +195,7 @@ module regs_file #(
     end
 
     // Copy shadow set on commit
-    always @(posedge clk) begin
+    always @(posedge write_clk) begin
         if (!hclk_rst_hclk_n) begin
             hold_src_width <= 12'd0;
             hold_src_height <= 12'd0;

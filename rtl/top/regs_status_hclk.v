@@ -48,8 +48,19 @@ module regs_status_hclk (
         end
     end
 
+    // Gate the status copy between takes
+    // Synthesis gates no register whose reset comes ahead of its load.
+    wire copy_clk;
+
+    lsr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take | ~cross_rst_n),
+        .test_enable (1'b0),
+        .gclk        (copy_clk)
+    );
+
     // Copy status
-    always @(posedge clk) begin
+    always @(posedge copy_clk) begin
         if (!cross_rst_n) begin
             status_busy <= 144'd0;
             status_repeats <= 32'd0;
