@@ -71,7 +71,7 @@ LANE_TIMING = $(foreach mode,func shift,$(foreach c,ss ff,$(LANE_DIR)/reports/6_
 .PHONY: FORCE equiv-judged synth floorplan place views lane-synth lane-floorplan lane-place \
   lane-cts lane-route lane-final lane-gds lane-views top-synth top-floorplan top-place \
   top-cts top-route top-eco top-final top-gds check-floorplan check-slack \
-  pictures counts ci-flow ci signoff-early check-routed signoff clean env
+  pictures pictures-final counts ci-flow ci signoff-early check-routed signoff clean env
 FORCE:
 
 # Write the hashes of a stage's inputs, and touch the file only when they
@@ -298,6 +298,15 @@ $(PICTURES)/%_placed.png: $(BUILD)/%/3_place.odb
 	  PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	@echo "picture $*: $@"
+
+# Pictures of the final GDS of each level, its routing layers M2 to M9
+pictures-final: $(PICTURES)/$(LANE)_final.png $(PICTURES)/$(TOP)_final.png
+$(PICTURES)/%_final.png: $(BUILD)/%/6_final.gds scripts/picture_gds.py
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/picture_gds.py -rd gds=$< -rd width=1600 \
+	  -rd png=$(abspath $@) > $(BUILD)/$*/logs/picture_final.log 2>&1 \
+	  || { tail -5 $(BUILD)/$*/logs/picture_final.log; exit 1; }
+	@grep '^picture:' $(BUILD)/$*/logs/picture_final.log
 
 # Continuous integration: the benches, coverage, mutants and checks of every
 # level, the flow at full size through detailed routing and extraction, the
