@@ -902,6 +902,17 @@ register, and only the enable, the ready flip-flops and the pointer
 synchronizers stay on the free ``noc_clk``. The row fetcher's specification
 gives its rules (Row fetcher, Clock gates).
 
+On run 36's layout the check still read 15.5% (11.69 of 75.31 mW). The
+register unit (``u_regs``) took 0.85 mW of the idle window, and its
+``hclk`` registers had no gate, so the free ``hclk`` tree clocked them in
+every cycle. The four ``hclk`` gates that
+the specification of the pose unit, registers and frame control lists
+(Top-level connections) stop the shadow and held sets, the status copy and
+the pose sample between their loads. On run 38's layout the check reads
+14.6% (10.92 of 75.00 mW at TT), with ``u_regs`` at 0.49 mW and
+``u_pose`` at 0.08 mW. The tile answers of the lanes stay on the free tree
+(run 30).
+
 Links at the top
 ~~~~~~~~~~~~~~~~
 

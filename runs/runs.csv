@@ -103,3 +103,9 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 35,meaford_lsr,final (routed and extracted),commit b06a293,141236,150569,54.9,-61.9,-6713.8,10.1,0,0,22.0,9.0,34_merged_signoff.rst
 36,meaford_lsr,eco (routed and extracted),commit ab34675,141236,150569,54.9,-36.3,-4866.1,10.0,0,0,22.0,2.0,36_top_eco.rst
 36,meaford_lsr,final (routed and extracted),commit ab34675,141236,150569,54.9,-36.3,-4866.1,10.0,0,0,22.0,0.3,36_top_eco.rst
+38,meaford_lsr,synth,commit 27c8ccc,101948,,,,,,,,5.7,0.3,38_hclk_gates.rst
+38,meaford_lsr,place,commit 27c8ccc,127631,148990,54.3,0.0,0.0,,,,18.5,2.5,38_hclk_gates.rst
+38,meaford_lsr,cts,commit 27c8ccc,138442,150226,54.8,-60.5,-421.6,10.0,,,19.3,1.9,38_hclk_gates.rst
+38,meaford_lsr,route (routed and extracted),commit 27c8ccc,140661,150550,54.9,-93.7,-4806.2,10.2,0,0,23.6,8.4,38_hclk_gates.rst
+38,meaford_lsr,eco (routed and extracted),commit 27c8ccc,141024,150607,54.9,-20.1,-120.6,10.0,0,0,23.7,4.0,38_hclk_gates.rst
+38,meaford_lsr,final (routed and extracted),commit 27c8ccc,141024,150607,54.9,-20.1,-120.6,10.0,0,0,23.7,0.6,38_hclk_gates.rst
