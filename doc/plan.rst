@@ -1023,7 +1023,9 @@ the latest lane), and the forwarded clock ports, which are plain outputs in
 shift, missed too. Pad buffers were tried in the timing ECO and taken out
 again (run 36): on a data port they break the link setup, and on a whole
 link they take the forwarded clock over its ceiling first. The open item
-is the lane taps' place in the tree.
+is the lane taps' place in the tree. On run 38's layout, with lane pins
+tapped at 288.7 to 325.1 ps, the sign-off command reads that hold at
++4.0 ps (``tx4_data``), so it passes there without pads.
 
 Timing ECO
 ~~~~~~~~~~
@@ -1034,4 +1036,6 @@ and hold in up to six rounds, each routed and extracted again, and keeps a
 round for any gain. The route stage's own rounds end once a round gains
 under 0.2% of the period. The port buffers, the link buffers and the clock
 tree stay as they are. On run 35's layout the stage took setup at SS from
--61.9 to -36.3 ps (run 36).
+-61.9 to -36.3 ps (run 36). On run 38's layout it took setup from -93.7 to -20.1 ps,
+and a second pass of the stage on its own output reached -11.0 ps, which
+a third did not improve (run 38).
