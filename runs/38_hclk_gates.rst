@@ -178,11 +178,12 @@ second checkout (see above), where the lock had nothing to compare.
      - 22, 19, 3 and 22 items; the clock audit of each mode took most of
        the time, slower than run 37's 2 h 33 min beside the other groups
    * - drc
-     - not finished
-     -
-     - a first try on 3 jobs had done 122 of 563 windows after 77 minutes
-       and was stopped; a second on 10 jobs was running when this record
-       was written
+     - pass
+     - 57 min
+     - 3 of 3 items on 563 of the die's 2,813 windows, on 10 jobs; 467,683
+       markers lie in 17 rules that stock blocks break too and are not
+       judged. A first try on 3 jobs had done 122 windows after 77 minutes
+       and was stopped for the second
    * - lvs
      - pass
      - 19 min
