@@ -1032,10 +1032,30 @@ Timing ECO
 
 After detailed routing the top goes through a timing ECO of its own
 (``5_eco``). It extracts the routed layout at SS and FF and repairs setup
-and hold in up to six rounds, each routed and extracted again, and keeps a
-round for any gain. The route stage's own rounds end once a round gains
-under 0.2% of the period. The port buffers, the link buffers and the clock
-tree stay as they are. On run 35's layout the stage took setup at SS from
--61.9 to -36.3 ps (run 36). On run 38's layout it took setup from -93.7 to -20.1 ps,
-and a second pass of the stage on its own output reached -11.0 ps, which
-a third did not improve (run 38).
+and hold in two passes of up to six rounds each, every round routed and
+extracted again and kept for any gain. The route stage's own rounds end
+once a round gains under 0.2% of the period, and a pass's rounds end on
+too little gain as well, before the late nets that it rerouted are timed
+again; the second pass starts from those. The port buffers, the link
+buffers and the clock tree stay as they are through the repairs.
+
+Then comes a step of useful skew at clock gates. The tree reaches a gate
+with a large subtree long before its registers: on run 38's layout the
+fetcher's gate took its clock at 337 ps and its registers at 578 to 640
+ps, so its enable, which comes from registers late in the tree, had about
+400 ps where a register has a period. For each gate whose enable misses
+setup, or which clocks a register that misses setup right behind it, the
+step puts one delay buffer before the gate's clock pin, places, routes and
+extracts it, and keeps it only if setup gets better and hold stays met.
+The gate's registers then launch later too, and the trial's timing judges
+that. A last pass of repair brings hold back to its margin. The subtree
+comes later by the buffer's delay and stays within the tree's latest sinks
+(670.3 ps), so the clock check's figures do not move.
+
+On run 35's layout the single-pass stage took setup at SS from -61.9 to
+-36.3 ps (run 36), and on run 38's from -93.7 to -20.1 ps. On the same
+routed layout, the two passes reach -10.7 ps, the gate step -0.6 ps with
+two gates delayed (the fetcher's gate and the register gate of one return
+unit's held registers, hold down to +0.7 ps), and the last pass 0.0 ps
+with hold at +10.1 ps (run 39). A third pass without the gate step gained
+nothing, nor did more rounds in the first pass (runs 38 and 39).

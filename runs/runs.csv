@@ -109,3 +109,5 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 38,meaford_lsr,route (routed and extracted),commit 27c8ccc,140661,150550,54.9,-93.7,-4806.2,10.2,0,0,23.6,8.4,38_hclk_gates.rst
 38,meaford_lsr,eco (routed and extracted),commit 27c8ccc,141024,150607,54.9,-20.1,-120.6,10.0,0,0,23.7,4.0,38_hclk_gates.rst
 38,meaford_lsr,final (routed and extracted),commit 27c8ccc,141024,150607,54.9,-20.1,-120.6,10.0,0,0,23.7,0.6,38_hclk_gates.rst
+39,meaford_lsr,eco (routed and extracted),commit 27c8ccc,141069,150612,54.9,0.0,0.0,10.1,0,0,23.8,4.1,39_gate_skew.rst
+39,meaford_lsr,final (routed and extracted),commit 27c8ccc,141069,150612,54.9,0.0,0.0,10.1,0,0,23.8,0.4,39_gate_skew.rst

@@ -1,0 +1,148 @@
+Run 39: two ECO passes and useful skew at clock gates
+====================================================
+
+Run 38 left the top at -20.1 ps after its timing ECO and -14.0 ps in
+sign-off, led by the fetcher's clock gate enable. This run changes only the
+ECO stage (commits ``086572d`` and ``616eff6``): two passes of routed
+repair, a step that delays the clock of a gate whose enable or whose
+register misses setup, and a last pass of repair. The RTL, the
+constraints and every stage before the ECO are run 38's, so the lane, its
+views and its GDS are those of run 38 (GDS md5 ``b704f31d``), and the top
+is rebuilt from run 38's routed database. Figures at SS unless noted.
+
+Trials on copies of run 38's build
+----------------------------------
+
+Each trial ran the ECO stage, or a script of the same steps, on a copy of
+the build folder, 6 threads and 8 for detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setup after the ECO
+     - Kept
+   * - Run 38's stage, one pass of up to six rounds
+     - -20.1 ps, TNS -120.6 ps
+     - 
+   * - One pass with the repair's extra rounds for closing misses
+     - -20.1 ps, the same layout
+     - no
+   * - Two passes in one stage
+     - -10.7 ps, TNS -21.5 ps, hold +10.1 ps
+     - yes
+   * - The layout tool's own useful skew on the routed tree (30 ps, skew
+       bound 100 ps) before one pass
+     - -98.3 ps after the tree repair, -20.7 ps after the pass, the top's
+       registers up to 700.9 ps
+     - no
+   * - A strong buffer before the fetcher's gate enable, midway or three
+       quarters along its wire, after two passes
+     - -19.6 to -27.2 ps
+     - no
+   * - The fastest flavour of the same cell for the registers that start
+       or end a failing path, after two passes
+     - -10.7 ps, TNS from -21.7 to -16.3 ps
+     - no
+   * - One delay buffer before the clock pin of each gate on a failing
+       path, kept where setup gains and hold stays met, then one pass
+     - 0.0 ps, hold +10.1 ps
+     - yes
+
+The fetcher's gate (``u_fetch.u_gate.u_icg``) took its clock at 336.8 ps
+on run 38's layout and its 597 sinks at 577.9 to 640.2 ps. Its enable
+comes from ``u_fetch.u_table.s1_valid``, behind a copy of the same gate
+at 609.4 ps, over ten cells and a last net of 27 fF to the gate, whose setup time
+at that edge's 67.6 ps slew is 42.6 ps. A buffer on that wire made it
+worse in every place tried. A delay before the gate's clock pin moves the
+gate's whole subtree later by the buffer's delay, which the enable gains
+and the paths launched from the subtree lose; hold into the subtree fell
+to +0.7 ps, and the last repair pass brings it back to its margin.
+
+Flow
+----
+
+Commit ``616eff6``'s flow on run 38's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 38
+     - Run 39
+   * - Routed and extracted (same database)
+     - -93.7 ps, TNS -4.81 ns
+     - -93.7 ps, TNS -4.81 ns
+   * - After the repair passes
+     - -20.1 ps (one pass)
+     - -10.7 ps, TNS -21.5 ps (two passes)
+   * - Gate step
+     - 
+     - ``u_fetch.u_gate.u_icg``: -10.7 to -9.8 ps, hold +10.1 to +0.7 ps;
+       ``clockgate$_484`` (``u_cache0.g_return[1]``'s held registers):
+       -9.8 to -0.6 ps; both kept
+   * - After the last pass
+     - 
+     - 0.0 ps, TNS 0.0, hold +10.1 ps
+   * - Final, SS
+     - -20.1 ps, hold +10.9 ps
+     - +0.3 ps worst, hold +10.9 ps
+   * - Final, FF
+     - setup +25.8 ps, hold +10.0 ps
+     - setup +25.8 ps, hold +10.1 ps
+   * - Final cells, SLVT share of the top
+     - 141,024, 23.7%
+     - 141,069, 23.8%
+   * - core_clk sinks after the ECO
+     - 572.3 to 670.3 ps
+     - 572.3 to 670.3 ps
+   * - Overflow, router DRC, antenna
+     - 0, 0, 0
+     - 0, 0, 0
+
+The ECO stage took 246 s. The final top is proved equal to its RTL in 72
+s (``make equiv-judged LEVEL=meaford_lsr``), the lane in 20 s, and
+``make check-routed`` passes both levels with no pending row.
+
+Project's own checks
+--------------------
+
+``make own-checks``, ``make slvt-check`` and ``make latency-check`` on
+run 39's build, one session a corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - link
+     - pass
+     - every link within 714 +- 70 ps, worst -17.8 ps at SS and -9.6 ps at
+       FF at the top's pins; the lane alone +17.3 ps and -8.0 ps
+   * - clocks
+     - fail
+     - top insertion 670.3 ps against 650; skew 98.0 ps within the top
+       (82.3 at FF) and 131.5 ps across levels (121.9 at FF); the lanes
+       pass (37.8 ps of skew); forwarded clocks 698.1 to 738.9 ps at SS
+   * - flat timing
+     - fail
+     - setup -7.9 ps at SS (10 endpoints, TNS -47.0 ps), every one on a
+       path out of lane 5 or 7, a texel request register into a cache's
+       lane side (``u_cache1.g_lane[1]`` and ``[3]``); hold at FF -21.4 ps
+       on ``scan_in[13]`` into a scan input of ``u_fetch.u_table``, as in
+       run 38; hold at SS and setup at FF pass
+   * - power
+     - pass
+     - idle 10.920 mW against 75.010 mW of load at TT, 14.6% against 15%
+   * - SLVT share
+     - pass
+     - 15.6% of the whole design's cells (top 23.8%, lane 9.7%)
+   * - texel latency
+     - pass
+     - 1,640 quads within 8 cycles
+
+The flat setup misses lie on paths that the sign-off view of the top
+reads through the lanes' timing models, which carry a depth derate of
+1.6% where flat timing puts 5% on every cell (Meaford-LSR timing
+constraints, Clocks).
