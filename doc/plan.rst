@@ -910,7 +910,7 @@ the specification of the pose unit, registers and frame control lists
 (Top-level connections) stop the shadow and held sets, the status copy and
 the pose sample between their loads. On run 38's layout the check reads
 14.6% (10.92 of 75.00 mW at TT), with ``u_regs`` at 0.49 mW and
-``u_pose`` at 0.08 mW. The tile answers of the lanes stay on the free tree
+``u_pose`` at 0.08 mW, and on run 39's 14.6% again (10.92 of 75.01 mW). The tile answers of the lanes stay on the free tree
 (run 30).
 
 Links at the top
@@ -1025,7 +1025,8 @@ again (run 36): on a data port they break the link setup, and on a whole
 link they take the forwarded clock over its ceiling first. The open item
 is the lane taps' place in the tree. On run 38's layout, with lane pins
 tapped at 288.7 to 325.1 ps, the sign-off command reads that hold at
-+4.0 ps (``tx4_data``), so it passes there without pads.
++4.0 ps (``tx4_data``), and on run 39's, with the same taps, at +3.7 ps,
+so it passes there without pads.
 
 Timing ECO
 ~~~~~~~~~~

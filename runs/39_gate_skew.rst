@@ -48,6 +48,10 @@ the build folder, 6 threads and 8 for detailed routing.
        path, kept where setup gains and hold stays met, then one pass
      - 0.0 ps, hold +10.1 ps
      - yes
+   * - As kept, with the last pass aiming at 8 ps of setup margin (tried
+       after sign-off had read the kept layout at -5.8 ps)
+     - +2.4 ps at worst, 141,080 cells
+     - no
 
 The fetcher's gate (``u_fetch.u_gate.u_icg``) took its clock at 336.8 ps
 on run 38's layout and its 597 sinks at 577.9 to 640.2 ps. Its enable
@@ -58,6 +62,11 @@ worse in every place tried. A delay before the gate's clock pin moves the
 gate's whole subtree later by the buffer's delay, which the enable gains
 and the paths launched from the subtree lose; hold into the subtree fell
 to +0.7 ps, and the last repair pass brings it back to its margin.
+
+The layout tool's own setting for foretelling sign-off, given with its
+defaults after the constraints on the kept layout, read the top at
+-1,021.0 ps and hold at -94.0 ps, nowhere near the sign-off command's
+figures, and was not used.
 
 Flow
 ----
@@ -146,3 +155,116 @@ The flat setup misses lie on paths that the sign-off view of the top
 reads through the lanes' timing models, which carry a depth derate of
 1.6% where flat timing puts 5% on every cell (Meaford-LSR timing
 constraints, Clocks).
+
+Sign-off
+--------
+
+The lane's whole run of run 38 (SIGNOFF PASS, 27 checks) stands for this
+run: the lane's RTL, netlist, views and GDS are the same files. The top's
+checks ran in groups on run 39's layout (signoff 1.6d), each with its own
+output folder. Memory bound the order: three groups, the sign-off clock
+audit and a trial of the ECO stage beside them took the machine over its
+47 GB at 10:15, and the kernel stopped one process each of the routing
+group and of the sdc group, which were run again; a second try of the sdc
+group lost another process at 11:20 and was started a third time with
+fewer groups beside it. A CI dry run started beside the groups was
+stopped to keep memory for them. The design, bench, coverage and mutant
+checks depend on the RTL alone, which is run 38's, and passed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Time
+     - What it found
+   * - slack
+     - open
+     - 73 min
+     - 38 of 39 items. Func setup at SS -5.8 ps at 4 of 60,261 endpoints
+       (9.7 ps in all), every one a bank read into a return unit's held
+       register: ``u_cache1.g_return[3]`` -5.8 and -0.8 ps,
+       ``u_cache1.g_return[0]`` -2.9 ps, ``u_cache0.g_return[1]`` -0.2 ps.
+       Setup at FF +26.4 ps, at TT +18.1 ps; the shift mode meets setup
+       by over 2 ns. Hold passes in every mode and corner, at worst +1.2 ps
+       at FF on a scan path between two held registers; the links'
+       shift-mode output hold at FF is +3.7 ps (``tx4_data``)
+   * - electrical, corners, parasitics
+     - pass
+     - 73 min
+     - 13, 11 and 3 items, in the group of slack
+   * - drc
+     - pass
+     - 71 min
+     - 3 of 3 items on 563 of the die's 2,813 windows, on 8 jobs
+   * - ir, power
+     - pass
+     - 52 min
+     - IR drop 1.24% (8.65 mV) against 2%; 312.16 mW over the load
+       window, each lane counted with the 4.174 mW of its own run
+   * - routing
+     - pass
+     - 47 min
+     - 6 of 6 items, 2.78 m of wire (second try; the first lost a process
+       to memory)
+   * - crossings, gatesim
+     - pass
+     - 54 min
+     - 11 and 24 items
+   * - placement, grid, macros
+     - pass
+     - 14 min
+     - 4, 7 and 11 items
+   * - rtl
+     - pass
+     - 14 min
+     - 7 of 7 items; 122 of 84,393 compare points (the tile answers' ``w``
+       words) rest on 20,000 random cycles, as in run 38
+   * - equiv, structure, size
+     - pass
+     - 3 min
+     - 6, 7 and 2 items
+   * - levels
+     - pass
+     - 1 min
+     - the lane's run of run 38, on the same GDS and RTL
+   * - goals
+     - open
+     - 
+     - the group ran without the bench, and the locked goal states the
+       P = 2 figure
+   * - lvs
+     - pass
+     - 15 min
+     - 7 of 7 items, run alone beside the sdc group; the lanes are traced
+       to their pins and the banks are taken as their LEF pins
+   * - sdc, constrained, exceptions, clocks
+     - not finished
+     - 
+     - the third try was still in its clock audit when this record was
+       written; on run 38's layout, with the same constraints and all but
+       the ECO's cells the same, the group passed (22, 19, 3 and 22 items)
+
+Not run on the top: faults (no fault is listed) and record.
+
+Against run 38's sign-off, the fetcher's gate enable (-14.0 ps there) and
+the cache's luma bound into a lane side's mode (-8.1 ps) no longer miss.
+The four misses left are bank reads that the flow reads as met. On the
+worst (``u_cache1.g_bank[4]`` into
+``u_cache1.g_return[3].u_return.held[1][17]``), sign-off takes the bank's
+clock 6.9 ps later than the flow does (626.5 against 619.6 ps) and the
+register's clock 7.8 ps earlier (516.2 against 524.0 ps after the period),
+and the data path 8.0 ps faster (582.6 against 590.6 ps), which leaves it
+7.1 ps under the flow. The two part on the clock paths, which the flow
+times 14.7 ps more kindly to this path than sign-off does, more than on the
+data path, which it times 8.0 ps more harshly.
+
+CI
+--
+
+A dry run of ``.ci/run`` on a clean clone of commit ``c312bf2`` (this
+flow), with an empty home, passed 13 of 13 steps in 34 minutes beside the
+sdc group. Its flow rebuilt the top exactly: the same two gates delayed
+with the same figures, 0.0 ps after the ECO, +0.3 ps at worst in the final
+timing and 141,069 cells. A first dry run beside four sign-off groups was
+stopped when memory ran low, and left no verdict.
