@@ -259,6 +259,20 @@ and the data path 8.0 ps faster (582.6 against 590.6 ps), which leaves it
 times 14.7 ps more kindly to this path than sign-off does, more than on the
 data path, which it times 8.0 ps more harshly.
 
+To find which side parts them, the flow's timer read the final top with
+the SPEF that the sign-off command's slack group had extracted, in place
+of its own extraction: it then read the worst path at -6.1 ps and found
+the same four failing endpoints (-6.1, -2.2, -1.1 and -0.9 ps). With the
+flow's own extraction the same timer reads +1.3 ps. The gap is the
+extraction, not the timer. The cut layers' resistances, which the sign-off
+command sets before its extraction, are already set in the flow (from the
+platform's RC script) but for V9, which carries no signal here. By its
+log, the flow's extraction prices a part of the nets exactly and reads the
+others quickly, with their couplings counted as ground; the sign-off
+command's is a different extractor with the same rules file. Closing the
+last picoseconds needs the flow to time its last repair on an extraction
+that agrees with sign-off's, or margin on these paths.
+
 CI
 --
 
