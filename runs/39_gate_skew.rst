@@ -54,14 +54,15 @@ the build folder, 6 threads and 8 for detailed routing.
      - no
 
 The fetcher's gate (``u_fetch.u_gate.u_icg``) took its clock at 336.8 ps
-on run 38's layout and its 597 sinks at 577.9 to 640.2 ps. Its enable
-comes from ``u_fetch.u_table.s1_valid``, behind a copy of the same gate
-at 609.4 ps, over ten cells and a last net of 27 fF to the gate, whose setup time
-at that edge's 67.6 ps slew is 42.6 ps. A buffer on that wire made it
-worse in every place tried. A delay before the gate's clock pin moves the
-gate's whole subtree later by the buffer's delay, which the enable gains
-and the paths launched from the subtree lose; hold into the subtree fell
-to +0.7 ps, and the last repair pass brings it back to its margin.
+on run 38's layout and its 597 sinks at 577.9 to 640.2 ps. After the two
+passes its worst enable path starts at ``u_fetch.u_table.s1_valid``,
+clocked at 609.4 ps behind a copy of the same gate, and runs over ten
+cells and a last net of 27 fF to the gate, whose setup time at that
+edge's 67.6 ps slew is 42.6 ps. A buffer on that net made it worse in
+every place tried. A delay before the gate's clock pin moves the gate's
+whole subtree later by the buffer's delay, which the enable gains and the
+paths launched from the subtree lose; hold into the subtree fell to +0.7
+ps, and the last repair pass brings it back to its margin.
 
 The layout tool's own setting for foretelling sign-off, given with its
 defaults after the constraints on the kept layout, read the top at
@@ -162,14 +163,15 @@ Sign-off
 The lane's whole run of run 38 (SIGNOFF PASS, 27 checks) stands for this
 run: the lane's RTL, netlist, views and GDS are the same files. The top's
 checks ran in groups on run 39's layout (signoff 1.6d), each with its own
-output folder. Memory bound the order: three groups, the sign-off clock
-audit and a trial of the ECO stage beside them took the machine over its
-47 GB at 10:15, and the kernel stopped one process each of the routing
-group and of the sdc group, which were run again; a second try of the sdc
-group lost another process at 11:20 and was started a third time with
-fewer groups beside it. A CI dry run started beside the groups was
-stopped to keep memory for them. The design, bench, coverage and mutant
-checks depend on the RTL alone, which is run 38's, and passed there.
+output folder. Memory bound the order. Four groups and a trial of the ECO
+stage beside them took the machine over its 47 GB twice between 10:00
+and 10:15, and the kernel stopped a process of the sdc group and one of
+the routing group, which were run again; the second try of the sdc group
+lost another process at 11:20, beside three other groups, and was started
+a third time with fewer beside it. A CI dry run started beside the groups
+was stopped to keep memory for them. The design, bench, coverage and
+mutant checks depend on the RTL alone, which is run 38's; they passed
+there and in the CI dry run below.
 
 .. list-table::
    :header-rows: 1
