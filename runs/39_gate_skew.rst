@@ -271,7 +271,8 @@ command sets before its extraction, are already set in the flow (from the
 platform's RC script) but for V9, which carries no signal here. By its
 log, the flow's extraction prices a part of the nets exactly and reads the
 others quickly, with their couplings counted as ground; the sign-off
-command's is a different extractor with the same rules file. Closing the
+command's is a different extractor with the same rules file. Pricing
+every net exactly in the flow's extraction gave the same +1.3 ps. Closing the
 last picoseconds needs the flow to time its last repair on an extraction
 that agrees with sign-off's, or margin on these paths.
 
