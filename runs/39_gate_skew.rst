@@ -241,11 +241,10 @@ there and in the CI dry run below.
      - 7 of 7 items, run alone beside the sdc group; the lanes are traced
        to their pins and the banks are taken as their LEF pins
    * - sdc, constrained, exceptions, clocks
-     - not finished
-     - 
-     - the third try was still in its clock audit when this record was
-       written; on run 38's layout, with the same constraints and all but
-       the ECO's cells the same, the group passed (22, 19, 3 and 22 items)
+     - pass
+     - 2 h 44 min
+     - 22, 19, 3 and 22 items, on the third try; the clock audit of each
+       mode took an hour of it
 
 Not run on the top: faults (no fault is listed) and record.
 
