@@ -284,7 +284,9 @@ module meaford_lsr #(
     end
 
     // Lane 0
-    lsr_lane u_lane0 (
+    lsr_lane #(
+        .PIXELS (PIXELS)
+    ) u_lane0 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -327,7 +329,9 @@ module meaford_lsr #(
     );
 
     // Lane 1
-    lsr_lane u_lane1 (
+    lsr_lane #(
+        .PIXELS (PIXELS)
+    ) u_lane1 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -370,7 +374,9 @@ module meaford_lsr #(
     );
 
     // Lane 2
-    lsr_lane u_lane2 (
+    lsr_lane #(
+        .PIXELS (PIXELS)
+    ) u_lane2 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -413,7 +419,9 @@ module meaford_lsr #(
     );
 
     // Lane 3
-    lsr_lane u_lane3 (
+    lsr_lane #(
+        .PIXELS (PIXELS)
+    ) u_lane3 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -456,7 +464,9 @@ module meaford_lsr #(
     );
 
     // Lane 4
-    lsr_lane u_lane4 (
+    lsr_lane #(
+        .PIXELS (PIXELS)
+    ) u_lane4 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -499,7 +509,9 @@ module meaford_lsr #(
     );
 
     // Lane 5
-    lsr_lane u_lane5 (
+    lsr_lane #(
+        .PIXELS (PIXELS)
+    ) u_lane5 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -542,7 +554,9 @@ module meaford_lsr #(
     );
 
     // Lane 6
-    lsr_lane u_lane6 (
+    lsr_lane #(
+        .PIXELS (PIXELS)
+    ) u_lane6 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -585,7 +599,9 @@ module meaford_lsr #(
     );
 
     // Lane 7
-    lsr_lane u_lane7 (
+    lsr_lane #(
+        .PIXELS (PIXELS)
+    ) u_lane7 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
