@@ -20,12 +20,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Each lane enters as its timing model, whose every arc runs through the
-# lane's own clock tree and at least ten cells. The forwarded clock and its
-# data share that tree, which flat timing credits and the model cannot, so
-# the lanes take a depth derate of 5% over the square root of ten.
-set_timing_derate -early 0.984 -cell_delay [get_lib_cells */lsr_lane]
-set_timing_derate -late 1.016 -cell_delay [get_lib_cells */lsr_lane]
+# The lanes keep the full 5%. The depth derate of the functional
+# constraints rests on the forwarded clock sharing the lane's tree with its
+# data, and in shift the tx*_clk ports carry no clock.
 
 # Shift with every scan multiplexer on its chain input, every clock gate
 # open and the reset synchronizers bypassed.

@@ -76,7 +76,9 @@ flat timing credits as a common path and the model cannot. At 5% the model
 put the links 42 ps under flat timing on both setup and hold (-23.6 and
 -7.0 ps against +18.6 and +34.3 ps on the top of run 25d). The lanes are
 therefore derated by 5% over the square root of ten stages, 1.6% each way,
-and the sign-off configuration gives this reason. The project's flat timing
+in ``func``, and the sign-off configuration gives this reason. In ``shift``
+the ``tx*_clk`` ports carry no clock, so the reason does not hold and the
+lanes keep 5% like every other cell. The project's flat timing
 of the top keeps 5% on every cell of the lanes. Note that the depth derate
 also reads the lanes' other outputs up to about 13 ps better than flat
 timing does, so flat timing is the check for those paths.

@@ -28,7 +28,7 @@ name = "shift"
 sdc = ["constraints/meaford_lsr.shift.sdc"]
 
 [timing]
-depth_derates = "each lane is timed by its model, whose arcs all run through the lane's own clock tree (about 270 to 320 ps at SS) and at least ten cells; the forwarded clock and its data share that tree, which flat timing credits and the model cannot, so the lanes take 5% over the square root of ten (1.6%); the project's flat timing of the top, with each lane's netlist and parasitics, keeps 5% on every cell"
+depth_derates = "each lane is timed by its model, whose arcs all run through the lane's own clock tree (about 270 to 320 ps at SS) and at least ten cells; the forwarded clock and its data share that tree, which flat timing credits and the model cannot, so in func the lanes take 5% over the square root of ten (1.6%), and in shift, where the tx*_clk ports carry no clock, they keep 5%; the project's flat timing of the top, with each lane's netlist and parasitics, keeps 5% on every cell"
 
 # Ports that the specification's port budgets leave out
 [[timing.port]]
