@@ -46,8 +46,8 @@ Lane ``k`` of an eye covers the eye columns ``960*(k mod 4)`` to
 reset).
 
 The number of output pixels that a lane produces per cycle on cache hits is
-the parameter ``PIXELS`` (P) of ``lsr_lane`` and ``meaford_lsr``. It is 2 in
-the delivered design and may be 1. Every width below that depends on it is
+the parameter ``PIXELS`` (P) of ``lsr_lane`` and ``meaford_lsr``. It is 1 in
+the delivered design and may be 2. Every width below that depends on it is
 written with P.
 
 Data flow
@@ -327,10 +327,11 @@ Busy cycles
 
 A lane counts a cycle as busy when a frame runs, the datapath clock is open
 and the texel request stage holds output credit for its next request. At
-P = 2 and without conflicts a slice takes 15,360 busy cycles. The count of the
-last complete slice is reported as ``sts_slice_busy`` and read through the
-``LANE_BUSY`` registers. The throughput goal is 18,432 busy cycles for the
-slowest lane, which is 15,360 plus a 20% budget for bank conflicts.
+P = 2 and without conflicts a slice takes 15,360 busy cycles, and twice as
+many at P = 1. The count of the last complete slice is reported as
+``sts_slice_busy`` and read through the ``LANE_BUSY`` registers. The
+throughput goal for the slowest lane is that count plus a 20% budget for bank
+conflicts, which is 36,864 busy cycles at P = 1 and 18,432 at P = 2.
 
 Clocks, modes and resets
 ------------------------
