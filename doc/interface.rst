@@ -288,6 +288,10 @@ the first pixel of a frame. A period whose valid is 0 carries no pixel. Once
 the synchronized ``tx_afull`` is 1, the transmitter starts no new pixel. It
 can send at most two pixels after ``tx_afull`` rises at the pin.
 
+The display must drain the four links of an eye at one rate, so that the
+lanes of an eye stay within one output row of each other. Rows can be
+repeated for a lane that runs further ahead.
+
 Resets
 ------
 
@@ -321,13 +325,13 @@ performed once the registers leave reset.
      - the fetcher's crossings
      - ``tok_ready``, ``axi_arvalid`` and ``axi_rready`` close; reads that
        were outstanding are issued again once the noc side leaves reset;
-       tokens not yet taken must be sent again
+       the decoder must then send the newest token of each stream again
    * - ``hrst_n``
      - 5 ns (two hclk periods)
      - the register and pose crossings
-     - every register reads 0 and ``irq`` is low; a running frame ends and no
-       other starts; pose samples are dropped until the hclk side leaves
-       reset; the core keeps its committed set and pose
+     - every register but ``CONFIG`` reads 0 and ``irq`` is low; a running
+       frame ends and no other starts; pose samples are dropped until the
+       hclk side leaves reset; the core keeps its committed set and pose
 
 Pulses of all three pins together must each meet their own minimum. The
 effect of each reset on every unit is given in the unit specifications
@@ -360,14 +364,16 @@ plane are complete in memory.
 
 ``tok_ready`` can stay 0 until ``tok_valid`` is 1, so the source must offer
 a token without waiting for ``tok_ready``, and hold it until the handshake.
-While the fetcher has no read in progress, a token is taken at the second
-noc_clk edge after ``tok_valid`` rises.
+While fewer than three earlier tokens are still in the fetcher's token FIFO
+(four entries), a token is taken at the latest at the second noc_clk edge
+after ``tok_valid`` rises.
 
 Registers
 ---------
 
 The registers are 32 bits wide at word addresses on the AHB-Lite port. Writes
 of other sizes and reads of unused addresses are accepted, reads return 0.
+Bits outside the fields listed below read 0, and writes to them are ignored.
 Every transfer takes one cycle (``ahb_hreadyout`` is 1) and answers OKAY.
 
 .. list-table::
@@ -380,11 +386,14 @@ Every transfer takes one cycle (``ahb_hreadyout`` is 1) and answers OKAY.
    * - 0x000
      - ``CTRL``
      - RW
-     - bit 0 ``ENABLE``; bit 1 ``COMMIT`` (write 1, reads 1 until the set is taken)
+     - bit 0 ``ENABLE``; bit 1 ``COMMIT`` (write 1, reads 1 until the set is
+       taken; a write of 0 has no effect on a waiting commit)
    * - 0x004
      - ``STATUS``
      - RO
-     - bit 0 a frame runs; bit 1 a commit waits
+     - bit 0 a frame runs (1 from the lanes' start to the last lane's frame
+       done, so 0 in the blanking of a frame whose fetch has started); bit 1
+       a commit waits
    * - 0x008
      - ``IRQ_STATUS``
      - W1C

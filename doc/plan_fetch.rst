@@ -225,8 +225,10 @@ The ring holds every row that the lanes read while the rows that each output
 row reads fit between the bound and the ring's top. Take ``D`` as the number
 of luma rows between the lowest and the highest source row that one output
 row of an eye reads, ``s`` as the source rows per output row, and ``R`` as
-``cfg_reserve``. The lanes of an eye are within one output row of each
-other. No row is repeated when:
+``cfg_reserve``. The lanes of an eye stay within one output row of each
+other while the display drains the four links of the eye at one rate
+(Meaford-LSR interface, Link), and rows can be repeated for a lane that runs
+further ahead. With the lanes that close, no row is repeated when:
 
 * luma: ``D + s + 2 + R <= 32``,
 * CbCr: ``D + s + 2 + R <= 26``, which is the tighter one.
@@ -478,7 +480,8 @@ port are still written, into slots whose ok bit is 0. The slot states, the
 frame tags and the token counts are kept otherwise, so allocation then
 reissues every row from the bound up that is not ``DONE``. A ``WAIT`` row gets
 a new speculative header and a ``FAIL`` row a second read. Tokens in the FIFO are lost. The
-decoder, which is reset with the interconnect, sends the next token again.
+decoder, which is reset with the interconnect, must then send the newest token
+of each stream again.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

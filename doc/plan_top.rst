@@ -178,15 +178,18 @@ Frame control
 -------------
 
 When ``ENABLE`` is 1 and the committed ``OUT_ROWS`` is not 0, the frame
-control takes a waiting commit and then pulses ``frame_go`` to the fetcher.
-The lanes get ``ctl_frame_go`` one cycle later through their input
-registers. The frame control then waits until every lane has pulsed
-``sts_frame_done`` once, counts the frame, waits ``VBLANK`` core cycles and
-starts again. Without a waiting commit, ``frame_go`` follows the last lane's
-``sts_frame_done`` by ``VBLANK`` + 5 core cycles. A take adds the handshake,
-at most 24 core cycles in the unit testbench. If you clear ``ENABLE`` during a
-frame, that frame ends normally and no other starts. ``STATUS`` bit 0 is 1
-from ``frame_go`` until the last lane's ``sts_frame_done``.
+control takes a waiting commit and then pulses ``fetch_go``, which starts the
+fetcher (its ``frame_go``). A frame begins with this take and fetch start, so
+the blanking in front of a frame counts the new set's ``VBLANK``, and a clear
+of ``ENABLE`` after that lets the frame run to its end. ``VBLANK`` + 1 core
+cycles after ``fetch_go`` the frame control pulses ``frame_go``, and the lanes
+get ``ctl_frame_go`` one cycle later through their input registers. The frame
+control then waits until every lane has pulsed ``sts_frame_done`` once, counts
+the frame and starts again. Without a waiting commit, ``fetch_go`` follows the
+last lane's ``sts_frame_done`` by 4 core cycles and ``frame_go`` by
+``VBLANK`` + 5. A take adds the handshake, at most 24 core cycles in the unit
+testbench. Once ``ENABLE`` is cleared, no other frame starts. ``STATUS`` bit 0
+is 1 from ``frame_go`` until the last lane's ``sts_frame_done``.
 
 Status and interrupts
 ---------------------
@@ -222,7 +225,8 @@ unit testbench measured at most 15.9 ns from a frame's end to ``FRAMES``.
      - set in hclk when the status arrives
 
 An event that arrives in the same cycle as a write of 1 to its
-``IRQ_STATUS`` bit sets the bit. ``irq`` is a register, one hclk cycle behind
+``IRQ_STATUS`` bit sets the bit. The status that the core sends again after a
+reset sets no ``IRQ_STATUS`` bit. ``irq`` is a register, one hclk cycle behind
 ``IRQ_STATUS`` and ``IRQ_ENABLE``.
 
 Top-level connections
@@ -346,13 +350,13 @@ core_clk) follow only their own domain's reset.
 Reset of hclk alone
 ~~~~~~~~~~~~~~~~~~~
 
-Every register reads its reset value (0), ``irq`` goes low and ``COMMIT`` is
-0. ``ENABLE`` reaches core_clk as 0, so a running frame ends normally and no
-other starts. The core keeps its committed set and its pose sample, and a
-take that was open is abandoned without a change to the core's set. The tile
-setups go on with the sample that the core holds. Samples that arrive before
-the hclk side leaves reset are dropped. When both sides are out of reset,
-the core sends its status again, so ``FRAMES``, ``REPEATS`` and
+Every register but ``CONFIG`` reads its reset value (0), ``irq`` goes low and
+``COMMIT`` is 0. ``ENABLE`` reaches core_clk as 0, so a running frame ends
+normally and no other starts. The core keeps its committed set and its pose
+sample, and a take that was open is abandoned without a change to the core's
+set. The tile setups go on with the sample that the core holds. Samples that
+arrive before the hclk side leaves reset are dropped. When both sides are out
+of reset, the core sends its status again, so ``FRAMES``, ``REPEATS`` and
 ``LANE_BUSY`` read 0 only until then and keep counting from where they were.
 
 A transfer that reaches the port while the registers are in reset gets wait
@@ -368,8 +372,8 @@ that arrives in the last cycles of the reset is kept. After power-up they can
 hold a random pending transfer, which the first cycle with ``ahb_hready`` at 1
 and an IDLE bus clears. Where ``ahb_hready`` comes only from this port, that
 transfer completes once after the reset with the value on ``ahb_hwdata``.
-Because every register resets to 0, this has no effect as long as the bus
-drives 0 there during reset.
+Because every writable register resets to 0, this has no effect as long as
+the bus drives 0 there during reset.
 
 Reset of core_clk alone
 ~~~~~~~~~~~~~~~~~~~~~~~
