@@ -23,7 +23,8 @@ foreach lib [setting SYNTH_LIBS] {
 }
 
 # Read the RTL
-set read_options [list -top $top -parameter PIXELS=[setting SYNTH_PIXELS 1]]
+set pixels [setting SYNTH_PIXELS 1]
+set read_options [list -top $top -parameter PIXELS=$pixels -define LSR_PIXELS=$pixels]
 foreach box [setting SYNTH_BLACKBOXES] {
   lappend read_options -blackbox $box
 }
