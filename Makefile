@@ -377,17 +377,11 @@ signoff:
 	$(MAKE) --no-print-directory own-checks scan-check || status=1; \
 	exit $$status
 
-# Cell counts at both values of PIXELS, the second from a copy of the RTL
-# whose every PIXELS default is 2
+# Cell counts at both values of PIXELS, each level built at that value
 COUNTS := $(BUILD)/counts
 counts:
-	@rm -rf $(COUNTS)/p2/rtl && mkdir -p $(COUNTS)/p2
-	@cp -r $(RTL_DIR) $(COUNTS)/p2/rtl
-	@sed -i -E 's/(parameter\s+PIXELS\s*=\s*)1\b/\12/' $$(find $(COUNTS)/p2/rtl -name '*.v')
-	@echo "counts: $$(grep -rlE 'parameter\s+PIXELS\s*=\s*2' $(COUNTS)/p2/rtl | wc -l) files set to PIXELS = 2"
 	$(MAKE) --no-print-directory lane-synth top-synth BUILD=$(COUNTS)/p1 TOP_LANE_LIB=
-	$(MAKE) --no-print-directory lane-synth top-synth BUILD=$(COUNTS)/p2 TOP_LANE_LIB= \
-	  RTL_DIR=$(COUNTS)/p2/rtl PIXELS=2
+	$(MAKE) --no-print-directory lane-synth top-synth BUILD=$(COUNTS)/p2 TOP_LANE_LIB= PIXELS=2
 	@for p in p1 p2; do for level in $(LANE) $(TOP); do \
 	  echo "$$p $$level $$(tr '\n' ' ' < $(COUNTS)/$$p/$$level/reports/synth_counts.txt)"; done; done \
 	  | tee $(COUNTS)/counts.txt

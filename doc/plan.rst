@@ -48,7 +48,11 @@ reset).
 The number of output pixels that a lane produces per cycle on cache hits is
 the parameter ``PIXELS`` (P) of ``lsr_lane`` and ``meaford_lsr``. It is 1 in
 the delivered design and may be 2. Every width below that depends on it is
-written with P.
+written with P. Both levels take their default from the macro
+``LSR_PIXELS`` (1 unless defined), and you set P for a build by defining
+it, as synthesis does for both levels. The top passes no parameter to its
+lanes, because a lane is hardened at its own P, and a top whose ``PIXELS``
+differs from ``LSR_PIXELS`` stops at elaboration.
 
 Data flow
 ---------

@@ -1,6 +1,11 @@
 // Warp lane partition
+
+`ifndef LSR_PIXELS
+`define LSR_PIXELS 1
+`endif
+
 module lsr_lane #(
-  parameter PIXELS    = 1,
+  parameter PIXELS    = `LSR_PIXELS,
   parameter TEX_QUEUE = 6
 ) (
   input  wire                 core_clk,

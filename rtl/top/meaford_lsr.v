@@ -1,7 +1,11 @@
 // Meaford-LSR top level
 
+`ifndef LSR_PIXELS
+`define LSR_PIXELS 1
+`endif
+
 module meaford_lsr #(
-    parameter PIXELS = 1
+    parameter PIXELS = `LSR_PIXELS
 ) (
     input  wire         core_clk,
     input  wire         noc_clk,
@@ -283,10 +287,15 @@ module meaford_lsr #(
         end
     end
 
+    // Stop a build whose top and lanes differ in P. A lane is hardened at
+    // the P of LSR_PIXELS and takes no parameter from the top, so the top's
+    // PIXELS must equal it.
+    if (PIXELS != `LSR_PIXELS) begin : g_pixels_check
+        $fatal(1, "meaford_lsr: PIXELS is %0d and the lanes are built for %0d", PIXELS, `LSR_PIXELS);
+    end
+
     // Lane 0
-    lsr_lane #(
-        .PIXELS (PIXELS)
-    ) u_lane0 (
+    lsr_lane u_lane0 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -329,9 +338,7 @@ module meaford_lsr #(
     );
 
     // Lane 1
-    lsr_lane #(
-        .PIXELS (PIXELS)
-    ) u_lane1 (
+    lsr_lane u_lane1 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -374,9 +381,7 @@ module meaford_lsr #(
     );
 
     // Lane 2
-    lsr_lane #(
-        .PIXELS (PIXELS)
-    ) u_lane2 (
+    lsr_lane u_lane2 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -419,9 +424,7 @@ module meaford_lsr #(
     );
 
     // Lane 3
-    lsr_lane #(
-        .PIXELS (PIXELS)
-    ) u_lane3 (
+    lsr_lane u_lane3 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -464,9 +467,7 @@ module meaford_lsr #(
     );
 
     // Lane 4
-    lsr_lane #(
-        .PIXELS (PIXELS)
-    ) u_lane4 (
+    lsr_lane u_lane4 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -509,9 +510,7 @@ module meaford_lsr #(
     );
 
     // Lane 5
-    lsr_lane #(
-        .PIXELS (PIXELS)
-    ) u_lane5 (
+    lsr_lane u_lane5 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -554,9 +553,7 @@ module meaford_lsr #(
     );
 
     // Lane 6
-    lsr_lane #(
-        .PIXELS (PIXELS)
-    ) u_lane6 (
+    lsr_lane u_lane6 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
@@ -599,9 +596,7 @@ module meaford_lsr #(
     );
 
     // Lane 7
-    lsr_lane #(
-        .PIXELS (PIXELS)
-    ) u_lane7 (
+    lsr_lane u_lane7 (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
