@@ -337,7 +337,10 @@ ci:
 	  step "floorplan and scan check" $(MAKE) --no-print-directory check-floorplan; \
 	fi; \
 	if [ -f $(LANE_DIR)/6_final.v ]; then \
-	  step "scan shift simulation of the lane" $(MAKE) --no-print-directory scan-check; \
+	  step "scan shift simulation of the lane" $(MAKE) --no-print-directory scan-check-lane; \
+	fi; \
+	if [ -f $(TOP_DIR)/6_final.v ]; then \
+	  step "scan shift simulation of the top" $(MAKE) --no-print-directory scan-check-top; \
 	fi; \
 	for level in $(LANE) $(TOP); do \
 	  step "equivalence of the final $$level" $(MAKE) --no-print-directory equiv-judged LEVEL=$$level \
