@@ -828,6 +828,39 @@ the synthesized netlist of that build, step 1 alone ended undecided after
 327 s, with 1,877 registers that it could not pair. An undecided proof
 fails, so such a netlist cannot pass.
 
+Scan shift
+----------
+
+``make scan-check`` shifts every scan chain of both levels' final netlists
+in four-state simulation, with the kit's cell models and without their
+delays, and ``make scan-check-lane`` or ``make scan-check-top`` runs one
+level. The top's chains pass through the lanes' chains, so the top runs
+with the lane's final netlist in each lane and with the bank model. The
+three clocks are driven in phase at 200 MHz, ``scan_en`` and ``test_mode``
+are held at 1, the resets are held released and every functional input is
+idle.
+
+Each chain's length comes from its level's stitching report. Before the
+simulation, every chain is followed back through the netlist from its
+``scan_out`` port to its ``scan_in`` port, through buffers, inverters and
+whole lane chains, and the flip-flops found must match the report. The
+top's report counts every lane chain as long as the lane's longest chain,
+so a top chain's length is its own flip-flops plus the lane report's length
+of each lane chain that it holds.
+
+A new bit goes into every chain ahead of each rising edge, at random but
+for a run of alternating bits every 97 cycles, for twice the longest chain
+plus 300 cycles. The scan flip-flop has only an inverted output, so every
+stage inverts, and an inverter on the chain inverts once more. After each
+edge the bit out of a chain must equal the bit that went in as many edges
+before as the chain is long, inverted when the chain's flip-flops and
+inverters are odd in number. A chain passes when every bit compared is
+right and at least 300 were compared. A missing file, a chain on which the
+netlist and its report disagree, a wrong bit or a run that does not end
+within 600 s fails the check. CI runs both levels after the flow, and
+``make signoff`` runs both after the sign-off command. The top takes about
+25 s and 1 GB on 4 threads.
+
 How to run
 ----------
 
