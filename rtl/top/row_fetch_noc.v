@@ -100,7 +100,9 @@ module row_fetch_noc #(
     end
   end
 
-  always @(posedge clk) begin
+  // Keep the valid on the free clock, so that the noc reset clears it at the
+  // first edge even when the gate enable starts at 0 at power-up
+  always @(posedge free_clk) begin
     if (!rst_n) begin
       ar_valid <= 1'b0;
     end else if (ar_handshake) begin
