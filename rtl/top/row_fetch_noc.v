@@ -47,6 +47,22 @@ module row_fetch_noc #(
   // Both sides of the crossings are cleared by either reset
   wire link_rst_n = rst_n & core_rst_n;
 
+  // Retime the core reset before it qualifies a load
+  // Its synchronizer asserts it at any time, and the address register, the
+  // discard count and the ready, which it does not clear, must not load on
+  // an edge that it straddles.
+  wire core_reset;
+
+  lsr_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_core_reset (
+    .clk   (free_clk),
+    .rst_n (1'b1),
+    .d     (~core_rst_n),
+    .q     (core_reset)
+  );
+
   // Token port
   assign token_push = tok_valid & tok_ready;
   assign token_data = {tok_data[29:20], tok_data[11:0]};
@@ -78,11 +94,11 @@ module row_fetch_noc #(
   // Load only an empty address register, so that ARREADY drives few flip-flops;
   // one request in two cycles is ample for bursts of up to 16 beats
   wire [4:0] settled = outstanding - {4'd0, complete};
-  wire       load    = next_valid & core_rst_n & ~ar_valid & (settled <= 5'd15);
+  wire       load    = next_valid & ~core_reset & ~ar_valid & (settled <= 5'd15);
 
   // Pop only in a cycle whose gate is open, so that the noc side does the
   // same whether its clock runs or not
-  assign request_pop = ~request_empty & ~next_valid & core_rst_n & gate_enable;
+  assign request_pop = ~request_empty & ~next_valid & ~core_reset & gate_enable;
 
   always @(posedge clk) begin
     if (!link_rst_n) begin
@@ -126,7 +142,7 @@ module row_fetch_noc #(
       ar_drop <= 1'b0;
     end else if (load) begin
       ar_drop <= 1'b0;
-    end else if (!core_rst_n) begin
+    end else if (core_reset) begin
       ar_drop <= ar_valid & ~ar_handshake;
     end
   end
@@ -149,12 +165,12 @@ module row_fetch_noc #(
   end
 
   // Discard count: every burst issued or waiting when the core reset
-  wire dropping = (drop != 5'd0) | ~core_rst_n;
+  wire dropping = (drop != 5'd0) | core_reset;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       drop <= 5'd0;
-    end else if (!core_rst_n) begin
+    end else if (core_reset) begin
       drop <= outstanding_next + {4'd0, ar_valid & ~ar_handshake};
     end else if (complete & (drop != 5'd0)) begin
       drop <= drop - 5'd1;
@@ -166,7 +182,7 @@ module row_fetch_noc #(
   reg [4:0]  desc_wr;
   reg [4:0]  desc_rd;
 
-  wire desc_push = ar_handshake & ~ar_drop & core_rst_n;
+  wire desc_push = ar_handshake & ~ar_drop & ~core_reset;
   wire desc_pop  = complete & ~dropping;
 
   always @(posedge clk) begin
@@ -228,7 +244,7 @@ module row_fetch_noc #(
   always @(posedge free_clk) begin
     if (!rst_n) begin
       axi_rready <= 1'b0;
-    end else if (!core_rst_n) begin
+    end else if (core_reset) begin
       axi_rready <= 1'b1;
     end else begin
       axi_rready <= (data_free > {{DATA_LOG2{1'b0}}, r_valid} + {{DATA_LOG2{1'b0}}, axi_rready});
@@ -239,7 +255,7 @@ module row_fetch_noc #(
   // A beat in the input register or a discard count above 0 always belongs
   // to an outstanding burst or the waiting address, so neither is listed.
   wire pending = tok_valid | ~request_empty | next_valid | ar_valid | (outstanding != 5'd0);
-  wire open_next = ~link_rst_n | pending;
+  wire open_next = ~rst_n | core_reset | pending;
 
   always @(posedge free_clk) begin
     gate_enable <= open_next;
