@@ -71,7 +71,11 @@ module regs_config_core (
     // so the core gets back the last committed set.
     assign need = commit_sync | ~valid;
     assign take_needed = need & (state == IDLE);
-    assign capture = (state == REQUEST) & ack_sync & cross_rst_n;
+
+    // Take only on flip-flop terms
+    // Both are cleared at the first edge of a crossing reset, so a reset
+    // that asserts at any time never tears the set.
+    assign capture = (state == REQUEST) & ack_sync;
 
     // Run the take handshake
     always @(posedge clk) begin

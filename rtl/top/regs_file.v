@@ -195,8 +195,10 @@ module regs_file #(
     end
 
     // Copy shadow set on commit
+    // The reset clears the held set only once no take is open, so that the
+    // core never samples it while it changes.
     always @(posedge write_clk) begin
-        if (!hclk_rst_hclk_n) begin
+        if (!hclk_rst_hclk_n && !ctrl_busy) begin
             hold_src_width <= 12'd0;
             hold_src_height <= 12'd0;
             hold_out_rows <= 12'd0;
@@ -241,7 +243,7 @@ module regs_file #(
     );
 
     assign ack_next = req_sync & (cfg_ack | ~ctrl_write);
-    assign take_end = cfg_ack & ~req_sync & cross_rst_n;
+    assign take_end = cfg_ack & ~req_sync;
     assign ctrl_busy = req_sync | cfg_ack;
 
     always @(posedge clk) begin
