@@ -12,6 +12,7 @@ module pose_capture (
 );
 
     wire         cross_rst_n;
+    wire         core_reset;
     wire         ack_sync;
     wire         busy;
     wire         start;
@@ -20,6 +21,19 @@ module pose_capture (
     reg          have_sample;
 
     assign cross_rst_n = hclk_rst_hclk_n & core_rst_hclk_n;
+
+    // Retime the core reset before it marks the sample or holds a start
+    // Its synchronizer asserts it at any time, and neither the waiting flag
+    // nor the transfer register is cleared by it.
+    lsr_sync #(
+        .WIDTH  (1),
+        .STAGES (2)
+    ) u_core_reset (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (~core_rst_hclk_n),
+        .q     (core_reset)
+    );
 
     // Synchronize acknowledge
     lsr_sync #(
@@ -33,7 +47,7 @@ module pose_capture (
     );
 
     assign busy = xfer_req ^ ack_sync;
-    assign start = newest_full & ~busy & cross_rst_n;
+    assign start = newest_full & ~busy & ~core_reset;
 
     // Gate the sample registers between samples and transfers
     // Synthesis leaves an enable ungated where the timing exceptions of the
@@ -74,7 +88,7 @@ module pose_capture (
     always @(posedge clk) begin
         if (!hclk_rst_hclk_n) begin
             newest_full <= 1'b0;
-        end else if (!cross_rst_n) begin
+        end else if (core_reset) begin
             newest_full <= have_sample | pose_valid;
         end else if (pose_valid) begin
             newest_full <= 1'b1;

@@ -27,7 +27,10 @@ module pose_receive (
         .q     (req_sync)
     );
 
-    assign take = (req_sync ^ xfer_ack) & cross_rst_n;
+    // Take only on flip-flop terms
+    // Both are cleared at the first edge of a crossing reset, so a reset
+    // that asserts at any time never tears the sample.
+    assign take = req_sync ^ xfer_ack;
 
     // Acknowledge by toggle
     always @(posedge clk) begin
