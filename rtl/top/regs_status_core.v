@@ -21,6 +21,7 @@ module regs_status_core (
 );
 
     wire cross_rst_n;
+    wire hclk_reset;
     wire ack_sync;
     wire busy;
     wire start;
@@ -34,6 +35,20 @@ module regs_status_core (
     reg  pending_repeat;
 
     assign cross_rst_n = core_rst_core_n & hclk_rst_core_n;
+
+    // Retime the control reset before it holds a start
+    // Its synchronizer asserts it at any time, and the transfer words are
+    // not cleared by it.
+    lsr_sync #(
+        .WIDTH  (1),
+        .STAGES (2)
+    ) u_hclk_reset (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (~hclk_rst_core_n),
+        .q     (hclk_reset)
+    );
+
     assign new_repeat = |repeat_inc;
 
     // Count row repeats
@@ -77,8 +92,11 @@ module regs_status_core (
         .q     (ack_sync)
     );
 
+    // Start only while the hclk side can take the words
+    // The core reset still holds the start at once, because the hclk side
+    // keeps IRQ_STATUS across it and may take the words at its first edge.
     assign busy = xfer_req ^ ack_sync;
-    assign start = dirty & ~busy & cross_rst_n;
+    assign start = dirty & ~busy & core_rst_core_n & ~hclk_reset;
 
     // Collect events and changes
     // A crossing reset marks the status dirty, so the hclk side gets the

@@ -37,7 +37,8 @@ module regs_status_hclk (
         .q     (req_sync)
     );
 
-    assign take = (req_sync ^ xfer_ack) & cross_rst_n;
+    // Take only on flip-flop terms, so that a reset never tears IRQ_STATUS
+    assign take = req_sync ^ xfer_ack;
 
     // Acknowledge by toggle
     always @(posedge clk) begin
