@@ -95,19 +95,21 @@ module row_fetch (
   wire [21:0] token_out;
   wire        token_empty;
 
+  // Only the noc reset clears the tokens, so that a core reset alone keeps
+  // every token taken at the port
   lsr_async_fifo #(
     .WIDTH      (22),
     .DEPTH_LOG2 (2)
   ) u_token_fifo (
     .wr_clk      (noc_gclk),
     .wr_sync_clk (noc_clk),
-    .wr_rst_n    (noc_link_n),
+    .wr_rst_n    (noc_rst_n),
     .wr_push     (token_push),
     .wr_data     (token_in),
     .wr_level    (token_level),
     .rd_clk      (core_clk),
     .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_link_n),
+    .rd_rst_n    (noc_rst_core_n),
     .rd_pop      (token_pop),
     .rd_data     (token_out),
     .rd_empty    (token_empty)
@@ -220,7 +222,7 @@ module row_fetch (
   row_fetch_token u_token (
     .clk         (gclk),
     .rst_n       (core_rst_n),
-    .link_rst_n  (core_link_n),
+    .noc_rst_n   (noc_rst_core_n),
     .token_empty (token_empty),
     .token_data  (token_out),
     .token_pop   (token_pop),

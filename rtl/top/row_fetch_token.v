@@ -2,7 +2,7 @@
 module row_fetch_token (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        link_rst_n,
+  input  wire        noc_rst_n,
 
   input  wire        token_empty,
   input  wire [21:0] token_data,
@@ -16,6 +16,8 @@ module row_fetch_token (
 );
 
   // Take one token per cycle, then count its rows
+  // The token path is cleared by the noc reset alone, like the token FIFO,
+  // so that a token taken at the port before a core reset is still counted.
   reg        r_valid;
   reg [21:0] r_token;
   reg        t_valid;
@@ -24,11 +26,11 @@ module row_fetch_token (
   reg [7:0]  t_tag;
   reg [11:0] t_count;
 
-  assign token_pop = ~token_empty & link_rst_n;
+  assign token_pop = ~token_empty;
   assign active    = r_valid | t_valid;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!noc_rst_n) begin
       r_valid <= 1'b0;
       t_valid <= 1'b0;
     end else begin
@@ -51,6 +53,22 @@ module row_fetch_token (
       t_count <= r_token[11:0] + 12'd1;
     end
   end
+
+  // Forget the newest tokens only when both resets are asserted
+  // The decoder sends no token again after a reset of either domain alone.
+  // Both resets assert at any time, so the clear is retimed before it
+  // reaches registers that neither reset clears alone.
+  wire forget;
+
+  lsr_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_forget (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (~rst_n & ~noc_rst_n),
+    .q     (forget)
+  );
 
   // Newest tag seen per eye and its row counts; current frame per eye
   reg [1:0]  seen_valid;
@@ -86,11 +104,17 @@ module row_fetch_token (
         assign shown_next[p] = (here & current & (t_count > shown_old)) ? t_count : shown_old;
 
         always @(posedge clk) begin
+          if (forget) begin
+            seen_count[2*e+p] <= 12'd0;
+          end else begin
+            seen_count[2*e+p] <= seen_next[p];
+          end
+        end
+
+        always @(posedge clk) begin
           if (!rst_n) begin
-            seen_count[2*e+p]  <= 12'd0;
             shown_count[2*e+p] <= 12'd0;
           end else begin
-            seen_count[2*e+p]  <= seen_next[p];
             shown_count[2*e+p] <= frame_go ? seen_next[p] : shown_next[p];
           end
         end
@@ -99,14 +123,20 @@ module row_fetch_token (
       end
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (forget) begin
           seen_valid[e] <= 1'b0;
           seen_tag[e]   <= 8'd0;
-          running[e]    <= 1'b0;
-          shown_tag[e]  <= 8'd0;
         end else begin
           seen_valid[e] <= valid_next;
           seen_tag[e]   <= tag_next;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          running[e]   <= 1'b0;
+          shown_tag[e] <= 8'd0;
+        end else begin
           if (frame_go) begin
             running[e]   <= valid_next;
             shown_tag[e] <= tag_next;
