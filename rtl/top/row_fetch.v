@@ -270,7 +270,7 @@ module row_fetch (
   row_fetch_table u_table (
     .clk              (gclk),
     .rst_n            (core_rst_n),
-    .abandon          (~noc_rst_core_n),
+    .noc_rst_n        (noc_rst_core_n),
     .frame_go         (frame_go),
     .flush            (flush),
     .running          (running),

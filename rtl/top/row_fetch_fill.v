@@ -70,7 +70,9 @@ module row_fetch_fill (
   wire take_pixel = h_valid & ~flush & ~h_header & ~k_valid;
   wire consume    = h_valid & (flush | (h_header & hdr_take) | take_pixel);
 
-  assign data_pop = ~data_empty & (~h_valid | consume) & link_rst_n;
+  // Pop without a reset term: the FIFO reads empty once its reset has cleared
+  // it, and the head's data, which no reset clears, then loads whole words only
+  assign data_pop = ~data_empty & (~h_valid | consume);
 
   always @(posedge clk) begin
     if (!link_rst_n) begin
