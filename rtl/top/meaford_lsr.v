@@ -107,6 +107,7 @@ module meaford_lsr #(
     wire [143:0]           sts_slice_busy;
     wire [95:0]            sts_row_low;
     wire [7:0]             sts_row_low_valid;
+    wire [127:0]           pose_sample;
 
     // Cache outputs to lanes
     wire [7:0]             tex_credit;
@@ -738,6 +739,7 @@ module meaford_lsr #(
         .cfg_reserve      (cfg_reserve),
         .cfg_spec_ahead   (cfg_spec_ahead),
         .frame_go         (fetch_go),
+        .pose             (pose_sample),
         .row_low_valid    (sts_row_low_valid),
         .row_low          (sts_row_low),
         .fill_valid       (fill_valid),
@@ -775,7 +777,8 @@ module meaford_lsr #(
         .tile_rsp_x      (setup_x),
         .tile_rsp_y      (setup_y),
         .tile_rsp_w      (setup_w),
-        .tile_rsp_coef   (setup_coef)
+        .tile_rsp_coef   (setup_coef),
+        .pose_sample     (pose_sample)
     );
 
     // Control registers

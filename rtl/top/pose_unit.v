@@ -18,7 +18,8 @@ module pose_unit (
     output wire [31:0]  tile_rsp_x,
     output wire [31:0]  tile_rsp_y,
     output wire [31:0]  tile_rsp_w,
-    output wire [95:0]  tile_rsp_coef
+    output wire [95:0]  tile_rsp_coef,
+    output wire [127:0] pose_sample
 );
 
     wire [127:0] xfer_data;
@@ -48,6 +49,8 @@ module pose_unit (
         .xfer_ack        (xfer_ack),
         .pose            (pose)
     );
+
+    assign pose_sample = pose;
 
     // Serve tile setups
     pose_setup u_setup (

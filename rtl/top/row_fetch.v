@@ -38,6 +38,7 @@ module row_fetch (
   input  wire [3:0]   cfg_spec_ahead,
 
   input  wire         frame_go,
+  input  wire [127:0] pose,
   input  wire [7:0]   row_low_valid,
   input  wire [95:0]  row_low,
 
@@ -233,8 +234,10 @@ module row_fetch (
     .active      (token_active)
   );
 
-  // Retire bound
+  // Retire bound, which starts from the first output row's rows
   wire [23:0] bound;
+  wire        bound_hold;
+  wire        bound_active;
 
   row_fetch_bound u_bound (
     .clk           (gclk),
@@ -242,9 +245,15 @@ module row_fetch (
     .rst_n         (core_rst_n),
     .frame_go      (frame_go),
     .reserve       (reserve),
+    .src_height    (src_height),
+    .pose_d        (pose[63:48]),
+    .pose_f        (pose[95:80]),
+    .pose_g        (pose[111:96]),
     .row_low_valid (row_low_valid),
     .row_low       (row_low),
-    .bound         (bound)
+    .bound         (bound),
+    .hold          (bound_hold),
+    .active        (bound_active)
   );
 
   // Slot table
@@ -277,6 +286,7 @@ module row_fetch (
     .frame_tag        (frame_tag),
     .tok_count        (tok_count),
     .bound            (bound),
+    .hold             (bound_hold),
     .src_height       (src_height),
     .spec_ahead       (spec_ahead),
     .hdr_valid        (hdr_valid),
@@ -373,7 +383,7 @@ module row_fetch (
 
   wire events = ~core_link_n | frame_go | ~token_empty | ~data_empty;
   wire report = |row_low_valid;
-  wire busy   = token_active | table_active | issue_active | fill_active;
+  wire busy   = token_active | bound_active | table_active | issue_active | fill_active;
 
   reg [3:0] settle;
 

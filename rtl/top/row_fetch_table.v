@@ -12,6 +12,7 @@ module row_fetch_table #(
   input  wire [15:0]  frame_tag,
   input  wire [47:0]  tok_count,
   input  wire [23:0]  bound,
+  input  wire         hold,
   input  wire [11:0]  src_height,
   input  wire [3:0]   spec_ahead,
 
@@ -182,8 +183,8 @@ module row_fetch_table #(
           can_confirm[i] <= 1'b0;
           can_alloc[i]   <= 1'b0;
         end else begin
-          can_confirm[i] <= ~locked & behind & confirmed;
-          can_alloc[i]   <= ~locked & in_height & in_window & in_tokens;
+          can_confirm[i] <= ~locked & ~hold & behind & confirmed;
+          can_alloc[i]   <= ~locked & ~hold & in_height & in_window & in_tokens;
         end
       end
 
