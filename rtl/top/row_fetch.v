@@ -38,6 +38,7 @@ module row_fetch (
   input  wire [3:0]   cfg_spec_ahead,
 
   input  wire         frame_go,
+  input  wire [127:0] pose,
   input  wire [7:0]   row_low_valid,
   input  wire [95:0]  row_low,
 
@@ -95,19 +96,21 @@ module row_fetch (
   wire [21:0] token_out;
   wire        token_empty;
 
+  // Only the noc reset clears the tokens, so that a core reset alone keeps
+  // every token taken at the port
   lsr_async_fifo #(
     .WIDTH      (22),
     .DEPTH_LOG2 (2)
   ) u_token_fifo (
     .wr_clk      (noc_gclk),
     .wr_sync_clk (noc_clk),
-    .wr_rst_n    (noc_link_n),
+    .wr_rst_n    (noc_rst_n),
     .wr_push     (token_push),
     .wr_data     (token_in),
     .wr_level    (token_level),
     .rd_clk      (core_clk),
     .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_link_n),
+    .rd_rst_n    (noc_rst_core_n),
     .rd_pop      (token_pop),
     .rd_data     (token_out),
     .rd_empty    (token_empty)
@@ -220,7 +223,7 @@ module row_fetch (
   row_fetch_token u_token (
     .clk         (gclk),
     .rst_n       (core_rst_n),
-    .link_rst_n  (core_link_n),
+    .noc_rst_n   (noc_rst_core_n),
     .token_empty (token_empty),
     .token_data  (token_out),
     .token_pop   (token_pop),
@@ -231,8 +234,10 @@ module row_fetch (
     .active      (token_active)
   );
 
-  // Retire bound
+  // Retire bound, which starts from the first output row's rows
   wire [23:0] bound;
+  wire        bound_hold;
+  wire        bound_active;
 
   row_fetch_bound u_bound (
     .clk           (gclk),
@@ -240,9 +245,15 @@ module row_fetch (
     .rst_n         (core_rst_n),
     .frame_go      (frame_go),
     .reserve       (reserve),
+    .src_height    (src_height),
+    .pose_d        (pose[63:48]),
+    .pose_f        (pose[95:80]),
+    .pose_g        (pose[111:96]),
     .row_low_valid (row_low_valid),
     .row_low       (row_low),
-    .bound         (bound)
+    .bound         (bound),
+    .hold          (bound_hold),
+    .active        (bound_active)
   );
 
   // Slot table
@@ -268,13 +279,14 @@ module row_fetch (
   row_fetch_table u_table (
     .clk              (gclk),
     .rst_n            (core_rst_n),
-    .abandon          (~noc_rst_core_n),
+    .noc_rst_n        (noc_rst_core_n),
     .frame_go         (frame_go),
     .flush            (flush),
     .running          (running),
     .frame_tag        (frame_tag),
     .tok_count        (tok_count),
     .bound            (bound),
+    .hold             (bound_hold),
     .src_height       (src_height),
     .spec_ahead       (spec_ahead),
     .hdr_valid        (hdr_valid),
@@ -371,7 +383,7 @@ module row_fetch (
 
   wire events = ~core_link_n | frame_go | ~token_empty | ~data_empty;
   wire report = |row_low_valid;
-  wire busy   = token_active | table_active | issue_active | fill_active;
+  wire busy   = token_active | bound_active | table_active | issue_active | fill_active;
 
   reg [3:0] settle;
 

@@ -4,7 +4,7 @@ module row_fetch_table #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         abandon,
+  input  wire         noc_rst_n,
   input  wire         frame_go,
   input  wire         flush,
 
@@ -12,6 +12,7 @@ module row_fetch_table #(
   input  wire [15:0]  frame_tag,
   input  wire [47:0]  tok_count,
   input  wire [23:0]  bound,
+  input  wire         hold,
   input  wire [11:0]  src_height,
   input  wire [3:0]   spec_ahead,
 
@@ -125,6 +126,21 @@ module row_fetch_table #(
   reg [11:0] s2_entry_row;
   reg [2:0]  s2_entry_state;
 
+  // Retime the noc reset before it abandons reads
+  // The reset asserts at any time, and the slot states and rows that it
+  // qualifies are not cleared by it, so it takes effect two edges late.
+  wire abandon;
+
+  lsr_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_abandon (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (~noc_rst_n),
+    .q     (abandon)
+  );
+
   // Stage 0: candidates of each stream
   // Each stream's candidate row and its checks are formed one cycle ahead
   // and registered, so that the pick starts from flip-flops. A stream's
@@ -167,8 +183,8 @@ module row_fetch_table #(
           can_confirm[i] <= 1'b0;
           can_alloc[i]   <= 1'b0;
         end else begin
-          can_confirm[i] <= ~locked & behind & confirmed;
-          can_alloc[i]   <= ~locked & in_height & in_window & in_tokens;
+          can_confirm[i] <= ~locked & ~hold & behind & confirmed;
+          can_alloc[i]   <= ~locked & ~hold & in_height & in_window & in_tokens;
         end
       end
 
