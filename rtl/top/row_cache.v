@@ -133,14 +133,17 @@ module row_cache #(
   wire [4*PIXELS*12-1:0] head_luma_y;
   wire [4*PIXELS*11-1:0] head_chroma_y;
   wire [3:0]             subst_write;
-  wire                   subst_pixel;
-  wire [4:0]             subst_luma_top;
-  wire [4:0]             subst_luma_bottom;
-  wire [3:0]             subst_chroma_top;
-  wire [3:0]             subst_chroma_bottom;
-  wire [3:0]             subst_zero;
-  wire [3:0]             subst_done;
+  wire [PIXELS*5-1:0]    subst_luma_top;
+  wire [PIXELS*5-1:0]    subst_luma_bottom;
+  wire [PIXELS*4-1:0]    subst_chroma_top;
+  wire [PIXELS*4-1:0]    subst_chroma_bottom;
+  wire [PIXELS*4-1:0]    subst_zero;
+  wire [PIXELS+1:0]      subst_count;
+  wire                   subst_moved;
+  wire                   subst_full;
+  wire [4*(PIXELS+2)-1:0] reuse_count;
   wire                   subst_busy;
+  wire                   subst_draining;
   wire [3:0]             return_busy;
 
   genvar lane;
@@ -181,18 +184,20 @@ module row_cache #(
         .head_luma_y         (head_luma_y[lane*PIXELS*12 +: PIXELS*12]),
         .head_chroma_y       (head_chroma_y[lane*PIXELS*11 +: PIXELS*11]),
         .subst_write         (subst_write[lane]),
-        .subst_pixel         (subst_pixel),
         .subst_luma_top      (subst_luma_top),
         .subst_luma_bottom   (subst_luma_bottom),
         .subst_chroma_top    (subst_chroma_top),
         .subst_chroma_bottom (subst_chroma_bottom),
         .subst_zero          (subst_zero),
-        .subst_done          (subst_done[lane])
+        .subst_count         (subst_count),
+        .subst_moved         (subst_moved),
+        .subst_full          (subst_full),
+        .reuse_count         (reuse_count[lane*(PIXELS+2) +: PIXELS+2])
       );
     end
   endgenerate
 
-  // Substitute missing rows for one lane at a time
+  // Substitute missing rows for every lane
   row_cache_subst #(
     .PIXELS (PIXELS)
   ) u_subst (
@@ -201,21 +206,24 @@ module row_cache #(
     .request         (subst_request),
     .lane_luma_y     (head_luma_y),
     .lane_chroma_y   (head_chroma_y),
+    .lane_count      (reuse_count),
     .luma_complete   (luma_complete),
     .chroma_complete (chroma_complete),
     .luma_high       (luma_high),
     .chroma_high     (chroma_high),
     .src_height      (src_height),
     .write           (subst_write),
-    .write_pixel     (subst_pixel),
     .luma_slot_top      (subst_luma_top),
     .luma_slot_bottom   (subst_luma_bottom),
     .chroma_slot_top    (subst_chroma_top),
     .chroma_slot_bottom (subst_chroma_bottom),
     .zero            (subst_zero),
-    .done            (subst_done),
+    .count           (subst_count),
+    .moved           (subst_moved),
+    .full            (subst_full),
     .repeat_pulse    (repeat_count_inc),
-    .busy            (subst_busy)
+    .busy            (subst_busy),
+    .draining        (subst_draining)
   );
 
   // Arbitrate the banks
@@ -358,12 +366,14 @@ module row_cache #(
   // The copies also hold the reset of the cycle before, which keeps the gates
   // open from the second cycle of a reset to the first cycle after it. That
   // last edge finds every register behind them idle.
+  // Repeats still to count open only the shared gate, because the count can
+  // drain for long after the substituted requests have left.
   reg       active_shared;
   reg [3:0] active_lane;
   reg [3:0] active_region;
 
   always @(posedge clk) begin
-    active_shared <= active | ~rst_n;
+    active_shared <= active | subst_draining | ~rst_n;
     active_lane   <= {4{active | ~rst_n}};
     active_region <= {4{active | ~rst_n}};
   end

@@ -38,13 +38,15 @@ module row_cache_lane #(
   output wire [PIXELS*12-1:0]   head_luma_y,
   output wire [PIXELS*11-1:0]   head_chroma_y,
   input  wire                   subst_write,
-  input  wire                   subst_pixel,
-  input  wire [4:0]             subst_luma_top,
-  input  wire [4:0]             subst_luma_bottom,
-  input  wire [3:0]             subst_chroma_top,
-  input  wire [3:0]             subst_chroma_bottom,
-  input  wire [3:0]             subst_zero,
-  input  wire                   subst_done
+  input  wire [PIXELS*5-1:0]    subst_luma_top,
+  input  wire [PIXELS*5-1:0]    subst_luma_bottom,
+  input  wire [PIXELS*4-1:0]    subst_chroma_top,
+  input  wire [PIXELS*4-1:0]    subst_chroma_bottom,
+  input  wire [PIXELS*4-1:0]    subst_zero,
+  input  wire [PIXELS+1:0]      subst_count,
+  input  wire                   subst_moved,
+  input  wire                   subst_full,
+  output reg  [PIXELS+1:0]      reuse_count
 );
 
   localparam NEEDS     = PIXELS * 8;
@@ -368,8 +370,65 @@ module row_cache_lane #(
   reg [PIXELS*4-1:0]  slot_chroma_bottom_d;
   reg [PIXELS*4-1:0]  row_zero_d;
 
-  wire subst_load  = subst_write & (mode == SUBST);
+  // Reuse the last substitution for a head with the same rows
+  // The rows of a lane change slowly, so most substituted heads repeat the
+  // rows of the one before. The result stands while no slot of the ring
+  // has changed since the engine looked it up, and the head then skips the
+  // engine's round trip.
+  reg                 memo_valid;
+  reg                 head_memo;
+  reg [PIXELS*12-1:0] memo_luma_y;
+  reg [PIXELS*11-1:0] memo_chroma_y;
+  reg [PIXELS*5-1:0]  memo_luma_top;
+  reg [PIXELS*5-1:0]  memo_luma_bottom;
+  reg [PIXELS*4-1:0]  memo_chroma_top;
+  reg [PIXELS*4-1:0]  memo_chroma_bottom;
+  reg [PIXELS*4-1:0]  memo_zero;
+  reg [PIXELS+1:0]    memo_count;
+
+  wire engine_load = subst_write & (mode == SUBST);
+  wire reuse       = has_head & (mode == SUBST) & head_memo & memo_valid & ~subst_moved & ~subst_full;
+  wire subst_load  = engine_load | reuse;
   wire head_update = load_new | subst_load;
+
+  wire [PIXELS*5-1:0] chosen_luma_top      = subst_write ? subst_luma_top : memo_luma_top;
+  wire [PIXELS*5-1:0] chosen_luma_bottom   = subst_write ? subst_luma_bottom : memo_luma_bottom;
+  wire [PIXELS*4-1:0] chosen_chroma_top    = subst_write ? subst_chroma_top : memo_chroma_top;
+  wire [PIXELS*4-1:0] chosen_chroma_bottom = subst_write ? subst_chroma_bottom : memo_chroma_bottom;
+  wire [PIXELS*4-1:0] chosen_zero          = subst_write ? subst_zero : memo_zero;
+
+  always @(posedge clk) begin
+    if (engine_load) begin
+      memo_luma_y        <= head_luma_row;
+      memo_chroma_y      <= head_chroma_row;
+      memo_luma_top      <= subst_luma_top;
+      memo_luma_bottom   <= subst_luma_bottom;
+      memo_chroma_top    <= subst_chroma_top;
+      memo_chroma_bottom <= subst_chroma_bottom;
+      memo_zero          <= subst_zero;
+      memo_count         <= subst_count;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      memo_valid  <= 1'b0;
+      head_memo   <= 1'b0;
+      reuse_count <= {(PIXELS+2){1'b0}};
+    end else begin
+      if (engine_load) begin
+        memo_valid <= 1'b1;
+      end else if (subst_moved) begin
+        memo_valid <= 1'b0;
+      end
+      if (load_new) begin
+        head_memo <= (next_luma_y == memo_luma_y) & (next_chroma_y == memo_chroma_y);
+      end else if (engine_load) begin
+        head_memo <= 1'b1;
+      end
+      reuse_count <= reuse ? memo_count : {(PIXELS+2){1'b0}};
+    end
+  end
 
   always @* begin
     head_luma_x_d        = head_luma_x;
@@ -396,11 +455,11 @@ module row_cache_lane #(
       slot_chroma_bottom_d = next_chroma_bottom;
       row_zero_d           = {PIXELS*4{1'b0}};
     end else if (subst_load) begin
-      slot_luma_top_d[subst_pixel*5 +: 5]      = subst_luma_top;
-      slot_luma_bottom_d[subst_pixel*5 +: 5]   = subst_luma_bottom;
-      slot_chroma_top_d[subst_pixel*4 +: 4]    = subst_chroma_top;
-      slot_chroma_bottom_d[subst_pixel*4 +: 4] = subst_chroma_bottom;
-      row_zero_d[subst_pixel*4 +: 4]           = subst_zero;
+      slot_luma_top_d      = chosen_luma_top;
+      slot_luma_bottom_d   = chosen_luma_bottom;
+      slot_chroma_top_d    = chosen_chroma_top;
+      slot_chroma_bottom_d = chosen_chroma_bottom;
+      row_zero_d           = chosen_zero;
     end
   end
 
@@ -427,8 +486,8 @@ module row_cache_lane #(
   // Relate the needs of the head whenever its rows are set
   // The pairs are registered with the rows, so the plan of a later part
   // starts from them. A new head's pairs come from the next request alone,
-  // and a substitution's from the head with the new slots of its pixel, so
-  // that the grant steers only the last choice.
+  // and a substitution's from the head with its new slots, so that the
+  // grant steers only the last choice.
   wire [NEEDS-1:0]       relate_next_exist;
   wire [NEEDS-1:0]       relate_next_zero;
   wire [NEEDS*2-1:0]     relate_next_role;
@@ -441,21 +500,6 @@ module row_cache_lane #(
   wire [NEEDS*NEEDS-1:0] next_same_word;
   wire [NEEDS*NEEDS-1:0] subst_same_role;
   wire [NEEDS*NEEDS-1:0] subst_same_word;
-  reg  [PIXELS*5-1:0]    subst_luma_top_slots;
-  reg  [PIXELS*5-1:0]    subst_luma_bottom_slots;
-  reg  [PIXELS*4-1:0]    subst_chroma_top_slots;
-  reg  [PIXELS*4-1:0]    subst_chroma_bottom_slots;
-
-  always @* begin
-    subst_luma_top_slots                             = slot_luma_top;
-    subst_luma_bottom_slots                          = slot_luma_bottom;
-    subst_chroma_top_slots                           = slot_chroma_top;
-    subst_chroma_bottom_slots                        = slot_chroma_bottom;
-    subst_luma_top_slots[subst_pixel*5 +: 5]         = subst_luma_top;
-    subst_luma_bottom_slots[subst_pixel*5 +: 5]      = subst_luma_bottom;
-    subst_chroma_top_slots[subst_pixel*4 +: 4]       = subst_chroma_top;
-    subst_chroma_bottom_slots[subst_pixel*4 +: 4]    = subst_chroma_bottom;
-  end
 
   row_cache_plan #(
     .PIXELS (PIXELS)
@@ -492,10 +536,10 @@ module row_cache_lane #(
     .chroma_x      (head_chroma_x),
     .luma_far      (head_luma_far),
     .chroma_far    (head_chroma_far),
-    .luma_top      (subst_luma_top_slots),
-    .luma_bottom   (subst_luma_bottom_slots),
-    .chroma_top    (subst_chroma_top_slots),
-    .chroma_bottom (subst_chroma_bottom_slots),
+    .luma_top      (chosen_luma_top),
+    .luma_bottom   (chosen_luma_bottom),
+    .chroma_top    (chosen_chroma_top),
+    .chroma_bottom (chosen_chroma_bottom),
     .row_zero      ({PIXELS*4{1'b0}}),
     .need_exist    (relate_subst_exist),
     .need_zero     (relate_subst_zero),
@@ -820,7 +864,7 @@ module row_cache_lane #(
       mode_next = READY;
     end else if (part_active && stale) begin
       mode_next = SUBST;
-    end else if (has_head && mode == SUBST && subst_done) begin
+    end else if (has_head && mode == SUBST && (subst_write || reuse)) begin
       mode_next = REFRESH;
     end
   end
@@ -941,6 +985,6 @@ module row_cache_lane #(
     end
   end
 
-  assign subst_request = has_head & (mode == SUBST);
+  assign subst_request = has_head & (mode == SUBST) & ~reuse;
 
 endmodule

@@ -8,6 +8,7 @@ module row_cache_subst #(
   input  wire [3:0]             request,
   input  wire [4*PIXELS*12-1:0] lane_luma_y,
   input  wire [4*PIXELS*11-1:0] lane_chroma_y,
+  input  wire [4*PIXELS+7:0]    lane_count,
   input  wire [31:0]            luma_complete,
   input  wire [15:0]            chroma_complete,
   input  wire [32*7-1:0]        luma_high,
@@ -15,45 +16,48 @@ module row_cache_subst #(
   input  wire [11:0]            src_height,
 
   output reg  [3:0]             write,
-  output reg                    write_pixel,
-  output reg  [4:0]             luma_slot_top,
-  output reg  [4:0]             luma_slot_bottom,
-  output reg  [3:0]             chroma_slot_top,
-  output reg  [3:0]             chroma_slot_bottom,
-  output reg  [3:0]             zero,
-  output reg  [3:0]             done,
+  output reg  [PIXELS*5-1:0]    luma_slot_top,
+  output reg  [PIXELS*5-1:0]    luma_slot_bottom,
+  output reg  [PIXELS*4-1:0]    chroma_slot_top,
+  output reg  [PIXELS*4-1:0]    chroma_slot_bottom,
+  output reg  [PIXELS*4-1:0]    zero,
+  output reg  [PIXELS+1:0]      count,
+  output reg                    moved,
+  output reg                    full,
   output reg                    repeat_pulse,
-  output wire                   busy
+  output wire                   busy,
+  output wire                   draining
 );
 
-  localparam [1:0] IDLE = 2'd0;
-  localparam [1:0] PREP = 2'd1;
-  localparam [1:0] PICK = 2'd2;
-
-  localparam [0:0] LAST_PIXEL = (PIXELS == 2) ? 1'b1 : 1'b0;
+  // A request counts at most 4*P rows
+  localparam COUNT   = PIXELS + 2;
+  localparam PENDING = 20;
 
   integer offset;
   integer pixel;
+  integer other;
+  integer lane;
+  integer slot;
 
-  reg [1:0]             state;
-  reg [1:0]             lane;
-  reg [1:0]             rotate;
-  reg                   current;
-  reg [PIXELS*12-1:0]   luma_y;
-  reg [PIXELS*11-1:0]   chroma_y;
-  reg [6*12-1:0]        luma_candidate;
-  reg [5:0]             luma_inside;
-  reg [6*11-1:0]        chroma_candidate;
-  reg [5:0]             chroma_inside;
-  reg [4:0]             pending;
+  // Mark the lanes already in the pipeline
+  // A lane that has just been served still shows its request for one cycle,
+  // so its write pulse masks it as well.
+  reg        prep_valid;
+  reg [1:0]  prep_lane;
+  reg        pick_valid;
+  reg [1:0]  pick_lane;
+  reg [1:0]  rotate;
+  reg [PENDING-1:0] pending;
+
+  wire [3:0] prep_mark = prep_valid ? 4'd1 << prep_lane : 4'd0;
+  wire [3:0] pick_mark = pick_valid ? 4'd1 << pick_lane : 4'd0;
+  wire [3:0] in_flight = prep_mark | pick_mark | write;
+  wire [3:0] waiting   = request & ~in_flight;
 
   // Choose the next lane in rotation
-  // A lane that has just been served still shows its request for one cycle,
-  // so its done pulse masks it.
   reg [1:0] pick;
   reg [1:0] probe;
   reg       found;
-  wire [3:0] waiting = request & ~done;
 
   always @* begin
     pick  = rotate;
@@ -67,148 +71,13 @@ module row_cache_subst #(
     end
   end
 
-  wire start = (state == IDLE) & found & (pending < 5'd8);
+  // Hold new work only when the repeat count nears its limit
+  wire start = found & ~full;
 
-  // Form the six candidate rows around the pixel
-  reg [6*13-1:0] luma_row;
-  reg [6*12-1:0] chroma_row;
+  // Take the rows of the chosen lane
+  reg [PIXELS*12-1:0] luma_y;
+  reg [PIXELS*11-1:0] chroma_y;
 
-  // Keep the pixel index inside the rows at one pixel a cycle, where the
-  // index register holds 0 after reset but may power up at 1
-  wire pixel_index = current & LAST_PIXEL;
-
-  always @* begin
-    for (offset = 0; offset < 6; offset = offset + 1) begin
-      luma_row[offset*13 +: 13]   = {1'b0, luma_y[pixel_index*12 +: 12]} + offset[12:0] - 13'd2;
-      chroma_row[offset*12 +: 12] = {1'b0, chroma_y[pixel_index*11 +: 11]} + offset[11:0] - 12'd2;
-    end
-  end
-
-  reg [31:0] luma_select;
-  reg [15:0] chroma_select;
-
-  always @(posedge clk) begin
-    if (state == PREP) begin
-      for (offset = 0; offset < 6; offset = offset + 1) begin
-        luma_candidate[offset*12 +: 12]   <= luma_row[offset*13 +: 12];
-        chroma_candidate[offset*11 +: 11] <= chroma_row[offset*12 +: 11];
-        luma_inside[offset]               <= ~luma_row[offset*13 + 12] & (luma_row[offset*13 +: 12] < src_height);
-        chroma_inside[offset]             <= ~chroma_row[offset*12 + 11] & (chroma_row[offset*12 +: 11] < src_height[11:1]);
-      end
-      luma_select   <= 32'd1 << luma_row[4:0];
-      chroma_select <= 16'd1 << chroma_row[3:0];
-    end
-  end
-
-  // Look up which candidates are complete
-  // The slot of the first candidate is decoded once, and each later
-  // candidate uses that select turned by its offset.
-  reg [5:0]  luma_ok;
-  reg [5:0]  chroma_ok;
-  reg [7:0]  luma_state;
-  reg [7:0]  chroma_state;
-  integer    slot;
-
-  always @* begin
-    for (offset = 0; offset < 6; offset = offset + 1) begin
-      luma_state   = 8'd0;
-      chroma_state = 8'd0;
-      for (slot = 0; slot < 32; slot = slot + 1) begin
-        luma_state = luma_state | ({8{luma_select[(slot + 32 - offset) % 32]}} & {luma_complete[slot], luma_high[slot*7 +: 7]});
-      end
-      for (slot = 0; slot < 16; slot = slot + 1) begin
-        chroma_state = chroma_state | ({8{chroma_select[(slot + 16 - offset) % 16]}} & {chroma_complete[slot], chroma_high[slot*7 +: 7]});
-      end
-      luma_ok[offset]   = luma_inside[offset] & luma_state[7] & (luma_state[6:0] == luma_candidate[offset*12 + 5 +: 7]);
-      chroma_ok[offset] = chroma_inside[offset] & chroma_state[7] & (chroma_state[6:0] == chroma_candidate[offset*11 + 4 +: 7]);
-    end
-  end
-
-  // Take the nearest complete row, trying r, r-1, r+1, r-2, r+2
-  reg [2:0] luma_top_pick;
-  reg [2:0] luma_bottom_pick;
-  reg [2:0] chroma_top_pick;
-  reg [2:0] chroma_bottom_pick;
-  reg [3:0] none;
-
-  always @* begin
-    luma_top_pick      = luma_ok[2] ? 3'd2 : luma_ok[1] ? 3'd1 : luma_ok[3] ? 3'd3 : luma_ok[0] ? 3'd0 : 3'd4;
-    luma_bottom_pick   = luma_ok[3] ? 3'd3 : luma_ok[2] ? 3'd2 : luma_ok[4] ? 3'd4 : luma_ok[1] ? 3'd1 : 3'd5;
-    chroma_top_pick    = chroma_ok[2] ? 3'd2 : chroma_ok[1] ? 3'd1 : chroma_ok[3] ? 3'd3 : chroma_ok[0] ? 3'd0 : 3'd4;
-    chroma_bottom_pick = chroma_ok[3] ? 3'd3 : chroma_ok[2] ? 3'd2 : chroma_ok[4] ? 3'd4 : chroma_ok[1] ? 3'd1 : 3'd5;
-    none[0] = ~|luma_ok[4:0];
-    none[1] = ~|luma_ok[5:1];
-    none[2] = ~|chroma_ok[4:0];
-    none[3] = ~|chroma_ok[5:1];
-  end
-
-  // Count each substituted row of the request once
-  reg [3:0] fresh;
-  reg [2:0] substituted;
-
-  always @* begin
-    fresh = 4'b1111;
-    for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
-      if (pixel < current) begin
-        if (luma_y[pixel*12 +: 12] == luma_candidate[2*12 +: 12] || luma_y[pixel*12 +: 12] + 12'd1 == luma_candidate[2*12 +: 12]) begin
-          fresh[0] = 1'b0;
-        end
-        if (luma_y[pixel*12 +: 12] == luma_candidate[3*12 +: 12] || luma_y[pixel*12 +: 12] + 12'd1 == luma_candidate[3*12 +: 12]) begin
-          fresh[1] = 1'b0;
-        end
-        if (chroma_y[pixel*11 +: 11] == chroma_candidate[2*11 +: 11] || chroma_y[pixel*11 +: 11] + 11'd1 == chroma_candidate[2*11 +: 11]) begin
-          fresh[2] = 1'b0;
-        end
-        if (chroma_y[pixel*11 +: 11] == chroma_candidate[3*11 +: 11] || chroma_y[pixel*11 +: 11] + 11'd1 == chroma_candidate[3*11 +: 11]) begin
-          fresh[3] = 1'b0;
-        end
-      end
-    end
-    substituted = {2'b00, fresh[0] & ~luma_ok[2]}
-                + {2'b00, fresh[1] & ~luma_ok[3]}
-                + {2'b00, fresh[2] & ~chroma_ok[2]}
-                + {2'b00, fresh[3] & ~chroma_ok[3]};
-  end
-
-  // Step through the pixels of one request
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      state   <= IDLE;
-      rotate  <= 2'd0;
-      lane    <= 2'd0;
-      current <= 1'b0;
-      write   <= 4'd0;
-      done    <= 4'd0;
-    end else begin
-      write <= 4'd0;
-      done  <= 4'd0;
-      case (state)
-        IDLE: begin
-          if (start) begin
-            lane    <= pick;
-            current <= 1'b0;
-            state   <= PREP;
-          end
-        end
-        PREP: begin
-          state <= PICK;
-        end
-        default: begin
-          write[lane] <= 1'b1;
-          if (current == LAST_PIXEL) begin
-            done[lane] <= 1'b1;
-            rotate     <= lane + 2'd1;
-            state      <= IDLE;
-          end else begin
-            current <= current + 1'b1;
-            state   <= PREP;
-          end
-        end
-      endcase
-    end
-  end
-
-  // Latch the rows of the chosen lane
   always @(posedge clk) begin
     if (start) begin
       luma_y   <= lane_luma_y[pick*PIXELS*12 +: PIXELS*12];
@@ -216,35 +85,241 @@ module row_cache_subst #(
     end
   end
 
-  // Register the chosen rows for the lane
   always @(posedge clk) begin
-    if (state == PICK) begin
-      write_pixel        <= current;
-      luma_slot_top      <= luma_candidate[luma_top_pick*12 +: 5];
-      luma_slot_bottom   <= luma_candidate[luma_bottom_pick*12 +: 5];
-      chroma_slot_top    <= chroma_candidate[chroma_top_pick*11 +: 4];
-      chroma_slot_bottom <= chroma_candidate[chroma_bottom_pick*11 +: 4];
+    if (!rst_n) begin
+      prep_valid <= 1'b0;
+      pick_valid <= 1'b0;
+      rotate     <= 2'd0;
+    end else begin
+      prep_valid <= start;
+      pick_valid <= prep_valid;
+      if (start) begin
+        rotate <= pick + 2'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      prep_lane <= pick;
+    end
+    if (prep_valid) begin
+      pick_lane <= prep_lane;
+    end
+  end
+
+  // Form the six candidate rows around each pixel
+  reg [PIXELS*6*13-1:0] luma_row;
+  reg [PIXELS*6*12-1:0] chroma_row;
+
+  always @* begin
+    for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
+      for (offset = 0; offset < 6; offset = offset + 1) begin
+        luma_row[(pixel*6 + offset)*13 +: 13]   = {1'b0, luma_y[pixel*12 +: 12]} + offset[12:0] - 13'd2;
+        chroma_row[(pixel*6 + offset)*12 +: 12] = {1'b0, chroma_y[pixel*11 +: 11]} + offset[11:0] - 12'd2;
+      end
+    end
+  end
+
+  reg [PIXELS*6*12-1:0] luma_candidate;
+  reg [PIXELS*6-1:0]    luma_inside;
+  reg [PIXELS*6*11-1:0] chroma_candidate;
+  reg [PIXELS*6-1:0]    chroma_inside;
+  reg [PIXELS*32-1:0]   luma_select;
+  reg [PIXELS*16-1:0]   chroma_select;
+
+  always @(posedge clk) begin
+    if (prep_valid) begin
+      for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
+        for (offset = 0; offset < 6; offset = offset + 1) begin
+          luma_candidate[(pixel*6 + offset)*12 +: 12]   <= luma_row[(pixel*6 + offset)*13 +: 12];
+          chroma_candidate[(pixel*6 + offset)*11 +: 11] <= chroma_row[(pixel*6 + offset)*12 +: 11];
+          luma_inside[pixel*6 + offset]                 <= ~luma_row[(pixel*6 + offset)*13 + 12]
+                                                         & (luma_row[(pixel*6 + offset)*13 +: 12] < src_height);
+          chroma_inside[pixel*6 + offset]               <= ~chroma_row[(pixel*6 + offset)*12 + 11]
+                                                         & (chroma_row[(pixel*6 + offset)*12 +: 11] < src_height[11:1]);
+        end
+        luma_select[pixel*32 +: 32]   <= 32'd1 << luma_row[pixel*6*13 +: 5];
+        chroma_select[pixel*16 +: 16] <= 16'd1 << chroma_row[pixel*6*12 +: 4];
+      end
+    end
+  end
+
+  // Look up which candidates are complete
+  // The slot of the first candidate is decoded once, and each later
+  // candidate uses that select turned by its offset.
+  reg [PIXELS*6-1:0] luma_ok;
+  reg [PIXELS*6-1:0] chroma_ok;
+  reg [7:0]          luma_state;
+  reg [7:0]          chroma_state;
+
+  always @* begin
+    for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
+      for (offset = 0; offset < 6; offset = offset + 1) begin
+        luma_state   = 8'd0;
+        chroma_state = 8'd0;
+        for (slot = 0; slot < 32; slot = slot + 1) begin
+          luma_state = luma_state | ({8{luma_select[pixel*32 + (slot + 32 - offset) % 32]}}
+                                     & {luma_complete[slot], luma_high[slot*7 +: 7]});
+        end
+        for (slot = 0; slot < 16; slot = slot + 1) begin
+          chroma_state = chroma_state | ({8{chroma_select[pixel*16 + (slot + 16 - offset) % 16]}}
+                                         & {chroma_complete[slot], chroma_high[slot*7 +: 7]});
+        end
+        luma_ok[pixel*6 + offset]   = luma_inside[pixel*6 + offset] & luma_state[7]
+                                    & (luma_state[6:0] == luma_candidate[(pixel*6 + offset)*12 + 5 +: 7]);
+        chroma_ok[pixel*6 + offset] = chroma_inside[pixel*6 + offset] & chroma_state[7]
+                                    & (chroma_state[6:0] == chroma_candidate[(pixel*6 + offset)*11 + 4 +: 7]);
+      end
+    end
+  end
+
+  // Take the nearest complete row, trying r, r-1, r+1, r-2, r+2
+  reg [2:0]          luma_top_pick;
+  reg [2:0]          luma_bottom_pick;
+  reg [2:0]          chroma_top_pick;
+  reg [2:0]          chroma_bottom_pick;
+  reg [5:0]          luma_near;
+  reg [5:0]          chroma_near;
+  reg [PIXELS*5-1:0] luma_top_slots;
+  reg [PIXELS*5-1:0] luma_bottom_slots;
+  reg [PIXELS*4-1:0] chroma_top_slots;
+  reg [PIXELS*4-1:0] chroma_bottom_slots;
+  reg [PIXELS*4-1:0] none;
+
+  always @* begin
+    for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
+      luma_near   = luma_ok[pixel*6 +: 6];
+      chroma_near = chroma_ok[pixel*6 +: 6];
+      luma_top_pick      = luma_near[2] ? 3'd2 : luma_near[1] ? 3'd1 : luma_near[3] ? 3'd3 : luma_near[0] ? 3'd0 : 3'd4;
+      luma_bottom_pick   = luma_near[3] ? 3'd3 : luma_near[2] ? 3'd2 : luma_near[4] ? 3'd4 : luma_near[1] ? 3'd1 : 3'd5;
+      chroma_top_pick    = chroma_near[2] ? 3'd2 : chroma_near[1] ? 3'd1 : chroma_near[3] ? 3'd3 : chroma_near[0] ? 3'd0 : 3'd4;
+      chroma_bottom_pick = chroma_near[3] ? 3'd3 : chroma_near[2] ? 3'd2 : chroma_near[4] ? 3'd4 : chroma_near[1] ? 3'd1 : 3'd5;
+      luma_top_slots[pixel*5 +: 5]      = luma_candidate[(pixel*6 + luma_top_pick)*12 +: 5];
+      luma_bottom_slots[pixel*5 +: 5]   = luma_candidate[(pixel*6 + luma_bottom_pick)*12 +: 5];
+      chroma_top_slots[pixel*4 +: 4]    = chroma_candidate[(pixel*6 + chroma_top_pick)*11 +: 4];
+      chroma_bottom_slots[pixel*4 +: 4] = chroma_candidate[(pixel*6 + chroma_bottom_pick)*11 +: 4];
+      none[pixel*4 + 0] = ~|luma_near[4:0];
+      none[pixel*4 + 1] = ~|luma_near[5:1];
+      none[pixel*4 + 2] = ~|chroma_near[4:0];
+      none[pixel*4 + 3] = ~|chroma_near[5:1];
+    end
+  end
+
+  // Count each substituted row of the request once
+  // A row that an earlier pixel of the request also reads is not counted
+  // again.
+  reg [3:0]       fresh;
+  reg [COUNT-1:0] substituted;
+
+  always @* begin
+    substituted = {COUNT{1'b0}};
+    for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
+      fresh = 4'b1111;
+      for (other = 0; other < pixel; other = other + 1) begin
+        if (luma_candidate[(pixel*6 + 2)*12 +: 12] == luma_candidate[(other*6 + 2)*12 +: 12]
+            || luma_candidate[(pixel*6 + 2)*12 +: 12] == luma_candidate[(other*6 + 3)*12 +: 12]) begin
+          fresh[0] = 1'b0;
+        end
+        if (luma_candidate[(pixel*6 + 3)*12 +: 12] == luma_candidate[(other*6 + 2)*12 +: 12]
+            || luma_candidate[(pixel*6 + 3)*12 +: 12] == luma_candidate[(other*6 + 3)*12 +: 12]) begin
+          fresh[1] = 1'b0;
+        end
+        if (chroma_candidate[(pixel*6 + 2)*11 +: 11] == chroma_candidate[(other*6 + 2)*11 +: 11]
+            || chroma_candidate[(pixel*6 + 2)*11 +: 11] == chroma_candidate[(other*6 + 3)*11 +: 11]) begin
+          fresh[2] = 1'b0;
+        end
+        if (chroma_candidate[(pixel*6 + 3)*11 +: 11] == chroma_candidate[(other*6 + 2)*11 +: 11]
+            || chroma_candidate[(pixel*6 + 3)*11 +: 11] == chroma_candidate[(other*6 + 3)*11 +: 11]) begin
+          fresh[3] = 1'b0;
+        end
+      end
+      substituted = substituted
+                  + {{COUNT-1{1'b0}}, fresh[0] & ~luma_ok[pixel*6 + 2]}
+                  + {{COUNT-1{1'b0}}, fresh[1] & ~luma_ok[pixel*6 + 3]}
+                  + {{COUNT-1{1'b0}}, fresh[2] & ~chroma_ok[pixel*6 + 2]}
+                  + {{COUNT-1{1'b0}}, fresh[3] & ~chroma_ok[pixel*6 + 3]};
+    end
+  end
+
+  // Register the chosen rows of every pixel for the lane
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write <= 4'd0;
+    end else begin
+      write <= pick_mark;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pick_valid) begin
+      luma_slot_top      <= luma_top_slots;
+      luma_slot_bottom   <= luma_bottom_slots;
+      chroma_slot_top    <= chroma_top_slots;
+      chroma_slot_bottom <= chroma_bottom_slots;
       zero               <= none;
+      count              <= substituted;
+    end
+  end
+
+  // Flag every change of the ring's complete rows
+  // A lane reuses its last substitution only while no slot has changed
+  // since it was looked up. The source height is left out, because it
+  // changes only with a frame start, which clears every ok bit, and a
+  // lookup in a ring without a complete row does not depend on it.
+  reg [31:0] luma_seen;
+  reg [15:0] chroma_seen;
+
+  wire change = (luma_complete != luma_seen) | (chroma_complete != chroma_seen);
+
+  always @(posedge clk) begin
+    luma_seen   <= luma_complete;
+    chroma_seen <= chroma_complete;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      moved <= 1'b0;
+    end else begin
+      moved <= change;
     end
   end
 
   // Drain the repeat count one row per cycle
-  // Each pixel's count is registered before it is added, to keep the
-  // lookup and the count in separate cycles.
-  reg [2:0] counted;
+  // The counts of the engine and of the lanes' reuses are summed in a
+  // register of their own before they are added, so that the lookup, the
+  // sum and the count sit in separate cycles. A slice in which every
+  // request misses its rows counts up to 4*P rows a cycle against the one
+  // that drains, so the count holds 786,432 rows before new work waits.
+  reg [COUNT-1:0] looked_up;
+  reg [COUNT+1:0] counted;
+  reg [COUNT+1:0] sum;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      counted      <= 3'd0;
-      pending      <= 5'd0;
-      repeat_pulse <= 1'b0;
-    end else begin
-      counted      <= (state == PICK) ? substituted : 3'd0;
-      pending      <= pending + {2'b00, counted} - {4'd0, (pending != 5'd0)};
-      repeat_pulse <= (pending != 5'd0);
+  always @* begin
+    sum = {2'b00, looked_up};
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      sum = sum + {2'b00, lane_count[lane*COUNT +: COUNT]};
     end
   end
 
-  assign busy = (state != IDLE) | (counted != 3'd0) | (pending != 5'd0) | repeat_pulse | (|write) | (|done);
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      looked_up    <= {COUNT{1'b0}};
+      counted      <= {(COUNT+2){1'b0}};
+      pending      <= {PENDING{1'b0}};
+      repeat_pulse <= 1'b0;
+      full         <= 1'b0;
+    end else begin
+      looked_up    <= pick_valid ? substituted : {COUNT{1'b0}};
+      counted      <= sum;
+      pending      <= pending + {{PENDING-COUNT-2{1'b0}}, counted} - {{PENDING-1{1'b0}}, (pending != {PENDING{1'b0}})};
+      repeat_pulse <= (pending != {PENDING{1'b0}});
+      full         <= &pending[PENDING-1:PENDING-2];
+    end
+  end
+
+  assign busy     = prep_valid | pick_valid | (|write) | (looked_up != {COUNT{1'b0}}) | (counted != {(COUNT+2){1'b0}})
+                  | change | moved;
+  assign draining = (pending != {PENDING{1'b0}}) | repeat_pulse;
 
 endmodule
