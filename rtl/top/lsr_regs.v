@@ -36,7 +36,7 @@ module lsr_regs #(
     output wire [3:0]   cfg_spec_ahead,
     input  wire [7:0]   lane_slice_done,
     input  wire [143:0] lane_slice_busy,
-    input  wire [1:0]   repeat_inc,
+    input  wire [11:0]  repeat_inc,
     input  wire [31:0]  frames,
     input  wire         frame_done,
     input  wire         running

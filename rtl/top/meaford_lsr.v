@@ -114,7 +114,7 @@ module meaford_lsr #(
     wire [8*QUAD-1:0]      tex_quad_luma;
     wire [8*QUAD-1:0]      tex_quad_cb;
     wire [8*QUAD-1:0]      tex_quad_cr;
-    wire [1:0]             repeat_inc;
+    wire [11:0]            repeat_inc;
 
     // Fetcher to caches
     wire [1:0]             fill_valid;
@@ -671,7 +671,7 @@ module meaford_lsr #(
         .ring_chroma_ok   (ring_chroma_ok0),
         .src_width        (cfg_src_width),
         .src_height       (cfg_src_height),
-        .repeat_count_inc (repeat_inc[0])
+        .repeat_count_inc (repeat_inc[5:0])
     );
 
     // Eye 1 cache, lanes 4 to 7
@@ -702,7 +702,7 @@ module meaford_lsr #(
         .ring_chroma_ok   (ring_chroma_ok1),
         .src_width        (cfg_src_width),
         .src_height       (cfg_src_height),
-        .repeat_count_inc (repeat_inc[1])
+        .repeat_count_inc (repeat_inc[11:6])
     );
 
     // Row fetcher

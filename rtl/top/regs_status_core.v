@@ -6,7 +6,7 @@ module regs_status_core (
     input  wire         hclk_rst_core_n,
     input  wire [7:0]   lane_slice_done,
     input  wire [143:0] lane_slice_busy,
-    input  wire [1:0]   repeat_inc,
+    input  wire [11:0]  repeat_inc,
     input  wire [31:0]  frames,
     input  wire         frame_done,
     input  wire         running,
@@ -41,7 +41,7 @@ module regs_status_core (
         if (!core_rst_core_n) begin
             repeats <= 32'd0;
         end else begin
-            repeats <= repeats + {31'd0, repeat_inc[0]} + {31'd0, repeat_inc[1]};
+            repeats <= repeats + {26'd0, repeat_inc[5:0]} + {26'd0, repeat_inc[11:6]};
         end
     end
 

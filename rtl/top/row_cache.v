@@ -32,7 +32,7 @@ module row_cache #(
   input  wire [11:0]            src_width,
   input  wire [11:0]            src_height,
 
-  output wire                   repeat_count_inc
+  output wire [5:0]             repeat_count_inc
 );
 
   localparam NEEDS = PIXELS * 8;
@@ -140,10 +140,8 @@ module row_cache #(
   wire [PIXELS*4-1:0]    subst_zero;
   wire [PIXELS+1:0]      subst_count;
   wire                   subst_moved;
-  wire                   subst_full;
   wire [4*(PIXELS+2)-1:0] reuse_count;
   wire                   subst_busy;
-  wire                   subst_draining;
   wire [3:0]             return_busy;
 
   genvar lane;
@@ -191,7 +189,6 @@ module row_cache #(
         .subst_zero          (subst_zero),
         .subst_count         (subst_count),
         .subst_moved         (subst_moved),
-        .subst_full          (subst_full),
         .reuse_count         (reuse_count[lane*(PIXELS+2) +: PIXELS+2])
       );
     end
@@ -220,10 +217,8 @@ module row_cache #(
     .zero            (subst_zero),
     .count           (subst_count),
     .moved           (subst_moved),
-    .full            (subst_full),
-    .repeat_pulse    (repeat_count_inc),
-    .busy            (subst_busy),
-    .draining        (subst_draining)
+    .repeat_rows     (repeat_count_inc),
+    .busy            (subst_busy)
   );
 
   // Arbitrate the banks
@@ -366,14 +361,12 @@ module row_cache #(
   // The copies also hold the reset of the cycle before, which keeps the gates
   // open from the second cycle of a reset to the first cycle after it. That
   // last edge finds every register behind them idle.
-  // Repeats still to count open only the shared gate, because the count can
-  // drain for long after the substituted requests have left.
   reg       active_shared;
   reg [3:0] active_lane;
   reg [3:0] active_region;
 
   always @(posedge clk) begin
-    active_shared <= active | subst_draining | ~rst_n;
+    active_shared <= active | ~rst_n;
     active_lane   <= {4{active | ~rst_n}};
     active_region <= {4{active | ~rst_n}};
   end

@@ -45,7 +45,6 @@ module row_cache_lane #(
   input  wire [PIXELS*4-1:0]    subst_zero,
   input  wire [PIXELS+1:0]      subst_count,
   input  wire                   subst_moved,
-  input  wire                   subst_full,
   output reg  [PIXELS+1:0]      reuse_count
 );
 
@@ -387,7 +386,7 @@ module row_cache_lane #(
   reg [PIXELS+1:0]    memo_count;
 
   wire engine_load = subst_write & (mode == SUBST);
-  wire reuse       = has_head & (mode == SUBST) & head_memo & memo_valid & ~subst_moved & ~subst_full;
+  wire reuse       = has_head & (mode == SUBST) & head_memo & memo_valid & ~subst_moved;
   wire subst_load  = engine_load | reuse;
   wire head_update = load_new | subst_load;
 

@@ -23,15 +23,12 @@ module row_cache_subst #(
   output reg  [PIXELS*4-1:0]    zero,
   output reg  [PIXELS+1:0]      count,
   output reg                    moved,
-  output reg                    full,
-  output reg                    repeat_pulse,
-  output wire                   busy,
-  output wire                   draining
+  output reg  [5:0]             repeat_rows,
+  output wire                   busy
 );
 
   // A request counts at most 4*P rows
-  localparam COUNT   = PIXELS + 2;
-  localparam PENDING = 20;
+  localparam COUNT = PIXELS + 2;
 
   integer offset;
   integer pixel;
@@ -47,7 +44,6 @@ module row_cache_subst #(
   reg        pick_valid;
   reg [1:0]  pick_lane;
   reg [1:0]  rotate;
-  reg [PENDING-1:0] pending;
 
   wire [3:0] prep_mark = prep_valid ? 4'd1 << prep_lane : 4'd0;
   wire [3:0] pick_mark = pick_valid ? 4'd1 << pick_lane : 4'd0;
@@ -71,8 +67,7 @@ module row_cache_subst #(
     end
   end
 
-  // Hold new work only when the repeat count nears its limit
-  wire start = found & ~full;
+  wire start = found;
 
   // Take the rows of the chosen lane
   reg [PIXELS*12-1:0] luma_y;
@@ -285,41 +280,29 @@ module row_cache_subst #(
     end
   end
 
-  // Drain the repeat count one row per cycle
-  // The counts of the engine and of the lanes' reuses are summed in a
-  // register of their own before they are added, so that the lookup, the
-  // sum and the count sit in separate cycles. A slice in which every
-  // request misses its rows counts up to 4*P rows a cycle against the one
-  // that drains, so the count holds 786,432 rows before new work waits.
+  // Count the substituted rows of each cycle
+  // The count of a lookup is registered before it is summed with the
+  // lanes' reuses, to keep the lookup and the sum in separate cycles.
   reg [COUNT-1:0] looked_up;
-  reg [COUNT+1:0] counted;
-  reg [COUNT+1:0] sum;
+  reg [5:0]       sum;
 
   always @* begin
-    sum = {2'b00, looked_up};
+    sum = {{(6-COUNT){1'b0}}, looked_up};
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      sum = sum + {2'b00, lane_count[lane*COUNT +: COUNT]};
+      sum = sum + {{(6-COUNT){1'b0}}, lane_count[lane*COUNT +: COUNT]};
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      looked_up    <= {COUNT{1'b0}};
-      counted      <= {(COUNT+2){1'b0}};
-      pending      <= {PENDING{1'b0}};
-      repeat_pulse <= 1'b0;
-      full         <= 1'b0;
+      looked_up   <= {COUNT{1'b0}};
+      repeat_rows <= 6'd0;
     end else begin
-      looked_up    <= pick_valid ? substituted : {COUNT{1'b0}};
-      counted      <= sum;
-      pending      <= pending + {{PENDING-COUNT-2{1'b0}}, counted} - {{PENDING-1{1'b0}}, (pending != {PENDING{1'b0}})};
-      repeat_pulse <= (pending != {PENDING{1'b0}});
-      full         <= &pending[PENDING-1:PENDING-2];
+      looked_up   <= pick_valid ? substituted : {COUNT{1'b0}};
+      repeat_rows <= sum;
     end
   end
 
-  assign busy     = prep_valid | pick_valid | (|write) | (looked_up != {COUNT{1'b0}}) | (counted != {(COUNT+2){1'b0}})
-                  | change | moved;
-  assign draining = (pending != {PENDING{1'b0}}) | repeat_pulse;
+  assign busy = prep_valid | pick_valid | (|write) | (looked_up != {COUNT{1'b0}}) | (|repeat_rows) | change | moved;
 
 endmodule

@@ -53,7 +53,7 @@ module tb_row_cache;
   logic [31:0]            ring_luma_ok;
   logic [16*12-1:0]       ring_chroma_row;
   logic [15:0]            ring_chroma_ok;
-  logic                   repeat_count_inc;
+  logic [5:0]             repeat_count_inc;
 
   row_cache #(
     .PIXELS    (PIXELS),
@@ -95,7 +95,7 @@ module tb_row_cache;
   logic [4*PIXELS*32-1:0] open_quad_cb;
   logic [4*PIXELS*32-1:0] open_quad_cr;
   logic                   open_fill_ready;
-  logic                   open_repeat_count_inc;
+  logic [5:0]             open_repeat_count_inc;
 
   row_cache #(
     .PIXELS    (PIXELS),
@@ -546,9 +546,7 @@ module tb_row_cache;
           end
         end
       end
-      if (repeat_count_inc) begin
-        repeats_seen++;
-      end
+      repeats_seen += int'(repeat_count_inc);
 
       // Compare with the twin whose gates stay open
       gate_cycles++;
@@ -714,7 +712,7 @@ module tb_row_cache;
           quiet = 0;
         end
       end
-      if (fill_plane_q.size() != 0 || repeat_count_inc) begin
+      if (fill_plane_q.size() != 0 || repeat_count_inc != 0) begin
         quiet = 0;
       end
     end
