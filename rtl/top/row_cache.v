@@ -32,7 +32,7 @@ module row_cache #(
   input  wire [11:0]            src_width,
   input  wire [11:0]            src_height,
 
-  output wire                   repeat_count_inc
+  output wire [5:0]             repeat_count_inc
 );
 
   localparam NEEDS = PIXELS * 8;
@@ -133,13 +133,14 @@ module row_cache #(
   wire [4*PIXELS*12-1:0] head_luma_y;
   wire [4*PIXELS*11-1:0] head_chroma_y;
   wire [3:0]             subst_write;
-  wire                   subst_pixel;
-  wire [4:0]             subst_luma_top;
-  wire [4:0]             subst_luma_bottom;
-  wire [3:0]             subst_chroma_top;
-  wire [3:0]             subst_chroma_bottom;
-  wire [3:0]             subst_zero;
-  wire [3:0]             subst_done;
+  wire [PIXELS*5-1:0]    subst_luma_top;
+  wire [PIXELS*5-1:0]    subst_luma_bottom;
+  wire [PIXELS*4-1:0]    subst_chroma_top;
+  wire [PIXELS*4-1:0]    subst_chroma_bottom;
+  wire [PIXELS*4-1:0]    subst_zero;
+  wire [PIXELS+1:0]      subst_count;
+  wire                   subst_moved;
+  wire [4*(PIXELS+2)-1:0] reuse_count;
   wire                   subst_busy;
   wire [3:0]             return_busy;
 
@@ -181,18 +182,19 @@ module row_cache #(
         .head_luma_y         (head_luma_y[lane*PIXELS*12 +: PIXELS*12]),
         .head_chroma_y       (head_chroma_y[lane*PIXELS*11 +: PIXELS*11]),
         .subst_write         (subst_write[lane]),
-        .subst_pixel         (subst_pixel),
         .subst_luma_top      (subst_luma_top),
         .subst_luma_bottom   (subst_luma_bottom),
         .subst_chroma_top    (subst_chroma_top),
         .subst_chroma_bottom (subst_chroma_bottom),
         .subst_zero          (subst_zero),
-        .subst_done          (subst_done[lane])
+        .subst_count         (subst_count),
+        .subst_moved         (subst_moved),
+        .reuse_count         (reuse_count[lane*(PIXELS+2) +: PIXELS+2])
       );
     end
   endgenerate
 
-  // Substitute missing rows for one lane at a time
+  // Substitute missing rows for every lane
   row_cache_subst #(
     .PIXELS (PIXELS)
   ) u_subst (
@@ -201,20 +203,21 @@ module row_cache #(
     .request         (subst_request),
     .lane_luma_y     (head_luma_y),
     .lane_chroma_y   (head_chroma_y),
+    .lane_count      (reuse_count),
     .luma_complete   (luma_complete),
     .chroma_complete (chroma_complete),
     .luma_high       (luma_high),
     .chroma_high     (chroma_high),
     .src_height      (src_height),
     .write           (subst_write),
-    .write_pixel     (subst_pixel),
     .luma_slot_top      (subst_luma_top),
     .luma_slot_bottom   (subst_luma_bottom),
     .chroma_slot_top    (subst_chroma_top),
     .chroma_slot_bottom (subst_chroma_bottom),
     .zero            (subst_zero),
-    .done            (subst_done),
-    .repeat_pulse    (repeat_count_inc),
+    .count           (subst_count),
+    .moved           (subst_moved),
+    .repeat_rows     (repeat_count_inc),
     .busy            (subst_busy)
   );
 
