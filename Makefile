@@ -329,6 +329,7 @@ ci:
 	step "unit benches" $(MAKE) --no-print-directory unit; \
 	step "four-state reset check" $(MAKE) --no-print-directory xcheck; \
 	step "texel latency check" $(MAKE) --no-print-directory latency-check; \
+	step "reset load check" $(MAKE) --no-print-directory reset-load-check; \
 	step "clock gate copy merge check" $(MAKE) --no-print-directory gate-copies-check; \
 	step "flow through detailed routing" $(MAKE) --no-print-directory ci-flow; \
 	step "SLVT share of the synthesized levels" $(MAKE) --no-print-directory slvt-check SLVT_STAGE=1_synth; \

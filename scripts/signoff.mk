@@ -100,7 +100,7 @@ power-check: power-activity
 # Every check above, each run to its end
 own-checks:
 	@passed=0; failed=0; \
-	for check in link-check clock-check flat-timing power-check; do \
+	for check in link-check clock-check flat-timing power-check reset-load-check; do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "own checks: $$check failed"; fi; \
 	done; \
