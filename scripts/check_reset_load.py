@@ -579,8 +579,8 @@ def yosys_netlist(args, level, workdir):
     lines.append("flatten")
     for box in args.partition:
         lines.append(f"blackbox {box}*")
-    lines += ["opt_expr", "opt_clean", "memory -nomap", "memory_map",
-              "opt_expr", "techmap", "opt_clean", "stat", f"write_json {json_file}"]
+    lines += ["opt_expr -fine", "wreduce", "opt_clean", "memory -nomap", "memory_map",
+              "opt_expr -fine", "wreduce", "techmap", "opt_clean", "stat", f"write_json {json_file}"]
     with open(script, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     log = os.path.join(workdir, f"{level}.yosys.log")
@@ -620,6 +620,8 @@ class Analysis:
         self.partition_resets = set(partition_resets)
         self.limit = limit
         self.held = held
+        self.direct = set()
+        self.through = defaultdict(set)
         self.base, _, self.base_get = design.simulate(held)
         self.base_forced = len(design.simulate(held)[1])
 
@@ -691,10 +693,12 @@ class Analysis:
                     queue.append(q)
             for index in found["load"]:
                 reached[index].add(name)
+                self.direct.add(index)
             for index in found["clock_gate"]:
                 gates[index].add(name)
                 for flop in design.gate_flops[index]:
                     reached[flop].add(name)
+                    self.through[flop].add(design.clock_gates[index]["name"].rsplit(".", 1)[0])
             for target in found["box"]:
                 boxes[target].add(name)
             for target in found["output"]:
@@ -741,8 +745,9 @@ def ranges(positions):
     return "[" + ",".join(reversed(parts)) + "]"
 
 
-def report(design, offences):
-    groups = defaultdict(lambda: {"positions": [], "count": 0, "src": set(), "names": set(), "words": set()})
+def report(design, analysis, offences):
+    groups = defaultdict(lambda: {"positions": [], "count": 0, "src": set(), "names": set(), "words": set(),
+                                  "through": set()})
     for kind, target, names in offences:
         if kind == "flop":
             flop = design.flops[target]
@@ -752,6 +757,8 @@ def report(design, offences):
                 name = words.group(1)
                 groups[("register", name)]["words"].add(words.group(2))
             key = ("register", name)
+            if target not in analysis.direct:
+                groups[key]["through"] |= analysis.through[target]
             groups[key]["positions"].append(position)
             groups[key]["src"].add(flop.src.split(" ")[0].rsplit(".", 1)[0] if flop.src else "")
         elif kind == "clock_gate":
@@ -841,7 +848,7 @@ def main():
     merged = {}
     for kind, target, names in offences:
         merged.setdefault((kind, target), set()).update(names)
-    groups = report(design, [(kind, target, names) for (kind, target), names in merged.items()])
+    groups = report(design, analysis, [(kind, target, names) for (kind, target), names in merged.items()])
     listed = []
     for (kind, name), group in sorted(groups.items(), key=lambda item: (item[0][0] != "register", item[0][1])):
         where = ", ".join(sorted(s for s in group["src"] if s))
@@ -854,8 +861,9 @@ def main():
             width = ""
             detail = f"{group['count']} bit{'s' if group['count'] > 1 else ''}" if kind != "clock gate" else ""
         parts = ", ".join(p for p in (detail, where) if p)
+        route = f" through clock gate {', '.join(sorted(group['through']))}" if group["through"] else ""
         say(f"{args.top}: {kind} {name}{width}{' (' + parts + ')' if parts else ''} "
-            f"loads on {', '.join(sorted(group['names']))} and is not cleared while it is held")
+            f"loads on {', '.join(sorted(group['names']))}{route} and is not cleared while it is held")
         listed.append(f"{kind} {name}")
     say(f"{args.top}: {len(listed)} groups of state that an asynchronously asserted reset reaches and does not clear")
     say(f"runtime {time.time() - START:.1f}")
