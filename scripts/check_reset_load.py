@@ -465,7 +465,9 @@ class Design:
 
     # Clock the design with the given inputs held, from unknown state in which
     # the torn flip-flops carry a taint, until the state repeats. Returns the
-    # value and taint of every flip-flop over the repeating cycles.
+    # value and taint of every flip-flop over the repeating cycles. Only a
+    # torn flip-flop keeps a taint: one that loads from a torn neighbour
+    # takes a valid value at its own edge, as past a synchronizer stage.
     def hold(self, held, torn, torn_outputs, limit):
         count = len(self.flops)
         slot = self.slot
@@ -516,7 +518,7 @@ class Design:
                     continue
                 v, t = self.next_state(flop, get, tainted)
                 next_values[index] = v
-                next_taints[index] = 1 if t and v == X else 0
+                next_taints[index] = 1 if t and v == X and index in torn else 0
             values, taints = next_values, next_taints
         fail(f"{self.top}: the state did not repeat within {limit} cycles of reset")
 
