@@ -89,6 +89,18 @@ module lsr_tb_link #(
     ignore_after = !check;
   endtask
 
+  // Forget the stream of an earlier run in the same simulation
+  task automatic clear();
+    resync = 0;
+    ignore = 0;
+    ignore_after = 0;
+    restart_frame = 0;
+    holding = 0;
+    frame = -1;
+    position = 0;
+    since_mark = 0;
+  endtask
+
   function automatic int rows_received(input int in_frame);
     if (frame > in_frame) return 1 << 20;
     if (frame < in_frame) return 0;

@@ -160,6 +160,28 @@ module lsr_tb_memory (
     token_head = token_tail;
   endtask
 
+  // Return to the interconnect and decoder of a new run, every row unwritten
+  // Counts and faults are kept for the summary of the whole simulation.
+  task automatic clear();
+    for (int k = 0; k < 32768; k++) begin
+      pixel_tag[k] = 8'hFF;
+      header_tag[k] = 8'hFF;
+      race_row[k] = 0;
+    end
+    ar_ready_percent = 100;
+    r_valid_percent = 100;
+    latency_min = 20;
+    latency_spread = 1;
+    hold_arready_low = 0;
+    lenient = 0;
+    window_check = 0;
+    window_limit = '{1 << 20, 1 << 20};
+    window_highest = '{-1, -1};
+    highest_row = '{'{-1, -1}, '{-1, -1}};
+    races = 0;
+    drop_tokens();
+  endtask
+
   // Find the row behind an address
   function automatic bit locate(input logic [39:0] address, output int layout, output logic eye,
                                 output logic plane, output int row, output int offset);

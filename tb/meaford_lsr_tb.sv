@@ -184,6 +184,7 @@ module meaford_lsr_tb;
   bit restart_check = 1;
   event load_lanes;
   event restart_lanes;
+  event clear_lanes;
   logic [7:0] link_waiting;
   wire [31:0] link_received [0:7];
 
@@ -212,6 +213,8 @@ module meaford_lsr_tb;
                   case_stored);
 
     always @(restart_lanes) u_link.expect_restart(restart_frame, restart_check);
+
+    always @(clear_lanes) u_link.clear();
 
     assign link_waiting[k] = u_link.resync;
     assign link_received[k] = u_link.since_mark;
@@ -739,12 +742,26 @@ module meaford_lsr_tb;
     end
   endtask
 
+  // Count every fault that the run has found so far
+  function automatic int error_total();
+    int total;
+    total = errors + edge_errors + u_memory.errors;
+    for (int k = 0; k < 8; k++) total += link_errors[k];
+    return total;
+  endfunction
+
+  function automatic int pixel_errors();
+    int total;
+    total = 0;
+    for (int k = 0; k < 8; k++) total += link_errors[k];
+    return total;
+  endfunction
+
   // End the run
   task automatic finish();
     int total;
-    total = errors + edge_errors + u_memory.errors;
+    total = error_total();
     for (int k = 0; k < 8; k++) begin
-      total += link_errors[k];
       $display("lane %0d: %0d pixels, %0d gaps, %0d errors", k, link_pixels[k], link_gaps[k],
                link_errors[k]);
     end
@@ -757,13 +774,18 @@ module meaford_lsr_tb;
   endtask
 
   // Watchdog
+  // Each test of a run gets its own time, from its start.
   real watchdog_ns = 300000.0;
+  realtime watchdog_at = 300001.0;
 
   initial begin
-    #1;
-    #(watchdog_ns);
-    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
-    finish();
+    forever begin
+      #100;
+      if ($realtime > watchdog_at) begin
+        fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+        finish();
+      end
+    end
   end
 
   // Bring the design up on a frame of the loaded case
@@ -1522,28 +1544,81 @@ module meaford_lsr_tb;
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats in test mode");
   endtask
 
+  // Tests of one run in turn
+  // +test takes a list separated by commas. Each test after the first starts
+  // from a cleared testbench and resets the design itself.
+  string test_list = "workload";
+  int test_errors_from = 0;
+
+  task automatic clear_bench();
+    armed = 0;
+    window_on = 0;
+    test_mode = 1'b0;
+    newest_row = -1;
+    restart_frame = 0;
+    restart_check = 1;
+    pose_valid = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      afull_mode[k] = 0;
+      link_hold[k] = 0;
+    end
+    u_memory.clear();
+    -> clear_lanes;
+    #1;
+  endtask
+
+  // Print a test's result with its figures
+  task automatic verdict(input string figures);
+    int found;
+    found = error_total() - test_errors_from;
+    if (found == 0) $display("PASS %s: %s", test_name, figures);
+    else $display("FAIL %s: %s; %0d errors", test_name, figures, found);
+  endtask
+
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    string names [$];
+    int start;
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("vblank=%d", vblank_cycles));
     random_state = random_state ^ seed;
     u_memory.random_state = u_memory.random_state ^ ((seed - 1) * 32'h0001_0003);
-    $display("run %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload": run_workload();
-      "reset_hclk": run_reset_hclk();
-      "warp": run_warp();
-      "crossbar": run_crossbar();
-      "shared": run_shared();
-      "deep": run_deep();
-      "commit": run_commit();
-      "tokens": run_tokens();
-      "fetch": run_fetch();
-      "reset_core": run_reset_core();
-      "reset_noc": run_reset_noc();
-      "reset_all": run_reset_all();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    $display("run %s, seed %0d, core clock %0.3f ns", test_list, seed, core_period);
+    start = 0;
+    for (int k = 0; k <= test_list.len(); k++) begin
+      if (k == test_list.len() || test_list[k] == ",") begin
+        names.push_back(test_list.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+    foreach (names[k]) begin
+      test_name = names[k];
+      if (k > 0) begin
+        $display("%0t next test %s", $realtime, test_name);
+        clear_bench();
+      end
+      test_errors_from = error_total();
+      watchdog_ns = 300000.0;
+      watchdog_at = $realtime + watchdog_ns;
+      case (test_name)
+        "workload": run_workload();
+        "reset_hclk": run_reset_hclk();
+        "warp": run_warp();
+        "crossbar": run_crossbar();
+        "shared": run_shared();
+        "deep": run_deep();
+        "commit": run_commit();
+        "tokens": run_tokens();
+        "fetch": run_fetch();
+        "reset_core": run_reset_core();
+        "reset_noc": run_reset_noc();
+        "reset_all": run_reset_all();
+        default: fail($sformatf("no run named %s", test_name));
+      endcase
+
+      // End what a test left running, such as a paced decoder
+      disable fork;
+    end
     finish();
   end
 
