@@ -105,9 +105,9 @@
     "plusargs": [
       "+test=workload",
       "+test=warp",
-      "+test=crossbar",
-      "+test=shared",
-      "+test=deep",
+      "+test=power_up,crossbar +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=power_up,shared +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=power_up,deep +verilator+rand+reset+2 +verilator+seed+6",
       "+test=commit",
       "+test=tokens",
       "+test=fetch",

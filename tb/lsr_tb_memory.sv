@@ -313,16 +313,17 @@ module lsr_tb_memory (
   endtask
 
   // Note when the first noc reset has acted
-  // A pin that is already low at power-up sets the synchronized reset only
-  // at the first noc_clk edge, and the ports close at the second. Until then
-  // the fetcher's noc side holds its power-up state, so the read address
-  // channel is neither served nor judged.
+  // The synchronized reset asserts with the pin, so ARVALID must be low from
+  // the first noc_clk edge in reset on, also when the pin is already low at
+  // power-up. Before a run's first reset the channel is neither served nor
+  // judged, because the noc side still holds its power-up state.
   int reset_run = 0;
   bit reset_acted = 0;
+  int arvalid_in_reset = 0;
 
   always @(posedge noc_clk) begin
     reset_run = noc_rst_n ? 0 : reset_run + 1;
-    if (reset_run >= 2) reset_acted = 1;
+    if (reset_run >= 1) reset_acted = 1;
   end
 
   // Accept read addresses
@@ -332,6 +333,13 @@ module lsr_tb_memory (
     if (!noc_rst_n || !reset_acted) begin
       ar_waiting = 0;
       axi_arready = 1'b0;
+      if (reset_run >= 1 && axi_arvalid !== 1'b0) begin
+        errors++;
+        arvalid_in_reset++;
+        if (arvalid_in_reset <= 5)
+          $display("ERROR: %0t memory: axi_arvalid %b after %0d noc_clk edges of noc reset", $realtime,
+                   axi_arvalid, reset_run);
+      end
     end else begin
       ready = !hold_arready_low && (random() % 100) < ar_ready_percent;
       axi_arready = ready;

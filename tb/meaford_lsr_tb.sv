@@ -1544,6 +1544,33 @@ module meaford_lsr_tb;
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats in test mode");
   endtask
 
+  // Power-up with every reset pin low before the first clock edge
+  // The flip-flops start from the simulator's random state when the run
+  // asks for it. The read address channel must close at the first noc_clk
+  // edge, before the reset is released. The resets stay low for the next
+  // test of the run.
+  task automatic run_power_up(input bit first);
+    logic arvalid_first;
+    int low_from;
+    if (!first || $realtime > 0.0 || core_rst_n !== 1'b0 || noc_rst_n !== 1'b0 || hrst_n !== 1'b0)
+      fail("power_up must be the first test of a run, with every reset pin low from time 0");
+    @(posedge noc_clk);
+    $display("%0t first noc_clk edge, every reset pin low", $realtime);
+    @(negedge noc_clk);
+    arvalid_first = axi_arvalid;
+    low_from = arvalid_first === 1'b0 ? 1 : 0;
+    for (int edge_count = 2; edge_count <= 8; edge_count++) begin
+      @(negedge noc_clk);
+      if (low_from == 0 && axi_arvalid === 1'b0) low_from = edge_count;
+      if (low_from > 0 && axi_arvalid !== 1'b0)
+        fail($sformatf("axi_arvalid %b at noc_clk edge %0d in reset", axi_arvalid, edge_count));
+    end
+    if (arvalid_first !== 1'b0)
+      fail($sformatf("axi_arvalid %b after the first noc_clk edge in reset", arvalid_first));
+    verdict($sformatf("axi_arvalid %b after the first noc_clk edge in reset (expected 0), low from edge %0d",
+                      arvalid_first, low_from));
+  endtask
+
   // Tests of one run in turn
   // +test takes a list separated by commas. Each test after the first starts
   // from a cleared testbench and resets the design itself.
@@ -1613,6 +1640,7 @@ module meaford_lsr_tb;
         "reset_core": run_reset_core();
         "reset_noc": run_reset_noc();
         "reset_all": run_reset_all();
+        "power_up": run_power_up(k == 0);
         default: fail($sformatf("no run named %s", test_name));
       endcase
 
