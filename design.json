@@ -110,7 +110,7 @@
       "+test=power_up,deep +verilator+rand+reset+2 +verilator+seed+6",
       "+test=commit",
       "+test=tokens",
-      "+test=fetch",
+      "+test=fetch,first_rows",
       "+test=reset_core",
       "+test=reset_noc",
       "+test=reset_hclk",

@@ -1544,6 +1544,37 @@ module meaford_lsr_tb;
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats in test mode");
   endtask
 
+  // Wait until the decoder's tokens have all been taken
+  task automatic wait_tokens_taken();
+    while (u_memory.tokens_waiting() > 0) @(negedge noc_clk);
+  endtask
+
+  // Wait until every link has started a frame
+  task automatic wait_frame_marks();
+    bit started;
+    do begin
+      #20;
+      started = 1;
+      for (int k = 0; k < 8; k++) if (link_frame[k] < 0 || link_waiting[k]) started = 0;
+    end while (!started);
+  endtask
+
+  // Bring up frame 0 of a case with every row in memory and every token taken
+  task automatic start_static(input string name);
+    load_case(name);
+    reset_all(40.0);
+    armed = 1;
+    read_config();
+    write_config(0);
+    $display("%0t decode all %0d rows with their tokens", $realtime, source_height(0));
+    decode_rows(0, 0, source_height(0) - 1, 1, 1);
+    wait_tokens_taken();
+    $display("%0t %0d tokens taken, commit", $realtime, u_memory.tokens_sent);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    send_pose(frame_pose(0, 0));
+  endtask
+
   // Power-up with every reset pin low before the first clock edge
   // The flip-flops start from the simulator's random state when the run
   // asks for it. The read address channel must close at the first noc_clk
@@ -1569,6 +1600,26 @@ module meaford_lsr_tb;
       fail($sformatf("axi_arvalid %b after the first noc_clk edge in reset", arvalid_first));
     verdict($sformatf("axi_arvalid %b after the first noc_clk edge in reset (expected 0), low from edge %0d",
                       arvalid_first, low_from));
+  endtask
+
+  // First output row far above the ring's first 32 rows
+  // Output row 0 reads source rows 332 to 336 and every row is in memory
+  // before the commit, so the blanking must fetch those rows. The first
+  // FIRST_ROWS rows of every lane hold the rows that the fill serves first.
+  localparam int FIRST_ROWS = 8;
+
+  task automatic run_first_rows();
+    logic [31:0] repeats;
+    start_static("first_rows");
+    $display("%0t enable one frame", $realtime);
+    ahb_write(CTRL, 32'h1);
+    wait_frame_marks();
+    ahb_write(CTRL, 32'h0);
+    wait_rows(0, FIRST_ROWS);
+    ahb_read(REPEATS, repeats);
+    if (repeats !== 0) fail($sformatf("REPEATS reads %0d", repeats));
+    verdict($sformatf("%0d output rows of every lane, pixel errors %0d (expected 0), REPEATS %0d (expected 0)",
+                      FIRST_ROWS, pixel_errors(), repeats));
   endtask
 
   // Tests of one run in turn
@@ -1641,6 +1692,7 @@ module meaford_lsr_tb;
         "reset_noc": run_reset_noc();
         "reset_all": run_reset_all();
         "power_up": run_power_up(k == 0);
+        "first_rows": run_first_rows();
         default: fail($sformatf("no run named %s", test_name));
       endcase
 
