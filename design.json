@@ -111,7 +111,7 @@
       "+test=commit",
       "+test=tokens",
       "+test=fetch,first_rows",
-      "+test=reset_core",
+      "+test=reset_core,reset_tokens",
       "+test=reset_noc",
       "+test=reset_hclk",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7"

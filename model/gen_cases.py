@@ -98,6 +98,9 @@ WINDOW = model.pose_sample([round(fit(64) * (1 << 14)), 0, 0, 34, 32604, 520 * 1
 # first 32 rows of the ring, rising by three rows across the eye
 LOW_VIEW = model.pose_sample([4267, 0, 32, 13, 8192, 5312, 0, 0])
 
+# A 512-pixel source scaled over the eye, one source row per output row
+SMALL = pose(fit(512), 1.0, shift_x=0.5, shift_y=4.25)
+
 CASES_TABLE = {
     "nominal": [frame(2048, 1152, 0x21, [NOMINAL], 8, eye_offsets=(40, -40)),
                 frame(2048, 1152, 0x21, [CLEARED], 2, eye_offsets=(40, -40))],
@@ -118,6 +121,7 @@ CASES_TABLE = {
                      missing=((1, 0, 20, 0, NEVER), (0, 1, 11, 0, STALE),
                               (0, 0, 19, 1, BAD), (1, 1, 10, 1, BAD)))],
     "first_rows": [frame(1024, 512, 0xC1, [LOW_VIEW], 2, vblank=12000)],
+    "reset_tokens": [frame(512, 64, 0xD1, [SMALL], 2, vblank=4000)],
 }
 
 

@@ -1622,6 +1622,42 @@ module meaford_lsr_tb;
                       FIRST_ROWS, pixel_errors(), repeats));
   endtask
 
+  // Core reset alone with no token after it
+  // Every token was taken before the commit and frames keep running with
+  // ENABLE set. The decoder sends nothing after the reset, so the frame
+  // that follows must fetch its rows from the tokens taken before it.
+  task automatic run_reset_tokens();
+    int cycles;
+    int pixel_errors_from;
+    int tokens_before;
+    logic [31:0] repeats;
+    start_static("reset_tokens");
+    $display("%0t enable, frames run", $realtime);
+    ahb_write(CTRL, 32'h1);
+    wait_rows(0, 3);
+    cycles = 10 + random() % 8;
+    tokens_before = u_memory.tokens_sent;
+    $display("%0t core_rst_n for %0d core cycles in row %0d of frame 0, no token after it", $realtime,
+             cycles, rows_done(0));
+    restart_frame = 0;
+    restart_check = 1;
+    -> restart_lanes;
+    core_rst_n = 1'b0;
+    #(real'(cycles) * core_period + 0.013);
+    core_rst_n = 1'b1;
+    pixel_errors_from = pixel_errors();
+    wait_frame_marks();
+    $display("%0t next frame starts", $realtime);
+    wait_rows(0, FIRST_ROWS);
+    ahb_read(REPEATS, repeats);
+    if (repeats !== 0) fail($sformatf("REPEATS reads %0d", repeats));
+    if (u_memory.tokens_sent != tokens_before) fail("a token was sent after the reset");
+    verdict({$sformatf("core_rst_n for %0d core cycles, frame after it: %0d output rows of every lane, ", cycles,
+                       FIRST_ROWS),
+             $sformatf("pixel errors %0d (expected 0), REPEATS %0d (expected 0)", pixel_errors() - pixel_errors_from,
+                       repeats)});
+  endtask
+
   // Tests of one run in turn
   // +test takes a list separated by commas. Each test after the first starts
   // from a cleared testbench and resets the design itself.
@@ -1693,6 +1729,7 @@ module meaford_lsr_tb;
         "reset_all": run_reset_all();
         "power_up": run_power_up(k == 0);
         "first_rows": run_first_rows();
+        "reset_tokens": run_reset_tokens();
         default: fail($sformatf("no run named %s", test_name));
       endcase
 
