@@ -109,7 +109,7 @@
       "+test=power_up,shared +verilator+rand+reset+2 +verilator+seed+5",
       "+test=power_up,deep +verilator+rand+reset+2 +verilator+seed+6",
       "+test=commit",
-      "+test=tokens",
+      "+test=tokens,late_rows",
       "+test=fetch,first_rows",
       "+test=reset_core,reset_tokens",
       "+test=reset_noc",

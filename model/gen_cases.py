@@ -101,6 +101,10 @@ LOW_VIEW = model.pose_sample([4267, 0, 32, 13, 8192, 5312, 0, 0])
 # A 512-pixel source scaled over the eye, one source row per output row
 SMALL = pose(fit(512), 1.0, shift_x=0.5, shift_y=4.25)
 
+# A 512-pixel source at 0.9 source rows per output row, which the lanes
+# outrun while the decoder delivers a luma row every 5 us
+LATE = model.pose_sample([2133, 0, 16, 0, 14746, 8, 0, 0])
+
 CASES_TABLE = {
     "nominal": [frame(2048, 1152, 0x21, [NOMINAL], 8, eye_offsets=(40, -40)),
                 frame(2048, 1152, 0x21, [CLEARED], 2, eye_offsets=(40, -40))],
@@ -122,6 +126,7 @@ CASES_TABLE = {
                               (0, 0, 19, 1, BAD), (1, 1, 10, 1, BAD)))],
     "first_rows": [frame(1024, 512, 0xC1, [LOW_VIEW], 2, vblank=12000)],
     "reset_tokens": [frame(512, 64, 0xD1, [SMALL], 2, vblank=4000)],
+    "late_rows": [frame(512, 96, 0xE1, [LATE], 0, vblank=2000)],
 }
 
 

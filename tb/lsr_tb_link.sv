@@ -19,7 +19,8 @@ module lsr_tb_link #(
   output int          pixels,
   output int          gaps,
   output int          afull_worst,
-  output realtime     received_at
+  output realtime     received_at,
+  output realtime     marked_at
 );
   import lsr_tb_pkg::*;
 
@@ -61,6 +62,7 @@ module lsr_tb_link #(
     gaps = 0;
     afull_worst = 0;
     received_at = -1.0;
+    marked_at = -1.0;
   end
 
   // Load one lane's expected pixels
@@ -114,6 +116,7 @@ module lsr_tb_link #(
     since_mark = mark ? 1 : since_mark + 1;
     if (mark) begin
       marks++;
+      marked_at = $realtime;
       if (resync) begin
         frame = restart_frame;
         resync = 0;

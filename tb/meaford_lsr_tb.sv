@@ -176,6 +176,7 @@ module meaford_lsr_tb;
   int link_hold [0:7];
   int link_step [0:7];
   realtime link_time [0:7];
+  realtime link_marked [0:7];
   string case_name = "nominal";
   int case_frames = 1;
   int case_rows [0:7];
@@ -205,7 +206,8 @@ module meaford_lsr_tb;
       .pixels      (link_pixels[k]),
       .gaps        (link_gaps[k]),
       .afull_worst (link_afull_worst[k]),
-      .received_at (link_time[k])
+      .received_at (link_time[k]),
+      .marked_at   (link_marked[k])
     );
 
     always @(load_lanes)
@@ -1658,6 +1660,72 @@ module meaford_lsr_tb;
                        repeats)});
   endtask
 
+  // Decoder behind the lanes, rows repeated at their deadline
+  // The decoder writes a luma row every 5 us and a CbCr row every 10 us,
+  // each followed by its token, and the frame starts after the first token
+  // of each stream. The lanes outrun it, so most rows are substituted, and
+  // which pixels each row gets depends on the fill's timing: the pixels are
+  // not checked. The display scans a 32-row slice in 92 us, so every link
+  // must carry the slice's 30,720 pixels within 92 us from its first pixel
+  // to its last. That is 32,213 link periods of 2.856 ns, of which at most
+  // 1,493 may be empty. At the link rate the slice takes 87.7 us.
+  localparam real SCANOUT_NS = 92000.0;
+
+  task automatic run_late_rows();
+    realtime span [0:7];
+    realtime slowest;
+    int slowest_lane;
+    int empty;
+    bit done;
+    logic [31:0] repeats;
+    logic [31:0] irq_status;
+    load_case("late_rows");
+    reset_all(40.0);
+    armed = 1;
+    read_config();
+    write_config(0);
+    send_pose(frame_pose(0, 0));
+    $display("%0t decoder: luma rows 5 us apart, CbCr rows 10 us apart, each with its token", $realtime);
+    decode_rows(0, 0, 0, 1, 1);
+    decode_paced(0, 1, source_height(0) - 1, 5000.0);
+    wait_tokens_taken();
+    $display("%0t first tokens taken, commit and enable one frame", $realtime);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    restart_frame = 0;
+    restart_check = 0;
+    -> restart_lanes;
+    ahb_write(CTRL, 32'h1);
+    wait_frame_marks();
+    ahb_write(CTRL, 32'h0);
+    do begin
+      #100;
+      done = 1;
+      for (int k = 0; k < 8; k++) if (link_received[k] < 32 * LANE_WIDTH) done = 0;
+    end while (!done);
+    ahb_read(REPEATS, repeats);
+    ahb_read(IRQ_STATUS, irq_status);
+    slowest = 0.0;
+    slowest_lane = 0;
+    for (int k = 0; k < 8; k++) begin
+      span[k] = link_time[k] - link_marked[k];
+      $display("lane %0d: slice on the link for %0.1f ns", k, span[k]);
+      if (span[k] > slowest) begin
+        slowest = span[k];
+        slowest_lane = k;
+      end
+    end
+    empty = int'(slowest / (4.0 * core_period)) + 1 - 32 * LANE_WIDTH;
+    if (slowest > SCANOUT_NS)
+      fail($sformatf("lane %0d takes %0.1f ns for the slice against %0.0f ns of scanout", slowest_lane, slowest,
+                     SCANOUT_NS));
+    if (repeats == 0) fail("no row repeated with the decoder behind the lanes");
+    verdict({$sformatf("slowest link lane %0d %0.1f us for the slice (at most %0.1f us), ", slowest_lane,
+                       slowest / 1000.0, SCANOUT_NS / 1000.0),
+             $sformatf("%0d empty periods on it, REPEATS %0d (expected above 0), IRQ_STATUS bit 1 %0d", empty,
+                       repeats, irq_status[1])});
+  endtask
+
   // Tests of one run in turn
   // +test takes a list separated by commas. Each test after the first starts
   // from a cleared testbench and resets the design itself.
@@ -1730,6 +1798,7 @@ module meaford_lsr_tb;
         "power_up": run_power_up(k == 0);
         "first_rows": run_first_rows();
         "reset_tokens": run_reset_tokens();
+        "late_rows": run_late_rows();
         default: fail($sformatf("no run named %s", test_name));
       endcase
 
