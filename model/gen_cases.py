@@ -94,6 +94,10 @@ CONTINUED = pose(fit(2048), fit(2048), roll_degrees=0.1, shift_x=2.0 + 959 * fit
 # that lane 1 reads lower rows than lanes 2 and 3 and its own last pixels
 WINDOW = model.pose_sample([round(fit(64) * (1 << 14)), 0, 0, 34, 32604, 520 * 16, 0, 0])
 
+# The source scaled over the eye at half a source row per output row, for a
+# top built at P = 2
+FULL_RATE = model.pose_sample([4352, 0, 8, 0, 8192, 8, 0, 0])
+
 # A view whose first output row reads source rows 332 and 333, far above the
 # first 32 rows of the ring, rising by three rows across the eye
 LOW_VIEW = model.pose_sample([4267, 0, 32, 13, 8192, 5312, 0, 0])
@@ -124,6 +128,7 @@ CASES_TABLE = {
     "tokens": [frame(2048, 1152, 0x81, [NOMINAL], 4, vblank=10000, eye_offsets=(40, -40),
                      missing=((1, 0, 20, 0, NEVER), (0, 1, 11, 0, STALE),
                               (0, 0, 19, 1, BAD), (1, 1, 10, 1, BAD)))],
+    "full_rate": [frame(1024, 64, 0xB1, [FULL_RATE], 2, vblank=12000)],
     "first_rows": [frame(1024, 512, 0xC1, [LOW_VIEW], 2, vblank=12000)],
     "reset_tokens": [frame(512, 64, 0xD1, [SMALL], 2, vblank=4000)],
     "late_rows": [frame(512, 96, 0xE1, [LATE], 0, vblank=2000)],

@@ -1604,6 +1604,52 @@ module meaford_lsr_tb;
                       arvalid_first, low_from));
   endtask
 
+  // Scaled source at two pixels per cycle
+  // Needs a top built with PIXELS = 2. A slice must then take at most the
+  // P = 2 goal in busy cycles and repeat no row, and its links must carry
+  // a pixel in every period of the frame.
+  task automatic run_full_rate();
+    int worst_busy;
+    int gaps_from [0:7];
+    int gaps;
+    int worst_gaps;
+    realtime slowest;
+    logic [31:0] repeats;
+    logic [31:0] irq_status;
+    watchdog_ns = 600000.0;
+    watchdog_at = $realtime + watchdog_ns;
+    start_static("full_rate");
+    if (pixels_per_cycle != 2)
+      fail($sformatf("full_rate needs a top built with PIXELS = 2, CONFIG reads %0d", pixels_per_cycle));
+    for (int k = 0; k < 8; k++) gaps_from[k] = link_gaps[k];
+    $display("%0t enable one frame", $realtime);
+    ahb_write(CTRL, 32'h1);
+    wait_frame_marks();
+    ahb_write(CTRL, 32'h0);
+    wait_rows(0, case_rows[0]);
+    #1000;
+    read_slice_cycles(worst_busy);
+    ahb_read(REPEATS, repeats);
+    ahb_read(IRQ_STATUS, irq_status);
+    gaps = 0;
+    worst_gaps = 0;
+    slowest = 0.0;
+    for (int k = 0; k < 8; k++) begin
+      gaps += link_gaps[k] - gaps_from[k];
+      if (link_gaps[k] - gaps_from[k] > worst_gaps) worst_gaps = link_gaps[k] - gaps_from[k];
+      if (link_time[k] - link_marked[k] > slowest) slowest = link_time[k] - link_marked[k];
+    end
+    if (repeats !== 0) fail($sformatf("REPEATS reads %0d", repeats));
+    if (irq_status[1] !== 1'b0) fail("IRQ_STATUS bit 1 set");
+    if (worst_busy > slice_goal) fail($sformatf("slice takes %0d busy cycles against %0d", worst_busy, slice_goal));
+    if (gaps != 0) fail($sformatf("%0d link periods without a pixel inside the frame", gaps));
+    verdict({$sformatf("P %0d, REPEATS %0d (expected 0), IRQ_STATUS bit 1 %0d (expected 0), ", pixels_per_cycle,
+                       repeats, irq_status[1]),
+             $sformatf("LANE_BUSY at most %0d (goal %0d), ", worst_busy, slice_goal),
+             $sformatf("%0d link periods without a pixel (expected 0, worst lane %0d), ", gaps, worst_gaps),
+             $sformatf("frame on the slowest link %0.1f us, pixel errors %0d", slowest / 1000.0, pixel_errors())});
+  endtask
+
   // First output row far above the ring's first 32 rows
   // Output row 0 reads source rows 332 to 336 and every row is in memory
   // before the commit, so the blanking must fetch those rows. The first
@@ -1799,6 +1845,7 @@ module meaford_lsr_tb;
         "first_rows": run_first_rows();
         "reset_tokens": run_reset_tokens();
         "late_rows": run_late_rows();
+        "full_rate": run_full_rate();
         default: fail($sformatf("no run named %s", test_name));
       endcase
 

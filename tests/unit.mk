@@ -6,9 +6,9 @@ export SIM_VERILATE
 UNIT_BUILD ?= $(or $(BUILD),build)/unit
 UNIT_SEED ?= 1
 
-.PHONY: unit unit-coord unit-lane unit-pose-regs unit-cache unit-fetch
+.PHONY: unit unit-coord unit-lane unit-pose-regs unit-cache unit-fetch unit-top-pixels
 
-unit: unit-coord unit-lane unit-pose-regs unit-cache unit-fetch
+unit: unit-coord unit-lane unit-pose-regs unit-cache unit-fetch unit-top-pixels
 
 # Run a bench and pass only when it exits 0 and its last count shows no
 # failure: $(call unit_run,NAME,COMMAND)
@@ -38,3 +38,7 @@ unit-cache:
 
 unit-fetch:
 	$(call unit_run,row_fetch,env BUILD_DIR=$(abspath $(UNIT_BUILD))/row_fetch SEED=$(UNIT_SEED) sh tests/unit/row_fetch/run.sh)
+
+# The top-level testbench's full_rate test on a top built with PIXELS = 2
+unit-top-pixels:
+	$(call unit_run,top_pixels,env BUILD_DIR=$(abspath $(UNIT_BUILD))/top_pixels RTL_DIR=$(abspath $(RTL_DIR)) SEED=$(UNIT_SEED) sh tests/unit/top_pixels/run.sh)
