@@ -105,13 +105,13 @@
     "plusargs": [
       "+test=workload",
       "+test=warp",
-      "+test=crossbar",
-      "+test=shared",
-      "+test=deep",
+      "+test=power_up,crossbar +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=power_up,shared +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=power_up,deep +verilator+rand+reset+2 +verilator+seed+6",
       "+test=commit",
-      "+test=tokens",
-      "+test=fetch",
-      "+test=reset_core",
+      "+test=tokens,late_rows",
+      "+test=fetch,first_rows",
+      "+test=reset_core,reset_tokens",
       "+test=reset_noc",
       "+test=reset_hclk",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7"

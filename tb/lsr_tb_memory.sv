@@ -160,6 +160,28 @@ module lsr_tb_memory (
     token_head = token_tail;
   endtask
 
+  // Return to the interconnect and decoder of a new run, every row unwritten
+  // Counts and faults are kept for the summary of the whole simulation.
+  task automatic clear();
+    for (int k = 0; k < 32768; k++) begin
+      pixel_tag[k] = 8'hFF;
+      header_tag[k] = 8'hFF;
+      race_row[k] = 0;
+    end
+    ar_ready_percent = 100;
+    r_valid_percent = 100;
+    latency_min = 20;
+    latency_spread = 1;
+    hold_arready_low = 0;
+    lenient = 0;
+    window_check = 0;
+    window_limit = '{1 << 20, 1 << 20};
+    window_highest = '{-1, -1};
+    highest_row = '{'{-1, -1}, '{-1, -1}};
+    races = 0;
+    drop_tokens();
+  endtask
+
   // Find the row behind an address
   function automatic bit locate(input logic [39:0] address, output int layout, output logic eye,
                                 output logic plane, output int row, output int offset);
@@ -291,16 +313,17 @@ module lsr_tb_memory (
   endtask
 
   // Note when the first noc reset has acted
-  // A pin that is already low at power-up sets the synchronized reset only
-  // at the first noc_clk edge, and the ports close at the second. Until then
-  // the fetcher's noc side holds its power-up state, so the read address
-  // channel is neither served nor judged.
+  // The synchronized reset asserts with the pin, so ARVALID must be low from
+  // the first noc_clk edge in reset on, also when the pin is already low at
+  // power-up. Before a run's first reset the channel is neither served nor
+  // judged, because the noc side still holds its power-up state.
   int reset_run = 0;
   bit reset_acted = 0;
+  int arvalid_in_reset = 0;
 
   always @(posedge noc_clk) begin
     reset_run = noc_rst_n ? 0 : reset_run + 1;
-    if (reset_run >= 2) reset_acted = 1;
+    if (reset_run >= 1) reset_acted = 1;
   end
 
   // Accept read addresses
@@ -310,6 +333,13 @@ module lsr_tb_memory (
     if (!noc_rst_n || !reset_acted) begin
       ar_waiting = 0;
       axi_arready = 1'b0;
+      if (reset_run >= 1 && axi_arvalid !== 1'b0) begin
+        errors++;
+        arvalid_in_reset++;
+        if (arvalid_in_reset <= 5)
+          $display("ERROR: %0t memory: axi_arvalid %b after %0d noc_clk edges of noc reset", $realtime,
+                   axi_arvalid, reset_run);
+      end
     end else begin
       ready = !hold_arready_low && (random() % 100) < ar_ready_percent;
       axi_arready = ready;

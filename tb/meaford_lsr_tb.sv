@@ -176,6 +176,7 @@ module meaford_lsr_tb;
   int link_hold [0:7];
   int link_step [0:7];
   realtime link_time [0:7];
+  realtime link_marked [0:7];
   string case_name = "nominal";
   int case_frames = 1;
   int case_rows [0:7];
@@ -184,6 +185,7 @@ module meaford_lsr_tb;
   bit restart_check = 1;
   event load_lanes;
   event restart_lanes;
+  event clear_lanes;
   logic [7:0] link_waiting;
   wire [31:0] link_received [0:7];
 
@@ -204,7 +206,8 @@ module meaford_lsr_tb;
       .pixels      (link_pixels[k]),
       .gaps        (link_gaps[k]),
       .afull_worst (link_afull_worst[k]),
-      .received_at (link_time[k])
+      .received_at (link_time[k]),
+      .marked_at   (link_marked[k])
     );
 
     always @(load_lanes)
@@ -212,6 +215,8 @@ module meaford_lsr_tb;
                   case_stored);
 
     always @(restart_lanes) u_link.expect_restart(restart_frame, restart_check);
+
+    always @(clear_lanes) u_link.clear();
 
     assign link_waiting[k] = u_link.resync;
     assign link_received[k] = u_link.since_mark;
@@ -739,12 +744,26 @@ module meaford_lsr_tb;
     end
   endtask
 
+  // Count every fault that the run has found so far
+  function automatic int error_total();
+    int total;
+    total = errors + edge_errors + u_memory.errors;
+    for (int k = 0; k < 8; k++) total += link_errors[k];
+    return total;
+  endfunction
+
+  function automatic int pixel_errors();
+    int total;
+    total = 0;
+    for (int k = 0; k < 8; k++) total += link_errors[k];
+    return total;
+  endfunction
+
   // End the run
   task automatic finish();
     int total;
-    total = errors + edge_errors + u_memory.errors;
+    total = error_total();
     for (int k = 0; k < 8; k++) begin
-      total += link_errors[k];
       $display("lane %0d: %0d pixels, %0d gaps, %0d errors", k, link_pixels[k], link_gaps[k],
                link_errors[k]);
     end
@@ -757,13 +776,18 @@ module meaford_lsr_tb;
   endtask
 
   // Watchdog
+  // Each test of a run gets its own time, from its start.
   real watchdog_ns = 300000.0;
+  realtime watchdog_at = 300001.0;
 
   initial begin
-    #1;
-    #(watchdog_ns);
-    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
-    finish();
+    forever begin
+      #100;
+      if ($realtime > watchdog_at) begin
+        fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+        finish();
+      end
+    end
   end
 
   // Bring the design up on a frame of the loaded case
@@ -1522,28 +1546,312 @@ module meaford_lsr_tb;
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "repeats in test mode");
   endtask
 
+  // Wait until the decoder's tokens have all been taken
+  task automatic wait_tokens_taken();
+    while (u_memory.tokens_waiting() > 0) @(negedge noc_clk);
+  endtask
+
+  // Wait until every link has started a frame
+  task automatic wait_frame_marks();
+    bit started;
+    do begin
+      #20;
+      started = 1;
+      for (int k = 0; k < 8; k++) if (link_frame[k] < 0 || link_waiting[k]) started = 0;
+    end while (!started);
+  endtask
+
+  // Bring up frame 0 of a case with every row in memory and every token taken
+  task automatic start_static(input string name);
+    load_case(name);
+    reset_all(40.0);
+    armed = 1;
+    read_config();
+    write_config(0);
+    $display("%0t decode all %0d rows with their tokens", $realtime, source_height(0));
+    decode_rows(0, 0, source_height(0) - 1, 1, 1);
+    wait_tokens_taken();
+    $display("%0t %0d tokens taken, commit", $realtime, u_memory.tokens_sent);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    send_pose(frame_pose(0, 0));
+  endtask
+
+  // Power-up with every reset pin low before the first clock edge
+  // The flip-flops start from the simulator's random state when the run
+  // asks for it. The read address channel must close at the first noc_clk
+  // edge, before the reset is released. The resets stay low for the next
+  // test of the run.
+  task automatic run_power_up(input bit first);
+    logic arvalid_first;
+    int low_from;
+    if (!first || $realtime > 0.0 || core_rst_n !== 1'b0 || noc_rst_n !== 1'b0 || hrst_n !== 1'b0)
+      fail("power_up must be the first test of a run, with every reset pin low from time 0");
+    @(posedge noc_clk);
+    $display("%0t first noc_clk edge, every reset pin low", $realtime);
+    @(negedge noc_clk);
+    arvalid_first = axi_arvalid;
+    low_from = arvalid_first === 1'b0 ? 1 : 0;
+    for (int edge_count = 2; edge_count <= 8; edge_count++) begin
+      @(negedge noc_clk);
+      if (low_from == 0 && axi_arvalid === 1'b0) low_from = edge_count;
+      if (low_from > 0 && axi_arvalid !== 1'b0)
+        fail($sformatf("axi_arvalid %b at noc_clk edge %0d in reset", axi_arvalid, edge_count));
+    end
+    if (arvalid_first !== 1'b0)
+      fail($sformatf("axi_arvalid %b after the first noc_clk edge in reset", arvalid_first));
+    verdict($sformatf("axi_arvalid %b after the first noc_clk edge in reset (expected 0), low from edge %0d",
+                      arvalid_first, low_from));
+  endtask
+
+  // Scaled source at two pixels per cycle
+  // Needs a top built with PIXELS = 2. A slice must then take at most the
+  // P = 2 goal in busy cycles and repeat no row, and its links must carry
+  // a pixel in every period of the frame.
+  task automatic run_full_rate();
+    int worst_busy;
+    int gaps_from [0:7];
+    int gaps;
+    int worst_gaps;
+    realtime slowest;
+    logic [31:0] repeats;
+    logic [31:0] irq_status;
+    watchdog_ns = 600000.0;
+    watchdog_at = $realtime + watchdog_ns;
+    start_static("full_rate");
+    if (pixels_per_cycle != 2)
+      fail($sformatf("full_rate needs a top built with PIXELS = 2, CONFIG reads %0d", pixels_per_cycle));
+    for (int k = 0; k < 8; k++) gaps_from[k] = link_gaps[k];
+    $display("%0t enable one frame", $realtime);
+    ahb_write(CTRL, 32'h1);
+    wait_frame_marks();
+    ahb_write(CTRL, 32'h0);
+    wait_rows(0, case_rows[0]);
+    #1000;
+    read_slice_cycles(worst_busy);
+    ahb_read(REPEATS, repeats);
+    ahb_read(IRQ_STATUS, irq_status);
+    gaps = 0;
+    worst_gaps = 0;
+    slowest = 0.0;
+    for (int k = 0; k < 8; k++) begin
+      gaps += link_gaps[k] - gaps_from[k];
+      if (link_gaps[k] - gaps_from[k] > worst_gaps) worst_gaps = link_gaps[k] - gaps_from[k];
+      if (link_time[k] - link_marked[k] > slowest) slowest = link_time[k] - link_marked[k];
+    end
+    if (repeats !== 0) fail($sformatf("REPEATS reads %0d", repeats));
+    if (irq_status[1] !== 1'b0) fail("IRQ_STATUS bit 1 set");
+    if (worst_busy > slice_goal) fail($sformatf("slice takes %0d busy cycles against %0d", worst_busy, slice_goal));
+    if (gaps != 0) fail($sformatf("%0d link periods without a pixel inside the frame", gaps));
+    verdict({$sformatf("P %0d, REPEATS %0d (expected 0), IRQ_STATUS bit 1 %0d (expected 0), ", pixels_per_cycle,
+                       repeats, irq_status[1]),
+             $sformatf("LANE_BUSY at most %0d (goal %0d), ", worst_busy, slice_goal),
+             $sformatf("%0d link periods without a pixel (expected 0, worst lane %0d), ", gaps, worst_gaps),
+             $sformatf("frame on the slowest link %0.1f us, pixel errors %0d", slowest / 1000.0, pixel_errors())});
+  endtask
+
+  // First output row far above the ring's first 32 rows
+  // Output row 0 reads source rows 332 to 336 and every row is in memory
+  // before the commit, so the blanking must fetch those rows. The first
+  // FIRST_ROWS rows of every lane hold the rows that the fill serves first.
+  localparam int FIRST_ROWS = 8;
+
+  task automatic run_first_rows();
+    logic [31:0] repeats;
+    start_static("first_rows");
+    $display("%0t enable one frame", $realtime);
+    ahb_write(CTRL, 32'h1);
+    wait_frame_marks();
+    ahb_write(CTRL, 32'h0);
+    wait_rows(0, FIRST_ROWS);
+    ahb_read(REPEATS, repeats);
+    if (repeats !== 0) fail($sformatf("REPEATS reads %0d", repeats));
+    verdict($sformatf("%0d output rows of every lane, pixel errors %0d (expected 0), REPEATS %0d (expected 0)",
+                      FIRST_ROWS, pixel_errors(), repeats));
+  endtask
+
+  // Core reset alone with no token after it
+  // Every token was taken before the commit and frames keep running with
+  // ENABLE set. The decoder sends nothing after the reset, so the frame
+  // that follows must fetch its rows from the tokens taken before it.
+  task automatic run_reset_tokens();
+    int cycles;
+    int pixel_errors_from;
+    int tokens_before;
+    logic [31:0] repeats;
+    start_static("reset_tokens");
+    $display("%0t enable, frames run", $realtime);
+    ahb_write(CTRL, 32'h1);
+    wait_rows(0, 3);
+    cycles = 10 + random() % 8;
+    tokens_before = u_memory.tokens_sent;
+    $display("%0t core_rst_n for %0d core cycles in row %0d of frame 0, no token after it", $realtime,
+             cycles, rows_done(0));
+    restart_frame = 0;
+    restart_check = 1;
+    -> restart_lanes;
+    core_rst_n = 1'b0;
+    #(real'(cycles) * core_period + 0.013);
+    core_rst_n = 1'b1;
+    pixel_errors_from = pixel_errors();
+    wait_frame_marks();
+    $display("%0t next frame starts", $realtime);
+    wait_rows(0, FIRST_ROWS);
+    ahb_read(REPEATS, repeats);
+    if (repeats !== 0) fail($sformatf("REPEATS reads %0d", repeats));
+    if (u_memory.tokens_sent != tokens_before) fail("a token was sent after the reset");
+    verdict({$sformatf("core_rst_n for %0d core cycles, frame after it: %0d output rows of every lane, ", cycles,
+                       FIRST_ROWS),
+             $sformatf("pixel errors %0d (expected 0), REPEATS %0d (expected 0)", pixel_errors() - pixel_errors_from,
+                       repeats)});
+  endtask
+
+  // Decoder behind the lanes, rows repeated at their deadline
+  // The decoder writes a luma row every 5 us and a CbCr row every 10 us,
+  // each followed by its token, and the frame starts after the first token
+  // of each stream. The lanes outrun it, so most rows are substituted, and
+  // which pixels each row gets depends on the fill's timing: the pixels are
+  // not checked. The display scans a 32-row slice in 92 us, so every link
+  // must carry the slice's 30,720 pixels within 92 us from its first pixel
+  // to its last. That is 32,213 link periods of 2.856 ns, of which at most
+  // 1,493 may be empty. At the link rate the slice takes 87.7 us.
+  localparam real SCANOUT_NS = 92000.0;
+
+  task automatic run_late_rows();
+    realtime span [0:7];
+    realtime slowest;
+    int slowest_lane;
+    int empty;
+    bit done;
+    logic [31:0] repeats;
+    logic [31:0] irq_status;
+    load_case("late_rows");
+    reset_all(40.0);
+    armed = 1;
+    read_config();
+    write_config(0);
+    send_pose(frame_pose(0, 0));
+    $display("%0t decoder: luma rows 5 us apart, CbCr rows 10 us apart, each with its token", $realtime);
+    decode_rows(0, 0, 0, 1, 1);
+    decode_paced(0, 1, source_height(0) - 1, 5000.0);
+    wait_tokens_taken();
+    $display("%0t first tokens taken, commit and enable one frame", $realtime);
+    ahb_write(CTRL, 32'h2);
+    wait_commit_taken(-1);
+    restart_frame = 0;
+    restart_check = 0;
+    -> restart_lanes;
+    ahb_write(CTRL, 32'h1);
+    wait_frame_marks();
+    ahb_write(CTRL, 32'h0);
+    do begin
+      #100;
+      done = 1;
+      for (int k = 0; k < 8; k++) if (link_received[k] < 32 * LANE_WIDTH) done = 0;
+    end while (!done);
+    ahb_read(REPEATS, repeats);
+    ahb_read(IRQ_STATUS, irq_status);
+    slowest = 0.0;
+    slowest_lane = 0;
+    for (int k = 0; k < 8; k++) begin
+      span[k] = link_time[k] - link_marked[k];
+      $display("lane %0d: slice on the link for %0.1f ns", k, span[k]);
+      if (span[k] > slowest) begin
+        slowest = span[k];
+        slowest_lane = k;
+      end
+    end
+    empty = int'(slowest / (4.0 * core_period)) + 1 - 32 * LANE_WIDTH;
+    if (slowest > SCANOUT_NS)
+      fail($sformatf("lane %0d takes %0.1f ns for the slice against %0.0f ns of scanout", slowest_lane, slowest,
+                     SCANOUT_NS));
+    if (repeats == 0) fail("no row repeated with the decoder behind the lanes");
+    verdict({$sformatf("slowest link lane %0d %0.1f us for the slice (at most %0.1f us), ", slowest_lane,
+                       slowest / 1000.0, SCANOUT_NS / 1000.0),
+             $sformatf("%0d empty periods on it, REPEATS %0d (expected above 0), IRQ_STATUS bit 1 %0d", empty,
+                       repeats, irq_status[1])});
+  endtask
+
+  // Tests of one run in turn
+  // +test takes a list separated by commas. Each test after the first starts
+  // from a cleared testbench and resets the design itself.
+  string test_list = "workload";
+  int test_errors_from = 0;
+
+  task automatic clear_bench();
+    armed = 0;
+    window_on = 0;
+    test_mode = 1'b0;
+    newest_row = -1;
+    restart_frame = 0;
+    restart_check = 1;
+    pose_valid = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      afull_mode[k] = 0;
+      link_hold[k] = 0;
+    end
+    u_memory.clear();
+    -> clear_lanes;
+    #1;
+  endtask
+
+  // Print a test's result with its figures
+  task automatic verdict(input string figures);
+    int found;
+    found = error_total() - test_errors_from;
+    if (found == 0) $display("PASS %s: %s", test_name, figures);
+    else $display("FAIL %s: %s; %0d errors", test_name, figures, found);
+  endtask
+
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    string names [$];
+    int start;
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("vblank=%d", vblank_cycles));
     random_state = random_state ^ seed;
     u_memory.random_state = u_memory.random_state ^ ((seed - 1) * 32'h0001_0003);
-    $display("run %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload": run_workload();
-      "reset_hclk": run_reset_hclk();
-      "warp": run_warp();
-      "crossbar": run_crossbar();
-      "shared": run_shared();
-      "deep": run_deep();
-      "commit": run_commit();
-      "tokens": run_tokens();
-      "fetch": run_fetch();
-      "reset_core": run_reset_core();
-      "reset_noc": run_reset_noc();
-      "reset_all": run_reset_all();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    $display("run %s, seed %0d, core clock %0.3f ns", test_list, seed, core_period);
+    start = 0;
+    for (int k = 0; k <= test_list.len(); k++) begin
+      if (k == test_list.len() || test_list[k] == ",") begin
+        names.push_back(test_list.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+    foreach (names[k]) begin
+      test_name = names[k];
+      if (k > 0) begin
+        $display("%0t next test %s", $realtime, test_name);
+        clear_bench();
+      end
+      test_errors_from = error_total();
+      watchdog_ns = 300000.0;
+      watchdog_at = $realtime + watchdog_ns;
+      case (test_name)
+        "workload": run_workload();
+        "reset_hclk": run_reset_hclk();
+        "warp": run_warp();
+        "crossbar": run_crossbar();
+        "shared": run_shared();
+        "deep": run_deep();
+        "commit": run_commit();
+        "tokens": run_tokens();
+        "fetch": run_fetch();
+        "reset_core": run_reset_core();
+        "reset_noc": run_reset_noc();
+        "reset_all": run_reset_all();
+        "power_up": run_power_up(k == 0);
+        "first_rows": run_first_rows();
+        "reset_tokens": run_reset_tokens();
+        "late_rows": run_late_rows();
+        "full_rate": run_full_rate();
+        default: fail($sformatf("no run named %s", test_name));
+      endcase
+
+      // End what a test left running, such as a paced decoder
+      disable fork;
+    end
     finish();
   end
 
