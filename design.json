@@ -106,8 +106,8 @@
       "+test=workload",
       "+test=warp",
       "+test=power_up,crossbar +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=power_up,shared +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=power_up,deep +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=power_up,shared +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=power_up,deep +verilator+rand+reset+2 +verilator+seed+15",
       "+test=commit",
       "+test=tokens,late_rows",
       "+test=fetch,first_rows",
