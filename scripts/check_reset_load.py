@@ -616,8 +616,9 @@ def t_mux_taint(a, ta, b, tb, s, ts):
 
 
 class Analysis:
-    def __init__(self, design, held, limit, partition_resets):
+    def __init__(self, design, held, limit, partition_resets, clocks):
         self.design = design
+        self.clocks = set(clocks)
         self.partition_names = {box["name"] for box in design.partitions}
         self.partition_resets = set(partition_resets)
         self.limit = limit
@@ -626,6 +627,47 @@ class Analysis:
         self.through = defaultdict(set)
         self.base, _, self.base_get = design.simulate(held)
         self.base_forced = len(design.simulate(held)[1])
+
+    # Clock port at the root of a clock net, through gates, buffers and
+    # inverters and through muxes that the tied inputs select
+    def clock_root(self, bit):
+        design = self.design
+        for _ in range(64):
+            if not isinstance(bit, int):
+                return None
+            if bit in design.inputs:
+                label = design.inputs[bit]
+                return label if label in self.clocks else None
+            who = design.driver.get(bit)
+            if who is None:
+                return None
+            if who[0] == "clock_gate":
+                bit = design.clock_gates[who[1]]["clock"]
+                continue
+            if who[0] != "gate":
+                return None
+            kind, ins, out, name = design.gates_comb[who[1]]
+            if kind in ("$_BUF_", "$_NOT_"):
+                bit = ins[0]
+            elif kind in ("$_MUX_", "$_NMUX_") and self.base_get(ins[2]) != X:
+                bit = ins[self.base_get(ins[2])]
+            else:
+                return None
+        return None
+
+    # Clock domain of a finding, or None where it has no single clock
+    def domain(self, kind, target):
+        design = self.design
+        if kind == "flop":
+            return self.clock_root(design.flops[target].clock)
+        if kind == "clock_gate":
+            return self.clock_root(design.clock_gates[target]["clock"])
+        if kind == "box":
+            box = next(b for b in design.macros + design.partitions if b["name"] == target[0])
+            roots = {self.clock_root(bit) for bits in box["inputs"].values() for bit in bits}
+            roots.discard(None)
+            return roots.pop() if len(roots) == 1 else None
+        return None
 
     # Every load that a net reaches through logic that the tied inputs leave open
     def reach(self, start):
@@ -776,15 +818,42 @@ def report(design, analysis, offences):
     return groups
 
 
+# Clock and reset ports of a design file, each reset paired with the clock
+# of the same name stem (core_rst_n with core_clk, hrst_n with hclk)
+def read_domains(path):
+    if not os.path.isfile(path):
+        fail(f"missing design file {path}")
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+        clocks = [clock["port"] for clock in design["clocks"]]
+        resets = [design["reset"]["port"]] + [reset["port"] for reset in design.get("more_resets", [])]
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"{path}: cannot read its clocks and resets ({error})")
+    if not clocks or not resets:
+        fail(f"{path}: no clock or no reset")
+    stems = defaultdict(list)
+    for clock in clocks:
+        stems[re.sub(r"_?clk$", "", clock)].append(clock)
+    domains = {}
+    for reset in resets:
+        partners = stems.get(re.sub(r"_?(rst|reset)(_n)?$", "", reset), [])
+        if len(partners) != 1:
+            fail(f"{path}: reset {reset} pairs with {len(partners)} clocks by name")
+        domains[reset] = partners[0]
+    return clocks, domains
+
+
 def main():
     parser = argparse.ArgumentParser(description="reset load check")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--reset", action="append", default=[])
+    parser.add_argument("--design", required=True)
     parser.add_argument("--tie", action="append", default=[])
     parser.add_argument("--partition", action="append", default=[])
     parser.add_argument("--partition-reset", action="append", default=[])
     parser.add_argument("--boundary", action="store_true")
     parser.add_argument("--expect")
+    parser.add_argument("--expect-own")
     parser.add_argument("--workdir", required=True)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--cycles", type=int, default=200)
@@ -799,6 +868,7 @@ def main():
         ties.append((name, int(level)))
     if not args.files:
         fail(f"{args.top}: no source files")
+    clocks, domains = read_domains(args.design)
     os.makedirs(args.workdir, exist_ok=True)
 
     netlist = yosys_netlist(args, args.top, args.workdir)
@@ -812,11 +882,17 @@ def main():
         fail(f"{args.top}: the design holds no flip-flop")
 
     held = tie(design, ties)
-    analysis = Analysis(design, held, args.cycles, args.partition_reset)
+    analysis = Analysis(design, held, args.cycles, args.partition_reset, clocks)
+    for name in clocks:
+        if name not in design.inputs.values():
+            fail(f"{args.top}: no clock input {name}")
+    rootless = sum(1 for flop in design.flops if analysis.clock_root(flop.clock) is None)
+    say(f"{args.top}: {rootless} flip-flops have no clock port of {args.design} at their root, "
+        f"so every reset counts as another domain's for them")
 
     # Reset pins: the named ones, and every input that reaches an asynchronous pin
     pins = {}
-    for name in args.reset:
+    for name in domains:
         bits = [bit for bit, label in design.inputs.items() if label == name]
         if not bits:
             fail(f"{args.top}: no input {name}")
@@ -829,10 +905,16 @@ def main():
     if not pins:
         fail(f"{args.top}: no reset pin found")
     for bit, label in sorted(pins.items(), key=lambda item: item[1]):
-        if label not in args.reset:
-            say(f"{args.top}: {label} also reaches an asynchronous pin, so it is checked as a reset")
+        if label in domains:
+            say(f"{args.top}: {label} is the reset of {domains[label]}")
+        else:
+            say(f"{args.top}: {label} also reaches an asynchronous pin, so it is checked as a reset of no domain")
 
+    # A reset reaching state of its own domain is left out: that reset clears
+    # every control register of the domain, and whether the rest is reloaded
+    # before use is not a structural question
     offences = []
+    own = []
     for bit, label in sorted(pins.items(), key=lambda item: item[1]):
         level = analysis.assertion_level(bit, label)
         if level is None:
@@ -840,17 +922,29 @@ def main():
         sources, reached, forced, found, rounds = analysis.check_pin(bit, label, level)
         names = ", ".join(sorted(set(sources.values()) - {label}))
         say(f"{args.top}: {label} asserted at {level}: sets or clears {len(forced)} flip-flops at once ({names or 'none'})")
-        say(f"{args.top}: {label}: {len(reached)} flip-flops load on it, "
-            f"{sum(1 for o in found if o[0] == 'flop')} not cleared after {rounds} cycles with it held")
+        foreign = 0
         for kind, target, source_names in found:
             if kind == "output" and not args.boundary:
                 continue
-            offences.append((kind, target, {f"{n} (from {label})" if n != label else n for n in source_names}))
+            names = {f"{n} (from {label})" if n != label else n for n in source_names}
+            domain = analysis.domain(kind, target)
+            if domain is not None and domain == domains.get(label):
+                own.append((kind, target, names))
+            else:
+                offences.append((kind, target, names))
+                foreign += kind == "flop"
+        say(f"{args.top}: {label}: {len(reached)} flip-flops load on it, "
+            f"{sum(1 for o in found if o[0] == 'flop')} not cleared after {rounds} cycles with it held, "
+            f"{foreign} of them in another domain")
 
-    merged = {}
-    for kind, target, names in offences:
-        merged.setdefault((kind, target), set()).update(names)
-    groups = report(design, analysis, [(kind, target, names) for (kind, target), names in merged.items()])
+    def merge(found):
+        merged = {}
+        for kind, target, names in found:
+            merged.setdefault((kind, target), set()).update(names)
+        return [(kind, target, names) for (kind, target), names in merged.items()]
+
+    groups = report(design, analysis, merge(offences))
+    own_groups = sorted(f"{kind} {name}" for kind, name in set(report(design, analysis, merge(own))) - set(groups))
     listed = []
     for (kind, name), group in sorted(groups.items(), key=lambda item: (item[0][0] != "register", item[0][1])):
         where = ", ".join(sorted(s for s in group["src"] if s))
@@ -867,25 +961,35 @@ def main():
         say(f"{args.top}: {kind} {name}{width}{' (' + parts + ')' if parts else ''} "
             f"loads on {', '.join(sorted(group['names']))}{route} and is not cleared while it is held")
         listed.append(f"{kind} {name}")
-    say(f"{args.top}: {len(listed)} groups of state that an asynchronously asserted reset reaches and does not clear")
+    say(f"{args.top}: {len(listed)} groups of state that an asynchronously asserted reset of another domain "
+        f"reaches and does not clear")
+    say(f"{args.top}: note, {len(own_groups)} further groups are reached only by the reset of their own domain "
+        f"and are not judged")
     say(f"runtime {time.time() - START:.1f}")
 
-    if args.expect:
-        if not os.path.isfile(args.expect):
-            fail(f"missing list {args.expect}")
-        with open(args.expect) as handle:
+    def compare(path, found, what):
+        if not os.path.isfile(path):
+            fail(f"missing list {path}")
+        with open(path) as handle:
             expected = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
         if not expected:
-            fail(f"{args.expect} lists nothing")
-        missing = sorted(set(expected) - set(listed))
-        extra = sorted(set(listed) - set(expected))
+            fail(f"{path} lists nothing")
+        missing = sorted(set(expected) - set(found))
+        extra = sorted(set(found) - set(expected))
         for line in missing:
-            say(f"{args.top}: expected but not found: {line}")
+            say(f"{args.top}: expected {what} but not found: {line}")
         for line in extra:
-            say(f"{args.top}: found but not expected: {line}")
+            say(f"{args.top}: found {what} but not expected: {line}")
         if missing or extra:
-            fail(f"{args.top}: the findings differ from {args.expect}")
-        say(f"PASS, {args.top} fails on exactly the {len(expected)} groups of {args.expect}")
+            fail(f"{args.top}: the {what} groups differ from {path}")
+        return len(expected)
+
+    if args.expect_own:
+        count = compare(args.expect_own, own_groups, "own domain")
+        say(f"{args.top}: the {count} own domain groups are exactly those of {args.expect_own}")
+    if args.expect:
+        count = compare(args.expect, listed, "failing")
+        say(f"PASS, {args.top} fails on exactly the {count} groups of {args.expect}")
         return
     if listed:
         fail(f"{args.top}: {len(listed)} groups")

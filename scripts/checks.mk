@@ -93,15 +93,18 @@ slvt-check:
 	@mkdir -p $(SLVT_DIR)
 	$(call run_check,slvt,$(SLVT_DIR)/slvt.log,tclsh scripts/check_slvt.tcl $(SLVT_NETLISTS))
 
-# Flip-flops whose load an asynchronously asserted reset reaches and does not
-# clear, at both levels in functional mode. A good and a bad test design run
-# first, and the bad one must fail on exactly its listed registers.
+# Flip-flops whose load an asynchronously asserted reset of another domain
+# reaches and does not clear, at both levels in functional mode. Each reset
+# belongs to the clock of its name in the design file. The bad test design
+# must fail on exactly its listed registers, and the own-domain one must pass
+# with exactly its listed groups left out.
 RESET_LOAD_DIR = $(CHECKS_DIR)/reset_load
 RESET_LOAD_TESTS = tests/reset_load
 RESET_LOAD = python3 scripts/check_reset_load.py --tie test_mode=0 --tie scan_en=0
 RESET_LOAD_TEST_RTL = $(addprefix $(RTL_DIR)/common/,lsr_reset_sync.v lsr_sync.v lsr_clock_gate.v)
 RESET_LOAD_LANE_RTL = $(sort $(wildcard $(RTL_DIR)/common/*.v $(RTL_DIR)/lane/*.v))
 RESET_LOAD_TOP_RTL = $(sort $(wildcard $(RTL_DIR)/common/*.v $(RTL_DIR)/top/*.v $(RTL_DIR)/lane/*.v))
+RESET_LOAD_TEST = $(RESET_LOAD) --design $(RESET_LOAD_TESTS)/reset_load.json --boundary
 
 reset-load-check:
 	@status=0; \
@@ -111,22 +114,24 @@ reset-load-check:
 
 reset-load-test:
 	@mkdir -p $(RESET_LOAD_DIR)
-	$(call run_check,reset_load,$(RESET_LOAD_DIR)/good.log,$(RESET_LOAD) --top reset_load_good \
-	  --reset fast_rst_n --reset slow_rst_n --boundary --workdir $(RESET_LOAD_DIR)/good \
-	  $(RESET_LOAD_TEST_RTL) $(RESET_LOAD_TESTS)/reset_load_good.v)
-	$(call run_check,reset_load,$(RESET_LOAD_DIR)/bad.log,$(RESET_LOAD) --top reset_load_bad \
-	  --reset fast_rst_n --reset slow_rst_n --boundary --workdir $(RESET_LOAD_DIR)/bad \
-	  --expect $(RESET_LOAD_TESTS)/reset_load_bad.expected $(RESET_LOAD_TEST_RTL) $(RESET_LOAD_TESTS)/reset_load_bad.v)
+	$(call run_check,reset_load,$(RESET_LOAD_DIR)/good.log,$(RESET_LOAD_TEST) --top reset_load_good \
+	  --workdir $(RESET_LOAD_DIR)/good $(RESET_LOAD_TEST_RTL) $(RESET_LOAD_TESTS)/reset_load_good.v)
+	$(call run_check,reset_load,$(RESET_LOAD_DIR)/bad.log,$(RESET_LOAD_TEST) --top reset_load_bad \
+	  --workdir $(RESET_LOAD_DIR)/bad --expect $(RESET_LOAD_TESTS)/reset_load_bad.expected \
+	  $(RESET_LOAD_TEST_RTL) $(RESET_LOAD_TESTS)/reset_load_bad.v)
+	$(call run_check,reset_load,$(RESET_LOAD_DIR)/own.log,$(RESET_LOAD_TEST) --top reset_load_own \
+	  --workdir $(RESET_LOAD_DIR)/own --expect-own $(RESET_LOAD_TESTS)/reset_load_own.expected \
+	  $(RESET_LOAD_TEST_RTL) $(RESET_LOAD_TESTS)/reset_load_own.v)
 
 # The top reads the lane's outputs as registers, which the lane's own run
 # holds it to
 reset-load-lane:
 	@mkdir -p $(RESET_LOAD_DIR)
 	$(call run_check,reset_load,$(RESET_LOAD_DIR)/$(LANE).log,$(RESET_LOAD) --top $(LANE) \
-	  --reset core_rst_n --boundary --workdir $(RESET_LOAD_DIR)/$(LANE) $(RESET_LOAD_LANE_RTL))
+	  --design designs/$(LANE).json --boundary --workdir $(RESET_LOAD_DIR)/$(LANE) $(RESET_LOAD_LANE_RTL))
 
 reset-load-top:
 	@mkdir -p $(RESET_LOAD_DIR)
 	$(call run_check,reset_load,$(RESET_LOAD_DIR)/$(TOP).log,$(RESET_LOAD) --top $(TOP) \
-	  --reset core_rst_n --reset noc_rst_n --reset hrst_n --partition $(LANE) --partition-reset core_rst_n \
+	  --design design.json --partition $(LANE) --partition-reset core_rst_n \
 	  --workdir $(RESET_LOAD_DIR)/$(TOP) $(RESET_LOAD_TOP_RTL))

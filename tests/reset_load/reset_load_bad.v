@@ -10,7 +10,6 @@ module reset_load_bad (
   input  wire [1:0] address,
   input  wire [7:0] data,
   output reg  [7:0] crossing,
-  output reg  [7:0] captured,
   output reg        waiting,
   output reg  [7:0] gated,
   output reg  [7:0] raw,
@@ -41,28 +40,21 @@ module reset_load_bad (
     end
   end
 
-  // Own domain's reset in the load of a register without reset
+  // Cleared by the own reset, loaded on the crossing one
   always @(posedge fast_clk) begin
-    if (go & fast_rst_fast_n) begin
-      captured <= data;
-    end
-  end
-
-  // Cleared by one reset, loaded on the other
-  always @(posedge fast_clk) begin
-    if (!slow_rst_fast_n) begin
+    if (!fast_rst_fast_n) begin
       waiting <= 1'b0;
-    end else if (go & fast_rst_fast_n) begin
+    end else if (go & slow_rst_fast_n) begin
       waiting <= 1'b1;
     end
   end
 
-  // Gate closed by the reset
+  // Gate closed by the crossing reset
   wire gclk;
 
   lsr_clock_gate u_gate (
     .clk         (fast_clk),
-    .enable      (go & fast_rst_fast_n),
+    .enable      (go & slow_rst_fast_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -78,11 +70,11 @@ module reset_load_bad (
     end
   end
 
-  // Array written on the reset
+  // Array written on the crossing reset
   reg [7:0] table_mem [0:3];
 
   always @(posedge fast_clk) begin
-    if (go & fast_rst_fast_n) begin
+    if (go & slow_rst_fast_n) begin
       table_mem[address] <= data;
     end
   end
