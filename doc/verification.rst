@@ -861,6 +861,30 @@ within 600 s fails the check. CI runs both levels after the flow, and
 ``make signoff`` runs both after the sign-off command. The top takes about
 25 s and 1 GB on 4 threads.
 
+Reset loads
+-----------
+
+``make reset-load-check`` proves from the RTL that a reset of another domain
+never leaves a flip-flop torn. Every flip-flop, clock gate, bank input and
+lane input whose load such a reset reaches, directly or through a
+synchronized copy, must be cleared or reloaded from state that the reset does
+not reach while it is held, because its assertion can straddle the load's
+edge. A reset belongs to the clock that shares its name stem in the design
+file (``hrst_n`` to ``hclk``), and a flip-flop or clock gate to the clock
+port at the root of its clock. Where a reset reaches state of its domain, the
+check only counts the groups in a note, because that reset clears every
+control register of the domain, and whether the datapath that it leaves is
+reloaded before use is not a structural question. The check elaborates the
+lane and the top (with the lanes as boxes) with ``test_mode`` and ``scan_en``
+at 0, holds one reset asserted with every other input unknown and clocks the
+design until its state repeats. It first runs the designs in
+``tests/reset_load``: the good one must pass, the bad one must fail on
+exactly its listed groups, and the one whose reaches all stay in their domain
+must pass with exactly its listed groups in the note. A missing tool or file,
+a cell that it does not read, a design without flip-flops, a reset that pairs
+with no clock or a state that does not repeat fails the check. It takes
+about 70 s and 0.8 GB, and CI runs it.
+
 How to run
 ----------
 
