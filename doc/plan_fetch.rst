@@ -136,8 +136,30 @@ Allocation and the retire bound
 Each lane reports with ``row_low`` the lowest luma row that its last complete
 output row read. For each eye the fetcher takes the minimum over its four
 lanes, less ``cfg_reserve`` rows, as the luma retire bound, and half of it
-as the CbCr bound. The bound never moves back within a frame and returns to
-0 at ``frame_go``. Rows below the bound are retired.
+as the CbCr bound. The bound never moves back within a frame. Rows below the
+bound are retired.
+
+The lanes report only after their first output row, so at ``frame_go`` the
+bound starts from the rows that output row 0 reads under the pose sample of
+that cycle (``pose_sample`` from the pose unit). At ``y = 0`` these rows
+depend only on ``h3``, ``h5`` and ``h6``. Along the row, v is a ratio of two
+linear functions of x, so its lowest value lies at one of the two ends, and
+every interpolated pixel lies between the ends of its span. The fetcher
+evaluates both ends in ``u_bound``:
+
+* at ``x = 0``, W is exactly 2^30 and v is ``h5*16``,
+* at ``x = 3,840``, v is ``Y*2^22/W``, divided out one bit per cycle in 23
+  steps, less 64 units when ``h6`` is not 0, because the lane's rounded
+  reciprocal can read that much lower.
+
+The lower of the two, clamped to rows 0 to ``SRC_HEIGHT - 2`` as the texel
+clamp does, less ``cfg_reserve``, is loaded as the luma bound of both eyes 28
+cycles after ``frame_go``. The start row is never above the lowest row that
+output row 0 reads, and it can be one row below it. The table allocates
+and confirms nothing in these 28 cycles, so that its first allocation of the
+frame starts from the new bound. The copies of the lanes' reports are
+cleared at ``frame_go``, and the reports of the frame then raise the bound as
+above.
 
 Each stream allocates its rows in ascending order from
 ``max(fill pointer, bound)``. A row is allocated when all of these hold:
@@ -235,8 +257,9 @@ further ahead. With the lanes that close, no row is repeated when:
 
 ``R`` must cover the largest upward move, in luma rows, of an output row's
 lowest source row between two row reports, which includes a pose change
-between a slice's deadline and its tiles' pose latch. For a roll ``a`` over a
-source width ``W``, ``D`` is about ``W*tan(a) + 1``:
+between a slice's deadline and its tiles' pose latch, and for output row 0 a
+pose change between ``frame_go`` and the latch of its tiles. For a roll ``a``
+over a source width ``W``, ``D`` is about ``W*tan(a) + 1``:
 
 .. list-table::
    :header-rows: 1
@@ -258,9 +281,11 @@ Rows outside this range are served by the cache's neighbour substitution,
 and the ``REPEATS`` counter counts them.
 
 The fetcher starts reading a frame when frame control takes the frame's
-configuration, ``VBLANK`` core cycles before the lanes start. A 2,048-pixel row
-takes 129 beats, so the blanking must cover the rows that the first output
-row reads, or those rows are substituted.
+configuration, ``VBLANK`` core cycles before the lanes start, and it reads
+from the lowest row of output row 0 less ``R`` upward (Allocation and the
+retire bound). A 2,048-pixel row takes 129 beats, so the blanking must cover
+the fill of the rows that the first output row reads, or those rows are
+substituted.
 
 Collisions
 ----------
@@ -326,6 +351,9 @@ last such cycle.
        reset of the fetcher's core side is asserted
    * - frame
      - ``frame_go``
+   * - retire bound
+     - the start row of the frame is being computed, from ``frame_go``
+       until the bound is loaded
    * - token state
      - a token in its two registers
    * - table
@@ -355,17 +383,22 @@ Noc side
 ~~~~~~~~
 
 The noc side is behind ``u_fetch.u_noc_gate`` on noc_clk. The gate drives
-the staging and address registers, the outstanding and discard counts, the
-descriptors, the read data register and the noc side of the three FIFOs:
-the write pointers and storage of the token and read data FIFOs and the
-read pointer of the request FIFO. These stay on the free noc_clk:
+the staging register, the address, length and descriptor of the address
+register, the outstanding and discard counts, the descriptors, the read data
+register and the noc side of the three FIFOs: the write pointers and storage
+of the token and read data FIFOs and the read pointer of the request FIFO.
+These stay on the free noc_clk:
 
 * the three pointer synchronizers from the core side, so that a request is
   seen while the gate is closed and the levels that set the ready outputs
   stay current,
 * the gate's enable register (``u_noc.gate_enable``),
+* the address valid (``u_noc.ar_valid``), so that the noc reset clears
+  ``axi_arvalid`` at its first edge whatever the enable register holds at
+  power-up,
 * the ``tok_ready`` and ``axi_rready`` flip-flops, which stay valid while
-  the gate is closed.
+  the gate is closed,
+* the two-flop retimer of the core reset (``u_noc.u_core_reset``).
 
 The enable comes straight from a register, because a gate's enable is timed
 against the early clock at the gate. The register is loaded with 1 in every
@@ -389,7 +422,8 @@ which none holds.
      - a request waits for ``axi_arready``
    * - the outstanding count is above 0
      - beats of a burst are still to come
-   * - either synchronized reset of the noc side is asserted
+   * - the noc reset, or the core reset after its retiming by two noc_clk
+       edges
      - the registers behind the gate are to be cleared
 
 Nothing else needs the gate. A beat in the read data register belongs to an
@@ -422,11 +456,15 @@ a closed gate:
 offered. A closed gate holds no data that the core side waits for, since
 every beat has been pushed before the outstanding count reaches 0.
 
-In a reset the enable register is loaded with 1 at the first noc_clk edge,
-and the registers behind the gate clear from the second. ``axi_arvalid`` is
-1 only while the gate is open, and ``tok_ready`` and ``axi_rready`` are on
-the free clock, so every noc port still closes at the first edge. ``scan_en``
-drives the gate's test enable.
+In a noc reset the enable register is loaded with 1 at the first noc_clk
+edge, and the registers behind the gate clear from the second. In a core
+reset alone the enable register is loaded with 1 one edge after the retimer
+shows the reset, at the third or fourth edge, and the crossing registers
+behind the gate clear from the next edge, while the synchronized core reset
+is still asserted. ``axi_arvalid``, ``axi_rready`` and ``tok_ready`` are all
+on the free clock, so each closes at the first edge of the reset that closes
+it (Resets).
+``scan_en`` drives the gate's test enable.
 
 Resets
 ------
@@ -438,16 +476,16 @@ Resets
      - Driven by
      - Closes
    * - ``tok_ready``
-     - noc_clk flip-flop
+     - free noc_clk flip-flop
      - at the first noc_clk edge after either synchronized reset asserts
    * - ``axi_arvalid``
-     - noc_clk address register
+     - free noc_clk flip-flop (``u_noc.ar_valid``)
      - at the first noc_clk edge after ``noc_rst_noc_n`` asserts; a core
        reset leaves it
    * - ``axi_rready``
-     - noc_clk flip-flop
+     - free noc_clk flip-flop
      - at the first noc_clk edge after ``noc_rst_noc_n`` asserts; it is 1
-       during a core reset
+       while the retimed core reset is asserted
    * - ``fill_valid``
      - core_clk register
      - cleared with the core reset
@@ -455,33 +493,46 @@ Resets
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The core side returns to its reset state: no frame, every slot free, no
-token seen. Both sides of the three FIFOs are cleared, and ``tok_ready``
-closes. The address register keeps a waiting request until its handshake,
-as AXI4 requires. A request in the noc_clk staging register, which has not
-reached the bus, is dropped with the FIFOs. The noc side sets its discard count to the outstanding
-bursts plus the waiting one, keeps ``axi_rready`` at 1 and drops every beat
-until that count reaches 0. Because ARID is single, these beats come before
-any beat of a burst issued after the reset. The fetcher reads nothing until
-the next ``frame_go``, and the first token after the reset restores the
-counts, because tokens are cumulative.
+The core side returns to its reset state: no frame and every slot free.
+Both sides of the request and read data FIFOs are cleared, and ``tok_ready``
+closes. The token FIFO, the token path and the newest tag and row counts of
+each eye (``seen_valid``, ``seen_tag``, ``seen_count`` in ``u_token``) are
+kept, so every token taken at the port before the reset still counts. The
+counts are cleared only while the core and noc resets are both asserted,
+through a two-flop retimed term. The fetcher reads nothing until the next
+``frame_go``, which then fetches the frame of the newest tag.
+
+The address register keeps a waiting request until its handshake, as AXI4
+requires. A request in the noc_clk staging register is dropped with the
+FIFOs, unless it moves to the address register at the first noc_clk edge of
+the reset, and it then goes out and is discarded with its beats. The noc
+side sees the core reset through its retimer two or three noc_clk edges
+after the pin falls. While the retimed reset is asserted, the noc side keeps
+``axi_rready`` at 1, marks a waiting address as one to discard, sets its
+discard count to the outstanding bursts plus the waiting one and drops every
+beat. After it, beats are dropped until that count reaches 0. Because ARID
+is single, these beats come before any beat of a burst issued after the
+reset.
 
 Noc reset alone
 ~~~~~~~~~~~~~~~
 
 The interconnect is reset with ``noc_rst_n``, so every outstanding read is
 lost. The noc side clears its address register, counts and descriptors, and
-``tok_ready``, ``axi_arvalid`` and ``axi_rready`` close. While
-``noc_rst_core_n`` is low the core side abandons its reads: every slot in
+``tok_ready``, ``axi_arvalid`` and ``axi_rready`` close. The core side
+abandons its reads from two core_clk edges after ``noc_rst_core_n`` asserts
+until two edges after it ends, on a two-stage ``lsr_sync`` of it
+(``u_table.u_abandon``), so that no slot state or row loads at an edge that
+the reset's assertion straddles. Meanwhile every slot in
 ``HEAD``, ``FULL``, ``PIXL`` or ``SKIP`` becomes free, the pointers return to
 the bound, the job queue, the issue engine and the credits are cleared, and a
 row end still in the fill port raises nothing. Words already in the fill
 port are still written, into slots whose ok bit is 0. The slot states, the
 frame tags and the token counts are kept otherwise, so allocation then
 reissues every row from the bound up that is not ``DONE``. A ``WAIT`` row gets
-a new speculative header and a ``FAIL`` row a second read. Tokens in the FIFO are lost. The
-decoder, which is reset with the interconnect, must then send the newest token
-of each stream again.
+a new speculative header and a ``FAIL`` row a second read. Tokens in the FIFO
+and in the token path are lost. The decoder, which is reset with the
+interconnect, must then send the newest token of each stream again.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -490,9 +541,10 @@ Minimum lengths
 fetcher. Each must span a rising edge of both core_clk and noc_clk, so that
 both sides of every crossing clear and the noc side takes its discard count
 during the reset. The registers behind the noc side's gate clear from the
-second noc_clk edge of the synchronized reset, which stays low for at least
-two edges after the pin rises. Three noc_clk periods give that with margin.
-The top's minimum is the largest over all units.
+second noc_clk edge of a noc reset and from the fourth or fifth of a core
+reset alone. The synchronized reset stays low for two edges after the pin
+rises, so a pin that is low for three noc_clk periods keeps it asserted at
+five edges. The top's minimum is the largest over all units.
 
 Protocol models
 ---------------
@@ -529,7 +581,9 @@ read path never stops. A drain phase then stops new input, and a state from
 which the fetcher cannot settle is a deadlock. It leaves out the second eye
 and plane, the four lanes (one minimum stands for them), the pose, bursts
 (a row is one pixel read of two words), the address and the row field of the
-header, and it gives each frame its own buffer.
+header, and it gives each frame its own buffer. Its core reset clears the
+token FIFO and the newest tag and counts with the rest of the core side,
+whereas the RTL keeps them across a core reset alone.
 
 The pipeline model runs the table pipeline cycle by cycle with stages 0 to
 2, the bypass, the pointer lock, the registered limits, the credits, the job
