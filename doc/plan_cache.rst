@@ -83,8 +83,9 @@ slice ``i`` within it.
      - committed source size; only the height is used, for the substitution range
    * - ``repeat_count_inc``
      - out
-     - 1
-     - registered one-cycle pulse for each substituted row
+     - 6
+     - registered, the rows that the eye's lanes took as substituted one or
+       two cycles before, 0 in a cycle without any
 
 ``fill_ready`` comes from a register of the cache. ``ring_*_row`` of slot ``s``
 must be congruent to ``s`` (modulo 32 for luma, 16 for CbCr), because the cache
@@ -291,10 +292,10 @@ A request at the head of the priority order takes at most ``T`` cycles:
 ``T = ceil((4*P + 1 + 4*(2*P + 1) + 3) * 9/8)``
 
 The first term counts the parts and the cycle that plans a substituted
-request again. The second counts the substitution engine, which may serve the
-other three lanes first (``2*P + 1`` cycles each) before this one, and three
-cycles to load and refresh the plan. The factor 9/8 allows one cycle lost to
-an urgent fill word in every nine. Every lane with a request becomes the head
+request again. The second covers the substitution engine with room to
+spare: a request waits at most three cycles while the engine starts the
+lanes ahead of it, and then spends three cycles in the engine. The factor
+9/8 allows one cycle lost to an urgent fill word in every nine. Every lane with a request becomes the head
 within three other requests, so a request at the head of its lane's queue
 leaves the queue within ``4*T`` cycles: 144 cycles at P = 2 and 92 at P = 1.
 The bound holds while the ring's ok bits of the rows that a request uses do not
@@ -318,18 +319,35 @@ bits that each of the four rows must show, so the check is a lookup and a
 compare. While the head waits, the slots of its rows are checked again every
 cycle, and a head whose slot is no longer complete is not arbitrated.
 
-A request with a missing row goes to the eye's substitution engine, which
-serves one lane at a time in rotation and one pixel in two cycles. Each row is
-replaced by its nearest complete row, tried in the order ``r - 1``, ``r + 1``,
-``r - 2``, ``r + 2`` within the source image (rows ``0`` to ``src_height - 1``
-for luma, ``src_height/2 - 1`` for CbCr). A row without a complete neighbour
-reads 0. Rows that are complete keep their own row. The request is then planned
-again with the chosen rows.
+A request with a missing row goes to the eye's substitution engine
+(``u_subst``). The engine is a pipeline of three stages (take, prepare,
+pick). In every cycle it can take the request of one lane that is not
+already in it, choosing among the waiting lanes in rotation, and it looks up
+all P pixels of the request in one pass. Each row is replaced by its nearest
+complete row, tried in the order ``r - 1``, ``r + 1``, ``r - 2``, ``r + 2``
+within the source image (rows ``0`` to ``src_height - 1`` for luma,
+``src_height/2 - 1`` for CbCr). A row without a complete neighbour reads 0.
+Rows that are complete keep their own row. The lane takes the chosen rows in
+the cycle after the pick, and the request is then planned again with them.
+
+Each lane keeps the last result that the engine gave it, with the rows that
+the result was for. A head in substitution whose rows are the same takes the
+kept result in its first cycle of substitution, without the engine, unless
+the engine has flagged a change. The engine flags every change in the ring's
+complete rows one cycle after it, and the flag drops every kept result. A
+kept result can therefore miss a change of the last cycle, as a result fresh
+from the engine can, and the residency check of the head that follows
+catches a row that has become incomplete. A head that takes the kept result
+is arbitrated again three cycles after the cycle in which it was found
+incomplete, against six through the engine when no other lane is ahead of
+it.
 
 Every missing row of such a request counts once, including a row that reads 0,
-and a row that two pixels of one request share counts once. Each count leaves
-the cache as one pulse on ``repeat_count_inc``. A request that is substituted a
-second time, because a chosen row became incomplete, counts again.
+and a row that two pixels of one request share counts once. A request that
+takes a kept result counts its rows as the engine did. The cache adds the
+counts of each cycle, from the engine and from the four lanes, and gives the
+sum on ``repeat_count_inc``. A request that is substituted a second time,
+because a chosen row became incomplete, counts again.
 
 The cache needs this behaviour from the fill writer:
 
@@ -377,7 +395,7 @@ Collisions
    * - Ok bit rises while the slot's last word is in the fill buffer
      - the slot stays incomplete until that word is written
    * - Two lanes wait for substitution
-     - served one after the other in rotation
+     - started in consecutive cycles, in rotation
 
 Clock gating and reset
 ----------------------
@@ -463,7 +481,8 @@ in every cycle as with the gates held open.
      - every edge, from the fill buffer's next head
      - unchanged
    * - substitution engine ``u_subst`` (shared)
-     - a head in substitution, a busy engine, repeats to count
+     - a head in substitution, a request in the engine, rows to count, a
+       change in the ring's complete rows
      - unchanged
    * - lane queue, next request register, ``has_next`` (lane)
      - ``req_valid[k]`` or a waiting request
@@ -471,6 +490,11 @@ in every cycle as with the gates held open.
    * - head, part, forward, pair and tag registers, ``served``, ``mode``,
        ``req_credit`` (lane)
      - a head, a next request, a grant or a substitution result
+     - unchanged
+   * - kept result ``memo_*``, ``memo_valid``, ``head_memo``,
+       ``reuse_count`` (lane)
+     - a result from the engine, a new head, the engine's change flag, a
+       head that takes the kept result
      - unchanged
    * - ``stale`` (lane)
      - every edge, from the ring copy
@@ -504,8 +528,9 @@ multiplexers and are clocked whenever the lane's gate is open.
 
 ``rst_n`` clears every queue, the next request, the head and part state, the
 held tags, the fill buffer, the substitution engine and the priority order,
-and holds ``fill_ready``, ``req_credit`` and ``quad_valid`` low. Held quarters
-and quad data are not reset. The lanes must be reset with the cache, because a
+drops every lane's kept substitution result, and holds ``fill_ready``,
+``req_credit`` and ``quad_valid`` low. Held quarters and quad data are not
+reset. The lanes must be reset with the cache, because a
 lane's credit count and the cache's queues start together.
 
 Bank model
@@ -532,7 +557,7 @@ every cycle:
 * the head of the priority order does not move while its lane's head request
   is unserved,
 * every fill word is accepted within 10 cycles,
-* the repeat pulses match the missing rows of the substituted requests,
+* the repeat counts add up to the missing rows of the substituted requests,
 * every output equals that of a twin cache whose gates are held open once the
   first input has woken the gates after reset,
 * no work is present while an activity register is low.
