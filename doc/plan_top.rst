@@ -31,6 +31,11 @@ A sample reaches the core at most five hclk cycles after the hclk edge that
 captures it, unless a newer sample replaces it before its transfer starts.
 The unit testbench measured at most 10.0 ns.
 
+The core's sample also goes to the row fetcher (``pose_sample``), which takes
+``h3``, ``h5`` and ``h6`` from it at the start of each frame's fetch to find
+the rows that the first output row reads (Row fetcher, Allocation and the
+retire bound).
+
 Tile setup
 ~~~~~~~~~~
 
@@ -212,8 +217,9 @@ unit testbench measured at most 15.9 ns from a frame's end to ``FRAMES``.
      - each lane's ``sts_slice_busy``
      - sampled at least two cycles after ``sts_slice_done``
    * - ``REPEATS``
-     - both caches' repeat pulses
-     - 32 bits, cleared by a core reset
+     - both caches' substituted row counts
+     - 32 bits, both counts added in the cycle in which they arrive, cleared
+       by a core reset
    * - ``FRAMES``
      - frame control
      - 32 bits, cleared by a core reset
@@ -221,7 +227,7 @@ unit testbench measured at most 15.9 ns from a frame's end to ``FRAMES``.
      - end of a frame
      - set in hclk when the status arrives
    * - ``IRQ_STATUS`` bit 1
-     - any repeat pulse
+     - any substituted row
      - set in hclk when the status arrives
 
 An event that arrives in the same cycle as a write of 1 to its
@@ -347,6 +353,33 @@ either core_clk or hclk is in reset. The registers that hold data on one
 side (the shadow and held sets in hclk, the committed set and the sample in
 core_clk) follow only their own domain's reset.
 
+Every take of data across these crossings (``capture`` in ``u_regs.u_config``,
+``take`` in ``u_pose.u_receive`` and in ``u_regs.u_status_hclk``) loads only
+on flip-flop terms (the synchronized request or acknowledge and the
+handshake state), which the crossing reset clears at its first edge. A reset
+that asserts between two edges therefore takes the data whole or not at all.
+An hclk reset clears the held set only once no take is open, at the latest
+from its second hclk edge, so that the core never samples the held set while
+it changes. Where the other domain's reset holds a start or marks a sample
+as waiting, a two-stage ``lsr_sync`` retimes its assertion first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Retimer
+     - Clock
+     - Reset
+     - Qualifies
+   * - ``u_pose.u_capture.u_core_reset``
+     - hclk
+     - ``core_rst_hclk_n``
+     - the start of a sample transfer and the marking of the newest sample
+       as waiting again
+   * - ``u_regs.u_status_core.u_hclk_reset``
+     - core_clk
+     - ``hclk_rst_core_n``
+     - the start of a status transfer
+
 Reset of hclk alone
 ~~~~~~~~~~~~~~~~~~~
 
@@ -383,9 +416,11 @@ the committed set in the core returns to 0 and the pose sample in the core
 returns to 0. The hclk registers keep their values, including ``ENABLE`` and
 a waiting ``COMMIT``. At the first frame start after the reset, the core
 fetches the held set again even without a new commit, so frames resume with
-the last committed configuration. The hclk side sends its newest pose sample
-again as soon as both sides are out of reset. The status copies in hclk read
-0 during the reset and then show the core's restarted counts.
+the last committed configuration. The hclk side marks its newest pose sample
+as waiting again while its retimed copy of the core reset is asserted, and
+sends it once that copy is released, two hclk edges after the synchronized
+core reset ends. The status copies in hclk read 0 during the reset and then
+show the core's restarted counts.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
