@@ -317,9 +317,13 @@ performed once the registers leave reset.
      - the lane's reset sequence
      - every link drops ``tx_valid`` in its update cycle and stops ``tx_clk``
        low; ``tok_ready`` closes; a waiting ``axi_arvalid`` is kept until
-       its handshake and the beats of every burst issued before the reset
-       are taken and dropped; frames stop, and ``FRAMES`` and ``REPEATS``
-       restart from 0; the next frame starts with the last committed set
+       its handshake, an address can still be offered at the first
+       ``noc_clk`` edge of the reset, and the beats of every burst whose
+       address was offered up to that edge are taken and dropped; frames stop, and
+       ``FRAMES`` and ``REPEATS`` restart from 0; tokens taken before the
+       reset still count, so the decoder need not send them again; the next
+       frame starts with the last committed set and fetches the frame of
+       the newest token
    * - ``noc_rst_n``
      - 3 ns
      - the fetcher's crossings
@@ -449,7 +453,8 @@ Every transfer takes one cycle (``ahb_hreadyout`` is 1) and answers OKAY.
    * - 0x0A0
      - ``REPEATS``
      - RO
-     - row substitutions since reset, both eyes
+     - rows substituted since a core reset in both eyes, each missing row
+       of a substituted request counted once
    * - 0x0A4
      - ``FRAMES``
      - RO
