@@ -80,8 +80,10 @@ configuration) and is processed in slices of 32 rows. Software sets
 commit and starts the fetcher on the new frame. It waits ``VBLANK`` core cycles
 while the fetcher fills the ring, starts the lanes (``ctl_frame_go``), and
 waits until every lane has written the frame's last pixel into its output FIFO
-before it takes the next commit. ``VBLANK`` must cover the fill of the rows
-that the first output row reads, or those rows are substituted. While no
+before it takes the next commit. The fetcher starts each frame at the lowest
+row that the first output row reads under the pose sample of that moment,
+less the fetch reserve. ``VBLANK`` must cover the fill of the rows that the
+first output row reads, or those rows are substituted. While no
 frame runs, no tile is in flight and the lane datapath clocks are stopped.
 
 Arithmetic
@@ -382,9 +384,12 @@ flip-flops use synchronous reset. Every port that signals a transfer (valid
 or ready) is driven by a flip-flop in its own clock domain and closes at the
 first edge of that clock after the synchronized reset asserts, before the
 logic behind it is cleared. The link first drops ``tx_valid`` in its normal
-update cycle and then stops ``tx_clk`` low. Each reset's minimum length and
-what the ports show are given in the interface document (Meaford-LSR
-interface, Resets), and each unit's reset behaviour in its unit
+update cycle and then stops ``tx_clk`` low. Where a reset of one domain
+qualifies the load of a register that it does not clear, its assertion is
+retimed first by a two-stage ``lsr_sync`` in the loading domain, so that no
+such load happens at an edge that the assertion straddles. Each reset's
+minimum length and what the ports show are given in the interface document
+(Meaford-LSR interface, Resets), and each unit's reset behaviour in its unit
 specification.
 
 Crossings
@@ -903,8 +908,9 @@ takes now, which needs the gates to stand near the root and so enables that
 come straight from registers. The noc side therefore has a gate of its
 own (``u_fetch.u_noc_gate``), which closes while no token is offered, no
 read request waits and no burst is outstanding. Its enable comes from a
-register, and only the enable, the ready flip-flops and the pointer
-synchronizers stay on the free ``noc_clk``. The row fetcher's specification
+register, and only the enable, the address valid, the ready flip-flops, the
+core reset's retimer and the pointer synchronizers stay on the free
+``noc_clk``. The row fetcher's specification
 gives its rules (Row fetcher, Clock gates).
 
 On run 36's layout the check still read 15.5% (11.69 of 75.31 mW). The
