@@ -381,12 +381,11 @@ reset.
 Resets are held for exactly their minimum length and released at a random
 phase of every clock: 7.153 ns for ``core_rst_n`` (ten core cycles for the
 lanes), 5.013 ns for ``hrst_n`` (two hclk periods for the pose and register
-crossings) and 3.013 ns for ``noc_rst_n`` (the fetcher's 3 ns). The core
-forgets its tokens in a reset, and a frame that starts without them reads
-nothing. So ``reset_core`` clears ``ENABLE`` before each reset, and after it
-sends the newest tokens again and then sets ``ENABLE``. The restarted frame
-fills the ring during its blanking and is checked until the next reset cuts
-it.
+crossings) and 3.013 ns for ``noc_rst_n`` (the fetcher's 3 ns).
+``reset_core`` clears ``ENABLE`` before each reset, and after it sends the
+newest tokens again and then sets ``ENABLE``, so it does not show that the
+tokens taken before a core reset still count. The restarted frame fills the
+ring during its blanking and is checked until the next reset cuts it.
 
 Every case sets ``VBLANK`` to at least one and a half times the least value
 with which its run was seen to pass, found with ``+vblank``:
@@ -897,8 +896,3 @@ depend on the cycle of the fill, so rows here either arrive before the lanes
 need them or stay missing for the whole frame. A pose jump larger than the
 fetch reserve is not run, because the rows that it then substitutes depend
 on the timing of the fill.
-
-In ``tokens`` the links of every lane run dry for a few thousand pixel slots
-in the last output rows, where most requests need a substituted row: the
-cache substitutes one pixel in two cycles for one lane at a time, which is
-half the link rate when all four lanes of an eye need it.
