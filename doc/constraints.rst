@@ -309,7 +309,10 @@ period of its source clock, and the handshakes hold their data for at least
 two cycles of the receiving clock, so this bound suffices for both.
 
 A reset is asserted asynchronously, and its assertion needs no bound beyond
-the reset's minimum length. The release is what the bound times. Every domain
+the reset's minimum length. Where a reset of another domain qualifies a load
+of state that it does not clear, a two-stage ``lsr_sync`` retimes its
+assertion first (Meaford-LSR design specification, Resets). The release is
+what the bound times. Every domain
 must leave reset two or three of its own cycles after the pin rises
 (Meaford-LSR interface, Resets), so the release must reach both flip-flops of
 each of its synchronizers within one period of the domain's clock, less their
