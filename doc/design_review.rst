@@ -71,7 +71,9 @@ First review
      - serious
      - Resets are synchronized into partner domains and clear both sides,
        ports close through registers, the noc side drains, the core side
-       reissues.
+       reissues. Only the noc reset clears the token crossing and the
+       newest tokens, so the tokens taken before a core reset alone still
+       count (Row fetcher, Core reset alone).
      - Testbench resets of each domain alone in mid-traffic, at minimum
        length, with an access right after release.
      - fetcher unit test passes; top bench open
@@ -213,7 +215,10 @@ Later changes to the architecture are kept in the same form.
      - serious
      - Frame control starts the fetcher when it takes the configuration and
        the lanes ``VBLANK`` cycles later, so the ring fills during the
-       blanking.
+       blanking. The retire bound of each frame starts at the lowest row of
+       the first output row less the reserve, so the blanking fills the
+       rows that this output row reads wherever the pose puts it (Row
+       fetcher, Allocation and the retire bound).
      - Testbench: every run compares the first output row with the model.
      - testbench runs
    * - D19
