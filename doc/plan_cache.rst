@@ -293,8 +293,8 @@ A request at the head of the priority order takes at most ``T`` cycles:
 
 The first term counts the parts and the cycle that plans a substituted
 request again. The second covers the substitution engine with room to
-spare: a request waits at most three cycles while the engine starts the
-lanes ahead of it, and then spends three cycles in the engine. The factor
+spare, because a request waits at most three cycles while the engine starts
+the lanes ahead of it, and then spends three cycles in the engine. The factor
 9/8 allows one cycle lost to an urgent fill word in every nine. Every lane with a request becomes the head
 within three other requests, so a request at the head of its lane's queue
 leaves the queue within ``4*T`` cycles: 144 cycles at P = 2 and 92 at P = 1.
