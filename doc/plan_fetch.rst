@@ -149,8 +149,8 @@ evaluates both ends in ``u_bound``:
 
 * at ``x = 0``, W is exactly 2^30 and v is ``h5*16``,
 * at ``x = 3,840``, v is ``Y*2^22/W``, divided out one bit per cycle in 23
-  steps, less 64 units when ``h6`` is not 0, because the lane's rounded
-  reciprocal can read that much lower.
+  steps, less 64 units of v (a quarter of a row) when ``h6`` is not 0,
+  because the lane's rounded reciprocal can read that much lower.
 
 The lower of the two, clamped to rows 0 to ``SRC_HEIGHT - 2`` as the texel
 clamp does, less ``cfg_reserve``, is loaded as the luma bound of both eyes 28
