@@ -295,11 +295,11 @@ The first term counts the parts and the cycle that plans a substituted
 request again. The second covers the substitution engine with room to
 spare, because a request waits at most three cycles while the engine starts
 the lanes ahead of it, and then spends three cycles in the engine. The factor
-9/8 allows one cycle lost to an urgent fill word in every nine. Every lane with a request becomes the head
-within three other requests, so a request at the head of its lane's queue
-leaves the queue within ``4*T`` cycles: 144 cycles at P = 2 and 92 at P = 1.
-The bound holds while the ring's ok bits of the rows that a request uses do not
-fall during the request.
+9/8 allows one cycle lost to an urgent fill word in every nine. Every lane
+with a request becomes the head within three other requests, so a request
+at the head of its lane's queue leaves the queue within ``4*T`` cycles: 144
+cycles at P = 2 and 92 at P = 1. The bound holds while the ring's ok bits of
+the rows that a request uses do not fall during the request.
 
 A fill word waits at most 8 cycles at the head of the fill buffer and is then
 written, so a word offered on ``fill_valid`` is accepted within 10 cycles. The
@@ -530,8 +530,8 @@ multiplexers and are clocked whenever the lane's gate is open.
 held tags, the fill buffer, the substitution engine and the priority order,
 drops every lane's kept substitution result, and holds ``fill_ready``,
 ``req_credit`` and ``quad_valid`` low. Held quarters and quad data are not
-reset. The lanes must be reset with the cache, because a
-lane's credit count and the cache's queues start together.
+reset. The lanes must be reset with the cache, because a lane's credit
+count and the cache's queues start together.
 
 Bank model
 ----------
