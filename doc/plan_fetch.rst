@@ -664,7 +664,8 @@ counts the lane reports that arrive while the core side's gate is closed
 and fails if there are none, or if the noc side's gate never closed, or if
 a token or request that found the noc side's gate closed waited more than
 two noc_clk cycles. The cases that depend on an internal event also
-check that the event happened.
+check that the event happened. The fetcher gets a pose sample of 0, so the
+bound of every frame starts at row 0.
 
 ``noc_wake`` idles the noc side until its gate has been closed for 200
 cycles and then starts a frame, whose first requests reach the closed gate.
