@@ -19,15 +19,16 @@ for file in $cells "$rtl/top/meaford_lsr.v" "$root/design.json"; do
   fi
 done
 
-# Copy the RTL and set the top's own PIXELS default, leaving every other
-# module's default as it is, so that only what the top passes down changes
+# Copy the RTL, set the top's own PIXELS default and define LSR_PIXELS, as a
+# build at P = 2 does. A top that keeps its lanes at their own default fails
+# the run, and one whose lanes differ from it stops at elaboration.
 echo "[top_pixels] copying $rtl with meaford_lsr at PIXELS=$pixels"
 rm -rf "$build/rtl"
 mkdir -p "$build"
 cp -r "$rtl" "$build/rtl"
-sed -i -E "s/^(\s*parameter\s+PIXELS\s*=\s*)1\b/\1$pixels/" "$build/rtl/top/meaford_lsr.v"
+sed -i -E "s/^(\s*parameter\s+PIXELS\s*=\s*)(1|\`LSR_PIXELS)\b/\1$pixels/" "$build/rtl/top/meaford_lsr.v"
 if [ "$(grep -cE "^\s*parameter\s+PIXELS\s*=\s*$pixels\b" "$build/rtl/top/meaford_lsr.v")" != 1 ]; then
-  echo "[top_pixels] meaford_lsr.v has no single PIXELS default of 1"
+  echo "[top_pixels] meaford_lsr.v has no single PIXELS default"
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -46,6 +47,7 @@ echo "[top_pixels] building in $build"
 ${SIM_VERILATE:?the simulator command, from the Makefile} --binary --timing -j 4 -O2 \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
   --x-assign unique --x-initial unique \
+  +define+LSR_PIXELS=$pixels \
   --top-module meaford_lsr_tb --Mdir "$build/obj" -o meaford_lsr_tb \
   "$root/tb/models/fakeram_256x128.v" $cells $files > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
