@@ -88,6 +88,24 @@ module row_fetch (
   wire core_link_n = core_rst_n & noc_rst_core_n;
   wire noc_link_n  = noc_rst_n & core_rst_noc_n;
 
+  // Retime the noc reset for the core side
+  // It asserts at any time, and the core side keeps most of its state across
+  // it, so the gate and every load take it from this one copy, two core_clk
+  // edges late. Only the FIFOs' core sides, which it clears, take it at once.
+  wire abandon;
+
+  lsr_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_abandon (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (~noc_rst_core_n),
+    .q     (abandon)
+  );
+
+  wire core_side_n = core_rst_n & ~abandon;
+
   // Tokens
   wire        token_push;
   wire [21:0] token_in;
@@ -223,7 +241,7 @@ module row_fetch (
   row_fetch_token u_token (
     .clk         (gclk),
     .rst_n       (core_rst_n),
-    .noc_rst_n   (noc_rst_core_n),
+    .abandon     (abandon),
     .token_empty (token_empty),
     .token_data  (token_out),
     .token_pop   (token_pop),
@@ -279,7 +297,7 @@ module row_fetch (
   row_fetch_table u_table (
     .clk              (gclk),
     .rst_n            (core_rst_n),
-    .noc_rst_n        (noc_rst_core_n),
+    .abandon          (abandon),
     .frame_go         (frame_go),
     .flush            (flush),
     .running          (running),
@@ -320,7 +338,7 @@ module row_fetch (
   // Request issue
   row_fetch_issue u_issue (
     .clk           (gclk),
-    .rst_n         (core_link_n),
+    .rst_n         (core_side_n),
     .clear         (frame_go),
     .job_push      (job_push),
     .job_kind      (job_kind),
@@ -344,7 +362,7 @@ module row_fetch (
   row_fetch_fill u_fill (
     .clk          (gclk),
     .rst_n        (core_rst_n),
-    .link_rst_n   (core_link_n),
+    .link_rst_n   (core_side_n),
     .frame_go     (frame_go),
     .data_empty   (data_empty),
     .data_in      (data_out),
@@ -381,7 +399,7 @@ module row_fetch (
   // later. Its enable then never waits for a lane pin.
   localparam SETTLE = 4'd8;
 
-  wire events = ~core_link_n | frame_go | ~token_empty | ~data_empty;
+  wire events = ~core_side_n | frame_go | ~token_empty | ~data_empty;
   wire report = |row_low_valid;
   wire busy   = token_active | bound_active | table_active | issue_active | fill_active;
 

@@ -4,7 +4,7 @@ module row_fetch_table #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         noc_rst_n,
+  input  wire         abandon,
   input  wire         frame_go,
   input  wire         flush,
 
@@ -125,21 +125,6 @@ module row_fetch_table #(
   reg        s2_good;
   reg [11:0] s2_entry_row;
   reg [2:0]  s2_entry_state;
-
-  // Retime the noc reset before it abandons reads
-  // The reset asserts at any time, and the slot states and rows that it
-  // qualifies are not cleared by it, so it takes effect two edges late.
-  wire abandon;
-
-  lsr_sync #(
-    .WIDTH  (1),
-    .STAGES (2)
-  ) u_abandon (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (~noc_rst_n),
-    .q     (abandon)
-  );
 
   // Stage 0: candidates of each stream
   // Each stream's candidate row and its checks are formed one cycle ahead

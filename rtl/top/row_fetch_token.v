@@ -2,7 +2,7 @@
 module row_fetch_token (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        noc_rst_n,
+  input  wire        abandon,
 
   input  wire        token_empty,
   input  wire [21:0] token_data,
@@ -16,8 +16,8 @@ module row_fetch_token (
 );
 
   // Take one token per cycle, then count its rows
-  // The token path is cleared by the noc reset alone, like the token FIFO,
-  // so that a token taken at the port before a core reset is still counted.
+  // The token path is cleared by the retimed noc reset alone, so that a
+  // token taken at the port before a core reset is still counted.
   reg        r_valid;
   reg [21:0] r_token;
   reg        t_valid;
@@ -30,7 +30,7 @@ module row_fetch_token (
   assign active    = r_valid | t_valid;
 
   always @(posedge clk) begin
-    if (!noc_rst_n) begin
+    if (abandon) begin
       r_valid <= 1'b0;
       t_valid <= 1'b0;
     end else begin
@@ -56,7 +56,7 @@ module row_fetch_token (
 
   // Forget the newest tokens only when both resets are asserted
   // The decoder sends no token again after a reset of either domain alone.
-  // Both resets assert at any time, so the clear is retimed before it
+  // The core reset asserts at any time, so the clear is retimed before it
   // reaches registers that neither reset clears alone.
   wire forget;
 
@@ -66,7 +66,7 @@ module row_fetch_token (
   ) u_forget (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (~rst_n & ~noc_rst_n),
+    .d     (~rst_n & abandon),
     .q     (forget)
   );
 
