@@ -254,8 +254,10 @@ module tb_row_fetch;
   always @(posedge noc_clk) begin
     if (!dut.noc_enable) noc_closed++;
 
+    // Judge the wake only for a token that finds room in the token FIFO,
+    // the condition under which the interface bounds its wait
     if (tok_valid) begin
-      if (token_age == 0) token_at_closed = !dut.noc_enable;
+      if (token_age == 0) token_at_closed = !dut.noc_enable && dut.token_level < 3;
       token_age++;
       if (tok_ready) begin
         tokens_taken++;
