@@ -79,7 +79,7 @@ reason = "each lane synchronizes the core reset inside, which the lane's own sig
 scheme = "reset"
 from = ["core_rst_n", "noc_rst_n", "hrst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through lsr_reset_sync in each domain"
+reason = "asserted asynchronously, released through lsr_reset_sync in each domain; where a reset of another domain qualifies a load of state that it does not clear, a second two-flop synchronizer retimes its assertion first, which the project's reset load check confirms"
 
 # Token, read request and read data FIFOs between noc_clk and core_clk
 [[crossing]]
