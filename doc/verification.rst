@@ -43,7 +43,7 @@ Cases
 send: for each frame one signature per output row, then every pixel of the
 first rows. A row signature folds the row's 960 pixels in order through the
 same hash, starting from 0x811C9DC5, so every pixel is checked in order while
-the files stay small (2.7 MB in all). Run ``python3 model/gen_cases.py
+the files stay small (3.1 MB in all). Run ``python3 model/gen_cases.py
 [CASE ...]`` after you change a case or the model; all cases take about a
 minute.
 
@@ -125,6 +125,23 @@ minute.
      - nominal, 15 speculative rows; in frame 1 source rows from 520 at two
        per output row, rising by two along each lane
      - ``fetch``
+   * - ``full_rate``
+     - 1,024 x 64
+     - the source scaled over the eye, half a source row per output row
+     - ``full_rate``
+   * - ``first_rows``
+     - 1,024 x 512
+     - h0 = 4267, h2 = 32, h3 = 13, h4 = 8192, h5 = 5312, so output row 0
+       reads source rows 332 to 336, far above the ring's first 32 rows
+     - ``first_rows``
+   * - ``reset_tokens``
+     - 512 x 64
+     - the source scaled over the eye, one source row per output row
+     - ``reset_tokens``
+   * - ``late_rows``
+     - 512 x 96
+     - 0.9 source rows per output row
+     - ``late_rows``
 
 Testbench
 ---------
@@ -137,6 +154,9 @@ Testbench
    * - clocks
      - ``core_clk`` at ``+period_ns`` (0.714 ns), ``noc_clk`` at 1 ns,
        ``hclk`` at 2.5 ns, with unrelated phases
+   * - reset pins
+     - all three pulled low at 0.1 ns, before the first clock edge, so that
+       every asynchronous clear acts at once, as at power-up
    * - ``lsr_tb_memory``
      - decoder, token source and AXI4 read slave: rows carry the 16-byte
        header with frame tag and row number, the decoder writes pixels
@@ -157,7 +177,8 @@ Testbench
        random times or holds it high, and can hold its link at a set pixel
        count and then let out one pixel at a time
    * - watchdog
-     - ends a run that is not done after 300 us of simulated time
+     - ends the run when a test is not done 300 us of simulated time after
+       it started (600 us for ``full_rate``)
    * - ``CONFIG``
      - read after the first reset; P sets the throughput goal and picks the
        repeat count of each case
@@ -189,11 +210,12 @@ the run.
        edge, and ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``irq``
        only at an ``hclk`` edge
    * - ports in reset
-     - ``tok_ready`` and ``axi_arvalid`` low from the second ``noc_clk`` edge
-       of a noc reset, ``tok_ready`` low from the fourth of a core reset,
+     - ``axi_arvalid`` low from the first ``noc_clk`` edge of a noc reset,
+       also at power-up (judged by the memory model), ``tok_ready`` low from
+       the second edge of a noc reset and from the fourth of a core reset,
        every link stopped with ``tx_clk`` and ``tx_valid`` low twelve core
        cycles into a core reset, and no token taken after the first edge of
-       a reset
+       a noc reset
    * - AXI4
      - bursts of at most 16 beats of 16 bytes, INCR, aligned, inside one
        4 KB page, inside a plane and a row, a header read of one beat, at
@@ -215,16 +237,56 @@ the run.
 Runs
 ----
 
-A run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
-``BENCH FAIL`` as its last line. Frames are checked row by row by signature,
-and the rows stored in full pixel by pixel. Every run reads ``CONFIG`` first.
-The throughput goal is 15,360 busy cycles at P = 2, scaled by 2/P, plus
-20% for bank conflicts: 36,864 at P = 1 and 18,432 at P = 2.
+A run is one simulation. ``+test=`` takes one test or a comma-separated
+list of tests, which run in order. Each test after the first starts from a
+cleared testbench and resets the design itself. ``power_up``,
+``first_rows``, ``reset_tokens``, ``late_rows`` and ``full_rate`` each print
+a ``PASS`` or ``FAIL`` line with their figures. The run ends with
+``BENCH PASS`` or ``BENCH FAIL`` as its last line, which counts the faults
+of all its tests. The sign-off command runs the twelve entries of
+``bench.plusargs`` in ``design.json``, the most that it takes. The options
+``+verilator+rand+reset+2 +verilator+seed+N`` start the design from the
+simulator's random state with seed N.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Tests of the run
+     - Options
+   * - ``workload``
+     - none
+   * - ``warp``
+     - none
+   * - ``power_up,crossbar``
+     - random state, seed 4
+   * - ``power_up,shared``
+     - random state, seed 11
+   * - ``power_up,deep``
+     - random state, seed 15
+   * - ``commit``
+     - none
+   * - ``tokens,late_rows``
+     - none
+   * - ``fetch,first_rows``
+     - none
+   * - ``reset_core,reset_tokens``
+     - none
+   * - ``reset_noc``
+     - none
+   * - ``reset_hclk``
+     - none
+   * - ``reset_all``
+     - random state, seed 7
+
+Frames are checked row by row by signature, and the rows stored in full
+pixel by pixel. Every test except ``power_up`` reads ``CONFIG`` before it
+enables a frame. The throughput goal is 15,360 busy cycles at P = 2, scaled
+by 2/P, plus 20% for bank conflicts: 36,864 at P = 1 and 18,432 at P = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
      - Covers
      - Checks
      - Passes when
@@ -338,15 +400,54 @@ The throughput goal is 15,360 busy cycles at P = 2, scaled by 2/P, plus
        transfers, every reset together at 8 offsets across a commit
      - ports closed in every reset, each commit taken, then a frame
      - all pixels match, no repeat
+   * - ``power_up``
+     - every reset pin low from 0.1 ns, before the first clock edge, with
+       the design in the simulator's random state; the first test of its
+       run, which leaves the resets low for the next
+     - ``axi_arvalid`` after each of the first eight ``noc_clk`` edges
+     - ``axi_arvalid`` is 0 from the first edge on
+   * - ``first_rows``
+     - the ``first_rows`` view, whose output row 0 reads source rows 332 to
+       336, with every row and token in memory before the commit, so the
+       blanking must fetch those rows
+     - the first 8 output rows of every lane, ``REPEATS``
+     - all pixels match, ``REPEATS`` 0
+   * - ``reset_tokens``
+     - every row and token taken before the commit and ``ENABLE`` left set;
+       ``core_rst_n`` alone for 10 to 17 core cycles after three output rows
+       of frame 0, and no token after it
+     - the first 8 output rows of the frame that follows, ``REPEATS``, no
+       token sent after the reset
+     - all pixels match, ``REPEATS`` 0, so the tokens taken before the reset
+       still count
+   * - ``late_rows``
+     - the decoder behind the lanes: a luma row every 5 us and a CbCr row
+       every 10 us, each with its token, and the frame enabled once the
+       first token of each stream has been taken
+     - the time that each link takes from the slice's first pixel to its
+       last, ``REPEATS``
+     - every link carries the slice's 30,720 pixels within 92,000 ns, so at
+       most 1,493 of its periods of 2.856 ns are empty, and ``REPEATS`` is
+       above 0; which pixels each row gets depends on the timing of the
+       fill, so the pixels are not checked
+   * - ``full_rate``
+     - a top and lanes built at P = 2 (see How to run), one frame of the
+       ``full_rate`` case with every row and token in memory before the
+       commit
+     - ``CONFIG``, every pixel, ``REPEATS``, ``IRQ_STATUS`` bit 1,
+       ``LANE_BUSY0`` to ``7``, link periods without a pixel inside the
+       frame
+     - P is 2, all pixels match, ``REPEATS`` 0, ``IRQ_STATUS`` bit 1 clear,
+       slowest lane within 18,432 busy cycles, a pixel in every link period
 
 The table below maps the cases of the review and of the fetcher
-specification onto the runs.
+specification onto the tests.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Run
+     - Test
    * - crossbar: CbCr straddle at 8k+7, luma row crossing, four lanes on
        one bank, a fill during these
      - ``crossbar`` (all four), ``shared`` and ``warp`` (straddles and
@@ -364,6 +465,10 @@ specification onto the runs.
      - ``fetch``
    * - discard count with the waiting address
      - ``reset_core``
+   * - core reset alone with no token after it
+     - ``reset_tokens``
+   * - start from a random state
+     - the three runs that start with ``power_up``, and ``reset_all``
    * - decoder early, speculative hit, stale header, missing row, bad header
      - ``workload``, ``tokens``
    * - noc reset, first access after a reset
@@ -383,12 +488,15 @@ phase of every clock: 7.153 ns for ``core_rst_n`` (ten core cycles for the
 lanes), 5.013 ns for ``hrst_n`` (two hclk periods for the pose and register
 crossings) and 3.013 ns for ``noc_rst_n`` (the fetcher's 3 ns).
 ``reset_core`` clears ``ENABLE`` before each reset, and after it sends the
-newest tokens again and then sets ``ENABLE``, so it does not show that the
-tokens taken before a core reset still count. The restarted frame fills the
+newest tokens again and then sets ``ENABLE``. The restarted frame fills the
 ring during its blanking and is checked until the next reset cuts it.
+``reset_tokens`` shows that the tokens taken before a core reset still
+count. It leaves ``ENABLE`` set, holds ``core_rst_n`` for 10 to 17 core
+cycles and sends no token after it.
 
-Every case sets ``VBLANK`` to at least one and a half times the least value
-with which its run was seen to pass, found with ``+vblank``:
+Each case in the table below sets ``VBLANK`` to at least one and a half
+times the least value with which its run was seen to pass, found with
+``+vblank``:
 
 .. list-table::
    :header-rows: 1
@@ -890,9 +998,11 @@ How to run
 ``signoff run signoff/meaford_lsr.toml --only design,bench`` builds the
 testbench in Verilator and runs every entry of ``bench.plusargs`` in
 ``design.json``, adding ``+period_ns=0.714``. ``signoff/lsr_lane.toml`` runs
-the same list for the lane. To run one case by hand, build with the file
-list of ``design.json``, ``tb/models/fakeram_256x128.v`` and a model of the
-kit's ``ICGx1`` clock gate cell:
+the list in ``designs/lsr_lane.json`` for the lane, one test a run:
+``workload``, ``warp``, ``crossbar``, ``shared``, ``commit``, ``tokens``,
+``fetch`` and the four reset tests. To run a test by hand, build with the
+file list of ``design.json``, ``tb/models/fakeram_256x128.v`` and a model of
+the kit's ``ICGx1`` clock gate cell:
 
 .. code-block:: none
 
@@ -900,11 +1010,17 @@ kit's ``ICGx1`` clock gate cell:
        ICG_MODEL tb/lsr_tb_pkg.sv RTL_FILES tb/lsr_tb_memory.sv tb/lsr_tb_link.sv \
        tb/meaford_lsr_tb.sv
    obj_dir/Vmeaford_lsr_tb +test=workload +period_ns=0.714
+   obj_dir/Vmeaford_lsr_tb +test=tokens,late_rows +period_ns=0.714
 
 The four-state simulator takes the same file list, and ``tools/README.rst``
 says how it is started. ``+seed=N`` changes the interconnect's stalls and
 the reset offsets, and ``+vblank=N`` overrides the ``VBLANK`` of the case,
 which is how the blanking each case needs was found.
+
+``full_rate`` needs a design built at P = 2. ``make unit-top-pixels``, which
+``make unit`` includes, copies the RTL, sets the top's ``PIXELS`` default to
+2, builds the whole design and the testbench with ``LSR_PIXELS`` defined as
+2, and runs ``full_rate``. The run must end with ``BENCH PASS``.
 
 Not covered
 -----------
@@ -912,11 +1028,13 @@ Not covered
 The testbench sees only the pins, as the sign-off command requires. The
 texel latency and the service bound of a request inside the crossbar are
 checked by the cache's own tests. Scan
-shift and the shift mode are not run by this testbench, and P = 2 is run only
-by building the design with that parameter, which the sign-off command does
-not do. A token that arrives after the lanes have passed its row is not run.
-A row that completes while a slice is already reading it gives pixels that
-depend on the cycle of the fill, so rows here either arrive before the lanes
-need them or stay missing for the whole frame. A pose jump larger than the
+shift and the shift mode are not run by this testbench. The sign-off command
+runs P = 1 only, and at P = 2 only ``full_rate`` runs, through ``make
+unit-top-pixels``. A row that completes while a slice is already reading it,
+or whose token arrives after the lanes have passed it, gives pixels that
+depend on the cycle of the fill. Such rows run only in ``late_rows``, which
+checks the link timing and ``REPEATS`` but not the pixels, and in every
+other test the rows either arrive before the lanes need them or stay missing
+for the whole frame. A pose jump larger than the
 fetch reserve is not run, because the rows that it then substitutes depend
 on the timing of the fill.
