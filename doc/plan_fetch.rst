@@ -330,14 +330,17 @@ cycle.
 Core side
 ~~~~~~~~~
 
-Every core_clk register of the fetcher, except those of the three FIFOs and
-the copies of the lanes' reports, is behind one ``lsr_clock_gate``
+Every core_clk register of the fetcher, except those of the three FIFOs, the
+copies of the lanes' reports, the retimer of the noc reset and the gate's
+count of eight cycles, is behind one ``lsr_clock_gate``
 (``u_fetch.u_gate``). The FIFOs' core side, with its pointer synchronizers,
 stays on the free clock, so that a token or a read beat that arrives while
 the gate is closed is seen at once. The copies of the lanes' reports
 (``u_bound.g_eye[e].low``, 96 bits) are on the free clock too, because a
 report comes from a lane across the die and arrives too late for the gate's
-early clock. The gate is open in every
+early clock. The retimer of the noc reset (``u_fetch.u_abandon``) is on the
+free clock, so that it sees the reset while the gate is closed and opens
+the gate. The gate is open in every
 cycle in which one of the following holds, and for eight cycles after the
 last such cycle.
 
@@ -347,8 +350,9 @@ last such cycle.
    * - Unit
      - Holds the gate open
    * - crossings
-     - a token or read beat waits in its FIFO, or either synchronized
-       reset of the fetcher's core side is asserted
+     - a token or read beat waits in its FIFO, the synchronized core reset
+       is asserted, or the retimed noc reset (``u_fetch.u_abandon``) is
+       asserted
    * - frame
      - ``frame_go``
    * - retire bound
@@ -519,20 +523,33 @@ Noc reset alone
 
 The interconnect is reset with ``noc_rst_n``, so every outstanding read is
 lost. The noc side clears its address register, counts and descriptors, and
-``tok_ready``, ``axi_arvalid`` and ``axi_rready`` close. The core side
-abandons its reads from two core_clk edges after ``noc_rst_core_n`` asserts
-until two edges after it ends, on a two-stage ``lsr_sync`` of it
-(``u_table.u_abandon``), so that no slot state or row loads at an edge that
-the reset's assertion straddles. Meanwhile every slot in
-``HEAD``, ``FULL``, ``PIXL`` or ``SKIP`` becomes free, the pointers return to
-the bound, the job queue, the issue engine and the credits are cleared, and a
-row end still in the fill port raises nothing. Words already in the fill
-port are still written, into slots whose ok bit is 0. The slot states, the
-frame tags and the token counts are kept otherwise, so allocation then
-reissues every row from the bound up that is not ``DONE``. A ``WAIT`` row gets
-a new speculative header and a ``FAIL`` row a second read. Tokens in the FIFO
-and in the token path are lost. The decoder, which is reset with the
-interconnect, must then send the newest token of each stream again.
+``tok_ready``, ``axi_arvalid`` and ``axi_rready`` close.
+
+Only the core sides of the three FIFOs take the synchronized reset
+``noc_rst_core_n`` at once, and they are cleared at the first core_clk edge
+of the reset. The rest of the core side takes it from one two-flop retimed
+copy on the free core_clk (``u_fetch.u_abandon``), which feeds the gate
+enable, the table's abandon, the clear of the token path and the resets of
+``u_issue`` and ``u_fill``. So no register that the reset leaves uncleared
+loads at an edge that its assertion straddles, and the gate and every load
+see the reset in the same cycle. The core side abandons its reads from the
+second core_clk edge after ``noc_rst_core_n`` falls until the second edge
+after it rises. The table, the token path and the read data keep working up
+to that point. A token that the token path has taken from the FIFO by the
+first edge is counted, and the tokens still in the FIFO are lost. A row end
+or header that is in stage 1 or 2 of the table when ``noc_rst_core_n`` falls
+is written, and one that is still in the fill port then raises nothing.
+
+While the retimed reset is asserted, every slot in ``HEAD``, ``FULL``,
+``PIXL`` or ``SKIP`` becomes free, the pointers return to the bound, and the
+job queue, the issue engine, the credits and the read data head are
+cleared. Words already in the fill port's output and skid registers are
+still written, into slots whose ok bit is 0. The slot states, the frame tags
+and the token counts are kept otherwise, so allocation then reissues every
+row from the bound up that is not ``DONE``. A ``WAIT`` row gets a new
+speculative header and a ``FAIL`` row a second read. The decoder, which is
+reset with the interconnect, must then send the newest token of each stream
+again.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -662,9 +679,10 @@ takes the same inputs, and every output of both must be equal in every cycle
 of every case. The bench reports this as a sixteenth result, which also
 counts the lane reports that arrive while the core side's gate is closed
 and fails if there are none, or if the noc side's gate never closed, or if
-a token or request that found the noc side's gate closed waited more than
-two noc_clk cycles. The cases that depend on an internal event also
-check that the event happened. The fetcher gets a pose sample of 0, so the
+a request that found the noc side's gate closed, or a token that found it
+closed with room in the token FIFO, waited more than two noc_clk cycles.
+The cases that depend on an internal event also check that the event
+happened. The fetcher gets a pose sample of 0, so the
 bound of every frame starts at row 0.
 
 ``noc_wake`` idles the noc side until its gate has been closed for 200
