@@ -1186,10 +1186,10 @@ module meaford_lsr_tb;
   endtask
 
   // Reset of core_clk alone
-  // The core forgets its tokens in a reset, and a frame that starts without
-  // them reads nothing. So ENABLE is cleared before each reset, and after it
-  // the decoder sends its newest tokens again before ENABLE is set. Every
-  // frame that restarts is checked until the next reset cuts it.
+  // The core keeps the tokens that it took before a core reset alone, so the
+  // newest tokens that the decoder sends again here add nothing to them.
+  // ENABLE is cleared before each reset and set once they have been taken.
+  // Every frame that restarts is checked until the next reset cuts it.
   task automatic restart_after_core_reset();
     repeat_tokens(0, 31);
     while (u_memory.tokens_waiting() > 0) @(negedge noc_clk);
