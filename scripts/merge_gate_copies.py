@@ -512,6 +512,8 @@ def main():
     parser.add_argument("--cone-gates", type=int, default=2000, help="gates of two enable cones that are traced at most")
     parser.add_argument("--cone-leaves", type=int, default=20, help="leaves that are evaluated exhaustively at most")
     parser.add_argument("--cone-dir", help="where the cones for the prover go, beside the output if not given")
+    parser.add_argument("--aligned", help="also write the netlist with each proved rebuilt input of a copy "
+                                          "taken from its original's net")
     options = parser.parse_args()
 
     note(f"reading {len(options.lib)} libraries")
@@ -541,6 +543,7 @@ def main():
     # Check each copy against its original
     problems = []
     renames = {}
+    realigned = []
     proved = 0
     folder = options.cone_dir or os.path.join(os.path.dirname(os.path.abspath(options.output)), "cones")
     proof = EnableProof(netlist, options.cone_gates, options.cone_leaves, shlex.split(options.prover),
@@ -580,6 +583,7 @@ def main():
                     note(f"{name} takes {pin} from other logic ({ours}) than {original} ({theirs}), "
                          f"proved equal {detail}")
                     proved += 1
+                    realigned.append((name, pin, theirs))
                 elif verdict == "different":
                     problems.append(f"{name} takes {pin} from logic ({ours}) that differs from that of {original} "
                                     f"({theirs}) {detail}")
@@ -606,6 +610,17 @@ def main():
         note("every copy matches its original in cell kind, inputs and loads"
              + (f", and {proved} rebuilt {'input is' if proved == 1 else 'inputs are'} proved equal" if proved else ""))
 
+    # Take each proved rebuilt input from the original's net, so that a
+    # comparison of the netlist with the merged one sees the copies alone
+    if options.aligned:
+        edits = []
+        for name, pin, net in realigned:
+            for _, position, length in netlist.instances[name]["pins"][pin]:
+                edits.append((position, position + length, written(net)))
+        write_edited(netlist.text, edits, options.aligned)
+        note(f"{len(realigned)} rebuilt {'input' if len(realigned) == 1 else 'inputs'} of copies taken from "
+             f"their originals' nets in {options.aligned}")
+
     # Drop the copies and hand their loads to the originals
     edits = []
     dropped = {name for names in copies.values() for name in names}
@@ -621,19 +636,23 @@ def main():
             for net, position, length in nets:
                 if net in renames:
                     edits.append((position, position + length, written(renames[net])))
-    edits.sort()
+    write_edited(netlist.text, edits, options.output)
+    note(f"{count} copies merged into {options.output}")
+
+
+def write_edited(text, edits, path):
+    edits = sorted(edits)
     pieces = []
     position = 0
-    for start, finish, text in edits:
+    for start, finish, replacement in edits:
         if start < position:
             fail("overlapping edits")
-        pieces.append(netlist.text[position:start])
-        pieces.append(text)
+        pieces.append(text[position:start])
+        pieces.append(replacement)
         position = finish
-    pieces.append(netlist.text[position:])
-    with open(options.output, "w") as handle:
+    pieces.append(text[position:])
+    with open(path, "w") as handle:
         handle.write("".join(pieces))
-    note(f"{count} copies merged into {options.output}")
 
 
 if __name__ == "__main__":
