@@ -109,7 +109,9 @@ endef
 # Prove a netlist of the flow in three steps: the synthesized netlist against
 # the RTL, the netlist with its clock gate copies merged back against the
 # synthesized one, and the netlist against the merged one, where the copies
-# are the only difference. The merge checks every copy first, and proves an
+# are the only difference. The checker pairs copies only where they share
+# every input with their original, so the last step reads the netlist with
+# each proved rebuilt enable taken from the original's net. The merge checks every copy first, and proves an
 # enable that the repair rebuilt from other gates equal to the original's,
 # with eqcheck on the two cones where they are too wide to evaluate. The
 # steps share the budget.
@@ -121,12 +123,12 @@ fi; \
 name="equiv $(LEVEL) $(basename $(notdir $(1)))"; \
 [ -f $(1) ] || { echo "$$name: FAILED, missing $(1)"; exit 1; }; \
 start=$$(date +%s); \
-mkdir -p $(2) && rm -rf $(2)/netlist.v $(2)/merged.v $(2)/cones; \
+mkdir -p $(2) && rm -rf $(2)/netlist.v $(2)/merged.v $(2)/aligned.v $(2)/cones; \
 echo "$$name: checking the clock gate copies and merging them back into $(2)/merged.v"; \
 $(equiv_strip) $(addprefix --port ,$(EQUIV_SCAN_PORTS)) $(1) $(2)/netlist.v | sed "s/^/  /"; \
 python3 scripts/merge_gate_copies.py --top $(LEVEL) --synthesized $(EQUIV_SYNTH) \
   $(addprefix --lib ,$(EQUIV_LIBS)) --prover "$(EQUIV_CONE_PROVER)" --cone-dir $(2)/cones \
-  $(2)/netlist.v $(2)/merged.v | sed "s/^/  /" \
+  --aligned $(2)/aligned.v $(2)/netlist.v $(2)/merged.v | sed "s/^/  /" \
   || { echo "$$name: FAILED, the clock gate copies could not be merged"; exit 1; }; \
 echo "$$name: step 1 of 3, $(EQUIV_SYNTH) against the RTL"; \
 ( $(call equiv_run,$(EQUIV_SYNTH),$(2)/rtl,$$(( $(EQUIV_BUDGET) - 2 * $(EQUIV_PAIRED_BUDGET) ))) ) \
@@ -138,7 +140,7 @@ if cmp -s $(2)/merged.v $(2)/netlist.v; then \
   echo "$$name: step 3 of 3 left out, the netlist holds no clock gate copies"; \
 else \
   echo "$$name: step 3 of 3, the netlist against the merged one, with copied clock gates"; \
-  ( $(call equiv_pair,$(basename $(notdir $(1))) copies,$(2)/merged.v,$(2)/netlist.v,$(2)/rtl/in/ref.v.boxes,$(2)/copies,cloned_gates=allow) ) \
+  ( $(call equiv_pair,$(basename $(notdir $(1))) copies,$(2)/merged.v,$(2)/aligned.v,$(2)/rtl/in/ref.v.boxes,$(2)/copies,cloned_gates=allow) ) \
     || { echo "$$name: FAILED in step 3"; exit 1; }; \
 fi; \
 echo "$$name: PASS in $$(( $$(date +%s) - start )) s"
