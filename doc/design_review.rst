@@ -64,7 +64,8 @@ First review
      - Every clock gate is held open while its domain is in reset.
      - Four-state simulation with no unknown control output after reset;
        testbench runs from a random start state.
-     - reset check passes; bench from a random start open
+     - reset check passes; the testbench's three power-up runs start from
+       random states and pass
    * - D6
      - A reset of one domain alone leaves the other side of a crossing with
        stale pointers, counts or beats.
@@ -76,7 +77,8 @@ First review
        count (Row fetcher, Core reset alone).
      - Testbench resets of each domain alone in mid-traffic, at minimum
        length, with an access right after release.
-     - fetcher unit test passes; top bench open
+     - fetcher unit test passes; the testbench's ``reset_core``,
+       ``reset_noc``, ``reset_hclk`` and ``reset_tokens`` runs pass
    * - D7
      - A 40-bit base written as two words can be torn by a slice start.
      - serious
