@@ -795,7 +795,11 @@ same build in three steps:
 #. A copy of the final netlist with its clock gate copies merged back is
    proved against the synthesized netlist, register by register.
 #. The final netlist is proved against the merged copy, register by
-   register. The copies of the clock gates are the only difference.
+   register. The copies of the clock gates are the only difference. A copy
+   whose enable the repair rebuilt takes its original's enable net in the
+   netlist of this step, once the merge has proved the two enables equal,
+   because the checker pairs a copied gate only where every input is its
+   original's.
 
 The banks, and at the top the lanes, are compared at their pins. Scan is
 held off (``scan_en`` at 0), the ``scan_out`` ports are taken off every
