@@ -111,3 +111,13 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 38,meaford_lsr,final (routed and extracted),commit 27c8ccc,141024,150607,54.9,-20.1,-120.6,10.0,0,0,23.7,0.6,38_hclk_gates.rst
 39,meaford_lsr,eco (routed and extracted),commit 27c8ccc,141069,150612,54.9,0.0,0.0,10.1,0,0,23.8,4.1,39_gate_skew.rst
 39,meaford_lsr,final (routed and extracted),commit 27c8ccc,141069,150612,54.9,0.0,0.0,10.1,0,0,23.8,0.4,39_gate_skew.rst
+40,meaford_lsr,placed,interim (before 6dbdf2e),125162,149002,54.3,0.0,0.0,-118.2,,,15.3,2.3,41_mended_rtl.rst
+40,meaford_lsr,clock tree,interim (before 6dbdf2e),133723,149984,54.7,-26.8,-137.5,10.0,,,15.2,4.4,41_mended_rtl.rst
+40,meaford_lsr,global route repaired,interim (before 6dbdf2e),140855,151044,55.1,-182.7,-9346.0,-14.8,,,25.9,,41_mended_rtl.rst
+40,meaford_lsr,eco (routed and extracted),interim (before 6dbdf2e),141168,151053,55.1,-9.7,-62.1,10.1,0,0,25.8,17.0,41_mended_rtl.rst
+40,meaford_lsr,final (routed and extracted),interim (before 6dbdf2e),141168,151053,55.1,-9.7,-62.1,10.1,0,0,25.8,0.6,41_mended_rtl.rst
+41,meaford_lsr,placed,commit 6dbdf2e,127237,149152,54.4,0.0,0.0,-118.2,,,13.9,2.3,41_mended_rtl.rst
+41,meaford_lsr,clock tree,commit 6dbdf2e,135727,150347,54.8,-37.6,-40.7,10.0,,,23.6,3.1,41_mended_rtl.rst
+41,meaford_lsr,global route repaired,commit 6dbdf2e,142176,150915,55.0,-236.6,-39573.2,-19.8,,,25.2,,41_mended_rtl.rst
+41,meaford_lsr,eco (routed and extracted),commit 6dbdf2e,142728,150964,55.0,-59.0,-17684.8,10.0,0,0,25.1,8.9,41_mended_rtl.rst
+41,meaford_lsr,final (routed and extracted),commit 6dbdf2e,142728,150964,55.0,-59.0,-17686.2,10.0,0,0,25.1,0.5,41_mended_rtl.rst
