@@ -109,6 +109,14 @@ SMALL = pose(fit(512), 1.0, shift_x=0.5, shift_y=4.25)
 # outrun while the decoder delivers a luma row every 5 us
 LATE = model.pose_sample([2133, 0, 16, 0, 14746, 8, 0, 0])
 
+# A mirrored view of a 510 x 32 source, which the ring holds whole. Lanes 0
+# to 2 of each eye read the clamped east column, whose CbCr quad straddles a
+# quarter boundary, and lane 0 moves up from row 30 to row 0 between its
+# columns 100 and 596, so every CbCr row it enters is read in two parts. Lane
+# 3 meanwhile crosses the source westward and reads a new quarter of both
+# CbCr banks every four pixels.
+MIRRORED = model.pose_sample([-16384, 0, 27936, -1024, 0, 596, 0, 0])
+
 CASES_TABLE = {
     "nominal": [frame(2048, 1152, 0x21, [NOMINAL], 8, eye_offsets=(40, -40)),
                 frame(2048, 1152, 0x21, [CLEARED], 2, eye_offsets=(40, -40))],
@@ -132,6 +140,8 @@ CASES_TABLE = {
     "first_rows": [frame(1024, 512, 0xC1, [LOW_VIEW], 2, vblank=12000)],
     "reset_tokens": [frame(512, 64, 0xD1, [SMALL], 2, vblank=4000)],
     "late_rows": [frame(512, 96, 0xE1, [LATE], 0, vblank=2000)],
+    "crossbar_gaps": [frame(510, 32, 0xF1, [MIRRORED], 4, vblank=12000,
+                            eye_offsets=(27936, 27936))],
 }
 
 
