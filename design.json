@@ -105,7 +105,7 @@
     "plusargs": [
       "+test=workload",
       "+test=warp",
-      "+test=power_up,crossbar +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=power_up,crossbar,crossbar_gaps +verilator+rand+reset+2 +verilator+seed+4",
       "+test=power_up,shared +verilator+rand+reset+2 +verilator+seed+11",
       "+test=power_up,deep +verilator+rand+reset+2 +verilator+seed+15",
       "+test=commit",

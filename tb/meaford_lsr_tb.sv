@@ -1094,6 +1094,27 @@ module meaford_lsr_tb;
     ahb_expect(REPEATS, 32'hFFFF_FFFF, 0, "crossbar repeats");
   endtask
 
+  // Split requests held apart
+  // Lane 0 of each eye reads every CbCr row that it enters in two parts, and
+  // lane 3 reads both CbCr banks every four pixels. Now and then lane 3 is
+  // granted between the two parts, and lane 0's quad register holds the
+  // bytes of the first part over that idle cycle.
+  localparam int GAP_ROWS = 16;
+
+  task automatic run_crossbar_gaps();
+    logic [31:0] repeats;
+    start_static("crossbar_gaps");
+    $display("%0t enable one frame", $realtime);
+    ahb_write(CTRL, 32'h1);
+    wait_frame_marks();
+    ahb_write(CTRL, 32'h0);
+    wait_rows(0, GAP_ROWS);
+    ahb_read(REPEATS, repeats);
+    if (repeats !== 0) fail($sformatf("REPEATS reads %0d", repeats));
+    verdict($sformatf("%0d output rows of every lane, pixel errors %0d (expected 0), REPEATS %0d (expected 0)",
+                      GAP_ROWS, pixel_errors(), repeats));
+  endtask
+
   // Substitution while the ring holds CbCr rows on both sides of row 32
   // Each output row reads about two source rows further down, and CbCr row
   // 23 has a bad header in both eyes. When the lanes reach it in row 9,
@@ -1840,6 +1861,7 @@ module meaford_lsr_tb;
         "reset_hclk": run_reset_hclk();
         "warp": run_warp();
         "crossbar": run_crossbar();
+        "crossbar_gaps": run_crossbar_gaps();
         "shared": run_shared();
         "deep": run_deep();
         "commit": run_commit();
