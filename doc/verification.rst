@@ -100,6 +100,13 @@ minute.
      - every lane of an eye in region 0, the first rows clamped to the top
        of the source
      - ``crossbar``
+   * - ``crossbar_gaps``
+     - 510 x 32
+     - h0 = -16384, h2 = 27936, h3 = -1024, h5 = 596, both eye offsets
+       27936; lanes 0 to 2 of each eye read the clamped east column, lane 0
+       moves up through every row in each output row, and lane 3 crosses
+       the source westward at the same time
+     - ``crossbar_gaps``
    * - ``shared``
      - 1,024 x 24
      - lanes 0 and 1 of each eye in region 0, most pixels clamped to the
@@ -240,10 +247,10 @@ Runs
 A run is one simulation. ``+test=`` takes one test or a comma-separated
 list of tests, which run in order. Each test after the first starts from a
 cleared testbench and resets the design itself. ``power_up``,
-``first_rows``, ``reset_tokens``, ``late_rows`` and ``full_rate`` each print
-a ``PASS`` or ``FAIL`` line with their figures. The run ends with
-``BENCH PASS`` or ``BENCH FAIL`` as its last line, which counts the faults
-of all its tests. The sign-off command runs the twelve entries of
+``crossbar_gaps``, ``first_rows``, ``reset_tokens``, ``late_rows`` and
+``full_rate`` each print a ``PASS`` or ``FAIL`` line with their figures. The
+run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, which counts
+the faults of all its tests. The sign-off command runs the twelve entries of
 ``bench.plusargs`` in ``design.json``, the most that it takes. The options
 ``+verilator+rand+reset+2 +verilator+seed+N`` start the design from the
 simulator's random state with seed N.
@@ -257,7 +264,7 @@ simulator's random state with seed N.
      - none
    * - ``warp``
      - none
-   * - ``power_up,crossbar``
+   * - ``power_up,crossbar,crossbar_gaps``
      - random state, seed 4
    * - ``power_up,shared``
      - random state, seed 11
@@ -322,6 +329,14 @@ by 2/P, plus 20% for bank conflicts: 36,864 at P = 1 and 18,432 at P = 2.
        filled while the lanes read them
      - 16 rows of every lane, ``REPEATS``
      - all pixels match, no repeat, no hang
+   * - ``crossbar_gaps``
+     - requests split in two parts with a cycle between them; lane 0 of
+       each eye reads every CbCr row that it enters in two parts, and lane 3
+       reads a new quarter of both CbCr banks every four pixels, so it is
+       now and then granted between them and lane 0's luma quad is held
+       over that cycle
+     - 16 rows of every lane, ``REPEATS``
+     - all pixels match, ``REPEATS`` 0
    * - ``shared``
      - a 1,024-pixel source, lanes 0 and 1 of each eye in region 0 at full
        rate, a 24-row source that clamps most pixels to its bottom rows,
