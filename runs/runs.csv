@@ -121,3 +121,6 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 41,meaford_lsr,global route repaired,commit 6dbdf2e,142176,150915,55.0,-236.6,-39573.2,-19.8,,,25.2,,41_mended_rtl.rst
 41,meaford_lsr,eco (routed and extracted),commit 6dbdf2e,142728,150964,55.0,-59.0,-17684.8,10.0,0,0,25.1,8.9,41_mended_rtl.rst
 41,meaford_lsr,final (routed and extracted),commit 6dbdf2e,142728,150964,55.0,-59.0,-17686.2,10.0,0,0,25.1,0.5,41_mended_rtl.rst
+42,meaford_lsr,placed,commit bef9d30,126043,149085,54.4,-4.0,-4.3,,,,13.7,2.9,42_held_pull.rst
+42,meaford_lsr,clock tree,commit bef9d30,134883,150154,54.7,-7.2,-9.8,10.0,,,19.3,4.3,42_held_pull.rst
+42,meaford_lsr,global route repaired,commit bef9d30,139040,151152,55.1,-331.9,-61472.7,-8.9,,,26.1,,42_held_pull.rst
