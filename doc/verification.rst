@@ -603,9 +603,11 @@ Results
 -------
 
 The runs below were made in Verilator through the sign-off command at P = 1
-(``--only design,bench,mutants``), on the RTL of commit 15306d0 with the
-testbench of commit f355aef. They were not repeated in the four-state
-simulator.
+(``--only lock,design,bench,coverage,mutants``), on the RTL of run 41 with
+the testbench of commit 82f2a8c, beside other jobs. They were not repeated
+in the four-state simulator. The sign-off command timed the twelve runs at
+49 s together, over the 40 s at which it notes that its gate-level and
+mutant runs slow down.
 
 .. list-table::
    :header-rows: 1
@@ -616,65 +618,52 @@ simulator.
      - Result
    * - ``workload``
      - 118 us
-     - 4.0 s
-     - passes, slowest lane 30,892 busy cycles against 36,864, each
-       ``LANE_BUSY`` 4.0 to 4.9 ns after its earliest slice end
+     - 4.9 s
+     - passes, slowest lane 30,892 busy cycles against 36,864
    * - ``warp``
      - 108 us
-     - 4.0 s
-     - passes, luma rows up to 49 read before the jump, slice 0 counts
-       30,863 to 30,937 read during slice 1
-   * - ``crossbar``
-     - 34 us
-     - 1.9 s
+     - 6.4 s
      - passes
-   * - ``shared``
+   * - ``power_up,crossbar,crossbar_gaps``, seed 4
+     - 86 us
+     - 3.3 s
+     - passes, ``axi_arvalid`` low from the first edge in reset, 0 wrong pixels in ``crossbar_gaps``
+   * - ``power_up,shared``, seed 11
      - 42 us
-     - 2.1 s
-     - passes, at most one pixel after each rise of ``tx_afull``
-   * - ``deep``
-     - 45 us
-     - 3.1 s
-     - passes, ``REPEATS`` as the model counts at P = 1
+     - 1.5 s
+     - passes
+   * - ``power_up,deep``, seed 15
+     - 39 us
+     - 2.3 s
+     - passes
    * - ``commit``
      - 114 us
-     - 4.0 s
+     - 5.9 s
      - passes
-   * - ``tokens``
-     - 118 us
-     - 5.7 s
-     - passes, ``REPEATS`` as the model counts at P = 1
-   * - ``fetch``
-     - 56 us
-     - 1.9 s
-     - passes, 12 rows completed during their header read, eye 0 read
-       luma rows up to its window top of 548 in frame 1
-   * - ``reset_core``
-     - 44 us
-     - 1.4 s
-     - passes
+   * - ``tokens,late_rows``
+     - 189 us
+     - 12.2 s
+     - passes, slowest link (lane 5) 87.7 us for the slice against 92 us, no empty period
+   * - ``fetch,first_rows``
+     - 81 us
+     - 3.0 s
+     - passes, 0 wrong pixels in the first 8 output rows
+   * - ``reset_core,reset_tokens``
+     - 81 us
+     - 3.8 s
+     - passes, 0 wrong pixels in the frame after a 10-cycle core reset
    * - ``reset_noc``
      - 39 us
-     - 1.0 s
+     - 2.2 s
      - passes
    * - ``reset_hclk``
      - 50 us
-     - 1.6 s
+     - 2.0 s
      - passes
-   * - ``reset_all``
+   * - ``reset_all``, seed 7
      - 25 us
-     - 1.3 s
+     - 1.4 s
      - passes
-
-The sign-off command timed the twelve runs at 32.0 s together, and at 30.8 s
-in the second run on commit 3d9f139, against 36.7 s for the testbench before
-the slice report check, each in a run of its own while other jobs kept the
-machine busy. The check adds 20 us of simulated time to ``workload``, mostly
-100 ns after each of the pixels that are let out one at a time. Run one
-after the other on the same loaded machine, the twelve runs took 28.3 s
-before the check and 32.5 s with it, and ``workload`` alone 2.6 to 4.1 s
-against 3.5 to 3.9 s in three tries each, so the total swings with the load
-by more than the check costs.
 
 With the sixth pipeline cycle of the row-strip cache (Row-strip cache and
 crossbar, Pipeline) the slowest lane in ``workload`` takes 30,892 busy
@@ -684,39 +673,23 @@ spare cycle for a split request or a bank conflict.
 Mutants
 ~~~~~~~
 
-``signoff run signoff/meaford_lsr.toml --only design,bench,mutants`` draws
-30 mutants over all modules and 20 more in control logic. The draw is
-seeded, and both runs below drew the same 50 on the RTL of commit 15306d0,
-which is the RTL of run 24. Each run replaced the same mutant of the bank
-enable (set aside by rule) and proved the ``row_cache_step`` mutant below
-equivalent.
+``signoff run signoff/meaford_lsr.toml --only lock,design,bench,coverage,mutants``
+draws 30 mutants over all modules and 20 more in control logic. The draw is
+seeded, so a run on the same RTL draws the same mutants. On the RTL of run
+41 with the testbench of commit 82f2a8c the check catches 26 of 30 over all
+modules (bar 26, one mutant proved equivalent and one set aside by rule)
+and 16 of 20 in control logic (bar 14), in 2,633 s. The testbench before
+``crossbar_gaps`` caught 25 of 30, since no run split a request of lane 4
+with an odd number of idle cycles between its parts.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Testbench
-     - All modules (bar 26 of 30)
-     - Control logic (bar 14 of 20)
-   * - commit 8cb8ee1, before the slice report check
-     - 24 of 30
-     - 15 of 20
-   * - commit f355aef, with it
-     - 26 of 30
-     - 15 of 20
-
-Both bars are met with the testbench of commit f355aef. A second run on
-commit 3d9f139 (``--only design,bench,coverage,mutants``), after the mutant
-row left ``signoff/pending``, gave the same figures and passed every group
-that it ran. ``workload`` now catches the two mutants that send the status
-back to back, lane 6's slice pulse inverted and ``regs_status_core`` without
-its running state, on all eight lanes (see Slice reports). The five
-survivors of the control draw are the fetch table's ok bits kept over a noc
-reset (drawn twice), the table's returned flag without its reset, a held
-pair relation of the head in lane 4's ``row_cache_lane``, and entry 33 of
-the table written in every cycle that stage 2 holds it.
-
-The table below gives the reason for each survivor of the draw over all
-modules, and for the mutant that the proof found equivalent.
+The survivors of the control draw are the fetch table's returned flag
+without its reset, entry 33 of the table written in every cycle that stage
+2 holds it, a held pair relation of the head in lane 4's
+``row_cache_lane``, and lane 4's kept substitution result never reused
+(``head_memo`` held at 0 after the engine loads it), which sends the
+request to the engine again for the same result. The table below gives
+the reason for each survivor of the draw over all modules, and for the
+mutant that the proof found equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -734,47 +707,38 @@ modules, and for the mutant that the proof found equivalent.
        index at 0 (``u_step_new``)
      - Proved equivalent. The drawn index belongs to a luma need, for
        which ``PLANE*4`` is 0 and the index is 1 or 3, so its bit 2 is
-       always 0. A copy of the RTL with that bit held at 0 in the index of
-       every need, CbCr included, fails ``warp``, ``crossbar``, ``shared``,
-       ``deep``, ``commit`` and ``tokens``.
-   * - ``row_fetch_fill`` keeps a row end over a noc reset
-     - No input can expose it. The kept row end reaches the fetch table a
-       few cycles after the fill port hands over the row's last word, which
-       the cache accepts within 10 cycles. The noc reset has freed the slot
-       by then, and a row end changes only a slot in ``PIXL`` or ``SKIP``. A
-       freed slot returns to ``PIXL`` only after a header read through both
-       crossings and the interconnect, which takes longer.
-   * - ``xbar_return`` of lane 4 inverts luma quad bit 25 in every idle
-       cycle
-     - It shows only when a split request's later part waits an odd number
-       of cycles after a part that brought the luma bytes. Such a wait needs
-       a lane ahead in the priority order on the same bank, or an urgent
-       fill word. Copies of the RTL that report these waits saw them on
-       lanes 3, 5, 6 and 7 in ``workload``, ``crossbar``, ``warp`` and
-       ``commit``, but never on lane 4, also with 32 offsets of eye 1 from
-       -7.5 to 7.5 pixels in ``workload``, 16 in ``crossbar`` and 8 in
-       ``shared``. Lane 4 splits its requests mostly at its row starts, on
-       the west edge of its eye's source, where a lane ahead of it rarely
-       needs the same bank in the next cycle. A copy of the RTL that reports
-       every quad whose luma byte 3 was kept over idle cycles found 12 such
-       quads in the twelve runs of commit 8cb8ee1, on lanes 1, 3, 6 and 7,
-       each kept over an even number of cycles.
+       always 0.
+   * - ``row_fetch_noc`` holds bit 0 of the read data FIFO's free count at
+       0
+     - ``axi_rready`` then rises a beat later when one entry frees, so the
+       interconnect waits a cycle more. Every beat is still taken in order,
+       and the interface gives no bound on ``axi_rready`` that the pins can
+       check.
+   * - ``row_fetch_fill`` does not forget its state on the retimed noc
+       reset (``~link_rst_n`` held at 0 in ``forget``)
+     - No input can expose it. The fill port forgets at the next frame
+       start too, and a kept row end reaches the fetch table only after the
+       noc reset has freed the slot, where a row end changes only a slot in
+       ``PIXL`` or ``SKIP``. A freed slot returns to ``PIXL`` only after a
+       header read through both crossings and the interconnect, which takes
+       longer.
    * - ``row_cache`` of eye 0 counts the cache as working when no lane has
        a head request (``|busy`` inverted in ``work``)
      - The cache's gates then stay open and its arbiter's head steps in
        idle cycles, where the specification (Row-strip cache and crossbar,
        Arbitration) keeps it in place. Such a step changes only the
-       priority order that the next requests meet. The mutant also closes a lane's gate
-       for a cycle when its head request meets no other activity, which can delay that request. Pixels
-       and their order are unchanged. A copy of the RTL with this change,
-       run with the testbench of commit 8cb8ee1, returned every quad of
-       ``workload`` and ``warp`` 6 to 8 cycles after its request, as the
-       RTL does, and three more of lane 3's requests in ``workload`` waited
-       a cycle. The slice counts differ by 2 to 4 cycles in ``warp`` and
-       not at all in ``workload``, inside what conflicts may add. The
-       testbench sees only the pins, because the sign-off command fails a
-       bench that reaches inside the design, so it cannot time requests at
-       the lane ports. The cache's unit bench fails on this mutant at once.
+       priority order that the next requests meet, and pixels and their
+       order are unchanged. The testbench sees only the pins, because the
+       sign-off command fails a bench that reaches inside the design, so it
+       cannot time requests at the lane ports. The cache's unit bench fails
+       on this mutant at once.
+
+A copy of the RTL in which ``xbar_return`` of lane 4 inverts luma quad bit
+25 in every idle cycle, the mutant that ``crossbar_gaps`` was written for,
+passes every other run and fails ``crossbar_gaps`` with 11 wrong pixels
+when that test runs alone, and with 8 in the seed 4 run. A copy that
+reported the split requests of lane 4 counted 241 requests in two parts in
+``crossbar_gaps``, 12 of them with one idle cycle between the parts.
 
 Coverage
 ~~~~~~~~
