@@ -78,8 +78,9 @@ Checks of the RTL
    * - Sign-off design, bench, coverage
      - pass: 14, 17 and 3 items, twelve runs in 52 s
    * - Sign-off mutants
-     - open: 25 of 30 over all modules against 26, the control bar met
-       (``signoff/pending``)
+     - 25 of 30 over all modules against 26 with the first testbench, the
+       control bar met; 26 of 30 and 16 of 20 once ``crossbar_gaps`` was
+       added (commit 82f2a8c), which passes both bars
 
 Flow
 ----
@@ -214,7 +215,10 @@ place before the top's drc and levels ran, and the top's own GDS (md5
 The top's checks ran in groups on run 41's layout (signoff 1.6d), each with
 its own output folder, ordered by memory; none was stopped by the kernel.
 A first try of the drc group, started beside four others, was stopped by
-hand at 6 GB of free memory and run again later.
+hand at 6 GB of free memory and run again later. The groups that had no
+verdict then (sdc with constrained, exceptions and clocks, ir, drc, lvs)
+and the RTL checks with the testbench of commit 82f2a8c ran in a later
+session on the same build, with the lane GDS that the lane's run judged.
 
 .. list-table::
    :header-rows: 1
@@ -242,10 +246,12 @@ hand at 6 GB of free memory and run again later.
      - 14 min
      - 14, 17 and 3 items
    * - mutants
-     - open
-     - 49 min
-     - 25 of 30 over all modules (83.3% against 85%), the control-logic
-       bar met; the survivors are listed in ``signoff/pending``
+     - pass
+     - 44 min
+     - 26 of 30 over all modules and 16 of 20 in control logic with the
+       testbench of commit 82f2a8c, whose ``crossbar_gaps`` catches a held
+       quad bit inverted while lane 4's return unit is idle; the testbench
+       of the first run caught 25 of 30 (83.3% against 85%)
    * - crossings, gatesim
      - pass
      - 86 min
@@ -263,20 +269,43 @@ hand at 6 GB of free memory and run again later.
      - 6 min
      - the lane's run found and passed; 30,892 busy cycles against 36,864,
        with the bench in the same run
-   * - sdc, constrained, exceptions, clocks
-     - not finished
+   * - ir
+     - pass
+     - 76 min
+     - 1.17% on VSS (8.18 mV, at bank 3 of eye 1) and 1.16% on VDD
+       (8.09 mV, at bank 20 of eye 1) against 2%, from the 342 bump points
+       of each rail
+   * - drc
+     - pass
+     - 152 min
+     - 3 of 3 items on 563 of the die's 2,813 windows; the GDS holds every
+       wire, via, pin and cell of the database; 477,948 markers in the 17
+       rules that stock blocks break too, which the check does not judge
+   * - lvs
+     - pass
+     - 21 min
+     - 7 of 7 items; the kit has no LVS deck, so metal and vias were traced
+       to the cells' pins (0 opens in 150,617 nets, 0 shorts, all 624 ports
+       labelled), the lanes to their pins and the banks taken as their LEF
+       pins; 30 GB at its peak
+   * - faults
+     - not applicable
      - 
-     - started at 00:32 and stopped by hand at 03:40, in its clock audit of
-       the functional mode, to free memory for lvs before the session's
-       end; no verdict. The group passed on run 39's layout, and the
-       constraints have changed since only in the lanes' derate in shift
-       mode
-   * - ir, drc, lvs
-     - not finished
-     - 
-     - ir and drc were running, and lvs waiting for memory, when the
-       session's results were committed; no verdict
-   * - faults, record
+     - no fault list
+   * - sdc, constrained, exceptions
+     - pass
+     - 225 min
+     - 22, 19 and 3 items; 124,350 timed endpoints, 20 exceptions over
+       2,757 endpoints, one multicycle path
+   * - clocks
+     - open
+     - 225 min
+     - 20 of 22 items. One clock pin is over the 60 ps slew limit at TT in
+       both modes, 61.976 ps at ``u_cache1.g_return[2].u_return.desc_data[1]``,
+       the only load of a leaf buffer that stands 54 um from it; tree
+       structure and port skew pass in both modes. The group passed on run
+       39's layout. Its audit of each mode took 85 and 49 min
+   * - record
      - not run
      - 
-     - no fault list; the record of the top's figures needs a whole run
+     - the record of the top's figures needs a whole run
