@@ -74,5 +74,9 @@ if missing:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(out)  # noqa: F821
+# Write without time stamps, so that the same layout gives the same bytes
+# and a level's GDS that is written again is the file that was judged
+options = pya.SaveLayoutOptions()  # noqa: F821
+options.gds2_write_timestamps = False
+layout.write(out, options)  # noqa: F821
 note("wrote %s with %d cells" % (out, layout.cells()))  # noqa: F821
