@@ -20,13 +20,17 @@ set lane_table [lane_clock_table]
 # read 67.4 ps against 62.0 ps at TT, so that 60 ps at SS keeps TT about
 # 5 ps under sign-off's 60 ps; the buffer past the tree's list for a leaf
 # that is already the strongest of it; and the rounds of leakage recovery,
-# by setup slack at SS, with the margin that a swapped cell keeps
+# by setup slack at SS, with the margin that a swapped cell keeps and the
+# slew that its nets may reach, 20 ps under the libraries' 320 ps: without
+# that bound sign-off read three pins of run 43's first layout over the
+# limit, up to 335.8 ps, behind cells that had gone to LVT
 set launch_trials 20
 set late_trials 12
 set clock_pin_slew_ss 60.0
 set clock_strongest_buffer BUFx16f_ASAP7_75t_SL
 set leakage_thresholds {100 70 50 40 30 20 15}
 set leakage_margin 5.0
+set leakage_slew_bound 300.0
 
 # Floor of the lanes' register arrival at SS, under which a lane's clock
 # is delayed: it takes the four lanes of eye 1 (558 to 569 ps on run 41's
@@ -560,17 +564,47 @@ proc recover_leakage {thresholds margin} {
     flow_note [format "leakage recovery at %.0f ps of slack: %d cells to LVT, %d back; setup %.1f ps (TNS %.1f), hold %.1f ps" \
       $threshold $round $back $wns $tns $hold]
   }
+  # A twin drives less, so take back each one whose net now has a pin over
+  # the slew bound
+  set slewed 0
+  foreach inst $swapped {
+    set name [[$inst getMaster] getName]
+    if {[string match *_L $name] && [net_slew $inst] > $::leakage_slew_bound} {
+      $inst swapMaster [$db findMaster [regsub {_L$} $name _SL]]
+      incr slewed
+    }
+  }
   set kept 0
   foreach inst $swapped {
     if {[string match *_L [[$inst getMaster] getName]]} {
       incr kept
     }
   }
+  flow_note [format "leakage recovery: %d cells back to SLVT for a pin over %.0f ps of slew" $slewed $::leakage_slew_bound]
   lassign $before wns tns hold
   lassign [timing_state] new_wns new_tns new_hold
   flow_note [format "leakage recovery: %d cells on LVT, setup %.1f to %.1f ps (TNS %.1f to %.1f), hold %.1f to %.1f ps" \
     $kept $wns $new_wns $tns $new_tns $hold $new_hold]
   return $kept
+}
+
+# Worst slew at SS on the nets that a cell drives
+proc net_slew {inst} {
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [[$iterm getNet] getName]]] {
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {$value ne "" && $value ne "INF"} {
+          set slew [expr {max($slew, $value)}]
+        }
+      }
+    }
+  }
+  return $slew
 }
 
 proc cell_slack {inst} {
