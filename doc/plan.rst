@@ -1060,9 +1060,52 @@ setup, or which clocks a register that misses setup right behind it, the
 step puts one delay buffer before the gate's clock pin, places, routes and
 extracts it, and keeps it only if setup gets better and hold stays met.
 The gate's registers then launch later too, and the trial's timing judges
-that. A last pass of repair brings hold back to its margin. The subtree
-comes later by the buffer's delay and stays within the tree's latest sinks
-(670.3 ps), so the clock check's figures do not move.
+that. The subtree comes later by the buffer's delay and stays within the
+tree's latest sinks, so the clock check's figures do not move.
+
+Four steps of the same kind follow, each edit a trial that is placed,
+routed and extracted and kept or taken back with its wires:
+
+* Launch branches. For the 500 worst missed endpoints, each weak tree
+  buffer on the launch branch alone, behind a clock gate and below the
+  point that it shares with the capture branch, is tried at BUFx12f, most
+  missed paths first (20 trials). A trial is kept if setup gets better,
+  hold stays met and the top's registers stay within the arrivals that
+  they spanned. The free tree is left out, since it runs in the idle
+  window too and a stronger buffer there costs idle power as much as load
+  power; the bound on the arrivals keeps the skew from widening, which the
+  first form of the step did by 9 ps.
+* Latest branches. The weak buffers on the clock path of the latest
+  register, nearest first, are tried at BUFx12f, each kept if the latest
+  arrival comes earlier, the earliest does not, setup is no worse by more
+  than half a picosecond, TNS by no more than 200 ps, and hold stays met;
+  then the latest register is found again (12 trials). Routing puts whole
+  leaves of the tree up to 60 ps later than the estimate that the tree was
+  balanced on, and this step takes the latest of them back.
+* Lanes of eye 1. The tree reaches the lanes of eye 1 about 30 ps before
+  those of eye 0, which sets the skew across the levels and makes their
+  link outputs change early in shift. A BUFx4 goes before the clock pin of
+  each lane whose registers arrive under 590 ps at SS in the flow's view,
+  one at a time, kept if setup is no worse by more than half a picosecond,
+  TNS by no more than 500 ps and hold stays met. The lane's outputs into
+  the top lose what its clock comes later; clock and data of its links
+  take the same delay.
+* Clock slew. Sign-off bounds the slew at the registers' clock pins at TT,
+  and the flow times SS and FF, so the step takes 60 ps at SS, where the
+  worst pin of run 41 read 67.4 ps against 62.0 ps at TT. The driver of
+  each pin over it goes next to its sinks where it drives a few that lie
+  together, and is upsized otherwise.
+
+A last pass of repair brings hold back to its margin. Then comes leakage
+recovery: each SLVT cell outside the tree whose setup slack at SS exceeds
+100, 70, 50, 40, 30, 20 and then 15 ps goes back to its LVT twin, round by
+round, and after each round every swapped cell whose slack fell under 5 ps
+returns to SLVT. A twin drives less, so at the end every swapped cell
+whose nets reach over 300 ps of slew at SS, 20 ps under the libraries'
+limit, returns as well. The twins have the same outline and pins, so the
+wires stay. Idle power is the free tree's and the leakage of every cell, which
+both windows of the power check share, so leakage taken out lowers the
+idle-to-load ratio; the load window's own switching is left alone.
 
 On run 35's layout the single-pass stage took setup at SS from -61.9 to
 -36.3 ps (run 36), and on run 38's from -93.7 to -20.1 ps. On the same
@@ -1071,3 +1114,14 @@ two gates delayed (the fetcher's gate and the register gate of one return
 unit's held registers, hold down to +0.7 ps), and the last pass 0.0 ps
 with hold at +10.1 ps (run 39). A third pass without the gate step gained
 nothing, nor did more rounds in the first pass (runs 38 and 39).
+
+On run 41's routed layout (run 43) the two passes reach -59.1 ps, the gate
+step -59.0 ps, the launch step -59.0 ps with TNS from -19.38 to -14.11 ns
+(14 of 20 buffers kept; the bank branch's buffer would have reached
+-53.5 ps but broke hold by 4.0 ps), the latest branches 560.7 to 668.4 ps against
+560.7 to 682.9 ps (seven buffers kept), the lanes of eye 1 one delay
+buffer each, and the clock slew step the one leaf, moved 54 um to its
+register (67.4 to 11.5 ps at SS). The ECO ends at -58.7 ps (TNS
+-13.04 ns) with hold at +10.0 ps, and 20,776 cells back on LVT, which took
+the top's SLVT share from 25.1% to 10.6%; 28 swapped cells went back to
+SLVT for the slew bound.
