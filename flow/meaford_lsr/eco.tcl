@@ -26,6 +26,10 @@ set lane_table [lane_clock_table]
 # limit, up to 335.8 ps, behind cells that had gone to LVT
 set launch_trials 20
 set late_trials 12
+set late_gated_trials 16
+set clock_gate_strong ICGx4_ASAP7_75t_SL
+set early_register_span 95.0
+set early_trials 150
 set clock_pin_slew_ss 60.0
 set clock_strongest_buffer BUFx16f_ASAP7_75t_SL
 set leakage_thresholds {100 70 50 40 30 20 15}
@@ -301,25 +305,52 @@ proc latest_register {} {
   return $latest
 }
 
-proc speed_late_branches {follow trial limit tns_bound} {
+proc speed_late_branches {follow trial limit tns_bound {gated 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set strong [$db findMaster [lindex $::clock_buffers end]]
+  set strong_gate [$db findMaster $::clock_gate_strong]
   set tried {}
   set kept 0
   {*}$follow
   while {[llength $tried] < $limit} {
     set pin [latest_register]
     set candidate NULL
-    foreach cell [clock_chain [$block findInst [get_full_name [get_property $pin instance]]]] {
-      if {[string match BUF* [[$cell getMaster] getName]] && [$cell getMaster] ne $strong
-          && [lsearch -exact $tried [$cell getName]] < 0} {
+    set chain [clock_chain [$block findInst [get_full_name [get_property $pin instance]]]]
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      set cell [lindex $chain $index]
+      set master [[$cell getMaster] getName]
+      if {[lsearch -exact $tried [$cell getName]] >= 0} {
+        continue
+      }
+      if {!$gated} {
+        if {[string match BUF* $master] && [$cell getMaster] ne $strong} {
+          set candidate $cell
+          set target $strong
+          break
+        }
+        continue
+      }
+      # Behind a gate only: a weak gate itself, or a buffer that a gate feeds
+      if {[regexp {^ICGx[123]_} $master]} {
         set candidate $cell
+        set target $strong_gate
+        break
+      }
+      set behind 0
+      foreach above [lrange $chain [expr {$index + 1}] end] {
+        if {[string match ICG* [[$above getMaster] getName]]} {
+          set behind 1
+        }
+      }
+      if {$behind && [string match BUF* $master] && [$cell getMaster] ne $strong} {
+        set candidate $cell
+        set target $strong
         break
       }
     }
     if {$candidate eq "NULL"} {
-      flow_note "late branch: no weak buffer left on the clock path of [get_full_name $pin]"
+      flow_note "late branch: no weak cell left on the clock path of [get_full_name $pin]"
       break
     }
     set name [$candidate getName]
@@ -329,7 +360,7 @@ proc speed_late_branches {follow trial limit tns_bound} {
     set old [[$candidate getMaster] getName]
     {*}$trial begin
     $candidate setDoNotTouch 0
-    $candidate swapMaster $strong
+    $candidate swapMaster $target
     $candidate setDoNotTouch 1
     {*}$follow
     lassign [timing_state] new_wns new_tns new_hold
@@ -345,13 +376,234 @@ proc speed_late_branches {follow trial limit tns_bound} {
       set verdict "taken back"
     }
     flow_note [format "late branch %s (%s) above %s to %s: registers %.1f to %.1f ps after %.1f to %.1f ps, setup %.1f to %.1f ps (TNS %.1f to %.1f), hold %.1f to %.1f ps, %s" \
-      $name $old [get_full_name $pin] [$strong getName] $new_low $new_high $low $high $wns $new_wns $tns $new_tns $hold $new_hold $verdict]
+      $name $old [get_full_name $pin] [$target getName] $new_low $new_high $low $high $wns $new_wns $tns $new_tns $hold $new_hold $verdict]
   }
   return $kept
 }
 
 set late [speed_late_branches hook_top_eco_follow hook_top_eco_trial $late_trials 200.0]
 flow_note "late clock branches upsized: $late"
+
+# Then, behind the gates alone, the weak gates and buffers above the latest
+# registers. After the first trials the latest registers of run 43's layout
+# stood behind an ICGx2 of 78.7 ps (tile_rsp_coef, 668.4 ps at SS) and
+# BUFx4 leaves of 35 ps behind gates. A gate goes to the flow's strong gate,
+# a buffer to the strongest tree buffer; a cell behind a gate toggles only
+# while the gate is open, so the idle window's power does not rise.
+set late_gated [speed_late_branches hook_top_eco_follow hook_top_eco_trial $late_gated_trials 200.0 1]
+flow_note "late gated branches upsized: $late_gated"
+
+# Later clocks for the earliest registers. Once the latest branches have
+# come earlier, the span of the top's registers is set at its low end by a
+# few subtrees that the tree reaches first (run 43: 979 of 22,660 registers
+# under 575 ps at SS, behind 124 drivers, most of them clock gates of eight
+# registers, from 560.7 ps, against the latest at 668.4 ps). Each subtree
+# whose registers all arrive under the floor, the latest arrival less the
+# span aimed at, and that clocks no bank or lane, gets a delay buffer at
+# its highest such cell, earliest subtree first, in a trial kept if its
+# registers come later, the latest register does not, setup is no worse by
+# more than 0.1 ps, TNS by no more than the bound, and hold stays met.
+# Paths out of a delayed register lose what its clock comes later, and the
+# trial's timing judges that. The span aimed at is run 39's skew within the
+# top, 98.0 ps, less 3 ps for what the checks' readings differ from the
+# flow's.
+
+# Clock pins of the top's own registers below each tree cell, and the cells
+# that clock a bank or a lane
+proc clock_subtrees {} {
+  set sinks [dict create]
+  set macros [dict create]
+  set block [ord::get_db_block]
+  foreach pin [all_registers -clock_pins] {
+    if {[lsearch [get_property [get_property $pin clocks] name] core_clk] < 0} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set macro [expr {$master eq $::bank_master || $master eq $::lane_master}]
+    foreach cell [clock_chain $inst] {
+      if {$macro} {
+        dict set macros [$cell getName] 1
+      } else {
+        dict lappend sinks [$cell getName] $pin
+      }
+    }
+  }
+  return [list $sinks $macros]
+}
+
+proc subtree_range {pins} {
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# The highest cell of each clock chain whose registers all arrive under the
+# floor and that clocks no bank or lane, with the earliest of its registers
+proc early_subtrees {floor skip} {
+  set block [ord::get_db_block]
+  lassign [clock_subtrees] sinks macros
+  set candidates [dict create]
+  set ranges [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival >= $floor} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [lsearch [get_property [get_property $pin clocks] name] core_clk] < 0} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master eq $::bank_master || $master eq $::lane_master} {
+      continue
+    }
+    set top ""
+    foreach cell [clock_chain $inst] {
+      set name [$cell getName]
+      if {[dict exists $macros $name]} {
+        break
+      }
+      if {![dict exists $ranges $name]} {
+        dict set ranges $name [subtree_range [dict get $sinks $name]]
+      }
+      if {[lindex [dict get $ranges $name] 1] >= $floor} {
+        break
+      }
+      set top $name
+    }
+    if {$top ne "" && [lsearch -exact $skip $top] < 0} {
+      dict set candidates $top [list [lindex [dict get $ranges $top] 0] [dict get $sinks $top]]
+    }
+  }
+  return $candidates
+}
+
+# Where a subtree's delay goes: after a clock gate, on its output net, or
+# before a buffer that a gate feeds; either toggles only while the gate is
+# open. A buffer of the free tree gets none, since a delay there would run
+# in the idle window too, whose power stands within 0.03 mW of its bound
+# on run 43's layout
+proc early_delay_loads {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/GCLK]] -filter "direction == input"]
+  }
+  foreach above [clock_chain $inst] {
+    if {[string match ICG* [[$above getMaster] getName]]} {
+      return [get_pins [$inst getName]/A]
+    }
+  }
+  return ""
+}
+
+# Passes over the subtrees under the floor, earliest first, until none is
+# left that has not been tried twice or the trials run out. A delay shifts
+# the load of its parent net, so that a sibling comes a picosecond or so
+# earlier (run 43's layout: up to 1.4 ps): a trial may let the earliest
+# register come up to 2 ps earlier, since that sibling lies under the floor
+# and is found again in the next pass
+proc delay_early_branches {follow trial span limit tns_bound} {
+  set block [ord::get_db_block]
+  {*}$follow
+  set kept 0
+  set tried {}
+  set delayed {}
+  set pass 0
+  while {[llength $tried] < $limit} {
+    incr pass
+    lassign [register_clock_range] low high
+    set floor [expr {$high - $span}]
+    set skip {}
+    foreach name [lsort -unique $tried] {
+      if {[llength [lsearch -all -exact $tried $name]] >= 2 || [lsearch -exact $delayed $name] >= 0} {
+        lappend skip $name
+      }
+    }
+    set candidates [early_subtrees $floor $skip]
+    flow_note [format "early branches, pass %d: %d subtrees wholly under %.1f ps, registers %.1f to %.1f ps" \
+      $pass [dict size $candidates] $floor $low $high]
+    if {[dict size $candidates] == 0} {
+      break
+    }
+    set order {}
+    dict for {name entry} $candidates {
+      lappend order [list [lindex $entry 0] $name]
+    }
+    foreach pair [lsort -real -index 0 $order] {
+      set name [lindex $pair 1]
+      if {[llength $tried] >= $limit} {
+        break
+      }
+      lappend tried $name
+      set pins [lindex [dict get $candidates $name] 1]
+      lassign [timing_state] wns tns hold
+      lassign [register_clock_range] low high
+      lassign [subtree_range $pins] first last
+      set inst [$block findInst $name]
+      set load_pins [early_delay_loads $inst]
+      if {$load_pins eq ""} {
+        flow_note "early branch $name ([llength $pins] registers): on the free tree, not delayed"
+        continue
+      }
+      lassign [$inst getLocation] x y
+      {*}$trial begin
+      $inst setDoNotTouch 0
+      set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $load_pins \
+        -location [list [um $x] [um $y]] -buffer_name early_delay -net_name early_delay]
+      set buffer [$block findInst [get_full_name $buffer]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      $buffer setDoNotTouch 1
+      $inst setDoNotTouch 1
+      {*}$follow
+      lassign [timing_state] new_wns new_tns new_hold
+      lassign [register_clock_range] new_low new_high
+      lassign [subtree_range $pins] new_first new_last
+      if {$new_first > $first + 0.5 && $new_low >= $low - 2.0 && $new_high <= $high + 0.5
+          && $new_wns >= $wns - 0.1 && $new_tns >= $tns - $tns_bound && $new_hold >= 0.0} {
+        {*}$trial keep
+        incr kept
+        lappend delayed $name
+        set verdict kept
+      } else {
+        {*}$trial undo
+        {*}$follow
+        set verdict "taken back"
+      }
+      flow_note [format "early branch %s (%d registers): %.1f to %.1f ps after %.1f to %.1f ps, top %.1f to %.1f ps after %.1f to %.1f ps, setup %.1f to %.1f ps (TNS %.1f to %.1f), hold %.1f to %.1f ps, %s" \
+        $name [llength $pins] $new_first $new_last $first $last $new_low $new_high $low $high \
+        $wns $new_wns $tns $new_tns $hold $new_hold $verdict]
+    }
+  }
+  lassign [register_clock_range] low high
+  flow_note [format "early branches: %d of %d trials kept, registers %.1f to %.1f ps" $kept [llength $tried] $low $high]
+  # What is left under the floor, and the drivers of those registers
+  set left {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set master [get_property [get_property $pin instance] ref_name]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival >= $high - $span || $master eq $::bank_master || $master eq $::lane_master
+        || [lsearch [get_property [get_property $pin clocks] name] core_clk] < 0} {
+      continue
+    }
+    set chain [clock_chain [$block findInst [get_full_name [get_property $pin instance]]]]
+    lappend left [list $arrival [get_full_name $pin] [join [lmap cell [lrange $chain 0 2] {$cell getName}] " < "]]
+  }
+  flow_note [format "early branches: %d registers left under %.1f ps" [llength $left] [expr {$high - $span}]]
+  foreach entry [lrange [lsort -real -index 0 $left] 0 9] {
+    lassign $entry arrival pin chain
+    flow_note [format "early branches: %.1f ps at %s, behind %s" $arrival $pin $chain]
+  }
+  return $kept
+}
+
+set early [delay_early_branches hook_top_eco_follow hook_top_eco_trial $early_register_span $early_trials 200.0]
+flow_note "early clock branches delayed: $early"
 
 # Clock slew at the registers' clock pins. Sign-off bounds it at TT, where
 # it reads below SS, and the flow times SS and FF, so the bound is taken at
