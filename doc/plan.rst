@@ -1063,7 +1063,7 @@ The gate's registers then launch later too, and the trial's timing judges
 that. The subtree comes later by the buffer's delay and stays within the
 tree's latest sinks, so the clock check's figures do not move.
 
-Four steps of the same kind follow, each edit a trial that is placed,
+Six steps of the same kind follow, each edit a trial that is placed,
 routed and extracted and kept or taken back with its wires:
 
 * Launch branches. For the 500 worst missed endpoints, each weak tree
@@ -1082,6 +1082,21 @@ routed and extracted and kept or taken back with its wires:
   then the latest register is found again (12 trials). Routing puts whole
   leaves of the tree up to 60 ps later than the estimate that the tree was
   balanced on, and this step takes the latest of them back.
+* Latest branches behind gates. The same, but only over cells behind a
+  clock gate, which toggle only while the gate is open: a weak gate (ICGx1
+  to ICGx3) is tried at ICGx4 SLVT, a buffer at BUFx12f (up to 16 trials).
+  On run 43's layout the latest registers stood behind an ICGx2 of
+  78.7 ps, which the buffer step does not touch.
+* Earliest branches. Each subtree whose registers all arrive under the
+  latest arrival less 95 ps and that clocks no bank or lane gets a BUFx4
+  delay after its gate, or before its buffer where a gate feeds that
+  buffer, earliest first, in passes until none is left. A trial is kept if
+  the subtree's registers come later, the latest register does not, setup
+  is no worse by 0.1 ps, TNS by no more than 200 ps, and hold stays met.
+  The free tree gets no delay, since it runs in the idle window too. The
+  95 ps is run 39's skew within the top less 3 ps for what the checks'
+  readings differ from the flow's. The banks are left out: the earliest
+  of them read data into paths that miss setup.
 * Lanes of eye 1. The tree reaches the lanes of eye 1 about 30 ps before
   those of eye 0, which sets the skew across the levels and makes their
   link outputs change early in shift. A BUFx4 goes before the clock pin of
@@ -1115,13 +1130,15 @@ unit's held registers, hold down to +0.7 ps), and the last pass 0.0 ps
 with hold at +10.1 ps (run 39). A third pass without the gate step gained
 nothing, nor did more rounds in the first pass (runs 38 and 39).
 
-On run 41's routed layout (run 43) the two passes reach -59.1 ps, the gate
+On run 41's routed layout (run 44) the two passes reach -59.1 ps, the gate
 step -59.0 ps, the launch step -59.0 ps with TNS from -19.38 to -14.11 ns
 (14 of 20 buffers kept; the bank branch's buffer would have reached
--53.5 ps but broke hold by 4.0 ps), the latest branches 560.7 to 668.4 ps against
-560.7 to 682.9 ps (seven buffers kept), the lanes of eye 1 one delay
-buffer each, and the clock slew step the one leaf, moved 54 um to its
-register (67.4 to 11.5 ps at SS). The ECO ends at -58.7 ps (TNS
--13.04 ns) with hold at +10.0 ps, and 20,776 cells back on LVT, which took
-the top's SLVT share from 25.1% to 10.6%; 28 swapped cells went back to
-SLVT for the slew bound.
+-53.5 ps but broke hold by 4.0 ps), the latest branches 560.7 to 668.4 ps
+against 560.7 to 682.9 ps (seven buffers kept), the latest branches
+behind gates 663.3 ps (the ICGx2 and two buffers kept), the earliest
+branches 567.0 ps (15 delays kept), the lanes of eye 1 one delay buffer
+each, and the clock slew step the one leaf, moved 54 um to its register
+(67.4 to 11.5 ps at SS). The ECO ends at -58.7 ps (TNS -13.13 ns) with
+hold at +10.1 ps, the top's registers 96.3 ps apart, and 20,799 cells
+back on LVT, which took the top's SLVT share from 25.1% to 10.6%; 28
+swapped cells went back to SLVT for the slew bound.

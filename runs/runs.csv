@@ -126,3 +126,5 @@ run,level,stage,rtl,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflo
 42,meaford_lsr,global route repaired,commit bef9d30,139040,151152,55.1,-331.9,-61472.7,-8.9,,,26.1,,42_held_pull.rst
 43,meaford_lsr,eco (routed and extracted),commit 6dbdf2e,142741,150968,55.0,-58.7,-13036.9,10.0,0,0,10.6,14.1,43_eco_closure.rst
 43,meaford_lsr,final (routed and extracted),commit 6dbdf2e,142741,150968,55.0,-58.7,-13038.3,10.0,0,0,10.6,0.5,43_eco_closure.rst
+44,meaford_lsr,eco (routed and extracted),commit 6dbdf2e,142761,150970,55.0,-58.7,-13129.7,10.1,0,0,10.6,11.5,44_clock_span.rst
+44,meaford_lsr,final (routed and extracted),commit 6dbdf2e,142761,150970,55.0,-58.7,-13131.0,10.1,0,0,10.6,0.4,44_clock_span.rst
